@@ -1,0 +1,264 @@
+Unit interfaces
+===============
+
+Tarland-SYNC is one flat level, ``tarland_sync``, built from the units below. This note fixes
+the signals between them, so that each unit can be written and tested on its own. Port-level
+behaviour is in the interface specification, and each unit's arithmetic is in its own chapter.
+
+Common rules
+------------
+
+- All units run on ``core_clk`` except the cfg half of the register file. Inside a unit the
+  clock is ``clk``.
+- Resets are synchronous and active low. ``port_rst_n`` comes straight from the reset
+  synchronizer and resets only the flops that accept or offer a transfer at a top-level port.
+  ``rst_n`` is one cycle later and resets everything else. Datapath registers have no reset
+  when their content is qualified by a valid bit.
+- Every flop is clocked on the rising edge. There is no asynchronous reset anywhere, because the
+  ASAP7 scan flops have none.
+- SRAMs, clock gates and synchronizers are used only through the wrappers below.
+- No ``initial`` block, system task or ``ifdef`` in RTL. Assertions may stay in RTL.
+- One module per file, ``rtl/NAME.sv``. The only parameters are in ``tarland_pkg`` and the two
+  generated packages, and no instance overrides them.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+     - behaviour
+   * - ``sram_256x128``, ``sram_256x64``, ``sram_128x64``, ``sram_64x256``
+     - ``clk``, ``enable``, ``write``, ``address``, ``write_data``, ``read_data``
+     - single port. A read (``enable`` high, ``write`` low) gives ``read_data`` in the next
+       cycle only. ``read_data`` is undefined after a write or an idle cycle, so the user
+       registers it in the cycle after its own read. Contents are undefined after reset.
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``scan_enable``, ``gated_clk``
+     - ICGx1_ASAP7_75t_R. ``enable`` is sampled while ``clk`` is low.
+   * - ``sync_2ff``
+     - ``clk``, ``rst_n``, ``d``, ``q``
+     - two-flop synchronizer for one bit, reset to 0
+   * - ``reset_sync``
+     - ``clk``, ``rst_in_n``, ``scan_mode``, ``port_rst_n``, ``rst_n``
+     - two flops, then one more register. In ``scan_mode`` both outputs follow ``rst_in_n``.
+
+Register values and events
+--------------------------
+
+The register file holds a ``core_clk`` shadow of each setting, loaded together at a commit.
+A unit copies the settings it uses into its own working registers at its fixed point, so a
+commit never changes an operation already running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - user
+     - taken
+   * - ``stream_enable``
+     - 32
+     - autocorrelator
+     - at a sample boundary
+   * - ``threshold_high``, ``threshold_low``
+     - 8 each
+     - autocorrelator
+     - at a sample boundary
+   * - ``plateau_length``
+     - 8
+     - autocorrelator
+     - at a sample boundary
+   * - ``holdoff``
+     - 16
+     - autocorrelator
+     - at a sample boundary
+   * - ``stf_signs``
+     - 64
+     - refinement
+     - at the start of a refinement
+   * - ``occupied_mask``
+     - 32
+     - refinement
+     - at the start of a refinement
+   * - ``llr_shift``
+     - 4
+     - header intake
+     - at a descriptor
+
+Units report events as one-cycle pulses on ``core_clk``. The register file counts them and sets
+the sticky bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pulse
+     - from
+     - counts or sets
+   * - ``event_sample_dropped``
+     - sample intake
+     - dropped-sample counter, FIFO overflow sticky bit
+   * - ``event_flag``
+     - autocorrelator
+     - flag counter
+   * - ``event_flag_dropped``
+     - capture
+     - dropped-flag sticky bit
+   * - ``event_refinement``
+     - refinement
+     - refinement counter
+   * - ``event_descriptor_error``
+     - header intake
+     - descriptor-error sticky bit
+   * - ``event_header_cut``
+     - header intake
+     - cut-header sticky bit
+   * - ``event_header``
+     - decoder
+     - header counter
+   * - ``event_crc_fail``
+     - decoder
+     - CRC-failure counter
+
+Sync path
+---------
+
+``sample_intake`` owns the sample port and its 8-entry FIFO, and offers one sample at a time to
+the autocorrelator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (from intake)
+     - meaning
+   * - ``fifo_valid``, ``fifo_data[23:0]``, ``fifo_tag[4:0]``
+     - out
+     - head of the FIFO
+   * - ``fifo_take``
+     - in
+     - the autocorrelator takes the head in this cycle
+
+``autocorrelator`` keeps the lag memories (instances ``lag_ram0`` and ``lag_ram1``), the
+running sums and the detector. It passes every sample it processes to the capture unit, with the
+stream's sample count, and raises a flag with the saved P.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (from autocorrelator)
+     - meaning
+   * - ``live_valid``, ``live_stream[4:0]``, ``live_sample[23:0]``, ``live_count[23:0]``
+     - out
+     - a sample as processed, with its per-stream sample count (wraps at 2^24)
+   * - ``flag_valid``, ``flag_stream[4:0]``, ``flag_count[23:0]``, ``flag_p_i[23:0]``,
+       ``flag_p_q[23:0]``
+     - out
+     - a flag. ``flag_count`` is the count of the sample that raised it.
+   * - ``history_read``, ``history_stream[4:0]``, ``history_index[5:0]``
+     - in
+     - the capture unit asks for history sample ``index`` (0 oldest, 63 the flag sample)
+   * - ``history_grant``
+     - out
+     - the request is taken in this cycle (idle slot of the 5-cycle schedule)
+   * - ``history_valid``, ``history_sample[23:0]``
+     - out
+     - the answer, a fixed number of cycles after the grant
+
+``capture`` owns ``capture_ram0`` and ``capture_ram1`` (slots 0-1 and 2-3). Sample index ``i``
+of a slot (0 to 191) is the stream's sample with count ``flag_count - 63 + i``. The refinement
+unit reads slots and releases them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (from capture)
+     - meaning
+   * - ``slot_ready``, ``slot_id[1:0]``, ``slot_stream[4:0]``, ``slot_count[23:0]``,
+       ``slot_p_i[23:0]``, ``slot_p_q[23:0]``
+     - out
+     - the lowest full slot that is not yet taken
+   * - ``slot_take``
+     - in
+     - the refinement starts on that slot
+   * - ``slot_release``, ``release_id[1:0]``
+     - in
+     - the slot's result was accepted at ``sync_ready``; the slot is free
+   * - ``capture_read``, ``capture_slot[1:0]``, ``capture_index[7:0]``
+     - in
+     - read one sample of a full slot
+   * - ``capture_grant``
+     - out
+     - the read is taken in this cycle. Capture writes have priority.
+   * - ``capture_valid``, ``capture_sample[23:0]``
+     - out
+     - the answer, a fixed number of cycles after the grant
+
+``refinement`` runs the CORDIC, the cross-correlator and the search, and ``sync_output`` keeps
+the 4-entry result FIFO and the ``sync_`` port. The refinement passes each result to
+``sync_output`` with its slot number, and ``sync_output`` pulses ``slot_release`` when the
+result leaves the block.
+
+Header path
+-----------
+
+``header_intake`` owns the ``subcarrier_`` port and ``subcarrier_ram``. It frames blocks by the
+marker, estimates the channel, combines the antennas and forms the 6-bit LLRs. ``rate_recovery``
+places them into a channel region of ``llr_ram0`` through the decoder's memory arbiter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (from header intake)
+     - meaning
+   * - ``llr_start``, ``llr_size``, ``llr_tag[4:0]``
+     - out
+     - a new header block begins (``llr_size`` 0 for 40 bits, 1 for 80 bits)
+   * - ``llr_valid``, ``llr_real[5:0]``, ``llr_imag[5:0]``, ``llr_last``
+     - out
+     - the LLRs of one data subcarrier in coded-bit order (real part first); ``llr_last`` on the
+       98th
+   * - ``llr_abort``
+     - out
+     - the block was cut short and is dropped
+   * - ``llr_ready``
+     - in
+     - rate recovery can take ``llr_valid`` in this cycle
+
+``polar_decoder`` owns ``llr_ram0`` and ``llr_ram1``. Channel region ``r`` (0 or 1) is words
+``8r`` to ``8r+7`` of ``llr_ram0``. Word ``w`` of a region holds 32 LLRs of 8 bits: mother-code
+index ``16w + p`` in bits ``[8p+7:8p]`` and index ``128 + 16w + p`` in bits ``[128+8p+7:128+8p]``
+for ``p`` from 0 to 15, so one word feeds the 16 PEs at the root. Rate recovery reaches
+``llr_ram0`` through this arbiter, in which the decoder always wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (from rate recovery)
+     - meaning
+   * - ``rr_request``, ``rr_write``, ``rr_address[5:0]``, ``rr_write_data[255:0]``
+     - out
+     - one access to ``llr_ram0``
+   * - ``rr_grant``
+     - in
+     - the access is taken in this cycle
+   * - ``rr_read_data[255:0]``
+     - in
+     - the raw SRAM output, valid in the cycle after a granted read
+   * - ``region_valid``, ``region_id``, ``region_size``, ``region_tag[4:0]``
+     - out
+     - a channel region is complete and waits for decoding
+   * - ``region_accept``
+     - in
+     - the decoder takes the region into its queue
+   * - ``region_release``, ``release_region``
+     - in
+     - the decoder has read the region for the last time; it may be preset again
+
+``format_output`` keeps the ``format_`` port. The decoder passes it one 96-bit word per header.
