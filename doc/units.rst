@@ -84,7 +84,7 @@ commit never changes an operation already running.
      - refinement
      - at the start of a refinement
    * - ``llr_shift``
-     - 4
+     - 5
      - header intake
      - at a descriptor
 
