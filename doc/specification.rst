@@ -1,0 +1,144 @@
+Tarland-SYNC specification
+==========================
+
+Tarland-SYNC is a hard macro that finds DECT NR+ packets on 32 sample streams, measures their
+timing and carrier offset for the OFDM demodulator, and decodes the control header that the
+demodulator hands back. It is one flat level, ``tarland_sync``, in ASAP7 at 1.1 GHz, with
+seven SRAMs. The sync path and the header path share only the register file, so full sample
+traffic never slows a header.
+
+This chapter gives the structure, the rates and the main sizes. The other chapters are:
+
+- Interface specification: ports, handshakes, registers and resets.
+- Unit interfaces: the signals between the units.
+- Sample intake, autocorrelator and capture.
+- Refinement and sync results.
+- Header path.
+- Polar decoder and format fields.
+- Physical design: floorplan, power grid, clock tree, constraints and flow.
+- Verification.
+- Integration notes.
+
+Data flow
+---------
+
+The sync path runs west to east along the south half of the die:
+
+#. ``sample_intake`` takes samples from the ``sample_`` port into an 8-entry FIFO.
+#. ``autocorrelator`` keeps, for each of the 32 streams, a 64-sample history in ``lag_ram0``
+   and ``lag_ram1`` and the running sums P and R over a 32-sample window at lag 32. Its
+   detector raises a flag at the end of the STF plateau.
+#. ``capture`` copies the flagged stream's history into one of four slots in
+   ``capture_ram0`` and ``capture_ram1`` and records the next 128 samples.
+#. ``refinement`` turns the saved P into the fractional offset with a CORDIC, finds the
+   integer offset with a 32-point DFT on the correlator lanes, and searches 129 lags for the
+   STF end.
+#. ``sync_output`` queues up to four results for the ``sync_`` port.
+
+The header path runs along the north half:
+
+#. ``header_intake`` frames header blocks on the ``subcarrier_`` port by their marker, stores
+   them in ``subcarrier_ram``, estimates the channel, combines the antennas and forms 6-bit
+   LLRs.
+#. ``rate_recovery`` places the LLRs at their mother-code indices in a channel region of
+   ``llr_ram0``.
+#. ``polar_decoder`` decodes the 256-bit mother code by successive cancellation on 16
+   processing elements, with ``llr_ram0`` and ``llr_ram1`` alternating by tree stage, and
+   checks the CRC.
+#. ``format_output`` registers the 96-bit format word at the east edge.
+
+``register_file`` sits on ``cfg_clk`` with its shadows and crossings into ``core_clk``.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - mean sample interval
+     - 9.95 cycles
+     - 32 streams x 3.456 Msps = 110.6 Msps at 1.1 GHz
+   * - interval of one stream
+     - 318 cycles
+     - 32 x 9.95
+   * - autocorrelator service
+     - 5 cycles a sample
+     - history read, sums read, two write-backs and one free slot for capture reads, so
+       the load is 50%
+   * - STF
+     - 224 samples
+     - 7 repetitions of 32, the last negated
+   * - capture time of a slot
+     - about 40,700 cycles
+     - 128 samples x 318 cycles
+   * - timing search
+     - 516 cycles
+     - 129 lags x 64 / LANES, LANES = 16
+   * - refinement
+     - about 750 cycles
+     - CORDIC, DFT and search; one correlator serves four slots, because a slot captures for
+       about 54 refinements
+   * - header block
+     - 113 transfers
+     - descriptor, 14 DMRS and 98 data subcarriers
+   * - header latency
+     - at most 700 cycles
+     - from the last subcarrier in to the format word out, for a header that finds no other
+       header waiting to start decoding
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``lag_ram0``, ``lag_ram1``
+     - fakeram_256x128
+     - history slots 0-31 and 32-63 of every stream, 5 slots a word, and each stream's sums
+   * - ``capture_ram0``, ``capture_ram1``
+     - fakeram_256x64
+     - capture slots 0-1 and 2-3, two samples a word
+   * - ``subcarrier_ram``
+     - fakeram7_128x64
+     - header transfers, up to two blocks
+   * - ``llr_ram0``, ``llr_ram1``
+     - fakeram7_64x256
+     - two channel regions and the decoder's internal LLRs, ping-ponged by tree stage
+
+The SRAM views are abstract and typical-only, so every figure that rests on their timing or
+power is an estimate. The block budgets 3 mW for each SRAM in the IR-drop analysis.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func mode
+     - shift mode
+     - contents
+   * - ``core_clk``
+     - 909 ps
+     - 10 ns
+     - all datapaths and SRAMs
+   * - ``cfg_clk``
+     - 4 ns, asynchronous
+     - 10 ns
+     - register port and register file
+
+Each reset pin is synchronized in its own domain by two flops. Their output resets the port
+handshake flops, and one more register resets the logic behind them, so no port accepts a
+transfer while any logic behind it is in reset. Every flop has a synchronous reset or none.
+In ``scan_mode`` the reset pins bypass the synchronizers. The interface specification gives
+what a reset of each domain alone does.
+
+Full scan uses 8 chains, 7 on ``core_clk`` and 1 on ``cfg_clk``. Flops are swapped to scan
+flops after the floorplan and the chains are stitched by location after global placement.
+Clock gates sit behind the ``clock_gate`` wrapper, with their test enable on ``scan_enable``.
