@@ -1,0 +1,16 @@
+// Clock gate on the kit's integrated clock-gating cell.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
