@@ -1,0 +1,53 @@
+// Ordered queue of block starts and LLR pairs for rate recovery.
+module header_event_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        reserve,      // a read that will write one entry
+  output logic        space,
+
+  input  logic        write,
+  input  logic [15:0] write_entry,
+
+  output logic        head_valid,
+  output logic [15:0] head_entry,
+  input  logic        pop
+);
+
+  localparam int DEPTH = 8;
+
+  logic [15:0] entries [DEPTH];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  count;
+  logic [3:0]  reserved;           // entries held plus reads in flight
+
+  assign head_valid = count != '0;
+  assign head_entry = entries[read_pointer];
+  assign space = reserved < 4'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entries[write_pointer] <= write_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      reserved <= '0;
+    end else begin
+      if (write) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop && head_valid) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count <= count + 4'(write) - 4'(pop && head_valid);
+      reserved <= reserved + 4'(reserve) - 4'(pop && head_valid);
+    end
+  end
+
+endmodule
