@@ -1,0 +1,380 @@
+// Unit bench of the header front end and rate recovery against model vectors.
+
+module header_tb;
+
+  localparam int MAX_TRANSFERS = 16384;
+  localparam int MAX_BLOCKS = 512;
+
+  // SETTINGS
+  string vectors;
+  int    denial;                   // percent of cycles the decoder holds llr_ram0
+  int    accept_max;
+  int    decode_max;
+  int    watchdog;
+  bit    verbose;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic port_rst_n = 1'b0;
+  logic rst_n = 1'b0;
+  int   cycle = 0;
+
+  always #0.4545 clk = !clk;
+
+  always_ff @(posedge clk) begin
+    rst_n <= port_rst_n;
+    cycle <= cycle + 1;
+  end
+
+  // DEVICE
+  logic         subcarrier_valid = 1'b0;
+  logic [47:0]  subcarrier_data = '0;
+  logic         subcarrier_ready;
+  logic [4:0]   llr_shift = '0;
+  logic         llr_start;
+  logic         llr_size;
+  logic [4:0]   llr_tag;
+  logic         llr_valid;
+  logic [5:0]   llr_real;
+  logic [5:0]   llr_imag;
+  logic         llr_last;
+  logic         llr_abort;
+  logic         llr_ready;
+  logic         event_descriptor_error;
+  logic         event_header_cut;
+  logic         rr_request;
+  logic         rr_write;
+  logic [5:0]   rr_address;
+  logic [255:0] rr_write_data;
+  logic         rr_grant;
+  logic [255:0] rr_read_data;
+  logic         region_valid;
+  logic         region_id;
+  logic         region_size;
+  logic [4:0]   region_tag;
+  logic         region_accept = 1'b0;
+  logic         region_release = 1'b0;
+  logic         release_region = 1'b0;
+
+  header_intake intake (
+    .clk                    (clk),
+    .port_rst_n             (port_rst_n),
+    .rst_n                  (rst_n),
+    .subcarrier_valid       (subcarrier_valid),
+    .subcarrier_data        (subcarrier_data),
+    .subcarrier_ready       (subcarrier_ready),
+    .llr_shift              (llr_shift),
+    .llr_start              (llr_start),
+    .llr_size               (llr_size),
+    .llr_tag                (llr_tag),
+    .llr_valid              (llr_valid),
+    .llr_real               (llr_real),
+    .llr_imag               (llr_imag),
+    .llr_last               (llr_last),
+    .llr_abort              (llr_abort),
+    .llr_ready              (llr_ready),
+    .event_descriptor_error (event_descriptor_error),
+    .event_header_cut       (event_header_cut)
+  );
+
+  rate_recovery recovery (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .llr_start      (llr_start),
+    .llr_size       (llr_size),
+    .llr_tag        (llr_tag),
+    .llr_valid      (llr_valid),
+    .llr_real       (llr_real),
+    .llr_imag       (llr_imag),
+    .llr_last       (llr_last),
+    .llr_abort      (llr_abort),
+    .llr_ready      (llr_ready),
+    .rr_request     (rr_request),
+    .rr_write       (rr_write),
+    .rr_address     (rr_address),
+    .rr_write_data  (rr_write_data),
+    .rr_grant       (rr_grant),
+    .rr_read_data   (rr_read_data),
+    .region_valid   (region_valid),
+    .region_id      (region_id),
+    .region_size    (region_size),
+    .region_tag     (region_tag),
+    .region_accept  (region_accept),
+    .region_release (region_release),
+    .release_region (release_region)
+  );
+
+  // VECTORS
+  logic [63:0]  transfers [MAX_TRANSFERS];
+  logic [255:0] expected [MAX_BLOCKS * 9];
+  logic [31:0]  counts [4];
+  int           failures = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // LLR_RAM0 AND ARBITER
+  logic [255:0] llr_memory [64];
+  logic         decoder_take = 1'b0;
+  int           denial_burst = 0;
+
+  assign rr_grant = rr_request && !decoder_take;
+
+  always_ff @(posedge clk) begin
+    rr_read_data <= {8{$urandom}};
+    if (rr_grant) begin
+      if (rr_write) begin
+        llr_memory[rr_address] <= rr_write_data;
+      end else begin
+        rr_read_data <= llr_memory[rr_address];
+      end
+    end else if (decoder_take) begin
+      // the decoder's own access: a read anywhere or a write outside the regions
+      if ($urandom % 2 == 0) begin
+        rr_read_data <= llr_memory[$urandom % 64];
+      end else begin
+        llr_memory[16 + $urandom % 48] <= {8{$urandom}};
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (denial_burst > 0) begin
+      denial_burst--;
+      decoder_take <= 1'b1;
+    end else if (denial > 0 && $urandom % 1000 == 0) begin
+      denial_burst = 20 + $urandom % 80;
+      decoder_take <= 1'b1;
+    end else begin
+      decoder_take <= int'($urandom % 100) < denial;
+    end
+  end
+
+  // SUBCARRIER DRIVER
+  logic offered_last = 1'b0;
+  logic accepted = 1'b0;
+  int   last_cycles [$];
+  int   transfers_accepted = 0;
+  int   lasts_accepted = 0;
+
+  always_ff @(posedge clk) begin
+    accepted <= subcarrier_valid && subcarrier_ready;
+    if (subcarrier_valid && subcarrier_ready) begin
+      transfers_accepted <= transfers_accepted + 1;
+      if (!rst_n) begin
+        fail("transfer accepted while rst_n is low");
+      end
+      if (offered_last) begin
+        last_cycles.push_back(cycle + 1);
+        lasts_accepted <= lasts_accepted + 1;
+      end
+    end
+  end
+
+  task automatic idle_bus();
+    subcarrier_valid = 1'b0;
+    subcarrier_data = {$urandom, $urandom};
+    llr_shift = 5'($urandom);
+  endtask
+
+  // REGION CHECKER AND DECODER
+  int   blocks_checked = 0;
+  int   queue_ids [$];
+  int   accept_wait = 0;
+  int   decode_wait = 0;
+  logic region_seen = 1'b0;
+  logic handed [2] = '{1'b0, 1'b0};
+  logic [255:0] snapshot [2][8];
+  int   latency_min = 1 << 30;
+  int   latency_max = 0;
+  int   descriptor_errors = 0;
+  int   cuts = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && event_descriptor_error) begin
+      descriptor_errors <= descriptor_errors + 1;
+    end
+    if (rst_n && event_header_cut) begin
+      cuts <= cuts + 1;
+    end
+    if (rr_grant && rr_write && rr_address < 16 && handed[rr_address[3]]) begin
+      fail($sformatf("write to region %0d while the decoder holds it", rr_address[3]));
+    end
+  end
+
+  task automatic check_region();
+    int base;
+    int latency;
+    base = 9 * blocks_checked;
+    if (blocks_checked >= int'(counts[1])) begin
+      fail("region handed over beyond the expected blocks");
+      return;
+    end
+    if (region_tag != expected[base][4:0] || region_size != expected[base][5]) begin
+      fail($sformatf("block %0d: tag %0d size %0d, expected tag %0d size %0d",
+                     blocks_checked, region_tag, region_size,
+                     expected[base][4:0], expected[base][5]));
+    end
+    for (int w = 0; w < 8; w++) begin
+      if (llr_memory[8 * region_id + w] !== expected[base + 1 + w]) begin
+        fail($sformatf("block %0d word %0d:\n  got      %064x\n  expected %064x",
+                       blocks_checked, w, llr_memory[8 * region_id + w],
+                       expected[base + 1 + w]));
+      end
+    end
+    if (last_cycles.size() == 0) begin
+      fail("region before its last subcarrier");
+    end else begin
+      latency = cycle - last_cycles.pop_front();
+      if (verbose) begin
+        $display("block %0d tag %0d size %0d latency %0d", blocks_checked, region_tag,
+                 region_size, latency);
+      end
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+    end
+    blocks_checked++;
+  endtask
+
+  always @(negedge clk) begin
+    region_accept <= 1'b0;
+    region_release <= 1'b0;
+    if (!rst_n) begin
+      queue_ids.delete();
+      handed = '{1'b0, 1'b0};
+      region_seen = 1'b0;
+    end else begin
+      if (region_valid && !region_seen) begin
+        check_region();
+        accept_wait = accept_max == 0 ? 0 : $urandom % (accept_max + 1);
+      end
+      region_seen = region_valid;
+
+      if (region_valid && accept_wait == 0 && queue_ids.size() < 2) begin
+        region_accept <= 1'b1;
+        queue_ids.push_back(region_id);
+        handed[region_id] = 1'b1;
+        for (int w = 0; w < 8; w++) begin
+          snapshot[region_id][w] = llr_memory[8 * region_id + w];
+        end
+        if (queue_ids.size() == 1) begin
+          decode_wait = decode_max == 0 ? 0 : $urandom % (decode_max + 1);
+        end
+        region_seen = 1'b0;
+      end else if (accept_wait > 0) begin
+        accept_wait--;
+      end
+
+      if (queue_ids.size() > 0 && !region_accept) begin
+        if (decode_wait == 0) begin
+          int id;
+          id = queue_ids.pop_front();
+          for (int w = 0; w < 8; w++) begin
+            if (llr_memory[8 * id + w] !== snapshot[id][w]) begin
+              fail($sformatf("region %0d word %0d changed while held", id, w));
+            end
+          end
+          handed[id] = 1'b0;
+          region_release <= 1'b1;
+          release_region <= 1'(id);
+          if (queue_ids.size() > 0) begin
+            decode_wait = decode_max == 0 ? 0 : $urandom % (decode_max + 1);
+          end
+        end else begin
+          decode_wait--;
+        end
+      end
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/header/v1";
+    if (!$value$plusargs("denial=%d", denial)) denial = 30;
+    if (!$value$plusargs("accept_max=%d", accept_max)) accept_max = 6;
+    if (!$value$plusargs("decode_max=%d", decode_max)) decode_max = 500;
+    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 400000;
+    verbose = $test$plusargs("verbose");
+    $readmemh({vectors, "/transfers.hex"}, transfers);
+    $readmemh({vectors, "/expected.hex"}, expected);
+    $readmemh({vectors, "/counts.hex"}, counts);
+    for (int i = 0; i < 64; i++) begin
+      llr_memory[i] = {8{$urandom}};
+    end
+
+    idle_bus();
+    repeat (4) @(negedge clk);
+    port_rst_n = 1'b1;
+
+    for (int i = 0; i < int'(counts[0]); i++) begin
+      logic [63:0] transfer;
+      transfer = transfers[i];
+
+      if (transfer[62]) begin
+        // reset in mid-header with valid held high, once the regions so far are checked
+        idle_bus();
+        while (blocks_checked != lasts_accepted || queue_ids.size() != 0) begin
+          @(negedge clk);
+        end
+        port_rst_n = 1'b0;
+        @(negedge clk);
+        subcarrier_valid = 1'b1;
+        subcarrier_data = transfer[47:0];
+        llr_shift = transfer[52:48];
+        offered_last = transfer[61];
+        repeat (6) @(negedge clk);
+        port_rst_n = 1'b1;
+      end else begin
+        for (int g = 0; g < int'(transfer[60:53]); g++) begin
+          idle_bus();
+          @(negedge clk);
+        end
+      end
+
+      subcarrier_valid = 1'b1;
+      subcarrier_data = transfer[47:0];
+      llr_shift = transfer[52:48];
+      offered_last = transfer[61];
+      do begin
+        @(negedge clk);
+      end while (!accepted);
+      idle_bus();
+      offered_last = 1'b0;
+    end
+
+    while (blocks_checked < int'(counts[1]) && cycle < watchdog) begin
+      @(negedge clk);
+    end
+    repeat (200) @(negedge clk);
+
+    if (blocks_checked != int'(counts[1])) begin
+      fail($sformatf("%0d of %0d blocks handed over", blocks_checked, counts[1]));
+    end
+    if (descriptor_errors != int'(counts[2])) begin
+      fail($sformatf("%0d descriptor errors, expected %0d", descriptor_errors, counts[2]));
+    end
+    if (cuts != int'(counts[3])) begin
+      fail($sformatf("%0d cut headers, expected %0d", cuts, counts[3]));
+    end
+    $display("transfers %0d, blocks %0d, descriptor errors %0d, cuts %0d, cycles %0d",
+             transfers_accepted, blocks_checked, descriptor_errors, cuts, cycle);
+    $display("latency from last subcarrier to region_valid: min %0d max %0d cycles",
+             latency_min, latency_max);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", failures);
+    end
+    $finish;
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog) begin
+      $display("BENCH FAIL (watchdog at cycle %0d)", cycle);
+      $finish;
+    end
+  end
+
+endmodule
