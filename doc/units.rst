@@ -143,7 +143,10 @@ the autocorrelator.
 
 ``autocorrelator`` keeps the lag memories (instances ``lag_ram0`` and ``lag_ram1``), the
 running sums and the detector. It passes every sample it processes to the capture unit, with the
-stream's sample count, and raises a flag with the saved P.
+stream's sample count and the history sample that it overwrites, and raises a flag with the saved
+P. The capture unit takes a slot's history from ``live_oldest`` and never reads the lag
+memories, because a history read in an idle cycle can lose the race with the stream's next
+sample.
 
 .. list-table::
    :header-rows: 1
@@ -154,19 +157,15 @@ stream's sample count, and raises a flag with the saved P.
    * - ``live_valid``, ``live_stream[4:0]``, ``live_sample[23:0]``, ``live_count[23:0]``
      - out
      - a sample as processed, with its per-stream sample count (wraps at 2^24)
+   * - ``live_oldest[23:0]``
+     - out
+     - the stream's sample with count ``live_count - 64``, which this sample replaces in the
+       history (zero while fewer than 64 samples have been processed)
    * - ``flag_valid``, ``flag_stream[4:0]``, ``flag_count[23:0]``, ``flag_p_i[23:0]``,
        ``flag_p_q[23:0]``
      - out
-     - a flag. ``flag_count`` is the count of the sample that raised it.
-   * - ``history_read``, ``history_stream[4:0]``, ``history_index[5:0]``
-     - in
-     - the capture unit asks for history sample ``index`` (0 oldest, 63 the flag sample)
-   * - ``history_grant``
-     - out
-     - the request is taken in this cycle (idle slot of the 5-cycle schedule)
-   * - ``history_valid``, ``history_sample[23:0]``
-     - out
-     - the answer, a fixed number of cycles after the grant
+     - a flag. ``flag_count`` is the count of the sample that raised it. It comes after that
+       sample's ``live_valid`` and before the stream's next one.
 
 ``capture`` owns ``capture_ram0`` and ``capture_ram1`` (slots 0-1 and 2-3). Sample index ``i``
 of a slot (0 to 191) is the stream's sample with count ``flag_count - 63 + i``. The refinement
