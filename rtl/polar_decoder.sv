@@ -46,10 +46,11 @@ module polar_decoder
   logic       capture;
   logic       capture_ram1;
   logic       root_last_read;
-  logic       stage_four;
-  logic       stage_three;
-  logic       stage_two;
+  logic       operand_four;
+  logic       operand_three;
+  logic       operand_two;
   logic       g_select;
+  logic       result_capture;
   logic [3:0] slice_index;
   logic [1:0] slice_offset;
   logic       half_capture;
@@ -61,7 +62,7 @@ module polar_decoder
   logic       load_two;
   logic       load_one;
   logic       leaf;
-  logic [7:0] pair_first;
+  logic [6:0] pair;
   logic       active_region;
 
   polar_sequencer u_sequencer (
@@ -79,12 +80,13 @@ module polar_decoder
     .capture        (capture),
     .capture_ram1   (capture_ram1),
     .root_last_read (root_last_read),
-    .stage_four     (stage_four),
-    .stage_three    (stage_three),
-    .stage_two      (stage_two),
+    .operand_four   (operand_four),
+    .operand_three  (operand_three),
+    .operand_two    (operand_two),
     .g_select       (g_select),
     .slice_index    (slice_index),
     .slice_offset   (slice_offset),
+    .result_capture (result_capture),
     .half_capture   (half_capture),
     .write_enable   (write_enable),
     .write_ram1     (write_ram1),
@@ -94,7 +96,7 @@ module polar_decoder
     .load_two       (load_two),
     .load_one       (load_one),
     .leaf           (leaf),
-    .pair_first     (pair_first)
+    .pair           (pair)
   );
 
   // REGION QUEUE
@@ -154,10 +156,11 @@ module polar_decoder
   logic [5:0]   ram1_address;
   logic [255:0] ram1_read_data;
   logic [127:0] pe_results;
+  logic [127:0] result_llrs;
   logic [127:0] half_word;
   logic [255:0] child_word;
 
-  assign child_word = {pe_results, half_word};
+  assign child_word = {result_llrs, half_word};
 
   // the decoder always wins llr_ram0; rate recovery gets every cycle the schedule leaves free
   assign decoder_ram0_read = read_enable && !read_ram1;
@@ -195,6 +198,7 @@ module polar_decoder
 
   // CLOCK GATES
   logic read_clk;
+  logic result_clk;
   logic half_clk;
   logic four_clk;
   logic three_clk;
@@ -203,6 +207,7 @@ module polar_decoder
   logic sums_clk;
 
   clock_gate u_read_gate  (.clk(clk), .enable(capture),        .scan_enable(scan_enable), .gated_clk(read_clk));
+  clock_gate u_result_gate (.clk(clk), .enable(result_capture), .scan_enable(scan_enable), .gated_clk(result_clk));
   clock_gate u_half_gate  (.clk(clk), .enable(half_capture),   .scan_enable(scan_enable), .gated_clk(half_clk));
   clock_gate u_four_gate  (.clk(clk), .enable(load_four),      .scan_enable(scan_enable), .gated_clk(four_clk));
   clock_gate u_three_gate (.clk(clk), .enable(load_three),     .scan_enable(scan_enable), .gated_clk(three_clk));
@@ -222,8 +227,12 @@ module polar_decoder
     read_word <= capture_ram1 ? ram1_read_data : ram0_read_data;
   end
 
+  always_ff @(posedge result_clk) begin
+    result_llrs <= pe_results;
+  end
+
   always_ff @(posedge half_clk) begin
-    half_word <= pe_results;
+    half_word <= result_llrs;
   end
 
   always_ff @(posedge four_clk) begin
@@ -251,7 +260,7 @@ module polar_decoder
   polar_partial_sums u_partial_sums (
     .clk         (sums_clk),
     .clear       (start),
-    .pair        (pair_first[7:1]),
+    .pair        (pair),
     .bit_first   (bit_first),
     .bit_second  (bit_second),
     .slice_index (slice_index),
@@ -268,15 +277,15 @@ module polar_decoder
     always_comb begin
       a = read_word[8 * p +: 8];
       b = read_word[128 + 8 * p +: 8];
-      if (p < 8 && stage_four) begin
+      if (p < 8 && operand_four) begin
         a = stage_four_llrs[8 * (p % 8) +: 8];
         b = stage_four_llrs[64 + 8 * (p % 8) +: 8];
       end
-      if (p < 4 && stage_three) begin
+      if (p < 4 && operand_three) begin
         a = stage_three_llrs[8 * (p % 4) +: 8];
         b = stage_three_llrs[32 + 8 * (p % 4) +: 8];
       end
-      if (p < 2 && stage_two) begin
+      if (p < 2 && operand_two) begin
         a = stage_two_llrs[8 * (p % 2) +: 8];
         b = stage_two_llrs[16 + 8 * (p % 2) +: 8];
       end
@@ -297,8 +306,8 @@ module polar_decoder
   logic         frozen_second;
 
   assign frozen_mask = size ? FROZEN_80 : FROZEN_40;
-  assign frozen_first = frozen_mask[pair_first];
-  assign frozen_second = frozen_mask[{pair_first[7:1], 1'b1}];
+  assign frozen_first = frozen_mask[{pair, 1'b0}];
+  assign frozen_second = frozen_mask[{pair, 1'b1}];
 
   polar_leaf u_leaf (
     .a             (stage_one_llrs[7:0]),
@@ -310,17 +319,35 @@ module polar_decoder
   );
 
   // LEAF COMMIT
-  // The bits are taken into the CRC, header and quality registers one cycle after the leaf, so that
-  // none of that logic loads the leaf loop.
+  // The f and g values of the pair are registered with the decisions, and the CRC, header and quality
+  // registers take them in the next cycle, so that none of that logic loads the leaf loop.
+  logic [7:0] pair_f;
+  logic [7:0] pair_g;
   logic       leaf_valid;
-  logic [7:0] leaf_a;
-  logic [7:0] leaf_b;
+  logic [7:0] leaf_f;
+  logic [7:0] leaf_g;
   logic       leaf_bit_first;
   logic       leaf_bit_second;
   logic       leaf_frozen_first;
   logic       leaf_frozen_second;
   logic       info_first;
   logic       info_second;
+
+  polar_pe u_pair_f (
+    .a           (stage_one_llrs[7:0]),
+    .b           (stage_one_llrs[15:8]),
+    .g_select    (1'b0),
+    .partial_sum (1'b0),
+    .result      (pair_f)
+  );
+
+  polar_pe u_pair_g (
+    .a           (stage_one_llrs[7:0]),
+    .b           (stage_one_llrs[15:8]),
+    .g_select    (1'b1),
+    .partial_sum (bit_first),
+    .result      (pair_g)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,8 +359,8 @@ module polar_decoder
 
   always_ff @(posedge clk) begin
     if (leaf) begin
-      leaf_a <= stage_one_llrs[7:0];
-      leaf_b <= stage_one_llrs[15:8];
+      leaf_f <= pair_f;
+      leaf_g <= pair_g;
       leaf_bit_first <= bit_first;
       leaf_bit_second <= bit_second;
       leaf_frozen_first <= frozen_first;
@@ -373,30 +400,12 @@ module polar_decoder
   );
 
   // QUALITY
-  logic [7:0] leaf_f;
-  logic [7:0] leaf_g;
   logic [6:0] magnitude_first;
   logic [6:0] magnitude_second;
   logic [6:0] minimum_magnitude;
   logic [6:0] minimum_next;
   logic [1:0] disagreements;
   logic [2:0] disagreements_sum;
-
-  polar_pe u_quality_f (
-    .a           (leaf_a),
-    .b           (leaf_b),
-    .g_select    (1'b0),
-    .partial_sum (1'b0),
-    .result      (leaf_f)
-  );
-
-  polar_pe u_quality_g (
-    .a           (leaf_a),
-    .b           (leaf_b),
-    .g_select    (1'b1),
-    .partial_sum (leaf_bit_first),
-    .result      (leaf_g)
-  );
 
   assign magnitude_first = leaf_f[7] ? 7'(-leaf_f) : leaf_f[6:0];
   assign magnitude_second = leaf_g[7] ? 7'(-leaf_g) : leaf_g[6:0];

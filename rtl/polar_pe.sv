@@ -7,35 +7,59 @@ module polar_pe (
   output logic [7:0] result
 );
 
-  // F FUNCTION
-  logic [7:0] magnitude_a;
-  logic [7:0] magnitude_b;
-  logic [7:0] minimum;
-  logic [7:0] f_magnitude;
-  logic [7:0] f_value;
+  // SUM AND DIFFERENCE
+  // Both g candidates are formed at once, so the partial sum only picks one at the end. The f
+  // comparison is read from the same two signs, which keeps f to one adder as well.
+  logic [8:0] sum;
+  logic [8:0] difference;
 
-  assign magnitude_a = a[7] ? 8'(-a) : a;
-  assign magnitude_b = b[7] ? 8'(-b) : b;
-  assign minimum = (magnitude_a < magnitude_b) ? magnitude_a : magnitude_b;
-  assign f_magnitude = minimum[7] ? 8'd127 : minimum;
-  assign f_value = (a[7] ^ b[7]) ? 8'(-f_magnitude) : f_magnitude;
+  assign sum = {b[7], b} + {a[7], a};
+  assign difference = {b[7], b} - {a[7], a};
+
+  function automatic logic [7:0] clamp(input logic [8:0] value);
+    if (!value[8] && value[7]) begin
+      return 8'h7F;
+    end else if (value[8] && (!value[7] || value[6:0] == 7'd0)) begin
+      return 8'h81;
+    end else begin
+      return value[7:0];
+    end
+  endfunction
+
+  function automatic logic [7:0] negate(input logic [7:0] value);
+    return (value == 8'h80) ? 8'h7F : 8'(-value);
+  endfunction
 
   // G FUNCTION
-  logic [8:0] sum;
-  logic [7:0] g_value;
+  logic [7:0] g_plus;
+  logic [7:0] g_minus;
 
-  assign sum = partial_sum ? ({b[7], b} - {a[7], a}) : ({b[7], b} + {a[7], a});
+  assign g_plus = clamp(sum);
+  assign g_minus = clamp(difference);
+
+  // F FUNCTION
+  // |a| < |b| follows from b - a when the signs agree and from b + a when they differ. Ties may
+  // go either way because both give the same magnitude.
+  logic       a_smaller;
+  logic [7:0] f_value;
 
   always_comb begin
-    if (!sum[8] && sum[7]) begin
-      g_value = 8'sd127;
-    end else if (sum[8] && (sum[7:0] <= 8'h80)) begin
-      g_value = 8'h81;
+    case ({a[7], b[7]})
+      2'b00: a_smaller = !difference[8];
+      2'b11: a_smaller = difference[8];
+      2'b01: a_smaller = sum[8];
+      default: a_smaller = !sum[8];
+    endcase
+  end
+
+  always_comb begin
+    if (a_smaller) begin
+      f_value = b[7] ? negate(a) : a;
     end else begin
-      g_value = sum[7:0];
+      f_value = a[7] ? negate(b) : b;
     end
   end
 
-  assign result = g_select ? g_value : f_value;
+  assign result = g_select ? (partial_sum ? g_minus : g_plus) : f_value;
 
 endmodule

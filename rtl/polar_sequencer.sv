@@ -18,13 +18,14 @@ module polar_sequencer
   output logic       capture_ram1,
   output logic       root_last_read,
   // processing elements
-  output logic       stage_four,
-  output logic       stage_three,
-  output logic       stage_two,
+  output logic       operand_four,
+  output logic       operand_three,
+  output logic       operand_two,
   output logic       g_select,
   output logic [3:0] slice_index,
   output logic [1:0] slice_offset,
   // results
+  output logic       result_capture,
   output logic       half_capture,
   output logic       write_enable,
   output logic       write_ram1,
@@ -34,59 +35,41 @@ module polar_sequencer
   output logic       load_two,
   output logic       load_one,
   output logic       leaf,
-  output logic [7:0] pair_first
+  output logic [6:0] pair
 );
 
   // STEP REGISTERS
-  logic [2:0] node_stage;            // stage of the node whose LLRs this step makes
-  logic [6:0] node_pair;             // first leaf of that node / 2
+  // The schedule entry is decoded as it is loaded, so the PE controls leave flops directly.
+  logic [8:2] stage;                 // one-hot stage of the step
+  logic [3:0] parent_slice;          // first leaf of the parent / 16
+  logic [1:0] parent_offset;         // (first leaf of the parent / 4) mod 4
+  logic       last_step;
   logic [7:0] index;
   logic [3:0] cycle;
 
-  // STEP DECODE
-  logic [3:0] step_stage;
-  logic [7:0] first;
-  logic [7:0] parent;
-  logic [3:0] reads;
-  logic [3:0] length;
-  logic       last_cycle;
-  logic       last_step;
   logic [7:0] next_index;
-  logic [9:0] next_entry;
-  logic [9:0] start_entry;
-  logic       memory_step;
+  logic [9:0] load_entry;
+  logic       load_size;
+  logic [7:0] load_index;
+  logic       advance;
+  logic       last_cycle;
 
-  assign step_stage = {1'b0, node_stage} + 4'd1;
-  assign first = {node_pair, 1'b0};
-  assign parent = first & ~(8'd1 << node_stage);
-  assign g_select = first[node_stage];
-  assign memory_step = running && (step_stage >= 4'd5);
-
-  always_comb begin
-    case (step_stage)
-      4'd8: reads = 4'd8;
-      4'd7: reads = 4'd4;
-      4'd6: reads = 4'd2;
-      default: reads = 4'd1;
-    endcase
-  end
-
-  always_comb begin
-    if (step_stage >= 4'd5) begin
-      length = reads + 4'd2;
-    end else if (step_stage == 4'd2) begin
-      length = 4'd2;
-    end else begin
-      length = 4'd1;
-    end
-  end
-
-  assign last_cycle = (cycle == length - 4'd1);
-  assign last_step = (index == (size ? 8'(STEPS_80 - 1) : 8'(STEPS_40 - 1)));
   assign next_index = index + 8'd1;
-  assign next_entry = schedule_entry(size, next_index);
-  assign start_entry = schedule_entry(start_size, 8'd0);
+  assign load_size = start ? start_size : size;
+  assign load_index = start ? 8'd0 : next_index;
+  assign load_entry = schedule_entry(load_size, load_index);
+  assign advance = running && last_cycle && !last_step;
   assign done = running && last_cycle && last_step;
+
+  // decode of {node stage t, first leaf / 2}: the step runs at stage t + 1 on the parent, and is a
+  // g step when the node is the right child
+  logic [2:0] load_node_stage;
+  logic [7:0] load_first;
+  logic [7:0] load_parent;
+
+  assign load_node_stage = load_entry[9:7];
+  assign load_first = {load_entry[6:0], 1'b0};
+  assign load_parent = load_first & ~(8'd1 << load_node_stage);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,97 +84,151 @@ module polar_sequencer
   always_ff @(posedge clk) begin
     if (start) begin
       size <= start_size;
-      index <= '0;
-      cycle <= '0;
-      {node_stage, node_pair} <= start_entry;
-    end else if (running) begin
-      if (last_cycle) begin
-        cycle <= '0;
-        if (!last_step) begin
-          index <= next_index;
-          {node_stage, node_pair} <= next_entry;
-        end
-      end else begin
-        cycle <= cycle + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start || advance) begin
+      index <= load_index;
+      last_step <= (load_index == (load_size ? 8'(STEPS_80 - 1) : 8'(STEPS_40 - 1)));
+      for (int s = 2; s <= 8; s++) begin
+        stage[s] <= (load_node_stage == 3'(s - 1));
       end
+      g_select <= load_first[load_node_stage];
+      parent_slice <= load_parent[7:4];
+      parent_offset <= load_parent[3:2];
+      pair <= load_entry[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start || last_cycle) begin
+      cycle <= '0;
+    end else if (running) begin
+      cycle <= cycle + 4'd1;
     end
   end
 
   // MEMORY STEPS
-  // A step of R reads issues one read a cycle from cycle 0. Each read word is registered in the next
-  // cycle and meets the PEs in the one after, so the PE side runs two cycles behind the reads.
+  // A step of R reads issues one read a cycle from cycle 0. Each word is registered in the next cycle,
+  // meets the PEs in the one after, and the PE results are registered once more before the write,
+  // so reads, PEs and writes run 0, 2 and 4 cycles behind the start. Stage 5 results go to the
+  // stage-4 registers straight from the PEs.
+  logic       memory_step;
+  logic [3:0] reads;
+  logic [3:0] length;
   logic [2:0] read_number;
   logic [2:0] pe_number;
+  logic [2:0] result_number;
   logic [2:0] read_word;
   logic [2:0] pe_word;
   logic       pe_cycle;
+  logic       result_cycle;
 
+  assign memory_step = running && (stage[8] || stage[7] || stage[6] || stage[5]);
+
+  always_comb begin
+    reads = 4'd1;
+    length = 4'd1;
+    if (stage[8]) begin
+      reads = 4'd8;
+      length = 4'd11;
+    end
+    if (stage[7]) begin
+      reads = 4'd4;
+      length = 4'd7;
+    end
+    if (stage[6]) begin
+      reads = 4'd2;
+      length = 4'd5;
+    end
+    if (stage[5]) begin
+      length = 4'd3;
+    end
+    if (stage[2]) begin
+      length = 4'd2;
+    end
+  end
+
+  assign last_cycle = (cycle == length - 4'd1);
   assign read_number = cycle[2:0];
   assign pe_number = 3'(cycle - 4'd2);
-  assign pe_cycle = memory_step && (cycle >= 4'd2);
+  assign result_number = 3'(cycle - 4'd3);
+  assign pe_cycle = memory_step && (cycle >= 4'd2) && (cycle < reads + 4'd2);
+  assign result_cycle = memory_step && !stage[5] && (cycle >= 4'd3);
 
   // words are taken as 0, R/2, 1, R/2 + 1, ... so that two results fill one child word
-  function automatic logic [2:0] word_of(input logic [3:0] stage, input logic [2:0] number);
-    case (stage)
-      4'd8: return {number[0], number[2:1]};
-      4'd7: return {1'b0, number[0], number[1]};
-      4'd6: return {2'b00, number[0]};
-      default: return 3'd0;
-    endcase
+  function automatic logic [2:0] word_of(input logic [8:5] step, input logic [2:0] number);
+    if (step[8]) begin
+      return {number[0], number[2:1]};
+    end else if (step[7]) begin
+      return {1'b0, number[0], number[1]};
+    end else if (step[6]) begin
+      return {2'b00, number[0]};
+    end else begin
+      return 3'd0;
+    end
   endfunction
 
-  assign read_word = word_of(step_stage, read_number);
-  assign pe_word = word_of(step_stage, pe_number);
+  assign read_word = word_of(stage[8:5], read_number);
+  assign pe_word = word_of(stage[8:5], pe_number);
 
   assign read_enable = memory_step && (cycle < reads);
-  assign read_ram1 = (step_stage == 4'd7) || (step_stage == 4'd5);
+  assign read_ram1 = stage[7] || stage[5];
   assign capture = memory_step && (cycle >= 4'd1) && (cycle <= reads);
   assign capture_ram1 = read_ram1;
-  assign root_last_read = read_enable && (step_stage == 4'd8) && g_select && (read_number == 3'd7);
+  assign root_last_read = read_enable && stage[8] && g_select && (read_number == 3'd7);
 
   // llr_ram0: channel regions at words 0-15, stage-6 nodes at 16-17; llr_ram1: stage-7 nodes at 0-3,
   // stage-5 nodes at 4
   always_comb begin
-    case (step_stage)
-      4'd8: read_address = {2'b00, region, read_word};
-      4'd7: read_address = {3'b000, read_word};
-      4'd6: read_address = 6'd16 + {3'b000, read_word};
-      default: read_address = 6'd4;
-    endcase
+    if (stage[8]) begin
+      read_address = {2'b00, region, read_word};
+    end else if (stage[7]) begin
+      read_address = {3'b000, read_word};
+    end else if (stage[6]) begin
+      read_address = 6'd16 + {3'b000, read_word};
+    end else begin
+      read_address = 6'd4;
+    end
   end
 
-  assign half_capture = pe_cycle && (step_stage >= 4'd6) && !pe_number[0];
-  assign write_enable = pe_cycle && (step_stage >= 4'd6) && pe_number[0];
-  assign write_ram1 = (step_stage != 4'd7);
+  assign result_capture = pe_cycle && !stage[5];
+  assign half_capture = result_cycle && !result_number[0];
+  assign write_enable = result_cycle && result_number[0];
+  assign write_ram1 = !stage[7];
 
   always_comb begin
-    case (step_stage)
-      4'd8: write_address = {4'b0000, pe_number[2:1]};
-      4'd7: write_address = 6'd16 + {5'b00000, pe_number[1]};
-      default: write_address = 6'd4;
-    endcase
+    if (stage[8]) begin
+      write_address = {4'b0000, result_number[2:1]};
+    end else if (stage[7]) begin
+      write_address = 6'd16 + {5'b00000, result_number[1]};
+    end else begin
+      write_address = 6'd4;
+    end
   end
 
   // REGISTER STEPS
-  assign stage_four = running && (step_stage == 4'd4);
-  assign stage_three = running && (step_stage == 4'd3);
-  assign stage_two = running && (step_stage == 4'd2) && (cycle == 4'd0);
+  // The operand selects come straight from the stage flops, because they fan out to every PE input
+  // multiplexer and sit ahead of the PE adders.
+  assign operand_four = stage[4];
+  assign operand_three = stage[3];
+  assign operand_two = stage[2];
 
-  assign load_four = pe_cycle && (step_stage == 4'd5);
-  assign load_three = stage_four;
-  assign load_two = stage_three;
-  assign load_one = stage_two;
-  assign leaf = running && (step_stage == 4'd2) && (cycle == 4'd1);
-  assign pair_first = first;
+  assign load_four = pe_cycle && stage[5];
+  assign load_three = running && stage[4];
+  assign load_two = running && stage[3];
+  assign load_one = running && stage[2] && (cycle == 4'd0);
+  assign leaf = running && stage[2] && (cycle == 4'd1);
 
   // PARTIAL-SUM SLICE
   always_comb begin
     if (memory_step) begin
-      slice_index = parent[7:4] | {1'b0, pe_word};
+      slice_index = parent_slice | {1'b0, pe_word};
       slice_offset = 2'd0;
     end else begin
-      slice_index = parent[7:4];
-      slice_offset = parent[3:2];
+      slice_index = parent_slice;
+      slice_offset = parent_offset;
     end
   end
 

@@ -6,8 +6,8 @@ package polar_tables_pkg;
   localparam logic [255:0] FROZEN_80 = 256'hfffffffffffffff3000000170117177f0000011701173fff017f7fff7fffffff;
 
   // SCHEDULE LENGTHS
-  localparam int STEPS_40 = 93;  // 199 cycles
-  localparam int STEPS_80 = 136;  // 276 cycles
+  localparam int STEPS_40 = 93;  // 210 cycles
+  localparam int STEPS_80 = 136;  // 289 cycles
 
   // SCHEDULE
   // Entry k is the k-th node below the root that is not all frozen, in decoding order,

@@ -39,7 +39,8 @@ SUBBLOCK_PATTERN = (
 CRC_POLY = 0x1021
 
 # decoder timing in cycles
-MEMORY_STEP_OVERHEAD = 2        # read register and PE cycle behind the last read
+WRITE_STEP_OVERHEAD = 3         # read register, PE and result register behind the last read
+REGISTER_STEP_OVERHEAD = 2      # stage 5: read register and PE
 LATENCY_OVERHEAD = 4            # start, CRC commit, result, format register
 
 
@@ -157,8 +158,10 @@ def node_order(header_bits):
 
 def step_cycles(stage):
     """Cycles of the step at this stage; a stage-2 step includes its leaf cycle."""
-    if stage >= 5:
-        return (1 << (stage - 5)) + MEMORY_STEP_OVERHEAD
+    if stage >= 6:
+        return (1 << (stage - 5)) + WRITE_STEP_OVERHEAD
+    if stage == 5:
+        return 1 + REGISTER_STEP_OVERHEAD
     if stage == 2:
         return 2
     return 1
