@@ -7,4 +7,13 @@ package tarland_pkg;
   localparam int LAGS = 129;
   localparam int PES = 16;        // decoder processing elements
 
+  // REGISTER RESET VALUES
+  localparam logic [31:0] IDENTITY = 32'h5453_594E;   // "TSYN"
+  localparam logic [31:0] STREAM_ENABLE_RESET = 32'hFFFF_FFFF;
+  localparam logic [7:0] THRESHOLD_HIGH_RESET = 8'd160;   // 0.625
+  localparam logic [7:0] THRESHOLD_LOW_RESET = 8'd96;     // 0.375
+  localparam logic [7:0] PLATEAU_LENGTH_RESET = 8'd32;
+  localparam logic [15:0] HOLDOFF_RESET = 16'd512;
+  localparam logic [4:0] LLR_SHIFT_RESET = 5'd14;
+
 endpackage
