@@ -60,7 +60,7 @@ module autocorr_product (
   end
 
   // STAGE 2
-  logic signed [23:0] product [4];
+  logic signed [23:0] whole [4];
   logic signed [24:0] real_sum;
   logic signed [24:0] imag_sum;
   logic signed [24:0] real_rounded;
@@ -68,11 +68,11 @@ module autocorr_product (
 
   always_comb begin
     for (int k = 0; k < 4; k++)
-      product[k] = (24'(upper[k]) <<< 6) + 24'(lower[k]);
+      whole[k] = (24'(upper[k]) <<< 6) + 24'(lower[k]);
   end
 
-  assign real_sum = 25'(product[0]) + 25'(product[1]);
-  assign imag_sum = energy_held ? 25'(product[2]) + 25'(product[3]) : 25'(product[2]) - 25'(product[3]);
+  assign real_sum = 25'(whole[0]) + 25'(whole[1]);
+  assign imag_sum = energy_held ? 25'(whole[2]) + 25'(whole[3]) : 25'(whole[2]) - 25'(whole[3]);
   assign real_rounded = (real_sum + 25'sd16) >>> 5;
   assign imag_rounded = (imag_sum + 25'sd16) >>> 5;
   assign real_part = real_rounded[19:0];

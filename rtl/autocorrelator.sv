@@ -54,11 +54,10 @@ module autocorrelator (
   end
 
   // WORKING SETTINGS
-  // All settings are copied at the launch phase. The detector values then wait two more
-  // frames, so a sample meets its thresholds with the same copy that admitted it.
-  logic [31:0] launch_enable;
+  // The launch decision reads stream_enable as it stands, and the detector settings of that
+  // cycle are copied at the end of every launch phase. The copy waits one more frame in a
+  // second register, so a sample meets the thresholds that stood when it was launched.
   logic [39:0] launch_detect;
-  logic [39:0] waiting_detect;
   logic [39:0] detect_settings;
   logic [7:0]  detect_high;
   logic [7:0]  detect_low;
@@ -67,16 +66,12 @@ module autocorrelator (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      launch_enable <= stream_enable;
       launch_detect <= {threshold_high, threshold_low, plateau_length, holdoff};
-      waiting_detect <= {threshold_high, threshold_low, plateau_length, holdoff};
       detect_settings <= {threshold_high, threshold_low, plateau_length, holdoff};
     end
     else if (phase == LAUNCH_PHASE) begin
-      launch_enable <= stream_enable;
       launch_detect <= {threshold_high, threshold_low, plateau_length, holdoff};
-      waiting_detect <= launch_detect;
-      detect_settings <= waiting_detect;
+      detect_settings <= launch_detect;
     end
   end
 
@@ -90,7 +85,7 @@ module autocorrelator (
   logic       last_launch;
   logic [4:0] last_stream;
 
-  assign head_enabled = launch_enable[fifo_tag];
+  assign head_enabled = stream_enable[fifo_tag];
   assign launch = fifo_valid && head_enabled && phase == LAUNCH_PHASE
                   && !(last_launch && fifo_tag == last_stream);
   assign fifo_take = fifo_valid && (!head_enabled || launch);
@@ -234,7 +229,7 @@ module autocorrelator (
   logic        sum_armed;
   logic [15:0] sum_holdoff;
   logic [4:0]  state_stream;
-  logic        state_carry;
+  logic [5:0]  state_pointer;
   logic [71:0] started_ram0;
   logic [90:0] started_ram1;
 
@@ -248,15 +243,16 @@ module autocorrelator (
     {sum_r, sum_p_q, sum_p_i} <= started_ram0;
     {sum_holdoff, sum_armed, sum_run, count_high, sum_saved} <= started_ram1;
     state_stream <= take_stream;
-    state_carry <= take_pointer == 6'd63;
-    live_stream <= take_stream;
+    state_pointer <= take_pointer;
     live_sample <= take_sample;
-    live_count <= {(take_started ? ram1_read_data[65:48] : 18'd0), take_pointer};
     live_oldest <= oldest;
   end
 
+  assign live_stream = state_stream;
+  assign live_count = {count_high, state_pointer};
+
   // MEMORY PORTS
-  logic [119:0] sums_ram0_word;
+  logic [71:0]  sums_ram0_word;
   logic [90:0]  sums_ram1_word;
 
   always_comb begin
@@ -292,14 +288,14 @@ module autocorrelator (
       ram1_write = 1'b1;
       ram0_address = SUMS_BASE + {3'b000, state_stream};
       ram1_address = SUMS_BASE + {3'b000, state_stream};
-      ram0_write_data = {56'd0, sums_ram0_word[71:0]};
+      ram0_write_data = {56'd0, sums_ram0_word};
       ram1_write_data = {37'd0, sums_ram1_word};
     end
   end
 
   // PRODUCTS
-  // One product unit serves three pairs: r(n) with r(n-32) at stage 2, r(n-32) with r(n-64)
-  // at stage 3, and the energies of r(n) and r(n-32) at stage 4.
+  // One product unit serves three pairs: the energies of r(n) and r(n-32) at stage 2,
+  // r(n) with r(n-32) at stage 3, and r(n-32) with r(n-64) at stage 4.
   logic               product_clk;
   logic signed [19:0] product_real;
   logic signed [19:0] product_imag;
@@ -313,88 +309,85 @@ module autocorrelator (
 
   autocorr_product product (
     .clk       (product_clk),
-    .energy    (stage[4]),
-    .x         (stage[3] ? recent : take_sample),
-    .y         (stage[3] ? oldest : recent),
+    .energy    (stage[2]),
+    .x         (stage[4] ? recent : take_sample),
+    .y         (stage[4] ? oldest : recent),
     .real_part (product_real),
     .imag_part (product_imag)
   );
 
-  logic               new_clk;
-  logic               update_clk;
+  logic               energy_clk;
+  logic signed [19:0] energy_new;
+  logic signed [19:0] energy_old;
   logic signed [19:0] new_i;
   logic signed [19:0] new_q;
   logic signed [19:0] old_i;
   logic signed [19:0] old_q;
-  logic signed [19:0] energy_new;
-  logic signed [19:0] energy_old;
 
-  clock_gate new_gate (.clk(clk), .enable(stage[3]), .scan_enable(scan_enable), .gated_clk(new_clk));
+  clock_gate energy_gate (.clk(clk), .enable(stage[3]), .scan_enable(scan_enable), .gated_clk(energy_clk));
 
-  always_ff @(posedge new_clk) begin
+  always_ff @(posedge energy_clk) begin
+    energy_new <= product_real;
+    energy_old <= product_imag;
+  end
+
+  always_ff @(posedge sums_clk) begin
     new_i <= product_real;
     new_q <= product_imag;
   end
 
-  always_ff @(posedge sums_clk) begin
-    old_i <= product_real;
-    old_q <= product_imag;
-  end
+  // POWER SUM
+  // R is clamped at zero as well as at full scale, because after a full-scale clamp the
+  // window sum would otherwise end one below zero.
+  logic               update_clk;
+  logic signed [25:0] r_total;
+  logic [23:0]        r;
 
-  // CORRELATION SUM
-  logic signed [25:0] p_i_total;
-  logic signed [25:0] p_q_total;
-  logic signed [23:0] p_i;
-  logic signed [23:0] p_q;
-
-  assign p_i_total = 26'($signed(sum_p_i)) + 26'(new_i) - 26'(old_i);
-  assign p_q_total = 26'($signed(sum_p_q)) + 26'(new_q) - 26'(old_q);
+  assign r_total = 26'($signed(sum_r)) + 26'(energy_new) - 26'(energy_old);
 
   clock_gate update_gate (.clk(clk), .enable(stage[5]), .scan_enable(scan_enable), .gated_clk(update_clk));
 
   always_ff @(posedge update_clk) begin
-    energy_new <= product_real;
-    energy_old <= product_imag;
-    p_i <= (p_i_total > SUM_MAX) ? 24'h7fffff : (p_i_total < SUM_MIN) ? 24'h800000 : p_i_total[23:0];
-    p_q <= (p_q_total > SUM_MAX) ? 24'h7fffff : (p_q_total < SUM_MIN) ? 24'h800000 : p_q_total[23:0];
+    old_i <= product_real;
+    old_q <= product_imag;
+    r <= (r_total > SUM_MAX) ? 24'h7fffff : (r_total < 26'sd0) ? 24'd0 : r_total[23:0];
   end
 
-  // POWER SUM AND METRIC
-  // R is clamped at zero as well as at full scale, because after a full-scale clamp the
-  // window sum would otherwise end one below zero.
-  logic               power_clk;
-  logic signed [25:0] r_total;
-  logic [23:0]        r;
+  // CORRELATION SUM AND THRESHOLDS
+  // One multiplier forms the high threshold at stage 6 and the low one at stage 7.
+  logic               correlation_clk;
+  logic               metric_clk;
+  logic signed [25:0] p_i_total;
+  logic signed [25:0] p_q_total;
+  logic signed [23:0] p_i;
+  logic signed [23:0] p_q;
+  logic [31:0]        level_product;
+  logic [23:0]        high_level;
+  logic [23:0]        low_level;
   logic [24:0]        metric;
   logic [23:0]        p_i_magnitude;
   logic [23:0]        p_q_magnitude;
 
-  assign r_total = 26'($signed(sum_r)) + 26'(energy_new) - 26'(energy_old);
+  assign p_i_total = 26'($signed(sum_p_i)) + 26'(new_i) - 26'(old_i);
+  assign p_q_total = 26'($signed(sum_p_q)) + 26'(new_q) - 26'(old_q);
+  assign level_product = 32'(stage[6] ? detect_high : detect_low) * 32'(r) + 32'd128;
+
+  clock_gate correlation_gate (.clk(clk), .enable(stage[6]), .scan_enable(scan_enable), .gated_clk(correlation_clk));
+
+  always_ff @(posedge correlation_clk) begin
+    p_i <= (p_i_total > SUM_MAX) ? 24'h7fffff : (p_i_total < SUM_MIN) ? 24'h800000 : p_i_total[23:0];
+    p_q <= (p_q_total > SUM_MAX) ? 24'h7fffff : (p_q_total < SUM_MIN) ? 24'h800000 : p_q_total[23:0];
+    high_level <= level_product[31:8];
+  end
+
   assign p_i_magnitude = p_i[23] ? 24'(-p_i) : p_i;
   assign p_q_magnitude = p_q[23] ? 24'(-p_q) : p_q;
 
-  clock_gate power_gate (.clk(clk), .enable(stage[6]), .scan_enable(scan_enable), .gated_clk(power_clk));
+  clock_gate metric_gate (.clk(clk), .enable(stage[7]), .scan_enable(scan_enable), .gated_clk(metric_clk));
 
-  always_ff @(posedge power_clk) begin
-    r <= (r_total > SUM_MAX) ? 24'h7fffff : (r_total < 26'sd0) ? 24'd0 : r_total[23:0];
+  always_ff @(posedge metric_clk) begin
     metric <= {1'b0, p_i_magnitude} + {1'b0, p_q_magnitude};
-  end
-
-  // THRESHOLDS
-  logic        threshold_clk;
-  logic [31:0] high_product;
-  logic [31:0] low_product;
-  logic [23:0] high_level;
-  logic [23:0] low_level;
-
-  assign high_product = 32'(detect_high) * 32'(r) + 32'd128;
-  assign low_product = 32'(detect_low) * 32'(r) + 32'd128;
-
-  clock_gate threshold_gate (.clk(clk), .enable(stage[7]), .scan_enable(scan_enable), .gated_clk(threshold_clk));
-
-  always_ff @(posedge threshold_clk) begin
-    high_level <= high_product[31:8];
-    low_level <= low_product[31:8];
+    low_level <= level_product[31:8];
   end
 
   // DETECTOR
@@ -439,13 +432,15 @@ module autocorrelator (
     new_armed <= next_armed;
     new_run <= next_run;
     new_saved <= next_saved;
-    new_count_high <= count_high + 18'(state_carry);
-    flag_stream <= state_stream;
-    flag_count <= live_count;
-    {flag_p_q, flag_p_i} <= sum_saved;
+    new_count_high <= count_high + 18'(state_pointer == 6'd63);
   end
 
-  assign sums_ram0_word = {48'd0, r, p_q, p_i};
+  // The flag fields are the sample's own stage registers, which hold until stage 9.
+  assign flag_stream = state_stream;
+  assign flag_count = live_count;
+  assign {flag_p_q, flag_p_i} = sum_saved;
+
+  assign sums_ram0_word = {r, p_q, p_i};
   assign sums_ram1_word = {new_holdoff_count, new_armed, new_run, new_count_high, new_saved};
 
   // PARTNER HOLD-OFF

@@ -160,11 +160,11 @@ def schedule(samples, settings_changes, end_cycle, reset_settings=Settings()):
     samples maps a cycle to (tag, data) driven in that cycle, from cycle -1 on.
     settings_changes maps a cycle to the Settings on the ports from that cycle on.
     Cycle 0 is the first cycle out of reset, and the frame phase is the cycle modulo 5.
-    Returns the launched samples as (cycle, stream, data, settings) and the cycles in
-    which event_sample_dropped is high.
+    A launched sample takes the settings that stand in its launch cycle. Returns the
+    launched samples as (cycle, stream, data, settings) and the cycles in which
+    event_sample_dropped is high.
     """
     shadow = reset_settings
-    working = reset_settings
     input_valid = False
     input_entry = None
     fifo = []
@@ -176,7 +176,6 @@ def schedule(samples, settings_changes, end_cycle, reset_settings=Settings()):
         shadow = settings_changes.get(cycle, shadow)
         if cycle < 0:
             # logic behind the input flop is still in reset
-            working = shadow
             input_valid = cycle in samples
             input_entry = samples.get(cycle)
             continue
@@ -186,12 +185,12 @@ def schedule(samples, settings_changes, end_cycle, reset_settings=Settings()):
         launch = False
         if fifo:
             stream, data = fifo[0]
-            if not (working.stream_enable >> stream) & 1:
+            if not (shadow.stream_enable >> stream) & 1:
                 take = True
             elif phase == LAUNCH_PHASE and not (last_launch and stream == last_stream):
                 take = True
                 launch = True
-                launched.append((cycle, stream, data, working))
+                launched.append((cycle, stream, data, shadow))
 
         full = len(fifo) == FIFO_DEPTH
         if take:
@@ -206,7 +205,6 @@ def schedule(samples, settings_changes, end_cycle, reset_settings=Settings()):
             last_launch = launch
             if launch:
                 last_stream = launched[-1][1]
-            working = shadow
 
         input_valid = cycle in samples
         input_entry = samples.get(cycle)
