@@ -276,9 +276,11 @@ def write_vectors(sections, folder):
 def build():
     sources = [str(ROOT / path) for path in RTL] + [str(BENCH / name) for name in STANDINS]
     sources.append(str(BENCH / "sync_front_tb.sv"))
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "--top-module",
+    command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal", "--top-module",
                "sync_front_tb", "-Mdir", str(BUILD / "obj")] + sources
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / "build.log", "w") as log:
+        subprocess.run(command, check=True, stdout=log, stderr=subprocess.STDOUT)
 
 
 def main():
@@ -305,8 +307,10 @@ def main():
         build()
     result = subprocess.run([str(BUILD / "obj" / "Vsync_front_tb"), f"+vectors={vectors}"],
                             capture_output=True, text=True)
-    print(result.stdout.strip())
-    passed = result.stdout.strip().endswith("BENCH PASS") and not problems
+    # the simulator adds its own report lines, which start with a dash, after $finish
+    lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
+    print("\n".join(lines))
+    passed = lines[-1:] == ["BENCH PASS"] and not problems
     print("UNIT PASS" if passed else "UNIT FAIL")
     return 0 if passed else 1
 

@@ -1,5 +1,4 @@
 // Unit bench of sample intake, autocorrelator and capture against the model's vectors.
-`timescale 1ns/1ps
 module sync_front_tb;
 
   // CLOCK AND RESETS
@@ -283,7 +282,7 @@ module sync_front_tb;
           fail($sformatf("cycle %0d offer %0d/%0d/%0d, model %0d/%0d/%0d", cycle, slot_id, slot_stream,
                          slot_count, offer_expected[base + 2], offer_expected[base + 3],
                          offer_expected[base + 4]));
-        read_queue.push_back(slot_id);
+        read_queue.push_back(int'(slot_id));
         read_base.push_back(base);
         if (release_delay >= 0)
           release_cycle[slot_id] = cycle + release_delay;
