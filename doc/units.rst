@@ -255,9 +255,24 @@ for ``p`` from 0 to 15, so one word feeds the 16 PEs at the root. Rate recovery 
      - a channel region is complete and waits for decoding
    * - ``region_accept``
      - in
-     - the decoder takes the region into its queue
+     - the decoder takes the region into its queue in this cycle (high only with ``region_valid``)
    * - ``region_release``, ``release_region``
      - in
      - the decoder has read the region for the last time; it may be preset again
 
+``polar_decoder`` also takes ``scan_enable`` for its clock gates.
+
 ``format_output`` keeps the ``format_`` port. The decoder passes it one 96-bit word per header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (from decoder)
+     - meaning
+   * - ``result_valid``, ``result_word[95:0]``
+     - out
+     - a format word, held until it is taken
+   * - ``result_ready``
+     - in
+     - ``format_output`` takes the word in a cycle with both high
