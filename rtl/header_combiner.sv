@@ -9,7 +9,7 @@ module header_combiner (
   input  logic               issue_last,
   input  logic               issue_abort,
   input  logic [3:0]         issue_dmrs,
-  input  logic [63:0]        read_data,
+  input  logic [47:0]        read_data,
 
   output logic               combined_start,
   output logic               combined_abort,
@@ -26,9 +26,12 @@ module header_combiner (
   localparam logic [27:0] DMRS_PHASES = 28'b01_10_11_11_00_10_11_00_01_01_10_11_01_00;
 
   // READ STAGE
+  // The reader leaves a cycle free after every data read, so read_word holds
+  // a data subcarrier for two cycles, one for each antenna.
   logic        read_descriptor;
   logic        read_estimate;
-  logic        read_data_valid;
+  logic        read_first;
+  logic        read_second;
   logic        read_last;
   logic        read_abort;
   logic [3:0]  read_dmrs;
@@ -38,17 +41,19 @@ module header_combiner (
     if (!rst_n) begin
       read_descriptor <= 1'b0;
       read_estimate <= 1'b0;
-      read_data_valid <= 1'b0;
+      read_first <= 1'b0;
+      read_second <= 1'b0;
     end else begin
       read_descriptor <= issue_descriptor;
       read_estimate <= issue_estimate;
-      read_data_valid <= issue_data;
+      read_first <= issue_data;
+      read_second <= read_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_descriptor || issue_estimate || issue_data) begin
-      read_word <= read_data[47:0];
+      read_word <= read_data;
       read_last <= issue_last;
       read_abort <= issue_abort;
       read_dmrs <= issue_dmrs;
@@ -102,91 +107,105 @@ module header_combiner (
     return 21'(h) * 21'(y);
   endfunction
 
-  logic signed [6:0]  real_low [2];
-  logic signed [6:0]  imag_low [2];
-  logic signed [6:0]  real_high [2];
-  logic signed [6:0]  imag_high [2];
-  logic signed [20:0] product_real_low [2];
-  logic signed [20:0] product_real_high [2];
-  logic signed [20:0] product_imag_low [2];
-  logic signed [20:0] product_imag_high [2];
-  logic               product_valid;
-  logic               product_start;
+  logic               antenna;
+  logic signed [12:0] h_real_now;
+  logic signed [12:0] h_imag_now;
+  logic signed [11:0] y_real_now;
+  logic signed [11:0] y_imag_now;
+  logic signed [6:0]  real_low;
+  logic signed [6:0]  imag_low;
+  logic signed [6:0]  real_high;
+  logic signed [6:0]  imag_high;
 
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      real_low[a] = {1'b0, y_real[a][5:0]};
-      imag_low[a] = {1'b0, y_imag[a][5:0]};
-      real_high[a] = {y_real[a][11], y_real[a][11:6]};
-      imag_high[a] = {y_imag[a][11], y_imag[a][11:6]};
-    end
-  end
+  assign antenna = read_second;
+  assign h_real_now = h_real[antenna];
+  assign h_imag_now = h_imag[antenna];
+  assign y_real_now = y_real[antenna];
+  assign y_imag_now = y_imag[antenna];
+  assign real_low = {1'b0, y_real_now[5:0]};
+  assign imag_low = {1'b0, y_imag_now[5:0]};
+  assign real_high = {y_real_now[11], y_real_now[11:6]};
+  assign imag_high = {y_imag_now[11], y_imag_now[11:6]};
+
+  logic signed [20:0] product_real_low;
+  logic signed [20:0] product_real_high;
+  logic signed [20:0] product_imag_low;
+  logic signed [20:0] product_imag_high;
 
   always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      for (int a = 0; a < 2; a++) begin
-        product_real_low[a] <= multiply(h_real[a], real_low[a]) + multiply(h_imag[a], imag_low[a]);
-        product_real_high[a] <= multiply(h_real[a], real_high[a]) + multiply(h_imag[a], imag_high[a]);
-        product_imag_low[a] <= multiply(h_real[a], imag_low[a]) - multiply(h_imag[a], real_low[a]);
-        product_imag_high[a] <= multiply(h_real[a], imag_high[a]) - multiply(h_imag[a], real_high[a]);
-      end
+    if (read_first || read_second) begin
+      product_real_low <= multiply(h_real_now, real_low) + multiply(h_imag_now, imag_low);
+      product_real_high <= multiply(h_real_now, real_high) + multiply(h_imag_now, imag_high);
+      product_imag_low <= multiply(h_real_now, imag_low) - multiply(h_imag_now, real_low);
+      product_imag_high <= multiply(h_real_now, imag_high) - multiply(h_imag_now, real_high);
     end
   end
 
   // MULTIPLY, SECOND STAGE AND ANTENNA SUM
-  logic signed [25:0] sum_real;
-  logic signed [25:0] sum_imag;
+  logic               product_first;
+  logic               product_second;
+  logic signed [25:0] antenna_real;
+  logic signed [25:0] antenna_imag;
+  logic signed [25:0] first_real;
+  logic signed [25:0] first_imag;
 
-  assign sum_real = (26'(product_real_high[0]) <<< 6) + 26'(product_real_low[0])
-                  + (26'(product_real_high[1]) <<< 6) + 26'(product_real_low[1]);
-  assign sum_imag = (26'(product_imag_high[0]) <<< 6) + 26'(product_imag_low[0])
-                  + (26'(product_imag_high[1]) <<< 6) + 26'(product_imag_low[1]);
+  assign antenna_real = (26'(product_real_high) <<< 6) + 26'(product_real_low);
+  assign antenna_imag = (26'(product_imag_high) <<< 6) + 26'(product_imag_low);
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      combined_real <= sum_real;
-      combined_imag <= sum_imag;
+    if (product_first) begin
+      first_real <= antenna_real;
+      first_imag <= antenna_imag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_second) begin
+      combined_real <= first_real + antenna_real;
+      combined_imag <= first_imag + antenna_imag;
     end
   end
 
   // SIDEBAND
-  logic       product_abort;
-  logic       product_last;
-  logic [4:0] product_tag;
-  logic       product_size;
-  logic [4:0] product_shift;
+  // Descriptors and data subcarriers move through the same three stages, so
+  // events leave in the order of their reads.
+  logic       product_start;
+  logic       middle_start;
+  logic [1:0] product_flags;       // abort, last
+  logic [1:0] middle_flags;
+  logic [10:0] product_fields;     // shift, size, tag
+  logic [10:0] middle_fields;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_second <= 1'b0;
       product_start <= 1'b0;
+      middle_start <= 1'b0;
       combined_data <= 1'b0;
       combined_start <= 1'b0;
     end else begin
-      product_valid <= read_data_valid;
+      product_first <= read_first;
+      product_second <= read_second;
       product_start <= read_descriptor;
-      combined_data <= product_valid;
-      combined_start <= product_start;
+      middle_start <= product_start;
+      combined_data <= product_second;
+      combined_start <= middle_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_descriptor || read_data_valid) begin
-      product_abort <= read_abort;
-      product_last <= read_last;
-      product_tag <= read_word[4:0];
-      product_size <= read_word[5];
-      product_shift <= read_word[10:6];
+    if (read_descriptor || read_first) begin
+      product_flags <= {read_abort, read_last};
+      product_fields <= read_word[10:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (product_start || product_valid) begin
-      combined_abort <= product_abort;
-      combined_last <= product_last;
-      combined_tag <= product_tag;
-      combined_size <= product_size;
-      combined_shift <= product_shift;
+    if (product_start || product_first) begin
+      middle_flags <= product_flags;
+      middle_fields <= product_fields;
+    end
+    if (middle_start || product_second) begin
+      {combined_abort, combined_last} <= middle_flags;
+      {combined_shift, combined_size, combined_tag} <= middle_fields;
     end
   end
 

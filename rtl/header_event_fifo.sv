@@ -14,17 +14,17 @@ module header_event_fifo (
   input  logic        pop
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
 
   logic [15:0] entries [DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  count;
-  logic [3:0]  reserved;           // entries held plus reads in flight
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
+  logic [2:0]  reserved;           // entries held plus reads in flight
 
   assign head_valid = count != '0;
   assign head_entry = entries[read_pointer];
-  assign space = reserved < 4'(DEPTH);
+  assign space = reserved < 3'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (write) begin
@@ -40,13 +40,13 @@ module header_event_fifo (
       reserved <= '0;
     end else begin
       if (write) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 2'd1;
       end
       if (pop && head_valid) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 2'd1;
       end
-      count <= count + 4'(write) - 4'(pop && head_valid);
-      reserved <= reserved + 4'(reserve) - 4'(pop && head_valid);
+      count <= count + 3'(write) - 3'(pop && head_valid);
+      reserved <= reserved + 3'(reserve) - 3'(pop && head_valid);
     end
   end
 

@@ -50,7 +50,7 @@ module header_framer (
   logic       cut;
   logic       descriptor_error;
   logic       consume;
-  logic [63:0] framed_data;
+  logic [47:0] framed_data;
 
   assign marker = port_data[47:16] == MARKER;
   assign valid_descriptor = marker && port_data[15:6] == '0;
@@ -66,7 +66,7 @@ module header_framer (
       framed_data[5]    = port_data[5];
       framed_data[10:6] = port_shift;
     end else begin
-      framed_data[47:0] = port_data;
+      framed_data = port_data;
     end
   end
 
@@ -105,7 +105,7 @@ module header_framer (
 
   // HOLD STAGE
   logic        hold_valid;
-  logic [63:0] hold_data;
+  logic [47:0] hold_data;
   logic        hold_descriptor;
   logic        port_write;
   logic        hold_load;
@@ -114,7 +114,7 @@ module header_framer (
   assign port_write = port_valid && keep && !hold_valid;
   assign write_request = hold_valid || port_write;
   assign write_urgent = hold_valid && port_valid;
-  assign write_data = hold_valid ? hold_data : framed_data;
+  assign write_data = {16'b0, hold_valid ? hold_data : framed_data};
   assign hold_load = port_valid && keep && (hold_valid ? write_grant : !write_grant);
   assign consume = port_valid && (!keep || !hold_valid || write_grant);
 
@@ -180,16 +180,15 @@ module header_framer (
     end
   end
 
-  // Ready is cleared while rst_n is still low, so the first transfer after a
-  // reset reaches logic that has left reset.
+  // Ready first rises at the edge where rst_n does, so the earliest transfer
+  // completes one edge later, when the logic behind the port runs.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       port_valid <= 1'b0;
       subcarrier_ready <= 1'b0;
     end else begin
       port_valid <= port_valid_next;
-      subcarrier_ready <= rst_n
-                       && backlog_next <= 3'(MAX_BACKLOG)
+      subcarrier_ready <= backlog_next <= 3'(MAX_BACKLOG)
                        && !(port_valid_next && hold_valid_next);
     end
   end

@@ -131,7 +131,7 @@ module header_intake (
     .issue_last       (issue_last),
     .issue_abort      (issue_abort),
     .issue_dmrs       (issue_dmrs),
-    .read_data        (read_data),
+    .read_data        (read_data[47:0]),
     .combined_start   (combined_start),
     .combined_abort   (combined_abort),
     .combined_data    (combined_data),

@@ -32,6 +32,7 @@ module header_reader (
   logic [2:0] phase;               // data subcarrier index mod 7
   logic [3:0] dmrs;                // DMRS that the next data subcarrier uses
   logic       estimate_loaded;
+  logic       data_read;           // a data read in the previous cycle
 
   logic available;
   logic next_descriptor;
@@ -51,7 +52,8 @@ module header_reader (
   assign want_data = available && !next_descriptor && in_block
                   && position >= 7'(DATA_FIRST) && estimate_loaded && event_space;
 
-  assign read_request = want_descriptor || want_estimate || want_data;
+  // The combiner spends two cycles on each data subcarrier, one an antenna.
+  assign read_request = (want_descriptor || want_estimate || want_data) && !data_read;
   assign read_address = want_estimate ? base + 7'd1 + 7'(dmrs) : pointer;
   assign word_taken = skip || (read_grant && !want_estimate);
   assign event_reserve = read_grant && !want_estimate;
@@ -104,6 +106,14 @@ module header_reader (
       issue_descriptor <= read_grant && want_descriptor;
       issue_estimate <= read_grant && want_estimate;
       issue_data <= read_grant && want_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_read <= 1'b0;
+    end else begin
+      data_read <= read_grant && want_data;
     end
   end
 

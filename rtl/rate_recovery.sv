@@ -98,9 +98,6 @@ module rate_recovery (
   logic [4:0]  merge_subblock;     // mother-code sub-block
   logic [63:0] merge_bytes;
   logic [255:0] merge_word;
-  logic        pending_valid;      // a second completed sub-block waits
-  logic [4:0]  pending_subblock;
-  logic [63:0] pending_bytes;
 
   // FILL VALUES
   // Punctured positions carry no information (0). Shortened positions are
@@ -123,7 +120,7 @@ module rate_recovery (
   always_comb begin
     case (state)
       IDLE: llr_ready = !busy[region];
-      COLLECT: llr_ready = !(completing && pending_valid);
+      COLLECT: llr_ready = !(completing && merge_valid);
       default: llr_ready = 1'b0;
     endcase
   end
@@ -183,7 +180,7 @@ module rate_recovery (
           end
         end
         FINISH: begin
-          if (merge_done && !pending_valid) begin
+          if (merge_done) begin
             state <= HANDOVER;
           end
         end
@@ -238,61 +235,40 @@ module rate_recovery (
   end
 
   // READ-MODIFY-WRITE
-  // A sub-block completes every fourth pair and a merge takes three cycles,
-  // so a second buffer keeps pairs flowing while one merge waits for grants.
-  logic load_merge;
-  logic load_pending;
-
-  // llr_ready keeps a completing pair out while the second buffer is full
-  assign load_merge = (take && completing && (!merge_valid || merge_done))
-                   || (merge_done && pending_valid);
-  assign load_pending = take && completing && merge_valid && !merge_done;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
       merge_step <= MERGE_READ;
-      pending_valid <= 1'b0;
     end else if (start_block || abort_block) begin
       merge_valid <= 1'b0;
       merge_step <= MERGE_READ;
-      pending_valid <= 1'b0;
-    end else begin
-      if (load_merge) begin
-        merge_valid <= 1'b1;
-        merge_step <= MERGE_READ;
-      end else if (merge_done) begin
-        merge_valid <= 1'b0;
-        merge_step <= MERGE_READ;
-      end else if (merge_valid && merge_step == MERGE_READ && rr_grant) begin
-        merge_step <= MERGE_DATA;
-      end else if (merge_valid && merge_step == MERGE_DATA) begin
-        merge_step <= MERGE_WRITE;
-      end
-      if (load_pending) begin
-        pending_valid <= 1'b1;
-      end else if (merge_done) begin
-        pending_valid <= 1'b0;
-      end
+    end else if (take && completing) begin
+      merge_valid <= 1'b1;
+      merge_step <= MERGE_READ;
+    end else if (merge_valid) begin
+      case (merge_step)
+        MERGE_READ: begin
+          if (rr_grant) begin
+            merge_step <= MERGE_DATA;
+          end
+        end
+        MERGE_DATA: begin
+          merge_step <= MERGE_WRITE;
+        end
+        default: begin
+          if (rr_grant) begin
+            merge_valid <= 1'b0;
+            merge_step <= MERGE_READ;
+          end
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_merge) begin
-      if (merge_done && pending_valid) begin
-        merge_bytes <= pending_bytes;
-        merge_subblock <= pending_subblock;
-      end else begin
-        merge_bytes <= collected;
-        merge_subblock <= subblock_pattern(position[7:3]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_pending) begin
-      pending_bytes <= collected;
-      pending_subblock <= subblock_pattern(position[7:3]);
+    if (take && completing) begin
+      merge_bytes <= collected;
+      merge_subblock <= subblock_pattern(position[7:3]);
     end
   end
 
