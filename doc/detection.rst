@@ -1,0 +1,405 @@
+Sample intake, autocorrelator and capture
+=========================================
+
+The front of the sync path takes samples from the ``sample_`` port, keeps a delayed
+autocorrelation of each of the 32 streams, flags the end of each STF plateau and records the
+flagged stream around the flag for the refinement. It has three units:
+
+- ``sample_intake`` holds the port flops and an 8-entry FIFO.
+- ``autocorrelator`` serves one sample per 5-cycle frame. It keeps each stream's 64-sample
+  history and sums in ``lag_ram0`` and ``lag_ram1`` and runs the detector.
+- ``capture`` keeps four slots of 192 samples in ``capture_ram0`` and ``capture_ram1``.
+
+The signals between the units are given in the Unit interfaces chapter. The model in
+``model/tarland_model/autocorr.py`` and ``capture.py`` is bit-exact and cycle-exact for
+everything stated here.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - format
+   * - I of a sample
+     - ``sample_data[23:12]``
+     - 12-bit two's complement
+   * - Q of a sample
+     - ``sample_data[11:0]``
+     - 12-bit two's complement
+   * - stream
+     - ``sample_tag[4:0]``
+     - bit 4 antenna, bits 3:0 carrier. The partner of stream s is s XOR 16.
+   * - P_I, P_Q
+     - 24 each
+     - two's complement, clamped to -2^23 and 2^23 - 1
+   * - R
+     - 24
+     - 0 to 2^23 - 1
+   * - sample count
+     - 24
+     - samples of the stream processed since reset, wrapping at 2^24. The first sample has
+       count 0.
+
+Arithmetic
+----------
+
+For sample n of a stream we write x = r(n), a = r(n-32) and b = r(n-64). A slot that has not
+been written since reset reads as zero. The sums are updated in this order:
+
+#. Each complex product u conj(v) is formed exactly, with real part u_I v_I + u_Q v_Q and
+   imaginary part u_Q v_I - u_I v_Q (25 bits signed). Each part is then rounded on its own,
+   T = (t + 16) >> 5 with an arithmetic shift, which gives 20 bits in -2^18 to 2^18.
+#. The energy E(u) = (u_I^2 + u_Q^2 + 16) >> 5 lies in 0 to 2^18.
+#. P_I = clamp(P_I + T_I(x, a) - T_I(a, b)) and the same for P_Q. The sum is formed exactly
+   in 26 bits and clamped once to the 24-bit range.
+#. R = clamp(R + E(x) - E(a)) to 0 and 2^23 - 1.
+#. The metric is M = abs(P_I) + abs(P_Q), 25 bits unsigned. The levels are
+   H = (threshold_high x R + 128) >> 8 and L = (threshold_low x R + 128) >> 8, 24 bits.
+#. The sample is above when M > H, and below when M < L.
+
+Because every product is rounded before it enters the sum, P is exactly the sum of the 32
+rounded products of its window, with no drift. The window sum reaches 32 x 2^18 = 2^23 only
+when every sample of the window is (-2048, -2048), so the clamps act only at full-scale input.
+R is also clamped at zero, because after a full-scale clamp its window sum would otherwise end
+at -1.
+
+In the RTL the 12x12 products are split on the right operand into a signed upper and an
+unsigned lower 6-bit half. The first stage registers the eight 12x6 partial products and the
+second adds them, with the rounding constant, into the two 20-bit parts. One such unit serves
+the energies, then T(x, a), then T(a, b), in three consecutive cycles. One 8x24 multiplier forms
+H and then L.
+
+Lag memories
+------------
+
+Sample count c of a stream lives in history slot c mod 64. Slots 0-31 are in ``lag_ram0`` and
+slots 32-63 in ``lag_ram1``, at the same address, so the slot that sample n overwrites (which
+holds b) and the slot 32 further on (which holds a) come from one parallel read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``lag_ram0``
+     - ``lag_ram1``
+   * - 7s + w, for stream s and w = 0 to 6
+     - history slots 5w to 5w + 4 of stream s
+     - history slots 32 + 5w to 32 + 5w + 4
+   * - 224 + s
+     - P_I [23:0], P_Q [47:24], R [71:48]
+     - saved P_I [23:0], saved P_Q [47:24], count [23:6] in [65:48], run [73:66],
+       armed [74], hold-off count [90:75]
+
+Slot k of a word is in bits [24k + 23 : 24k]. Word 6 holds only slots 30 and 31 (or 62 and 63),
+and the bits above 119 of a history word and above the listed fields of a sums word are zero.
+A history write rewrites the whole word read two cycles before, with one slot replaced.
+
+Each stream also has flops that are reset and never stored in memory:
+
+- a 6-bit pointer, the count modulo 64, which addresses the history before any memory read;
+- a 2-bit fill (0 for fewer than 32 samples, 1 for fewer than 64, 2 after), which zeroes a
+  and b while their slots are unwritten;
+- a pending bit, set when the partner antenna flags.
+
+A stream with pointer and fill both zero has never been processed. Its sums word is then read
+as zero, so the memories need no clearing after reset.
+
+Schedule
+--------
+
+A frame is five cycles, phases 0 to 4, counted from the first cycle out of reset. The FIFO head
+is launched in a phase-4 cycle, and each memory access then has a fixed phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - phase
+     - memories
+     - datapath
+   * - launch
+     - 4
+     -
+     - head taken, history address from the pointer, pointer and fill updated
+   * - 0
+     - 0
+     - read the history word, both
+     -
+   * - 1
+     - 1
+     - free
+     - history words registered, a and b selected
+   * - 2
+     - 2
+     - write the history word, one memory
+     - partial products of E(x), E(a)
+   * - 3
+     - 3
+     - read the sums word, both
+     - energies out, partial products of T(x, a)
+   * - 4
+     - 4
+     - (sums write of the previous sample)
+     - sums words registered, T(x, a) out, partial products of T(a, b), live sample registered
+   * - 5
+     - 0
+     -
+     - ``live_valid``, R updated, T(a, b) out
+   * - 6
+     - 1
+     -
+     - P updated, H formed
+   * - 7
+     - 2
+     -
+     - M and L formed
+   * - 8
+     - 3
+     -
+     - detector, pending bits
+   * - 9
+     - 4
+     - write the sums word, both
+     - ``flag_valid``
+
+Each stage group of the pipeline sits behind its own clock gate, enabled in its stage only.
+
+A sample whose stream was launched in the previous frame waits one frame, because its sums read
+(stage 3) would otherwise come before that stream's sums write (stage 9). A sample launched two
+frames later reads the written word. The FIFO is in order, so the samples behind it wait too.
+
+Sample intake
+-------------
+
+``sample_valid``, ``sample_data`` and ``sample_tag`` go straight into flops. The valid flop is
+reset by ``port_rst_n`` and everything else by ``rst_n``, one cycle later, so a sample taken in
+the last reset cycle enters the FIFO in the first cycle out of reset and no sample is accepted
+while the FIFO is in reset. A sample enters the FIFO the cycle after it is on the port. A sample
+that finds 8 entries is dropped, and ``event_sample_dropped`` is high in the next cycle. It is
+dropped even when the head leaves in the same cycle, which keeps the launch logic off the write
+path.
+
+The longest burst that the FIFO absorbs follows from the service. With an empty FIFO and the
+worst frame phase, the first launch comes 6 cycles after the first sample of a burst is on the
+port, and one more follows every 5 cycles. When the tenth back-to-back sample arrives, only one
+sample has left and 8 are waiting. So:
+
+- a burst of up to 9 back-to-back samples of different enabled streams is always absorbed;
+- a tenth is dropped at 2 of the 5 frame phases, and an eleventh always.
+
+The mean input rate is one sample per 9.95 cycles (32 streams at 3.456 Msps and 1.1 GHz), and
+the service takes one per 5 cycles, so the autocorrelator is loaded to 50%. A stream's samples
+are 318 cycles apart on average, so the same-stream wait does not occur in regular traffic.
+
+Settings
+--------
+
+The autocorrelator reads ``stream_enable`` at the launch. At the end of every phase-4 cycle it
+copies ``threshold_high``, ``threshold_low``, ``plateau_length`` and ``holdoff``, and the
+detector uses that copy one frame later. So every sample is processed with the settings that
+stood in its launch cycle, and a commit takes effect from the first sample launched after it.
+While ``rst_n`` is low the copies follow the inputs.
+
+A stream whose ``stream_enable`` bit is 0 is ignored. Its samples leave the FIFO head in any
+cycle, and its pointer, count, history, sums and detector state stay as they are.
+
+Detector
+--------
+
+The detector of a stream is updated once per sample, after its sums. Let h be ``holdoff`` when
+the stream's pending bit is set and the stored hold-off count otherwise. The pending bit is
+then cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - condition
+     - action
+   * - any
+     - h > 0
+     - hold-off count h - 1, disarm, run 0
+   * - armed
+     - below
+     - flag, disarm, run 0, hold-off count ``holdoff``, set the partner's pending bit
+   * - armed
+     - run = 255
+     - disarm, run 0, no flag
+   * - armed
+     - otherwise
+     - run + 1
+   * - not armed
+     - above and run + 1 >= ``plateau_length``
+     - arm, save P, run 0
+   * - not armed
+     - above
+     - run + 1
+   * - not armed
+     - not above
+     - run 0
+
+The flag is raised at the end of the plateau, by the sample whose metric first falls below L
+after arming, about 200 samples into an STF. A stream that stays armed for 256 samples without
+that fall is disarmed, because no STF plateau lasts that long. A ``plateau_length`` of 0 acts as
+1.
+
+A flag therefore starts a hold-off of ``holdoff`` samples on its own stream, and on the partner
+antenna from the partner's next sample on, so one packet gives one flag. With ``holdoff`` set to
+0 a pending bit has no effect. The metric rises again where a packet ends, because R then
+covers only the weaker newer window while P still sees the packet. ``holdoff`` must therefore
+cover the longest packet, or its end can raise a second flag.
+
+Outputs of the autocorrelator
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - cycle after launch
+     - contents
+   * - ``live_valid``
+     - 6
+     - stream, sample, count, and ``live_oldest`` = b, the sample it overwrites
+   * - ``flag_valid``, ``event_flag``
+     - 10
+     - stream, count of the flag sample, saved P
+
+A flag comes after its own live sample and at least 6 cycles before the stream's next one.
+
+Capture
+-------
+
+A slot is free, capturing, full or taken. Slots 0 and 1 are in ``capture_ram0`` and slots 2
+and 3 in ``capture_ram1``.
+
+- A flag takes the lowest slot that is free at the start of its cycle. The slot records the
+  stream, count and saved P and starts capturing in the next cycle. With no slot free the flag
+  is lost and ``event_flag_dropped`` is high in the next cycle.
+- The k-th live sample of the stream after the flag (k = 1 to 128) writes word k - 1 of the
+  slot, in the cycle after ``live_valid``. Its low half is the live sample (index 63 + k). For
+  k up to 64 its high half is ``live_oldest`` (index k - 1), which is the history sample it
+  overwrites. So the history arrives exactly while the stream overwrites it, and no sample can
+  be lost to a race with the lag memories.
+- When two slots of one memory capture the same stream, the lower slot writes first and the
+  upper one in the following cycle.
+- After its 128th write the slot is full. ``slot_ready`` offers the lowest full slot from the
+  next cycle. ``slot_take`` makes it taken, and ``slot_release`` makes the named slot free from
+  the next cycle, so a flag in the release cycle does not see it.
+- ``capture_read`` is granted in any cycle in which that slot's memory has no write, and
+  ``capture_valid`` and ``capture_sample`` follow two cycles after the grant.
+
+Sample index i of a slot is the stream's sample with count ``flag_count - 63 + i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of word 128 (slot mod 2) + w
+     - contents
+   * - [23:0]
+     - index 64 + w
+   * - [55:32]
+     - index w for w < 64, zero otherwise
+   * - [31:24], [63:56]
+     - zero
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from a sample on the port in cycle t, FIFO empty
+     - cycle
+   * - launch
+     - t + 2 to t + 6, by frame phase
+   * - ``live_valid``
+     - t + 8 to t + 12
+   * - ``flag_valid`` for a flag sample
+     - t + 12 to t + 16
+
+Each sample waiting ahead in the FIFO adds 5 cycles, and a same-stream wait adds 5. A slot is
+full 128 stream samples after its flag, about 40,700 cycles in regular traffic.
+
+Corner cases
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two samples of one stream back to back
+     - the second waits one frame, then both are processed in order
+   * - a sample that finds the FIFO full
+     - dropped and counted. The stream's count does not advance, and its history closes
+       over the gap.
+   * - a flag with all four slots busy
+     - ``event_flag_dropped``. The flag is still counted, and the hold-off and the partner's
+       pending bit still apply.
+   * - disabled stream
+     - its samples are discarded from the FIFO head. On enabling again the stream resumes
+       with its old history, so the first 64 samples mix old and new data. A capture open on
+       the stream waits for its samples and holds its slot meanwhile.
+   * - settings committed mid-packet
+     - used from the next launched sample. Run, armed state, saved P and a running hold-off
+       count carry over. A changed ``holdoff`` applies to the next hold-off only.
+   * - both antennas see one packet
+     - the first to fall flags, and the other starts its hold-off at its next sample
+   * - the same stream flags again while its slot captures
+     - a second slot captures the same stream from its own flag
+   * - full-scale input
+     - P and R clamp. P then no longer equals its window sum until the clamped samples
+       leave the window and the error is worked off.
+   * - count wraps at 2^24
+     - no effect, because history addresses come from the pointer
+   * - reset (``rst_n``) in mid-traffic
+     - the FIFO, pointers, fills, pending bits, frame phase and slots are cleared. The
+       memories keep stale words, which the fills and the zero pointers hide.
+
+Size
+----
+
+A rough synthesis with Yosys and ABC on the ASAP7 RVT slow libraries, with the SRAMs and clock
+gates left as black boxes, gives these counts. They are estimates, not results of the
+project's synthesis flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - planned
+   * - ``sample_intake``
+     - 1,230
+     - 8,500 together
+   * - ``autocorrelator`` (1,303 flops)
+     - 9,983
+     -
+   * - ``capture``
+     - 1,986
+     - 1,500
+
+The largest parts are the 288 per-stream flops with their 32-way selection, the 120-bit
+history word held for the read-modify-write, and the eight 12x6 partial products.
+
+Verification
+------------
+
+The unit bench in ``tests/unit/sync_front`` runs the three units in the simulator against the
+model. ``python3 tests/unit/sync_front/run.py`` writes the vectors, builds and runs it, and
+prints ``UNIT PASS``. It uses its own SRAM and clock-gate stand-ins, whose read data is random
+except in the cycle after a read and whose contents are random at start. It checks, with their
+cycle numbers, every live sample, every sums write (P and R), every flag, every dropped sample
+and dropped flag, every slot offer, and all 192 samples of each offered slot.
+
+Its five sections cover packets on eight streams including both antennas of one carrier,
+bursts of 17 back-to-back samples that overflow the FIFO, same-stream back-to-back samples,
+two disabled streams (one enabled later), two commits mid-run, clamped sums, a stream held
+armed past the plateau bound, six packets for four slots with no release, and a reset in
+mid-capture with samples offered throughout the reset and in the first cycle after it.
+
+Not simulated: the count wrap at 2^24, and the real SRAM and clock-gate wrappers.
