@@ -162,7 +162,7 @@ module polar_decoder
 
   assign child_word = {result_llrs, half_word};
 
-  // the decoder always wins llr_ram0; rate recovery gets every cycle the schedule leaves free
+  // The decoder always wins llr_ram0, and rate recovery gets every cycle the schedule leaves free.
   assign decoder_ram0_read = read_enable && !read_ram1;
   assign decoder_ram0_write = write_enable && !write_ram1;
   assign decoder_ram0 = decoder_ram0_read || decoder_ram0_write;

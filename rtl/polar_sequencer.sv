@@ -61,8 +61,8 @@ module polar_sequencer
   assign advance = running && last_cycle && !last_step;
   assign done = running && last_cycle && last_step;
 
-  // decode of {node stage t, first leaf / 2}: the step runs at stage t + 1 on the parent, and is a
-  // g step when the node is the right child
+  // An entry {t, first leaf / 2} is a step at stage t + 1 on the parent, and a g step when the node
+  // is the right child.
   logic [2:0] load_node_stage;
   logic [7:0] load_first;
   logic [7:0] load_parent;
@@ -179,8 +179,8 @@ module polar_sequencer
   assign capture_ram1 = read_ram1;
   assign root_last_read = read_enable && stage[8] && g_select && (read_number == 3'd7);
 
-  // llr_ram0: channel regions at words 0-15, stage-6 nodes at 16-17; llr_ram1: stage-7 nodes at 0-3,
-  // stage-5 nodes at 4
+  // Stage-8 nodes (channel regions) are at llr_ram0 words 0-15 and stage-6 nodes at words 16-17.
+  // Stage-7 nodes are at llr_ram1 words 0-3 and stage-5 nodes at word 4.
   always_comb begin
     if (stage[8]) begin
       read_address = {2'b00, region, read_word};
