@@ -1,0 +1,328 @@
+Header front end and rate recovery
+==================================
+
+The header front end takes the header blocks that the demodulator returns on the
+``subcarrier_`` port, frames them by a marker in the descriptor, estimates the channel on each
+antenna, combines the antennas and forms 6-bit LLRs. Rate recovery then undoes the polar rate
+matching and places 256 LLRs of 8 bits into a channel region of ``llr_ram0`` for the decoder.
+There are two units:
+
+- ``header_intake`` holds the port flops, ``subcarrier_ram`` and the read-back pass, the
+  combiner and the LLR mapping. Inside it, ``header_framer`` frames and writes the RAM,
+  ``header_reader`` reads it back, ``header_combiner`` and ``llr_mapper`` do the arithmetic, and
+  ``header_event_fifo`` queues block starts and LLR pairs for rate recovery.
+- ``rate_recovery`` presets a region and merges the LLRs into it through the decoder's memory
+  arbiter, then hands the region over.
+
+The models in ``model/tarland_model/header.py`` and ``rate.py`` are bit-exact for everything
+given here. The cycle figures are measured on the RTL.
+
+Transfers
+---------
+
+A header block is 113 transfers: a descriptor, 14 DMRS subcarriers and 98 data subcarriers.
+Subcarrier transfers carry both antennas.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[4:0]``
+     - stream tag, passed to the decoder as ``region_tag``
+   * - ``[5]``
+     - header size, 0 for 40 bits and 1 for 80 bits
+   * - ``[15:6]``
+     - reserved, must be zero
+   * - ``[47:16]``
+     - marker, ``0x9D4E2B71``
+
+.. list-table:: Subcarrier
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[23:12]``, ``[11:0]``
+     - antenna 0, real and imaginary part, 12-bit two's complement
+   * - ``[47:36]``, ``[35:24]``
+     - antenna 1, real and imaginary part
+
+A transfer *carries the marker* when bits ``[47:16]`` equal the marker. It is a *valid
+descriptor* when it also has zero reserved bits. The LLR shift of a block is the ``llr_shift``
+setting in the cycle in which its descriptor is accepted at the port.
+
+Framing
+-------
+
+The framer is in one of three states. After a reset it hunts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - transfer
+     - outcome
+   * - hunt
+     - valid descriptor
+     - a block starts
+   * - hunt
+     - marker with nonzero reserved bits
+     - discarded, ``event_descriptor_error``
+   * - hunt
+     - anything else
+     - discarded
+   * - expect (after the 113th transfer of a block)
+     - valid descriptor
+     - a block starts
+   * - expect
+     - anything else
+     - discarded, ``event_descriptor_error``, hunt
+   * - in a block (transfers 2 to 113)
+     - no marker
+     - kept as the next subcarrier
+   * - in a block
+     - valid descriptor
+     - the block is dropped, ``event_header_cut``, and this descriptor starts a new block
+   * - in a block
+     - marker with nonzero reserved bits
+     - the block is dropped, ``event_header_cut`` and ``event_descriptor_error``, hunt
+
+These rules give the corner cases below. Each ends with the next valid descriptor starting a
+block that decodes normally.
+
+- A reset in the middle of a header drops the partial block without an event. The rest of that
+  block is discarded in the hunt.
+- A block cut short by the next descriptor is dropped and counted once.
+- A descriptor with the marker and bad reserved bits is counted as a descriptor error. A
+  transfer without the marker where a descriptor belongs is counted the same way.
+- A data subcarrier that happens to carry the marker (a chance of 2^-32 a transfer) cuts the
+  block. With zero in ``[15:6]`` it also starts a false block, which the next real descriptor
+  cuts again, or which is decoded and fails its CRC.
+
+Port and subcarrier RAM
+-----------------------
+
+``subcarrier_valid`` and ``subcarrier_data`` go straight into the port flops, and
+``subcarrier_ready`` comes from a flop. Behind the port stage is one hold stage, and framing is
+decided as a word leaves the port stage. Discarded transfers are never written.
+
+The RAM is a circular buffer of 128 words. A subcarrier is written as it arrived, and a
+descriptor is written as tag ``[4:0]``, size ``[5]`` and LLR shift ``[10:6]``. Eight flops beside
+the RAM mark which of the last eight words are descriptors, so the pass knows a word's kind
+before it reads it.
+
+The pass walks the blocks word by word. It reads the descriptor, steps over the 14 DMRS words
+without reading them, and before data subcarrier 7d it reads DMRS d again to load the channel
+estimate. Each header thus takes 113 reads. The combiner spends two cycles on a data
+subcarrier, so the pass leaves a cycle after every data read, which the intake can use.
+
+The single port is shared as follows:
+
+- A write and a read that meet alternate, by the last access.
+- A write always wins when both intake stages are full, so the port stage can drain.
+
+The *backlog* is the number of accepted transfers, not yet discarded, that the pass has not
+yet read or stepped over. ``subcarrier_ready`` is high in a cycle exactly when, at the end of
+the previous cycle, the backlog was at most 4 and the two intake stages were not both full.
+The backlog therefore never exceeds 5. Because the pass is at most 5 words behind the intake,
+the DMRS words of the block in progress are never overwritten, and 128 words hold one block
+and the start of the next.
+
+Resets follow the Unit interfaces chapter. ``port_rst_n`` clears the port flops and
+``subcarrier_ready`` at the first edge at which it is low. A transfer that completes at that
+edge is lost with the block. After the reset, ``subcarrier_ready`` rises at the edge at which
+``rst_n`` rises, so the first transfer completes one edge later, when the logic behind the
+port runs.
+
+DMRS and channel estimate
+-------------------------
+
+DMRS symbol d is p_d = j^c, with c from the table, so the symbols are 1, j, -1 and -j. The
+estimate h = y conj(p) is a rotation of the received DMRS by -c quarter turns and needs only
+negation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - c
+     - 0
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 0
+     - 3
+     - 2
+     - 0
+     - 3
+     - 3
+     - 2
+     - 1
+
+Data subcarrier k (0 to 97) uses the estimate from DMRS floor(k/7) on each antenna.
+
+Arithmetic
+----------
+
+For data subcarrier k with received values y_0, y_1 and estimates h_0, h_1:
+
+- z = conj(h_0) y_0 + conj(h_1) y_1
+- coded bit 2k has LLR sat6(rnd(Re z, s)) and coded bit 2k+1 has LLR sat6(rnd(Im z, s))
+- rnd(v, s) = floor((v + 2^(s-1)) / 2^s) for s from 1 to 31, and v for s = 0
+- sat6 clamps to -32 and 31, and a positive LLR means bit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - range
+   * - received part y
+     - 12
+     - -2048 to 2047
+   * - estimate part h
+     - 13
+     - -2048 to 2048
+   * - one antenna, Re or Im of conj(h) y
+     - 25
+     - magnitude at most 2^23
+   * - Re z, Im z
+     - 26
+     - magnitude at most 2^24
+   * - LLR
+     - 6
+     - -32 to 31
+
+Each y part is split into a signed upper and an unsigned lower 6 bits. The first multiplier
+stage forms the two 13 x 6 partial sums of each term, and the second stage shifts, adds them
+and adds the antennas. Four multipliers serve both antennas in turn. The mapper shifts 2v right
+by s, adds one and drops the last bit, which gives the rounding above for every s.
+
+Rate recovery
+-------------
+
+The mother code has N = 256 bits and the coded block E = 196. The 40-bit header (K = 56) is
+punctured and the 80-bit header (K = 96) is shortened, by the rule K/E <= 7/16 of the NR polar
+rate matching (the contribution evaluating the NR polar coding chain, section 2). Coded bit j
+sits at circular-buffer position n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - header
+     - position of coded bit j
+     - positions without a coded bit
+     - their LLR
+   * - 40 bits
+     - j + 60
+     - 0 to 59 (punctured)
+     - 0
+   * - 80 bits
+     - j
+     - 196 to 255 (shortened)
+     - +127
+
+Position n holds mother-code index J(n) = P(floor(n/8)) x 8 + (n mod 8), with the sub-block
+interleaver pattern P of 3GPP TS 38.212, section 5.4.1.1. The 6-bit LLRs are sign-extended to
+8 bits. The region layout is the one in the Unit interfaces chapter: word w holds index
+16w + p in bits ``[8p+7:8p]`` and 128 + 16w + p in bits ``[128+8p+7:128+8p]``.
+
+A buffer sub-block of 8 positions maps to the 8 consecutive indices of mother sub-block
+q = P(i), which lie in one word (q mod 16) / 2, lanes 8 (q mod 2) upwards, in the upper half when
+q >= 16. The region is filled as follows:
+
+- At the block start, all 8 words are preset to the fill value of the size (0 or +127), in 8
+  writes.
+- LLR pairs are collected into an 8-byte sub-block that starts at the fill value, so a sub-block
+  that is only partly coded (buffer sub-block 7 of a 40-bit header, 24 of an 80-bit header)
+  keeps the fill in its uncoded positions.
+- Each completed sub-block is merged by read-modify-write: read the word, replace its 64 bits,
+  write it back. The 25 sub-blocks that hold coded bits are all merged, and the other 7 keep
+  the preset.
+
+Every access waits for ``rr_grant``. A read's data is taken from ``rr_read_data`` in the cycle
+after its grant only, and a merge finishes its write before the next one reads, so two
+sub-blocks of one word never race.
+
+Regions and handover
+--------------------
+
+The two regions are used in turn. Rate recovery takes a block start only when the next region
+is free, and marks it busy at once. It then presets, merges, and raises ``region_valid`` with
+``region_id``, ``region_size`` and ``region_tag`` until ``region_accept``. The region stays busy
+until ``region_release`` names it. A block that is cut (``llr_abort``) frees its region, which
+the next block uses again.
+
+``llr_ready`` covers all three events from the intake: ``llr_start``, ``llr_valid`` and
+``llr_abort``. A cut comes with the start of the block that cut it, in one cycle. While the
+region is busy, presetting or waiting for a merge, ``llr_ready`` is low, the event queue fills,
+the pass stops and ``subcarrier_ready`` falls once the backlog passes 4.
+
+Latency
+-------
+
+We measure from the clock edge that accepts the last subcarrier of a block to the first cycle of
+``region_valid``, with the decoder leaving ``llr_ram0`` free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles
+   * - pass not behind: RAM write 1, read 1, read stage 1, combiner 3, event queue 1, last
+       pair taken and its read-modify-write 4
+     - 11
+   * - transfers with random gaps
+     - 11 to 18
+   * - transfers back to back (the pass up to 5 words behind, 2 cycles a word)
+     - 19 to 23
+
+When the decoder takes ``llr_ram0`` in the cycles that rate recovery asks for, the last merge
+waits, and each denied cycle adds one.
+
+Verification
+------------
+
+The unit bench in ``tests/unit/header`` runs both units in the simulator against vectors from
+the models, with a behavioural ``subcarrier_ram`` whose read data is random except in the cycle
+after a read. It compares every word of every region with the model at ``region_valid``, and
+the event counts at the end. A decoder model accepts after random delays, holds two regions,
+releases them after up to 3,000 cycles and takes ``llr_ram0`` in 30% of cycles and in bursts,
+with random read data whenever rate recovery did not read. The bench also fails on a write into
+a region that the decoder holds, a change to such a region, and a transfer accepted while
+``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - random1 to random3
+     - both sizes, random channels, noise and shifts, full-scale blocks, cuts at positions 1, 5,
+       14, 15, 16, 60 and 112, bad and missing descriptors, markers in data, a reset in mid
+       header with ``subcarrier_valid`` held high, random gaps
+   * - stall
+     - the same with transfers back to back and long decodes
+   * - free
+     - back to back with no denials, for the latency
+   * - corrupt
+     - one expected bit flipped; the run must fail
+
+``make -C tests/unit/header`` runs the model tests and all runs. Not covered here: the real
+SRAM wrappers, the decoder itself, and timing, which waits for synthesis.
