@@ -224,10 +224,11 @@ places them into a channel region of ``llr_ram0`` through the decoder's memory a
        98th
    * - ``llr_abort``
      - out
-     - the block was cut short and is dropped
+     - the block was cut short and is dropped. It comes with the ``llr_start`` of the block
+       that cut it.
    * - ``llr_ready``
      - in
-     - rate recovery can take ``llr_valid`` in this cycle
+     - rate recovery takes the ``llr_start``, ``llr_valid`` or ``llr_abort`` shown in this cycle
 
 ``polar_decoder`` owns ``llr_ram0`` and ``llr_ram1``. Channel region ``r`` (0 or 1) is words
 ``8r`` to ``8r+7`` of ``llr_ram0``. Word ``w`` of a region holds 32 LLRs of 8 bits: mother-code
