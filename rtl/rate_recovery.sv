@@ -268,6 +268,14 @@ module rate_recovery (
   always_ff @(posedge clk) begin
     if (take && completing) begin
       merge_bytes <= collected;
+    end
+  end
+
+  // The sub-block drives rr_address, so it has a reset value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_subblock <= '0;
+    end else if (take && completing) begin
       merge_subblock <= subblock_pattern(position[7:3]);
     end
   end

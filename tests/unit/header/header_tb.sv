@@ -199,6 +199,11 @@ module header_tb;
     if (rst_n && event_header_cut) begin
       cuts <= cuts + 1;
     end
+    if (rst_n && $isunknown({subcarrier_ready, llr_ready, rr_request, rr_write, rr_address,
+                              region_valid, region_id, event_descriptor_error,
+                              event_header_cut})) begin
+      fail("unknown control output");
+    end
     if (rr_grant && rr_write && rr_address < 16 && handed[rr_address[3]]) begin
       fail($sformatf("write to region %0d while the decoder holds it", rr_address[3]));
     end
