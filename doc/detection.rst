@@ -402,4 +402,6 @@ two disabled streams (one enabled later), two commits mid-run, clamped sums, a s
 armed past the plateau bound, six packets for four slots with no release, and a reset in
 mid-capture with samples offered throughout the reset and in the first cycle after it.
 
-Not simulated: the count wrap at 2^24, and the real SRAM and clock-gate wrappers.
+With ``--wrappers`` the bench builds instead with the project's SRAM and clock-gate wrappers
+and their simulation models, and passes the same vectors. The count wrap at 2^24 is not
+simulated, and the bench has not been run in four-state simulation.

@@ -17,6 +17,9 @@ BENCH = pathlib.Path(__file__).resolve().parent
 RTL = ["rtl/sample_intake.sv", "rtl/autocorr_product.sv", "rtl/autocorr_detector.sv",
        "rtl/autocorrelator.sv", "rtl/capture.sv"]
 STANDINS = ["sram_256x128.sv", "sram_256x64.sv", "clock_gate.sv"]
+WRAPPERS = ["rtl/sram_256x128.sv", "rtl/sram_256x64.sv", "rtl/clock_gate.sv",
+            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x128.sv",
+            "tb/models/fakeram_256x64.sv"]
 
 STF_REPEATS = 7
 PERIOD = 32
@@ -273,8 +276,12 @@ def write_vectors(sections, folder):
         handle.close()
 
 
-def build():
-    sources = [str(ROOT / path) for path in RTL] + [str(BENCH / name) for name in STANDINS]
+def build(wrappers):
+    sources = [str(ROOT / path) for path in RTL]
+    if wrappers:
+        sources += [str(ROOT / path) for path in WRAPPERS]
+    else:
+        sources += [str(BENCH / name) for name in STANDINS]
     sources.append(str(BENCH / "sync_front_tb.sv"))
     command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal", "--top-module",
                "sync_front_tb", "-Mdir", str(BUILD / "obj")] + sources
@@ -287,6 +294,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--wrappers", action="store_true",
+                        help="build with the project's SRAM and clock-gate wrappers and models")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -304,8 +313,10 @@ def main():
     vectors = BUILD / "vectors"
     write_vectors(sections, vectors)
     if not args.no_build:
-        build()
-    result = subprocess.run([str(BUILD / "obj" / "Vsync_front_tb"), f"+vectors={vectors}"],
+        build(args.wrappers)
+    # the wrappers' models return X for undefined reads, which random start values expose
+    result = subprocess.run([str(BUILD / "obj" / "Vsync_front_tb"), f"+vectors={vectors}",
+                             "+verilator+rand+reset+2"],
                             capture_output=True, text=True)
     # the simulator adds its own report lines, which start with a dash, after $finish
     lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
