@@ -66,8 +66,7 @@ Rates and sizes
      - 32 x 9.95
    * - autocorrelator service
      - 5 cycles a sample
-     - history read, sums read, two write-backs and one free slot for capture reads, so
-       the load is 50%
+     - history read, sums read, two write-backs and one free slot, so the load is 50%
    * - STF
      - 224 samples
      - 7 repetitions of 32, the last negated
