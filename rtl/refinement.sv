@@ -139,6 +139,12 @@ module refinement
   assign lane_first = state == INTEGER ? phase == PHASE_BITS'(PHASES / 2) : phase == '0;
   assign lane_last = phase == PHASE_BITS'(PHASES - 1);
 
+  // The first lag waits for a full buffer. Eight samples ahead cover the read
+  // round trip, so later lags find their window in place while reads keep pace.
+  logic lag_ready;
+
+  assign lag_ready = 9'(shifted) == 9'd64 + 9'(lag) && (buffer_full || lag != 8'd0);
+
   always_comb begin
     lane_valid = 1'b0;
     if (state == INTEGER)
@@ -146,12 +152,6 @@ module refinement
     else if (state == TIMING)
       lane_valid = !issue_done && (phase != '0 || lag_ready);
   end
-
-  // The first lag waits for a full buffer. Eight samples ahead cover the read
-  // round trip, so later lags find their window in place while reads keep pace.
-  logic lag_ready;
-
-  assign lag_ready = 9'(shifted) == 9'd64 + 9'(lag) && (buffer_full || lag != 8'd0);
 
   // A lag's window moves on in the cycle its last phase is issued, and not before.
   always_comb begin
