@@ -220,6 +220,25 @@ module refine_tb;
     previous_data = sync_data;
   end
 
+  // STEP TRACE
+
+  bit trace = 1'b0;
+  logic [2:0] previous_state = '0;
+
+  always @(posedge clk) begin
+    if (trace && rst_n && u_refinement.state != previous_state)
+      $display("trace cycle %0d: state %0d", cycle, u_refinement.state);
+    if (trace && rst_n && u_refinement.state == u_refinement.TIMING && u_refinement.lane_valid
+        && u_refinement.lag == 8'd0 && u_refinement.lane_first)
+      $display("trace cycle %0d: lag 0 starts", cycle);
+    if (trace && rst_n && u_refinement.state == u_refinement.INTEGER && u_refinement.lane_valid
+        && u_refinement.bin == 5'd0 && u_refinement.lane_first)
+      $display("trace cycle %0d: bin 0 starts", cycle);
+    if (trace && result_valid)
+      $display("trace cycle %0d: result", cycle);
+    previous_state = u_refinement.state;
+  end
+
   // SYNC READY
 
   always @(posedge clk) begin
@@ -263,6 +282,7 @@ module refine_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
     void'($value$plusargs("cases_count=%d", case_count));
+    trace = $test$plusargs("trace");
 
     case (test_name)
       "basic": begin
@@ -288,6 +308,9 @@ module refine_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    void'($value$plusargs("grant_percent=%d", grant_percent));
+    void'($value$plusargs("denial_burst=%d", denial_burst));
 
     reset_all();
 
