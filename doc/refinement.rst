@@ -1,0 +1,427 @@
+Refinement and sync results
+===========================
+
+The refinement takes one full capture slot at a time and measures three things: the
+fractional carrier offset, the integer carrier offset and the end of the short training
+field (STF). One pipelined CORDIC and one cross-correlator of ``LANES`` lanes serve all four
+slots, because a slot captures for about 40,700 cycles and a refinement takes about 750.
+``sync_output`` holds the results in a four-entry FIFO until the demodulator takes them on
+the ``sync_`` port, and only then frees the slot.
+
+The model is ``model/tarland_model/refine.py`` with ``cordic.py`` and ``stf.py``. The RTL
+matches it bit for bit, and the result does not depend on ``LANES``.
+
+Short training field
+--------------------
+
+We take the STF as 7 repetitions of a 32-sample pattern at 3.456 Msps, with the seventh
+negated, 224 samples in all. The pattern is the 32-point inverse DFT of ten occupied bins,
+each carrying a QPSK point exp(j(pi/4 + k pi/2)). It is scaled so that the largest I or Q
+value is 1024 and rounded half up to 12-bit I/Q.
+
+.. list-table:: Occupied bins
+   :header-rows: 1
+
+   * - bin
+     - -13
+     - -12
+     - -9
+     - -7
+     - -5
+     - -1
+     - 2
+     - 7
+     - 12
+     - 13
+   * - k
+     - 3
+     - 1
+     - 3
+     - 2
+     - 3
+     - 2
+     - 1
+     - 0
+     - 1
+     - 3
+
+The bins were chosen so that a shift of one to four bins leaves at most three of the ten
+overlapping, and so that the integer search keeps the widest margin through the
+sign-quantized DFT described below. Its leakage favours other sets than an exact DFT would.
+
+Two settings describe the pattern to the refinement. Both are taken from the register file
+in the cycle of ``slot_take``, so a commit during a refinement only affects the next one.
+
+- ``stf_signs[63:0]``: bit 2n is the sign of I of pattern sample n and bit 2n+1 the sign of
+  its Q, with 1 for negative. A zero counts as positive. The reset value is
+  ``64'h84a82e69d24797de``.
+- ``occupied_mask[31:0]``: bit b is set when bin b is occupied, a negative bin counting as
+  b + 32. The reset value is ``32'h8a983084`` (bins 2, 7, 12, 13, 19, 20, 23, 25, 27 and 31).
+
+``model/gen_stf_pkg.py`` writes both reset values into ``rtl/stf_pkg.sv``. The pattern that
+gives them:
+
+.. csv-table:: Reset pattern
+   :header: "n", "I", "Q", "bit 2n", "bit 2n+1"
+
+   0, 0, -256, 0, 1
+   1, -786, -26, 1, 1
+   2, -585, 29, 1, 0
+   3, -236, -50, 1, 1
+   4, -53, -384, 1, 1
+   5, -346, 76, 1, 0
+   6, -404, 459, 1, 0
+   7, 478, -718, 0, 1
+   8, -256, -256, 1, 1
+   9, -123, 178, 1, 0
+   10, 210, 404, 0, 0
+   11, -307, 794, 1, 0
+   12, 746, -309, 0, 1
+   13, 222, 390, 0, 0
+   14, -29, 308, 1, 0
+   15, -104, -11, 1, 1
+   16, -768, 1024, 1, 0
+   17, 814, -197, 0, 1
+   18, 223, -29, 0, 1
+   19, -461, 274, 1, 0
+   20, 309, -384, 0, 1
+   21, -155, -49, 1, 1
+   22, 404, -821, 0, 1
+   23, 23, 21, 0, 0
+   24, 0, 512, 0, 0
+   25, 819, -679, 0, 1
+   26, 152, -404, 0, 1
+   27, 279, -294, 0, 1
+   28, 22, 53, 0, 0
+   29, -446, 307, 1, 0
+   30, 29, 54, 0, 0
+   31, 328, -17, 0, 1
+
+Capture slots
+-------------
+
+Sample index i of a slot (0 to 191) is the stream's sample with count
+``slot_count - 63 + i``, where ``slot_count`` is the count of the flag sample. The flag comes
+at the end of the plateau, about 200 samples into the STF, so the window that holds
+repetitions 6 and 7 starts between index 0 and 128. We use index n of the slot as the time
+index of every phase ramp below.
+
+CORDIC
+------
+
+The CORDIC runs 16 iterations, two in each of 8 pipeline stages, behind a fold stage and
+ahead of an output stage. A new operation can enter every cycle and leaves 10 cycles later.
+It never stalls, so the refinement only issues work that has room waiting downstream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - inputs x, y
+     - 12-bit signed
+   * - x, y in the pipeline
+     - 18-bit signed, the input shifted left by 4
+   * - angle in the pipeline
+     - 20-bit, full circle = 2^20
+   * - angle in and out
+     - 16-bit signed, full circle = 2^16
+   * - arctangent of 2^-i
+     - round(atan(2^-i) x 2^20 / 2 pi), from 131072 for i = 0 down to 5 for i = 15
+
+Iteration i turns by the arctangent of 2^-i, counterclockwise when the angle left is zero or
+positive (rotation mode) or when y is negative (vectoring mode). Its shifts x >> i and y >> i
+round half up. The fold stage negates x and y and moves the angle by half a circle when the
+input x is negative (vectoring) or when the angle is outside plus or minus a quarter circle
+(rotation), so the iterations only see angles within their range.
+
+- Rotation mode gives the input turned by the angle with a gain of 1.6468, then rounded half
+  up by 5 bits and saturated to plus or minus 2047. The overall gain is 0.823.
+- Vectoring mode gives the input's angle, rounded half up from 20 to 16 bits.
+
+Over 20,000 random inputs the model's vectoring angle is within 1.9 LSB of the exact one for
+a vector of length 1,024 or more, and a rotated sample is within 0.61 of the exact one.
+
+Step 1, fractional offset
+-------------------------
+
+The saved P (24-bit I/Q from the slot) is first brought to 12 bits. Both parts are shifted
+right together, one bit a cycle, until both fit in 12-bit signed, and the last bit shifted out
+is added back (round half up). The result is saturated to plus or minus 2047. The CORDIC then
+gives theta, the signed 16-bit angle of P. Because P correlates samples 32 apart, theta is the
+phase gained in 32 samples, so the fractional offset covers -fs/64 to +fs/64.
+
+Step 2, integer offset
+----------------------
+
+Slot samples 0 to 31 pass through the CORDIC, sample n turned by -n theta / 32, into the upper
+half of the correlator window. The lanes then take a 32-point DFT with sign-quantized
+twiddles. For bin b and sample n, let q be bits 4:3 of (b n mod 32). The twiddle
+exp(-j 2 pi b n / 32) is replaced by 1-j, -1-j, -1+j or 1+j for q = 0, 1, 2, 3, which moves
+each angle to a diagonal no more than 45 degrees away.
+
+Each bin gives the magnitude ``|X_I| + |X_Q|`` (18 bits unsigned). The magnitudes are
+correlated with the mask at five shifts:
+
+   S(k) = sum over b of occupied_mask[(b - k) mod 32] x magnitude(b), for k = -2 to +2
+
+S(k) is kept to 23 bits, enough for a mask with all 32 bits set. The largest S(k) gives the
+integer offset k in units of fs/32. The candidates are compared in the order 0, -1, +1, -2,
++2 and only a larger score replaces the best, so a tie goes to the earlier one in that order.
+
+Step 3, timing
+--------------
+
+All 192 slot samples pass through the CORDIC, sample n turned by -n (theta + k 2^16) / 32.
+The phase ramp is a 21-bit accumulator that starts at 0 for sample 0 and adds the step
+(theta + k 2^16) mod 2^21 for each sample. Sample n is turned by minus the ramp rounded half
+up to 16 bits.
+
+For each lag j from 0 to 128, the window of samples j to j + 63 is correlated with the
+reference, which is the sign pattern for samples 0 to 31 and its negation for samples 32 to
+63:
+
+   C(j) = sum over m of x(j + m) (a_m - j b_m)
+
+Here a_m and b_m are +1 or -1 from the I and Q sign bits of pattern sample m mod 32, both
+negated for m of 32 or more. The metric ``|C_I| + |C_Q|`` is 19 bits unsigned. The largest
+metric wins and a tie goes to the smaller lag. The window at the winning lag j ends on the
+last STF sample, so
+
+   STF end = (slot_count + j) mod 2^24
+
+which is the stream's count of the last STF sample.
+
+Correlator
+----------
+
+The window is a 64-sample shift register (1,536 bits). It shifts by one sample when a new
+sample enters at position 63, and holds otherwise. In each cycle lane l takes window position
+``phase x LANES + l``, so a lag takes 64 / ``LANES`` phases. Each lane adds or subtracts the I
+and Q of its sample according to one sign pair, as in (I + jQ)(a - jb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - adder levels
+     - width
+   * - lanes and tree level 1
+     - 2
+     - 13, then 14 bits
+   * - tree levels 2 and 3
+     - 2
+     - 15, then 16 bits
+   * - tree level 4 (16 lanes only) and accumulator
+     - 2 (1 at 8 lanes)
+     - 17, then 19 bits
+
+The accumulator starts on the first phase of a lag or bin and completes it on the last, three
+cycles after that phase enters the lanes. The CORDIC outputs are saturated symmetrically, so
+a lane result stays within plus or minus 4,094 and the 19-bit accumulator cannot overflow.
+
+Schedule
+--------
+
+The refinement reads a slot through the capture unit's read port, one sample for each grant.
+Every returned sample goes through the CORDIC into an eight-sample buffer ahead of the window.
+Reads run at most eight samples beyond what the window can take, so the buffer never
+overflows, whatever the grant pattern.
+
+.. list-table:: Cycles of one refinement with every read granted
+   :header-rows: 1
+
+   * - step
+     - 16 lanes
+     - 8 lanes
+   * - normalize P (s = 0 to 13 shifts), round, issue the angle
+     - s + 3
+     - s + 3
+   * - CORDIC vectoring
+     - 10
+     - 10
+   * - read and turn slot samples 0 to 31
+     - 46
+     - 46
+   * - DFT, 32 bins x 32 / LANES
+     - 64
+     - 128
+   * - pipeline drain and choice of k
+     - 10
+     - 10
+   * - read and turn samples 0 to 71
+     - 85
+     - 85
+   * - timing search, 129 x 64 / LANES
+     - 516
+     - 1,032
+   * - pipeline drain, peak and result
+     - 6
+     - 6
+   * - from ``slot_take`` to the result
+     - 740 + s
+     - 1,320 + s
+
+The timing search count runs from the cycle in which lag 0 takes its first lane cycle to the
+cycle in which lag 128 takes its last, both included. Lag 0 starts when the window holds slot
+samples 0 to 63 and the buffer holds samples 64 to 71. After that the window moves on by one
+sample in the cycle of each lag's last phase, and the next lag starts in the following cycle.
+
+The count is exact while the buffer never runs dry. In the unit bench it held with reads
+refused for up to about a dozen cycles in a row at 16 lanes and about 24 at 8 lanes, and longer
+refusals lengthened the search. The capture unit refuses a read only in a cycle in which it
+writes the same memory, at most one cycle in five, so in the block the count always holds. A
+late sample delays the next lag and lengthens the search by the delay, but the result is the
+same.
+
+Sync result
+-----------
+
+.. list-table:: ``sync_data[63:0]``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:59
+     - stream
+     - stream tag of the slot (bit 4 antenna, bits 3:0 carrier)
+   * - 58:35
+     - STF end
+     - the stream's sample count of the last STF sample
+   * - 34:19
+     - theta
+     - fractional angle, signed, full circle = 2^16, the phase gained in 32 samples
+   * - 18:16
+     - integer offset
+     - k from -2 to +2, two's complement, in units of fs/32
+   * - 15:0
+     - peak metric
+     - (metric + 4) >> 3 of the winning lag, unsigned, at most 65,504
+
+The demodulator's carrier offset is (theta + k 2^16) / 2^21 cycles per sample, that is
+(theta / 2^16 + k) fs / 32. A theta near plus or minus 2^15 may come with either of two
+neighbouring values of k, and both give the same total offset.
+
+Results and the FIFO
+--------------------
+
+The refinement takes ``slot_ready`` with ``slot_take`` in the same cycle whenever it is idle,
+so it always takes the lowest full slot. Results leave in the order in which slots were taken,
+which is not always the order of the flags.
+
+``sync_output`` holds four results: the output register and three entries behind it. Each
+result keeps its slot until it leaves, and there are four slots, so the FIFO never overflows
+and no result is lost.
+
+- ``sync_valid`` and ``sync_data`` come straight from the output register.
+- ``sync_ready`` drives the register's load enable directly. The register loads when it is
+  empty or when ``sync_ready`` is high, so a word leaves exactly once, in the cycle in which
+  ``sync_valid`` and ``sync_ready`` are both high.
+- A result that arrives while the FIFO is empty and the register loads goes straight to the
+  register and appears in the next cycle.
+- One cycle after a word leaves, ``slot_release`` pulses with its slot in ``release_id``.
+- ``event_refinement`` pulses once per completed refinement, in the cycle in which the result
+  enters ``sync_output``.
+
+While ``sync_ready`` stays low, four results fill the FIFO and the slots, the capture unit
+drops further flags, and the refinement waits idle.
+
+Resets
+------
+
+``port_rst_n`` resets ``sync_valid``. ``rst_n``, one cycle later, resets the FIFO pointers, the
+refinement's state and valid bits, and the CORDIC and correlator pipelines. When the reset is
+released, ``sync_valid`` stays low in the cycle in which only ``port_rst_n`` is high, because the
+FIFO is still empty. A reset drops every result in progress or waiting. The capture unit frees
+its slots in the same reset.
+
+Clock gating
+------------
+
+Three clock gates cover the large registers: one for the CORDIC pipeline, enabled while any
+operation is in it, one for the window, enabled in a cycle that shifts, and one for the lane
+and tree registers, enabled while a lane cycle is in the tree. Their test enables come from
+``scan_enable``.
+
+Size
+----
+
+A generic synthesis to the ASAP7 RVT cells (Yosys, without timing or scan) gives a first
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at 16 lanes
+     - cells at 8 lanes
+     - flops
+   * - ``refinement`` with CORDIC and correlator
+     - 19,100
+     - 16,100
+     - 3,200 and 3,070
+   * - ``sync_output``
+     - 1,240
+     - 1,240
+     - 276
+
+The window alone is 1,536 flops at either lane count, and the CORDIC pipeline about 560, so
+halving the lanes saves only about 3,000 cells.
+
+Verification
+------------
+
+The unit bench in ``tests/unit/refine`` runs the refinement and ``sync_output`` against a
+behavioural capture unit that holds slots built by the model. Its cases are packets with the
+flag at STF samples 96 to 223, fractional offsets across plus or minus fs/64, integer offsets
+-2 to +2 and SNRs of 3 to 30 dB, and every eighth case is full-scale noise with random
+settings. Each sync word must equal the model's. The runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reads granted
+     - ``sync_ready``
+     - also checks
+   * - basic
+     - always
+     - high
+     - search count exact
+   * - random
+     - 60%
+     - random
+     - search count exact
+   * - starve
+     - 35%, with 80-cycle refusals
+     - random, 20%
+     - results only
+   * - hold
+     - 80%
+     - low for 20,000 cycles, then random
+     - four results held, the refinement idle
+   * - reset
+     - 70%
+     - random
+     - a reset during a timing search, then the remaining cases
+
+``tests/unit/refine/check_model.py`` checks the model against the truth over 100 packets at
+each SNR, with flags at STF samples 96, 170, 200 and 215. The STF end and the total offset
+must be exact at 3 dB and above.
+
+.. list-table:: Model misses in 100 packets
+   :header-rows: 1
+
+   * - SNR
+     - STF end
+     - offset
+   * - 30, 10, 6 and 3 dB
+     - 0
+     - 0
+   * - 0 dB
+     - 4
+     - 3
+
+At 0 dB every miss comes from a wrong integer offset, which the sign-quantized DFT over 32
+samples cannot avoid. The same packets with an exact DFT miss about one in a hundred.
