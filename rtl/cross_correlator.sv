@@ -19,8 +19,6 @@ module cross_correlator
   output logic signed [18:0]             sum_q
 );
 
-  localparam int PHASES = 64 / LANES;
-
   // WINDOW
 
   logic [23:0] window [64];          // 0 oldest, 63 newest
