@@ -310,6 +310,21 @@ The refinement takes ``slot_ready`` with ``slot_take`` in the same cycle wheneve
 so it always takes the lowest full slot. Results leave in the order in which slots were taken,
 which is not always the order of the flags.
 
+The refinement hands each result to ``sync_output`` on three signals. There is no ready,
+because the FIFO always has room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``result_valid``
+     - one-cycle pulse with a new result
+   * - ``result_slot[1:0]``
+     - the slot the result came from, returned later as ``release_id``
+   * - ``result_data[63:0]``
+     - the sync result
+
 ``sync_output`` holds four results: the output register and three entries behind it. Each
 result keeps its slot until it leaves, and there are four slots, so the FIFO never overflows
 and no result is lost.
