@@ -8,7 +8,9 @@ module regs_tb;
   localparam int CFG_HALF_PS = 2000;
   localparam int ACCESS_TIMEOUT = 200;        // cfg_clk cycles
   localparam int LOCAL_LATENCY = 2;           // cfg_clk cycles from reg_req to reg_ack
-  localparam int FIRST_ACCESS_BOUND = 40;     // cfg_clk cycles after a reset pin rises
+  localparam int CROSSING_LATENCY_MIN = 5;    // commit, clear and status read, both domains up
+  localparam int CROSSING_LATENCY_MAX = 6;
+  localparam int FIRST_ACCESS_BOUND = 15;     // cfg_clk cycles after a reset pin rises
 
   // ADDRESSES
   localparam logic [15:0] IDENTITY = 16'h0000;
@@ -293,6 +295,20 @@ module regs_tb;
   // RESET COUNTS
   int core_resets = 0;
   int cfg_resets = 0;
+  int quiet_cycles = 0;   // cfg_clk cycles since either reset was last active
+  int core_pin_low = 0;   // cfg_clk cycles for which the core reset pin has been low
+
+  always @(negedge cfg_clk)
+    if (core_rst_pin)
+      core_pin_low = 0;
+    else
+      core_pin_low++;
+
+  always @(negedge cfg_clk)
+    if (!cfg_rst_n || !core_rst_n || !cfg_rst_pin || !core_rst_pin)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
 
   always @(negedge core_clk)
     if (!core_rst_n)
@@ -308,6 +324,7 @@ module regs_tb;
 
   // REGISTER PORT MASTER
   int last_latency;
+  int longest_latency = 0;
   logic last_snapshot;
   logic last_core_reset;
   logic last_cfg_reset;
@@ -319,8 +336,15 @@ module regs_tb;
     int taken;
     int core_before;
     int cfg_before;
+    logic steady;
+    logic crossing;
 
     @(negedge cfg_clk);
+    steady = quiet_cycles > 30;
+    if (write)
+      crossing = address == COMMIT || address == CLEAR;
+    else
+      crossing = address >= STICKY && address <= 16'h0054 && address[1:0] == 2'b00;
     core_before = core_resets;
     cfg_before = cfg_resets;
     reg_req = 1'b1;
@@ -344,6 +368,14 @@ module regs_tb;
     @(negedge cfg_clk);
     last_core_reset = core_resets != core_before;
     last_cfg_reset = cfg_resets != cfg_before;
+    if (steady && !last_core_reset && !last_cfg_reset && quiet_cycles > 30) begin
+      if (crossing && (last_latency < CROSSING_LATENCY_MIN || last_latency > CROSSING_LATENCY_MAX))
+        fail($sformatf("crossing access %h took %0d cycles", address, last_latency));
+      if (!crossing && last_latency != LOCAL_LATENCY)
+        fail($sformatf("local access %h took %0d cycles", address, last_latency));
+    end
+    if (last_latency > longest_latency)
+      longest_latency = last_latency;
     reg_req = 1'b0;
     reg_write = 1'($urandom_range(0, 1));
     reg_addr = 16'($urandom());
@@ -368,7 +400,13 @@ module regs_tb;
   // A status read returns the snapshot taken for it, or 0 at local latency while the core is down.
   // A core reset during the read may turn a snapshot into 0 at any latency.
   task automatic read_status(input logic [15:0] address, output logic [31:0] value);
+    logic deep_in_reset;
+
+    deep_in_reset = core_pin_low >= 4;
     access(1'b0, address, '0, value);
+    if (deep_in_reset && core_pin_low > last_latency + 1 && (value !== '0 || last_latency != LOCAL_LATENCY))
+      fail($sformatf("status %h in a core reset gave %h after %0d cycles", address, value,
+                     last_latency));
     if (last_snapshot && !(last_core_reset && value == '0)) begin
       if (value !== expected_snapshot)
         fail($sformatf("status %h gave %h, snapshot was %h", address, value, expected_snapshot));
@@ -796,7 +834,8 @@ module regs_tb;
     $display("random resets");
     test_random_resets(40);
 
-    $display("%0d commit loads, %0d snapshots", loads_seen, snapshots_taken);
+    $display("%0d commit loads, %0d snapshots, longest acknowledge %0d cycles", loads_seen,
+             snapshots_taken, longest_latency);
     if (errors == 0)
       $display("BENCH PASS");
     else
