@@ -11,6 +11,7 @@ module regs_tb;
   localparam int CROSSING_LATENCY_MIN = 5;    // commit, clear and status read, both domains up
   localparam int CROSSING_LATENCY_MAX = 6;
   localparam int FIRST_ACCESS_BOUND = 15;     // cfg_clk cycles after a reset pin rises
+  localparam int LINK_UP_BOUND = 17;          // a request that meets the commit after a core reset
 
   // ADDRESSES
   localparam logic [15:0] IDENTITY = 16'h0000;
@@ -711,11 +712,20 @@ module regs_tb;
       wait (!core_rst_n);
       core_pulse_hold = 1'b0;
       wait (core_rst_pin);
+      if ($urandom_range(0, 1))
+        repeat ($urandom_range(1, 12)) @(negedge cfg_clk);
       read_status(FLAG_COUNT, value);
       $display("status read at a core reset release: %0d cycles, value %0d", last_latency,
                value);
+      if (last_latency > LINK_UP_BOUND)
+        fail("status read after a core reset too slow");
       commit();
       $display("commit after a core reset release: %0d cycles", last_latency);
+      if (last_latency > LINK_UP_BOUND)
+        fail("commit after a core reset too slow");
+      read_expect(STATUS, 32'h1);
+      if (last_latency > LINK_UP_BOUND)
+        fail("local access after a core reset too slow");
     end
     wait (!core_pulse_busy);
     check_recovered("after a core reset");
@@ -826,6 +836,8 @@ module regs_tb;
     test_core_reset(20, 1'b0);
     test_core_reset(1, 1'b1);
     test_core_reset(60, 1'b1);
+    for (int round = 0; round < 6; round++)
+      test_core_reset($urandom_range(1, 40), 1'b1);
     $display("cfg reset alone");
     test_cfg_reset(5, 1'b0);
     test_cfg_reset(1, 1'b1);
