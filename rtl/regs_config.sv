@@ -52,7 +52,8 @@ module regs_config (
   localparam logic [4:0] INDEX_STICKY = 5'd16;
   localparam logic [4:0] INDEX_LAST_COUNTER = 5'd21;
 
-  localparam logic [31:0] PARAMETERS = {8'(tarland_pkg::PES), 8'(tarland_pkg::SLOTS), 8'(tarland_pkg::STREAMS), 8'(tarland_pkg::LANES)};
+  localparam logic [31:0] PARAMETERS = {8'(tarland_pkg::PES), 8'(tarland_pkg::SLOTS),
+                                        8'(tarland_pkg::STREAMS), 8'(tarland_pkg::LANES)};
 
   // PORT INPUT FLOPS
   logic        request;
@@ -174,7 +175,8 @@ module regs_config (
   logic write_local;
 
   assign force_commit = active && !was_active;
-  assign outstanding = commit_toggle != commit_ack_seen || clear_toggle != clear_ack_seen || read_toggle != read_ack_seen;
+  assign outstanding = commit_toggle != commit_ack_seen || clear_toggle != clear_ack_seen
+                       || read_toggle != read_ack_seen;
   assign accept = request && !served && !waiting && settled && !force_commit && !outstanding;
   assign start_crossing = accept && crossing && active;
   assign finish_local = accept && !(crossing && active);

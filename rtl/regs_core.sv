@@ -144,7 +144,8 @@ module regs_core (
     end
     else begin
       counted <= {event_sample_dropped, event_crc_fail, event_header, event_refinement, event_flag};
-      flagged <= {event_header_cut, event_descriptor_error, event_flag_dropped, event_sample_dropped};
+      flagged <= {event_header_cut, event_descriptor_error, event_flag_dropped,
+                  event_sample_dropped};
     end
   end
 

@@ -93,7 +93,9 @@ module regs_tb;
   logic [63:0] stf_signs;
   logic [31:0] occupied_mask;
   logic [4:0]  llr_shift;
-  logic [7:0]  events = '0;   // sample dropped, flag, flag dropped, refinement, descriptor error, header cut, header, CRC fail
+  // Sample dropped, flag, flag dropped, refinement, descriptor error, cut header, header and
+  // CRC failure, from bit 0 up.
+  logic [7:0]  events = '0;
 
   register_file dut (
     .cfg_clk                (cfg_clk),
@@ -133,7 +135,8 @@ module regs_tb;
   endtask
 
   // SETTING MODEL
-  // Index 0 to 8: stream enable, threshold, plateau, holdoff, STF low, STF high, occupied mask, LLR shift.
+  // Index 0 to 7: stream enable, threshold, plateau, holdoff, STF low, STF high, occupied mask
+  // and LLR shift.
   localparam int SETTINGS = 8;
   localparam logic [31:0] SETTING_MASK [SETTINGS] = '{32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_00FF,
                                                      32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
@@ -405,7 +408,8 @@ module regs_tb;
 
     deep_in_reset = core_pin_low >= 4;
     access(1'b0, address, '0, value);
-    if (deep_in_reset && core_pin_low > last_latency + 1 && (value !== '0 || last_latency != LOCAL_LATENCY))
+    if (deep_in_reset && core_pin_low > last_latency + 1
+        && (value !== '0 || last_latency != LOCAL_LATENCY))
       fail($sformatf("status %h in a core reset gave %h after %0d cycles", address, value,
                      last_latency));
     if (last_snapshot && !(last_core_reset && value == '0)) begin
