@@ -1,0 +1,59 @@
+# SYNTHESIS
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+synthesize = mkdir -p $(1) && \
+	SYNTH_OUT=$(1) SYNTH_RTL='$(2)' SYNTH_TOP=$(TOP) SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+	SYNTH_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 || \
+	{ grep -E 'ERROR|FLOW-04' $(1)/synth.log; exit 1; }
+
+# LAYOUT
+# The stock flow runs on the layout tool from the synthesized netlist. The -o words keep it from
+# synthesizing again, and the flow's own stages run through their do- targets.
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+LAYOUT_EXE = /usr/local/bin/laypnr
+
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW)) FLOW_VARIANT=$(VARIANT) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH)/synth.v) DONT_USE_CELLS='$(DONT_USE)' \
+	-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc $(1)
+
+# A database of the layout tool goes out as DEF and Verilog for the open tools and the checks.
+export_layout = mkdir -p $(dir $(2)) && \
+	EXPORT_DB=$(1) EXPORT_DEF=$(2) EXPORT_VERILOG=$(3) EXPORT_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
+	$(LAYOUT_EXE) -exit -no_splash flow/export.tcl > $(basename $(2)).export.log 2>&1
+
+# EQUIVALENCE
+# The prover refuses paths through links and inputs in its own folder: it runs in the real
+# build folder, with reference, netlist and synthesis stages one folder below. The scan outputs
+# come off both designs, and scan_enable is held low.
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+prove = rm -rf $(1) && mkdir -p $(1)/ref $(1)/net && \
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+		--remove-port 'scan_out' -o $(1)/ref/ref.v $(3) > $(1)/ref.log 2>&1 && \
+	python3 tools/drop_ports.py scan_out < $(2) > $(1)/net/net.v && \
+	cp -r $(4) $(1)/stages && \
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_CELL_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_enable: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
