@@ -26,8 +26,10 @@ module header_combiner (
   localparam logic [27:0] DMRS_PHASES = 28'b01_10_11_11_00_10_11_00_01_01_10_11_01_00;
 
   // READ STAGE
-  // The reader leaves a cycle free after every data read, so read_word holds
-  // a data subcarrier for two cycles, one for each antenna.
+  // The reader leaves a cycle free after every data read, so a data
+  // subcarrier stays two cycles. Its upper half moves down for the second,
+  // and the estimates swap twice, so the multipliers always see antenna
+  // fields [23:0] and estimate 0 with no select in front of them.
   logic        read_descriptor;
   logic        read_estimate;
   logic        read_first;
@@ -57,6 +59,8 @@ module header_combiner (
       read_last <= issue_last;
       read_abort <= issue_abort;
       read_dmrs <= issue_dmrs;
+    end else if (read_first) begin
+      read_word[23:0] <= read_word[47:24];
     end
   end
 
@@ -96,101 +100,124 @@ module header_combiner (
           end
         endcase
       end
+    end else if (read_first || read_second) begin
+      h_real[0] <= h_real[1];
+      h_imag[0] <= h_imag[1];
+      h_real[1] <= h_real[0];
+      h_imag[1] <= h_imag[0];
     end
   end
 
   // MULTIPLY, FIRST STAGE
   // Each 12-bit operand is split into a signed upper and an unsigned lower
-  // six bits, so the first stage forms two 13 x 6 products for each term.
-  function automatic logic signed [20:0] multiply(input logic signed [12:0] h,
+  // six bits, and the eight 13 x 7 products are registered apart.
+  function automatic logic signed [19:0] multiply(input logic signed [12:0] h,
                                                   input logic signed [6:0] y);
-    return 21'(h) * 21'(y);
+    return 20'(h) * 20'(y);
   endfunction
 
-  logic               antenna;
-  logic signed [12:0] h_real_now;
-  logic signed [12:0] h_imag_now;
-  logic signed [11:0] y_real_now;
-  logic signed [11:0] y_imag_now;
-  logic signed [6:0]  real_low;
-  logic signed [6:0]  imag_low;
-  logic signed [6:0]  real_high;
-  logic signed [6:0]  imag_high;
+  logic signed [6:0] real_low;
+  logic signed [6:0] imag_low;
+  logic signed [6:0] real_high;
+  logic signed [6:0] imag_high;
 
-  assign antenna = read_second;
-  assign h_real_now = h_real[antenna];
-  assign h_imag_now = h_imag[antenna];
-  assign y_real_now = y_real[antenna];
-  assign y_imag_now = y_imag[antenna];
-  assign real_low = {1'b0, y_real_now[5:0]};
-  assign imag_low = {1'b0, y_imag_now[5:0]};
-  assign real_high = {y_real_now[11], y_real_now[11:6]};
-  assign imag_high = {y_imag_now[11], y_imag_now[11:6]};
+  assign real_low = {1'b0, y_real[0][5:0]};
+  assign imag_low = {1'b0, y_imag[0][5:0]};
+  assign real_high = {y_real[0][11], y_real[0][11:6]};
+  assign imag_high = {y_imag[0][11], y_imag[0][11:6]};
 
-  logic signed [20:0] product_real_low;
-  logic signed [20:0] product_real_high;
-  logic signed [20:0] product_imag_low;
-  logic signed [20:0] product_imag_high;
+  logic signed [19:0] real_real_low;    // h_real x y_real
+  logic signed [19:0] real_real_high;
+  logic signed [19:0] imag_imag_low;    // h_imag x y_imag
+  logic signed [19:0] imag_imag_high;
+  logic signed [19:0] real_imag_low;    // h_real x y_imag
+  logic signed [19:0] real_imag_high;
+  logic signed [19:0] imag_real_low;    // h_imag x y_real
+  logic signed [19:0] imag_real_high;
 
   always_ff @(posedge clk) begin
     if (read_first || read_second) begin
-      product_real_low <= multiply(h_real_now, real_low) + multiply(h_imag_now, imag_low);
-      product_real_high <= multiply(h_real_now, real_high) + multiply(h_imag_now, imag_high);
-      product_imag_low <= multiply(h_real_now, imag_low) - multiply(h_imag_now, real_low);
-      product_imag_high <= multiply(h_real_now, imag_high) - multiply(h_imag_now, real_high);
+      real_real_low <= multiply(h_real[0], real_low);
+      real_real_high <= multiply(h_real[0], real_high);
+      imag_imag_low <= multiply(h_imag[0], imag_low);
+      imag_imag_high <= multiply(h_imag[0], imag_high);
+      real_imag_low <= multiply(h_real[0], imag_low);
+      real_imag_high <= multiply(h_real[0], imag_high);
+      imag_real_low <= multiply(h_imag[0], real_low);
+      imag_real_high <= multiply(h_imag[0], real_high);
     end
   end
 
-  // MULTIPLY, SECOND STAGE AND ANTENNA SUM
+  // MULTIPLY, SECOND STAGE
+  // Re conj(h) y = h_real y_real + h_imag y_imag, Im = h_real y_imag - h_imag y_real
   logic               product_first;
   logic               product_second;
-  logic signed [25:0] antenna_real;
-  logic signed [25:0] antenna_imag;
-  logic signed [25:0] first_real;
-  logic signed [25:0] first_imag;
-
-  assign antenna_real = (26'(product_real_high) <<< 6) + 26'(product_real_low);
-  assign antenna_imag = (26'(product_imag_high) <<< 6) + 26'(product_imag_low);
+  logic signed [24:0] antenna_real;
+  logic signed [24:0] antenna_imag;
 
   always_ff @(posedge clk) begin
-    if (product_first) begin
+    if (product_first || product_second) begin
+      antenna_real <= ((25'(real_real_high) + 25'(imag_imag_high)) <<< 6)
+                    + 25'(real_real_low) + 25'(imag_imag_low);
+      antenna_imag <= ((25'(real_imag_high) - 25'(imag_real_high)) <<< 6)
+                    + 25'(real_imag_low) - 25'(imag_real_low);
+    end
+  end
+
+  // ANTENNA SUM
+  logic               sum_first;
+  logic               sum_second;
+  logic signed [24:0] first_real;
+  logic signed [24:0] first_imag;
+
+  always_ff @(posedge clk) begin
+    if (sum_first) begin
       first_real <= antenna_real;
       first_imag <= antenna_imag;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_second) begin
-      combined_real <= first_real + antenna_real;
-      combined_imag <= first_imag + antenna_imag;
+    if (sum_second) begin
+      combined_real <= 26'(first_real) + 26'(antenna_real);
+      combined_imag <= 26'(first_imag) + 26'(antenna_imag);
     end
   end
 
   // SIDEBAND
-  // Descriptors and data subcarriers move through the same three stages, so
+  // Descriptors and data subcarriers move through the same four stages, so
   // events leave in the order of their reads.
-  logic       product_start;
-  logic       middle_start;
-  logic [1:0] product_flags;       // abort, last
-  logic [1:0] middle_flags;
+  logic        product_start;
+  logic        sum_start;
+  logic        late_start;
+  logic [1:0]  product_flags;      // abort, last
+  logic [1:0]  sum_flags;
+  logic [1:0]  late_flags;
   logic [10:0] product_fields;     // shift, size, tag
-  logic [10:0] middle_fields;
+  logic [10:0] sum_fields;
+  logic [10:0] late_fields;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_first <= 1'b0;
       product_second <= 1'b0;
+      sum_first <= 1'b0;
+      sum_second <= 1'b0;
       product_start <= 1'b0;
-      middle_start <= 1'b0;
+      sum_start <= 1'b0;
+      late_start <= 1'b0;
       combined_data <= 1'b0;
       combined_start <= 1'b0;
     end else begin
       product_first <= read_first;
       product_second <= read_second;
+      sum_first <= product_first;
+      sum_second <= product_second;
       product_start <= read_descriptor;
-      middle_start <= product_start;
-      combined_data <= product_second;
-      combined_start <= middle_start;
+      sum_start <= product_start;
+      late_start <= sum_start;
+      combined_data <= sum_second;
+      combined_start <= late_start;
     end
   end
 
@@ -200,12 +227,16 @@ module header_combiner (
       product_fields <= read_word[10:0];
     end
     if (product_start || product_first) begin
-      middle_flags <= product_flags;
-      middle_fields <= product_fields;
+      sum_flags <= product_flags;
+      sum_fields <= product_fields;
     end
-    if (middle_start || product_second) begin
-      {combined_abort, combined_last} <= middle_flags;
-      {combined_shift, combined_size, combined_tag} <= middle_fields;
+    if (sum_start || sum_first) begin
+      late_flags <= sum_flags;
+      late_fields <= sum_fields;
+    end
+    if (late_start || sum_second) begin
+      {combined_abort, combined_last} <= late_flags;
+      {combined_shift, combined_size, combined_tag} <= late_fields;
     end
   end
 

@@ -151,25 +151,31 @@ module header_framer (
   end
 
   // READY
+  // Ready counts a transfer in every cycle in which it was high, whether or
+  // not one came, so subcarrier_valid reaches no further than the port flops
+  // and the backlog counter.
   logic [2:0] backlog;             // kept words not yet taken by the pass
   logic [2:0] backlog_next;
+  logic [2:0] backlog_bound;
   logic       port_valid_next;
+  logic       port_valid_bound;
   logic       hold_valid_next;
+  logic [2:0] backlog_left;
 
   always_comb begin
-    backlog_next = backlog;
-    if (accept) begin
-      backlog_next = backlog_next + 3'd1;
-    end
+    backlog_left = backlog;
     if (consume && !keep) begin
-      backlog_next = backlog_next - 3'd1;
+      backlog_left = backlog_left - 3'd1;
     end
     if (word_taken) begin
-      backlog_next = backlog_next - 3'd1;
+      backlog_left = backlog_left - 3'd1;
     end
   end
 
+  assign backlog_next = backlog_left + 3'(accept);
+  assign backlog_bound = backlog_left + 3'(subcarrier_ready);
   assign port_valid_next = accept || (port_valid && !consume);
+  assign port_valid_bound = subcarrier_ready || (port_valid && !consume);
   assign hold_valid_next = hold_load || (hold_valid && !write_grant);
 
   always_ff @(posedge clk) begin
@@ -188,8 +194,8 @@ module header_framer (
       subcarrier_ready <= 1'b0;
     end else begin
       port_valid <= port_valid_next;
-      subcarrier_ready <= backlog_next <= 3'(MAX_BACKLOG)
-                       && !(port_valid_next && hold_valid_next);
+      subcarrier_ready <= backlog_bound <= 3'(MAX_BACKLOG)
+                       && !(port_valid_bound && hold_valid_next);
     end
   end
 
