@@ -123,8 +123,10 @@ The single port is shared as follows:
 
 The *backlog* is the number of accepted transfers, not yet discarded, that the pass has not
 yet read or stepped over. ``subcarrier_ready`` is high in a cycle exactly when, at the end of
-the previous cycle, the backlog was at most 4 and the two intake stages were not both full.
-The backlog therefore never exceeds 5. Because the pass is at most 5 words behind the intake,
+the previous cycle, the backlog was at most 4 and the two intake stages were not both full,
+where a cycle with ``subcarrier_ready`` high counts as bringing a transfer whether or not
+``subcarrier_valid`` was high. This keeps ``subcarrier_valid`` out of the ready logic. The
+backlog therefore never exceeds 5. Because the pass is at most 5 words behind the intake,
 the DMRS words of the block in progress are never overwritten, and 128 words hold one block
 and the start of the next.
 
@@ -210,9 +212,12 @@ For data subcarrier k with received values y_0, y_1 and estimates h_0, h_1:
      - -32 to 31
 
 Each y part is split into a signed upper and an unsigned lower 6 bits. The first multiplier
-stage forms the two 13 x 6 partial sums of each term, and the second stage shifts, adds them
-and adds the antennas. Four multipliers serve both antennas in turn. The mapper shifts 2v right
-by s, adds one and drops the last bit, which gives the rounding above for every s.
+stage registers eight 13 x 7 products, the second adds them into Re and Im of one antenna, and
+a third stage adds the antennas. The eight multipliers serve the two antennas in turn, so a
+data subcarrier takes two cycles. Their operands come straight from flops: the upper half of
+the subcarrier word moves down for the second antenna and the two estimates swap. The mapper
+shifts 2v right by s, adds one and drops the last bit, which gives the rounding above for every
+s.
 
 Rate recovery
 -------------
@@ -285,16 +290,41 @@ We measure from the clock edge that accepts the last subcarrier of a block to th
 
    * - case
      - cycles
-   * - pass not behind: RAM write 1, read 1, read stage 1, combiner 3, event queue 1, last
+   * - pass not behind: RAM write 1, read 1, read stage 1, combiner 4, event queue 1, last
        pair taken and its read-modify-write 4
-     - 11
+     - 12
    * - transfers with random gaps
-     - 11 to 18
+     - 12 to 19
    * - transfers back to back (the pass up to 5 words behind, 2 cycles a word)
-     - 19 to 23
+     - 20 to 24
 
 When the decoder takes ``llr_ram0`` in the cycles that rate recovery asks for, the last merge
 waits, and each denied cycle adds one.
+
+Size and timing
+---------------
+
+These are estimates from an open synthesis to the ASAP7 RVT cells at SS, without scan, before
+the project's own synthesis runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``header_intake`` without ``subcarrier_ram``
+     - 7,359
+     - 730
+   * - ``rate_recovery``
+     - 2,236
+     - 417
+
+Together that is about 2,600 cells over the planned 7,000. Most of ``header_intake`` is the
+eight multipliers and their adders. The longest paths are the first multiplier stage and the
+antenna sum. After sizing and buffering without placement they miss 909 ps by up to 140 ps in
+that netlist, in which a plain 26-bit adder between flops misses by 90 ps, so they rest on the
+adders that the project's synthesis builds.
 
 Verification
 ------------
