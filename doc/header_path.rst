@@ -323,7 +323,7 @@ the project's own synthesis runs:
 Together that is about 2,600 cells over the planned 7,000. Most of ``header_intake`` is the
 eight multipliers and their adders. The longest paths are the first multiplier stage and the
 antenna sum. After sizing and buffering without placement they miss 909 ps by up to 140 ps in
-that netlist, in which a plain 26-bit adder between flops misses by 90 ps, so they rest on the
+that netlist, in which a plain 26-bit adder between flops misses by 80 ps, so they rest on the
 adders that the project's synthesis builds.
 
 Verification
