@@ -314,6 +314,15 @@ def header_transfers(rng, tag, size, snr_db=30.0, marker=header.MARKER, reserved
     return transfers, bits
 
 
+def other_word(transfers, shift):
+    """Format word of a header decoded at another LLR shift."""
+    path = top.HeaderPath()
+    word = None
+    for transfer in transfers:
+        word = path.push(transfer, shift) or word
+    return word
+
+
 # SAMPLE STREAMS
 
 
@@ -537,9 +546,15 @@ class HeaderTraffic:
             self.estimate = max(self.estimate + 2, earliest)
         return word
 
-    def header(self, size, tag=None, snr_db=25.0, start=0, gap=0, spacing=0):
+    def header(self, size, tag=None, snr_db=25.0, start=0, gap=0, spacing=0, wrong=()):
+        """One header. wrong lists LLR shifts that a fault could apply instead, and each must
+        give another format word, so that the bench can tell them apart."""
         tag = int(self.case.rng.integers(0, 32)) if tag is None else tag
         transfers, _ = header_transfers(self.case.rng, tag, size, snr_db)
+        for shift in wrong:
+            if other_word(transfers, shift) == other_word(transfers, self.llr_shift):
+                raise ValueError(f"{self.case.name}: a header gives the same word at shifts "
+                                 f"{shift} and {self.llr_shift}")
         word = self.send(transfers, start, gap, spacing)
         if word is None:
             raise ValueError(f"{self.case.name}: a header did not complete in the model")
@@ -943,15 +958,6 @@ def fifo():
     return test
 
 
-def other_word(transfers, shift):
-    """Format word of a header decoded at another LLR shift."""
-    path = top.HeaderPath()
-    word = None
-    for transfer in transfers:
-        word = path.push(transfer, shift) or word
-    return word
-
-
 @case
 def commit_clear():
     """Pattern and LLR shift written during a refinement and a header, and clears."""
@@ -1047,7 +1053,7 @@ def core_reset():
     detection = autocorr.Settings(0xFFFFFFFF, 150, 90, 24, 640)
     test.set(THRESHOLD, 150 | 90 << 8, at=100)
     test.set(PLATEAU_LENGTH, 24)
-    test.set(LLR_SHIFT, 13)
+    test.set(LLR_SHIFT, 17)
     test.commit()
     test.set(HOLDOFF, 640)
     test.commit()
@@ -1085,20 +1091,20 @@ def core_reset():
         raise ValueError("core_reset: the first result comes too close to the reset")
     check_truth(second, 10, 100)
 
-    # Headers at shift 13, then one cut by the reset at its transfer 60, then headers at the
+    # Headers at shift 17, then one cut by the reset at its transfer 60, then headers at the
     # shift written during the reset
-    traffic = HeaderTraffic(test, llr_shift=13)
-    traffic.header(0, start=2_000)
-    traffic.header(1, start=6_000, gap=2)
+    traffic = HeaderTraffic(test, llr_shift=17)
+    traffic.header(0, start=2_000, wrong=(LLR_SHIFT_RESET,))
+    traffic.header(1, start=6_000, gap=2, wrong=(LLR_SHIFT_RESET,))
     transfers, _ = header_transfers(rng, 17, 1)
     cut_start = reset_at - 60 * 4
     traffic.send(transfers[:60], cut_start, spacing=4)
     counted = traffic.model.headers
     traffic.model.reset()
     traffic.send(transfers[60:], cut_start + 240, spacing=4)
-    traffic.llr_shift = 15
-    traffic.header(1, start=zero + 2_000)
-    traffic.header(0, start=zero + 2_000)
+    traffic.llr_shift = 18
+    traffic.header(1, start=zero + 2_000, wrong=(LLR_SHIFT_RESET, 17))
+    traffic.header(0, start=zero + 2_000, wrong=(LLR_SHIFT_RESET, 17))
 
     # During the reset: status reads answer at once with 0, a commit does nothing, and a
     # write stays in the cfg registers. The first access after the reset waits for the
@@ -1108,7 +1114,7 @@ def core_reset():
     test.read(FLAG_COUNT, 0, limit=LOCAL_WAIT)
     test.read(STICKY, 0, limit=LOCAL_WAIT)
     test.get(STATUS, 0)
-    test.set(LLR_SHIFT, 15)
+    test.set(LLR_SHIFT, 18)
     test.get(STATUS, 2)
     test.read(COMMIT, 0, limit=LOCAL_WAIT)
     test.write(COMMIT, 0, limit=LOCAL_WAIT)
@@ -1118,7 +1124,7 @@ def core_reset():
     test.read(HEADER_COUNT, 0, limit=AFTER_CORE_RESET_WAIT)
     test.poll(STATUS, 1)
     for address, value in ((THRESHOLD, 150 | 90 << 8), (PLATEAU_LENGTH, 24), (HOLDOFF, 640),
-                           (LLR_SHIFT, 15)):
+                           (LLR_SHIFT, 18)):
         test.get(address, value)
 
     if counted != 2 or traffic.estimate > 60_000:
@@ -1177,7 +1183,7 @@ def cfg_reset():
     test.set(THRESHOLD, 150 | 90 << 8, at=3_000)
     test.set(PLATEAU_LENGTH, 24)
     test.set(HOLDOFF, 640)
-    test.set(LLR_SHIFT, 12)
+    test.set(LLR_SHIFT, 17)
     test.commit()
     settings = {3_400: detection}
 
@@ -1206,15 +1212,15 @@ def cfg_reset():
     if stream9_flag < reset_at + 20_000:
         raise ValueError("cfg_reset: stream 9 flags too close to the reset")
 
-    # Headers: two at shift 12, one whose intake spans the reset and keeps shift 12, then
+    # Headers: two at shift 17, one whose intake spans the reset and keeps shift 17, then
     # headers at the reset shift, and at a shift written during the second reset
-    traffic = HeaderTraffic(test, llr_shift=12)
-    traffic.header(0, start=5_000)
-    traffic.header(1, start=9_000)
-    traffic.header(1, start=reset_at - 200, spacing=4)
+    traffic = HeaderTraffic(test, llr_shift=17)
+    traffic.header(0, start=5_000, wrong=(LLR_SHIFT_RESET,))
+    traffic.header(1, start=9_000, wrong=(LLR_SHIFT_RESET,))
+    traffic.header(1, start=reset_at - 200, spacing=4, wrong=(LLR_SHIFT_RESET,))
     counted = traffic.model.headers
     traffic.llr_shift = LLR_SHIFT_RESET
-    traffic.header(0, start=reset_at + 3_000)
+    traffic.header(0, start=reset_at + 3_000, wrong=(17,))
 
     # First reset: a read raised during the reset is held over it and answered on the reset
     # values. The counters live on, because they are in the core.
@@ -1228,13 +1234,13 @@ def cfg_reset():
     # Second reset: a write raised during it is performed after it, but not committed
     second_at = reset_at + 5_000
     test.op(OP_CFG_RESET, second_at, data=20)
-    test.write(LLR_SHIFT, 17, at=second_at + 40)
-    test.get(LLR_SHIFT, 17)
+    test.write(LLR_SHIFT, 18, at=second_at + 40)
+    test.get(LLR_SHIFT, 18)
     test.get(STATUS, 3)
-    traffic.header(1, start=second_at + 1_000)
+    traffic.header(1, start=second_at + 1_000, wrong=(18,))
     test.commit(at=second_at + 2_500)
-    traffic.llr_shift = 17
-    traffic.header(0, start=second_at + 3_500)
+    traffic.llr_shift = 18
+    traffic.header(0, start=second_at + 3_500, wrong=(LLR_SHIFT_RESET,))
 
     # Third reset, one cycle long, with an access in the first cycle after it
     third_at = second_at + 6_000
@@ -1244,7 +1250,7 @@ def cfg_reset():
     test.get(LLR_SHIFT, LLR_SHIFT_RESET)
     test.get(STATUS, 1)
     traffic.llr_shift = LLR_SHIFT_RESET
-    traffic.header(1, start=third_at + 1_500)
+    traffic.header(1, start=third_at + 1_500, wrong=(18,))
 
     test.wait_results(40_000, at=cycle + 100)
     test.counters(flags=len(model.flags), refinements=2, headers=traffic.model.headers,
