@@ -910,44 +910,61 @@ def fifo():
         base[stream] = noise_samples(rng, 440)
     extra = [stream for stream in range(32) if stream not in base]
 
-    # Regular traffic, one sample every 10 cycles in turn, with bursts between some of them.
-    # A burst ends just before the next regular sample, so that sample meets the full FIFO.
+    # Runs of back-to-back samples that end on the next regular sample, at a chosen frame
+    # phase of their first sample, with the FIFO empty before them
     bursts = {}
-    bursts[40] = ("distinct", 9)
-    for phase_index, slot in enumerate((80, 120, 160, 200, 240)):
-        bursts[slot] = ("distinct", 10, phase_index)
-    bursts[300] = ("distinct", 11)
-    bursts[360] = ("distinct", 17)
-    bursts[420] = ("same", 2)
-    bursts[480] = ("same", 3)
-    bursts[540] = ("distinct", 17)
-    bursts[1_400] = ("distinct", 12)
-    bursts[1_900] = ("same", 2)
-    bursts[2_300] = ("distinct", 14)
+    for phase in range(5):
+        bursts[30 + 20 * phase] = ("distinct", 9, phase)
+        bursts[140 + 20 * phase] = ("distinct", 10, phase)
+    bursts[250] = ("distinct", 11, 0)
+    bursts[270] = ("distinct", 11, 3)
+    bursts[300] = ("distinct", 12, 2)
+    bursts[330] = ("distinct", 14, 4)
+    bursts[360] = ("distinct", 17, 1)
+    bursts[420] = ("same", 2, 0)
+    bursts[480] = ("same", 3, 2)
+    bursts[1_400] = ("distinct", 13, 1)
+    bursts[1_900] = ("same", 2, 4)
+    bursts[2_300] = ("distinct", 15, 3)
 
     cycle = 300
-    order = sorted(base)
     slot = 0
+    windows = []
     for n in range(440):
-        for stream in order:
+        for stream in sorted(base):
             test.add_sample(cycle, stream, base[stream][n])
-            cycle += 10
             if slot in bursts:
-                kind, length = bursts[slot][:2]
-                first = cycle - 8 + (bursts[slot][2] if len(bursts[slot]) > 2 else 0)
+                kind, length, phase = bursts[slot]
+                first = cycle + 12
+                first += (phase - (first - CORE_ZERO)) % 5
+                extras = length - 1 if kind == "distinct" else length
                 if kind == "distinct":
-                    chosen = rng.choice(extra, length, replace=False)
+                    chosen = [int(tag) for tag in rng.choice(extra, extras, replace=False)]
                 else:
-                    chosen = [int(rng.choice(extra))] * length
+                    chosen = [int(rng.choice(extra))] * extras
                 for offset, tag in enumerate(chosen):
-                    test.add_sample(first + offset, int(tag), noise_samples(rng, 1)[0])
-                cycle = first + length
+                    test.add_sample(first + offset, tag, noise_samples(rng, 1)[0])
+                windows.append((kind, length, phase, first, first + extras))
+                cycle = first + extras
+            else:
+                cycle += 10
             slot += 1
 
     model = sync_model(test)
-    if not model.dropped:
-        raise ValueError("fifo drops nothing in the model")
     add_sync_expectations(test, model)
+
+    # The burst rule of the interface specification, held against the model
+    by_length = {}
+    for kind, length, phase, first, last in windows:
+        drops = sum(1 for cycle in model.dropped
+                    if first - CORE_ZERO <= cycle <= last - CORE_ZERO + 20)
+        if kind == "distinct":
+            by_length.setdefault(length, []).append(drops)
+    print(f"  drops by burst length: {by_length}")
+    if any(by_length[9]) or sorted(map(bool, by_length[10])) != [0, 0, 0, 1, 1] or \
+            not all(by_length[length] for length in by_length if length >= 11):
+        TRUTH_MISSES.append(f"fifo: drops by burst length {by_length} break the burst rule")
+
     test.wait_results(20_000, at=cycle + 100)
     counts = model.counts()
     print(f"  {counts['dropped_samples']} samples dropped, {counts['refinements']} results")
@@ -1273,7 +1290,7 @@ def main():
         for miss in TRUTH_MISSES[start:]:
             print(f"  model misses the truth: {miss}")
     if TRUTH_MISSES:
-        sys.exit(f"{len(TRUTH_MISSES)} packets where the model misses the truth")
+        sys.exit(f"{len(TRUTH_MISSES)} misses of the model against the truth")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,359 @@
+Verification
+============
+
+The top-level testbench ``tb/tarland_sync_tb.sv`` drives ``tarland_sync`` (instance ``dut``)
+at its ports only. It checks every sync word and format word bit for bit against the block
+model, and the port rules, registers, counters and sticky bits against the interface
+specification. The expected results and the stimulus are written by ``tests/gen_cases.py``,
+which runs the block model ``model/tarland_model/top.py``. That model joins the unit models
+(``autocorr``, ``capture``, ``refine``, ``cordic``, ``stf``, ``header``, ``rate`` and
+``polar``) cycle by cycle on the sync path and in transfer order on the header path. The unit
+benches of each chapter stay as they are. This chapter covers the top level.
+
+Each run is one plusarg ``+test=NAME``. The bench reads ``tests/cases/NAME.*.hex`` from the
+project root, and the simulator appends ``+period_ns`` for ``core_clk``.
+
+.. code-block:: sh
+
+   python3 tests/gen_cases.py            # rewrites tests/cases, fails on a model miss
+   verilator --binary --timing -j 4 -Wno-fatal --top-module tarland_sync_tb \
+     -Mdir build/bench/obj -o tb rtl/tarland_pkg.sv rtl/stf_pkg.sv rtl/polar_tables_pkg.sv \
+     $(ls rtl/*.sv | grep -v pkg) tb/models/*.sv tb/tarland_sync_tb.sv
+   build/bench/obj/tb +test=workload +period_ns=0.909
+
+Bench structure
+---------------
+
+``core_clk`` takes its period from ``+period_ns`` (0.909 ns when absent). ``cfg_clk`` runs at
+4 ns with its first edge 1.37 ns in, so the two clocks never line up in a fixed pattern. Both
+reset pins are low from time zero, and ``core_rst_n`` rises in core cycle 22 and ``cfg_rst_n``
+after six ``cfg_clk`` cycles. Every reset pin edge, at the start and in the runs, falls at a
+random point inside its clock cycle, because the design synchronizes the pins itself. The
+bench drives and judges nothing until these first resets have acted, so runs from a random
+start state behave the same.
+
+- The sample driver takes each sample's core cycle from the vectors, so bunching, bursts and
+  same-stream pairs are all in the data.
+- The subcarrier driver offers each transfer from its earliest cycle on and holds it until it is
+  accepted. It records the cycle that accepts the last subcarrier of each header.
+- The register driver runs the four-phase handshake on ``cfg_clk``, with ``reg_req`` low for one
+  edge between requests. It checks the read data and the number of edges to ``reg_ack``.
+- ``sync_ready`` and ``format_ready`` are held low, held high or random with a given
+  percentage, as the script sets them.
+- The sync monitor matches each word against the expected set, because the refinement takes the
+  lowest full slot and results can leave out of flag order. In the ``ready`` run the words must
+  also come in file order. The format monitor takes the expected words in order.
+- A script sequencer runs register accesses, resets, ready changes and waits at given core
+  cycles. It ends with a wait for every expected word, sample and transfer, then prints the
+  figures and ``BENCH PASS`` or ``BENCH FAIL``.
+- Each run sets a watchdog in core cycles, and a run stops early after 200 errors.
+
+The port rules are checked in every cycle:
+
+- A reset pin sampled low at edge t closes its ports from edge t+2 until edge r+2 after the
+  first edge r that samples it high. In that span ``sync_valid``, ``format_valid`` and
+  ``subcarrier_ready`` must be low on ``core_clk``, and ``reg_ack`` and ``reg_rdata`` on
+  ``cfg_clk``.
+- ``sync_valid`` and ``format_valid`` must stay high with the same data while ready is low,
+  except across a core reset.
+- ``reg_ack`` is one cycle long and only comes with ``reg_req``. ``reg_rdata`` is 0 in every
+  cycle but the acknowledge of a read.
+- A local access must acknowledge by edge t+1 and a crossing one by edge t+5, where t is the
+  first edge that samples the request. After a core reset the bound is t+16, and after a cfg
+  reset 14 edges after the pin is first sampled high.
+- No word may arrive that the model does not expect, and none may be missing at the end.
+
+.. list-table:: Vector files (hex, one entry a line, ending on an all-zero entry)
+   :header-rows: 1
+
+   * - file
+     - bits of an entry
+   * - ``NAME.script.hex``
+     - [127:96] start cycle (0 follows the line before), [95:88] operation, [87:80] bound on
+       acknowledge edges, [79:64] address, [63:32] data, [31:0] read mask
+   * - ``NAME.samples.hex``
+     - [63:32] core cycle on the port, [28:24] tag, [23:0] sample
+   * - ``NAME.subcarriers.hex``
+     - [95:64] earliest cycle, [63] last subcarrier of a header that gives a format word,
+       [47:0] transfer
+   * - ``NAME.sync.hex``
+     - [127] valid, [126] in order, [125] timed, [119:96] index of the sample that fills the
+       slot, [95:64] cycles that do not depend on ``LANES``, [63:0] sync word
+   * - ``NAME.format.hex``
+     - [127] valid, [95:0] format word
+
+Expected results
+----------------
+
+The generator builds every packet and header from the models. A packet is noise, then the STF
+of ``stf.py`` at a chosen sample, then QPSK data, with a fractional and integer carrier offset
+and a random phase, quantized to 12 bits. A header is random bits, encoded by the polar model's
+encoder with its CRC, rate-matched, mapped to QPSK on the 98 data subcarriers with the 14 DMRS,
+and sent through a random two-antenna channel that changes from one DMRS group to the next, with
+noise, quantized to 12 bits.
+
+The sync path model is cycle-exact, so the samples are placed in design cycles. Design cycle 0
+(the first with the logic out of reset) is core cycle 25 after the first reset. A core reset
+that the script starts in cycle S for L cycles puts design cycle 0 at S+4+L, and the model runs
+again from there with fresh state. Samples during a reset are offered but not modelled. The
+refinement is modelled with the cycle counts of its chapter, so the model also knows which slot
+each flag takes, when each result is ready and in what order results leave. Slot releases are
+taken as two cycles after the result with ``sync_ready`` high. The generator fails if a flag
+comes within two cycles of a release that the real refinement time would move.
+
+Settings loaded by a commit are given to the model at a cycle after the commit's write, and
+every case keeps commits well away from the sample or descriptor at which a unit takes them.
+
+The generator also holds the model to the truth. For the packets of ``stf_timing``,
+``offsets``, ``antennas_slots``, ``core_reset`` and ``commit_clear`` the model's STF end must
+be the true one, and for ``stf_timing`` and ``offsets`` its carrier offset must be within
+0.05 fs/32 of the true one. Headers around a commit or a reset must give another format word
+at the LLR shift that a lost or stale commit would leave, so that the bench tells them apart.
+A miss against the truth is printed and makes the generator exit with an error, but the cases
+are still written, because the bench compares the design with the model either way.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+     - design review finding
+   * - ``workload``
+     - All 32 streams at one sample per 9.95 cycles, in bunches of 3 to 8 back-to-back
+       samples, for 133,700 cycles. Packets on carriers 3 (antenna 0), 6 (antenna 1), 9 (both)
+       and 14. 28 headers of both sizes, alone, in back-to-back pairs and triples, arriving
+       during a decode, with gaps, and one at 4 dB. Counters, the sticky bits and the
+       dropped-sample count at the end. Prints both figures and gives the activity for power.
+     - header during a decode
+   * - ``core_reset``
+     - Core reset alone for 400 cycles in mid-traffic, after two commits. Status reads during
+       the reset answer at once with 0, a commit does nothing, a written LLR shift stays in
+       the cfg registers and ``STATUS`` shows it waiting. A read in the first cycle after the
+       reset, then the core must run on the cfg values (detection settings and the new shift)
+       again. A header cut at its 60th transfer is followed by two that decode. A sample on
+       the port in the last ignored cycle and in the first taken cycle, which the STF end of
+       the next packet tells apart.
+     - reset of one domain alone, framing by count, reset assertion
+   * - ``cfg_reset``
+     - Reset value, field width and readback of every register, unmapped and misaligned
+       addresses, writes to read-only registers. Three cfg resets in mid-traffic: a read held
+       over the first is answered on the reset values, a write held over the second is done
+       after it, and an access starts in the first cycle after the third. The core runs on
+       through each reset, a header spans the first, the counters survive, and the core takes
+       the cfg reset values by the commit that follows.
+     - reset of one domain alone, reset assertion
+   * - ``header_framing``
+     - Garbage before the first descriptor, a block cut after 50 transfers, a descriptor with
+       reserved bits, a missing descriptor, a marker with reserved bits inside a block, a data
+       subcarrier that looks like a descriptor, and two low-SNR headers. Each fault is followed
+       by a good header that must decode. Header and CRC counts and both header sticky bits.
+     - framing by count
+   * - ``stf_timing``
+     - Twelve packets on twelve streams in three groups, at threshold, plateau and hold-off
+       settings of 160/96/32/512 (reset), 128/80/16/512 and 200/120/64/768, and at SNRs from 3
+       to 30 dB. STF end against the truth in the generator, every word against the model in
+       the bench. The timing search count.
+     - equal timing peaks, lane counts
+   * - ``offsets``
+     - Twelve packets with integer offsets -2 to +2 and fractional offsets from -0.48 to +0.48
+       of fs/32. STF end and offset against the truth, words against the model, search count.
+     - timing on offset samples, lane counts
+   * - ``latency``
+     - 67 headers: alone, in pairs and triples of every size mix, and the second of a pair at
+       0 to 460 cycles after the first. ``format_ready`` high. Prints the latency figure.
+     - header during a decode
+   * - ``antennas_slots``
+     - One packet on both antennas of carrier 5, six packets within a few samples of each other
+       for four slots, then a seventh once the slots are free. Flag and refinement counts, the
+       dropped-flag sticky bit, and a sticky clear that leaves the counters.
+     - two flags per packet
+   * - ``ready``
+     - Eight packets refined in flag order with ``sync_ready`` random at 30% and then held low
+       until four results wait. 19 headers with ``format_ready`` high, random at 40%, then low
+       long enough to stop the subcarrier port, then high. Every word once, in order.
+     - registered ready
+   * - ``commit_clear``
+     - A new STF pattern written and committed during a refinement, which must keep the old
+       one, and a packet with that pattern after it. A pattern write without a commit during
+       the next refinement. An LLR shift committed during a header, which applies from the
+       next one, and a shift written without a commit. Sticky bits cleared alone, counters
+       cleared alone, then other writes and a ``CLEAR`` of 0 that must not clear again.
+     - settings changed mid-operation
+   * - ``fifo``
+     - Six streams in turn, with runs of back-to-back samples that end on the next regular
+       sample: 9 and 10 long at each of the five frame phases, 11 to 17 long, and
+       same-stream pairs and triples. Two streams carry packets whose histories lose samples.
+       The generator holds the model to the burst rule of the interface specification (runs
+       of 9 never drop, runs of 10 drop at two phases, longer runs always drop). The drop
+       count against the model, the overflow sticky bit and its clear.
+     - pointer read order
+
+The review finding on the floorplan regions is a layout matter and has no bench run. Every run
+that has headers to which the latency bound applies prints ``FIGURE header_latency``, and every
+run with a timed refinement prints ``FIGURE search_cycles``.
+
+Figures
+-------
+
+- ``header_latency`` is the worst latency in ``core_clk`` cycles, from the edge that accepts the
+  last subcarrier of a header to the cycle in which its format word leaves with
+  ``format_ready`` high. It counts the headers that, at their last subcarrier, find at most one
+  other header accepted and not yet out, because one may be in decode. A header during whose
+  wait ``format_ready`` was low is left out. Every counted header must be within 700 cycles.
+- ``dropped_samples`` is ``DROPPED_SAMPLE_COUNT`` read at the end of ``workload``. It must equal
+  the model's count, which is 0.
+- ``search_cycles`` is the timing search measured at the ports. From the cycle in which the
+  sample that fills a slot is on the port to the first cycle of its ``sync_valid``, the bench
+  takes off the cycles that the model gives for everything before and after the search, and
+  1024 / ``LANES`` for the DFT, with ``LANES`` read from ``PARAMETERS``. What is left must be
+  exactly 129 x 64 / ``LANES``. The refinement's count holds only while every capture read is
+  granted, so a result is timed only when no other slot of its capture memory records during
+  its refinement, the refinement started as soon as the slot was full, ``sync_ready`` was high
+  and no sample was dropped.
+
+Results
+-------
+
+All eleven runs pass on the RTL at the commit of this chapter, built as above, at 0.909 ns. The
+runs together take about 4 seconds of wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - samples
+     - transfers
+     - sync words
+     - format words
+     - figures
+   * - ``workload``
+     - 13,440
+     - 3,164
+     - 4
+     - 28
+     - header_latency 318, dropped_samples 0, search_cycles 516
+   * - ``core_reset``
+     - 3,361
+     - 565
+     - 2
+     - 4
+     - header_latency 318, search_cycles 516
+   * - ``cfg_reset``
+     - 4,200
+     - 791
+     - 2
+     - 7
+     - header_latency 314, search_cycles 516
+   * - ``header_framing``
+     -
+     - 1,785
+     -
+     - 11
+     - header_latency 318
+   * - ``stf_timing``
+     - 6,720
+     -
+     - 12
+     -
+     - search_cycles 516
+   * - ``offsets``
+     - 6,720
+     -
+     - 12
+     -
+     - search_cycles 516
+   * - ``latency``
+     -
+     - 7,571
+     -
+     - 67
+     - header_latency 318
+   * - ``antennas_slots``
+     - 3,840
+     -
+     - 6
+     -
+     - search_cycles 516
+   * - ``ready``
+     - 4,480
+     - 2,147
+     - 8
+     - 19
+     - header_latency 318
+   * - ``commit_clear``
+     - 880
+     - 566
+     - 2
+     - 5
+     - header_latency 306, search_cycles 516
+   * - ``fifo``
+     - 2,818
+     -
+     - 2
+     -
+     -
+
+The worst header latency is that of a lone 80-bit header. A header block takes about 323
+cycles to enter back to back (the read-back pass and the intake share the subcarrier RAM),
+which is longer than either decode, so in these runs no header ever waits for the decoder and
+the queued case of the Polar decoder and format fields chapter does not arise at the ports.
+
+The runs also passed from random start states (the simulator's random reset of every variable,
+seeds 1 to 3).
+
+Each check was seen to fail. With one expected sync bit, format bit, timing constant or
+drop count changed in a copy of the vectors, the run fails with that mismatch. A bench copy with
+a 300-cycle latency bound fails ``latency``. Single changes to a copy of the RTL fail these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - failing runs
+   * - partner pending bit ignored
+     - ``antennas_slots``, ``workload``
+   * - STF signs fixed at their reset value
+     - ``commit_clear``
+   * - no commit when the cfg side comes up
+     - ``core_reset``, ``cfg_reset``
+   * - sample FIFO of 7 entries
+     - ``fifo`` (``workload`` passes, since its bunches never queue 7 samples)
+   * - LLR shift fixed at 14
+     - ``commit_clear``, ``core_reset``, ``cfg_reset``
+   * - ``subcarrier_ready`` set by the port reset
+     - ``core_reset`` and every other run
+   * - format register loaded in every cycle
+     - ``ready``
+   * - slot released while its word still waits
+     - ``ready``
+
+Model against the truth
+-----------------------
+
+``stf_timing`` has one packet (stream 23, threshold 128, low threshold 80, plateau 16, 8 dB)
+where the model, and with it the design, misses the truth. The metric dips only to 0.35 of R
+where the negated repetition begins, above the low level of 80/256, so the flag comes at the
+fall after the STF, 240 samples in. The true window is then outside the 129 lags, and the STF
+end is off by 84 samples and the offset by one bin. With the reset thresholds the flag came 198
+to 208 samples into the STF for 40 packets each at 3 and 6 dB. The generator reports this miss
+and exits with an error, and the case stays in. The bench run passes, because the design
+matches the model.
+
+Not checked
+-----------
+
+- The sync words are matched as a set except in ``ready``, so their order elsewhere is not
+  checked against the model's.
+- The rule that ``subcarrier_ready`` follows the read-back backlog is checked only through the
+  data, not cycle by cycle, since the backlog is not visible at the ports.
+- A clear or a status read that meets an event at one edge, saturated counters and the count
+  wrap at 2^24 are not reached.
+- Reset pulses of both domains together are not run, and every run uses the specified clock
+  periods only.
+- Acknowledge times are bounded from above only.
+- The scan ports are held at 0 and ``scan_out`` is not checked.
+- The runs have not been repeated on the synthesized or routed netlist, or in four-state
+  simulation.
