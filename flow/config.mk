@@ -1,0 +1,62 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# DESIGN
+export DESIGN_NAME = tarland_sync
+export DESIGN_NICKNAME = tarland_sync
+export PLATFORM = asap7
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The flow drops SDC_FILE after placement, so the hooks read the constraints under this name.
+export TARLAND_SDC = $(SDC_FILE)
+export SCAN_SHIFT_IN_FLOW = 1
+
+# LIBRARIES
+# The first threshold gives the flops, tie cells, taps and fill.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# DFFHQx4 has no scan twin, and only DFFHQN flops are swapped to SDFH.
+export TARLAND_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# FLOORPLAN
+# A 1.6:1 outline sized from the first synthesis, see the physical design notes.
+export DIE_AREA = 0 0 223.776 139.86
+export CORE_AREA = 1.08 1.08 222.696 138.78
+export KEEPOUT_WIDTH_SHARE = 0.25
+export KEEPOUT_HEIGHT_SHARE = 0.3333333
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+# Rows reach within 1 um above and below the SRAMs, so that the rails cross the gap between
+# the capture column and llr_ram0.
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# CLOCK TREE
+# Port budgets count from the built tree, so timing repair waits for the constraints to be read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT = 0.25
