@@ -1,0 +1,163 @@
+TOP = tarland_sync
+THREADS = 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+
+# A LANES=8 build takes a copy of the package, so rtl/ stays as committed.
+ifdef LANES
+VARIANT := lanes$(LANES)
+else
+VARIANT := base
+endif
+
+# BUILD FOLDERS
+FLOW = build/flow
+SYNTH = $(FLOW)/$(VARIANT)/synth
+STAMPS = $(FLOW)/$(VARIANT)/stamps
+RESULTS = $(FLOW)/results/asap7/$(TOP)/$(VARIANT)
+REPORTS = $(FLOW)/reports/asap7/$(TOP)/$(VARIANT)
+EXPORT = $(FLOW)/$(VARIANT)/export
+CHECKS = $(FLOW)/$(VARIANT)/checks
+
+# LIBRARIES
+THRESHOLDS = RVT LVT SLVT
+LIB = $(PLATFORM_DIR)/lib/NLDM
+SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
+SLOW_CELL_LIBS = $(foreach vt,$(THRESHOLDS),$(LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(foreach sram,$(SRAMS),$(LIB)/$(sram).lib)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+DONT_USE = $(shell sed -n 's/^export TARLAND_DONT_USE = //p' flow/config.mk)
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# $(call stamp,NAME,FILES,WORDS) names a file whose date moves only when the content of FILES
+# or the WORDS change, so a stage is redone for an edit and not for a touch or a fresh clone.
+stamp = $(shell mkdir -p $(STAMPS) && { cat $(2) | sha256sum; echo '$(3)' | sha256sum; } > $(STAMPS)/$(1).new && \
+	{ cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } && echo $(STAMPS)/$(1))
+
+.PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
+	check-utilization check-slvt check-leaf-loop bench clean
+
+# SYNTHESIS
+ifdef LANES
+SYNTH_RTL = $(patsubst rtl/tarland_pkg.sv,$(SYNTH)/tarland_pkg.sv,$(RTL))
+else
+SYNTH_RTL = $(RTL)
+endif
+
+synth: $(SYNTH)/synth.v
+
+$(SYNTH)/synth.v: $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(LANES))
+	@test -n "$(RTL)" || { echo "design.json lists no RTL"; exit 1; }
+	mkdir -p $(SYNTH)
+	$(if $(LANES),sed -E 's/(LANES = )[0-9]+/\1$(LANES)/' rtl/tarland_pkg.sv > $(SYNTH)/tarland_pkg.sv)
+	$(call synthesize,$(SYNTH),$(SYNTH_RTL))
+	grep -E 'FLOW-040' $(SYNTH)/synth.log
+
+# LAYOUT
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/layers.tcl $(FUNC_SDC) tools/tools.mk
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
+CTS_INPUTS = flow/config.mk flow/post_cts.tcl
+
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/2_floorplan.odb: $(SYNTH)/synth.v $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
+	mkdir -p $(RESULTS)
+	cp $(SYNTH)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call layout,do-1_synth do-floorplan)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place,$(PLACE_INPUTS),)
+	$(call layout,do-place)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,$(CTS_INPUTS),)
+	$(call layout,do-cts)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call stamp,route,flow/config.mk,)
+	$(call layout,do-route)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk,)
+	$(call layout,do-finish)
+
+# EXPORTS
+$(EXPORT)/floorplan.def: $(RESULTS)/2_floorplan.odb
+	$(call export_layout,$<,$@,$(EXPORT)/floorplan.v)
+
+$(EXPORT)/placed.def: $(RESULTS)/3_place.odb
+	$(call export_layout,$<,$@,$(EXPORT)/placed.v)
+
+$(EXPORT)/placed.png: $(EXPORT)/placed.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		openroad -exit -no_splash scripts/picture.tcl > $(EXPORT)/picture.log 2>&1
+
+# PROJECT CHECKS
+check-utilization: $(SYNTH)/synth.v
+	mkdir -p $(CHECKS)
+	SYNTH_NETLIST=$< LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		CONFIG=flow/config.mk openroad -exit -no_splash scripts/utilization.tcl | tee $(CHECKS)/utilization.txt
+
+check-slvt: $(EXPORT)/placed.def
+	mkdir -p $(CHECKS)
+	DEF=$< LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		openroad -exit -no_splash scripts/slvt_share.tcl | tee $(CHECKS)/slvt.txt
+
+check-floorplan: $(EXPORT)/placed.def
+	mkdir -p $(CHECKS)
+	DEF=$< CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		openroad -exit -no_splash scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.txt
+
+check-leaf-loop: $(EXPORT)/placed.def
+	mkdir -p $(CHECKS)
+	DEF=$(EXPORT)/placed.def SDC=$(FUNC_SDC) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)' \
+		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash scripts/leaf_loop.tcl | tee $(CHECKS)/leaf_loop.txt
+
+checks: check-utilization check-slvt check-floorplan
+
+# EQUIVALENCE
+# The last netlist of the placement stage against the RTL, with scan held off.
+equiv: $(EXPORT)/placed.def
+	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv,$(abspath $(EXPORT)/placed.v),$(RTL),$(abspath $(SYNTH)/stages))
+
+# SIGN-OFF
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+early: $(EXPORT)/placed.def
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
+
+signoff: final
+	signoff run signoff/$(TOP).toml
+
+# CONTINUOUS INTEGRATION
+CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "CI step $$step: passed"; \
+		else \
+			failed=$$((failed + 1)); echo "CI step $$step: FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(FLOW)/$(VARIANT) $(RESULTS) $(REPORTS) $(FLOW)/logs/asap7/$(TOP)/$(VARIANT) $(FLOW)/objects/asap7/$(TOP)/$(VARIANT)
