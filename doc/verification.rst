@@ -40,9 +40,9 @@ start state behave the same.
   edge between requests. It checks the read data and the number of edges to ``reg_ack``.
 - ``sync_ready`` and ``format_ready`` are held low, held high or random with a given
   percentage, as the script sets them.
-- The sync monitor matches each word against the expected set, because the refinement takes the
-  lowest full slot and results can leave out of flag order. In the ``ready`` run the words must
-  also come in file order. The format monitor takes the expected words in order.
+- The sync monitor looks each word up among the expected ones and checks that it is the next in
+  the model's order, which is the order in which the refinement takes its slots and not always
+  the order of the flags. The format monitor takes the expected words in order.
 - A script sequencer runs register accesses, resets, ready changes and waits at given core
   cycles. It ends with a wait for every expected word, sample and transfer, then prints the
   figures and ``BENCH PASS`` or ``BENCH FAIL``.
@@ -58,9 +58,10 @@ The port rules are checked in every cycle:
   except across a core reset.
 - ``reg_ack`` is one cycle long and only comes with ``reg_req``. ``reg_rdata`` is 0 in every
   cycle but the acknowledge of a read.
-- A local access must acknowledge by edge t+1 and a crossing one by edge t+5, where t is the
+- A local access must acknowledge at edge t+1 and a crossing one at t+4 or t+5, where t is the
   first edge that samples the request. After a core reset the bound is t+16, and after a cfg
-  reset 14 edges after the pin is first sampled high.
+  reset 14 edges after the pin is first sampled high. The driver drives and samples the port
+  on the falling edge of ``cfg_clk``, away from the edges at which the design acts.
 - No word may arrive that the model does not expect, and none may be missing at the end.
 
 .. list-table:: Vector files (hex, one entry a line, ending on an all-zero entry)
@@ -69,8 +70,9 @@ The port rules are checked in every cycle:
    * - file
      - bits of an entry
    * - ``NAME.script.hex``
-     - [127:96] start cycle (0 follows the line before), [95:88] operation, [87:80] bound on
-       acknowledge edges, [79:64] address, [63:32] data, [31:0] read mask
+     - [127:104] start cycle (0 follows the line before), [103:96] least and [87:80] most
+       ``cfg_clk`` edges to the acknowledge (0 for no check), [95:88] operation, [79:64]
+       address, [63:32] data, [31:0] read mask
    * - ``NAME.samples.hex``
      - [63:32] core cycle on the port, [28:24] tag, [23:0] sample
    * - ``NAME.subcarriers.hex``
@@ -345,15 +347,13 @@ matches the model.
 Not checked
 -----------
 
-- The sync words are matched as a set except in ``ready``, so their order elsewhere is not
-  checked against the model's.
 - The rule that ``subcarrier_ready`` follows the read-back backlog is checked only through the
   data, not cycle by cycle, since the backlog is not visible at the ports.
 - A clear or a status read that meets an event at one edge, saturated counters and the count
   wrap at 2^24 are not reached.
 - Reset pulses of both domains together are not run, and every run uses the specified clock
   periods only.
-- Acknowledge times are bounded from above only.
+- Acknowledge times right after a reset are bounded from above only.
 - The scan ports are held at 0 and ``scan_out`` is not checked.
 - The runs have not been repeated on the synthesized or routed netlist, or in four-state
   simulation.

@@ -77,8 +77,8 @@ HEADER_COUNT = 0x4C
 CRC_FAIL_COUNT = 0x50
 DROPPED_SAMPLE_COUNT = 0x54
 
-COUNTERS = (FLAG_COUNT, REFINEMENT_COUNT, HEADER_COUNT, CRC_FAIL_COUNT, DROPPED_SAMPLE_COUNT)
-CROSSING = (COMMIT, CLEAR, STICKY) + COUNTERS
+CROSSING_READS = (STICKY, FLAG_COUNT, REFINEMENT_COUNT, HEADER_COUNT, CRC_FAIL_COUNT,
+                  DROPPED_SAMPLE_COUNT)
 
 IDENTITY_VALUE = 0x5453594E
 LLR_SHIFT_RESET = 14
@@ -102,13 +102,15 @@ STICKY_FLAG_DROPPED = 2
 STICKY_DESCRIPTOR = 4
 STICKY_CUT = 8
 
-# Acknowledge bounds in cfg_clk edges counted by the driver from raising reg_req: a local
-# access acknowledges at edge t+1 and a crossing one at t+4 or t+5. After a reset ends the
-# driver raises reg_req between edges, which adds one.
-LOCAL_WAIT = 3
-CROSSING_WAIT = 7
+# Acknowledge times in cfg_clk edges from the edge at which the driver raises reg_req: a
+# local access acknowledges at edge t+1 and a crossing one at t+4 or t+5, where t is the next
+# edge. After a reset ends the driver raises reg_req between edges, so t is the first edge.
+LOCAL_WAIT = 2
+CROSSING_WAIT = 6
+LOCAL_TIME = (LOCAL_WAIT, LOCAL_WAIT)
+CROSSING_TIME = (CROSSING_WAIT - 1, CROSSING_WAIT)
 AFTER_CORE_RESET_WAIT = 17
-AFTER_CFG_RESET_WAIT = 16
+AFTER_CFG_RESET_WAIT = 15
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -139,30 +141,32 @@ class Case:
 
     # SCRIPT
 
-    def op(self, operation, at=0, limit=0, address=0, data=0, mask=0):
+    def op(self, operation, at=0, limit=0, address=0, data=0, mask=0, least=0):
         """Add a script line. A line with a start cycle begins a block, and lines without one
         join the block before. Blocks run in the order of their start cycles."""
-        line = (at, operation, limit, address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF)
+        line = (at, least, operation, limit, address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF)
         if at or not self.script:
             self.script.append([line])
         else:
             self.script[-1].append(line)
 
-    def write(self, address, data, at=0, limit=0):
-        self.op(OP_WRITE, at, limit, address, data)
+    def write(self, address, data, at=0, limit=0, least=0):
+        self.op(OP_WRITE, at, limit, address, data, least=least)
 
-    def read(self, address, expected, mask=0xFFFFFFFF, at=0, limit=0):
-        self.op(OP_READ, at, limit, address, expected, mask)
+    def read(self, address, expected, mask=0xFFFFFFFF, at=0, limit=0, least=0):
+        self.op(OP_READ, at, limit, address, expected, mask, least)
 
     def poll(self, address, expected, mask=0xFFFFFFFF, at=0):
         self.op(OP_READ_POLL, at, 0, address, expected, mask)
 
     def set(self, address, data, at=0):
-        """Write a register with the acknowledge bound of its kind."""
-        self.write(address, data, at, CROSSING_WAIT if address in CROSSING else LOCAL_WAIT)
+        """Write a register with the acknowledge time of its kind."""
+        least, limit = CROSSING_TIME if address in (COMMIT, CLEAR) else LOCAL_TIME
+        self.write(address, data, at, limit, least)
 
     def get(self, address, expected, mask=0xFFFFFFFF, at=0):
-        self.read(address, expected, mask, at, CROSSING_WAIT if address in CROSSING else LOCAL_WAIT)
+        least, limit = CROSSING_TIME if address in CROSSING_READS else LOCAL_TIME
+        self.read(address, expected, mask, at, limit, least)
 
     def commit(self, at=0):
         self.set(COMMIT, 0, at)
@@ -237,9 +241,9 @@ class Case:
     def save(self, directory):
         directory.mkdir(parents=True, exist_ok=True)
         blocks = sorted(self.script, key=lambda block: block[0][0])
-        script = [line for block in blocks for line in block] + [(0, OP_END, 0, 0, 0, 0)]
-        lines = [f"{at:08x}_{operation:02x}_{limit:02x}_{address:04x}_{data:08x}_{mask:08x}"
-                 for at, operation, limit, address, data, mask in script]
+        script = [line for block in blocks for line in block] + [(0, 0, OP_END, 0, 0, 0, 0)]
+        lines = [f"{at:06x}_{least:02x}_{operation:02x}_{limit:02x}_{address:04x}_{data:08x}_"
+                 f"{mask:08x}" for at, least, operation, limit, address, data, mask in script]
         self._write(directory / f"{self.name}.script.hex", lines)
 
         # Every vector file ends on an all-zero entry, which the bench stops at, so that
@@ -479,7 +483,7 @@ def open_captures(model):
     return windows
 
 
-def add_sync_expectations(case, model, ordered=False, timed=True):
+def add_sync_expectations(case, model, ordered=True, timed=True):
     """Expected sync words, with the timing search measured where the count is exact.
 
     The refinement's cycle count holds with every capture read granted, so a result is timed
