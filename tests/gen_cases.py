@@ -239,15 +239,16 @@ class Case:
     # FILES
 
     def save(self, directory):
+        # Every vector file ends on an all-zero entry, which the bench stops at, so that
+        # entries past the end are never read whatever the memory held before.
         directory.mkdir(parents=True, exist_ok=True)
         blocks = sorted(self.script, key=lambda block: block[0][0])
         script = [line for block in blocks for line in block] + [(0, 0, OP_END, 0, 0, 0, 0)]
+        if max(line[0] for line in script) >= 1 << 24:
+            raise ValueError(f"{self.name}: a script line starts past the 24-bit cycle field")
         lines = [f"{at:06x}_{least:02x}_{operation:02x}_{limit:02x}_{address:04x}_{data:08x}_"
                  f"{mask:08x}" for at, least, operation, limit, address, data, mask in script]
         self._write(directory / f"{self.name}.script.hex", lines)
-
-        # Every vector file ends on an all-zero entry, which the bench stops at, so that
-        # entries past the end are never read whatever the memory held before.
 
         lines = []
         for cycle in sorted(self.samples):
@@ -257,8 +258,8 @@ class Case:
 
         lines = []
         for earliest, last, word in self.subcarriers:
-            flags = 0x80 if last else 0
-            lines.append(f"{max(earliest, 1):08x}_{flags:02x}00_{word:012x}")
+            entry = max(earliest, 1) << 64 | (LAST_OF_HEADER if last else 0) | word
+            lines.append(f"{entry:024x}")
         self._write(directory / f"{self.name}.subcarriers.hex", lines + ["0" * 24])
 
         self._write(directory / f"{self.name}.sync.hex",
@@ -488,8 +489,8 @@ def add_sync_expectations(case, model, ordered=True, timed=True):
 
     The refinement's cycle count holds with every capture read granted, so a result is timed
     only when no other slot of its capture memory records during its refinement and it started
-    as soon as its slot was full. The timing needs the port cycle of the sample that filled the slot, found by
-    counting the stream's samples, so it is left out where samples were dropped.
+    as soon as its slot was full. The timing needs the port cycle of the sample that filled the
+    slot, found by counting the stream's samples, so it is left out where samples were dropped.
     """
     by_stream = {}
     for cycle in sorted(case.samples):
