@@ -671,6 +671,22 @@ def stf_timing():
         test.phase(phase + 1, at=cycle)
         cycle = add_round_robin(test, values, cycle) + 1_000
 
+    # Back at the reset settings: a periodic signal with no negated repetition, which stays
+    # armed past the plateau bound, and full-scale blocks that clamp P and R, followed by
+    # zeros that take R below zero before its clamp
+    test.detection(RESET_SETTINGS, at=cycle - 300)
+    test.commit()
+    settings[cycle - 100] = RESET_SETTINGS
+    rng = test.rng
+    one = [autocorr.pack(i * 700 // stf.PEAK, q * 700 // stf.PEAK) for i, q in stf.pattern()]
+    corners = [autocorr.pack(i, q) for i, q in ((-2048, -2048), (2047, 2047), (2047, -2048),
+                                                (-2048, 2047))]
+    full_scale = [corners[block // 2] for block in range(8) for _ in range(32)]
+    values = {28: noise_samples(rng, 80) + one * 12 + noise_samples(rng, 100),
+              29: noise_samples(rng, 70) + full_scale + [0] * 64 + noise_samples(rng, 174)}
+    test.phase(4, at=cycle)
+    cycle = add_round_robin(test, values, cycle) + 1_000
+
     model = sync_model(test, settings)
     for stream, start, frequency in packets:
         check_truth(model, stream, start, frequency)
