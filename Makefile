@@ -91,8 +91,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,$(CTS_INPUTS),)
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call stamp,route,flow/config.mk,)
 	$(call layout,do-route)
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk,)
-	$(call layout,do-finish)
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk flow/pre_final_report.tcl,)
+	$(call layout,do-finish do-gds)
 
 # EXPORTS
 $(EXPORT)/floorplan.def: $(RESULTS)/2_floorplan.odb
@@ -132,7 +132,7 @@ checks: check-utilization check-slvt check-floorplan
 # EQUIVALENCE
 # The last netlist of the placement stage against the RTL, with scan held off.
 equiv: $(EXPORT)/placed.def
-	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv,$(abspath $(EXPORT)/placed.v),$(RTL),$(abspath $(SYNTH)/stages))
+	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv,$(abspath $(EXPORT)/placed.v),$(abspath $(SYNTH)/synth.v),$(RTL),$(abspath $(SYNTH)/stages))
 
 # SIGN-OFF
 bench:
