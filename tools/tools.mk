@@ -26,33 +26,39 @@ export_layout = mkdir -p $(dir $(2)) && \
 	$(LAYOUT_EXE) -exit -no_splash flow/export.tcl > $(basename $(2)).export.log 2>&1
 
 # EQUIVALENCE
-# The prover refuses paths through links and inputs in its own folder: it runs in the real
-# build folder, with reference, netlist and synthesis stages one folder below. The scan outputs
-# come off both designs, and scan_enable is held low.
+# Two proofs: the synthesized netlist against the RTL, led by the stages that synthesis wrote,
+# then the placed netlist against the synthesized one, register by register. The prover refuses
+# paths through links and inputs in its own folder, so each job runs in the real build folder
+# with its inputs one folder below. The scan outputs come off every design and scan_enable is
+# held low. Reads past the end of an array are x in the RTL, hence golden_x: dont_care.
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_LIBS = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_CELL_LIBS) $(MACRO_LIBS)))]
 
-prove = rm -rf $(1) && mkdir -p $(1)/ref $(1)/net && \
-	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-		--remove-port 'scan_out' -o $(1)/ref/ref.v $(3) > $(1)/ref.log 2>&1 && \
-	python3 tools/drop_ports.py scan_out < $(2) > $(1)/net/net.v && \
-	cp -r $(4) $(1)/stages && \
-	{ echo "input_paths:"; \
-	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
-	  echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
+equiv_job = { echo "input_paths:"; \
+	  echo "  - $(1)"; \
+	  echo "  - $(2)"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_CELL_LIBS) $(MACRO_LIBS)))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
+	  echo "liberty_files: $(EQUIV_LIBS)"; \
 	  echo "clock: ['core_clk', 'cfg_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_enable: 0}"; \
-	  echo "hints: ['stages']"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
-	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
+	  echo "report_json: 'report.json'"; \
+	  echo "$(subst |," ; echo ",$(3))"; }
+
+prove = rm -rf $(1) && mkdir -p $(1)/rtl/ref $(1)/rtl/net $(1)/layout/golden $(1)/layout/net && \
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port 'scan_out' \
+		--findings $(1)/rtl/ref/findings.txt -o $(1)/rtl/ref/ref.v $(4) > $(1)/ref.log 2>&1 && \
+	python3 tools/drop_ports.py scan_out < $(3) > $(1)/rtl/net/net.v && \
+	cp $(1)/rtl/net/net.v $(1)/layout/golden/golden.v && \
+	python3 tools/drop_ports.py scan_out < $(2) > $(1)/layout/net/net.v && \
+	cp -r $(5) $(1)/rtl/stages && \
+	$(call equiv_job,['ref/ref.v'$(comma) 'ref/ref.v.boxes'],['net/net.v'$(comma) 'ref/ref.v.boxes'],mode: replace|golden_x: dont_care|coarse_cells: true|reset: {core_rst_n: 0$(comma) cfg_rst_n: 0}|reset_cycles: 4|hints: ['stages']) > $(1)/rtl/job.yaml && \
+	$(call equiv_job,golden/golden.v,net/net.v,registers: paired) > $(1)/layout/job.yaml && \
+	(cd $(1)/rtl && eqcheck --config job.yaml > eqcheck.log 2>&1) && \
+	(cd $(1)/layout && eqcheck --config job.yaml > eqcheck.log 2>&1)
 
 comma := ,
 empty :=
