@@ -1,0 +1,299 @@
+Physical design
+===============
+
+Tarland-SYNC is laid out flat in ASAP7 as one hard macro, ``tarland_sync``, with its seven SRAMs
+placed by script. Data enters at the west edge, the sync path runs east along the south half and
+the header path along the north half, and the format fields leave at the east edge above the
+PLL keep-out. This chapter gives the outline and how it was sized, the regions, the pins, the
+power grid, the clock plan, the constraints and the stages of the flow.
+
+Outline
+-------
+
+The die is a rectangle 1.6 times as wide as it is tall. Its size was set once, from the first
+synthesis of the full design at 16 lanes, so that the cell area with every flop counted as its
+scan flop, plus the SRAM area, fills 52% of the core less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells after the scan swap (8,834 flops as SDFH)
+     - 6,829 um2
+   * - SRAMs (LEF outlines)
+     - 7,687 um2
+   * - sum A
+     - 14,515 um2
+   * - core less keep-out needed, A / 0.52
+     - 27,914 um2
+   * - die (W = 1.6 H)
+     - 223.776 x 139.860 um
+   * - core (1.08 um margin on every side)
+     - 221.616 x 137.700 um
+   * - keep-out (W / 4 by H / 3)
+     - 55.9 x 46.6 um
+
+With W = 1.6 H, the core (W - 2m)(H - 2m) and the keep-out W H / 12, the condition
+0.52 ((W - 2m)(H - 2m) - W H / 12) = A gives H = 139.86 um once the core height is put on a whole
+number of 0.27 um rows and its width on the 0.054 um site. The starting utilization is then
+52.0%, which ``scripts/utilization.tcl`` recomputes from the synthesized netlist and the
+settings (``make check-utilization``).
+
+The plan drew the regions for a 219 x 137 um die. The macro script scales their x positions by
+the die width over 219 um and puts the SRAMs flush with the south or north edge of the core.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (for 219 x 137 um)
+     - contents
+     - SRAMs and orientation
+   * - south-west, x 8-72
+     - sample FIFO, autocorrelator pipeline and detector
+     - ``lag_ram0`` MY at x 8 and ``lag_ram1`` R0 ending at x 72, pins facing each other
+   * - south-centre, x 75-162
+     - capture, shift register, lanes, adder tree, CORDIC
+     - ``capture_ram0`` and ``capture_ram1`` MY, stacked at x 75, pins east
+   * - north-west, x 0-70
+     - subcarrier intake, estimator, combiner, LLR mapper, rate recovery
+     - ``subcarrier_ram`` MY at x 12, pins east
+   * - north-east, x 72-197
+     - polar decoder: PE array, leaf logic, partial sums
+     - ``llr_ram0`` MY at x 72 and ``llr_ram1`` R0 57 um further east, pins facing each other
+   * - east, x 197-219 above the keep-out
+     - CRC, format register
+     -
+   * - centre
+     - register file, sync result FIFO
+     -
+
+The fakeram pins all lie on the west edge of the macro, on M4, in R0. MY turns them east. Every
+pin edge faces at least 10 um of free core for the hold buffers that the SRAM inputs need, and
+the lag and LLR pairs share one channel each (30 um and 57 um). The SRAMs are found by master
+and by instance name (``lag_ram0`` and so on, with the flat hierarchy in front), never by a list
+of full names. Rows end 1 um above and below every SRAM, so that the rails cross the 6.9 um gap
+between the capture column and ``llr_ram0``.
+
+The keep-out in the south-east corner is a hard placement blockage with a routing obstruction on
+every routing layer, M1 to M9 and Pad. Rows that reach into it are cut at its west side, and its
+top edge is rounded up to a row boundary with the row just above it removed as well, because the
+keep-out would cut the rail that this row shares with the rows below.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+     - layer
+   * - ``sample_*``
+     - west
+     - 4 um to 30% of the height
+     - M4
+   * - ``sync_*``
+     - west
+     - 33% to 62%
+     - M4
+   * - ``subcarrier_*``
+     - west
+     - 66% to the top less 4 um
+     - M4
+   * - ``format_*``
+     - east
+     - 4 um above the keep-out to the top less 4 um
+     - M4
+   * - ``reg_*``, clocks and resets
+     - north
+     - 49% to 73% of the width, over the decoder channel
+     - M5
+   * - ``scan_*``
+     - north
+     - 14% to 31%, between ``subcarrier_ram`` and ``llr_ram0``
+     - M5
+
+Buses keep their bit order, and pins stand at least two tracks apart. The pins are placed after
+a first global placement, so that the order within a span follows the cells.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 um
+     - 0.54 um per net
+   * - M9
+     - straps over the whole core, block pins
+     - 1.6 um
+     - 10.8 um per pair, 1.6 um apart
+   * - M8
+     - straps over each SRAM
+     - 1.6 um
+     - 10.8 um per pair
+   * - M2 to M9
+     - via stack at every crossing of an M9 strap and a rail of its net
+     -
+     -
+   * - M4 to M9
+     - via stack at every crossing of an M9 strap and an SRAM supply pin
+     -
+     -
+
+The first placement showed that the grid builder refuses M8 straps across the whole core: with
+M8 as the lowest strap layer over the rails, it takes every rail between two M8 straps as
+unconnected (PDN-0179) and stops. M8 therefore runs only over the SRAMs, where it ties the M9
+straps to each other and to the M4 pins. Whether that meets the IR limit is open until the first
+IR run, which also sets the final strap pitch.
+
+The budget for the IR check is 2% of the supply per rail, with 3 mW added for each SRAM. At an
+estimated 70 mW for the block, a rail segment between two M9 straps 10.8 um apart drops about
+1 mV on M1 and M2 together, which leaves most of the 12.6 mV for the straps and via stacks.
+
+Clock tree
+----------
+
+Each clock has its own tree from its north pin. Clock nets route on M4 to M7. ``core_clk``
+drives about 8,500 flops, 20 clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
+wrapper) and the seven SRAMs. ``cfg_clk`` drives about 290 flops of the register file.
+
+- The tree is built by the flow's clock tree step, with timing repair held back until the
+  constraints are read again on the built tree (``flow/post_cts.tcl``), because the port budgets
+  count from the mean arrival at the registers.
+- The SRAMs must not sit on a macro tree of their own, which clocked them well ahead of their
+  flops on other ASAP7 blocks. Their clock pins are to be hung on the register tree.
+- The registers at the ports must arrive within 5% of the period or 30 ps of the mean arrival.
+  The output flops of ``sync_`` and ``format_`` sit at their edges, and their ready inputs drive
+  the load enables straight.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` are in ps and fF. Both give 30 ps of
+setup and 10 ps of hold uncertainty, 5% early and late derates on cells and nets, and 10% on the
+SRAMs, whose views are typical only. Every input has a ``BUFx4_ASAP7_75t_R`` driver and every
+output a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - delay (max, min)
+     - left inside at SS, less 30 ps uncertainty
+   * - samples in
+     - ``core_clk``
+     - 365, 0 ps
+     - 514 ps to the first flop
+   * - sync results, subcarriers
+     - ``core_clk``
+     - 410, 0 ps
+     - 469 ps, for ``sync_ready`` into 65 load enables
+   * - format fields
+     - ``core_clk``
+     - 500, 0 ps
+     - 379 ps, for ``format_ready`` into 97 load enables
+   * - register port
+     - ``cfg_clk``
+     - 2.0, 0 ns
+     - 1.97 ns
+   * - scan chains 0 to 6 (func), 7 (func)
+     - ``core_clk``, ``cfg_clk``
+     - 300 ps, 1.0 ns
+     -
+   * - every port (shift)
+     - both, 10 ns
+     - 2.0, 0 ns
+     -
+
+All port delays are given with ``at_mean_arrival``, so they count from the mean clock arrival
+once the tree is built. The exceptions are:
+
+- ``core_rst_n`` and ``cfg_rst_n``: one period of their clock as ``set_max_delay
+  -ignore_clock_latency`` and no hold check, since they enter through two-flop synchronizers.
+- Paths between ``cfg_clk`` and ``core_clk`` both ways: one ``core_clk`` period as
+  ``set_max_delay -ignore_clock_latency`` and no hold check. They are toggles into two-flop
+  synchronizers and words held until a synchronized toggle loads them.
+- ``scan_mode`` and ``scan_enable`` by case analysis: low in func mode, high in shift mode.
+
+There is no false or multicycle path inside a clock, and the leaf loop of the decoder has no
+exception. The layout flow reads ``func.sdc`` with ``SCAN_SHIFT_IN_FLOW`` set, which leaves
+``scan_enable`` free with a 300 ps input delay, so that hold repair also covers the scan paths.
+
+Scan
+----
+
+After the floorplan every ``DFFHQNx*`` flop is replaced by the ``SDFHx*`` of the same drive and
+threshold under the same name, with SE on ``scan_enable``; synthesis never uses ``DFFHQx4``,
+which has no scan twin. After a first global placement the flops are split by their clock port
+into seven strips of equal count for ``core_clk`` and one for ``cfg_clk``. Each chain runs south
+down the west half of its strip and back north up the east half, so that it starts and ends near
+the scan pins. SDFH has only QN, so every link inverts. A chain never ends on a register that
+takes a foreign clock or a reset pin and feeds one register alone, which is how a synchronizer's
+first stage looks. The RTL ties ``scan_out`` low; the stitch removes each tie cell and hangs the
+port on its chain.
+
+Flow stages
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - hooks
+   * - synthesis at the slow corner, all three thresholds
+     - ``synth``
+     - ``tools/synth.tcl``
+   * - floorplan, keep-out, scan swap
+     - ``floorplan``
+     - ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``, ``flow/layers.tcl``
+   * - SRAM placement, taps, power grid
+     - ``floorplan``
+     - ``flow/macros.tcl``, ``flow/pdn.tcl``
+   * - global placement, scan stitch, pins, placement, repair
+     - ``place``
+     - ``flow/scan_stitch.tcl``, ``flow/pins.tcl``
+   * - clock tree, constraints again, repair
+     - ``cts``
+     - ``flow/post_cts.tcl``
+   * - routing, final views
+     - ``route``, ``final``
+     -
+
+A stage is redone when the content of its inputs changes (``build/flow/VARIANT/stamps``), not
+their dates. ``make ci`` runs the bench, the flow to placement, the equivalence check of the
+placed netlist, ``signoff --early`` on the placed DEF and the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - holds
+   * - starting utilization
+     - ``check-utilization``
+     - 52% plus or minus 1 point
+   * - SLVT share
+     - ``check-slvt``
+     - at most 35% of the cells, taps and fill aside
+   * - floorplan and scan
+     - ``check-floorplan``
+     - outline and aspect, keep-out free of cells, rows and wires with an obstruction on every
+       layer, pin edges and spans, SRAM names, orientations, channels and overlaps, supply pins,
+       routing and supply layers, the eight chains
+   * - leaf loop
+     - ``check-leaf-loop``
+     - worst slack into and out of the partial-sum register, setup and hold, at SS and FF
