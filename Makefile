@@ -141,8 +141,11 @@ bench:
 early: $(EXPORT)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
 
+# The whole sign-off, then the project's own checks of what it does not measure.
 signoff: final
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(THREADS); status=$$?; \
+	$(MAKE) --no-print-directory checks check-leaf-loop || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt

@@ -110,5 +110,66 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement; scan_enable low selects the functional data"
 
 # POWER
+# The parent's straps are taken to cross the M9 straps every 20 um, so each M9 strap is fed at
+# those points. They follow the strap pitch of flow/pdn.tcl (10.8 um, VSS first at 3.08 um).
 [power]
 mode = "func"
+sources.VDD = [
+    ["M9", 6.28, 10.0], ["M9", 6.28, 30.0], ["M9", 6.28, 50.0], ["M9", 6.28, 70.0], ["M9", 6.28, 90.0],
+    ["M9", 6.28, 110.0], ["M9", 6.28, 130.0], ["M9", 17.08, 10.0], ["M9", 17.08, 30.0], ["M9", 17.08, 50.0],
+    ["M9", 17.08, 70.0], ["M9", 17.08, 90.0], ["M9", 17.08, 110.0], ["M9", 17.08, 130.0], ["M9", 27.88, 10.0],
+    ["M9", 27.88, 30.0], ["M9", 27.88, 50.0], ["M9", 27.88, 70.0], ["M9", 27.88, 90.0], ["M9", 27.88, 110.0],
+    ["M9", 27.88, 130.0], ["M9", 38.68, 10.0], ["M9", 38.68, 30.0], ["M9", 38.68, 50.0], ["M9", 38.68, 70.0],
+    ["M9", 38.68, 90.0], ["M9", 38.68, 110.0], ["M9", 38.68, 130.0], ["M9", 49.48, 10.0], ["M9", 49.48, 30.0],
+    ["M9", 49.48, 50.0], ["M9", 49.48, 70.0], ["M9", 49.48, 90.0], ["M9", 49.48, 110.0], ["M9", 49.48, 130.0],
+    ["M9", 60.28, 10.0], ["M9", 60.28, 30.0], ["M9", 60.28, 50.0], ["M9", 60.28, 70.0], ["M9", 60.28, 90.0],
+    ["M9", 60.28, 110.0], ["M9", 60.28, 130.0], ["M9", 71.08, 10.0], ["M9", 71.08, 30.0], ["M9", 71.08, 50.0],
+    ["M9", 71.08, 70.0], ["M9", 71.08, 90.0], ["M9", 71.08, 110.0], ["M9", 71.08, 130.0], ["M9", 81.88, 10.0],
+    ["M9", 81.88, 30.0], ["M9", 81.88, 50.0], ["M9", 81.88, 70.0], ["M9", 81.88, 90.0], ["M9", 81.88, 110.0],
+    ["M9", 81.88, 130.0], ["M9", 92.68, 10.0], ["M9", 92.68, 30.0], ["M9", 92.68, 50.0], ["M9", 92.68, 70.0],
+    ["M9", 92.68, 90.0], ["M9", 92.68, 110.0], ["M9", 92.68, 130.0], ["M9", 103.48, 10.0], ["M9", 103.48, 30.0],
+    ["M9", 103.48, 50.0], ["M9", 103.48, 70.0], ["M9", 103.48, 90.0], ["M9", 103.48, 110.0], ["M9", 103.48, 130.0],
+    ["M9", 114.28, 10.0], ["M9", 114.28, 30.0], ["M9", 114.28, 50.0], ["M9", 114.28, 70.0], ["M9", 114.28, 90.0],
+    ["M9", 114.28, 110.0], ["M9", 114.28, 130.0], ["M9", 125.08, 10.0], ["M9", 125.08, 30.0], ["M9", 125.08, 50.0],
+    ["M9", 125.08, 70.0], ["M9", 125.08, 90.0], ["M9", 125.08, 110.0], ["M9", 125.08, 130.0], ["M9", 135.88, 10.0],
+    ["M9", 135.88, 30.0], ["M9", 135.88, 50.0], ["M9", 135.88, 70.0], ["M9", 135.88, 90.0], ["M9", 135.88, 110.0],
+    ["M9", 135.88, 130.0], ["M9", 146.68, 10.0], ["M9", 146.68, 30.0], ["M9", 146.68, 50.0], ["M9", 146.68, 70.0],
+    ["M9", 146.68, 90.0], ["M9", 146.68, 110.0], ["M9", 146.68, 130.0], ["M9", 157.48, 10.0], ["M9", 157.48, 30.0],
+    ["M9", 157.48, 50.0], ["M9", 157.48, 70.0], ["M9", 157.48, 90.0], ["M9", 157.48, 110.0], ["M9", 157.48, 130.0],
+    ["M9", 168.28, 50.0], ["M9", 168.28, 70.0], ["M9", 168.28, 90.0], ["M9", 168.28, 110.0], ["M9", 168.28, 130.0],
+    ["M9", 179.08, 50.0], ["M9", 179.08, 70.0], ["M9", 179.08, 90.0], ["M9", 179.08, 110.0], ["M9", 179.08, 130.0],
+    ["M9", 189.88, 50.0], ["M9", 189.88, 70.0], ["M9", 189.88, 90.0], ["M9", 189.88, 110.0], ["M9", 189.88, 130.0],
+    ["M9", 200.68, 50.0], ["M9", 200.68, 70.0], ["M9", 200.68, 90.0], ["M9", 200.68, 110.0], ["M9", 200.68, 130.0],
+    ["M9", 211.48, 50.0], ["M9", 211.48, 70.0], ["M9", 211.48, 90.0], ["M9", 211.48, 110.0], ["M9", 211.48, 130.0],
+    ["M9", 222.28, 50.0], ["M9", 222.28, 70.0], ["M9", 222.28, 90.0], ["M9", 222.28, 110.0], ["M9", 222.28, 130.0],
+]
+sources.VSS = [
+    ["M9", 3.08, 10.0], ["M9", 3.08, 30.0], ["M9", 3.08, 50.0], ["M9", 3.08, 70.0], ["M9", 3.08, 90.0],
+    ["M9", 3.08, 110.0], ["M9", 3.08, 130.0], ["M9", 13.88, 10.0], ["M9", 13.88, 30.0], ["M9", 13.88, 50.0],
+    ["M9", 13.88, 70.0], ["M9", 13.88, 90.0], ["M9", 13.88, 110.0], ["M9", 13.88, 130.0], ["M9", 24.68, 10.0],
+    ["M9", 24.68, 30.0], ["M9", 24.68, 50.0], ["M9", 24.68, 70.0], ["M9", 24.68, 90.0], ["M9", 24.68, 110.0],
+    ["M9", 24.68, 130.0], ["M9", 35.48, 10.0], ["M9", 35.48, 30.0], ["M9", 35.48, 50.0], ["M9", 35.48, 70.0],
+    ["M9", 35.48, 90.0], ["M9", 35.48, 110.0], ["M9", 35.48, 130.0], ["M9", 46.28, 10.0], ["M9", 46.28, 30.0],
+    ["M9", 46.28, 50.0], ["M9", 46.28, 70.0], ["M9", 46.28, 90.0], ["M9", 46.28, 110.0], ["M9", 46.28, 130.0],
+    ["M9", 57.08, 10.0], ["M9", 57.08, 30.0], ["M9", 57.08, 50.0], ["M9", 57.08, 70.0], ["M9", 57.08, 90.0],
+    ["M9", 57.08, 110.0], ["M9", 57.08, 130.0], ["M9", 67.88, 10.0], ["M9", 67.88, 30.0], ["M9", 67.88, 50.0],
+    ["M9", 67.88, 70.0], ["M9", 67.88, 90.0], ["M9", 67.88, 110.0], ["M9", 67.88, 130.0], ["M9", 78.68, 10.0],
+    ["M9", 78.68, 30.0], ["M9", 78.68, 50.0], ["M9", 78.68, 70.0], ["M9", 78.68, 90.0], ["M9", 78.68, 110.0],
+    ["M9", 78.68, 130.0], ["M9", 89.48, 10.0], ["M9", 89.48, 30.0], ["M9", 89.48, 50.0], ["M9", 89.48, 70.0],
+    ["M9", 89.48, 90.0], ["M9", 89.48, 110.0], ["M9", 89.48, 130.0], ["M9", 100.28, 10.0], ["M9", 100.28, 30.0],
+    ["M9", 100.28, 50.0], ["M9", 100.28, 70.0], ["M9", 100.28, 90.0], ["M9", 100.28, 110.0], ["M9", 100.28, 130.0],
+    ["M9", 111.08, 10.0], ["M9", 111.08, 30.0], ["M9", 111.08, 50.0], ["M9", 111.08, 70.0], ["M9", 111.08, 90.0],
+    ["M9", 111.08, 110.0], ["M9", 111.08, 130.0], ["M9", 121.88, 10.0], ["M9", 121.88, 30.0], ["M9", 121.88, 50.0],
+    ["M9", 121.88, 70.0], ["M9", 121.88, 90.0], ["M9", 121.88, 110.0], ["M9", 121.88, 130.0], ["M9", 132.68, 10.0],
+    ["M9", 132.68, 30.0], ["M9", 132.68, 50.0], ["M9", 132.68, 70.0], ["M9", 132.68, 90.0], ["M9", 132.68, 110.0],
+    ["M9", 132.68, 130.0], ["M9", 143.48, 10.0], ["M9", 143.48, 30.0], ["M9", 143.48, 50.0], ["M9", 143.48, 70.0],
+    ["M9", 143.48, 90.0], ["M9", 143.48, 110.0], ["M9", 143.48, 130.0], ["M9", 154.28, 10.0], ["M9", 154.28, 30.0],
+    ["M9", 154.28, 50.0], ["M9", 154.28, 70.0], ["M9", 154.28, 90.0], ["M9", 154.28, 110.0], ["M9", 154.28, 130.0],
+    ["M9", 165.08, 10.0], ["M9", 165.08, 30.0], ["M9", 165.08, 50.0], ["M9", 165.08, 70.0], ["M9", 165.08, 90.0],
+    ["M9", 165.08, 110.0], ["M9", 165.08, 130.0], ["M9", 175.88, 50.0], ["M9", 175.88, 70.0], ["M9", 175.88, 90.0],
+    ["M9", 175.88, 110.0], ["M9", 175.88, 130.0], ["M9", 186.68, 50.0], ["M9", 186.68, 70.0], ["M9", 186.68, 90.0],
+    ["M9", 186.68, 110.0], ["M9", 186.68, 130.0], ["M9", 197.48, 50.0], ["M9", 197.48, 70.0], ["M9", 197.48, 90.0],
+    ["M9", 197.48, 110.0], ["M9", 197.48, 130.0], ["M9", 208.28, 50.0], ["M9", 208.28, 70.0], ["M9", 208.28, 90.0],
+    ["M9", 208.28, 110.0], ["M9", 208.28, 130.0], ["M9", 219.08, 50.0], ["M9", 219.08, 70.0], ["M9", 219.08, 90.0],
+    ["M9", 219.08, 110.0], ["M9", 219.08, 130.0],
+]
