@@ -157,7 +157,9 @@ Runs
      - Twelve packets on twelve streams in three groups, at threshold, plateau and hold-off
        settings of 160/96/32/512 (reset), 128/80/16/512 and 200/120/64/768, and at SNRs from 3
        to 30 dB. STF end against the truth in the generator, every word against the model in
-       the bench. The timing search count.
+       the bench, and the timing search count. A fourth group at the reset settings has a
+       periodic signal with no negated repetition, which stays armed past the 255-sample bound,
+       and full-scale blocks followed by zeros, which clamp P and R at both ends.
      - equal timing peaks, lane counts
    * - ``offsets``
      - Twelve packets with integer offsets -2 to +2 and fractional offsets from -0.48 to +0.48
@@ -256,9 +258,9 @@ runs together take about 4 seconds of wall time.
      - 11
      - header_latency 318
    * - ``stf_timing``
-     - 6,720
+     - 7,848
      -
-     - 12
+     - 13
      -
      - search_cycles 516
    * - ``offsets``
@@ -304,7 +306,21 @@ which is longer than either decode, so in these runs no header ever waits for th
 the queued case of the Polar decoder and format fields chapter does not arise at the ports.
 
 The runs also passed from random start states (the simulator's random reset of every variable,
-seeds 1 to 3).
+seeds 1 to 3), and with the build options of the sign-off command.
+
+The sign-off command's design and bench checks pass with the workload run. With all eleven runs
+listed, its coverage check passes at 99.2% of lines (1,445 of 1,456) and 98.3% of branches (694
+of 706). What is not reached is mostly saturation that the input formats cannot produce (the
+lower clamp of P, the CORDIC output limit, an 8-bit LLR of -128), the abort of a block that rate
+recovery has started on its own, and the scan bypass of the reset synchronizers.
+
+The mutant check stops before its first mutant. With no mutant on, ``workload`` fails on the RTL
+as Yosys reads it: the format words carry all-zero header bits and no sync result arrives. Each
+unit was then replaced in the simulation by its Yosys reading, one at a time. ``rate_recovery``
+alone breaks every header, ``cordic`` alone changes the last bits of theta and the metric, and
+the autocorrelator's own logic (not ``autocorr_product`` or ``autocorr_detector``) loses every
+flag. The other units pass. So the simulator and Yosys read some expressions of these three
+units differently, and until that is resolved the mutant score is unknown.
 
 Each check was seen to fail. With one expected sync bit, format bit, timing constant or
 drop count changed in a copy of the vectors, the run fails with that mismatch. A bench copy with
@@ -356,4 +372,4 @@ Not checked
 - Acknowledge times right after a reset are bounded from above only.
 - The scan ports are held at 0 and ``scan_out`` is not checked.
 - The runs have not been repeated on the synthesized or routed netlist, or in four-state
-  simulation.
+  simulation, and no mutant has been run (see Results).
