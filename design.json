@@ -81,7 +81,17 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=core_reset",
+   "+test=cfg_reset",
+   "+test=header_framing",
+   "+test=stf_timing",
+   "+test=offsets",
+   "+test=latency",
+   "+test=antennas_slots",
+   "+test=ready",
+   "+test=commit_clear",
+   "+test=fifo"
   ]
  },
  "spec": "doc/specification.rst",
