@@ -152,15 +152,19 @@ Power grid
      -
      -
 
-The first placement showed that the grid builder refuses M8 straps across the whole core: with
-M8 as the lowest strap layer over the rails, it takes every rail between two M8 straps as
-unconnected (PDN-0179) and stops. M8 therefore runs only over the SRAMs, where it ties the M9
-straps to each other and to the M4 pins. Whether that meets the IR limit is open until the first
-IR run, which also sets the final strap pitch.
+The grid builder refuses M8 straps across the whole core: with M8 as the lowest strap layer
+over the rails, it takes every rail between two M8 straps as unconnected (PDN-0179) and stops.
+M8 therefore runs only over the SRAMs, where it ties the M9 straps to each other and to the M4
+pins.
 
-The budget for the IR check is 2% of the supply per rail, with 3 mW added for each SRAM. At an
-estimated 70 mW for the block, a rail segment between two M9 straps 10.8 um apart drops about
-1 mV on M1 and M2 together, which leaves most of the 12.6 mV for the straps and via stacks.
+The limit is 2% of the supply per rail, with 3 mW added for each SRAM. The plan assumed about
+70 mW for the block, at which a rail segment between two M9 straps 10.8 um apart drops about
+1 mV on M1 and M2 together. The first routed layout drew 156 mW at the typical corner with the
+timer's default activity, and its worst VDD pin dropped 5.7% (mean 0.26%), in the
+cross-correlator and along the rows above the keep-out. The strap pitch and the SRAM via
+stacks are therefore still to be set from sign-off's own IR check on the workload's activity.
+For that check the M9 straps are fed every 20 um along their length, where the parent's straps
+are taken to cross them.
 
 Clock tree
 ----------
