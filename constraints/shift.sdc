@@ -58,3 +58,11 @@ set_input_delay {*}$core -max 2000 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg -max 2000 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
+
+# CROSSINGS
+# Each chain stays on one clock, and the functional paths between the clocks are not selected
+# while scan_enable is high. Bound them by one period and drop hold, as in functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -65,19 +65,34 @@ modes = ["func"]
 reason = "outside pins, each asserted and released through the two-flop reset synchronizer of its own clock"
 
 # REGISTER FILE CROSSINGS
+# The request and acknowledge receivers hold their synchronizers in reset while the link is
+# down, so the link state of their own side gates them.
 [[crossing]]
 scheme = "synchroniser"
-from = ["registers.config_side.cfg_up", "registers.config_side.cfg_idle", "registers.config_side.commit_toggle",
-        "registers.config_side.clear_toggle", "registers.config_side.read_toggle"]
+from = ["registers.config_side.cfg_up", "registers.config_side.cfg_idle"]
 modes = ["func"]
-reason = "link state and request toggles from cfg_clk, each through sync_2ff into core_clk"
+reason = "link state from cfg_clk, each through sync_2ff into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["registers.core_side.core_up", "registers.core_side.core_idle", "registers.core_side.commit_ack",
-        "registers.core_side.clear_ack", "registers.core_side.read_ack"]
+from = ["registers.config_side.commit_toggle", "registers.config_side.clear_toggle", "registers.config_side.read_toggle"]
+gated_by = ["registers.core_side.cfg_up_sync.q", "registers.core_side.core_idle"]
 modes = ["func"]
-reason = "link state and acknowledge toggles from core_clk, each through sync_2ff into cfg_clk"
+reason = "request toggles from cfg_clk, each through sync_2ff into core_clk, held in reset while the link is down"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.core_side.core_up", "registers.core_side.core_idle"]
+modes = ["func"]
+reason = "link state from core_clk, each through sync_2ff into cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.core_side.commit_receiver.seen", "registers.core_side.clear_receiver.seen",
+        "registers.core_side.read_receiver.seen"]
+gated_by = ["registers.config_side.core_up_sync.q", "registers.config_side.cfg_idle"]
+modes = ["func"]
+reason = "acknowledge toggles from core_clk, each through sync_2ff into cfg_clk, held in reset while the link is down"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,14 +108,6 @@ scheme = "qualified"
 from = ["registers.core_side.snapshot"]
 modes = ["func"]
 reason = "status snapshot held on core_clk until the synchronized read acknowledge lets reg_rdata take it"
-
-# In shift mode every register loads its scan input and the reset pins bypass their
-# synchronizers, so no crossing carries functional data.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "registers.config_side.*", "registers.core_side.*"]
-modes = ["shift"]
-reason = "scan shift: each chain stays on one clock, and the functional paths between the clocks are not selected"
 
 # SCAN
 [[inserted]]
