@@ -26,6 +26,13 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
+# With the reset pins untimed, the scan bypass of each reset synchronizer is kept as a mux free of
+# glitches, whose consensus term leaves the raw reset a path into the logic when scan_mode is low,
+# and the crossing check then fails. Synthesis therefore times the reset pins like data.
+unset_path_exceptions -from [get_ports {core_rst_n cfg_rst_n}]
+set_input_delay 300 -clock core_clk [get_ports core_rst_n]
+set_input_delay 1000 -clock cfg_clk [get_ports cfg_rst_n]
+
 synthesize -effort high -stages $out/stages
 
 # REPORTS
