@@ -1,0 +1,109 @@
+Design review
+=============
+
+The first plan of the block was reviewed before any design work. The reviewers had only the
+requirements and the plan, worked concrete cases through it and reported each fault with its
+failing case. All twelve are fixed in the plan that this specification follows. Bench runs are
+named by their ``+test`` word and layout runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - After an even number of writes the update toggle is back at 0, so a core reset alone
+       leaves the core on reset values while readback shows the written ones. A status read
+       during a core reset never completes.
+     - high
+     - Each domain's reset state crosses into the other, both ends of every toggle pair are held
+       in reset, a core read in core reset completes at once, and a commit is forced when
+       either side leaves reset.
+     - ``core_reset``, ``cfg_reset``, register-file unit bench
+   * - A core reset at transfer 60 of a header makes transfer 61 a descriptor, and every later
+       header is misframed.
+     - high
+     - The descriptor carries a 32-bit marker. After a reset or a descriptor error the intake
+       discards transfers until a marker, and a cut block is dropped and counted.
+     - ``header_framing``, ``core_reset``
+   * - With a periodic STF the windows at 0, 32, 64, 96 and 128 correlate equally, and the true
+       start may lie outside the 129 lags.
+     - high
+     - The last repetition is negated, the reference is repetition 6 then the negated
+       repetition 7, and the flag is raised at the plateau's end.
+     - ``stf_timing``, model check of the refinement unit bench
+   * - At a carrier offset of fs/64 the two halves of the window cancel, and any integer offset
+       removes the timing peak.
+     - high
+     - The fractional angle comes first, the integer offset is found by a 32-point DFT of one
+       de-rotated period, and the search runs on fully de-rotated samples.
+     - ``offsets``
+   * - A header that arrives during another's decode waits about 980 cycles.
+     - high
+     - The bound applies to a header that finds no other waiting, all-frozen subtrees are
+       skipped, ``llr_ram0`` has two channel regions, and ``subcarrier_ready`` falls while the
+       read-back is more than 4 words behind.
+     - ``workload``, ``latency``
+   * - 24 lanes take 387 cycles a search against 344.
+     - medium
+     - LANES divides 64, so 8 or 16, chosen from the first synthesis.
+     - ``stf_timing``, ``offsets`` (FIGURE search_cycles), ``runs/synth-first.rst``
+   * - Streams 3 and 19 both flag one packet, take two slots and give two results.
+     - medium
+     - A flag starts the hold-off of the partner antenna too.
+     - ``antennas_slots``
+   * - A reset that falls 300 ps before an edge lets a port accept a transfer in reset.
+     - medium
+     - Resets are asserted and released synchronously, and the port flops are reset one cycle
+       ahead of the logic behind them.
+     - ``core_reset``, ``cfg_reset``, four-state reset check
+   * - The 128-bit STF pattern takes four writes, each reloading the shadows mid-refinement, and
+       a counter clear held as a level clears again on every write.
+     - medium
+     - A commit register loads all shadows together, each unit takes its values at a fixed
+       point, and clears are events with their own toggle.
+     - ``commit_clear``
+   * - A registered ``format_ready`` shows word W twice.
+     - medium
+     - ``sync_ready`` and ``format_ready`` drive the load enables of their output registers.
+     - ``ready``
+   * - Two 64x256 RAMs in a 96 um band leave 29.5 um for the decoder, the capture RAMs are
+       taller than their band, and the die was sized before the scan swap.
+     - medium
+     - The decoder band starts at x 72 with a 57 um channel, the capture column runs y 0-86,
+       and the die is sized with scan flops counted.
+     - ``runs/place-first.rst``
+   * - The history address depends on a write pointer that is read second.
+     - medium
+     - Pointers, warm-up counts and started bits are in flops, the schedule takes 5 cycles a
+       sample, and a sample whose stream is in the pipeline waits.
+     - ``fifo``, ``runs/place-first.rst``
+
+Changes after the review
+------------------------
+
+Two changes to the plan were made during the design. Each is recorded with the case that
+forced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With several slots copying history in the free cycles of the schedule, a stream whose
+       samples come close together overwrites history slots before they are read.
+     - medium
+     - The capture takes each history sample from the sample that overwrites it, so history
+       index k-1 arrives with live index 63+k and no lag memory read is needed.
+     - ``antennas_slots``, ``fifo``, sync-front unit bench
+   * - A reset of one domain shorter than the other's synchronizer is never seen there, so the
+       forced commit is missed.
+     - medium
+     - Each side raises its link flag only after it has seen the other side idle, and the cfg
+       side commits once on every link-up.
+     - ``core_reset``, ``cfg_reset``, register-file unit bench with resets of 1 to 60 cycles
