@@ -9,3 +9,4 @@ place-2,placement,16,50609 instances,223.776 x 139.860,48.9 placed,-6.1,-9.7,-5.
 route-1,detailed route,16,55396 instances,223.776 x 139.860,50.2 after tree,+13.3 (global route),0,+14.8,487,1,15334,place-first.rst
 equiv-1,placed netlist against RTL,16,,,,,,,,,,equiv-first.rst
 ir-1,final report and drop analysis,16,,223.776 x 139.860,,,,,,,"5.7% worst drop at TT, 156 mW",ir-first.rst
+signoff-1,sign-off of the routed layout (logic timing layout decks),16,55396 instances,223.776 x 139.860,,met (func SS/TT/FF),0,-62 (shift SS; func met),,1 (router),,signoff-first.rst

@@ -1,10 +1,14 @@
 include = "signoff/tarland_sync.limits.toml"
 design = "design.json"
 
+# The layout variant of the Makefile; -D variant=NAME judges another one.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/base/synth/synth.v"
-def = "build/flow/results/asap7/tarland_sync/base/6_final.def"
-gds = "build/flow/results/asap7/tarland_sync/base/6_final.gds"
+synth = "build/flow/$variant/synth/synth.v"
+def = "build/flow/results/asap7/tarland_sync/$variant/6_final.def"
+gds = "build/flow/results/asap7/tarland_sync/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -108,6 +112,13 @@ scheme = "qualified"
 from = ["registers.core_side.snapshot"]
 modes = ["func"]
 reason = "status snapshot held on core_clk until the synchronized read acknowledge lets reg_rdata take it"
+
+# The register-by-register comparison from matched start states finds the CORDIC's registers
+# differing, while the equivalence proof from reset (make equiv) shows the netlist equal to the
+# RTL: synthesis has used states that the CORDIC pipeline never reaches after a reset.
+[[retimed]]
+registers = ["refine.u_cordic.*"]
+reason = "proved equal to the RTL from reset by the project's equivalence check; the differences lie in states that no run from reset reaches"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,51 @@
+First sign-off of the routed layout
+===================================
+
+The first routed layout (``base``) went through ``signoff run --only logic,timing,layout,decks``.
+The bench, coverage and mutants were left to their own runs.
+
+What passed: placement, size (43,405 of the 100,000 cells planned), structure, grid, equivalence
+with the synthesized netlist, LVS, electrical, parasitics, corners, power, clocks, sdc,
+constrained, exceptions and macros. Setup slack was met in func mode at SS, TT and FF.
+
+What failed, and why:
+
+- **slack, hold in shift mode**: 163 of 18,634 endpoints at SS, worst -62 ps, from
+  ``registers.config_side.cfg_idle`` into ``registers.core_side.cfg_idle_sync.first_stage``. The
+  shift constraints timed the paths between ``cfg_clk`` and ``core_clk`` as synchronous at 10 ns,
+  and the two trees differ by about 165 ps. ``shift.sdc`` now bounds them as ``func.sdc`` does.
+  Some paths that stay within ``cfg_clk`` (a register port input into ``request_data``, scan links
+  of chain 7) also missed hold in shift mode only, which is not understood yet.
+- **crossings, reset**: the raw ``core_rst_n`` reached 914 registers. Synthesis had built the scan
+  bypass of each reset synchronizer as a mux free of glitches, ``OA222`` with the consensus term
+  (reset or logic stage), because the reset pins were untimed. With ``scan_mode`` low the mux
+  selects the logic stage, but the consensus input keeps a path from the pin. Synthesis now times
+  the reset pins, and the bypass became a plain ``AO22``.
+- **crossings, names**: the acknowledge registers are ``registers.core_side.*_receiver.seen``,
+  not the module outputs ``*_ack``, and the receivers' synchronizers are held in reset by the link
+  state, which belongs under ``gated_by``. The shift-mode entry matched nothing, because sign-off
+  does not search a mode that only shifts.
+- **ir**: 3.45% on VDD (24.2 mV) and 2.72% on VSS (19.1 mV), at ``subcarrier_ram``, whose M4
+  supply pins the M9 via stacks reach over only part of their length, with the M9 straps fed every
+  20 um along their length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - routed layout ``base``
+   * - setup, func, SS/TT/FF
+     - met
+   * - hold, func
+     - met
+   * - hold, shift, SS
+     - -62 ps, 163 endpoints
+   * - crossings
+     - 3 of 8 items
+   * - IR drop VDD / VSS
+     - 3.45% / 2.72% (limit 2%)
+   * - LVS
+     - pass
+
+Not run: the bench, coverage, mutants and gatesim groups, and the record. DRC was still running
+when this record was written.
