@@ -54,10 +54,10 @@ set_output_delay {*}$cfg -max 2000 $reg_out
 set_output_delay {*}$cfg -min 0 $reg_out
 
 # RESETS
-set_input_delay {*}$core -max 2000 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg -max 2000 [get_ports cfg_rst_n]
-set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
+# With scan_mode high the reset pins bypass their synchronizers, and every register that they
+# reach loads its scan input instead. Bound them by one period and drop hold, as in func mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # CROSSINGS
 # Each chain stays on one clock, and the functional paths between the clocks are not selected

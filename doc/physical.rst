@@ -217,7 +217,7 @@ output a 5 fF load.
      - ``core_clk``, ``cfg_clk``
      - 300 ps, 1.0 ns
      -
-   * - every port (shift)
+   * - every port but the resets (shift)
      - both, 10 ns
      - 2.0, 0 ns
      -
@@ -231,6 +231,9 @@ once the tree is built. The exceptions are:
   ``set_max_delay -ignore_clock_latency`` and no hold check. They are toggles into two-flop
   synchronizers and words held until a synchronized toggle loads them.
 - ``scan_mode`` and ``scan_enable`` by case analysis: low in func mode, high in shift mode.
+- In shift mode, the same bounds between the clocks and on the reset pins, at one 10 ns period,
+  because every register then loads its scan input and the reset pins bypass their
+  synchronizers.
 
 There is no false or multicycle path inside a clock, and the leaf loop of the decoder has no
 exception. The layout flow reads ``func.sdc`` with ``SCAN_SHIFT_IN_FLOW`` set, which leaves
