@@ -74,5 +74,10 @@ The rtl check found 440 registers of ``refine.u_cordic`` whose next state differ
 when both start from the same arbitrary state, while the project's equivalence proof from reset
 shows no difference; they are now listed under ``[[retimed]]``.
 
-Not run: the bench, coverage, mutants and gatesim groups, and the record. DRC was still running
-when this record was written.
+DRC of the first layout failed on two rules that stock blocks do not break, both in the via
+stacks from the M1 and M2 rails to the M9 straps: 2,217 M7 pads wider than the 640 nm that M7
+allows, and 46,303 pairs of V6 cuts closer than 45 nm. The stack must keep its pads on M3 to M7
+at minimum width, or take a wider cut pitch, before the next routed layout. Sign-off measured
+52.9 mW on the workload and 5.6 ps of setup slack at SS.
+
+Not run: the bench, coverage, mutants and gatesim groups, and the record.
