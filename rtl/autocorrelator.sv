@@ -211,9 +211,15 @@ module autocorrelator (
   assign recent = (take_fill != 2'd0) ? history_recent : 24'd0;
   assign oldest = (take_fill == 2'd2) ? history_word[24 * take_lane +: 24] : 24'd0;
 
+  // The lane is picked by comparison, not by a variable part-select, because the simulator
+  // misreads the negative part-select base that synthesis writes out for one.
   always_comb begin
-    history_update = history_word;
-    history_update[24 * take_lane +: 24] = take_sample;
+    for (int lane = 0; lane < 5; lane++) begin
+      if (take_lane == 3'(lane))
+        history_update[24 * lane +: 24] = take_sample;
+      else
+        history_update[24 * lane +: 24] = history_word[24 * lane +: 24];
+    end
   end
 
   // SUMS WORDS

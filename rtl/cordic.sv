@@ -46,11 +46,16 @@ module cordic (
   endfunction
 
   // Shift right with round-half-up. The rounding bit goes in as the adder's carry.
+  // Synthesis sign-extends a bit taken from a signed function argument, so the bit is
+  // picked with a mask and widened by concatenation.
   function automatic value_t rounded_shift(input value_t value, input int amount);
-    if (amount == 0)
-      rounded_shift = value;
-    else
-      rounded_shift = (value >>> amount) + value_t'(value[amount-1]);
+    logic [WIDTH-1:0] half;            // weight of the last bit shifted out, 0 for no shift
+    logic             round_up;
+    value_t           shifted;
+    half = {{(WIDTH-1){1'b0}}, 1'b1} << amount >> 1;
+    round_up = |(value & half);
+    shifted = value >>> amount;
+    rounded_shift = shifted + value_t'({{(WIDTH-1){1'b0}}, round_up});
   endfunction
 
   function automatic logic [2*WIDTH+ANGLE_WIDTH-1:0] iterate(input value_t x, input value_t y,
@@ -70,7 +75,7 @@ module cordic (
 
   function automatic logic [11:0] output_sample(input value_t value);
     logic signed [WIDTH-5:0] rounded;
-    rounded = (WIDTH-4)'(value >>> 5) + (WIDTH-4)'(value[4]);
+    rounded = {value[WIDTH-1], value[WIDTH-1:5]} + {{(WIDTH-5){1'b0}}, value[4]};
     if (rounded > 2047)
       output_sample = 12'sd2047;
     else if (rounded < -2047)
@@ -148,7 +153,7 @@ module cordic (
   always_ff @(posedge gated_clk) begin
     out_x <= output_sample(x[STAGES]);
     out_y <= output_sample(y[STAGES]);
-    out_angle <= z[STAGES][ANGLE_WIDTH-1:4] + 16'(z[STAGES][3]);
+    out_angle <= z[STAGES][ANGLE_WIDTH-1:4] + {15'b0, z[STAGES][3]};   // a bit of a signed array element, so no cast
     out_vectoring <= vectoring[STAGES];
   end
 

@@ -133,10 +133,17 @@ module rate_recovery (
     end
   end
 
+  // The byte lanes are picked by comparison, not by a variable part-select, because the
+  // simulator misreads the negative part-select base that synthesis writes out for one.
   always_comb begin
-    collected = collector;
-    collected[8 * position[2:0] +: 8] = {{2{llr_real[5]}}, llr_real};
-    collected[8 * position[2:0] + 8 +: 8] = {{2{llr_imag[5]}}, llr_imag};
+    for (int lane = 0; lane < 8; lane++) begin
+      if (position[2:0] == 3'(lane))
+        collected[8 * lane +: 8] = {{2{llr_real[5]}}, llr_real};
+      else if (lane > 0 && position[2:0] == 3'(lane - 1))
+        collected[8 * lane +: 8] = {{2{llr_imag[5]}}, llr_imag};
+      else
+        collected[8 * lane +: 8] = collector[8 * lane +: 8];
+    end
   end
 
   // BLOCK CONTROL
@@ -284,8 +291,12 @@ module rate_recovery (
   // upwards, in the upper half when q >= 16.
   always_ff @(posedge clk) begin
     if (merge_valid && merge_step == MERGE_DATA) begin
-      merge_word <= rr_read_data;
-      merge_word[128 * merge_subblock[4] + 64 * merge_subblock[0] +: 64] <= merge_bytes;
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if ({merge_subblock[4], merge_subblock[0]} == 2'(quarter))
+          merge_word[64 * quarter +: 64] <= merge_bytes;
+        else
+          merge_word[64 * quarter +: 64] <= rr_read_data[64 * quarter +: 64];
+      end
     end
   end
 
