@@ -11,3 +11,4 @@ equiv-1,placed netlist against RTL,16,,,,,,,,,,equiv-first.rst
 ir-1,final report and drop analysis,16,,223.776 x 139.860,,,,,,,"5.7% worst drop at TT, 156 mW",ir-first.rst
 signoff-1,sign-off of the routed layout (logic timing layout decks),16,55396 instances,223.776 x 139.860,,met (func SS/TT/FF),0,-62 (shift SS; func met),,1 (router),,signoff-first.rst
 fix1,sign-off crossings and slack,16,,223.776 x 139.860,,met (func),0,-28.6 (shift SS; func met),,,,signoff-first.rst
+fix1-shift,sign-off slack with the reset pins bounded in shift,16,,223.776 x 139.860,,met,0,met (36 of 36 items),,,,signoff-first.rst

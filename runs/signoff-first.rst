@@ -68,7 +68,8 @@ renamed and the shift-mode bounds between the clocks was judged on crossings and
 
 The endpoints left were ``core_rst_n`` into ``core_reset.first_stage`` in shift mode, where the
 reset pin had an input delay with ``-min 0``. ``shift.sdc`` now bounds the reset pins as
-``func.sdc`` does.
+``func.sdc`` does, and on the same layout slack then passed in every mode at every corner
+(36 of 36 items), as did sdc, constrained and exceptions.
 
 The rtl check found 440 registers of ``refine.u_cordic`` whose next state differs from the RTL's
 when both start from the same arbitrary state, while the project's equivalence proof from reset
