@@ -150,3 +150,30 @@ Not checked
 - The four-state check ran on the RTL only, not on a netlist, and for one reset of each domain
   at the start. Resets in mid-traffic are covered by the top-level testbench.
 - Neither testbench was run in Verilator.
+
+Assertions from a random start
+------------------------------
+
+The random start of seed 1 had failed on the assertion in ``rate_recovery`` at the first core
+edge, before the reset synchronizer had flushed, so the assertion judged an undefined state. The
+reset testbench now switches the design's assertions off at time zero and on again once both
+reset pins have been low for every edge of their domain. After that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before
+     - after
+   * - ``four_state``
+     - pass
+     - pass, 0 errors
+   * - ``random_1``
+     - fail, ``rate_recovery.sv:132`` at 0.455 ns
+     - pass, 0 errors
+   * - ``random_2`` to ``random_4``
+     - pass
+     - pass, 0 errors
+   * - ``sync_output`` without the reset of ``sync_valid``
+     - fail
+     - fail, 4 of 5 runs, 26 port errors
