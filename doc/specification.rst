@@ -141,3 +141,13 @@ what a reset of each domain alone does.
 Full scan uses 8 chains, 7 on ``core_clk`` and 1 on ``cfg_clk``. Flops are swapped to scan
 flops after the floorplan and the chains are stitched by location after global placement.
 Clock gates sit behind the ``clock_gate`` wrapper, with their test enable on ``scan_enable``.
+
+Size
+----
+
+``LANES`` was set from the first synthesis of the full design, at the slow corner and 909 ps.
+16 lanes gave 43,412 cells and 8 lanes 41,829, so 16 lanes come nearer the 50,000 cells that the
+requirements give and ``LANES`` is 16. The plan's estimate of about 45,500 cells holds to within
+5%, so the planned size stands. Scan flops, clock buffers and hold buffers take the placed and
+routed block to about 50,000 to 55,000 instances. The first synthesis is recorded in
+``runs/synth-first.rst``.
