@@ -5,22 +5,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 under every row, M9 straps, and a via stack from each M9 strap down to each
-# rail that it crosses. The strap pitch comes from the first IR run. M8 straps across the core
-# stop the grid builder, which then finds every rail between them unconnected (PDN-0179).
+# M9 straps over the whole core, with a via stack at every crossing of a strap and a rail of its
+# net. M8 is left out, because any M8 strap over the rows cuts the rails beneath it off from
+# every stack (PDN-0179). The first VSS strap is centred 1.2 um inside the core and its VDD
+# strap 2.7 um further east, so that both wholly cross the 5.1 um of rows between the west edge
+# and lag_ram0.
 set strap_pitch 10.8
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch $strap_pitch -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+
+# The stacks keep their cuts 0.114 um apart on every level and at most four columns wide, so
+# that V6 cuts stay 45 nm apart and no M7 pad grows past the 640 nm that M7 allows.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # SRAM GRIDS
-# The SRAM supply pins run across the macro on M4. M8 straps over each macro tie the M9 straps
-# together there, and each M9 strap gets a via stack down to every M4 pin that it crosses.
+# Each M9 strap gets a stack down to every M4 supply pin of an SRAM that it crosses. Six columns
+# of cuts keep the M7 pads at 0.602 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset 2.0
-add_pdn_connect -grid sram -layers {M4 M9}
-# Wider cut spacing between M8 and M9 than the default keeps the via arrays legal.
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
