@@ -54,11 +54,14 @@ put $lag0 [expr {8 * $scale_x}] $core_bottom MY
 put $lag1 [expr {72 * $scale_x - [lindex [size $lag1] 0]}] $core_bottom R0
 
 # CAPTURE MEMORY
-# One column in the south-centre, pins east to the shift register and lanes.
+# One column in the south-centre, pins east to the shift register and lanes. capture_ram1 stands
+# 0.5 um above capture_ram0: abutted, its lowest pin lay 48 nm from the M4 obstruction of
+# capture_ram0, inside the 72 nm that wide M4 needs, and the router left a spacing fault there.
 set capture0 [sram capture_ram0]
 set capture1 [sram capture_ram1]
+set column_gap 0.5
 put $capture0 [expr {75 * $scale_x}] $core_bottom MY
-put $capture1 [expr {75 * $scale_x}] [expr {$core_bottom + [lindex [size $capture0] 1]}] MY
+put $capture1 [expr {75 * $scale_x}] [expr {$core_bottom + [lindex [size $capture0] 1] + $column_gap}] MY
 
 # SUBCARRIER MEMORY
 # North-west near the subcarrier pins, pins east to the estimator, with a channel to the west
