@@ -1,4 +1,7 @@
 TOP = tarland_sync
+# A check piped into tee must still fail the target.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 THREADS = 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -46,7 +49,7 @@ stamp = $(shell mkdir -p $(STAMPS) && { cat $(2) | sha256sum; echo '$(3)' | sha2
 	{ cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } && echo $(STAMPS)/$(1))
 
 .PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
-	check-utilization check-slvt check-leaf-loop bench clean
+	check-utilization check-slvt check-leaf-loop check-routed power-sources bench clean
 
 # SYNTHESIS
 ifdef LANES
@@ -91,8 +94,13 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,$(CTS_INPUTS),)
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call stamp,route,flow/config.mk,)
 	$(call layout,do-route)
 
+# The final report removes every routing obstruction before it writes the DEF, the PLL keep-out's
+# too. The DEF is written again from the final database, which keeps them, before the GDS merge.
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk flow/pre_final_report.tcl,)
-	$(call layout,do-finish do-gds)
+	$(call layout,do-finish)
+	mkdir -p $(EXPORT)
+	$(call export_layout,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(EXPORT)/final.v)
+	$(call layout,do-gds)
 
 # EXPORTS
 $(EXPORT)/floorplan.def: $(RESULTS)/2_floorplan.odb
@@ -127,7 +135,17 @@ check-leaf-loop: $(EXPORT)/placed.def
 		SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)' \
 		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash scripts/leaf_loop.tcl | tee $(CHECKS)/leaf_loop.txt
 
-checks: check-utilization check-slvt check-floorplan
+# The keep-out, pins, SRAMs, supplies and chains once more on the routed layout.
+check-routed: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	DEF=$(RESULTS)/6_final.def CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+		openroad -exit -no_splash scripts/check_floorplan.tcl | tee $(CHECKS)/routed.txt
+
+checks: check-utilization check-slvt check-floorplan check-routed
+
+# The IR feed points of the sign-off configuration follow the M9 straps of the routed layout.
+power-sources:
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/$(TOP).toml
 
 # EQUIVALENCE
 # The last netlist of the placement stage against the RTL, with scan held off.
