@@ -70,11 +70,23 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "" && [in_keepout $box]} {
-            fail "wire of [$net getName] in the keep-out"
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    set inside 0
+    while {!$inside && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape xMax] > $keepout_left && [$shape yMin] < $keepout_top} {
+                set inside 1
+                break
+            }
         }
+    }
+    if {$inside} {
+        fail "wire of [$net getName] in the keep-out"
     }
 }
 set covered {}
