@@ -129,65 +129,65 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 
 # POWER
 # The parent's straps are taken to cross the M9 straps every 20 um, so each M9 strap is fed at
-# those points. They follow the strap pitch of flow/pdn.tcl (10.8 um, VSS first at 3.08 um).
+# those points. make power-sources writes them from the M9 straps of the routed layout.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 6.28, 10.0], ["M9", 6.28, 30.0], ["M9", 6.28, 50.0], ["M9", 6.28, 70.0], ["M9", 6.28, 90.0],
-    ["M9", 6.28, 110.0], ["M9", 6.28, 130.0], ["M9", 17.08, 10.0], ["M9", 17.08, 30.0], ["M9", 17.08, 50.0],
-    ["M9", 17.08, 70.0], ["M9", 17.08, 90.0], ["M9", 17.08, 110.0], ["M9", 17.08, 130.0], ["M9", 27.88, 10.0],
-    ["M9", 27.88, 30.0], ["M9", 27.88, 50.0], ["M9", 27.88, 70.0], ["M9", 27.88, 90.0], ["M9", 27.88, 110.0],
-    ["M9", 27.88, 130.0], ["M9", 38.68, 10.0], ["M9", 38.68, 30.0], ["M9", 38.68, 50.0], ["M9", 38.68, 70.0],
-    ["M9", 38.68, 90.0], ["M9", 38.68, 110.0], ["M9", 38.68, 130.0], ["M9", 49.48, 10.0], ["M9", 49.48, 30.0],
-    ["M9", 49.48, 50.0], ["M9", 49.48, 70.0], ["M9", 49.48, 90.0], ["M9", 49.48, 110.0], ["M9", 49.48, 130.0],
-    ["M9", 60.28, 10.0], ["M9", 60.28, 30.0], ["M9", 60.28, 50.0], ["M9", 60.28, 70.0], ["M9", 60.28, 90.0],
-    ["M9", 60.28, 110.0], ["M9", 60.28, 130.0], ["M9", 71.08, 10.0], ["M9", 71.08, 30.0], ["M9", 71.08, 50.0],
-    ["M9", 71.08, 70.0], ["M9", 71.08, 90.0], ["M9", 71.08, 110.0], ["M9", 71.08, 130.0], ["M9", 81.88, 10.0],
-    ["M9", 81.88, 30.0], ["M9", 81.88, 50.0], ["M9", 81.88, 70.0], ["M9", 81.88, 90.0], ["M9", 81.88, 110.0],
-    ["M9", 81.88, 130.0], ["M9", 92.68, 10.0], ["M9", 92.68, 30.0], ["M9", 92.68, 50.0], ["M9", 92.68, 70.0],
-    ["M9", 92.68, 90.0], ["M9", 92.68, 110.0], ["M9", 92.68, 130.0], ["M9", 103.48, 10.0], ["M9", 103.48, 30.0],
-    ["M9", 103.48, 50.0], ["M9", 103.48, 70.0], ["M9", 103.48, 90.0], ["M9", 103.48, 110.0], ["M9", 103.48, 130.0],
-    ["M9", 114.28, 10.0], ["M9", 114.28, 30.0], ["M9", 114.28, 50.0], ["M9", 114.28, 70.0], ["M9", 114.28, 90.0],
-    ["M9", 114.28, 110.0], ["M9", 114.28, 130.0], ["M9", 125.08, 10.0], ["M9", 125.08, 30.0], ["M9", 125.08, 50.0],
-    ["M9", 125.08, 70.0], ["M9", 125.08, 90.0], ["M9", 125.08, 110.0], ["M9", 125.08, 130.0], ["M9", 135.88, 10.0],
-    ["M9", 135.88, 30.0], ["M9", 135.88, 50.0], ["M9", 135.88, 70.0], ["M9", 135.88, 90.0], ["M9", 135.88, 110.0],
-    ["M9", 135.88, 130.0], ["M9", 146.68, 10.0], ["M9", 146.68, 30.0], ["M9", 146.68, 50.0], ["M9", 146.68, 70.0],
-    ["M9", 146.68, 90.0], ["M9", 146.68, 110.0], ["M9", 146.68, 130.0], ["M9", 157.48, 10.0], ["M9", 157.48, 30.0],
-    ["M9", 157.48, 50.0], ["M9", 157.48, 70.0], ["M9", 157.48, 90.0], ["M9", 157.48, 110.0], ["M9", 157.48, 130.0],
-    ["M9", 168.28, 50.0], ["M9", 168.28, 70.0], ["M9", 168.28, 90.0], ["M9", 168.28, 110.0], ["M9", 168.28, 130.0],
-    ["M9", 179.08, 50.0], ["M9", 179.08, 70.0], ["M9", 179.08, 90.0], ["M9", 179.08, 110.0], ["M9", 179.08, 130.0],
-    ["M9", 189.88, 50.0], ["M9", 189.88, 70.0], ["M9", 189.88, 90.0], ["M9", 189.88, 110.0], ["M9", 189.88, 130.0],
-    ["M9", 200.68, 50.0], ["M9", 200.68, 70.0], ["M9", 200.68, 90.0], ["M9", 200.68, 110.0], ["M9", 200.68, 130.0],
-    ["M9", 211.48, 50.0], ["M9", 211.48, 70.0], ["M9", 211.48, 90.0], ["M9", 211.48, 110.0], ["M9", 211.48, 130.0],
-    ["M9", 222.28, 50.0], ["M9", 222.28, 70.0], ["M9", 222.28, 90.0], ["M9", 222.28, 110.0], ["M9", 222.28, 130.0],
+    ["M9", 4.98, 10.0], ["M9", 4.98, 30.0], ["M9", 4.98, 50.0], ["M9", 4.98, 70.0], ["M9", 4.98, 90.0],
+    ["M9", 4.98, 110.0], ["M9", 4.98, 130.0], ["M9", 15.78, 10.0], ["M9", 15.78, 30.0], ["M9", 15.78, 50.0],
+    ["M9", 15.78, 70.0], ["M9", 15.78, 90.0], ["M9", 15.78, 110.0], ["M9", 15.78, 130.0], ["M9", 26.58, 10.0],
+    ["M9", 26.58, 30.0], ["M9", 26.58, 50.0], ["M9", 26.58, 70.0], ["M9", 26.58, 90.0], ["M9", 26.58, 110.0],
+    ["M9", 26.58, 130.0], ["M9", 37.38, 10.0], ["M9", 37.38, 30.0], ["M9", 37.38, 50.0], ["M9", 37.38, 70.0],
+    ["M9", 37.38, 90.0], ["M9", 37.38, 110.0], ["M9", 37.38, 130.0], ["M9", 48.18, 10.0], ["M9", 48.18, 30.0],
+    ["M9", 48.18, 50.0], ["M9", 48.18, 70.0], ["M9", 48.18, 90.0], ["M9", 48.18, 110.0], ["M9", 48.18, 130.0],
+    ["M9", 58.98, 10.0], ["M9", 58.98, 30.0], ["M9", 58.98, 50.0], ["M9", 58.98, 70.0], ["M9", 58.98, 90.0],
+    ["M9", 58.98, 110.0], ["M9", 58.98, 130.0], ["M9", 69.78, 10.0], ["M9", 69.78, 30.0], ["M9", 69.78, 50.0],
+    ["M9", 69.78, 70.0], ["M9", 69.78, 90.0], ["M9", 69.78, 110.0], ["M9", 69.78, 130.0], ["M9", 80.58, 10.0],
+    ["M9", 80.58, 30.0], ["M9", 80.58, 50.0], ["M9", 80.58, 70.0], ["M9", 80.58, 90.0], ["M9", 80.58, 110.0],
+    ["M9", 80.58, 130.0], ["M9", 91.38, 10.0], ["M9", 91.38, 30.0], ["M9", 91.38, 50.0], ["M9", 91.38, 70.0],
+    ["M9", 91.38, 90.0], ["M9", 91.38, 110.0], ["M9", 91.38, 130.0], ["M9", 102.18, 10.0], ["M9", 102.18, 30.0],
+    ["M9", 102.18, 50.0], ["M9", 102.18, 70.0], ["M9", 102.18, 90.0], ["M9", 102.18, 110.0], ["M9", 102.18, 130.0],
+    ["M9", 112.98, 10.0], ["M9", 112.98, 30.0], ["M9", 112.98, 50.0], ["M9", 112.98, 70.0], ["M9", 112.98, 90.0],
+    ["M9", 112.98, 110.0], ["M9", 112.98, 130.0], ["M9", 123.78, 10.0], ["M9", 123.78, 30.0], ["M9", 123.78, 50.0],
+    ["M9", 123.78, 70.0], ["M9", 123.78, 90.0], ["M9", 123.78, 110.0], ["M9", 123.78, 130.0], ["M9", 134.58, 10.0],
+    ["M9", 134.58, 30.0], ["M9", 134.58, 50.0], ["M9", 134.58, 70.0], ["M9", 134.58, 90.0], ["M9", 134.58, 110.0],
+    ["M9", 134.58, 130.0], ["M9", 145.38, 10.0], ["M9", 145.38, 30.0], ["M9", 145.38, 50.0], ["M9", 145.38, 70.0],
+    ["M9", 145.38, 90.0], ["M9", 145.38, 110.0], ["M9", 145.38, 130.0], ["M9", 156.18, 10.0], ["M9", 156.18, 30.0],
+    ["M9", 156.18, 50.0], ["M9", 156.18, 70.0], ["M9", 156.18, 90.0], ["M9", 156.18, 110.0], ["M9", 156.18, 130.0],
+    ["M9", 166.98, 50.0], ["M9", 166.98, 70.0], ["M9", 166.98, 90.0], ["M9", 166.98, 110.0], ["M9", 166.98, 130.0],
+    ["M9", 177.78, 50.0], ["M9", 177.78, 70.0], ["M9", 177.78, 90.0], ["M9", 177.78, 110.0], ["M9", 177.78, 130.0],
+    ["M9", 188.58, 50.0], ["M9", 188.58, 70.0], ["M9", 188.58, 90.0], ["M9", 188.58, 110.0], ["M9", 188.58, 130.0],
+    ["M9", 199.38, 50.0], ["M9", 199.38, 70.0], ["M9", 199.38, 90.0], ["M9", 199.38, 110.0], ["M9", 199.38, 130.0],
+    ["M9", 210.18, 50.0], ["M9", 210.18, 70.0], ["M9", 210.18, 90.0], ["M9", 210.18, 110.0], ["M9", 210.18, 130.0],
+    ["M9", 220.98, 50.0], ["M9", 220.98, 70.0], ["M9", 220.98, 90.0], ["M9", 220.98, 110.0], ["M9", 220.98, 130.0],
 ]
 sources.VSS = [
-    ["M9", 3.08, 10.0], ["M9", 3.08, 30.0], ["M9", 3.08, 50.0], ["M9", 3.08, 70.0], ["M9", 3.08, 90.0],
-    ["M9", 3.08, 110.0], ["M9", 3.08, 130.0], ["M9", 13.88, 10.0], ["M9", 13.88, 30.0], ["M9", 13.88, 50.0],
-    ["M9", 13.88, 70.0], ["M9", 13.88, 90.0], ["M9", 13.88, 110.0], ["M9", 13.88, 130.0], ["M9", 24.68, 10.0],
-    ["M9", 24.68, 30.0], ["M9", 24.68, 50.0], ["M9", 24.68, 70.0], ["M9", 24.68, 90.0], ["M9", 24.68, 110.0],
-    ["M9", 24.68, 130.0], ["M9", 35.48, 10.0], ["M9", 35.48, 30.0], ["M9", 35.48, 50.0], ["M9", 35.48, 70.0],
-    ["M9", 35.48, 90.0], ["M9", 35.48, 110.0], ["M9", 35.48, 130.0], ["M9", 46.28, 10.0], ["M9", 46.28, 30.0],
-    ["M9", 46.28, 50.0], ["M9", 46.28, 70.0], ["M9", 46.28, 90.0], ["M9", 46.28, 110.0], ["M9", 46.28, 130.0],
-    ["M9", 57.08, 10.0], ["M9", 57.08, 30.0], ["M9", 57.08, 50.0], ["M9", 57.08, 70.0], ["M9", 57.08, 90.0],
-    ["M9", 57.08, 110.0], ["M9", 57.08, 130.0], ["M9", 67.88, 10.0], ["M9", 67.88, 30.0], ["M9", 67.88, 50.0],
-    ["M9", 67.88, 70.0], ["M9", 67.88, 90.0], ["M9", 67.88, 110.0], ["M9", 67.88, 130.0], ["M9", 78.68, 10.0],
-    ["M9", 78.68, 30.0], ["M9", 78.68, 50.0], ["M9", 78.68, 70.0], ["M9", 78.68, 90.0], ["M9", 78.68, 110.0],
-    ["M9", 78.68, 130.0], ["M9", 89.48, 10.0], ["M9", 89.48, 30.0], ["M9", 89.48, 50.0], ["M9", 89.48, 70.0],
-    ["M9", 89.48, 90.0], ["M9", 89.48, 110.0], ["M9", 89.48, 130.0], ["M9", 100.28, 10.0], ["M9", 100.28, 30.0],
-    ["M9", 100.28, 50.0], ["M9", 100.28, 70.0], ["M9", 100.28, 90.0], ["M9", 100.28, 110.0], ["M9", 100.28, 130.0],
-    ["M9", 111.08, 10.0], ["M9", 111.08, 30.0], ["M9", 111.08, 50.0], ["M9", 111.08, 70.0], ["M9", 111.08, 90.0],
-    ["M9", 111.08, 110.0], ["M9", 111.08, 130.0], ["M9", 121.88, 10.0], ["M9", 121.88, 30.0], ["M9", 121.88, 50.0],
-    ["M9", 121.88, 70.0], ["M9", 121.88, 90.0], ["M9", 121.88, 110.0], ["M9", 121.88, 130.0], ["M9", 132.68, 10.0],
-    ["M9", 132.68, 30.0], ["M9", 132.68, 50.0], ["M9", 132.68, 70.0], ["M9", 132.68, 90.0], ["M9", 132.68, 110.0],
-    ["M9", 132.68, 130.0], ["M9", 143.48, 10.0], ["M9", 143.48, 30.0], ["M9", 143.48, 50.0], ["M9", 143.48, 70.0],
-    ["M9", 143.48, 90.0], ["M9", 143.48, 110.0], ["M9", 143.48, 130.0], ["M9", 154.28, 10.0], ["M9", 154.28, 30.0],
-    ["M9", 154.28, 50.0], ["M9", 154.28, 70.0], ["M9", 154.28, 90.0], ["M9", 154.28, 110.0], ["M9", 154.28, 130.0],
-    ["M9", 165.08, 10.0], ["M9", 165.08, 30.0], ["M9", 165.08, 50.0], ["M9", 165.08, 70.0], ["M9", 165.08, 90.0],
-    ["M9", 165.08, 110.0], ["M9", 165.08, 130.0], ["M9", 175.88, 50.0], ["M9", 175.88, 70.0], ["M9", 175.88, 90.0],
-    ["M9", 175.88, 110.0], ["M9", 175.88, 130.0], ["M9", 186.68, 50.0], ["M9", 186.68, 70.0], ["M9", 186.68, 90.0],
-    ["M9", 186.68, 110.0], ["M9", 186.68, 130.0], ["M9", 197.48, 50.0], ["M9", 197.48, 70.0], ["M9", 197.48, 90.0],
-    ["M9", 197.48, 110.0], ["M9", 197.48, 130.0], ["M9", 208.28, 50.0], ["M9", 208.28, 70.0], ["M9", 208.28, 90.0],
-    ["M9", 208.28, 110.0], ["M9", 208.28, 130.0], ["M9", 219.08, 50.0], ["M9", 219.08, 70.0], ["M9", 219.08, 90.0],
-    ["M9", 219.08, 110.0], ["M9", 219.08, 130.0],
+    ["M9", 2.28, 10.0], ["M9", 2.28, 30.0], ["M9", 2.28, 50.0], ["M9", 2.28, 70.0], ["M9", 2.28, 90.0],
+    ["M9", 2.28, 110.0], ["M9", 2.28, 130.0], ["M9", 13.08, 10.0], ["M9", 13.08, 30.0], ["M9", 13.08, 50.0],
+    ["M9", 13.08, 70.0], ["M9", 13.08, 90.0], ["M9", 13.08, 110.0], ["M9", 13.08, 130.0], ["M9", 23.88, 10.0],
+    ["M9", 23.88, 30.0], ["M9", 23.88, 50.0], ["M9", 23.88, 70.0], ["M9", 23.88, 90.0], ["M9", 23.88, 110.0],
+    ["M9", 23.88, 130.0], ["M9", 34.68, 10.0], ["M9", 34.68, 30.0], ["M9", 34.68, 50.0], ["M9", 34.68, 70.0],
+    ["M9", 34.68, 90.0], ["M9", 34.68, 110.0], ["M9", 34.68, 130.0], ["M9", 45.48, 10.0], ["M9", 45.48, 30.0],
+    ["M9", 45.48, 50.0], ["M9", 45.48, 70.0], ["M9", 45.48, 90.0], ["M9", 45.48, 110.0], ["M9", 45.48, 130.0],
+    ["M9", 56.28, 10.0], ["M9", 56.28, 30.0], ["M9", 56.28, 50.0], ["M9", 56.28, 70.0], ["M9", 56.28, 90.0],
+    ["M9", 56.28, 110.0], ["M9", 56.28, 130.0], ["M9", 67.08, 10.0], ["M9", 67.08, 30.0], ["M9", 67.08, 50.0],
+    ["M9", 67.08, 70.0], ["M9", 67.08, 90.0], ["M9", 67.08, 110.0], ["M9", 67.08, 130.0], ["M9", 77.88, 10.0],
+    ["M9", 77.88, 30.0], ["M9", 77.88, 50.0], ["M9", 77.88, 70.0], ["M9", 77.88, 90.0], ["M9", 77.88, 110.0],
+    ["M9", 77.88, 130.0], ["M9", 88.68, 10.0], ["M9", 88.68, 30.0], ["M9", 88.68, 50.0], ["M9", 88.68, 70.0],
+    ["M9", 88.68, 90.0], ["M9", 88.68, 110.0], ["M9", 88.68, 130.0], ["M9", 99.48, 10.0], ["M9", 99.48, 30.0],
+    ["M9", 99.48, 50.0], ["M9", 99.48, 70.0], ["M9", 99.48, 90.0], ["M9", 99.48, 110.0], ["M9", 99.48, 130.0],
+    ["M9", 110.28, 10.0], ["M9", 110.28, 30.0], ["M9", 110.28, 50.0], ["M9", 110.28, 70.0], ["M9", 110.28, 90.0],
+    ["M9", 110.28, 110.0], ["M9", 110.28, 130.0], ["M9", 121.08, 10.0], ["M9", 121.08, 30.0], ["M9", 121.08, 50.0],
+    ["M9", 121.08, 70.0], ["M9", 121.08, 90.0], ["M9", 121.08, 110.0], ["M9", 121.08, 130.0], ["M9", 131.88, 10.0],
+    ["M9", 131.88, 30.0], ["M9", 131.88, 50.0], ["M9", 131.88, 70.0], ["M9", 131.88, 90.0], ["M9", 131.88, 110.0],
+    ["M9", 131.88, 130.0], ["M9", 142.68, 10.0], ["M9", 142.68, 30.0], ["M9", 142.68, 50.0], ["M9", 142.68, 70.0],
+    ["M9", 142.68, 90.0], ["M9", 142.68, 110.0], ["M9", 142.68, 130.0], ["M9", 153.48, 10.0], ["M9", 153.48, 30.0],
+    ["M9", 153.48, 50.0], ["M9", 153.48, 70.0], ["M9", 153.48, 90.0], ["M9", 153.48, 110.0], ["M9", 153.48, 130.0],
+    ["M9", 164.28, 10.0], ["M9", 164.28, 30.0], ["M9", 164.28, 50.0], ["M9", 164.28, 70.0], ["M9", 164.28, 90.0],
+    ["M9", 164.28, 110.0], ["M9", 164.28, 130.0], ["M9", 175.08, 50.0], ["M9", 175.08, 70.0], ["M9", 175.08, 90.0],
+    ["M9", 175.08, 110.0], ["M9", 175.08, 130.0], ["M9", 185.88, 50.0], ["M9", 185.88, 70.0], ["M9", 185.88, 90.0],
+    ["M9", 185.88, 110.0], ["M9", 185.88, 130.0], ["M9", 196.68, 50.0], ["M9", 196.68, 70.0], ["M9", 196.68, 90.0],
+    ["M9", 196.68, 110.0], ["M9", 196.68, 130.0], ["M9", 207.48, 50.0], ["M9", 207.48, 70.0], ["M9", 207.48, 90.0],
+    ["M9", 207.48, 110.0], ["M9", 207.48, 130.0], ["M9", 218.28, 50.0], ["M9", 218.28, 70.0], ["M9", 218.28, 90.0],
+    ["M9", 218.28, 110.0], ["M9", 218.28, 130.0],
 ]
