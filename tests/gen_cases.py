@@ -10,13 +10,14 @@ import argparse
 import math
 import pathlib
 import sys
+from dataclasses import replace
 
 import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from tarland_model import autocorr, header, polar, stf, top  # noqa: E402
+from tarland_model import autocorr, header, polar, refine, stf, top  # noqa: E402
 from tarland_model.fixed import saturate  # noqa: E402
 
 # Core cycle of the bench in which the design's first cycle out of the initial reset falls:
@@ -469,6 +470,29 @@ def sync_model(case, settings=None, reference=None, end_cycle=None, release_dela
     return model
 
 
+def narrow_mask(rng, model, refinement, trials=20_000):
+    """The random occupied mask under which the two best integer-offset scores of a slot are
+    closest without a tie, so that a few LSB in any DFT bin change the offset."""
+    offer = [offer for offer in model.offers
+             if offer[2:4] == (refinement["stream"], refinement["count"])][0]
+    p_i, p_q, words = offer[4:]
+    samples = [autocorr.split(word) for word in words]
+    theta = refine.fractional_angle(p_i, p_q)
+    plateau = refine.derotate(samples[:refine.DFT_LENGTH], refine.ramp_step(theta, 0))
+    magnitudes = np.array(refine.dft_magnitudes(plateau))
+
+    # S(k) takes mask bit (b - k) mod 32 for bin b
+    masks = rng.integers(0, 1 << 32, trials, dtype=np.uint64)
+    bits = (masks[:, None] >> np.arange(32, dtype=np.uint64)) & np.uint64(1)
+    bins = np.arange(32)
+    scores = np.stack([bits[:, (bins - shift) % 32].astype(np.int64) @ magnitudes
+                       for shift in refine.SHIFTS], axis=1)
+    ordered = np.sort(scores, axis=1)
+    margins = ordered[:, -1] - ordered[:, -2]
+    margins[margins == 0] = np.iinfo(np.int64).max
+    return int(masks[np.argmin(margins)])
+
+
 def open_captures(model):
     """Each slot-taking flag: its cycle, its slot's offer or the end, stream, count and RAM."""
     offers = {(offer[2], offer[3]): (offer[0], offer[1]) for offer in model.offers}
@@ -684,10 +708,26 @@ def stf_timing():
     full_scale = [corners[block // 2] for block in range(8) for _ in range(32)]
     values = {28: noise_samples(rng, 80) + one * 12 + noise_samples(rng, 100),
               29: noise_samples(rng, 70) + full_scale + [0] * 64 + noise_samples(rng, 174)}
+
+    # Repetitions whose saved P is brought to exactly +2048 and -2048 before saturation.
+    # Points of (+-181, +-181) add 2048 each to P and one of (255, 22) adds 2047, so a window
+    # of plain repetitions gives P_I = 65,535. Negating every other repetition gives
+    # P_I = -65,536, and two repetitions of one sign at the end let that packet flag.
+    points = [autocorr.pack(int(i), int(q)) for i, q in rng.choice([-181, 181], (31, 2))]
+    edge = points[:20] + [autocorr.pack(255, 22)] + points[20:]
+    negated = [autocorr.pack(*(-value for value in autocorr.split(word))) for word in edge]
+    values[30] = (noise_samples(rng, 76) + edge * 6 + negated + noise_samples(rng, 264))
+    values[31] = (noise_samples(rng, 76) + (edge + negated) * 3 + negated
+                  + noise_samples(rng, 264))
     test.phase(4, at=cycle)
     cycle = add_round_robin(test, values, cycle) + 1_000
 
     model = sync_model(test, settings)
+    for stream, expected in ((30, 2048), (31, -2048)):
+        p_i, p_q = [offer[4:6] for offer in model.offers if offer[2] == stream][0]
+        shift = top.normalize_shifts(p_i, p_q)
+        if (p_i >> shift) + (p_i >> (shift - 1) & 1) != expected or p_q != 0:
+            raise ValueError(f"stf_timing: P of stream {stream} misses the saturation edge")
     for stream, start, frequency in packets:
         check_truth(model, stream, start, frequency)
     add_sync_expectations(test, model)
@@ -720,7 +760,46 @@ def offsets():
         test.phase(group + 1, at=cycle)
         cycle = add_round_robin(test, values, cycle) + 1_000
 
-    model = sync_model(test)
+    # Two more groups, refined one at a time, each packet under an occupied mask of its own.
+    # The second group's partners have flagged, and a hold-off of 0 must leave their pending
+    # bits without effect.
+    marked = []
+    settings = {}
+    for group, streams in ((3, (12, 29, 14, 31)), (4, (4, 25, 6, 27))):
+        if group == 4:
+            test.set(HOLDOFF, 0, at=cycle - 300)
+            test.commit()
+            settings[cycle - 100] = replace(RESET_SETTINGS, holdoff=0)
+        values = {}
+        for index, stream in enumerate(streams):
+            frequency = (int(test.rng.integers(-2, 3)) + float(test.rng.uniform(-0.4, 0.4))) / 32
+            values[stream] = packet_samples(test.rng, 620, 70 + 60 * index,
+                                            frequency=frequency, snr_db=15.0)
+            marked.append(stream)
+        test.phase(group + 1, at=cycle)
+        cycle = add_round_robin(test, values, cycle) + 1_000
+
+    first = sync_model(test, settings)
+    if len(sync_model(test).refinements) >= len(first.refinements):
+        raise ValueError("offsets: the pending bits would not hold off the last group")
+    reference = {}
+    previous = None
+    for refinement in first.refinements:
+        if refinement["stream"] not in marked:
+            previous = refinement
+            continue
+        write_at = previous["done"] + first.zero + 100
+        if refinement["take"] + first.zero < write_at + 600:
+            raise ValueError("offsets: no room for a mask commit between two refinements")
+        mask = narrow_mask(test.rng, first, refinement)
+        test.set(OCCUPIED_MASK, mask, at=write_at)
+        test.commit()
+        reference[write_at + 400] = (STF_SIGNS_RESET, mask)
+        previous = refinement
+
+    model = sync_model(test, settings, reference)
+    if sorted(r["stream"] for r in model.refinements if r["stream"] in marked) != sorted(marked):
+        raise ValueError("offsets: a packet under its own mask gives no single result")
     for stream, start, frequency in packets:
         check_truth(model, stream, start, frequency)
     add_sync_expectations(test, model)
@@ -747,6 +826,16 @@ def header_framing():
     transfers, _ = header_transfers(rng, 7, 1)
     traffic.send(transfers[:51], start=traffic.estimate + 300, gap=1)
     traffic.header(0)
+
+    # A chain of blocks, each cut by the descriptor of the next: after its descriptor, its
+    # first DMRS, its last DMRS, its first data subcarrier, the data subcarrier that loads the
+    # second estimate and the one before its last. Every other one follows straight on, with
+    # the read-back pass still behind, and the header after the chain is decoded.
+    for index, kept in enumerate((1, 2, 15, 16, 23, 112)):
+        transfers, _ = header_transfers(rng, 16 + index, index % 2)
+        pause = 300 if index % 2 else 0
+        traffic.send(transfers[:kept], start=traffic.estimate + pause, gap=index % 3)
+    traffic.header(1, start=traffic.estimate)
 
     # A descriptor with reserved bits set, its subcarriers, then a good header
     transfers, _ = header_transfers(rng, 9, 0, reserved=0x155)
@@ -839,11 +928,29 @@ def antennas_slots():
     test.phase(3, at=cycle)
     cycle = add_stream(test, 8, packet_samples(rng, 440, 90, snr_db=20.0), cycle)[-1] + 100
 
-    model = sync_model(test)
+    # Carrier 10 on both antennas with a hold-off above 2^15, then a second packet on the
+    # same carrier 560 samples later, which the hold-off of either antenna must still cover
+    long_holdoff = replace(RESET_SETTINGS, holdoff=0x8010)
+    test.set(HOLDOFF, long_holdoff.holdoff, at=cycle)
+    test.commit()
+    loaded = cycle + 400
+    settings = {loaded: long_holdoff}
+    cycle += 1_000
+    test.phase(4, at=cycle)
+    values = {stream: packet_samples(rng, 560, 80, frequency=-0.01, snr_db=20.0)
+              + packet_samples(rng, 560, 40, frequency=-0.01, snr_db=20.0)
+              for stream in (10, 26)}
+    cycle = add_round_robin(test, values, cycle) + 2_000
+
+    model = sync_model(test, settings)
     check_truth(model, 8, 90)
     results = {r["stream"] for r in model.refinements}
     if len(results & {5, 21}) != 1 or len(model.flags_dropped) != 2:
         raise ValueError("antennas_slots does not give one result for carrier 5 and two drops")
+    carrier_10 = [r for r in model.refinements if r["stream"] in (10, 26)]
+    short = sync_model(test, {loaded: replace(long_holdoff, holdoff=0x0010)})
+    if len(carrier_10) != 1 or len(short.refinements) <= len(model.refinements):
+        raise ValueError("antennas_slots: the hold-off above 2^15 does not decide carrier 10")
     add_sync_expectations(test, model)
     test.wait_results(20_000, at=cycle)
     counts = model.counts()
