@@ -111,6 +111,9 @@ The generator also holds the model to the truth. For the packets of ``stf_timing
 be the true one, and for ``stf_timing`` and ``offsets`` its carrier offset must be within
 0.05 fs/32 of the true one. Headers around a commit or a reset must give another format word
 at the LLR shift that a lost or stale commit would leave, so that the bench tells them apart.
+In the same way the long hold-off of ``antennas_slots`` must give fewer results than the same
+hold-off without its bit 15, and the hold-off of 0 in ``offsets`` must give more results than
+the reset hold-off would.
 A miss against the truth is printed and makes the generator exit with an error, but the cases
 are still written, because the bench compares the design with the model either way.
 
@@ -148,10 +151,13 @@ Runs
        the cfg reset values by the commit that follows.
      - reset of one domain alone, reset assertion
    * - ``header_framing``
-     - Garbage before the first descriptor, a block cut after 50 transfers, a descriptor with
-       reserved bits, a missing descriptor, a marker with reserved bits inside a block, a data
-       subcarrier that looks like a descriptor, and two low-SNR headers. Each fault is followed
-       by a good header that must decode. Header and CRC counts and both header sticky bits.
+     - Garbage before the first descriptor, a block cut after 50 transfers, a chain of six
+       blocks each cut by the next (after the descriptor, the first DMRS, the last DMRS, the
+       first data subcarrier, the subcarrier that loads the second estimate and the one before
+       the last, alternately straight on and after a pause), a descriptor with reserved bits, a
+       missing descriptor, a marker with reserved bits inside a block, a data subcarrier that
+       looks like a descriptor, and two low-SNR headers. Each fault is followed by a good header
+       that must decode. Header and CRC counts and both header sticky bits.
      - framing by count
    * - ``stf_timing``
      - Twelve packets on twelve streams in three groups, at threshold, plateau and hold-off
@@ -159,11 +165,19 @@ Runs
        to 30 dB. STF end against the truth in the generator, every word against the model in
        the bench, and the timing search count. A fourth group at the reset settings has a
        periodic signal with no negated repetition, which stays armed past the 255-sample bound,
-       and full-scale blocks followed by zeros, which clamp P and R at both ends.
+       full-scale blocks followed by zeros, which clamp P and R at both ends, and two built
+       repetitions whose saved P is brought to exactly 2048 and -2048 before the refinement
+       saturates it.
      - equal timing peaks, lane counts
    * - ``offsets``
      - Twelve packets with integer offsets -2 to +2 and fractional offsets from -0.48 to +0.48
        of fs/32. STF end and offset against the truth, words against the model, search count.
+       Then eight packets refined one at a time, each under its own ``OCCUPIED_MASK``, committed
+       between two refinements. For each the generator takes, of 20,000 random masks, the one
+       whose two best integer scores are closest without a tie, so that a few LSB in any DFT
+       bin change the integer offset. The partners of the last four streams have flagged, and
+       these streams run with a hold-off of 0, under which their pending bits must have no
+       effect.
      - timing on offset samples, lane counts
    * - ``latency``
      - 67 headers: alone, in pairs and triples of every size mix, and the second of a pair at
@@ -171,8 +185,10 @@ Runs
      - header during a decode
    * - ``antennas_slots``
      - One packet on both antennas of carrier 5, six packets within a few samples of each other
-       for four slots, then a seventh once the slots are free. Flag and refinement counts, the
-       dropped-flag sticky bit, and a sticky clear that leaves the counters.
+       for four slots, then a seventh once the slots are free. Then a hold-off of 32,784
+       (``0x8010``) and two packets 560 samples apart on both antennas of carrier 10, of which
+       only the first may flag. Flag and refinement counts, the dropped-flag sticky bit, and a
+       sticky clear that leaves the counters.
      - two flags per packet
    * - ``ready``
      - Eight packets refined in flag order with ``sync_ready`` random at 30% and then held low
@@ -222,7 +238,7 @@ Results
 -------
 
 All eleven runs pass on the RTL at the commit of this chapter, built as above, at 0.909 ns. The
-runs together take about 4 seconds of wall time.
+runs together take about 6 seconds of wall time (5.9 s in the sign-off command's bench check).
 
 .. list-table::
    :header-rows: 1
@@ -253,20 +269,20 @@ runs together take about 4 seconds of wall time.
      - header_latency 314, search_cycles 516
    * - ``header_framing``
      -
-     - 1,785
+     - 2,067
      -
-     - 11
+     - 12
      - header_latency 318
    * - ``stf_timing``
-     - 7,848
+     - 8,976
      -
-     - 13
+     - 15
      -
      - search_cycles 516
    * - ``offsets``
-     - 6,720
+     - 11,680
      -
-     - 12
+     - 20
      -
      - search_cycles 516
    * - ``latency``
@@ -276,9 +292,9 @@ runs together take about 4 seconds of wall time.
      - 67
      - header_latency 318
    * - ``antennas_slots``
-     - 3,840
+     - 6,080
      -
-     - 6
+     - 7
      -
      - search_cycles 516
    * - ``ready``
@@ -308,19 +324,12 @@ the queued case of the Polar decoder and format fields chapter does not arise at
 The runs also passed from random start states (the simulator's random reset of every variable,
 seeds 1 to 3), and with the build options of the sign-off command.
 
-The sign-off command's design and bench checks pass with the workload run. With all eleven runs
-listed, its coverage check passes at 99.2% of lines (1,445 of 1,456) and 98.3% of branches (694
-of 706). What is not reached is mostly saturation that the input formats cannot produce (the
-lower clamp of P, the CORDIC output limit, an 8-bit LLR of -128), the abort of a block that rate
-recovery has started on its own, and the scan bypass of the reset synchronizers.
-
-The mutant check stops before its first mutant. With no mutant on, ``workload`` fails on the RTL
-as Yosys reads it: the format words carry all-zero header bits and no sync result arrives. Each
-unit was then replaced in the simulation by its Yosys reading, one at a time. ``rate_recovery``
-alone breaks every header, ``cordic`` alone changes the last bits of theta and the metric, and
-the autocorrelator's own logic (not ``autocorr_product`` or ``autocorr_detector``) loses every
-flag. The other units pass. So the simulator and Yosys read some expressions of these three
-units differently, and until that is resolved the mutant score is unknown.
+The sign-off command's design and bench checks pass with all eleven runs. Its coverage check
+passes at 99.5% of lines (1,460 of 1,467) and 98.6% of branches (701 of 711). What is not
+reached is saturation that the input formats cannot produce (the clamps of P in the
+autocorrelator, an 8-bit LLR of -128), a leaf pair with an information bit first and a frozen
+bit second, which neither frozen set has, the abort branch of rate recovery (see Mutants), the
+default of the refinement's state machine and the scan bypass of the reset synchronizers.
 
 Each check was seen to fail. With one expected sync bit, format bit, timing constant or
 drop count changed in a copy of the vectors, the run fails with that mismatch. A bench copy with
@@ -348,6 +357,71 @@ a 300-cycle latency bound fails ``latency``. Single changes to a copy of the RTL
    * - slot released while its word still waits
      - ``ready``
 
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check (``signoff run signoff/tarland_sync.toml --only mutants -j 4``,
+about 7.5 minutes) passes at the commit of this chapter, and CI runs it with the bench. Before
+the cases for the survivors were added it caught 25 of the 30 mutants drawn over all modules,
+one short of the bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bar
+     - before
+     - now
+   * - all modules
+     - 26 of 30
+     - 25 (83%)
+     - 27 (90%)
+   * - control logic
+     - 14 of 20
+     - 19 (95%)
+     - 19 (95%)
+
+Two of the earlier survivors are now caught:
+
+- bit 15 of the stored hold-off count lost where the detector picks the count (mutant 32 of
+  the draw) fails ``antennas_slots``, where carrier 10 flags again within the hold-off;
+- bit 1 of the bin stuck at 1 in the twiddle of correlator lane 14 (mutant 5) fails ``offsets``,
+  where a packet under its narrow mask gets another integer offset.
+
+The four that survive change no value at the ports in a simulation without delays. The
+command's proof does not settle them in its time limit, so they count as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test at the ports reaches it
+   * - 6
+     - ``read_abort`` of ``header_combiner`` never loads
+     - The abort of a cut block reaches rate recovery only in the event that starts the next
+       block. Rate recovery lets that start win over the abort in every register the abort
+       drives (state, busy bit of the same region, merge step), and a data event never carries
+       the abort. The abort therefore has no effect of its own, and its branch in
+       ``rate_recovery`` is the one that coverage never reaches. The cut chain of
+       ``header_framing`` passes with this mutant from zero, all-ones and random start states.
+   * - 9
+     - ``value > 2047`` becomes ``value > 2046`` where the normalized P saturates
+     - Only a value of 2047 takes the other branch, and both branches give 2047 for it. The
+       packets of ``stf_timing`` whose P reaches exactly 2048 and -2048 take both saturations.
+   * - 114
+     - the refinement's ``offset`` register loads in every cycle except the one with
+       ``offset_done``
+     - The offset search takes sums only in the integer step, so its result stands from
+       ``offset_done`` until the next refinement. The register takes it one cycle later, long
+       before the result word is formed at the end of the timing search.
+   * - 20
+     - clock inverted at the decoder's partial-sum clock gate
+     - The partial sums then change at the falling edge of their clear and leaf cycles, with the
+       same next value. No register loads from the slice in those cycles, and the next step
+       reads it after the following rising edge. The update only moves by half a cycle, which
+       a simulation without delays cannot see.
+
 Model against the truth
 -----------------------
 
@@ -372,4 +446,4 @@ Not checked
 - Acknowledge times right after a reset are bounded from above only.
 - The scan ports are held at 0 and ``scan_out`` is not checked.
 - The runs have not been repeated on the synthesized or routed netlist, or in four-state
-  simulation, and no mutant has been run (see Results).
+  simulation.
