@@ -57,7 +57,7 @@ Regions
      - ``lag_ram0`` MY at x 8 and ``lag_ram1`` R0 ending at x 72, pins facing each other
    * - south-centre, x 75-162
      - capture, shift register, lanes, adder tree, CORDIC
-     - ``capture_ram0`` and ``capture_ram1`` MY, stacked at x 75, pins east
+     - ``capture_ram0`` and ``capture_ram1`` MY, stacked 0.5 um apart at x 75, pins east
    * - north-west, x 0-70
      - subcarrier intake, estimator, combiner, LLR mapper, rate recovery
      - ``subcarrier_ram`` MY at x 12, pins east
@@ -75,13 +75,18 @@ The fakeram pins all lie on the west edge of the macro, on M4, in R0. MY turns t
 pin edge faces at least 10 um of free core for the hold buffers that the SRAM inputs need, and
 the lag and LLR pairs share one channel each (30 um and 57 um). The SRAMs are found by master
 and by instance name (``lag_ram0`` and so on, with the flat hierarchy in front), never by a list
-of full names. Rows end 1 um above and below every SRAM, so that the rails cross the 6.9 um gap
-between the capture column and ``llr_ram0``.
+of full names. Rows end 1 um above and below every SRAM, so that the rails cross the 6.2 um gap
+between the capture column and ``llr_ram0``. The two capture SRAMs stand 0.5 um apart, because
+the lowest pin of ``capture_ram1`` lies 48 nm above its edge, and wide M4 needs 72 nm: abutted,
+the M4 obstruction of ``capture_ram0`` left the router a spacing fault at that pin.
 
 The keep-out in the south-east corner is a hard placement blockage with a routing obstruction on
 every routing layer, M1 to M9 and Pad. Rows that reach into it are cut at its west side, and its
 top edge is rounded up to a row boundary with the row just above it removed as well, because the
-keep-out would cut the rail that this row shares with the rows below.
+keep-out would cut the rail that this row shares with the rows below. The flow's final report
+removes every routing obstruction before it writes the DEF, so ``make final`` writes the DEF
+again from the final database, and the GDS is merged from that. ``make check-routed`` holds the
+routed layout to the same floorplan check, with every wire walked for the keep-out.
 
 Pins
 ----
@@ -138,33 +143,78 @@ Power grid
    * - M9
      - straps over the whole core, block pins
      - 1.6 um
-     - 10.8 um per pair, 1.6 um apart
-   * - M8
-     - straps over each SRAM
-     - 1.6 um
-     - 10.8 um per pair
+     - 10.8 um per pair, VSS and VDD 1.1 um apart
    * - M2 to M9
      - via stack at every crossing of an M9 strap and a rail of its net
-     -
-     -
+     - four columns of cuts
+     - cuts 0.114 um apart
    * - M4 to M9
-     - via stack at every crossing of an M9 strap and an SRAM supply pin
-     -
-     -
+     - via stack at every crossing of an M9 strap and an SRAM supply pin of its net
+     - six columns of cuts
+     - cuts 0.114 um apart
 
-The grid builder refuses M8 straps across the whole core: with M8 as the lowest strap layer
-over the rails, it takes every rail between two M8 straps as unconnected (PDN-0179) and stops.
-M8 therefore runs only over the SRAMs, where it ties the M9 straps to each other and to the M4
-pins.
+The stacks keep their cuts 0.114 um apart on every level, because the grid builder's own arrays
+put V6 cuts 34 nm apart where the kit wants 45 nm. The column limit keeps every pad on M3 to M8
+at 0.374 um (rails) or 0.602 um (SRAM pins), below the 640 nm that M7 allows and off the widths
+that it forbids. The first VSS strap is centred 1.2 um inside the core, so that both nets
+wholly cross the 5.1 um of rows between the west edge and ``lag_ram0``.
 
-The limit is 2% of the supply per rail, with 3 mW added for each SRAM. The plan assumed about
-70 mW for the block, at which a rail segment between two M9 straps 10.8 um apart drops about
-1 mV on M1 and M2 together. The first routed layout drew 156 mW at the typical corner with the
-timer's default activity, and its worst VDD pin dropped 5.7% (mean 0.26%), in the
-cross-correlator and along the rows above the keep-out. The strap pitch and the SRAM via
-stacks are therefore still to be set from sign-off's own IR check on the workload's activity.
-For that check the M9 straps are fed every 20 um along their length, where the parent's straps
-are taken to cross them.
+M8 carries no power. It runs parallel to the rails, and every stack from a rail to M9 has to
+pass it, so an M8 strap over the rows leaves the rails beneath it, and within about one rail
+pitch of its edges, without a stack anywhere along their length. The grid builder then stops
+(PDN-0179). Straps narrow enough to lie between two rails did not help: at 0.144 um the builder
+still stopped, and at 0.08 um it built, but M8 must be 0.12 um wide once it is longer than
+1.8 um. Over the SRAMs the same happens to the stacks onto the M4 pins: with M8 straps there,
+1,383 of those stacks could not be made, and the first IR figures below came from that.
+
+IR drop
+~~~~~~~
+
+The limit is 2% of the 0.7 V supply on each rail. Sign-off adds the 3 mW of the limits to what
+the SRAM views give on the workload (about 3.1 mW), so each SRAM draws about 6.1 mW (8.7 mA)
+and the SRAMs take 43 of the 53 mW. The M9 straps are fed every 20 um along their length,
+where the parent's straps are taken to cross them, and ``make power-sources`` writes these
+points into the sign-off configuration from the routed layout.
+
+We measured the drop on the placed database of the first layout with the grid rebuilt, the
+instance powers of the first sign-off run and sign-off's layer resistances (M9 0.401 ohm a
+square, 0.25 ohm/um for a 1.6 um strap). The same set-up gives sign-off's own figures for the
+first grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M9 at 10.8 um, M8 over the SRAMs (first layout)
+     - 3.45%
+     - 2.72%
+   * - M9 at 10.8 um, stacks on every SRAM pin
+     - 1.26%
+     - 1.12%
+   * - M9 at 5.4 um, stacks on every SRAM pin
+     - 0.64%
+     - 0.68%
+
+On the placed database the worst pin is always that of ``subcarrier_ram`` or ``capture_ram1``,
+and halving the pitch halves the drop, about 0.12% for each micron of pitch. The pitch could
+therefore grow to about 17 um before the 2% is reached. We keep 10.8 um, which leaves 0.7 points for the
+clock tree and hold buffers that the routed layout adds and for the SRAM power, which is an
+estimate. Sign-off's IR check on the routed layout ``grid`` found 53.0 mW and these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+   * - VDD
+     - 1.30% (9.1 mV)
+     - cells just east of ``subcarrier_ram`` (31.9, 134.2 um), midway between two VDD straps
+   * - VSS
+     - 1.12% (7.9 mV)
+     - ``subcarrier_ram``
 
 Clock tree
 ----------
@@ -301,6 +351,9 @@ placed netlist, ``signoff --early`` on the placed DEF and the project's checks.
      - outline and aspect, keep-out free of cells, rows and wires with an obstruction on every
        layer, pin edges and spans, SRAM names, orientations, channels and overlaps, supply pins,
        routing and supply layers, the eight chains
+   * - the same, on the routed layout
+     - ``check-routed``
+     - as above, and no routed wire in the keep-out
    * - leaf loop
      - ``check-leaf-loop``
      - worst slack into and out of the partial-sum register, setup and hold, at SS and FF

@@ -12,3 +12,8 @@ ir-1,final report and drop analysis,16,,223.776 x 139.860,,,,,,,"5.7% worst drop
 signoff-1,sign-off of the routed layout (logic timing layout decks),16,55396 instances,223.776 x 139.860,,met (func SS/TT/FF),0,-62 (shift SS; func met),,1 (router),,signoff-first.rst
 fix1,sign-off crossings and slack,16,,223.776 x 139.860,,met (func),0,-28.6 (shift SS; func met),,,,signoff-first.rst
 fix1-shift,sign-off slack with the reset pins bounded in shift,16,,223.776 x 139.860,,met,0,met (36 of 36 items),,,,signoff-first.rst
+ir-regrid-base,drop on the placed base layout with its own grid rebuilt: 3.45% VDD / 2.72% VSS,16,,223.776 x 139.860,,,,,,,,grid-m9.rst
+pdn-m8-narrow,floorplan with M8 straps between rails (0.144 um stops the grid builder; 0.08 um builds),16,,223.776 x 139.860,,,,,,,,grid-m9.rst
+ir-m9-10.8,drop on the placed base layout with M9 at 10.8 um and stacks on every SRAM pin: 1.26% / 1.12%,16,,223.776 x 139.860,,,,,,,,grid-m9.rst
+ir-m9-5.4,drop on the placed base layout with M9 at 5.4 um: 0.64% / 0.68%,16,,223.776 x 139.860,,,,,,,,grid-m9.rst
+grid,sign-off of the routed layout (ir grid drc routing placement macros): IR 1.30% / 1.12%,16,56495 instances,223.776 x 139.860,50.5,+19.6 (final report),0,+13.0,22,0,15418,grid-m9.rst
