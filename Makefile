@@ -34,6 +34,7 @@ SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SLOW_CELL_LIBS = $(foreach vt,$(THRESHOLDS),$(LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 MACRO_LIBS = $(foreach sram,$(SRAMS),$(LIB)/$(sram).lib)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
@@ -41,6 +42,7 @@ MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 DONT_USE = $(shell sed -n 's/^export TARLAND_DONT_USE = //p' flow/config.mk)
 
 include tools/tools.mk
+include tools/dft.mk
 
 # CONTENT STAMPS
 # $(call stamp,NAME,FILES,WORDS) names a file whose date moves only when the content of FILES
@@ -49,7 +51,7 @@ stamp = $(shell mkdir -p $(STAMPS) && { cat $(2) | sha256sum; echo '$(3)' | sha2
 	{ cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } && echo $(STAMPS)/$(1))
 
 .PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
-	check-utilization check-slvt check-leaf-loop check-routed power-sources bench clean
+	check-utilization check-slvt check-leaf-loop check-clocks check-routed power-sources bench clean
 
 # SYNTHESIS
 ifdef LANES
@@ -102,6 +104,23 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk
 	$(call export_layout,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(EXPORT)/final.v)
 	$(call layout,do-gds)
 
+$(EXPORT)/final.v: $(RESULTS)/6_final.gds ;
+
+# HAND-OFF VIEWS
+# The timing models are written from the constraints less set_driving_cell, which would count the
+# input driver into every arc of the model.
+VIEWS = build/views/$(VARIANT)
+
+views: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(FUNC_SDC) $(VIEWS)/$(TOP)_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS)/$(TOP)_shift.sdc
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/logs/model.sdc
+	$(call write_views,$(RESULTS)/6_final.odb,ss,$(SLOW_CELL_LIBS) $(MACRO_LIBS),$(VIEWS)/logs/model.sdc,$(VIEWS))
+	$(call write_views,$(RESULTS)/6_final.odb,ff,$(FAST_CELL_LIBS) $(MACRO_LIBS),$(VIEWS)/logs/model.sdc,$(VIEWS))
+	ls -l $(VIEWS)
+
 # EXPORTS
 $(EXPORT)/floorplan.def: $(RESULTS)/2_floorplan.odb
 	$(call export_layout,$<,$@,$(EXPORT)/floorplan.v)
@@ -129,11 +148,18 @@ check-floorplan: $(EXPORT)/placed.def
 	DEF=$< CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit -no_splash scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.txt
 
-check-leaf-loop: $(EXPORT)/placed.def
+# Timing of the routed layout with its extracted parasitics, at both corners.
+ROUTED_TIMING = DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef SDC=$(FUNC_SDC) \
+	LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
+	FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)'
+
+check-leaf-loop: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)
-	DEF=$(EXPORT)/placed.def SDC=$(FUNC_SDC) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
-		SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)' \
-		PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash scripts/leaf_loop.tcl | tee $(CHECKS)/leaf_loop.txt
+	$(ROUTED_TIMING) openroad -exit -no_splash scripts/leaf_loop.tcl | tee $(CHECKS)/leaf_loop.txt
+
+check-clocks: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	$(ROUTED_TIMING) openroad -exit -no_splash scripts/clock_report.tcl | tee $(CHECKS)/clocks.txt
 
 # The keep-out, pins, SRAMs, supplies and chains once more on the routed layout.
 check-routed: $(RESULTS)/6_final.gds
@@ -159,10 +185,19 @@ bench:
 early: $(EXPORT)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
 
-# The whole sign-off, then the project's own checks of what it does not measure.
+# The whole sign-off, then every check of the project's own on the same layout. The target fails
+# when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+OWN_CHECKS = check-utilization check-slvt check-floorplan check-routed check-leaf-loop check-clocks check-xprop
+
 signoff: final
-	signoff run signoff/$(TOP).toml -j $(THREADS); status=$$?; \
-	$(MAKE) --no-print-directory checks check-leaf-loop || status=1; \
+	@status=0; failed=""; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="sign-off"; }; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(EXPORT)/final.v || \
+		{ status=1; failed="$$failed check-scan-shift"; }; \
+	echo "make signoff: $${failed:-nothing} failed"; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

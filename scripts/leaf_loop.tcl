@@ -10,13 +10,13 @@ foreach lef $::env(LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF)
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} else {
-    estimate_parasitics -placement
+# ASAP7 has one set of extraction rules, so both corners take the same SPEF.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # LEAF LOOP
 # The partial-sum register closes the loop: leaf decisions load it, and it steers the g function
