@@ -17,3 +17,5 @@ pdn-m8-narrow,floorplan with M8 straps between rails (0.144 um stops the grid bu
 ir-m9-10.8,drop on the placed base layout with M9 at 10.8 um and stacks on every SRAM pin: 1.26% / 1.12%,16,,223.776 x 139.860,,,,,,,,grid-m9.rst
 ir-m9-5.4,drop on the placed base layout with M9 at 5.4 um: 0.64% / 0.68%,16,,223.776 x 139.860,,,,,,,,grid-m9.rst
 grid,sign-off of the routed layout (ir grid drc routing placement macros): IR 1.30% / 1.12%,16,56495 instances,223.776 x 139.860,50.5,+19.6 (final report),0,+13.0,22,0,15418,grid-m9.rst
+sram-clock-1,detailed route (SRAM pin on the net that fed its buffer),16,,223.776 x 139.860,,+10.9 (flow),0,+12.9 (flow),,,7631 (cells),sram-clock.rst
+sram-clock-2,detailed route (SRAM buffer fed one level up),16,,223.776 x 139.860,,+9.0 (flow),0,+11.6 (flow),,,7563 (cells),sram-clock.rst
