@@ -226,8 +226,11 @@ wrapper) and the seven SRAMs. ``cfg_clk`` drives about 290 flops of the register
 - The tree is built by the flow's clock tree step, with timing repair held back until the
   constraints are read again on the built tree (``flow/post_cts.tcl``), because the port budgets
   count from the mean arrival at the registers.
-- The SRAMs must not sit on a macro tree of their own, which clocked them well ahead of their
-  flops on other ASAP7 blocks. Their clock pins are to be hung on the register tree.
+- The tree builder gives each SRAM a leaf buffer of its own, and the long wire to its clock pin
+  put it up to 35 ps after the registers that write it, which cost hold buffers on every SRAM
+  input. ``flow/post_cts.tcl`` feeds that buffer from one level further up the register tree, so
+  that each SRAM is clocked no later than the mean register. This halved the hold buffers at
+  the SRAM inputs (``runs/sram-clock.rst``).
 - The registers at the ports must arrive within 5% of the period or 30 ps of the mean arrival.
   The output flops of ``sync_`` and ``format_`` sit at their edges, and their ready inputs drive
   the load enables straight.
@@ -356,4 +359,15 @@ placed netlist, ``signoff --early`` on the placed DEF and the project's checks.
      - as above, and no routed wire in the keep-out
    * - leaf loop
      - ``check-leaf-loop``
-     - worst slack into and out of the partial-sum register, setup and hold, at SS and FF
+     - worst slack into and out of the partial-sum register, setup and hold, at SS and FF, on
+       the routed layout with its SPEF, all of them positive
+   * - clocks
+     - ``check-clocks``
+     - every register and SRAM reached by its clock at SS and FF, each SRAM clocked no later
+       than the mean register; reports insertion delay, skew and hold buffers
+   * - scan shift
+     - ``check-scan-shift``
+     - all eight chains traced in the netlist and shifted through in simulation
+   * - four-state reset
+     - ``check-xprop``
+     - no control output unknown after reset, from X and from four random start states
