@@ -132,6 +132,13 @@ $(EXPORT)/placed.png: $(EXPORT)/placed.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit -no_splash scripts/picture.tcl > $(EXPORT)/picture.log 2>&1
 
+# The routed layout for the README, cut to 64 colours to keep it small.
+$(EXPORT)/routed.png: $(RESULTS)/6_final.gds scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def PICTURE=$@ PICTURE_WIDTH=800 \
+		LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' openroad -exit -no_splash scripts/picture.tcl \
+		> $(EXPORT)/picture.log 2>&1
+	convert $@ -colors 64 $@
+
 # PROJECT CHECKS
 check-utilization: $(SYNTH)/synth.v
 	mkdir -p $(CHECKS)

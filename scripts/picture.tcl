@@ -14,4 +14,8 @@ gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
-save_image -width 1600 $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE)
