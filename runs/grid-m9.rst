@@ -125,7 +125,7 @@ The failures were the stale pending rows alone, which are now removed.
      - +19.6, +13.0 ps
 
 DRC runs on 65 of the die's 322 windows. A second draw (``--seed 7``) also found no rule beyond
-those of stock blocks (44,187 markers in those), so up to 130 windows are clean; the rest were
-not checked. Timing, LVS and the rest of sign-off were not run on ``grid``, and its clock tree step came from
-the working copy of ``flow/post_cts.tcl`` at the time of the run. The layout ``base`` must be
-built again with this grid before the feed points in the sign-off configuration match it.
+those of stock blocks (44,187 markers in those), so up to 130 windows are clean; the rest were not
+checked. Timing, LVS and the rest of sign-off were not run on ``grid``, and its clock tree step
+came from the working copy of ``flow/post_cts.tcl`` at the time of the run. The layout ``base``
+must be built again with this grid before the feed points in the sign-off configuration match it.
