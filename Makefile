@@ -187,7 +187,7 @@ equiv: $(EXPORT)/placed.def
 
 # SIGN-OFF
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 early: $(EXPORT)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
