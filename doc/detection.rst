@@ -252,6 +252,14 @@ antenna from the partner's next sample on, so one packet gives one flag. With ``
 covers only the weaker newer window while P still sees the packet. ``holdoff`` must therefore
 cover the longest packet, or its end can raise a second flag.
 
+The fall at the negated repetition is deepest at high SNR. At low SNR the metric may dip only to
+about 0.35 of R, so a low level under that is never crossed in time. In the ``stf_timing`` bench
+run, one packet at 8 dB with ``threshold_low`` 80 (0.31 of R) flagged 240 samples into its STF,
+so its STF end came out 84 samples late and its integer offset one bin off. At the reset value
+of 96 (0.375 of R) every packet of the bench down to 3 dB flagged 198 to 208 samples in. We keep
+``threshold_low`` at 96 or above, and the late packet stays in the bench as a listed miss against
+the true STF end.
+
 Outputs of the autocorrelator
 -----------------------------
 
