@@ -33,6 +33,33 @@ foreach inst $srams {
     }
 }
 
+# PORT BUFFERS
+# Repair at placement hangs logic straight on some input ports beside their buffer (sync_ready on
+# an OR2 of the load enables), while sign-off wants a buffer at every port that switches. Such
+# loads move behind the port's buffer, and the port nets are kept from later repair.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set buffers {}
+    set others {}
+    foreach iterm [$net getITerms] {
+        set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+        if {[get_property $cell is_buffer]} {
+            lappend buffers $iterm
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {[llength $buffers] != 1} continue
+    set buffered [[[[lindex $buffers 0] getInst] getFirstOutput] getNet]
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $buffered
+        puts "[$bterm getName]: [[$iterm getInst] getName] moved behind [[[lindex $buffers 0] getInst] getName]"
+    }
+    $net setDoNotTouch 1
+}
+
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
