@@ -104,7 +104,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk
 	$(call export_layout,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(EXPORT)/final.v)
 	$(call layout,do-gds)
 
-$(EXPORT)/final.v: $(RESULTS)/6_final.gds ;
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
 
 # HAND-OFF VIEWS
 # The timing models are written from the constraints less set_driving_cell, which would count the
@@ -202,7 +202,7 @@ signoff: final
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(EXPORT)/final.v || \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || \
 		{ status=1; failed="$$failed check-scan-shift"; }; \
 	echo "make signoff: $${failed:-nothing} failed"; \
 	exit $$status
