@@ -19,3 +19,5 @@ ir-m9-5.4,drop on the placed base layout with M9 at 5.4 um: 0.64% / 0.68%,16,,22
 grid,sign-off of the routed layout (ir grid drc routing placement macros): IR 1.30% / 1.12%,16,56495 instances,223.776 x 139.860,50.5,+19.6 (final report),0,+13.0,22,0,15418,grid-m9.rst
 sram-clock-1,detailed route (SRAM pin on the net that fed its buffer),16,,223.776 x 139.860,,+10.9 (flow),0,+12.9 (flow),,,7631 (cells),sram-clock.rst
 sram-clock-2,detailed route (SRAM buffer fed one level up),16,,223.776 x 139.860,,+9.0 (flow),0,+11.6 (flow),,,7563 (cells),sram-clock.rst
+signoff-full-1,whole sign-off from a clean checkout: FAIL (electrical: sync_ready unbuffered; scan shift of the exported netlist),16,49074 placed,223.776 x 139.860,49.6,+20.7,0,+10.9,,0,7336 + 7687,signoff-full.rst
+signoff-full-2,whole sign-off from a clean checkout: SIGNOFF PASS and every project check passed,16,49275 placed,223.776 x 139.860,49.7,+25.2,0,+10.9,,0,7351 + 7687,signoff-full.rst
