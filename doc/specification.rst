@@ -151,3 +151,26 @@ requirements give and ``LANES`` is 16. The plan's estimate of about 45,500 cells
 5%, so the planned size stands. Scan flops, clock buffers and hold buffers take the placed and
 routed block to about 50,000 to 55,000 instances. The first synthesis is recorded in
 ``runs/synth-first.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in this section. The outline frozen with it is
+the one of the physical design chapter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 223.776 x 139.860 um, 31,297 um2
+   * - core
+     - 221.616 x 137.700 um, 1.08 um inside the die
+   * - PLL keep-out, south-east
+     - 55.9 x 46.6 um
+   * - starting utilization
+     - 52.01% of the core less the keep-out
+
+A later change of the RTL needs a reason from a sign-off report, a review finding or a failing
+test, and is recorded with that reason in ``runs/``.
