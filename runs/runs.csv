@@ -21,3 +21,4 @@ sram-clock-1,detailed route (SRAM pin on the net that fed its buffer),16,,223.77
 sram-clock-2,detailed route (SRAM buffer fed one level up),16,,223.776 x 139.860,,+9.0 (flow),0,+11.6 (flow),,,7563 (cells),sram-clock.rst
 signoff-full-1,whole sign-off from a clean checkout: FAIL (electrical: sync_ready unbuffered; scan shift of the exported netlist),16,49074 placed,223.776 x 139.860,49.6,+20.7,0,+10.9,,0,7336 + 7687,signoff-full.rst
 signoff-full-2,whole sign-off from a clean checkout: SIGNOFF PASS and every project check passed,16,49275 placed,223.776 x 139.860,49.7,+25.2,0,+10.9,,0,7351 + 7687,signoff-full.rst
+rtl-retimed,rtl check without the CORDIC entry,16,,223.776 x 139.860,,,,,,,,rtl-retimed.rst
