@@ -113,107 +113,6 @@ from = ["registers.core_side.snapshot"]
 modes = ["func"]
 reason = "status snapshot held on core_clk until the synchronized read acknowledge lets reg_rdata take it"
 
-# SCAN AND SHIFT BUDGETS
-# Scan ports shift in func mode too, and in shift mode every port is timed against the 10 ns
-# clocks. The entry for chain 7 on cfg_clk comes first, because the first match binds.
-[[timing.port]]
-name = "scan_in[7]"
-modes = ["func"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "scan_out[7]"
-modes = ["func"]
-output_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# SRAMS
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-# RESETS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "outside pins, each asserted and released through the two-flop reset synchronizer of its own clock"
-
-# REGISTER FILE CROSSINGS
-# The request and acknowledge receivers hold their synchronizers in reset while the link is
-# down, so the link state of their own side gates them.
-[[crossing]]
-scheme = "synchroniser"
-from = ["registers.config_side.cfg_up", "registers.config_side.cfg_idle"]
-modes = ["func"]
-reason = "link state from cfg_clk, each through sync_2ff into core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["registers.config_side.commit_toggle", "registers.config_side.clear_toggle", "registers.config_side.read_toggle"]
-gated_by = ["registers.core_side.cfg_up_sync.q", "registers.core_side.core_idle"]
-modes = ["func"]
-reason = "request toggles from cfg_clk, each through sync_2ff into core_clk, held in reset while the link is down"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["registers.core_side.core_up", "registers.core_side.core_idle"]
-modes = ["func"]
-reason = "link state from core_clk, each through sync_2ff into cfg_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["registers.core_side.commit_receiver.seen", "registers.core_side.clear_receiver.seen",
-        "registers.core_side.read_receiver.seen"]
-gated_by = ["registers.config_side.core_up_sync.q", "registers.config_side.cfg_idle"]
-modes = ["func"]
-reason = "acknowledge toggles from core_clk, each through sync_2ff into cfg_clk, held in reset while the link is down"
-
-[[crossing]]
-scheme = "qualified"
-from = ["registers.config_side.stream_enable", "registers.config_side.threshold_high", "registers.config_side.threshold_low",
-        "registers.config_side.plateau_length", "registers.config_side.holdoff", "registers.config_side.stf_signs",
-        "registers.config_side.occupied_mask", "registers.config_side.llr_shift", "registers.config_side.clear_select",
-        "registers.config_side.read_select"]
-modes = ["func"]
-reason = "settings and request selects held on cfg_clk until the synchronized commit, clear or read toggle loads them into core_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["registers.core_side.snapshot"]
-modes = ["func"]
-reason = "status snapshot held on core_clk until the synchronized read acknowledge lets reg_rdata take it"
-
-# The register-by-register comparison from matched start states finds the CORDIC's registers
-# differing, while the equivalence proof from reset (make equiv) shows the netlist equal to the
-# RTL: synthesis has used states that the CORDIC pipeline never reaches after a reset.
-[[retimed]]
-registers = ["refine.u_cordic.*"]
-reason = "proved equal to the RTL from reset by the project's equivalence check; the differences lie in states that no run from reset reaches"
-
 # SCAN
 [[inserted]]
 hold = { scan_enable = 0 }
