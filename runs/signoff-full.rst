@@ -127,4 +127,4 @@ What this run leaves open
   device was extracted.
 - The equivalence check left 402 of 27,717 compare points to 20,000 random cycles.
 - Mode shift only shifts the chains and was not searched for crossings.
-- No shared lock folder was present, so ``lock`` had nothing to compare.
+- The lock check had no locked limits to compare in that checkout, so it was not applicable.
