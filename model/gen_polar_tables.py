@@ -15,25 +15,32 @@ DEFAULT_OUTPUT = ROOT / 'rtl' / 'polar_tables_pkg.sv'
 
 def schedule_entries(header_bits):
     entries = []
-    for stage, first in polar.node_order(header_bits):
-        entries.append((stage, first >> 1))
+    for stage, first, rate_one in polar.node_order(header_bits):
+        entries.append((int(rate_one), stage, first >> 1))
     return entries
 
 
 def check_schedule(header_bits, entries):
     # the root's g step must exist, because its last read releases the channel region
-    if (7, 64) not in entries:
+    if (0, 7, 64) not in entries:
         raise SystemExit(f"A={header_bits}: right half of the tree is all frozen")
-    if entries[-1][0] != 1:
-        raise SystemExit(f"A={header_bits}: schedule does not end on a leaf pair")
+    if not (entries[-1][0] or entries[-1][1] == 1):
+        raise SystemExit(f"A={header_bits}: schedule does not end on a decision")
+    for rate_one, stage, _ in entries:
+        if rate_one and stage not in polar.RATE_ONE_STAGES:
+            raise SystemExit(f"A={header_bits}: rate-one node at stage {stage}")
     if len(entries) > 256:
         raise SystemExit(f"A={header_bits}: schedule longer than the step counter")
+    try:
+        polar.check_schedule(polar.blind_schedule())
+    except ValueError as error:
+        raise SystemExit(f"schedule conflict: {error}")
 
 
 def case_lines(entries):
     lines = []
-    for index, (stage, pair) in enumerate(entries):
-        lines.append(f"        8'd{index}: entry = {{3'd{stage}, 7'd{pair}}};")
+    for index, (rate_one, stage, pair) in enumerate(entries):
+        lines.append(f"        8'd{index}: entry = {{1'b{rate_one}, 3'd{stage}, 7'd{pair}}};")
     return lines
 
 
@@ -57,12 +64,15 @@ def render():
     for header_bits in polar.HEADER_SIZES:
         out.append(f"  localparam int STEPS_{header_bits} = {len(sizes[header_bits])};"
                    f"  // {polar.decode_cycles(header_bits)} cycles")
+    out.append(f"  localparam int BLIND_CYCLES = {polar.blind_decode_cycles()};"
+               f"  // both sizes, 40 bits first")
     out.append("")
     out.append("  // SCHEDULE")
-    out.append("  // Entry k is the k-th node below the root that is not all frozen, in decoding order,")
-    out.append("  // as {node stage, first leaf / 2}. Its LLRs come from one step of its parent.")
-    out.append("  function automatic logic [9:0] schedule_entry(input logic size, input logic [7:0] index);")
-    out.append("    logic [9:0] entry;")
+    out.append("  // Entry k is the k-th node below the root that is neither all frozen nor inside a")
+    out.append("  // rate-one node, in decoding order, as {rate one, node stage, first leaf / 2}. Its LLRs")
+    out.append("  // come from one step of its parent, and a rate-one node is then decided at once.")
+    out.append("  function automatic logic [10:0] schedule_entry(input logic size, input logic [7:0] index);")
+    out.append("    logic [10:0] entry;")
     out.append("    entry = '0;")
     for size, header_bits in enumerate(polar.HEADER_SIZES):
         keyword = "if" if size == 0 else "end else"

@@ -17,8 +17,9 @@ DMRS_PHASES = (0, 1, 3, 2, 1, 1, 0, 3, 2, 0, 3, 3, 2, 1)
 # DESCRIPTOR FIELDS
 
 
-def descriptor(tag, size, reserved=0, marker=MARKER):
-    return (marker << 16) | ((reserved & 0x3FF) << 6) | ((size & 1) << 5) | (tag & 0x1F)
+def descriptor(tag, ignored=0, reserved=0, marker=MARKER):
+    # bit 5 was the header size; the block ignores it and decodes both sizes
+    return (marker << 16) | ((reserved & 0x3FF) << 6) | ((ignored & 1) << 5) | (tag & 0x1F)
 
 
 def carries_marker(word):
@@ -31,10 +32,6 @@ def is_descriptor(word):
 
 def descriptor_tag(word):
     return word & 0x1F
-
-
-def descriptor_size(word):
-    return (word >> 5) & 1
 
 
 # SUBCARRIER FIELDS
@@ -63,7 +60,6 @@ def unpack_subcarrier(word):
 class Block:
     def __init__(self, word, shift):
         self.tag = descriptor_tag(word)
-        self.size = descriptor_size(word)
         self.shift = shift
         self.subcarriers = []
 

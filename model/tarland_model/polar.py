@@ -1,6 +1,7 @@
 """Polar code, CRC and decoder schedule of the header path, bit-exact to the RTL."""
 
 import math
+import sys
 
 # CODE SIZES
 N = 256
@@ -41,7 +42,17 @@ CRC_POLY = 0x1021
 # decoder timing in cycles
 WRITE_STEP_OVERHEAD = 3         # read register, PE and result register behind the last read
 REGISTER_STEP_OVERHEAD = 2      # stage 5: read register and PE
-LATENCY_OVERHEAD = 4            # start, CRC commit, result, format register
+EARLY_START = 2                 # a memory step after a decision starts this much early
+LATENCY_OVERHEAD = 4            # take region, start, CRC commit, format register
+START_SPACING = 2               # from one header's last schedule cycle to the next start
+
+# Nodes whose leaves all carry information are decided by hard decision at these stages.
+# Stage-1 nodes stay with the leaf pair.
+RATE_ONE_STAGES = (2, 3, 4)
+
+# header path figures that the latency cases rest on
+FRONT_END_MAX = 27              # last subcarrier to region_valid, the pass up to 4 words behind
+HEADER_SPACING_MIN = 108        # previous decode start to the last subcarrier of the next header
 
 
 # RATE MATCHING
@@ -135,18 +146,37 @@ def node_masks(header_bits):
     return masks
 
 
+def rate_one_masks(header_bits):
+    """For each stage t (1..8), bit k set when the leaves of node k all carry information."""
+    frozen = frozen_indices(header_bits)
+    masks = {}
+    for stage in range(1, 9):
+        size = 1 << stage
+        mask = 0
+        for node in range(N // size):
+            if not any(index in frozen for index in range(node * size, (node + 1) * size)):
+                mask |= 1 << node
+        masks[stage] = mask
+    return masks
+
+
 # DECODER SCHEDULE
 
 def node_order(header_bits):
-    """Nodes (stage, first leaf) below the root that the decoder visits, in decoding order."""
-    masks = node_masks(header_bits)
+    """Nodes (stage, first leaf, rate_one) below the root that the decoder visits, in decoding
+    order. A rate-one node is decided by hard decision, and its children are not visited."""
+    frozen = node_masks(header_bits)
+    rate_one = rate_one_masks(header_bits)
     order = []
 
     def visit(stage, first):
         if stage < 8:
-            if (masks[stage] >> (first >> stage)) & 1:
+            if (frozen[stage] >> (first >> stage)) & 1:
                 return
-            order.append((stage, first))
+            decided = stage in RATE_ONE_STAGES and (rate_one[stage] >> (first >> stage)) & 1
+            order.append((stage, first, bool(decided)))
+            if decided:
+                return
         if stage > 1:
             half = 1 << (stage - 1)
             visit(stage - 1, first)
@@ -167,27 +197,164 @@ def step_cycles(stage):
     return 1
 
 
-def schedule(header_bits):
-    """List of steps (stage, parent's first leaf, 'f' or 'g', first cycle, cycles)."""
+class Step:
+    """One schedule entry: the step at `stage` that computes the node (node_stage, first)."""
+
+    def __init__(self, header_bits, node_stage, first, rate_one, start):
+        self.header_bits = header_bits
+        self.node_stage = node_stage
+        self.first = first
+        self.rate_one = rate_one
+        self.stage = node_stage + 1
+        self.parent = first & ~((1 << self.stage) - 1)
+        self.kind = 'g' if (first >> node_stage) & 1 else 'f'
+        self.start = start
+        self.cycles = step_cycles(self.stage) + (1 if rate_one else 0)
+
+    @property
+    def end(self):
+        return self.start + self.cycles
+
+    @property
+    def memory(self):
+        return self.stage >= 5
+
+    @property
+    def decision(self):
+        """Cycle of the leaf pair or of the hard decision, or None."""
+        if self.rate_one or self.node_stage == 1:
+            return self.end - 1
+        return None
+
+    def __repr__(self):
+        tag = ' rate-one' if self.rate_one else ''
+        return (f"A={self.header_bits} stage {self.stage} {self.kind} node ({self.node_stage}, "
+                f"{self.first}){tag} cycles {self.start}-{self.end - 1}")
+
+
+def schedule(header_bits, start=0, previous=None):
+    """Steps of one decode, in order. A memory step (stage 5 to 8) that follows a decision
+    starts EARLY_START cycles before that decision ends, so its PEs work in the cycle after
+    the decision; every other step starts in the cycle after the one before it ends."""
     steps = []
-    cycle = 0
-    for child_stage, first in node_order(header_bits):
-        stage = child_stage + 1
-        parent = first & ~((1 << stage) - 1)
-        kind = 'g' if (first >> child_stage) & 1 else 'f'
-        cycles = step_cycles(stage)
-        steps.append((stage, parent, kind, cycle, cycles))
-        cycle += cycles
+    for node_stage, first, rate_one in node_order(header_bits):
+        cycle = start if previous is None else previous.end
+        if previous is not None and previous.decision is not None and node_stage + 1 >= 5:
+            cycle = previous.decision + 1 - EARLY_START
+        step = Step(header_bits, node_stage, first, rate_one, cycle)
+        steps.append(step)
+        previous = step
     return steps
 
 
+def blind_schedule():
+    """The 40-bit decode followed by the 80-bit decode of the same header, as the decoder runs
+    them. The second decode's root step follows the first decode's last decision."""
+    first = schedule(HEADER_SIZES[0])
+    second = schedule(HEADER_SIZES[1], previous=first[-1])
+    return first + second
+
+
 def decode_cycles(header_bits):
-    return sum(step[4] for step in schedule(header_bits))
+    """Length D of one decode on its own, first step in cycle 0."""
+    return schedule(header_bits)[-1].end
 
 
-def unit_latency(header_bits):
+def blind_decode_cycles():
+    """Length D2 of both decodes of a header."""
+    return blind_schedule()[-1].end
+
+
+def unit_latency():
     """Cycles from region_valid, with the decoder idle, to format_valid."""
-    return decode_cycles(header_bits) + LATENCY_OVERHEAD
+    return blind_decode_cycles() + LATENCY_OVERHEAD
+
+
+def latency_cases():
+    """Upper bounds of the header latency, last subcarrier to format_valid, in three cases."""
+    both = blind_decode_cycles()
+    start_to_word = both + LATENCY_OVERHEAD - 1
+    start_to_start = both + START_SPACING
+    idle = FRONT_END_MAX + both + LATENCY_OVERHEAD
+    # The header before starts decoding at cycle 0. This header's last subcarrier comes at
+    # HEADER_SPACING_MIN or later, and its decode starts when the one before has finished.
+    behind = start_to_start + start_to_word - HEADER_SPACING_MIN
+    return {'idle': idle, 'during_decode': behind, 'third_in_row': behind}
+
+
+# SCHEDULE RESOURCES
+
+MEMORY_READ = {8: 0, 7: 1, 6: 0, 5: 1}
+MEMORY_WRITE = {8: 1, 7: 0, 6: 1}
+
+
+def step_usage(step):
+    """(cycle, resource) pairs that a step occupies."""
+    use = []
+    s = step.start
+    if step.memory:
+        reads = 1 << (step.stage - 5)
+        for k in range(reads):
+            use.append((s + k, f"llr_ram{MEMORY_READ[step.stage]}"))
+            use.append((s + k + 1, 'read register'))
+            use.append((s + k + 2, 'PE'))
+        if step.stage >= 6:
+            for k in range(reads):
+                use.append((s + k + 3, 'result register'))
+            for k in range(0, reads, 2):
+                use.append((s + k + 4, f"llr_ram{MEMORY_WRITE[step.stage]}"))
+                use.append((s + k + 3, 'half register'))
+        else:
+            use.append((s + 2, 'stage-4 register load'))
+    else:
+        use.append((s, 'PE'))
+    if step.decision is not None:
+        use.append((step.decision, 'decision'))
+    return use
+
+
+def check_schedule(steps):
+    """Fail on two uses of one resource in a cycle, or a g step whose PEs run before the
+    partial sums of its left sibling are complete."""
+    taken = {}
+    for step in steps:
+        for item in step_usage(step):
+            if item in taken:
+                raise ValueError(f"{item[1]} in cycle {item[0]} for {taken[item]} and {step}")
+            taken[item] = step
+    last_decision = None
+    for step in steps:
+        first_pe = step.start + 2 if step.memory else step.start
+        if step.kind == 'g' and last_decision is not None and first_pe <= last_decision:
+            raise ValueError(f"{step} uses partial sums before the decision in {last_decision}")
+        if last_decision is not None and step.start > 0 and step.decision is not None:
+            if step.decision <= last_decision:
+                raise ValueError(f"{step} decides before the decision in {last_decision}")
+        if step.decision is not None:
+            last_decision = step.decision
+    for before, after in zip(steps, steps[1:]):
+        if after.start < before.end and not (after.memory and before.decision is not None):
+            raise ValueError(f"{after} overlaps {before} without a decision between them")
+    return True
+
+
+def memory_use(steps):
+    """Cycles in which the decoder uses llr_ram0, and its longest run."""
+    cycles = sorted(c for step in steps for c, what in step_usage(step) if what == 'llr_ram0')
+    longest = run = 0
+    for index, cycle in enumerate(cycles):
+        run = run + 1 if index and cycle == cycles[index - 1] + 1 else 1
+        longest = max(longest, run)
+    return len(cycles), longest
+
+
+def release_cycle(steps, header_bits=HEADER_SIZES[-1]):
+    """Cycle of the region_release pulse, the one after the last read of the second decode's
+    root g step."""
+    for step in steps:
+        if step.header_bits == header_bits and step.stage == 8 and step.kind == 'g':
+            return step.start + 8
+    raise ValueError("no root g step")
 
 
 # CRC
@@ -204,6 +371,32 @@ def crc16(bits):
     register = 0
     for bit in bits:
         register = crc_step(register, bit)
+    return register
+
+
+def crc_block_step(register, bits):
+    """The CRC register after taking w = len(bits) bits at once, w from 1 to 16:
+    R' = (R << w) xor M(v), where v holds the top w bits of R xored with the data and M
+    multiplies by x^16 modulo g(D)."""
+    width = len(bits)
+    if not 1 <= width <= 16:
+        raise ValueError("the CRC takes 1 to 16 bits at once")
+    data = 0
+    for bit in bits:
+        data = (data << 1) | bit
+    folded = (register >> (16 - width)) ^ data
+    product = 0
+    for i in range(width):
+        if (folded >> i) & 1:
+            product ^= crc_power(16 + i)
+    return ((register << width) & 0xFFFF) ^ product
+
+
+def crc_power(exponent):
+    """x^exponent modulo g(D), as a 16-bit register."""
+    register = 1
+    for _ in range(exponent):
+        register = crc_step(register, 0)
     return register
 
 
@@ -263,8 +456,13 @@ def decision(llr):
 
 # DECODER
 
-def decode(llrs, header_bits):
-    """Successive cancellation on the fixed schedule. llrs are 8-bit signed, by mother index."""
+def decode(llrs, header_bits, simplified=True):
+    """Decode on the fixed schedule. llrs are 8-bit signed, by mother index.
+
+    With simplified set, as the RTL does, a rate-one node at stages 2 to 4 is decided by hard
+    decision on its own LLRs (bit 1 when the LLR is negative, so an LLR of 0 gives 0), and its
+    information bits are its hard decisions through the polar transform. Without it, every node
+    is decoded by plain successive cancellation, which is the reference for the comparison."""
     if len(llrs) != N:
         raise ValueError("need 256 LLRs")
     for value in llrs:
@@ -272,8 +470,9 @@ def decode(llrs, header_bits):
             raise ValueError("LLR outside 8 bits")
     frozen = frozen_indices(header_bits)
     masks = node_masks(header_bits)
+    rate_one = rate_one_masks(header_bits)
     u = [0] * N
-    stats = {'min_magnitude': LLR_MAX, 'frozen_disagreements': 0}
+    stats = {'min_magnitude': LLR_MAX, 'frozen_disagreements': 0, 'zero_hard': 0}
 
     def leaf(first, a, b):
         frozen0 = first in frozen
@@ -292,11 +491,21 @@ def decode(llrs, header_bits):
         u[first + 1] = u1
         return [u0 ^ u1, u1]
 
+    def hard(first, alpha):
+        # the minimum magnitude is not updated here, see the decoder chapter
+        beta = [decision(llr) for llr in alpha]
+        stats['zero_hard'] += sum(1 for llr in alpha if llr == 0)
+        for offset, bit in enumerate(polar_transform(beta)):
+            u[first + offset] = bit
+        return beta
+
     def node(stage, first, alpha):
         # returns the node's partial sums
         size = 1 << stage
         if stage < 8 and (masks[stage] >> (first >> stage)) & 1:
             return [0] * size
+        if simplified and stage in RATE_ONE_STAGES and (rate_one[stage] >> (first >> stage)) & 1:
+            return hard(first, alpha)
         if stage == 1:
             return leaf(first, alpha[0], alpha[1])
         half = size // 2
@@ -315,14 +524,27 @@ def decode(llrs, header_bits):
         'crc_ok': crc16(block) == 0,
         'min_magnitude': stats['min_magnitude'],
         'frozen_disagreements': stats['frozen_disagreements'],
+        'zero_hard_llrs': stats['zero_hard'],
     }
+
+
+def decode_both(llrs_40, llrs_80, enough_llrs=True):
+    """Blind decoding: both sizes, 40 bits first. Returns the reported size and result.
+
+    A size passes when its CRC matches and the header has enough nonzero channel LLRs. The
+    40-bit result is reported when it passes, whether or not the 80-bit one does, and the 80-bit
+    result otherwise, so a header that passes at neither size is reported at 80 bits."""
+    results = {40: decode(llrs_40, 40), 80: decode(llrs_80, 80)}
+    passes = {bits: results[bits]['crc_ok'] and enough_llrs for bits in results}
+    reported = 40 if passes[40] else 80
+    return reported, results, passes
 
 
 # FORMAT WORD
 
 def format_word(result, header_bits, tag, enough_llrs=True):
-    """96-bit word on format_data. enough_llrs is the header path's count of nonzero channel
-    LLRs against its minimum, which the CRC pass bit also needs."""
+    """96-bit word on format_data for the reported size. enough_llrs is the header path's count
+    of nonzero channel LLRs against its minimum, which the CRC pass bit also needs."""
     word = 0
     for bit in result['header']:
         word = (word << 1) | bit
@@ -351,19 +573,44 @@ def region_words(llrs):
 
 
 def main():
+    steps = blind_schedule()
+    check_schedule(steps)
     for header_bits in HEADER_SIZES:
-        steps = schedule(header_bits)
+        own = [step for step in steps if step.header_bits == header_bits]
         per_stage = {}
-        for stage, _, _, _, cycles in steps:
-            count, total = per_stage.get(stage, (0, 0))
-            per_stage[stage] = (count + 1, total + cycles)
+        for step in own:
+            count, total = per_stage.get(step.stage, (0, 0))
+            per_stage[step.stage] = (count + 1, total + step.cycles)
+        decided = [step for step in own if step.rate_one]
+        early = sum(1 for before, after in zip(own, own[1:]) if after.start < before.end)
         print(f"A={header_bits} K={block_length(header_bits)} "
               f"{'puncturing' if is_punctured(header_bits) else 'shortening'}: "
-              f"{len(steps)} steps, decode {decode_cycles(header_bits)} cycles, "
-              f"unit latency {unit_latency(header_bits)} cycles")
+              f"{len(own)} steps, {len(decided)} rate-one, {early} early starts, "
+              f"D{header_bits} = {decode_cycles(header_bits)} cycles")
         for stage in sorted(per_stage, reverse=True):
             count, total = per_stage[stage]
             print(f"  stage {stage}: {count} steps, {total} cycles")
+        for step in decided:
+            print(f"  rate-one node: stage {step.node_stage}, leaves {step.first} to "
+                  f"{step.first + (1 << step.node_stage) - 1}")
+    both = blind_decode_cycles()
+    used, longest = memory_use(steps)
+    print(f"D2 = {both} cycles (80-bit decode starts in cycle {steps[len(schedule(40))].start})")
+    print(f"llr_ram0: {used} decoder cycles, longest run {longest}; region_release in cycle "
+          f"{release_cycle(steps)}")
+    print(f"unit latency D2 + {LATENCY_OVERHEAD} = {unit_latency()} cycles")
+    cases = latency_cases()
+    print(f"header latency, decoder idle: {FRONT_END_MAX} + D2 + {LATENCY_OVERHEAD} = "
+          f"{cases['idle']} cycles")
+    print(f"header latency, arriving during a decode: 2 x D2 + "
+          f"{START_SPACING + LATENCY_OVERHEAD - 1} - {HEADER_SPACING_MIN} = "
+          f"{cases['during_decode']} cycles")
+    print(f"header latency, third in a row: 2 x D2 + "
+          f"{START_SPACING + LATENCY_OVERHEAD - 1} - {HEADER_SPACING_MIN} = "
+          f"{cases['third_in_row']} cycles")
+    if '--steps' in sys.argv:
+        for step in steps:
+            print(step)
 
 
 if __name__ == '__main__':

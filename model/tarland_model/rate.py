@@ -80,6 +80,16 @@ def region_llrs(coded, size):
     return llrs
 
 
+def header_regions(coded):
+    """LLRs of both layouts of one header, by size code."""
+    return {size: region_llrs(coded, size) for size in PAYLOAD_BITS}
+
+
+def region_address(slot, size, word):
+    """llr_ram0 word of a channel region: two slots, each with a region for either size."""
+    return 16 * slot + REGION_WORDS * size + word
+
+
 def region_words(llrs):
     words = []
     for word in range(REGION_WORDS):

@@ -10,15 +10,20 @@ def header_bits(size):
 
 
 def decode_block(block):
-    """Format word and decoder result of one complete header block."""
-    bits = header_bits(block.size)
+    """Format word and result of one complete header block, decoded at both sizes."""
     coded = header.coded_llrs(block)
-    llrs = rate.region_llrs(coded, block.size)
-    result = polar.decode(llrs, bits)
-    result["nonzero_llrs"] = header.nonzero_llrs(coded)
-    enough = result["nonzero_llrs"] >= header.NONZERO_LLR_MINIMUM
-    result["crc_pass"] = result["crc_ok"] and enough
-    return polar.format_word(result, bits, block.tag, enough), result
+    regions = rate.header_regions(coded)
+    nonzero = header.nonzero_llrs(coded)
+    enough = nonzero >= header.NONZERO_LLR_MINIMUM
+    bits, results, passes = polar.decode_both(regions[0], regions[1], enough)
+    result = dict(results[bits])
+    result["size"] = 0 if bits == 40 else 1
+    result["header_bits"] = bits
+    result["nonzero_llrs"] = nonzero
+    result["crc_pass"] = passes[bits]
+    result["passes"] = passes
+    result["both"] = results
+    return polar.format_word(results[bits], bits, block.tag, enough), result
 
 
 class HeaderPath:
