@@ -2,15 +2,18 @@ Polar decoder and format fields
 ===============================
 
 The header is a polar code of length N = 256 carrying K = A + 16 bits, where A is 40 or 80 header
-bits and 16 are CRC bits. ``polar_decoder`` decodes it by successive cancellation (SC) with
+bits and 16 are CRC bits. The demodulator cannot tell the two sizes apart, so every header is
+decoded twice on the one decoder, first at 40 bits and then at 80 bits, and the size whose CRC
+passes is reported. ``polar_decoder`` decodes by simplified successive cancellation (SSC) with
 min-sum arithmetic on 8-bit LLRs, using 16 processing elements (PEs), two 64x256 memories
-(``llr_ram0`` and ``llr_ram1``) and a leaf pair that decides two bits a cycle. The CRC is
-checked as the bits are decided, and ``format_output`` sends one 96-bit word per header on the
-``format_`` port. Both units run on ``core_clk``.
+(``llr_ram0`` and ``llr_ram1``), a leaf pair that decides two bits a cycle, and a hard decision
+that decides a whole rate-one node in one cycle. The CRC takes every decided bit in the cycle
+after its decision, and ``format_output`` sends one 96-bit word per header on the ``format_``
+port. Both units run on ``core_clk``.
 
 The reference model is ``model/tarland_model/polar.py``. The RTL matches it bit for bit, and
-the cycle counts below come from it (``python3 -m tarland_model.polar`` in ``model/`` prints
-them).
+the cycle counts below come from it. ``python3 -m tarland_model.polar`` in ``model/`` prints
+them, and ``--steps`` adds every step with its cycles.
 
 Code
 ----
@@ -30,10 +33,12 @@ the evaluation of the NR polar coding chain, section 2.
   reversal.
 
 The model exports the index sets (``punctured_indices``, ``shortened_indices``,
-``frozen_indices``, ``information_indices``), an encoder (``encode``) and the region layout
-(``region_words``). ``model/gen_polar_tables.py`` writes ``rtl/polar_tables_pkg.sv`` with the
-two frozen masks and the schedule. Its ``--check`` option fails when the committed package is
-out of date.
+``frozen_indices``, ``information_indices``), the node masks (``node_masks`` for all-frozen
+nodes, ``rate_one_masks`` for nodes without a frozen leaf), an encoder (``encode``) and the
+region layout (``region_words``). ``model/gen_polar_tables.py`` writes
+``rtl/polar_tables_pkg.sv`` with the two frozen masks and the two schedules. It fails when a
+schedule breaks a rule of the Schedule section, and its ``--check`` option fails when the
+committed package is out of date.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +67,17 @@ the symmetric range -127 to +127, so -128 only ever comes from the channel regio
 
 - f(a, b) = sign(a) sign(b) min(\|a\|, \|b\|), with the magnitude limited to 127.
 - g(a, b, s) = b + a when the partial sum s is 0, and b - a when it is 1.
-- The decision on an LLR L is 1 when L < 0. A frozen bit is always 0.
+- The decision on an LLR L is 1 when L < 0, so an LLR of 0 decides 0. A frozen bit is always 0.
+- A rate-one node (every leaf an information bit) at stage 2, 3 or 4 is decided by hard
+  decision. Its partial sums are the decisions on its own LLRs by the rule above, and its
+  information bits are those partial sums through the node's polar transform. Stage-1 nodes
+  stay with the leaf pair even when both bits are information bits.
+
+Hard decision and successive cancellation give the same bits unless a rate-one node has an
+LLR of 0. They differ there, and the design follows hard decision. For a stage-1 node with
+a = 0 and b < 0, successive cancellation gives u0 = 0 from f and then u1 = 1, so the partial
+sums are (1, 1). Hard decision gives the partial sums (0, 1) and so u0 = u1 = 1. The model
+keeps plain successive cancellation as ``decode(..., simplified=False)`` for comparison.
 
 Each PE forms b + a and b - a at once. The f comparison is read from their signs, and the partial
 sum only chooses between the two saturated g values at the end, so it is the last input to
@@ -76,6 +91,11 @@ bits [8p+7:8p] and LLR 2^(s-1) + 16w + p in bits [128+8p+7:128+8p], for p from 0
 word gives the 16 PEs their pairs. The channel region is the stage-8 node in this layout. Only
 one node of each stage is live at a time.
 
+A header has two channel regions, one in the 40-bit layout and one in the 80-bit layout (see
+the Header front end and rate recovery chapter), and ``llr_ram0`` holds the regions of two
+headers in two slots. The region of slot s for size code z (0 for 40 bits, 1 for 80 bits) starts
+at word 16s + 8z.
+
 .. list-table::
    :header-rows: 1
 
@@ -84,12 +104,18 @@ one node of each stage is live at a time.
      - contents
    * - ``llr_ram0``
      - 0-7
-     - channel region 0
+     - slot 0, 40-bit region
    * - ``llr_ram0``
      - 8-15
-     - channel region 1
+     - slot 0, 80-bit region
    * - ``llr_ram0``
-     - 16-17
+     - 16-23
+     - slot 1, 40-bit region
+   * - ``llr_ram0``
+     - 24-31
+     - slot 1, 80-bit region
+   * - ``llr_ram0``
+     - 32-33
      - stage-6 node, written by stage-7 steps
    * - ``llr_ram1``
      - 0-3
@@ -117,6 +143,10 @@ right child.
   only the sign bits and two zero tests, and u1 from the sign of b + a or b - a, chosen by u0.
   Frozen bits are forced to 0. The partial sums are updated in the same cycle, so the leaf loop
   closes in one cycle with no multicycle path.
+- A rate-one node at stage t is decided in the cycle after the step that loaded its node
+  register (stage-4, stage-3 or stage-2 register, 16, 8 or 4 LLRs). The decisions are the sign
+  bits of that register, so the decision cycle holds no adder. They update the partial sums
+  at the end of the cycle, as a leaf pair does, and are registered for the commit.
 
 PE results go to the memories only from the result and half-word registers, because the PE adder
 followed by the memory input setup does not fit in one cycle at the slow corner.
@@ -134,84 +164,149 @@ frozen bits are 0 and change nothing.
 The PEs read one 16-bit slice of the register (16 to 1), which a stage-3 or stage-2 step shifts
 by its offset within the slice.
 
+Both kinds of decision use one update. A decision on the node of stage t (1 to 4) that starts
+at leaf F, with partial sums beta_0 to beta_(2^t - 1), toggles bit j by T[j mod 16] when
+(j >> 1) AND NOT p is zero, where:
+
+- p is F / 2 with its low t - 1 bits set to 1;
+- T[i] is beta_(i mod 2^t).
+
+For the leaf pair (t = 1) this is the rule above, with beta = (u0 XOR u1, u1). Only the 16-bit
+vector T and the three low bits of p depend on t, so each register bit keeps its one AND and
+one XOR, and the leaf path gains one multiplexer level in T.
+
 Schedule
 --------
 
-A node whose leaves are all frozen is skipped with its partial sums at zero. The model marks
-these nodes for each stage (``node_masks``), and the nodes that are left, taken in decoding
-order, form the schedule table in the generated package. Each entry is
-one step at the parent's stage, and a stage-2 step includes its leaf cycle. Steps follow one
-another with no gap and no overlap.
+A node whose leaves are all frozen is skipped with its partial sums at zero. A rate-one node
+at stage 2 to 4 is computed and then decided at once, and its children are not visited. The
+nodes that are left, taken in decoding order, form the schedule table in the generated
+package. Each entry is {rate one, node stage, first leaf / 2}, one step at the parent's stage.
+A stage-2 step includes its leaf cycle, and a rate-one entry adds its decision cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - stage 8
+     - 11 (8 reads)
+   * - stage 7
+     - 7 (4 reads)
+   * - stage 6
+     - 5 (2 reads)
+   * - stage 5
+     - 3 (1 read)
+   * - stage 4 or 3
+     - 1
+   * - stage 2 and leaf
+     - 2
+   * - decision of a rate-one node
+     - 1, after its parent's step
+
+Within a memory step of R reads, cycle k issues read k for k < R, the read register takes it
+in cycle k + 1, the PEs work on it in cycle k + 2 and the result register holds it in cycle
+k + 3. A stage 8 to 6 step writes at cycles 4, 6, up to R + 2, and a stage-5 step loads the
+stage-4 register at the end of cycle 2.
+
+A step starts in the cycle after the one before it ends, with one exception. A memory step
+(stage 5 to 8) that follows a decision starts two cycles before the decision's cycle ends, so
+its PEs work in the cycle right after the decision. Its reads take words that no step in
+flight writes, and its PEs need only the partial sums of that decision. Such a step is always
+a g step, except the root step of the second decode of a header. Every other memory step
+follows a step that writes the node it reads, and waits for it. The model checks every cycle
+of both schedules for two uses of ``llr_ram0``, ``llr_ram1``, the read register, the result
+and half-word registers or the PEs, and for a g step whose PEs run before the decision they
+depend on. It was seen to fail with the early start raised to three cycles.
+
+The second decode's root step follows the first decode's last decision in the same way, so
+the two schedules run as one.
 
 .. list-table::
    :header-rows: 1
 
    * - step stage
-     - cycles per step
      - steps, A = 40
      - cycles, A = 40
      - steps, A = 80
      - cycles, A = 80
    * - 8
-     - 11 (8 reads)
      - 2
      - 22
      - 2
      - 22
    * - 7
-     - 7 (4 reads)
      - 3
      - 21
      - 4
      - 28
    * - 6
-     - 5 (2 reads)
      - 6
      - 30
      - 7
      - 35
-   * - 5
-     - 3 (1 read)
+   * - 5 (with its rate-one decisions)
      - 10
-     - 30
+     - 31
      - 12
-     - 36
-   * - 4
-     - 1
-     - 15
-     - 15
-     - 20
-     - 20
-   * - 3
-     - 1
-     - 22
-     - 22
-     - 34
-     - 34
+     - 38
+   * - 4 (with its rate-one decisions)
+     - 13
+     - 13
+     - 16
+     - 17
+   * - 3 (with its rate-one decisions)
+     - 18
+     - 21
+     - 24
+     - 28
    * - 2 and leaf
-     - 2
-     - 35
-     - 70
-     - 57
-     - 114
-   * - total (D)
-     -
-     - 93
-     - 210
-     - 136
-     - 289
+     - 21
+     - 42
+     - 29
+     - 58
+   * - early starts, two cycles each
+     - 9
+     - -18
+     - 11
+     - -22
+   * - decode on its own (D40, D80)
+     - 73
+     - 162
+     - 94
+     - 204
 
-Within a memory step of R reads, cycle k issues read k for k < R, the PEs work on read k - 2,
-and the result register holds the result of read k - 3. A stage 8 to 6 step writes at cycles 4,
-6, up to R + 2. Both schedules stay under 395 cycles, so memory steps are not overlapped.
+The rate-one nodes are, for A = 40, the stage-2 nodes at leaves 188, 220 and 236 and the
+stage-4 node at leaf 240, and for A = 80, the stage-2 nodes at leaves 60, 92, 108 and 156, the
+stage-3 node at leaf 168 and the stage-4 nodes at leaves 112 and 176. There are none above
+stage 4. Both decodes of a header take D2 = 364 cycles, the 80-bit decode starting in cycle
+160, two cycles before the 40-bit one ends. With rate-zero skipping alone the schedules were
+210 and 289 cycles.
 
 CRC and header bits
 -------------------
 
-The decided pair is registered with its frozen flags, and in the next cycle its information
-bits enter a 96-bit shift register and the CRC in decoding order. The CRC is g(D) = D^16 + D^12
-+ D^5 + 1 with a zero initial value, run bit-serially over all K bits, so a correct block leaves
-a zero remainder. Note that an all-zero block also passes.
+Every decision is registered with what the commit needs: the two bits and frozen flags of a
+leaf pair, or the 2^t sign bits and the stage of a rate-one node. In the next cycle, the
+commit, the information bits enter the CRC and a 96-bit shift register together, in decoding
+order, w bits at once:
+
+- a leaf pair gives w = 0, 1 or 2, its information bits;
+- a rate-one node of stage t gives w = 2^t (4, 8 or 16), its bits u = beta G_t, which the
+  commit forms with the node's XOR network of at most four levels.
+
+The CRC is g(D) = D^16 + D^12 + D^5 + 1 with a zero initial value over all K bits, so a correct
+block leaves a zero remainder. Taking w bits d at once, with R the register and v the top w bits
+of R XOR d, the new register is (R << w) XOR (x^16 v mod g(D)), cut to 16 bits. This equals w
+bit-serial steps (``crc_block_step`` in the model). The last decision's bits are in the
+remainder one cycle after it, whatever its width, so the CRC adds no cycle. Note that an
+all-zero block passes at both sizes.
+
+The first decode's last decision is in cycle 161 of the combined schedule and its commit in
+cycle 162. In cycle 163 its result is kept for the format word, and the CRC, the shift register
+and the quality fields are cleared for the second decode, whose first decision is in cycle 189.
+The partial-sum register is cleared in cycle 162, and the second decode's first g step reads it
+after that.
 
 Format word
 -----------
@@ -224,22 +319,57 @@ Format word
      - value
    * - 79:0
      - header
-     - the A header bits, first decided bit in bit A - 1. For A = 40, bits 79:40 are 0.
+     - the A header bits of the reported size, first decided bit in bit A - 1. For A = 40,
+       bits 79:40 are 0.
    * - 80
      - size
-     - 0 for 40 bits, 1 for 80 bits
+     - reported size, 0 for 40 bits, 1 for 80 bits
    * - 81
      - CRC pass
-     - 1 when the CRC remainder is 0 and the header has enough nonzero channel LLRs
+     - 1 when the reported size passes
    * - 86:82
      - stream tag
      - ``region_tag`` of the header
    * - 93:87
      - minimum magnitude
-     - smallest \|L\| (0 to 127) of the K LLRs on which information bits were decided
+     - smallest \|L\| (0 to 127) of the leaf-pair LLRs on which information bits were
+       decided, in the reported size's decode
    * - 95:94
      - frozen disagreements
-     - number of frozen bits of evaluated pairs whose LLR was negative, held at 3
+     - number of frozen bits of evaluated pairs whose LLR was negative, held at 3, in the
+       reported size's decode
+
+A size passes when its CRC remainder is 0 and the header has enough nonzero channel LLRs.
+The reported size is 40 bits when the 40-bit decode passes and 80 bits otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 40-bit decode
+     - 80-bit decode
+     - word
+   * - passes
+     - fails
+     - the 40-bit result, CRC pass 1
+   * - fails
+     - passes
+     - the 80-bit result, CRC pass 1
+   * - passes
+     - passes
+     - the 40-bit result, CRC pass 1
+   * - fails
+     - fails
+     - the 80-bit result, CRC pass 0
+
+Both pass for an all-zero header, since both sizes map it to an all-zero codeword, and then the
+word says 40 bits whichever size was sent. Otherwise both pass only by chance. A header sent
+at one size and decoded at the other passed its CRC in none of 6,000 random cases (see
+Verification). A word with CRC pass 0 counts as a CRC failure (``event_crc_fail``), once per
+header.
+
+Rate-one nodes do not enter the minimum magnitude. Their LLRs are at the most reliable
+positions, and a minimum over 16 LLRs would need 15 more comparators, for which the design
+has no area.
 
 Rate recovery counts the nonzero channel LLRs of each header and signals with
 ``region_enough_llrs`` whether there are enough (see the Header front end and rate recovery
@@ -249,62 +379,47 @@ counted (``event_crc_fail``) as a CRC failure. An empty block would otherwise pa
 decodes to all zeros. The flag is ready long before the last pair, so it adds no cycle.
 
 An evaluated pair is a stage-1 node in the schedule. They hold 14 frozen bits for A = 40 and 18
-for A = 80, and frozen bits in skipped nodes are not counted. The LLR of the second bit of a
-pair is g with the first bit's decision.
+for A = 80, and frozen bits in skipped nodes are not counted. A rate-one node holds no frozen
+bit. The LLR of the second bit of a pair is g with the first bit's decision.
 
 Latency
 -------
 
 The unit latency runs from the first cycle of ``region_valid``, with the decoder idle and
-``format_ready`` high, to the first cycle of ``format_valid``. It is D + 4 cycles: one to take
-the region, one to start, D for the schedule, one to commit the last pair, and one for the
-format register (the word bypasses the empty queue).
+``format_ready`` high, to the first cycle of ``format_valid``. It is D2 + 4 = 368 cycles: one to
+take the header, one to start, D2 for both schedules, one to commit the last decision, and one
+for the format register (the word bypasses the empty queue). A header waiting behind another
+starts 2 cycles after the other's last schedule cycle, in the cycle after its finishing cycle,
+so starts are at least D2 + 2 = 366 cycles apart.
 
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - A = 40
-     - A = 80
-   * - unit latency (D + 4)
-     - 214
-     - 293
-   * - from the last subcarrier, with about 16 cycles before the decoder
-     - 230
-     - 309
-   * - from the last subcarrier, behind a header of the same size whose last subcarrier came
-       113 cycles earlier
-     - 329
-     - 487
-
-A queued header starts in the cycle in which its predecessor's word is taken, which the format
-queue allows whenever it has room. Its latency from the last subcarrier is then D_A + D_B - 91
-for a predecessor with schedule D_A, so 408 for mixed sizes. Every case is within the 700-cycle
-bound of the specification. The queued figures are derived from the cycle counts and were not
-measured on the bench.
+The header latency at the ports, and its three cases, are in the specification chapter.
 
 Region queue and arbiter
 ------------------------
 
-The decoder holds one waiting region besides the one it decodes, with its size, tag and
-``region_enough_llrs``. ``region_accept`` is high in
-the cycle in which a region is taken, which is whenever ``region_valid`` is high and the waiting
-place is free or empties in that cycle. A region waits there until the decoder is idle and its
-last word has been handed on.
+The decoder holds one waiting header besides the one it decodes, with its slot, tag and
+``region_enough_llrs``. A header is handed over as one slot, both regions complete.
+``region_accept`` is high in the cycle in which a header is taken, which is whenever
+``region_valid`` is high and the waiting place is free or empties in that cycle. A header waits
+there until the decoder is idle and its last word has been handed on. The waiting place's flag
+goes out as ``header_waiting``, and the read-back pass opens the next block only while it is
+low (see the Header front end and rate recovery chapter).
 
-- ``region_release`` pulses, with ``release_region``, one cycle after the last read of the root
-  g step. That is cycle 66 of a 40-bit decode and cycle 163 of an 80-bit decode, counting the
-  first schedule cycle as 0. Rate recovery may preset the region from then on.
+- ``region_release`` pulses, with ``release_region`` naming the slot, one cycle after the last
+  read of the 80-bit decode's root g step. That is cycle 279 of the combined schedule, counting
+  its first cycle as 0. Rate recovery may preset the slot from then on. The 40-bit region is
+  not released on its own, because the next block cannot start before this header's decode
+  has ended.
 - Rate recovery reaches ``llr_ram0`` through ``rr_request``. ``rr_grant`` is high in every cycle
   the decoder leaves ``llr_ram0`` free, with no delay. The decoder uses it for stage-8 and
-  stage-6 reads and stage-7 writes, 34 cycles of a 40-bit decode and 38 of an 80-bit decode,
-  and the longest run is the 8 reads of a root step.
+  stage-6 reads and stage-7 writes, 72 cycles of the combined schedule, and the longest run is
+  the 8 reads of a root step.
 - ``rr_read_data`` is the raw memory output. It is valid only in the cycle after a granted read,
   because the decoder's own accesses change it in other cycles.
-- A region offered while one decodes and another waits keeps ``region_valid`` high until the
+- A header offered while one decodes and another waits keeps ``region_valid`` high until the
   waiting place frees.
-- The decoder does not check which region rate recovery writes. Rate recovery must write only a
-  region that it has not handed over, or that was released.
+- The decoder does not check which slot rate recovery writes. Rate recovery must write only a
+  slot that it has not handed over, or that was released.
 
 Format port
 -----------
@@ -315,6 +430,52 @@ edge and is never shown twice. The register loads the oldest queued word, or the
 directly when the queue is empty. ``result_ready`` is low only while the queue is full, and the
 decoder then holds its word and starts no new decode. ``format_valid`` and ``format_data`` come
 straight from flops.
+
+Registers and tables for blind decoding
+---------------------------------------
+
+Decoding both sizes reuses the PEs, the node registers, the leaf pair and the partial-sum
+register, with no second decoder. Compared with a decoder of one size per header it needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - use
+   * - schedule entry bit
+     - 1 bit an entry, in the generated table
+     - marks a rate-one node
+   * - decision register
+     - 16 sign bits and 2 bits of stage, the leaf pair's two bits among them
+     - hard decisions for the commit
+   * - decision-side step copy
+     - node stage, first leaf / 2, size, about 12 flops
+     - keeps the leaf or decision controls while the next memory step starts early, and the
+       stage-2 step's PE controls for its one cycle
+   * - transform
+     - XOR network of 32 gates (16 bits)
+     - u = beta G_t in the commit cycle
+   * - CRC and shift register
+     - width select of 0, 1, 2, 4, 8 or 16 bits
+     - the w-bit update above, in place of two bit steps
+   * - partial-sum update
+     - 16-bit vector T and 3 bits of p
+     - the common update above
+   * - kept 40-bit result
+     - 40 header bits, CRC pass, 7-bit magnitude, 2-bit count: 50 flops
+     - the first decode's result until the word is formed
+   * - size of the decode
+     - 1 flop
+     - selects the frozen mask and the region (word 8 of the slot for 80 bits)
+   * - slot address
+     - one more address bit
+     - four regions and the stage-6 node at words 32-33
+
+The frozen masks, the schedules and the cycle counts are constants generated by the model.
+There is no rate-one mask in the RTL beyond the entry bit. Because the design sits at the top of
+its utilization window, these additions must be paid for within the decoder where they can,
+and the count after synthesis is the figure that decides.
 
 Clocks and resets
 -----------------
@@ -330,6 +491,63 @@ Clocks and resets
 
 Verification
 ------------
+
+The runs below were made on the decoder of one size per header with plain successive
+cancellation, before blind decoding. The unit bench has not yet been run against the model of
+this chapter, and its vectors, expected latency (now ``unit_latency()``, D2 + 4) and region
+layout must follow it first.
+
+The model was checked by a script run outside the repository (``random.Random(2024)``, 2,000
+headers at each point), which encodes random headers, sends them through BPSK with Gaussian
+noise into 6-bit LLRs (6 per unit amplitude), and decodes them by SSC and by plain SC. SNR is
+Es/N0 per coded bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - SNR
+     - SSC right
+     - SC right
+     - decisions differ
+   * - 40
+     - -2 dB
+     - 1,982
+     - 1,982
+     - 0
+   * - 40
+     - 0, 2, 4 and 8 dB
+     - 2,000 each
+     - 2,000 each
+     - 0
+   * - 80
+     - -2 dB
+     - 878
+     - 878
+     - 69
+   * - 80
+     - 0 dB
+     - 1,938
+     - 1,937
+     - 3
+   * - 80
+     - 2 dB
+     - 1,999
+     - 1,999
+     - 0
+   * - 80
+     - 4 and 8 dB
+     - 2,000 each
+     - 2,000 each
+     - 0
+
+Every header on which the two differ has an LLR of 0 in a rate-one node, as expected. The same
+run checked a register model of the common partial-sum update against the SSC decode on all
+20,000 headers with no miss (and 200 misses in 200 with the low bits of p left clear), the
+w-bit CRC against the bit-serial one on 20,000 random cases with no miss, and the schedule
+check, which fails with the early start raised to three cycles. Headers encoded at one size
+and decoded at the other, noiseless and at 4 dB, passed their CRC in none of 6,000 cases in a
+first run of the script (1,500 of each kind).
 
 The unit testbench in ``tests/unit/polar/`` plays rate recovery and the MAC. The vectors come
 from the model: random headers of both sizes, encoded and sent through BPSK with Gaussian noise
@@ -382,7 +600,8 @@ simulation of the decoder alone, and the decoder with the real ``rate_recovery``
 Size and timing estimates
 -------------------------
 
-A generic synthesis in Yosys, mapped to the ASAP7 RVT cells at the SS corner without the
+These figures are of the decoder of one size per header, before the additions listed under
+Registers and tables for blind decoding. A generic synthesis in Yosys, mapped to the ASAP7 RVT cells at the SS corner without the
 ``xp`` and ``x1p`` sizes, gives about 8,260 cells for ``polar_decoder`` (1,206 flops, 8 clock
 gates, 2 memories) and 1,170 cells for ``format_output`` (293 flops), about 9,430 in all
 against the 9,500 planned.

@@ -3,16 +3,17 @@ Header front end and rate recovery
 
 The header front end takes the header blocks that the demodulator returns on the
 ``subcarrier_`` port, frames them by a marker in the descriptor, estimates the channel on each
-antenna, combines the antennas and forms 6-bit LLRs. Rate recovery then undoes the polar rate
-matching and places 256 LLRs of 8 bits into a channel region of ``llr_ram0`` for the decoder.
+antenna, combines the antennas and forms 6-bit LLRs. The block cannot know the header size,
+so rate recovery undoes the polar rate matching of both sizes and places 256 LLRs of 8 bits
+into each of two channel regions of ``llr_ram0``, one for each size, for the decoder.
 There are two units:
 
 - ``header_intake`` holds the port flops, ``subcarrier_ram`` and the read-back pass, the
   combiner and the LLR mapping. Inside it, ``header_framer`` frames and writes the RAM,
   ``header_reader`` reads it back, ``header_combiner`` and ``llr_mapper`` do the arithmetic, and
   ``header_event_fifo`` queues block starts and LLR pairs for rate recovery.
-- ``rate_recovery`` presets a region and merges the LLRs into it through the decoder's memory
-  arbiter, then hands the region over.
+- ``rate_recovery`` presets both regions of a slot and merges the LLRs into them through the
+  decoder's memory arbiter, then hands the slot over.
 
 The models in ``model/tarland_model/header.py`` and ``rate.py`` are bit-exact for everything
 given here. The cycle figures are measured on the RTL.
@@ -31,7 +32,7 @@ Subcarrier transfers carry both antennas.
    * - ``[4:0]``
      - stream tag, passed to the decoder as ``region_tag``
    * - ``[5]``
-     - header size, 0 for 40 bits and 1 for 80 bits
+     - ignored. It was the header size, and either value is accepted.
    * - ``[15:6]``
      - reserved, must be zero
    * - ``[47:16]``
@@ -107,12 +108,14 @@ Port and subcarrier RAM
 decided as a word leaves the port stage. Discarded transfers are never written.
 
 The RAM is a circular buffer of 128 words. A subcarrier is written as it arrived, and a
-descriptor is written as tag ``[4:0]``, size ``[5]`` and LLR shift ``[10:6]``. Eight flops beside
+descriptor is written as tag ``[4:0]`` and LLR shift ``[10:6]``, with bit 5 written as 0. Eight flops beside
 the RAM mark which of the last eight words are descriptors, so the pass knows a word's kind
 before it reads it.
 
-The pass walks the blocks word by word. It reads the descriptor, steps over the 14 DMRS words
-without reading them, and before data subcarrier 7d it reads DMRS d again to load the channel
+The pass walks the blocks word by word, at most one word a cycle. It reads a block's descriptor
+only when every header before it has started decoding, that is, when rate recovery has
+handed over its last block and the decoder's ``header_waiting`` is low. It then steps over
+the 14 DMRS words without reading them, and before data subcarrier 7d it reads DMRS d again to load the channel
 estimate. Each header thus takes 113 reads. The combiner spends two cycles on a data
 subcarrier, so the pass leaves a cycle after every data read, which the intake can use.
 
@@ -121,14 +124,23 @@ The single port is shared as follows:
 - A write and a read that meet alternate, by the last access.
 - A write always wins when both intake stages are full, so the port stage can drain.
 
-The *backlog* is the number of accepted transfers, not yet discarded, that the pass has not
-yet read or stepped over. ``subcarrier_ready`` is high in a cycle exactly when, at the end of
-the previous cycle, the backlog was at most 4 and the two intake stages were not both full,
-where a cycle with ``subcarrier_ready`` high counts as bringing a transfer whether or not
-``subcarrier_valid`` was high. This keeps ``subcarrier_valid`` out of the ready logic. The
-backlog therefore never exceeds 5. Because the pass is at most 5 words behind the intake,
-the DMRS words of the block in progress are never overwritten, and 128 words hold one block
-and the start of the next.
+A transfer accepted while the RAM slot goes to the read-back waits in the hold stage, and
+``subcarrier_ready`` is low while the two stages are both full, so no transfer is lost or
+overwritten. The *backlog* is the number of accepted transfers, not yet discarded, that the
+pass has not yet read or stepped over, including those in the two stages.
+``subcarrier_ready`` is high in a cycle exactly when, at the end of the previous cycle, the
+backlog was at most 3 and the two intake stages were not both full, where a cycle with
+``subcarrier_ready`` high counts as bringing a transfer whether or not ``subcarrier_valid``
+was high. This keeps ``subcarrier_valid`` out of the ready logic. The backlog therefore never
+exceeds 4, so ready is low while the pass is 4 or more words behind. The DMRS words of the
+block in progress are never overwritten, and 128 words hold one block and the start of the
+next.
+
+Together with the descriptor rule above, this spaces the headers. The pass of a header opens
+at the earliest in the cycle after the previous header's decode starts and takes one word a
+cycle at most, and the last transfer is accepted only when 109 words have been taken. So the
+last subcarrier of a header comes at least 108 cycles after the previous header's decode
+starts. At the pass's real pace, two cycles a data subcarrier, the gap is about twice that.
 
 Resets follow the Unit interfaces chapter. ``port_rst_n`` clears the port flops and
 ``subcarrier_ready`` at the first edge at which it is low. A transfer that completes at that
@@ -254,29 +266,37 @@ interleaver pattern P of 3GPP TS 38.212, section 5.4.1.1. The 6-bit LLRs are sig
 8 bits. The region layout is the one in the Unit interfaces chapter: word w holds index
 16w + p in bits ``[8p+7:8p]`` and 128 + 16w + p in bits ``[128+8p+7:128+8p]``.
 
+Every header is placed both ways, each in its own region. The two regions of a header form a
+slot, and ``llr_ram0`` has two slots. The region for size code z (0 for 40 bits, 1 for 80 bits)
+in slot s is words 16s + 8z to 16s + 8z + 7, and the Polar decoder and format fields chapter
+gives the whole memory map.
+
 A buffer sub-block of 8 positions maps to the 8 consecutive indices of mother sub-block
 q = P(i), which lie in one word (q mod 16) / 2, lanes 8 (q mod 2) upwards, in the upper half when
-q >= 16. The region is filled as follows:
+q >= 16. The regions are filled as follows:
 
-- At the block start, all 8 words are preset to the fill value of the size (0 or +127), in 8
-  writes.
-- LLR pairs are collected into an 8-byte sub-block that starts at the fill value, so a sub-block
-  that is only partly coded (buffer sub-block 7 of a 40-bit header, 24 of an 80-bit header)
-  keeps the fill in its uncoded positions.
-- Each completed sub-block is merged by read-modify-write: read the word, replace its 64 bits,
-  write it back. The 25 sub-blocks that hold coded bits are all merged, and the other 7 keep
-  the preset.
+- At the block start, the 8 words of the 40-bit region are preset to 0 and the 8 words of the
+  80-bit region to +127, in 16 writes.
+- Each LLR pair (coded bits 2k and 2k + 1) goes into two 8-byte collectors, one for each
+  layout, at positions 2k + 60 and 2k. A collector starts each sub-block at its fill value, so a
+  sub-block that is only partly coded (buffer sub-block 7 of the 40-bit layout, 24 of the
+  80-bit layout) keeps the fill in its uncoded positions.
+- Each completed sub-block is merged into its own region by read-modify-write: read the word,
+  replace its 64 bits, write it back. Pair k completes a 40-bit sub-block when k mod 4 = 1 and
+  an 80-bit sub-block when k mod 4 = 3, so the merges alternate, one every two pairs. The last
+  pair (k = 97) completes one of each, and the 40-bit merge goes first. Each layout has 25
+  merged sub-blocks, and its other 7 keep the preset.
 
 Every access waits for ``rr_grant``. A read's data is taken from ``rr_read_data`` in the cycle
 after its grant only, and a merge finishes its write before the next one reads, so two
-sub-blocks of one word never race.
+sub-blocks of one word never race. A header thus takes 116 accesses to ``llr_ram0``.
 
 Nonzero LLRs
 ------------
 
 An empty or nearly empty header decodes to all zeros, and an all-zero block passes the CRC
-with its zero initial value. Rate recovery therefore counts the nonzero LLRs among the 196
-channel LLRs of each block, as it takes them from the event queue (``llr_real`` and
+with its zero initial value at both sizes. Rate recovery therefore counts the nonzero LLRs
+among the 196 channel LLRs of each block, once for both sizes, as it takes them from the event queue (``llr_real`` and
 ``llr_imag`` of every pair, before they are placed). The 8-bit count is cleared at the block
 start and held from the last pair until the next block starts, which cannot happen before the
 handover. ``region_enough_llrs`` is high when the count is at least
@@ -284,15 +304,17 @@ handover. ``region_enough_llrs`` is high when the count is at least
 header without it. The count adds no cycle to the header latency, because it is complete at
 the last pair and is only needed at the format word.
 
-Regions and handover
---------------------
+Slots and handover
+------------------
 
-The two regions are used in turn. Rate recovery takes a block start only when the next region
-is free, and marks it busy at once. It then presets, merges, and raises ``region_valid`` with
-``region_id``, ``region_size``, ``region_tag`` and ``region_enough_llrs`` until
-``region_accept``. The region stays busy
-until ``region_release`` names it. A block that is cut (``llr_abort``) frees its region, which
-the next block uses again.
+The two slots are used in turn. Rate recovery takes a block start only when the next slot is
+free, and marks it busy at once. It then presets, merges, and raises ``region_valid`` with
+``region_id`` (the slot), ``region_tag`` and ``region_enough_llrs`` until ``region_accept``.
+There is no ``region_size`` and no ``llr_size``. The slot stays busy until ``region_release``
+names it. A block that is cut (``llr_abort``) frees its slot, which the next block uses again.
+
+Because the pass opens a block only after the header before it has started decoding, a slot
+is always free when a block starts. The slot check stays as a guard.
 
 ``llr_ready`` covers all three events from the intake: ``llr_start``, ``llr_valid`` and
 ``llr_abort``. A cut comes with the start of the block that cut it, in one cycle. While the
@@ -303,23 +325,30 @@ Latency
 -------
 
 We measure from the clock edge that accepts the last subcarrier of a block to the first cycle of
-``region_valid``, with the decoder leaving ``llr_ram0`` free.
+``region_valid``, with the decoder leaving ``llr_ram0`` free. The figures below were measured on
+the RTL with one region a header, in which the last pair needed one merge. The second merge of
+the last pair adds 3 cycles, and they are counted in the bound. Back to back, the pass is now
+at most 4 words behind instead of 5, so the old figure is an upper bound.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - cycles
+     - measured, one region
+     - bound, two regions
    * - pass not behind: RAM write 1, read 1, read stage 1, combiner 4, event queue 1, last
-       pair taken and its read-modify-write 4
+       pair taken and its read-modify-write 4, second read-modify-write 3
      - 12
+     - 15
    * - transfers with random gaps
      - 12 to 19
-   * - transfers back to back (the pass up to 5 words behind, 2 cycles a word)
+     - 22
+   * - transfers back to back (the pass up to 4 words behind, 2 cycles a word)
      - 20 to 24
+     - 27
 
-When the decoder takes ``llr_ram0`` in the cycles that rate recovery asks for, the last merge
-waits, and each denied cycle adds one.
+When the decoder takes ``llr_ram0`` in the cycles that rate recovery asks for, the last merges
+wait, and each denied cycle adds one. The bound of 27 is ``FRONT_END_MAX`` in the polar model.
 
 Size and timing
 ---------------
@@ -348,6 +377,10 @@ adders that the project's synthesis builds.
 
 Verification
 ------------
+
+The runs below were made with one region a header and the size taken from the descriptor. They
+have not been repeated for blind decoding, which needs the bench and its vector generator to
+place both layouts and to check the descriptor gate, the backlog of 4 and the new figures.
 
 The unit bench in ``tests/unit/header`` runs both units in the simulator against vectors from
 the models, with a behavioural ``subcarrier_ram`` whose read data is random except in the cycle

@@ -290,19 +290,22 @@ Header subcarriers
 
 A transfer happens at an edge at which ``subcarrier_valid`` and ``subcarrier_ready`` are both
 high. The demodulator may change ``subcarrier_valid`` and ``subcarrier_data`` in any cycle.
-``subcarrier_ready`` is high exactly when, one cycle earlier, at most 4 accepted transfers were
-waiting for the read-back pass and the two intake stages were not both full.
+``subcarrier_ready`` is high exactly when, one cycle earlier, at most 3 accepted transfers were
+waiting for the read-back pass and the two intake stages were not both full. A cycle with
+``subcarrier_ready`` high counts as bringing a transfer. So at most 4 transfers ever wait, and
+a transfer that meets a read of the RAM waits in the second stage rather than being lost. The
+pass opens a header only after the header before it has started decoding, so
+``subcarrier_ready`` stays low once 4 transfers of a header wait behind a decode that has not
+started.
 
 A header block is 113 transfers: a descriptor, 14 DMRS subcarriers and 98 data subcarriers.
 After a reset or a descriptor error the block waits for a descriptor with the marker, and a
 block cut short by the next descriptor is dropped and counted. The Header front end and rate
 recovery chapter gives the framing table and the arithmetic.
 
-The header is decoded at the size that its descriptor gives, so the demodulator must know it.
-Nothing in the subcarriers tells the two sizes apart, because both fill the same 98 data
-subcarriers. A header sent with the wrong size is decoded at that size, and its word leaves
-with CRC pass 0 (the CRC then matches by chance once in 2^16) and counts as a CRC failure.
-The block stays in step for the next header. Decoding at both sizes is not built.
+Both header sizes fill the same 98 data subcarriers, so the demodulator cannot know the size
+and the descriptor does not carry it. Every header is decoded at 40 bits and at 80 bits, and
+the format word reports the size whose CRC passes, as given under Format fields.
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -312,7 +315,7 @@ The block stays in step for the next header. Decoding at both sizes is not built
    * - ``[4:0]``
      - stream tag
    * - ``[5]``
-     - header size, 0 for 40 bits and 1 for 80 bits
+     - ignored (formerly the header size). Either value gives a valid descriptor.
    * - ``[15:6]``
      - reserved, must be zero
    * - ``[47:16]``
@@ -336,12 +339,49 @@ are those of the sync result port. Two words can wait behind the output register
 decoder stops while they are full. Header latency, from the last accepted subcarrier of a
 header to the first cycle of its ``format_valid`` with ``format_ready`` high, is at most 700
 ``core_clk`` cycles for a header that finds no other header waiting to start decoding. The
-Polar decoder and format fields chapter gives the fields in detail.
+specification chapter gives its three cases, and the Polar decoder and format fields chapter
+gives the fields in detail.
+
+Each header gives exactly one word. A size passes when the CRC of that size's decode matches
+and at least 98 of the header's 196 channel LLRs are not zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 40 bits
+     - 80 bits
+     - size (bit 80)
+     - CRC pass (bit 81)
+     - header bits, magnitude and disagreements
+   * - pass
+     - fail
+     - 0
+     - 1
+     - of the 40-bit decode
+   * - fail
+     - pass
+     - 1
+     - 1
+     - of the 80-bit decode
+   * - pass
+     - pass
+     - 0
+     - 1
+     - of the 40-bit decode
+   * - fail
+     - fail
+     - 1
+     - 0
+     - of the 80-bit decode
+
+A word with CRC pass 0 counts once in ``CRC_FAIL_COUNT``. Both sizes pass for an all-zero
+header, because both map it to an all-zero codeword and the CRC has a zero initial value, so an
+all-zero header is always reported as 40 bits. Other headers pass at the wrong size only by
+chance.
 
 The count of nonzero channel LLRs keeps a header with no signal from passing. With all LLRs
-at 0 every information bit is decided as 0, and the CRC of zeros, with its zero initial value,
-is zero, so the CRC alone would pass it. A header that has fewer than 98 nonzero LLRs leaves
-with CRC pass 0 and counts as a CRC failure.
+at 0 every information bit is decided as 0, and the CRC of zeros is zero at both sizes, so the
+CRC alone would pass it. A header that has fewer than 98 nonzero LLRs passes at neither size.
 
 .. list-table:: ``format_data``
    :header-rows: 1
@@ -349,16 +389,16 @@ with CRC pass 0 and counts as a CRC failure.
    * - bits
      - field
    * - 79:0
-     - header bits, first decided bit in bit A-1 (A = 40 or 80). For A = 40, bits 79:40 are 0.
+     - header bits of the reported size, first decided bit in bit A-1 (A = 40 or 80). For
+       A = 40, bits 79:40 are 0.
    * - 80
-     - header size, 0 for 40 bits and 1 for 80 bits
+     - reported size, 0 for 40 bits and 1 for 80 bits, by the table above
    * - 81
-     - CRC pass: the decoded CRC matches, and at least 98 of the header's 196 channel LLRs are
-       not zero
+     - CRC pass: the reported size passes
    * - 86:82
      - stream tag from the descriptor
    * - 93:87
-     - smallest LLR magnitude on which an information bit was decided
+     - smallest LLR magnitude on which a leaf pair decided an information bit
    * - 95:94
      - frozen-bit disagreements, held at 3
 
@@ -793,6 +833,8 @@ Where requests meet
    * - ``sync_ready`` or ``format_ready`` low for a long time
      - the block holds its results, drops further flags and counts them, and stops taking
        headers when the format queue and the channel regions are full
+   * - a header that passes its CRC at both sizes
+     - one word, reported as 40 bits with CRC pass 1
 
 Verification
 ------------

@@ -40,11 +40,11 @@ The header path runs along the north half:
 #. ``header_intake`` frames header blocks on the ``subcarrier_`` port by their marker, stores
    them in ``subcarrier_ram``, estimates the channel, combines the antennas and forms 6-bit
    LLRs.
-#. ``rate_recovery`` places the LLRs at their mother-code indices in a channel region of
-   ``llr_ram0``.
-#. ``polar_decoder`` decodes the 256-bit mother code by successive cancellation on 16
-   processing elements, with ``llr_ram0`` and ``llr_ram1`` alternating by tree stage, and
-   checks the CRC.
+#. ``rate_recovery`` places the LLRs at their mother-code indices in two channel regions of
+   ``llr_ram0``, one in the layout of each header size.
+#. ``polar_decoder`` decodes the 256-bit mother code at both sizes, one after the other, by
+   simplified successive cancellation on 16 processing elements, with ``llr_ram0`` and
+   ``llr_ram1`` alternating by tree stage, checks both CRCs and reports the size that passes.
 #. ``format_output`` registers the 96-bit format word at the east edge.
 
 ``register_file`` sits on ``cfg_clk`` with its shadows and crossings into ``core_clk``.
@@ -88,6 +88,49 @@ Rates and sizes
      - from the last subcarrier in to the format word out, for a header that finds no other
        header waiting to start decoding
 
+Header latency
+--------------
+
+Header latency runs from the clock edge that accepts the last subcarrier of a header to the
+first cycle of its ``format_valid``, with ``format_ready`` high. The bound of 700 cycles applies
+to every header that, at its last subcarrier, finds no other header waiting to start
+decoding. One header may still be in decode.
+
+Every header is decoded at both sizes on the one decoder, so its decode takes D2 = 364 cycles
+(D40 = 162 and D80 = 204, with the 80-bit decode starting two cycles before the 40-bit one
+ends). The read-back pass opens a header only after the header before it has started
+decoding, and ``subcarrier_ready`` is low while 4 transfers wait, so a header's last subcarrier
+comes at least 108 cycles after the previous header's decode starts. Decode starts are at
+least D2 + 2 cycles apart, and a decode start is D2 + 3 cycles before its format word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - derivation
+     - cycles, at most
+   * - the header finds the decoder idle
+     - up to 27 to ``region_valid`` (the pass up to 4 words behind and the last two merges),
+       then D2 + 4
+     - 395
+   * - its last subcarrier comes while the header before it decodes
+     - (D2 + 2) + (D2 + 3) - 108 = 2 x D2 - 103
+     - 625
+   * - the third of three headers back to back
+     - as the second case, counted from the second header's decode start
+     - 625
+
+The second and third cases have the same bound because the descriptor rule holds every
+header's pass to the decode start of the one before it. The pass really takes two cycles for
+each data subcarrier, so the gap is near twice 108 and measured figures in those cases should
+come out lower. With rate-zero skipping alone the decodes took
+210 and 289 cycles, and the third case would have been 894 cycles.
+
+The figures are printed by ``python3 -m tarland_model.polar`` in ``model/``, from the decoder's
+schedule and the front-end bound of the Header front end and rate recovery chapter. They are
+derived, not measured. The testbench measures them with three headers back to back and with
+headers that arrive during a decode.
+
 Memories
 --------
 
@@ -108,7 +151,8 @@ Memories
      - header transfers, up to two blocks
    * - ``llr_ram0``, ``llr_ram1``
      - fakeram7_64x256
-     - two channel regions and the decoder's internal LLRs, ping-ponged by tree stage
+     - four channel regions (two headers, each in both layouts) and the decoder's internal
+       LLRs, ping-ponged by tree stage
 
 The SRAM views are abstract and typical-only, so every figure that rests on their timing or
 power is an estimate. The block budgets 3 mW for each SRAM in the IR-drop analysis.
