@@ -27,3 +27,4 @@ count-8bit,"synthesis (8-bit drop count and count-only frames): starting utiliza
 count-4bit,synthesis (4-bit drop count and count-only frames): starting utilization 52.92%,16,45092,223.776 x 139.860,52.92,,,,,,7081 + 7687 (scan flops counted),count-area.rst
 second-review-1,"whole sign-off in the working checkout: FAIL (record only, figures moved by the new logic)",16,50348 placed,223.776 x 139.860,50.3,+24.3,0,+8.5,,0,7535 + 7687,second-review.rst
 second-review-2,whole sign-off from a clean checkout with --record: SIGNOFF PASS and every project check passed,16,50348 placed,223.776 x 139.860,50.3,+24.3,0,+8.5,,0,7535 + 7687,second-review.rst
+pdn-m8-own-net,"placed database, grid rebuilt with M8 over own-net rails: builds, 14 VDD and 15 VSS pieces cut off",16,,223.776 x 139.860,,,,,,,,pdn-m8.rst
