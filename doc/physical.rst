@@ -167,8 +167,9 @@ still stopped, and at 0.08 um it built, but M8 must be 0.12 um wide once it is l
 1.8 um. Straps centred on rails of their own net built, but the builder lets no stack pass a
 strap of any net, so every rail beneath one was cut off. Drawn by script they would still break
 the deck, which keeps 1 um of clear M8 around any M8 edge longer than 1 um, while the rail
-stacks' M8 pads lie 0.106 um from such a strap. Over the SRAMs the same happens to the stacks onto the M4 pins: with M8 straps there,
-1,383 of those stacks could not be made, and the first IR figures below came from that.
+stacks' M8 pads lie 0.106 um from such a strap. Over the SRAMs the same happens to the stacks
+onto the M4 pins: with M8 straps there, 1,383 of those stacks could not be made, and the first
+IR figures below came from that.
 
 IR drop
 ~~~~~~~
