@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 THREADS = 8
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # SOURCES
@@ -128,16 +129,19 @@ $(EXPORT)/floorplan.def: $(RESULTS)/2_floorplan.odb
 $(EXPORT)/placed.def: $(RESULTS)/3_place.odb
 	$(call export_layout,$<,$@,$(EXPORT)/placed.v)
 
-$(EXPORT)/placed.png: $(EXPORT)/placed.def scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
-		openroad -exit -no_splash scripts/picture.tcl > $(EXPORT)/picture.log 2>&1
+$(EXPORT)/placed.png: $(EXPORT)/placed.def scripts/picture.tcl scripts/picture.py
+	$(call picture,$<,$@,1600)
 
-# The routed layout for the README, cut to 64 colours to keep it small.
-$(EXPORT)/routed.png: $(RESULTS)/6_final.gds scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def PICTURE=$@ PICTURE_WIDTH=800 \
-		LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' openroad -exit -no_splash scripts/picture.tcl \
-		> $(EXPORT)/picture.log 2>&1
+# The routed layout for the README, cut to 64 colours to keep it small. Wires and the supply grid
+# are left out, so that the SRAMs, the units' registers, the pins and the keep-out can be read.
+$(EXPORT)/routed.png: $(RESULTS)/6_final.gds scripts/picture.tcl scripts/picture.py
+	$(call picture,$(RESULTS)/6_final.def,$@,800)
 	convert $@ -colors 64 $@
+
+picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PICTURE_BOXES=$(basename $(2)).boxes \
+		LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' openroad -exit -no_splash scripts/picture.tcl \
+		> $(basename $(2)).log 2>&1 && \
+	$(PYTHON_EXE) scripts/picture.py $(basename $(2)).boxes $(2) $(3)
 
 # PROJECT CHECKS
 check-utilization: $(SYNTH)/synth.v

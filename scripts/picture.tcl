@@ -3,19 +3,49 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# VIEW
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M4 M5 M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible true
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set out [open $::env(PICTURE_BOXES) w]
+
+proc box {out kind name rect} {
+    set dbu $::dbu
+    puts $out [format "%s %s %.3f %.3f %.3f %.3f" $kind $name \
+        [expr {[$rect xMin] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}] \
+        [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Instances/Macro" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-set width 1600
-if {[info exists ::env(PICTURE_WIDTH)]} {
-    set width $::env(PICTURE_WIDTH)
+
+# OUTLINE
+box $out die - [$block getDieArea]
+box $out core - [$block getCoreArea]
+
+# CELLS
+# Registers keep their unit's name in the flat netlist, so they show where each unit is placed.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        box $out sram [$inst getName] [$inst getBBox]
+    } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+        set name [$inst getName]
+        set unit other
+        if {[regexp {^([A-Za-z_]+)\.} $name -> prefix]} {
+            set unit $prefix
+        }
+        box $out cell $unit [$inst getBBox]
+    }
 }
-save_image -width $width $::env(PICTURE)
+
+# PINS AND KEEP-OUT
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            box $out pin [$bterm getName] $shape
+        }
+    }
+}
+foreach blockage [$block getBlockages] {
+    box $out keepout - [$blockage getBBox]
+}
+close $out
