@@ -54,6 +54,8 @@ OP_READ_LANES = 0x0A
 OP_WAIT_RESULTS = 0x0B
 OP_WATCHDOG = 0x0C
 OP_PHASE = 0x0D
+OP_DECODE_TIMING = 0x0E
+OP_LATENCY_CASES = 0x0F
 OP_READ_POLL = 0x10
 
 # REGISTER MAP
@@ -121,6 +123,9 @@ READY_RANDOM = 2
 
 # Flags of a subcarrier entry and of an expected sync result
 LAST_OF_HEADER = 1 << 63
+AFTER_RESET = 1 << 62           # offered from the first core edge after a reset pin rises
+HELD = 1 << 61                  # a header that must go in with subcarrier_valid never low
+THIRD_IN_ROW = 1 << 60          # last subcarrier of the third of three back-to-back headers
 SYNC_VALID = 1 << 127
 SYNC_ORDERED = 1 << 126
 SYNC_TIMED = 1 << 125
@@ -152,6 +157,7 @@ class Case:
         self.formats = []
         self.core_resets = []
         self.poll(STATUS, 1, 3)
+        self.decode_timing()
 
     # SCRIPT
 
@@ -202,6 +208,14 @@ class Case:
 
     def lanes(self):
         self.op(OP_READ_LANES, 0, LOCAL_WAIT, PARAMETERS, 0, 0xFF)
+
+    def decode_timing(self):
+        """Give the bench the specification's decode timing and latency bounds, from the model."""
+        start_to_word = polar.blind_decode_cycles() + polar.LATENCY_OVERHEAD - 1
+        self.op(OP_DECODE_TIMING, data=start_to_word, mask=polar.HEADER_SPACING_MIN)
+        bounds = polar.latency_cases()
+        self.op(OP_LATENCY_CASES, data=bounds["idle"],
+                mask=bounds["during_decode"] | bounds["third_in_row"] << 16)
 
     def counters(self, flags=None, refinements=None, headers=None, crc_failures=None,
                  dropped=None, sticky=None, aborted=None, at=0):
@@ -259,8 +273,8 @@ class Case:
             raise ValueError(f"{self.name}: two samples in cycle {cycle}")
         self.samples[cycle] = (tag, data)
 
-    def add_transfer(self, word, earliest=0, last=False):
-        self.subcarriers.append((earliest, last, word))
+    def add_transfer(self, word, earliest=0, last=False, flags=0):
+        self.subcarriers.append((earliest, last, word, flags))
 
     def expect_sync(self, word, ordered=False, marker=None, fixed_latency=0):
         entry = SYNC_VALID | (word & (1 << 64) - 1)
@@ -295,8 +309,8 @@ class Case:
         self._write(directory / f"{self.name}.samples.hex", lines + ["0" * 16])
 
         lines = []
-        for earliest, last, word in self.subcarriers:
-            entry = max(earliest, 1) << 64 | (LAST_OF_HEADER if last else 0) | word
+        for earliest, last, word, flags in self.subcarriers:
+            entry = max(earliest, 1) << 64 | (LAST_OF_HEADER if last else 0) | flags | word
             lines.append(f"{entry:024x}")
         self._write(directory / f"{self.name}.subcarriers.hex", lines + ["0" * 24])
 
@@ -320,15 +334,25 @@ def quantize(value):
             saturate(int(math.floor(value.imag + 0.5)), 12))
 
 
-def header_transfers(rng, tag, size, snr_db=30.0, marker=header.MARKER, reserved=0):
+def header_transfers(rng, tag, size, snr_db=30.0, marker=header.MARKER, reserved=0,
+                     ignored=None, bits=None, clean=False, crc_error=False):
     """Descriptor and 112 subcarrier transfers of one header through a random channel.
 
     Returns the transfers and the header bits. The channel is one complex gain for each
-    antenna and DMRS group, drawn around a random gain per antenna.
+    antenna and DMRS group, drawn around a random gain per antenna. A clean channel has gain 1
+    on antenna 0, nothing on antenna 1 and no noise, so every coded LLR is +22 or -22 at the
+    reset shift. The descriptor carries no size, and its ignored bit 5 follows the first header
+    bit unless given. With crc_error one CRC bit is inverted before encoding.
     """
-    bits = [int(b) for b in rng.integers(0, 2, top.header_bits(size))]
     width = top.header_bits(size)
-    codeword = polar.encode(bits, width)
+    if bits is None:
+        bits = [int(b) for b in rng.integers(0, 2, width)]
+    if ignored is None:
+        ignored = bits[0]
+    block = polar.attach_crc(bits)
+    if crc_error:
+        block[width + 5] ^= 1
+    codeword = polar.encode_block(block, width)
     coded = [codeword[polar.mother_index(j, width)] for j in range(polar.E)]
 
     symbols = []
@@ -345,8 +369,12 @@ def header_transfers(rng, tag, size, snr_db=30.0, marker=header.MARKER, reserved
         gains[antenna] = base[antenna] + drift
         gains[antenna] /= max(1.0, np.max(np.abs(gains[antenna])) / 1.6)
     noise_level = HEADER_AMPLITUDE * 10 ** (-snr_db / 20)
+    if clean:
+        gains = np.zeros((2, groups), dtype=complex)
+        gains[0] = 1.0
+        noise_level = 0.0
 
-    transfers = [header.descriptor(tag, size, reserved, marker)]
+    transfers = [header.descriptor(tag, ignored, reserved, marker)]
     for index, symbol in enumerate(symbols):
         group = index if index < header.DMRS_COUNT else (index - header.DMRS_COUNT) // 7
         antennas = []
@@ -364,6 +392,31 @@ def other_word(transfers, shift):
     for transfer in transfers:
         word = path.push(transfer, shift) or word
     return word
+
+
+def check_word(name, word, result):
+    """Hold the model's format word to the outcome table and the field layout of the interface
+    specification: 40 bits when the 40-bit decode passes, else 80 bits, with CRC pass set when
+    the reported size passes, and every other field from that size's decode."""
+    passes = result["passes"]
+    reported = 40 if passes[40] else 80
+    decoded = result["both"][reported]
+    expected = 0
+    for bit in decoded["header"]:
+        expected = expected << 1 | bit
+    expected |= (1 if reported == 80 else 0) << 80
+    expected |= (1 if passes[reported] else 0) << 81
+    expected |= (word >> 82 & 0x1F) << 82
+    expected |= decoded["min_magnitude"] << 87
+    expected |= decoded["frozen_disagreements"] << 94
+    if word != expected:
+        raise ValueError(f"{name}: the model's word {word:024x} breaks the outcome rules, which "
+                         f"give {expected:024x} for passes {passes}")
+    for size in (40, 80):
+        enough = result["nonzero_llrs"] >= header.NONZERO_LLR_MINIMUM
+        if passes[size] != (result["both"][size]["crc_ok"] and enough):
+            raise ValueError(f"{name}: the model's {size}-bit pass ignores the CRC or the LLR "
+                             f"count")
 
 
 # SAMPLE STREAMS
@@ -595,12 +648,16 @@ class HeaderTraffic:
         self.llr_shift = llr_shift
         self.estimate = 0           # rough cycle at which the last queued transfer goes in
 
-    def send(self, transfers, start=0, gap=0, spacing=0, expect_word=True):
+    def send(self, transfers, start=0, gap=0, spacing=0, expect_word=True, held=False,
+             third=False, after_reset=False):
         """Queue transfers from cycle start on.
 
         With spacing, transfer i may go in from cycle start + spacing x i. With gap, each
-        transfer waits up to gap idle cycles after the one before. Returns the format word
-        that the last transfer completes, if any.
+        transfer waits up to gap idle cycles after the one before. held marks every transfer
+        for the bench's check that subcarrier_valid stays high, third marks the last one as the
+        third header in a row, and after_reset offers the first one in the first cycle after
+        the next reset that ends from cycle start on. Returns the format word that the last
+        transfer completes, if any.
         """
         earliest = max(start, 1)
         self.estimate = max(self.estimate, earliest)
@@ -612,25 +669,39 @@ class HeaderTraffic:
                 earliest += 1 + int(self.case.rng.integers(0, gap + 1))
             word = self.model.push(transfer, self.llr_shift)
             last = word is not None and expect_word
-            self.case.add_transfer(transfer, earliest, last)
+            flags = HELD if held else 0
+            if after_reset and index == 0:
+                flags |= AFTER_RESET
+            if third and last:
+                flags |= THIRD_IN_ROW
+            self.case.add_transfer(transfer, earliest, last, flags)
+            if word is not None:
+                check_word(self.case.name, word, self.model.results[-1])
             if last:
                 self.case.expect_format(word)
             self.estimate = max(self.estimate + 2, earliest)
         return word
 
-    def header(self, size, tag=None, snr_db=25.0, start=0, gap=0, spacing=0, wrong=()):
+    def header(self, size, tag=None, snr_db=25.0, start=0, gap=0, spacing=0, wrong=(),
+               held=False, third=False, after_reset=False, bits=None, clean=False,
+               ignored=None):
         """One header. wrong lists LLR shifts that a fault could apply instead, and each must
         give another format word, so that the bench can tell them apart."""
         tag = int(self.case.rng.integers(0, 32)) if tag is None else tag
-        transfers, _ = header_transfers(self.case.rng, tag, size, snr_db)
+        transfers, _ = header_transfers(self.case.rng, tag, size, snr_db, bits=bits,
+                                        clean=clean, ignored=ignored)
         for shift in wrong:
             if other_word(transfers, shift) == other_word(transfers, self.llr_shift):
                 raise ValueError(f"{self.case.name}: a header gives the same word at shifts "
                                  f"{shift} and {self.llr_shift}")
-        word = self.send(transfers, start, gap, spacing)
+        word = self.send(transfers, start, gap, spacing, held=held, third=third,
+                         after_reset=after_reset)
         if word is None:
             raise ValueError(f"{self.case.name}: a header did not complete in the model")
         return word
+
+    def result(self):
+        return self.model.results[-1]
 
     def garbage(self, count, start=0):
         """Subcarrier transfers that carry no marker."""
@@ -677,12 +748,13 @@ def workload():
         for stream, cycle in times.items():
             test.add_sample(cycle, stream, values[stream][frame])
 
-    # Headers of both sizes: alone, in pairs and triples back to back, and arriving while
-    # another decodes.
+    # Headers of random sizes: alone, in pairs and triples back to back, and arriving while
+    # another decodes. The second and third of a pair or triple are held on the port behind
+    # the one before, and the third of a triple is the worst case of the latency bound.
     traffic = HeaderTraffic(test)
     cycle = 2_000
     plan = ["alone", "pair", "during", "triple", "alone", "during", "pair", "gappy", "triple",
-            "during", "alone", "pair", "low", "during", "pair", "alone"]
+            "during", "alone", "pair", "low", "during", "triple", "pair", "alone"]
     for pattern in plan:
         count = {"pair": 2, "triple": 3, "during": 2}.get(pattern, 1)
         for index in range(count):
@@ -691,8 +763,14 @@ def workload():
             begin = cycle
             if pattern == "during" and index == 1:
                 begin = traffic.estimate + int(test.rng.integers(60, 200))
-            traffic.header(size, snr_db=snr, start=begin, gap=3 if pattern == "gappy" else 0)
+            back_to_back = pattern in ("pair", "triple") and index > 0
+            traffic.header(size, snr_db=snr, start=begin, gap=3 if pattern == "gappy" else 0,
+                           held=back_to_back, third=pattern == "triple" and index == 2)
         cycle = traffic.estimate + int(test.rng.integers(1_500, 4_000))
+    sizes = [result["header_bits"] for result in traffic.model.results]
+    if sizes.count(40) < 8 or sizes.count(80) < 8:
+        raise ValueError(f"workload reports {sizes.count(40)} 40-bit and {sizes.count(80)} "
+                         f"80-bit headers")
     if traffic.estimate > 125_000:
         raise ValueError("workload headers run past the sample traffic")
 
@@ -932,13 +1010,15 @@ def header_framing():
 def latency():
     """Headers alone, back to back and during a decode, for the 700-cycle bound."""
     test = Case("latency", 606)
-    test.watchdog(200_000)
+    test.watchdog(250_000)
     traffic = HeaderTraffic(test)
     cycle = 300
-    sizes = [(0,), (1,), (0, 0), (1, 1), (0, 1), (1, 0), (0, 0, 0), (1, 1, 1), (1, 0, 1)]
+    sizes = [(0,), (1,), (0, 0), (1, 1), (0, 1), (1, 0), (0, 0, 0), (1, 1, 1), (1, 0, 1),
+             (0, 1, 0), (0, 0, 1), (1, 1, 0), (0, 1, 1), (1, 0, 0)]
     for pattern in sizes:
-        for size in pattern:
-            traffic.header(size, start=cycle, snr_db=float(test.rng.uniform(10, 30)))
+        for index, size in enumerate(pattern):
+            traffic.header(size, start=cycle, snr_db=float(test.rng.uniform(10, 30)),
+                           held=index > 0, third=index == 2)
         cycle = traffic.estimate + 1_200
     for delay in (0, 40, 100, 160, 220, 300, 380, 460):
         for size_a, size_b in ((0, 1), (1, 0), (1, 1)):
@@ -1183,8 +1263,12 @@ def commit_clear():
     wrong = [17, LLR_SHIFT_RESET, 12, 12, 17]          # the shift a broken commit would give
     counted = 0
     for index, start in enumerate(starts):
-        transfers, _ = header_transfers(rng, index, index % 2, snr_db=25.0)
-        if other_word(transfers, traffic.llr_shift) == other_word(transfers, wrong[index]):
+        # A header whose LLRs saturate at both shifts gives one word, so draw another
+        for _ in range(20):
+            transfers, _ = header_transfers(rng, index, index % 2, snr_db=25.0)
+            if other_word(transfers, traffic.llr_shift) != other_word(transfers, wrong[index]):
+                break
+        else:
             raise ValueError(f"header {index} decodes the same at both shifts")
         traffic.send(transfers, start, spacing=4)
         if index == 0:
@@ -1435,6 +1519,7 @@ def cfg_reset():
     test.write(LLR_SHIFT, 18, at=second_at + 40)
     test.get(LLR_SHIFT, 18)
     test.get(STATUS, 3)
+    traffic.header(0, start=second_at, after_reset=True, wrong=(18,))
     traffic.header(1, start=second_at + 1_000, wrong=(18,))
     test.commit(at=second_at + 2_500)
     traffic.llr_shift = 18
@@ -1740,12 +1825,12 @@ def settings_load():
     traffic = HeaderTraffic(test, llr_shift=17)
     traffic.header(0, start=1_000, wrong=(LLR_SHIFT_RESET,))
 
-    # A core reset of 40 cycles. The descriptor offered from the first cycle that the port
-    # could take after the reset must wait for the load and meet shift 17.
+    # A core reset of 40 cycles. The descriptor offered in the first cycle after the reset pin
+    # rises must wait for the load and meet shift 17.
     first_at = 4_000
     zero, _ = test.core_reset(first_at, 40)
     traffic.model.reset()
-    traffic.header(1, start=zero - 1, wrong=(LLR_SHIFT_RESET,))
+    traffic.header(1, start=first_at, after_reset=True, wrong=(LLR_SHIFT_RESET,))
     test.op(OP_WAIT_CORE_RESET)
     test.read(HEADER_COUNT, 0, limit=AFTER_CORE_RESET_WAIT)
     test.poll(STATUS, 1)
@@ -1754,6 +1839,9 @@ def settings_load():
     # A core reset of one cycle, shorter than a cfg_clk period, after which the header and
     # the packets meet the programmed settings. Stream 12 is disabled by them.
     second_at = 8_000
+    # The descriptor goes on the port in the first cycle that the port could take. Any
+    # earlier, it would meet the port before the synchronized reset closes it, and be lost
+    # with its block.
     zero, load = test.core_reset(second_at, 1)
     traffic.model.reset()
     traffic.header(0, start=zero - 1, wrong=(LLR_SHIFT_RESET,))
@@ -1794,7 +1882,7 @@ def settings_load():
     test.poll(STATUS, 1)
     traffic.model.reset()
     traffic.llr_shift = LLR_SHIFT_RESET
-    traffic.header(1, start=zero - 1, wrong=(17,))
+    traffic.header(1, start=core_at, after_reset=True, wrong=(17,))
     for offset, stream in enumerate(range(13, 24)):
         test.add_sample(zero + 2 + 12 * offset, stream, noise_samples(rng, 1)[0])
     values = {stream: packet_samples(rng, 520, 90 + 20 * index, frequency=-0.004 * index,
@@ -1818,10 +1906,10 @@ def settings_load():
 
 
 def refused_block(traffic, transfers, start=0):
-    """Send a block that the decoder passes on its CRC but the LLR count refuses."""
+    """Send a block whose CRC matches at some size but which the LLR count refuses."""
     traffic.send(transfers, start)
     result = traffic.model.results[-1]
-    if not result["crc_ok"] or result["crc_pass"]:
+    if not any(result["both"][size]["crc_ok"] for size in (40, 80)) or result["crc_pass"]:
         raise ValueError(f"{traffic.case.name}: a block meant to fail on its LLR count does not")
     return result
 
@@ -1839,7 +1927,7 @@ def zero_llr_header(rng, tag):
         full = list(transfers)
         for k in chosen:
             full[1 + header.DMRS_COUNT + k] = 0
-        if decoded_block(full)["header"] != bits:
+        if decoded_block(full)["both"][40]["header"] != bits:
             continue
         for k in sorted(set(range(header.DATA_COUNT)) - chosen):
             group = k // header.DMRS_SPACING
@@ -1850,7 +1938,7 @@ def zero_llr_header(rng, tag):
                 continue
             short = list(full)
             short[1 + header.DMRS_COUNT + k] = header.subcarrier(*turned)
-            if decoded_block(short)["header"] == bits:
+            if decoded_block(short)["both"][40]["header"] == bits:
                 return full, short
     raise ValueError("no header decodes with 97 nonzero LLRs")
 
@@ -1871,9 +1959,9 @@ def empty_header():
     rng = test.rng
     traffic.header(0, start=300)
 
-    # Zero subcarriers after a valid descriptor, at both sizes
-    for size in (0, 1):
-        refused_block(traffic, [header.descriptor(3 + size, size)] + [0] * 112,
+    # Zero subcarriers after a valid descriptor, with either value of the ignored bit
+    for ignored in (0, 1):
+        refused_block(traffic, [header.descriptor(3 + ignored, ignored)] + [0] * 112,
                       traffic.estimate + 300)
     traffic.header(1)
 
@@ -1904,29 +1992,111 @@ def empty_header():
     return test
 
 
+# Nonzero headers whose coded LLRs on the clean channel pass at both sizes. The search
+# (--search-both-pass) draws header i of a size from the seed [BOTH_PASS_SEED, size, i] and
+# decodes its 196 LLRs of +-22 at the other size. These are the first such draws of each size.
+BOTH_PASS_SEED = 7001
+BOTH_PASS_DRAWS = {80: 2429, 40: 15249}
+CLEAN_LLR = 22
+
+
+def both_pass_bits(width, draw):
+    rng = np.random.default_rng([BOTH_PASS_SEED, width, draw])
+    return [int(b) for b in rng.integers(0, 2, width)]
+
+
+def passes_other_size(arguments):
+    width, draw = arguments
+    other = 120 - width
+    codeword = polar.encode(both_pass_bits(width, draw), width)
+    llrs = [0 if polar.is_punctured(other) else polar.LLR_MAX] * polar.N
+    for j in range(polar.E):
+        value = -CLEAN_LLR if codeword[polar.mother_index(j, width)] else CLEAN_LLR
+        llrs[polar.mother_index(j, other)] = value
+    return draw if polar.decode(llrs, other)["crc_ok"] else None
+
+
+def search_both_pass(draws):
+    """Print the draws of each size whose clean LLRs also pass at the other size."""
+    import multiprocessing
+    with multiprocessing.Pool() as pool:
+        for width in (80, 40):
+            found = [draw for draw in pool.imap(passes_other_size,
+                                                ((width, d) for d in range(draws)), 512)
+                     if draw is not None]
+            print(f"{width}-bit headers passing at {120 - width} bits: {len(found)} of "
+                  f"{draws} ({', '.join(str(d) for d in found[:8])})")
+
+
+def expect_passes(traffic, forty, eighty):
+    result = traffic.result()
+    if (result["passes"][40], result["passes"][80]) != (forty, eighty):
+        raise ValueError(f"{traffic.case.name}: header {len(traffic.model.results) - 1} passes "
+                         f"{result['passes']}, meant {forty} and {eighty}")
+    return result
+
+
 @case
 def header_size():
-    """Headers sent with the other size in the descriptor fail, and the next one passes."""
+    """Blind decoding: one descriptor for both sizes, the size that passes reported, and the
+    outcome when both or neither pass."""
     test = Case("header_size", 1515)
-    test.watchdog(100_000)
+    test.watchdog(150_000)
     traffic = HeaderTraffic(test)
     rng = test.rng
+
+    # Each size with either value of the ignored descriptor bit, back to back
     start = 300
-    for sent, told in ((1, 0), (0, 1)):
-        transfers, _ = header_transfers(rng, 20 + sent, sent)
-        transfers[0] = header.descriptor(20 + sent, told)
-        traffic.send(transfers, start)
-        result = traffic.model.results[-1]
-        if result["crc_pass"] or result["nonzero_llrs"] < header.NONZERO_LLR_MINIMUM:
-            raise ValueError("header_size: a header with the wrong size should fail its CRC")
-        word = traffic.header(sent)
-        if not word >> 81 & 1:
-            raise ValueError("header_size: the header after the wrong one should pass")
-        traffic.header(told)
-        start = traffic.estimate + 1_000
+    for size, ignored in ((0, 0), (1, 0), (0, 1), (1, 1)):
+        bits = [int(b) for b in rng.integers(0, 2, top.header_bits(size))]
+        traffic.header(size, start=start, bits=bits, ignored=ignored, held=start != 300)
+        result = expect_passes(traffic, size == 0, size == 1)
+        if result["header"] != bits:
+            raise ValueError("header_size: a header is not decoded at its own size")
+
+    # All-zero headers of each size give the all-zero codeword, pass at both sizes and are
+    # reported at 40 bits
+    for size in (0, 1):
+        bits = [0] * top.header_bits(size)
+        traffic.header(size, start=traffic.estimate + 500, bits=bits)
+        expect_passes(traffic, True, True)
+
+    # Nonzero headers whose coded LLRs pass at both sizes. The 80-bit one is reported with
+    # the bits of its 40-bit decode.
+    for width in (80, 40):
+        bits = both_pass_bits(width, BOTH_PASS_DRAWS[width])
+        traffic.header(0 if width == 40 else 1, start=traffic.estimate + 500, bits=bits,
+                       clean=True)
+        result = expect_passes(traffic, True, True)
+        if (result["header"] == bits) != (width == 40):
+            raise ValueError(f"header_size: the {width}-bit header passing at both sizes has "
+                             f"the wrong bits")
+
+    # Neither passes: a header of each size with a CRC bit inverted, and full-scale random
+    # subcarriers, each with every LLR nonzero. Both are reported at 80 bits with CRC pass 0.
+    for size in (1, 0):
+        transfers, _ = header_transfers(rng, 24 + size, size, crc_error=True)
+        traffic.send(transfers, traffic.estimate + 500)
+        expect_passes(traffic, False, False)
+    points = [(-1800, -1800), (-1800, 1800), (1800, -1800), (1800, 1800)]
+    noise = [header.subcarrier(points[int(rng.integers(0, 4))], points[int(rng.integers(0, 4))])
+             for _ in range(112)]
+    traffic.send([header.descriptor(26)] + noise, traffic.estimate + 500)
+    result = expect_passes(traffic, False, False)
+    if result["nonzero_llrs"] < header.NONZERO_LLR_MINIMUM:
+        raise ValueError("header_size: the random block has too few nonzero LLRs")
+
+    # Straight on after the failures, one header of each size that passes
+    traffic.header(1)
+    expect_passes(traffic, False, True)
+    traffic.header(0)
+    expect_passes(traffic, True, False)
 
     test.wait_results(20_000, at=traffic.estimate + 1_000)
-    test.counters(flags=0, refinements=0, headers=6, crc_failures=2, dropped=0, sticky=0)
+    test.counters(flags=0, refinements=0, headers=traffic.model.headers,
+                  crc_failures=traffic.model.crc_failures, dropped=0, sticky=0)
+    if traffic.model.crc_failures != 3:
+        raise ValueError("header_size should count three CRC failures")
     return test
 
 
@@ -1934,7 +2104,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("tests", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--search-both-pass", type=int, metavar="DRAWS",
+                        help="search that many draws of each size for headers that pass at "
+                             "both sizes, and write no cases")
     arguments = parser.parse_args()
+    if arguments.search_both_pass:
+        search_both_pass(arguments.search_both_pass)
+        return
     names = arguments.tests or list(CASES)
     for name in names:
         start = len(TRUTH_MISSES)
@@ -1947,9 +2123,12 @@ def main():
             print(f"  model misses the truth: {miss}")
         headers = [r for model in HEADER_MODELS[models:] for r in model.results]
         if headers:
-            refused = sum(1 for r in headers if r["crc_ok"] and not r["crc_pass"])
+            refused = sum(1 for r in headers
+                          if not r["crc_pass"] and any(d["crc_ok"] for d in r["both"].values()))
+            both = sum(1 for r in headers if all(r["passes"].values()))
             print(f"  fewest nonzero LLRs {min(r['nonzero_llrs'] for r in headers)} "
-                  f"over {len(headers)} headers, {refused} CRC matches refused by the count")
+                  f"over {len(headers)} headers, {refused} CRC matches refused by the count, "
+                  f"{both} passing at both sizes")
     if TRUTH_MISSES:
         sys.exit(f"{len(TRUTH_MISSES)} misses of the model against the truth")
 

@@ -108,6 +108,7 @@ def shift_for(rng):
 
 def send_block(stream, size=None, tag=None, extreme=False, cut_at=None, replace=None,
                reset=False, nonzero=None):
+    # The size only sets the ignored descriptor bit, since every block is placed in both layouts.
     rng = stream.rng
     size = rng.randint(0, 1) if size is None else size
     tag = rng.randint(0, 31) if tag is None else tag
@@ -192,10 +193,11 @@ def write(stream, folder, corrupt):
             out.write("%016x\n" % value)
     with open(os.path.join(folder, "expected.hex"), "w") as out:
         for number, block in enumerate(stream.blocks):
-            words = rate.region_words(rate.region_llrs(header.coded_llrs(block), block.size))
+            regions = rate.header_regions(header.coded_llrs(block))
+            words = rate.region_words(regions[0]) + rate.region_words(regions[1])
             if corrupt and number == len(stream.blocks) // 2:
-                words[3] ^= 1 << 77
-            out.write("%064x\n" % ((nonzero_count(block) << 8) | (block.size << 5) | block.tag))
+                words[11] ^= 1 << 77
+            out.write("%064x\n" % ((nonzero_count(block) << 8) | block.tag))
             for word in words:
                 out.write("%064x\n" % word)
     with open(os.path.join(folder, "counts.hex"), "w") as out:

@@ -60,6 +60,25 @@ class Interleaver(unittest.TestCase):
             bit = 8 * (m % 16) + (128 if m >= 128 else 0)
             self.assertEqual((word >> bit) & 0xFF, llrs[m] & 0xFF)
 
+    def test_both_layouts(self):
+        # one header fills a region in each layout from the same coded LLRs
+        coded = [(j % 63) - 31 for j in range(rate.CODED_LENGTH)]
+        regions = rate.header_regions(coded)
+        self.assertEqual(sorted(regions), [0, 1])
+        for size in (0, 1):
+            offset = rate.buffer_offset(size)
+            for j in (0, 1, 97, 195):
+                self.assertEqual(regions[size][rate.mother_index(j + offset)], coded[j])
+        self.assertEqual(regions[0].count(0), 60 + coded.count(0))
+        self.assertEqual(regions[1].count(127), 60)
+
+    def test_region_addresses(self):
+        # two slots of two regions each fill words 0 to 31
+        addresses = [rate.region_address(slot, size, word)
+                     for slot in (0, 1) for size in (0, 1) for word in range(8)]
+        self.assertEqual(addresses, list(range(32)))
+        self.assertEqual(rate.region_address(1, 1, 7), 31)
+
     def test_subblocks_per_word(self):
         for size in (0, 1):
             self.assertEqual(len(rate.region_subblocks(size)), 25)
@@ -74,8 +93,18 @@ class Framing(unittest.TestCase):
         first, _ = data_block(self.rng, tag=1)
         second, _ = data_block(self.rng, tag=2, size=1)
         blocks = run(framer, first + second)
-        self.assertEqual([(b.tag, b.size) for b in blocks], [(1, 0), (2, 1)])
+        self.assertEqual([b.tag for b in blocks], [1, 2])
         self.assertEqual((framer.descriptor_errors, framer.cuts), (0, 0))
+
+    def test_ignored_bit(self):
+        # bit 5 no longer carries the size, and either value gives the same block
+        self.assertTrue(header.is_descriptor(header.descriptor(4, 1)))
+        words, _ = data_block(self.rng, tag=4)
+        flipped = [header.descriptor(4, 1)] + words[1:]
+        first = run(header.Framer(), words)[0]
+        second = run(header.Framer(), flipped)[0]
+        self.assertEqual(header.coded_llrs(first), header.coded_llrs(second))
+        self.assertFalse(hasattr(first, "size"))
 
     def test_truncated_block(self):
         framer = header.Framer()
