@@ -15,7 +15,6 @@ module header_combiner (
   output logic               combined_abort,
   output logic               combined_data,
   output logic               combined_last,
-  output logic               combined_size,
   output logic [4:0]         combined_tag,
   output logic [4:0]         combined_shift,
   output logic signed [25:0] combined_real,
@@ -193,9 +192,9 @@ module header_combiner (
   logic [1:0]  product_flags;      // abort, last
   logic [1:0]  sum_flags;
   logic [1:0]  late_flags;
-  logic [10:0] product_fields;     // shift, size, tag
-  logic [10:0] sum_fields;
-  logic [10:0] late_fields;
+  logic [9:0]  product_fields;     // shift, tag
+  logic [9:0]  sum_fields;
+  logic [9:0]  late_fields;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,7 +223,7 @@ module header_combiner (
   always_ff @(posedge clk) begin
     if (read_descriptor || read_first) begin
       product_flags <= {read_abort, read_last};
-      product_fields <= read_word[10:0];
+      product_fields <= {read_word[10:6], read_word[4:0]};
     end
     if (product_start || product_first) begin
       sum_flags <= product_flags;
@@ -236,7 +235,7 @@ module header_combiner (
     end
     if (late_start || sum_second) begin
       {combined_abort, combined_last} <= late_flags;
-      {combined_shift, combined_size, combined_tag} <= late_fields;
+      {combined_shift, combined_tag} <= late_fields;
     end
   end
 

@@ -24,7 +24,7 @@ module header_framer (
 
   localparam logic [31:0] MARKER = 32'h9D4E_2B71;
   localparam int BLOCK_TRANSFERS = 113;
-  localparam int MAX_BACKLOG = 4;
+  localparam int MAX_BACKLOG = 3;
 
   // PORT STAGE
   logic        port_valid;
@@ -64,7 +64,6 @@ module header_framer (
     framed_data = '0;
     if (valid_descriptor) begin
       framed_data[4:0]  = port_data[4:0];
-      framed_data[5]    = port_data[5];
       framed_data[10:6] = port_shift;
     end else begin
       framed_data = port_data;

@@ -12,7 +12,6 @@ module header_intake (
   input  logic        settings_loaded,
 
   output logic        llr_start,
-  output logic        llr_size,
   output logic [4:0]  llr_tag,
   output logic        llr_valid,
   output logic [5:0]  llr_real,
@@ -20,6 +19,8 @@ module header_intake (
   output logic        llr_last,
   output logic        llr_abort,
   input  logic        llr_ready,
+  input  logic        block_open,
+  input  logic        header_waiting,
 
   output logic        event_descriptor_error,
   output logic        event_header_cut
@@ -73,6 +74,8 @@ module header_intake (
     .write_address    (write_address),
     .descriptor_flags (descriptor_flags),
     .event_space      (event_space),
+    .block_open       (block_open),
+    .header_waiting   (header_waiting),
     .read_request     (read_request),
     .read_grant       (read_grant),
     .read_address     (read_address),
@@ -118,7 +121,6 @@ module header_intake (
   logic               combined_abort;
   logic               combined_data;
   logic               combined_last;
-  logic               combined_size;
   logic [4:0]         combined_tag;
   logic [4:0]         combined_shift;
   logic signed [25:0] combined_real;
@@ -138,7 +140,6 @@ module header_intake (
     .combined_abort   (combined_abort),
     .combined_data    (combined_data),
     .combined_last    (combined_last),
-    .combined_size    (combined_size),
     .combined_tag     (combined_tag),
     .combined_shift   (combined_shift),
     .combined_real    (combined_real),
@@ -182,7 +183,6 @@ module header_intake (
     write_entry[13] = combined_data;
     write_entry[12] = combined_data && combined_last;
     if (combined_start) begin
-      write_entry[5] = combined_size;
       write_entry[4:0] = combined_tag;
     end else begin
       write_entry[11:6] = mapped_real;
@@ -206,7 +206,6 @@ module header_intake (
   assign llr_abort = head_valid && head_entry[14];
   assign llr_valid = head_valid && head_entry[13];
   assign llr_last = head_entry[12];
-  assign llr_size = head_entry[5];
   assign llr_tag = head_entry[4:0];
   assign llr_real = head_entry[11:6];
   assign llr_imag = head_entry[5:0];

@@ -6,6 +6,8 @@ module header_reader (
   input  logic [6:0] write_address,
   input  logic [7:0] descriptor_flags,
   input  logic       event_space,     // the event FIFO can reserve an entry
+  input  logic       block_open,      // rate recovery holds a block
+  input  logic       header_waiting,  // the decoder holds a header that has not started
 
   output logic       read_request,
   input  logic       read_grant,
@@ -40,11 +42,15 @@ module header_reader (
   logic want_estimate;
   logic want_data;
   logic want_descriptor;
+  logic previous_started;
 
   assign available = pointer != write_address;
   assign next_descriptor = descriptor_flags[pointer[2:0]];
 
-  assign want_descriptor = available && next_descriptor && event_space;
+  // A block opens only once the header before it has started decoding. A descriptor inside a
+  // block cuts that block, which is never handed over, so it passes at once.
+  assign previous_started = in_block || (!block_open && !header_waiting);
+  assign want_descriptor = available && next_descriptor && event_space && previous_started;
   assign skip = available && !next_descriptor && in_block
              && position <= 7'(DMRS_COUNT);
   assign want_estimate = available && !next_descriptor && in_block

@@ -1,4 +1,4 @@
-// Successive-cancellation decoder of the header, with its two LLR memories, CRC and region queue.
+// Successive-cancellation decoder of the header at both sizes, with its LLR memories, CRC and region queue.
 module polar_decoder
   import polar_tables_pkg::*;
 (
@@ -15,12 +15,12 @@ module polar_decoder
   // channel regions
   input  logic         region_valid,
   input  logic         region_id,
-  input  logic         region_size,
   input  logic [4:0]   region_tag,
   input  logic         region_enough_llrs,
   output logic         region_accept,
   output logic         region_release,
   output logic         release_region,
+  output logic         header_waiting,
   // events
   output logic         event_header,
   output logic         event_crc_fail,
@@ -33,15 +33,15 @@ module polar_decoder
   // SEQUENCER
   logic       waiting_valid;
   logic       waiting_id;
-  logic       waiting_size;
   logic [4:0] waiting_tag;
   logic       waiting_enough_llrs;
   logic [4:0] active_tag;
   logic       active_enough_llrs;
+  logic       active_region;
   logic       finishing;
   logic       start;
+  logic       ready;
   logic       running;
-  logic       size;
   logic       done;
   logic       read_enable;
   logic       read_ram1;
@@ -53,9 +53,9 @@ module polar_decoder
   logic       operand_three;
   logic       operand_two;
   logic       g_select;
-  logic       result_capture;
   logic [3:0] slice_index;
   logic [1:0] slice_offset;
+  logic       result_capture;
   logic       half_capture;
   logic       write_enable;
   logic       write_ram1;
@@ -64,18 +64,19 @@ module polar_decoder
   logic       load_three;
   logic       load_two;
   logic       load_one;
-  logic       leaf;
-  logic [6:0] pair;
-  logic       active_region;
+  logic       decide;
+  logic [4:1] decide_stage;
+  logic [6:0] decide_pair;
+  logic       decide_size;
+  logic       decide_last;
 
   polar_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (start),
-    .start_size     (waiting_size),
-    .region         (active_region),
+    .slot           (active_region),
+    .ready          (ready),
     .running        (running),
-    .size           (size),
     .done           (done),
     .read_enable    (read_enable),
     .read_ram1      (read_ram1),
@@ -98,13 +99,17 @@ module polar_decoder
     .load_three     (load_three),
     .load_two       (load_two),
     .load_one       (load_one),
-    .leaf           (leaf),
-    .pair           (pair)
+    .decide         (decide),
+    .decide_stage   (decide_stage),
+    .decide_pair    (decide_pair),
+    .decide_size    (decide_size),
+    .decide_last    (decide_last)
   );
 
   // REGION QUEUE
-  assign start = waiting_valid && !running && !finishing && (!result_valid || result_ready);
+  assign start = waiting_valid && ready && !running && !finishing && (!result_valid || result_ready);
   assign region_accept = region_valid && (!waiting_valid || start);
+  assign header_waiting = waiting_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +124,6 @@ module polar_decoder
   always_ff @(posedge clk) begin
     if (region_accept) begin
       waiting_id <= region_id;
-      waiting_size <= region_size;
       waiting_tag <= region_tag;
       waiting_enough_llrs <= region_enough_llrs;
     end
@@ -133,6 +137,8 @@ module polar_decoder
     end
   end
 
+  // The slot is released after the last read of the 80-bit root g step. Its 40-bit region is read
+  // for the last time before that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       region_release <= 1'b0;
@@ -210,6 +216,7 @@ module polar_decoder
   logic two_clk;
   logic one_clk;
   logic sums_clk;
+  logic sums_clear;
 
   clock_gate u_read_gate  (.clk(clk), .enable(capture),        .scan_enable(scan_enable), .gated_clk(read_clk));
   clock_gate u_result_gate (.clk(clk), .enable(result_capture), .scan_enable(scan_enable), .gated_clk(result_clk));
@@ -218,7 +225,7 @@ module polar_decoder
   clock_gate u_three_gate (.clk(clk), .enable(load_three),     .scan_enable(scan_enable), .gated_clk(three_clk));
   clock_gate u_two_gate   (.clk(clk), .enable(load_two),       .scan_enable(scan_enable), .gated_clk(two_clk));
   clock_gate u_one_gate   (.clk(clk), .enable(load_one),       .scan_enable(scan_enable), .gated_clk(one_clk));
-  clock_gate u_sums_gate  (.clk(clk), .enable(start || leaf),  .scan_enable(scan_enable), .gated_clk(sums_clk));
+  clock_gate u_sums_gate  (.clk(clk), .enable(sums_clear || decide), .scan_enable(scan_enable), .gated_clk(sums_clk));
 
   // NODE REGISTERS
   // Each register loads in every cycle that its clock runs, so none needs a hold multiplexer.
@@ -259,15 +266,14 @@ module polar_decoder
   // PARTIAL SUMS
   logic [15:0] slice;
   logic [15:0] shifted_slice;
-  logic        bit_first;
-  logic        bit_second;
+  logic [15:0] toggles;
 
   polar_partial_sums u_partial_sums (
     .clk         (sums_clk),
-    .clear       (start),
-    .pair        (pair),
-    .bit_first   (bit_first),
-    .bit_second  (bit_second),
+    .clear       (sums_clear),
+    .pair        (decide_pair),
+    .stage       (decide_stage),
+    .toggles     (toggles),
     .slice_index (slice_index),
     .slice       (slice)
   );
@@ -305,14 +311,19 @@ module polar_decoder
     );
   end
 
-  // LEAF PAIR
+  // DECISIONS
+  // A leaf pair decides from the stage-1 register. A rate-one node takes the sign bits of the node
+  // register that its step loaded, so an LLR of 0 decides 0.
   logic [255:0] frozen_mask;
   logic         frozen_first;
   logic         frozen_second;
+  logic         bit_first;
+  logic         bit_second;
+  logic [15:0]  signs;
 
-  assign frozen_mask = size ? FROZEN_80 : FROZEN_40;
-  assign frozen_first = frozen_mask[{pair, 1'b0}];
-  assign frozen_second = frozen_mask[{pair, 1'b1}];
+  assign frozen_mask = decide_size ? FROZEN_80 : FROZEN_40;
+  assign frozen_first = frozen_mask[{decide_pair, 1'b0}];
+  assign frozen_second = frozen_mask[{decide_pair, 1'b1}];
 
   polar_leaf u_leaf (
     .a             (stage_one_llrs[7:0]),
@@ -323,20 +334,48 @@ module polar_decoder
     .bit_second    (bit_second)
   );
 
-  // LEAF COMMIT
-  // The f and g values of the pair are registered with the decisions, and the CRC, header and quality
-  // registers take them in the next cycle, so that none of that logic loads the leaf loop.
-  logic [7:0] pair_f;
-  logic [7:0] pair_g;
-  logic       leaf_valid;
-  logic [7:0] leaf_f;
-  logic [7:0] leaf_g;
-  logic       leaf_bit_first;
-  logic       leaf_bit_second;
-  logic       leaf_frozen_first;
-  logic       leaf_frozen_second;
-  logic       info_first;
-  logic       info_second;
+  always_comb begin
+    signs = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (decide_stage[4]) begin
+        signs[i] = stage_four_llrs[8 * i + 7];
+      end
+      if (decide_stage[3] && i < 8) begin
+        signs[i] = stage_three_llrs[8 * i + 7];
+      end
+      if (decide_stage[2] && i < 4) begin
+        signs[i] = stage_two_llrs[8 * i + 7];
+      end
+    end
+  end
+
+  // The leaf's decisions reach the toggles through one multiplexer, the last step of the leaf loop.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      if (decide_stage[1]) begin
+        toggles[i] = (i % 2 == 1) ? bit_second : (bit_first ^ bit_second);
+      end else if (decide_stage[2]) begin
+        toggles[i] = signs[i % 4];
+      end else if (decide_stage[3]) begin
+        toggles[i] = signs[i % 8];
+      end else begin
+        toggles[i] = signs[i];
+      end
+    end
+  end
+
+  // DECISION REGISTER
+  // A leaf pair keeps its f and g values, from which its bits follow, and a rate-one node its
+  // sign bits. The commit in the next cycle feeds the CRC and header register, so none of that
+  // logic loads the leaf loop.
+  logic [7:0]  pair_f;
+  logic [7:0]  pair_g;
+  logic        commit;
+  logic [4:1]  commit_stage;
+  logic [15:0] commit_llrs;          // leaf: {g, f}; rate-one node: sign bits
+  logic        commit_frozen_first;
+  logic        commit_frozen_second;
+  logic        commit_boundary;      // the 40-bit decode's last decision
 
   polar_pe u_pair_f (
     .a           (stage_one_llrs[7:0]),
@@ -356,55 +395,127 @@ module polar_decoder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      leaf_valid <= 1'b0;
+      commit <= 1'b0;
     end else begin
-      leaf_valid <= leaf;
+      commit <= decide;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (leaf) begin
-      leaf_f <= pair_f;
-      leaf_g <= pair_g;
-      leaf_bit_first <= bit_first;
-      leaf_bit_second <= bit_second;
-      leaf_frozen_first <= frozen_first;
-      leaf_frozen_second <= frozen_second;
+    if (decide) begin
+      commit_stage <= decide_stage;
+      commit_llrs <= decide_stage[1] ? {pair_g, pair_f} : signs;
+      commit_frozen_first <= frozen_first;
+      commit_frozen_second <= frozen_second;
+      commit_boundary <= decide_last && !decide_size;
     end
   end
 
-  assign info_first = leaf_valid && !leaf_frozen_first;
-  assign info_second = leaf_valid && !leaf_frozen_second;
+  // COMMIT
+  // A rate-one node's bits are u = beta G, which the butterflies below form for every stage
+  // because the unused sign bits are 0. The bits leave in decoding order, first bit leftmost.
+  logic        leaf_commit;
+  logic        info_first;
+  logic        info_second;
+  logic [15:0] transform;
+  logic [15:0] info_bits;
+  logic [4:0]  info_width;           // one-hot: 1, 2, 4, 8 or 16 bits
+
+  assign leaf_commit = commit && commit_stage[1];
+  assign info_first = leaf_commit && !commit_frozen_first;
+  assign info_second = leaf_commit && !commit_frozen_second;
+
+  always_comb begin
+    transform = commit_llrs;
+    for (int half = 1; half < 16; half *= 2) begin
+      for (int i = 0; i < 16; i++) begin
+        if ((i & half) == 0) begin
+          transform[i] = transform[i] ^ transform[i + half];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    info_bits = '0;
+    if (commit_stage[1]) begin
+      info_bits[15] = info_first ? commit_llrs[7] : commit_llrs[15];
+      info_bits[14] = commit_llrs[15];
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        info_bits[15 - i] = transform[i];
+      end
+    end
+  end
+
+  assign info_width = {commit && commit_stage[4],
+                       commit && commit_stage[3],
+                       commit && commit_stage[2],
+                       info_first && info_second,
+                       info_first != info_second};
+
+  // SIZE OUTCOME
+  // The 40-bit result is kept two cycles after that decode's last decision, and the header
+  // register, the quality fields and the CRC then start again for the 80-bit decode.
+  logic [15:0] remainder;
+  logic        boundary;
+  logic        pass_now;
+  logic        restart;
+  logic        passed_40;
+  logic [39:0] kept_bits;
+  logic [6:0]  kept_magnitude;
+  logic [1:0]  kept_disagreements;
+
+  assign sums_clear = start || (commit && commit_boundary);
+  assign pass_now = remainder == 16'd0 && active_enough_llrs;
+  assign restart = start || boundary;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      boundary <= 1'b0;
+    end else begin
+      boundary <= commit && commit_boundary;
+    end
+  end
 
   // HEADER BITS
   logic [95:0] block_bits;           // header then CRC, first bit deepest
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (restart) begin
       block_bits <= '0;
-    end else if (info_first && info_second) begin
-      block_bits <= {block_bits[93:0], leaf_bit_first, leaf_bit_second};
-    end else if (info_first) begin
-      block_bits <= {block_bits[94:0], leaf_bit_first};
-    end else if (info_second) begin
-      block_bits <= {block_bits[94:0], leaf_bit_second};
+    end else begin
+      if (info_width[0]) begin
+        block_bits <= {block_bits[94:0], info_bits[15]};
+      end
+      if (info_width[1]) begin
+        block_bits <= {block_bits[93:0], info_bits[15:14]};
+      end
+      if (info_width[2]) begin
+        block_bits <= {block_bits[91:0], info_bits[15:12]};
+      end
+      if (info_width[3]) begin
+        block_bits <= {block_bits[87:0], info_bits[15:8]};
+      end
+      if (info_width[4]) begin
+        block_bits <= {block_bits[79:0], info_bits};
+      end
     end
   end
 
   // CRC
-  logic [15:0] remainder;
-
   crc16 u_crc (
-    .clk          (clk),
-    .clear        (start),
-    .first_valid  (info_first),
-    .first_bit    (leaf_bit_first),
-    .second_valid (info_second),
-    .second_bit   (leaf_bit_second),
-    .remainder    (remainder)
+    .clk       (clk),
+    .clear     (start || boundary),
+    .width     (info_width),
+    .data      (info_bits),
+    .remainder (remainder)
   );
 
   // QUALITY
+  // Only leaf pairs enter the minimum magnitude, so its comparators stay two.
+  logic [7:0] leaf_f;
+  logic [7:0] leaf_g;
   logic [6:0] magnitude_first;
   logic [6:0] magnitude_second;
   logic [6:0] minimum_magnitude;
@@ -412,6 +523,8 @@ module polar_decoder
   logic [1:0] disagreements;
   logic [2:0] disagreements_sum;
 
+  assign leaf_f = commit_llrs[7:0];
+  assign leaf_g = commit_llrs[15:8];
   assign magnitude_first = leaf_f[7] ? 7'(-leaf_f) : leaf_f[6:0];
   assign magnitude_second = leaf_g[7] ? 7'(-leaf_g) : leaf_g[6:0];
 
@@ -426,11 +539,11 @@ module polar_decoder
   end
 
   assign disagreements_sum = {1'b0, disagreements}
-                           + {2'b00, leaf_valid && leaf_frozen_first && leaf_f[7]}
-                           + {2'b00, leaf_valid && leaf_frozen_second && leaf_g[7]};
+                           + {2'b00, leaf_commit && commit_frozen_first && leaf_f[7]}
+                           + {2'b00, leaf_commit && commit_frozen_second && leaf_g[7]};
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (restart) begin
       minimum_magnitude <= 7'd127;
       disagreements <= 2'd0;
     end else begin
@@ -439,12 +552,35 @@ module polar_decoder
     end
   end
 
-  // RESULT
-  // A header with too few nonzero channel LLRs is reported as a CRC failure.
-  logic crc_pass;
+  // KEPT 40-BIT RESULT
+  always_ff @(posedge clk) begin
+    if (start) begin
+      passed_40 <= 1'b0;
+    end else if (boundary) begin
+      passed_40 <= pass_now;
+    end
+  end
 
-  assign crc_pass = remainder == 16'd0 && active_enough_llrs;
-  assign result_word = {disagreements, minimum_magnitude, active_tag, crc_pass, size, block_bits[95:16]};
+  always_ff @(posedge clk) begin
+    if (boundary) begin
+      kept_bits <= block_bits[55:16];
+      kept_magnitude <= minimum_magnitude;
+      kept_disagreements <= disagreements;
+    end
+  end
+
+  // RESULT
+  // When both sizes pass, the decode with fewer frozen disagreements is reported, then the one with
+  // the larger minimum magnitude, then 40 bits, because a decode at the wrong size that passes by
+  // chance shows them. A header with too few nonzero channel LLRs passes at neither size, and
+  // without a 40-bit report the word is the 80-bit result, passed or not.
+  logic report_40;
+
+  assign report_40 = passed_40 && (!pass_now
+                                || kept_disagreements < disagreements
+                                || (kept_disagreements == disagreements && kept_magnitude >= minimum_magnitude));
+  assign result_word = report_40 ? {kept_disagreements, kept_magnitude, active_tag, 2'b10, 40'd0, kept_bits}
+                                 : {disagreements, minimum_magnitude, active_tag, pass_now, 1'b1, block_bits[95:16]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -460,7 +596,7 @@ module polar_decoder
         result_valid <= 1'b0;
       end
       event_header <= result_valid && result_ready;
-      event_crc_fail <= result_valid && result_ready && !crc_pass;
+      event_crc_fail <= result_valid && result_ready && !report_40 && !pass_now;
     end
   end
 

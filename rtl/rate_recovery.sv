@@ -1,10 +1,9 @@
-// Undoes the polar rate matching into a channel region of llr_ram0.
+// Undoes the polar rate matching of both header sizes into a slot of two channel regions in llr_ram0.
 module rate_recovery (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         llr_start,
-  input  logic         llr_size,
   input  logic [4:0]   llr_tag,
   input  logic         llr_valid,
   input  logic [5:0]   llr_real,
@@ -12,6 +11,7 @@ module rate_recovery (
   input  logic         llr_last,
   input  logic         llr_abort,
   output logic         llr_ready,
+  output logic         block_open,
 
   output logic         rr_request,
   output logic         rr_write,
@@ -22,7 +22,6 @@ module rate_recovery (
 
   output logic         region_valid,
   output logic         region_id,
-  output logic         region_size,
   output logic [4:0]   region_tag,
   output logic         region_enough_llrs,
   input  logic         region_accept,
@@ -30,9 +29,8 @@ module rate_recovery (
   input  logic         release_region
 );
 
-  localparam logic [7:0] PUNCTURED_OFFSET = 8'd60;
-  localparam logic [7:0] PUNCTURED_LAST = 8'd254;
-  localparam logic [7:0] SHORTENED_LAST = 8'd194;
+  localparam logic [6:0] LAST_PAIR = 7'd97;
+  localparam logic [7:0] SHORTENED_FILL = 8'd127;
 
   // 3GPP TS 38.212 sub-block interleaver pattern
   function automatic logic [4:0] subblock_pattern(input logic [4:0] index);
@@ -86,64 +84,52 @@ module rate_recovery (
     MERGE_WRITE
   } merge_step_t;
 
-  state_t      state;
-  logic        region;             // region of the block in progress
-  logic [1:0]  busy;
-  logic        size;
-  logic [4:0]  tag;
-  logic [2:0]  preset_word;
-  logic [7:0]  position;           // buffer position of the next pair
-  logic [63:0] collector;
-  logic        merge_valid;
-  merge_step_t merge_step;
-  logic [4:0]  merge_subblock;     // mother-code sub-block
-  logic [63:0] merge_bytes;
+  state_t       state;
+  logic         slot;              // slot of the block in progress
+  logic [1:0]   busy;
+  logic [4:0]   tag;
+  logic [3:0]   preset_word;       // 40-bit region words, then 80-bit region words
+  logic [6:0]   pair;              // data subcarrier of the next pair
+  logic [47:0]  history;           // the last six coded LLRs, oldest in the low byte
+  logic         merge_valid;
+  merge_step_t  merge_step;
+  logic         merge_layout;      // 0 for the 40-bit region, 1 for the 80-bit region
+  logic [4:0]   merge_subblock;    // mother-code sub-block
+  logic [63:0]  merge_bytes;
   logic [255:0] merge_word;
-
-  // FILL VALUES
-  // Punctured positions carry no information (0). Shortened positions are
-  // known zero bits (+127). The preset and every new sub-block start from it.
-  logic [7:0]  fill;
-  logic [7:0]  start_fill;
-
-  assign fill = size ? 8'd127 : 8'd0;
-  assign start_fill = llr_size ? 8'd127 : 8'd0;
+  logic         second_merge;      // the 80-bit merge of the last pair waits
 
   // PAIR INTAKE
-  logic       take;
-  logic       completing;
-  logic       final_pair;
-  logic [63:0] collected;
+  // Pair k holds coded bits 2k and 2k + 1, at buffer positions 2k + 60 of the 40-bit layout and
+  // 2k of the 80-bit layout. Either way a buffer sub-block ends with the pair that brings its
+  // last coded bit, and its 8 LLRs are then the newest 8: pairs 4m + 1 close a 40-bit sub-block
+  // and pairs 4m + 3 an 80-bit one. The history starts at 0, the fill of the punctured positions
+  // ahead of coded bit 0.
+  logic        take;
+  logic        completing;
+  logic        final_pair;
+  logic [63:0] window;
+  logic [4:0]  buffer_subblock;
 
-  assign final_pair = position == (size ? SHORTENED_LAST : PUNCTURED_LAST);
-  assign completing = position[2:0] == 3'd6 || final_pair;
+  assign final_pair = pair == LAST_PAIR;
+  assign completing = pair[0];
+  assign window = {{{2{llr_imag[5]}}, llr_imag}, {{2{llr_real[5]}}, llr_real}, history};
+  assign buffer_subblock = pair[1] ? pair[6:2] : pair[6:2] + 5'd7;
 
   always_comb begin
     case (state)
-      IDLE: llr_ready = !busy[region];
+      IDLE: llr_ready = !busy[slot];
       COLLECT: llr_ready = !(completing && merge_valid);
       default: llr_ready = 1'b0;
     endcase
   end
 
   assign take = llr_valid && llr_ready && state == COLLECT && !llr_abort;
+  assign block_open = state != IDLE;
 
   always_ff @(posedge clk) begin
     if (rst_n && take) begin
       assert (llr_last == final_pair);
-    end
-  end
-
-  // The byte lanes are picked by comparison, not by a variable part-select, because the
-  // simulator misreads the negative part-select base that synthesis writes out for one.
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      if (position[2:0] == 3'(lane))
-        collected[8 * lane +: 8] = {{2{llr_real[5]}}, llr_real};
-      else if (lane > 0 && position[2:0] == 3'(lane - 1))
-        collected[8 * lane +: 8] = {{2{llr_imag[5]}}, llr_imag};
-      else
-        collected[8 * lane +: 8] = collector[8 * lane +: 8];
     end
   end
 
@@ -159,7 +145,7 @@ module rate_recovery (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      region <= 1'b0;
+      slot <= 1'b0;
       preset_word <= '0;
     end else begin
       case (state)
@@ -171,8 +157,8 @@ module rate_recovery (
         end
         PRESET: begin
           if (rr_grant) begin
-            preset_word <= preset_word + 3'd1;
-            if (preset_word == 3'd7) begin
+            preset_word <= preset_word + 4'd1;
+            if (preset_word == 4'd15) begin
               state <= COLLECT;
             end
           end
@@ -188,14 +174,14 @@ module rate_recovery (
           end
         end
         FINISH: begin
-          if (merge_done) begin
+          if (merge_done && !second_merge) begin
             state <= HANDOVER;
           end
         end
         default: begin
           if (region_accept) begin
             state <= IDLE;
-            region <= !region;
+            slot <= !slot;
           end
         end
       endcase
@@ -204,31 +190,29 @@ module rate_recovery (
 
   always_ff @(posedge clk) begin
     if (start_block) begin
-      size <= llr_size;
       tag <= llr_tag;
     end
   end
 
-  // REGION OWNERSHIP
+  // SLOT OWNERSHIP
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
     end else begin
-      for (int r = 0; r < 2; r++) begin
-        if (start_block && region == 1'(r)) begin
-          busy[r] <= 1'b1;
-        end else if (abort_block && region == 1'(r)) begin
-          busy[r] <= 1'b0;
-        end else if (region_release && release_region == 1'(r)) begin
-          busy[r] <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (start_block && slot == 1'(s)) begin
+          busy[s] <= 1'b1;
+        end else if (abort_block && slot == 1'(s)) begin
+          busy[s] <= 1'b0;
+        end else if (region_release && release_region == 1'(s)) begin
+          busy[s] <= 1'b0;
         end
       end
     end
   end
 
   assign region_valid = state == HANDOVER;
-  assign region_id = region;
-  assign region_size = size;
+  assign region_id = slot;
   assign region_tag = tag;
 
   // NONZERO LLRS
@@ -248,25 +232,31 @@ module rate_recovery (
   // COLLECTOR
   always_ff @(posedge clk) begin
     if (start_block) begin
-      position <= llr_size ? 8'd0 : PUNCTURED_OFFSET;
-      collector <= {8{start_fill}};
+      pair <= '0;
+      history <= '0;
     end else if (take) begin
-      position <= position + 8'd2;
-      collector <= completing ? {8{fill}} : collected;
+      pair <= pair + 7'd1;
+      history <= window[63:16];
     end
   end
 
   // READ-MODIFY-WRITE
+  // The last pair closes a sub-block of each layout. The 40-bit one goes first, and the 80-bit one,
+  // buffer sub-block 24, then takes the last four LLRs from the history with four shortened
+  // positions behind them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
       merge_step <= MERGE_READ;
+      second_merge <= 1'b0;
     end else if (start_block || abort_block) begin
       merge_valid <= 1'b0;
       merge_step <= MERGE_READ;
+      second_merge <= 1'b0;
     end else if (take && completing) begin
       merge_valid <= 1'b1;
       merge_step <= MERGE_READ;
+      second_merge <= final_pair;
     end else if (merge_valid) begin
       case (merge_step)
         MERGE_READ: begin
@@ -279,17 +269,12 @@ module rate_recovery (
         end
         default: begin
           if (rr_grant) begin
-            merge_valid <= 1'b0;
+            merge_valid <= second_merge;
             merge_step <= MERGE_READ;
+            second_merge <= 1'b0;
           end
         end
       endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take && completing) begin
-      merge_bytes <= collected;
     end
   end
 
@@ -297,8 +282,21 @@ module rate_recovery (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_subblock <= '0;
+      merge_layout <= 1'b0;
     end else if (take && completing) begin
-      merge_subblock <= subblock_pattern(position[7:3]);
+      merge_subblock <= subblock_pattern(buffer_subblock);
+      merge_layout <= pair[1] && !final_pair;
+    end else if (merge_done && second_merge) begin
+      merge_subblock <= subblock_pattern(5'd24);
+      merge_layout <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && completing) begin
+      merge_bytes <= window;
+    end else if (merge_done && second_merge) begin
+      merge_bytes <= {{4{SHORTENED_FILL}}, history[47:16]};
     end
   end
 
@@ -316,16 +314,17 @@ module rate_recovery (
   end
 
   // ARBITER REQUESTS
+  // Punctured positions carry no information (0) and shortened ones are known zero bits (+127).
   always_comb begin
     rr_request = 1'b0;
     rr_write = 1'b0;
-    rr_address = {2'b00, region, merge_subblock[3:1]};
+    rr_address = {1'b0, slot, merge_layout, merge_subblock[3:1]};
     rr_write_data = merge_word;
     if (state == PRESET) begin
       rr_request = 1'b1;
       rr_write = 1'b1;
-      rr_address = {2'b00, region, preset_word};
-      rr_write_data = {32{fill}};
+      rr_address = {1'b0, slot, preset_word};
+      rr_write_data = preset_word[3] ? {32{SHORTENED_FILL}} : '0;
     end else if (merge_valid && merge_step != MERGE_DATA) begin
       rr_request = 1'b1;
       rr_write = merge_step == MERGE_WRITE;

@@ -277,7 +277,6 @@ module tarland_sync (
 
   // HEADER PATH
   logic       llr_start;
-  logic       llr_size;
   logic [4:0] llr_tag;
   logic       llr_valid;
   logic [5:0] llr_real;
@@ -285,6 +284,8 @@ module tarland_sync (
   logic       llr_last;
   logic       llr_abort;
   logic       llr_ready;
+  logic       block_open;
+  logic       header_waiting;
 
   header_intake header_front (
     .clk                    (core_clk),
@@ -296,7 +297,6 @@ module tarland_sync (
     .llr_shift              (llr_shift),
     .settings_loaded        (settings_loaded),
     .llr_start              (llr_start),
-    .llr_size               (llr_size),
     .llr_tag                (llr_tag),
     .llr_valid              (llr_valid),
     .llr_real               (llr_real),
@@ -304,6 +304,8 @@ module tarland_sync (
     .llr_last               (llr_last),
     .llr_abort              (llr_abort),
     .llr_ready              (llr_ready),
+    .block_open             (block_open),
+    .header_waiting         (header_waiting),
     .event_descriptor_error (event_descriptor_error),
     .event_header_cut       (event_header_cut)
   );
@@ -316,7 +318,6 @@ module tarland_sync (
   logic [255:0] rr_read_data;
   logic         region_valid;
   logic         region_id;
-  logic         region_size;
   logic [4:0]   region_tag;
   logic         region_enough_llrs;
   logic         region_accept;
@@ -327,7 +328,6 @@ module tarland_sync (
     .clk                (core_clk),
     .rst_n              (core_logic_rst_n),
     .llr_start          (llr_start),
-    .llr_size           (llr_size),
     .llr_tag            (llr_tag),
     .llr_valid          (llr_valid),
     .llr_real           (llr_real),
@@ -335,6 +335,7 @@ module tarland_sync (
     .llr_last           (llr_last),
     .llr_abort          (llr_abort),
     .llr_ready          (llr_ready),
+    .block_open         (block_open),
     .rr_request         (rr_request),
     .rr_write           (rr_write),
     .rr_address         (rr_address),
@@ -343,7 +344,6 @@ module tarland_sync (
     .rr_read_data       (rr_read_data),
     .region_valid       (region_valid),
     .region_id          (region_id),
-    .region_size        (region_size),
     .region_tag         (region_tag),
     .region_enough_llrs (region_enough_llrs),
     .region_accept      (region_accept),
@@ -367,12 +367,12 @@ module tarland_sync (
     .rr_read_data       (rr_read_data),
     .region_valid       (region_valid),
     .region_id          (region_id),
-    .region_size        (region_size),
     .region_tag         (region_tag),
     .region_enough_llrs (region_enough_llrs),
     .region_accept      (region_accept),
     .region_release     (region_release),
     .release_region     (release_region),
+    .header_waiting     (header_waiting),
     .event_header       (event_header),
     .event_crc_fail     (event_crc_fail),
     .result_valid       (decoded_valid),

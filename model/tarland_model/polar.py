@@ -531,13 +531,23 @@ def decode(llrs, header_bits, simplified=True):
 def decode_both(llrs_40, llrs_80, enough_llrs=True):
     """Blind decoding: both sizes, 40 bits first. Returns the reported size and result.
 
-    A size passes when its CRC matches and the header has enough nonzero channel LLRs. The
-    40-bit result is reported when it passes, whether or not the 80-bit one does, and the 80-bit
-    result otherwise, so a header that passes at neither size is reported at 80 bits."""
+    A size passes when its CRC matches and the header has enough nonzero channel LLRs. When only
+    one size passes it is reported. When both pass, the decode with fewer frozen disagreements
+    (the 2-bit field) is reported, then the one with the larger minimum magnitude, then 40 bits.
+    A header that passes at neither size is reported at 80 bits."""
     results = {40: decode(llrs_40, 40), 80: decode(llrs_80, 80)}
     passes = {bits: results[bits]['crc_ok'] and enough_llrs for bits in results}
-    reported = 40 if passes[40] else 80
+    reported = 40 if passes[40] and (not passes[80] or prefers_40(results)) else 80
     return reported, results, passes
+
+
+def prefers_40(results):
+    """Between two passing decodes, a wrong-size one that passed by chance shows frozen
+    disagreements and a small minimum magnitude."""
+    first, second = results[40], results[80]
+    if first['frozen_disagreements'] != second['frozen_disagreements']:
+        return first['frozen_disagreements'] < second['frozen_disagreements']
+    return first['min_magnitude'] >= second['min_magnitude']
 
 
 # FORMAT WORD
