@@ -78,9 +78,8 @@ module rate_recovery (
     HANDOVER
   } state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     MERGE_READ,
-    MERGE_DATA,
     MERGE_WRITE
   } merge_step_t;
 
@@ -96,7 +95,7 @@ module rate_recovery (
   logic         merge_layout;      // 0 for the 40-bit region, 1 for the 80-bit region
   logic [4:0]   merge_subblock;    // mother-code sub-block
   logic [63:0]  merge_bytes;
-  logic [255:0] merge_word;
+  logic [255:0] merge_word;        // the word read, with the sub-block in its quarter
   logic         second_merge;      // the 80-bit merge of the last pair waits
 
   // PAIR INTAKE
@@ -261,16 +260,13 @@ module rate_recovery (
       case (merge_step)
         MERGE_READ: begin
           if (rr_grant) begin
-            merge_step <= MERGE_DATA;
+            merge_step <= MERGE_WRITE;
           end
         end
-        MERGE_DATA: begin
-          merge_step <= MERGE_WRITE;
-        end
         default: begin
+          merge_step <= MERGE_READ;
           if (rr_grant) begin
             merge_valid <= second_merge;
-            merge_step <= MERGE_READ;
             second_merge <= 1'b0;
           end
         end
@@ -301,15 +297,15 @@ module rate_recovery (
   end
 
   // Word (q mod 16) / 2 of the region holds sub-block q in lanes 8 (q mod 2)
-  // upwards, in the upper half when q >= 16.
-  always_ff @(posedge clk) begin
-    if (merge_valid && merge_step == MERGE_DATA) begin
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        if ({merge_subblock[4], merge_subblock[0]} == 2'(quarter))
-          merge_word[64 * quarter +: 64] <= merge_bytes;
-        else
-          merge_word[64 * quarter +: 64] <= rr_read_data[64 * quarter +: 64];
-      end
+  // upwards, in the upper half when q >= 16. The write goes out in the cycle after the read,
+  // straight from the memory output, so the word needs no register. When the decoder takes that
+  // cycle the read data is lost and the merge reads again.
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if ({merge_subblock[4], merge_subblock[0]} == 2'(quarter))
+        merge_word[64 * quarter +: 64] = merge_bytes;
+      else
+        merge_word[64 * quarter +: 64] = rr_read_data[64 * quarter +: 64];
     end
   end
 
@@ -325,7 +321,7 @@ module rate_recovery (
       rr_write = 1'b1;
       rr_address = {1'b0, slot, preset_word};
       rr_write_data = preset_word[3] ? {32{SHORTENED_FILL}} : '0;
-    end else if (merge_valid && merge_step != MERGE_DATA) begin
+    end else if (merge_valid) begin
       rr_request = 1'b1;
       rr_write = merge_step == MERGE_WRITE;
     end
