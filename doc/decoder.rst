@@ -222,6 +222,25 @@ depend on. It was seen to fail with the early start raised to three cycles.
 The second decode's root step follows the first decode's last decision in the same way, so
 the two schedules run as one.
 
+The sequencer runs this with two sets of step registers:
+
+- The memory-step registers run stage 8 to 5 steps: their reads, captures, PE cycles, writes and
+  the stage-4 register load.
+- The register-step registers take the whole entry of every stage-4, stage-3 and stage-2 step
+  (one-hot PE-cycle flag, node stage, first leaf / 2, size and last entry). They drive the PEs,
+  the node register loads and the partial-sum slice for the step's one PE cycle, and the
+  decision in the next cycle when the step decides.
+- A rate-one stage-5 step runs its read and capture on the memory-step registers and then hands
+  its PE and decision cycles to the register-step registers. The memory step behind it loads
+  in the same cycle, so the register-step registers reload in consecutive cycles where early
+  starts chain (cycles 158 to 161, 269 to 272 and 343 to 346).
+- An ahead register holds the next entry while the table shows the one after it, because a
+  two-cycle decision and the memory step behind it begin in the same cycle. Between headers the
+  fetch rests on the first entry.
+
+The two sets never use the PEs in the same cycle, so the PE controls come from the
+register-step registers in their PE cycle and from the memory-step registers otherwise.
+
 .. list-table::
    :header-rows: 1
 
@@ -340,7 +359,7 @@ Format word
        reported size's decode
 
 A size passes when its CRC remainder is 0 and the header has enough nonzero channel LLRs.
-The reported size is 40 bits when the 40-bit decode passes and 80 bits otherwise:
+When one size passes it is reported, and when neither passes the word is the 80-bit result:
 
 .. list-table::
    :header-rows: 1
@@ -356,16 +375,20 @@ The reported size is 40 bits when the 40-bit decode passes and 80 bits otherwise
      - the 80-bit result, CRC pass 1
    * - passes
      - passes
-     - the 40-bit result, CRC pass 1
+     - the result with fewer frozen disagreements, then with the larger minimum magnitude,
+       then the 40-bit result, CRC pass 1
    * - fails
      - fails
      - the 80-bit result, CRC pass 0
 
-Both pass for an all-zero header, since both sizes map it to an all-zero codeword, and then the
-word says 40 bits whichever size was sent. Otherwise both pass only by chance. A header sent
-at one size and decoded at the other passed its CRC in none of 6,000 random cases (see
-Verification). A word with CRC pass 0 counts as a CRC failure (``event_crc_fail``), once per
-header.
+A header decoded at the wrong size passes its CRC by chance about once in 2^16, whatever the
+SNR. Such a decode shows frozen disagreements and a small minimum magnitude, while the decode
+at the right size of a clean header shows none and a large one, so the comparison reports the
+sent size. Reporting 40 bits whenever that size passed would mis-size about one error-free
+80-bit header in 65,000. Both sizes always pass for an all-zero header, because both map it to
+an all-zero codeword, and the comparison then picks a size from the channel, not the one sent.
+The comparison uses the 2-bit disagreement field of the word, which is saturated at 3. A word
+with CRC pass 0 counts as a CRC failure (``event_crc_fail``), once per header.
 
 Rate-one nodes do not enter the minimum magnitude. Their LLRs are at the most reliable
 positions, and a minimum over 16 LLRs would need 15 more comparators, for which the design
@@ -376,7 +399,8 @@ Rate recovery counts the nonzero channel LLRs of each header and signals with
 chapter). The decoder takes the flag with the region at ``region_accept``, moves it to
 the active header at the start and ANDs it into CRC pass. A header without it is reported and
 counted (``event_crc_fail``) as a CRC failure. An empty block would otherwise pass, because it
-decodes to all zeros. The flag is ready long before the last pair, so it adds no cycle.
+decodes to all zeros. The count is complete at the last pair, before the handover, and is
+needed only at the format word, so it adds no cycle.
 
 An evaluated pair is a stage-1 node in the schedule. They hold 14 frozen bits for A = 40 and 18
 for A = 80, and frozen bits in skipped nodes are not counted. A rate-one node holds no frozen
@@ -447,17 +471,21 @@ register, with no second decoder. Compared with a decoder of one size per header
      - 1 bit an entry, in the generated table
      - marks a rate-one node
    * - decision register
-     - 16 sign bits and 2 bits of stage, the leaf pair's two bits among them
-     - hard decisions for the commit
-   * - decision-side step copy
-     - node stage, first leaf / 2, size, about 12 flops
-     - keeps the leaf or decision controls while the next memory step starts early, and the
-       stage-2 step's PE controls for its one cycle
+     - 16 bits (a leaf pair's f and g values or a node's sign bits), 4 bits of node stage, a
+       flag for the 40-bit decode's last decision, in place of the leaf pair's 18 bits
+     - the decision for the commit, from which a leaf pair's bits follow
+   * - register-step registers
+     - 4 PE-cycle flags, a decision flag, node stage, first leaf / 2, size and last entry: 19
+       flops
+     - run stage-4 to stage-2 steps and every decision while the next memory step starts early
+   * - ahead register and fetch
+     - one entry with its size and last flag, and the table index: 24 flops
+     - begin a two-cycle decision and the memory step behind it in the same cycle
    * - transform
      - XOR network of 32 gates (16 bits)
      - u = beta G_t in the commit cycle
    * - CRC and shift register
-     - width select of 0, 1, 2, 4, 8 or 16 bits
+     - width select of 1, 2, 4, 8 or 16 bits
      - the w-bit update above, in place of two bit steps
    * - partial-sum update
      - 16-bit vector T and 3 bits of p
@@ -465,6 +493,9 @@ register, with no second decoder. Compared with a decoder of one size per header
    * - kept 40-bit result
      - 40 header bits, CRC pass, 7-bit magnitude, 2-bit count: 50 flops
      - the first decode's result until the word is formed
+   * - size comparison
+     - a 2-bit and a 7-bit comparison
+     - the choice when both sizes pass
    * - size of the decode
      - 1 flop
      - selects the frozen mask and the region (word 8 of the slot for 80 bits)
@@ -473,9 +504,8 @@ register, with no second decoder. Compared with a decoder of one size per header
      - four regions and the stage-6 node at words 32-33
 
 The frozen masks, the schedules and the cycle counts are constants generated by the model.
-There is no rate-one mask in the RTL beyond the entry bit. Because the design sits at the top of
-its utilization window, these additions must be paid for within the decoder where they can,
-and the count after synthesis is the figure that decides.
+There is no rate-one mask in the RTL beyond the entry bit. The count after synthesis, with the
+area that rate recovery gave back, is in the Size section of the specification.
 
 Clocks and resets
 -----------------
@@ -486,6 +516,7 @@ Clocks and resets
   start of each decode.
 - Eight clock gates (``clock_gate``) run the read register, the result register, the half-word
   register, the four node registers and the partial sums only in the cycles that load them.
+  The partial sums load at the start, in every decision cycle and in the clear at cycle 162.
   Each of these registers loads in every cycle that its clock runs, so it needs no hold
   multiplexer. ``scan_enable`` opens all of them.
 
@@ -545,9 +576,15 @@ Every header on which the two differ has an LLR of 0 in a rate-one node, as expe
 run checked a register model of the common partial-sum update against the SSC decode on all
 20,000 headers with no miss (and 200 misses in 200 with the low bits of p left clear), the
 w-bit CRC against the bit-serial one on 20,000 random cases with no miss, and the schedule
-check, which fails with the early start raised to three cycles. Headers encoded at one size
-and decoded at the other, noiseless and at 4 dB, passed their CRC in none of 6,000 cases in a
-first run of the script (1,500 of each kind).
+check, which fails with the early start raised to three cycles.
+
+A second script run outside the repository on the model (``random.Random`` seeds 0 to 39, 10,000
+headers each, half of each size) sent 400,000 random headers noiselessly with LLRs of +-22 and
+decoded each at the other size. Five passed their CRC there (1.25e-5, close to 2^-16): three
+40-bit headers at 80 bits and two 80-bit headers at 40 bits. Every one of the five decodes at
+the wrong size had 2 or 3 frozen disagreements and minimum magnitude 0, and the decodes at the
+right size 0 and 127. The size comparison reports all five at the size sent. Reporting 40 bits
+whenever it passed would have mis-sized the two 80-bit headers.
 
 The unit testbench in ``tests/unit/polar/`` plays rate recovery and the MAC. The vectors come
 from the model: random headers of both sizes, encoded and sent through BPSK with Gaussian noise

@@ -112,9 +112,14 @@ descriptor is written as tag ``[4:0]`` and LLR shift ``[10:6]``, with bit 5 writ
 the RAM mark which of the last eight words are descriptors, so the pass knows a word's kind
 before it reads it.
 
-The pass walks the blocks word by word, at most one word a cycle. It reads a block's descriptor
-only when every header before it has started decoding, that is, when rate recovery has
-handed over its last block and the decoder's ``header_waiting`` is low. It then steps over
+The pass walks the blocks word by word, at most one word a cycle. A descriptor at a block
+boundary, after the 113th word of the block before it or with no block open, is read only when
+every header before it has started decoding, that is, when rate recovery holds no block
+(``block_open`` low) and the decoder's ``header_waiting`` is low. A descriptor that the pass
+meets inside an open block has cut that block, which will never be handed over. It is read at
+once and goes to rate recovery as ``llr_abort`` with the new ``llr_start``. This keeps the
+spacing below, because the cut block was itself opened only after the header before it had
+started decoding. The pass then steps over
 the 14 DMRS words without reading them, and before data subcarrier 7d it reads DMRS d again to load the channel
 estimate. Each header thus takes 113 reads. The combiner spends two cycles on a data
 subcarrier, so the pass leaves a cycle after every data read, which the intake can use.
@@ -129,9 +134,12 @@ A transfer accepted while the RAM slot goes to the read-back waits in the hold s
 overwritten. The *backlog* is the number of accepted transfers, not yet discarded, that the
 pass has not yet read or stepped over, including those in the two stages.
 ``subcarrier_ready`` is high in a cycle exactly when, at the end of the previous cycle, the
-backlog was at most 3 and the two intake stages were not both full, where a cycle with
+backlog was at most 3 and the two intake stages were not both full. A cycle with
 ``subcarrier_ready`` high counts as bringing a transfer whether or not ``subcarrier_valid``
-was high. This keeps ``subcarrier_valid`` out of the ready logic. The backlog therefore never
+was high, both for the backlog and for the port stage, which then counts as full. This keeps
+``subcarrier_valid`` out of the ready logic. For example, when the port stage holds a word, the
+hold stage is empty, the RAM slot goes to a read and ``subcarrier_ready`` is high with
+``subcarrier_valid`` low, the word moves to the hold stage and ready is low in the next cycle. The backlog therefore never
 exceeds 4, so ready is low while the pass is 4 or more words behind. The DMRS words of the
 block in progress are never overwritten, and 128 words hold one block and the start of the
 next.
@@ -277,19 +285,24 @@ q >= 16. The regions are filled as follows:
 
 - At the block start, the 8 words of the 40-bit region are preset to 0 and the 8 words of the
   80-bit region to +127, in 16 writes.
-- Each LLR pair (coded bits 2k and 2k + 1) goes into two 8-byte collectors, one for each
-  layout, at positions 2k + 60 and 2k. A collector starts each sub-block at its fill value, so a
-  sub-block that is only partly coded (buffer sub-block 7 of the 40-bit layout, 24 of the
-  80-bit layout) keeps the fill in its uncoded positions.
+- LLR pair k (coded bits 2k and 2k + 1) sits at buffer positions 2k + 60 and 2k + 61 of the
+  40-bit layout and 2k and 2k + 1 of the 80-bit layout. Pair k completes a 40-bit sub-block
+  when k mod 4 = 1 and an 80-bit sub-block when k mod 4 = 3, and in both cases the sub-block's
+  8 LLRs are the pair and the 6 LLRs before it. Rate recovery therefore keeps only the last 6
+  coded LLRs, set to 0 at the block start. That 0 is the punctured fill of the first 40-bit
+  sub-block (buffer sub-block 7), whose positions 56 to 59 have no coded bit.
 - Each completed sub-block is merged into its own region by read-modify-write: read the word,
-  replace its 64 bits, write it back. Pair k completes a 40-bit sub-block when k mod 4 = 1 and
-  an 80-bit sub-block when k mod 4 = 3, so the merges alternate, one every two pairs. The last
-  pair (k = 97) completes one of each, and the 40-bit merge goes first. Each layout has 25
-  merged sub-blocks, and its other 7 keep the preset.
+  replace its 64 bits, write it back. The merges alternate, one every two pairs. The last pair
+  (k = 97) completes one of each, and the 40-bit merge goes first. The 80-bit one, buffer
+  sub-block 24, then takes coded bits 192 to 195 and +127 for its four shortened positions.
+  Each layout has 25 merged sub-blocks, and its other 7 keep the preset.
 
-Every access waits for ``rr_grant``. A read's data is taken from ``rr_read_data`` in the cycle
-after its grant only, and a merge finishes its write before the next one reads, so two
-sub-blocks of one word never race. A header thus takes 116 accesses to ``llr_ram0``.
+Every access waits for ``rr_grant``. The write of a merge goes out in the cycle after its read,
+with the word taken straight from ``rr_read_data``, so the word needs no register. If the
+decoder takes ``llr_ram0`` in that cycle, the read data is lost and the merge reads the word
+again. A merge finishes its write before the next one reads, so two sub-blocks of one word never
+race. A header takes 116 accesses to ``llr_ram0``, and two more for every merge write that
+the decoder denies.
 
 Nonzero LLRs
 ------------
@@ -310,16 +323,17 @@ Slots and handover
 The two slots are used in turn. Rate recovery takes a block start only when the next slot is
 free, and marks it busy at once. It then presets, merges, and raises ``region_valid`` with
 ``region_id`` (the slot), ``region_tag`` and ``region_enough_llrs`` until ``region_accept``.
-There is no ``region_size`` and no ``llr_size``. The slot stays busy until ``region_release``
-names it. A block that is cut (``llr_abort``) frees its slot, which the next block uses again.
+The slot stays busy until ``region_release`` names it. A block that is cut (``llr_abort``)
+frees its slot, which the next block uses again. ``block_open`` is high from the block start
+to the handover or the cut.
 
 Because the pass opens a block only after the header before it has started decoding, a slot
 is always free when a block starts. The slot check stays as a guard.
 
 ``llr_ready`` covers all three events from the intake: ``llr_start``, ``llr_valid`` and
 ``llr_abort``. A cut comes with the start of the block that cut it, in one cycle. While the
-region is busy, presetting or waiting for a merge, ``llr_ready`` is low, the event queue fills,
-the pass stops and ``subcarrier_ready`` falls once the backlog passes 4.
+slot is busy, presetting or waiting for a merge, ``llr_ready`` is low, the event queue fills,
+the pass stops and ``subcarrier_ready`` falls once the backlog reaches 4.
 
 Latency
 -------
@@ -328,7 +342,8 @@ We measure from the clock edge that accepts the last subcarrier of a block to th
 ``region_valid``, with the decoder leaving ``llr_ram0`` free. The figures below were measured on
 the RTL with one region a header, in which the last pair needed one merge. The second merge of
 the last pair adds 3 cycles, and they are counted in the bound. Back to back, the pass is now
-at most 4 words behind instead of 5, so the old figure is an upper bound.
+at most 4 words behind instead of 5, and a merge now writes in the cycle after its read
+instead of two cycles after it, so the figures are upper bounds.
 
 .. list-table::
    :header-rows: 1

@@ -292,11 +292,12 @@ A transfer happens at an edge at which ``subcarrier_valid`` and ``subcarrier_rea
 high. The demodulator may change ``subcarrier_valid`` and ``subcarrier_data`` in any cycle.
 ``subcarrier_ready`` is high exactly when, one cycle earlier, at most 3 accepted transfers were
 waiting for the read-back pass and the two intake stages were not both full. A cycle with
-``subcarrier_ready`` high counts as bringing a transfer. So at most 4 transfers ever wait, and
-a transfer that meets a read of the RAM waits in the second stage rather than being lost. The
-pass opens a header only after the header before it has started decoding, so
+``subcarrier_ready`` high counts as bringing a transfer, both to the waiting transfers and to
+the first stage, whether or not ``subcarrier_valid`` was high. So at most 4 transfers ever
+wait, and a transfer that meets a read of the RAM waits in the second stage rather than being
+lost. The pass opens a header only after the header before it has started decoding, so
 ``subcarrier_ready`` stays low once 4 transfers of a header wait behind a decode that has not
-started.
+started. A descriptor that cuts a block is taken at once and never waits for that decode.
 
 A header block is 113 transfers: a descriptor, 14 DMRS subcarriers and 98 data subcarriers.
 After a reset or a descriptor error the block waits for a descriptor with the marker, and a
@@ -365,19 +366,24 @@ and at least 98 of the header's 196 channel LLRs are not zero:
      - of the 80-bit decode
    * - pass
      - pass
-     - 0
+     - 0 or 1, by the comparison below
      - 1
-     - of the 40-bit decode
+     - of the reported size's decode
    * - fail
      - fail
      - 1
      - 0
      - of the 80-bit decode
 
-A word with CRC pass 0 counts once in ``CRC_FAIL_COUNT``. Both sizes pass for an all-zero
-header, because both map it to an all-zero codeword and the CRC has a zero initial value, so an
-all-zero header is always reported as 40 bits. Other headers pass at the wrong size only by
-chance.
+When both sizes pass, the size whose decode has fewer frozen-bit disagreements (bits 95:94) is
+reported, then the one with the larger minimum magnitude (bits 93:87), then 40 bits. A decode
+at the wrong size passes its CRC by chance about once in 2^16, and it then shows disagreements
+and a small minimum magnitude, so a clean header is reported at its sent size. A header that
+passes at the wrong size with no more disagreements and no smaller minimum magnitude than at
+its own size is reported at the wrong size with CRC pass 1. Both sizes pass for an all-zero
+header, because both map it to an all-zero codeword and the CRC has a zero initial value, and
+its reported size then follows the comparison, not the size sent. A word with CRC pass 0
+counts once in ``CRC_FAIL_COUNT``.
 
 The count of nonzero channel LLRs keeps a header with no signal from passing. With all LLRs
 at 0 every information bit is decided as 0, and the CRC of zeros is zero at both sizes, so the
@@ -834,7 +840,7 @@ Where requests meet
      - the block holds its results, drops further flags and counts them, and stops taking
        headers when the format queue and the channel regions are full
    * - a header that passes its CRC at both sizes
-     - one word, reported as 40 bits with CRC pass 1
+     - one word with CRC pass 1, at the size chosen by the comparison under Format fields
 
 Verification
 ------------

@@ -124,7 +124,7 @@ The second and third cases have the same bound because the descriptor rule holds
 header's pass to the decode start of the one before it. The pass really takes two cycles for
 each data subcarrier, so the gap is near twice 108 and measured figures in those cases should
 come out lower. With rate-zero skipping alone the decodes took
-210 and 289 cycles, and the third case would have been 894 cycles.
+210 and 289 cycles, and the third case would have been 2 x 499 - 103 = 895 cycles.
 
 The figures are printed by ``python3 -m tarland_model.polar`` in ``model/``, from the decoder's
 schedule and the front-end bound of the Header front end and rate recovery chapter. They are
@@ -148,7 +148,7 @@ Memories
      - capture slots 0-1 and 2-3, two samples a word
    * - ``subcarrier_ram``
      - fakeram7_128x64
-     - header transfers, up to two blocks
+     - header transfers, one block and the start of the next
    * - ``llr_ram0``, ``llr_ram1``
      - fakeram7_64x256
      - four channel regions (two headers, each in both layouts) and the decoder's internal
@@ -223,3 +223,35 @@ The second review of the design review chapter changed the RTL after the freeze,
 frozen outline. The stream counts, capture aborts, settings load and nonzero-LLR minimum took
 the synthesized design from 43,401 to 45,085 cells and the starting utilization from 52.01% to
 52.92%, as ``runs/count-area.rst`` records.
+
+Blind decoding at both header sizes changed the header path and the decoder after the freeze,
+within the frozen outline. ``make synth check-utilization`` gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - cell area, scan flops counted
+     - starting utilization
+   * - before the change (one size a header, regenerated schedule table)
+     - 45,010
+     - 9,117
+     - 7,072.0 um2
+     - 52.88%
+   * - blind decoding
+     - 45,821
+     - 9,178
+     - 7,166.0 um2
+     - 53.22%, outside the window
+   * - blind decoding, merges written from the memory output
+     - 44,279
+     - 8,921
+     - 6,975.5 um2
+     - 52.54%
+
+The decoder added the register steps, the ahead register, the decision register, the kept
+40-bit result and the CRC and header register of 1 to 16 bits a cycle. Rate recovery then gave
+back its 256-bit merge register, because a merge now writes in the cycle after its read
+straight from the memory output, so the change as a whole leaves the design smaller.

@@ -234,7 +234,8 @@ Header path
 
 ``header_intake`` owns the ``subcarrier_`` port and ``subcarrier_ram``. It frames blocks by the
 marker, estimates the channel, combines the antennas and forms the 6-bit LLRs. ``rate_recovery``
-places them into a channel region of ``llr_ram0`` through the decoder's memory arbiter.
+places them, in the layout of each header size, into a slot of two channel regions of ``llr_ram0``
+through the decoder's memory arbiter.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +243,9 @@ places them into a channel region of ``llr_ram0`` through the decoder's memory a
    * - signal
      - dir (from header intake)
      - meaning
-   * - ``llr_start``, ``llr_size``, ``llr_tag[4:0]``
+   * - ``llr_start``, ``llr_tag[4:0]``
      - out
-     - a new header block begins (``llr_size`` 0 for 40 bits, 1 for 80 bits)
+     - a new header block begins
    * - ``llr_valid``, ``llr_real[5:0]``, ``llr_imag[5:0]``, ``llr_last``
      - out
      - the LLRs of one data subcarrier in coded-bit order (real part first); ``llr_last`` on the
@@ -256,9 +257,17 @@ places them into a channel region of ``llr_ram0`` through the decoder's memory a
    * - ``llr_ready``
      - in
      - rate recovery takes the ``llr_start``, ``llr_valid`` or ``llr_abort`` shown in this cycle
+   * - ``block_open``
+     - in
+     - rate recovery holds a block that it has not handed over
+   * - ``header_waiting``
+     - in
+     - the decoder holds a header that has not started decoding. With ``block_open`` it keeps
+       the read-back pass from opening the next block.
 
-``polar_decoder`` owns ``llr_ram0`` and ``llr_ram1``. Channel region ``r`` (0 or 1) is words
-``8r`` to ``8r+7`` of ``llr_ram0``. Word ``w`` of a region holds 32 LLRs of 8 bits: mother-code
+``polar_decoder`` owns ``llr_ram0`` and ``llr_ram1``. The channel region of slot ``s`` (0 or 1) for
+size code ``z`` (0 for 40 bits, 1 for 80 bits) is words ``16s + 8z`` to ``16s + 8z + 7`` of
+``llr_ram0``. Word ``w`` of a region holds 32 LLRs of 8 bits: mother-code
 index ``16w + p`` in bits ``[8p+7:8p]`` and index ``128 + 16w + p`` in bits ``[128+8p+7:128+8p]``
 for ``p`` from 0 to 15, so one word feeds the 16 PEs at the root. Rate recovery reaches
 ``llr_ram0`` through this arbiter, in which the decoder always wins.
@@ -278,17 +287,16 @@ for ``p`` from 0 to 15, so one word feeds the 16 PEs at the root. Rate recovery 
    * - ``rr_read_data[255:0]``
      - in
      - the raw SRAM output, valid in the cycle after a granted read
-   * - ``region_valid``, ``region_id``, ``region_size``, ``region_tag[4:0]``,
-       ``region_enough_llrs``
+   * - ``region_valid``, ``region_id``, ``region_tag[4:0]``, ``region_enough_llrs``
      - out
-     - a channel region is complete and waits for decoding. ``region_enough_llrs`` is high when
+     - both regions of slot ``region_id`` are complete and wait for decoding. ``region_enough_llrs`` is high when
        at least ``NONZERO_LLR_MINIMUM`` of the block's 196 channel LLRs are not zero.
    * - ``region_accept``
      - in
      - the decoder takes the region into its queue in this cycle (high only with ``region_valid``)
    * - ``region_release``, ``release_region``
      - in
-     - the decoder has read the region for the last time; it may be preset again
+     - the decoder has read slot ``release_region`` for the last time, and it may be preset again
 
 ``polar_decoder`` also takes ``scan_enable`` for its clock gates.
 
