@@ -394,12 +394,43 @@ def other_word(transfers, shift):
     return word
 
 
+def deciding_rule(result):
+    """The row of the outcome table that reports a header, and for two passing sizes the field
+    that decides between them."""
+    passes = result["passes"]
+    if not (passes[40] and passes[80]):
+        return "one size" if passes[40] or passes[80] else "neither"
+    forty, eighty = result["both"][40], result["both"][80]
+    if forty["frozen_disagreements"] != eighty["frozen_disagreements"]:
+        return "disagreements"
+    if forty["min_magnitude"] != eighty["min_magnitude"]:
+        return "magnitude"
+    return "tie"
+
+
+def reported_size(result):
+    """The size that the interface specification reports: the one that passes, 80 bits when
+    neither does, and between two passing sizes the one with fewer frozen disagreements, then
+    the larger minimum magnitude, then 40 bits."""
+    passes = result["passes"]
+    if passes[40] != passes[80]:
+        return 40 if passes[40] else 80
+    if not passes[40]:
+        return 80
+    forty, eighty = result["both"][40], result["both"][80]
+    if forty["frozen_disagreements"] != eighty["frozen_disagreements"]:
+        return 40 if forty["frozen_disagreements"] < eighty["frozen_disagreements"] else 80
+    if forty["min_magnitude"] != eighty["min_magnitude"]:
+        return 40 if forty["min_magnitude"] > eighty["min_magnitude"] else 80
+    return 40
+
+
 def check_word(name, word, result):
     """Hold the model's format word to the outcome table and the field layout of the interface
-    specification: 40 bits when the 40-bit decode passes, else 80 bits, with CRC pass set when
-    the reported size passes, and every other field from that size's decode."""
+    specification, with CRC pass set when the reported size passes and every other field from
+    that size's decode."""
     passes = result["passes"]
-    reported = 40 if passes[40] else 80
+    reported = reported_size(result)
     decoded = result["both"][reported]
     expected = 0
     for bit in decoded["header"]:
@@ -2036,6 +2067,25 @@ def expect_passes(traffic, forty, eighty):
     return result
 
 
+def noisy_zero_headers(wanted, draws=4_000):
+    """All-zero headers through a noisy channel decode to zeros at both sizes, and the frozen
+    disagreements and minimum magnitudes of the two decodes then vary with the noise. Returns,
+    for each wanted (deciding field, reported size), the first draw that gives it."""
+    found = {}
+    for draw in range(draws):
+        rng = np.random.default_rng([BOTH_PASS_SEED, 0, draw])
+        size = draw % 2
+        snr = float(rng.uniform(-1.0, 6.0))
+        transfers, _ = header_transfers(rng, 27, size, snr, bits=[0] * top.header_bits(size))
+        result = decoded_block(transfers)
+        key = (deciding_rule(result), result["header_bits"])
+        if key in wanted and key not in found and all(result["passes"].values()):
+            found[key] = transfers
+        if len(found) == len(wanted):
+            return found
+    raise ValueError(f"header_size: only {sorted(found)} of {sorted(wanted)} in {draws} draws")
+
+
 @case
 def header_size():
     """Blind decoding: one descriptor for both sizes, the size that passes reported, and the
@@ -2054,23 +2104,31 @@ def header_size():
         if result["header"] != bits:
             raise ValueError("header_size: a header is not decoded at its own size")
 
-    # All-zero headers of each size give the all-zero codeword, pass at both sizes and are
-    # reported at 40 bits
+    # All-zero headers of each size on a clean channel give the all-zero codeword and tie on
+    # both fields, so both leave as 40 bits
     for size in (0, 1):
-        bits = [0] * top.header_bits(size)
-        traffic.header(size, start=traffic.estimate + 500, bits=bits)
-        expect_passes(traffic, True, True)
+        traffic.header(size, start=traffic.estimate + 500, bits=[0] * top.header_bits(size),
+                       clean=True)
+        result = expect_passes(traffic, True, True)
+        if deciding_rule(result) != "tie" or result["header_bits"] != 40:
+            raise ValueError("header_size: a clean all-zero header does not tie at 40 bits")
 
-    # Nonzero headers whose coded LLRs pass at both sizes. The 80-bit one is reported with
-    # the bits of its 40-bit decode.
+    # Nonzero headers whose coded LLRs pass at both sizes. The decode at the wrong size shows
+    # frozen disagreements, so each is reported at the size sent.
     for width in (80, 40):
         bits = both_pass_bits(width, BOTH_PASS_DRAWS[width])
         traffic.header(0 if width == 40 else 1, start=traffic.estimate + 500, bits=bits,
                        clean=True)
         result = expect_passes(traffic, True, True)
-        if (result["header"] == bits) != (width == 40):
-            raise ValueError(f"header_size: the {width}-bit header passing at both sizes has "
-                             f"the wrong bits")
+        if result["header"] != bits or deciding_rule(result) != "disagreements":
+            raise ValueError(f"header_size: the {width}-bit header passing at both sizes is "
+                             f"not told apart by its disagreements")
+
+    # All-zero headers through noise, in which each field decides once for each size
+    wanted = [(rule, width) for rule in ("disagreements", "magnitude") for width in (40, 80)]
+    for transfers in noisy_zero_headers(wanted).values():
+        traffic.send(transfers, traffic.estimate + 500)
+        expect_passes(traffic, True, True)
 
     # Neither passes: a header of each size with a CRC bit inverted, and full-scale random
     # subcarriers, each with every LLR nonzero. Both are reported at 80 bits with CRC pass 0.

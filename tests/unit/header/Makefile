@@ -11,7 +11,7 @@ RUNS := \
 	random1:--seed=1: \
 	random2:--seed=2: \
 	random3:--seed=3: \
-	stall:--seed=4,--back-to-back:+decode_max=3000,+watchdog=2000000 \
+	stall:--seed=4,--back-to-back:+decode_max=3000,+watchdog=2000000,+expect_waiting \
 	free:--seed=5,--back-to-back:+denial=0,+accept_max=0,+decode_max=0 \
 	corrupt:--seed=1,--corrupt:
 
@@ -23,6 +23,7 @@ model:
 	python3 test_model.py
 
 $(BENCH_BINARY): $(RTL) $(BENCH)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
 		--top-module header_tb --Mdir $(BUILD)/obj $(RTL) $(BENCH)
 

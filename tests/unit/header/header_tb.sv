@@ -12,6 +12,7 @@ module header_tb;
   int    decode_max;
   int    watchdog;
   bit    verbose;
+  bit    expect_waiting;           // the run must meet a header waiting to start decoding
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -33,7 +34,6 @@ module header_tb;
   logic [4:0]   llr_shift = '0;
   logic         settings_loaded = 1'b0;
   logic         llr_start;
-  logic         llr_size;
   logic [4:0]   llr_tag;
   logic         llr_valid;
   logic [5:0]   llr_real;
@@ -41,6 +41,8 @@ module header_tb;
   logic         llr_last;
   logic         llr_abort;
   logic         llr_ready;
+  logic         block_open;
+  logic         header_waiting = 1'b0;
   logic         event_descriptor_error;
   logic         event_header_cut;
   logic         rr_request;
@@ -51,7 +53,6 @@ module header_tb;
   logic [255:0] rr_read_data;
   logic         region_valid;
   logic         region_id;
-  logic         region_size;
   logic [4:0]   region_tag;
   logic         region_enough_llrs;
   logic         region_accept = 1'b0;
@@ -68,7 +69,6 @@ module header_tb;
     .llr_shift              (llr_shift),
     .settings_loaded        (settings_loaded),
     .llr_start              (llr_start),
-    .llr_size               (llr_size),
     .llr_tag                (llr_tag),
     .llr_valid              (llr_valid),
     .llr_real               (llr_real),
@@ -76,6 +76,8 @@ module header_tb;
     .llr_last               (llr_last),
     .llr_abort              (llr_abort),
     .llr_ready              (llr_ready),
+    .block_open             (block_open),
+    .header_waiting         (header_waiting),
     .event_descriptor_error (event_descriptor_error),
     .event_header_cut       (event_header_cut)
   );
@@ -84,7 +86,6 @@ module header_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .llr_start      (llr_start),
-    .llr_size       (llr_size),
     .llr_tag        (llr_tag),
     .llr_valid      (llr_valid),
     .llr_real       (llr_real),
@@ -92,6 +93,7 @@ module header_tb;
     .llr_last       (llr_last),
     .llr_abort      (llr_abort),
     .llr_ready      (llr_ready),
+    .block_open     (block_open),
     .rr_request     (rr_request),
     .rr_write       (rr_write),
     .rr_address     (rr_address),
@@ -100,7 +102,6 @@ module header_tb;
     .rr_read_data   (rr_read_data),
     .region_valid   (region_valid),
     .region_id      (region_id),
-    .region_size    (region_size),
     .region_tag         (region_tag),
     .region_enough_llrs (region_enough_llrs),
     .region_accept      (region_accept),
@@ -140,7 +141,7 @@ module header_tb;
 
   // VECTORS
   logic [63:0]  transfers [MAX_TRANSFERS];
-  logic [255:0] expected [MAX_BLOCKS * 9];
+  logic [255:0] expected [MAX_BLOCKS * 17];
   logic [31:0]  counts [4];
   int           failures = 0;
 
@@ -169,7 +170,7 @@ module header_tb;
       if ($urandom % 2 == 0) begin
         rr_read_data <= llr_memory[$urandom % 64];
       end else begin
-        llr_memory[16 + $urandom % 48] <= {8{$urandom}};
+        llr_memory[32 + $urandom % 32] <= {8{$urandom}};
       end
     end
   end
@@ -220,11 +221,13 @@ module header_tb;
   int   decode_wait = 0;
   logic region_seen = 1'b0;
   logic handed [2] = '{1'b0, 1'b0};
-  logic [255:0] snapshot [2][8];
+  logic [255:0] snapshot [2][16];
   int   latency_min = 1 << 30;
   int   latency_max = 0;
   int   descriptor_errors = 0;
   int   cuts = 0;
+  int   blocks_started = 0;
+  int   waiting_cycles = 0;
 
   always_ff @(posedge clk) begin
     if (rst_n && event_descriptor_error) begin
@@ -238,32 +241,43 @@ module header_tb;
                               event_header_cut})) begin
       fail("unknown control output");
     end
-    if (rr_grant && rr_write && rr_address < 16 && handed[rr_address[3]]) begin
-      fail($sformatf("write to region %0d while the decoder holds it", rr_address[3]));
+    // The pass opens a block only once the one before has been handed over and the decoder
+    // holds no header that has not started, except for a block that cuts an open one.
+    if (rst_n && llr_start && !llr_abort && (header_waiting || region_valid)) begin
+      fail("a block starts while the header before it has not started decoding");
+    end
+    if (rst_n && llr_start && llr_ready && !llr_abort) begin
+      blocks_started <= blocks_started + 1;
+    end
+    if (rst_n && header_waiting) begin
+      waiting_cycles <= waiting_cycles + 1;
+    end
+    if (rr_grant && rr_write && rr_address < 32 && handed[rr_address[4]]) begin
+      fail($sformatf("write to slot %0d while the decoder holds it", rr_address[4]));
     end
   end
 
   task automatic check_region();
     int base;
     int latency;
-    base = 9 * blocks_checked;
+    base = 17 * blocks_checked;
     if (blocks_checked >= int'(counts[1])) begin
       fail("region handed over beyond the expected blocks");
       return;
     end
-    if (region_tag != expected[base][4:0] || region_size != expected[base][5]) begin
-      fail($sformatf("block %0d: tag %0d size %0d, expected tag %0d size %0d",
-                     blocks_checked, region_tag, region_size,
-                     expected[base][4:0], expected[base][5]));
+    if (region_tag != expected[base][4:0]) begin
+      fail($sformatf("block %0d: tag %0d, expected tag %0d", blocks_checked, region_tag,
+                     expected[base][4:0]));
     end
     if (region_enough_llrs !== (expected[base][15:8] >= 8'(NONZERO_LLR_MINIMUM))) begin
       fail($sformatf("block %0d: %0d nonzero LLRs, region_enough_llrs %b", blocks_checked,
                      expected[base][15:8], region_enough_llrs));
     end
-    for (int w = 0; w < 8; w++) begin
-      if (llr_memory[8 * region_id + w] !== expected[base + 1 + w]) begin
-        fail($sformatf("block %0d word %0d:\n  got      %064x\n  expected %064x",
-                       blocks_checked, w, llr_memory[8 * region_id + w],
+    // Both layouts of the slot: the 40-bit region first, then the 80-bit one
+    for (int w = 0; w < 16; w++) begin
+      if (llr_memory[16 * region_id + w] !== expected[base + 1 + w]) begin
+        fail($sformatf("block %0d slot word %0d:\n  got      %064x\n  expected %064x",
+                       blocks_checked, w, llr_memory[16 * region_id + w],
                        expected[base + 1 + w]));
       end
     end
@@ -272,8 +286,7 @@ module header_tb;
     end else begin
       latency = cycle - last_cycles.pop_front();
       if (verbose) begin
-        $display("block %0d tag %0d size %0d latency %0d", blocks_checked, region_tag,
-                 region_size, latency);
+        $display("block %0d tag %0d latency %0d", blocks_checked, region_tag, latency);
       end
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
@@ -299,8 +312,8 @@ module header_tb;
         region_accept <= 1'b1;
         queue_ids.push_back(region_id);
         handed[region_id] = 1'b1;
-        for (int w = 0; w < 8; w++) begin
-          snapshot[region_id][w] = llr_memory[8 * region_id + w];
+        for (int w = 0; w < 16; w++) begin
+          snapshot[region_id][w] = llr_memory[16 * region_id + w];
         end
         if (queue_ids.size() == 1) begin
           decode_wait = decode_max == 0 ? 0 : $urandom % (decode_max + 1);
@@ -314,9 +327,9 @@ module header_tb;
         if (decode_wait == 0) begin
           int id;
           id = queue_ids.pop_front();
-          for (int w = 0; w < 8; w++) begin
-            if (llr_memory[8 * id + w] !== snapshot[id][w]) begin
-              fail($sformatf("region %0d word %0d changed while held", id, w));
+          for (int w = 0; w < 16; w++) begin
+            if (llr_memory[16 * id + w] !== snapshot[id][w]) begin
+              fail($sformatf("slot %0d word %0d changed while held", id, w));
             end
           end
           handed[id] = 1'b0;
@@ -330,6 +343,7 @@ module header_tb;
         end
       end
     end
+    header_waiting <= rst_n && queue_ids.size() > 1;
   end
 
   // SEQUENCE
@@ -340,6 +354,7 @@ module header_tb;
     if (!$value$plusargs("decode_max=%d", decode_max)) decode_max = 500;
     if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 400000;
     verbose = $test$plusargs("verbose");
+    expect_waiting = $test$plusargs("expect_waiting");
     $readmemh({vectors, "/transfers.hex"}, transfers);
     $readmemh({vectors, "/expected.hex"}, expected);
     $readmemh({vectors, "/counts.hex"}, counts);
@@ -408,12 +423,16 @@ module header_tb;
     if (ready_blocked_cycles == 0) begin
       fail("no transfer was offered before a settings load");
     end
-    $display("transfers %0d, blocks %0d, descriptor errors %0d, cuts %0d, cycles %0d",
-             transfers_accepted, blocks_checked, descriptor_errors, cuts, cycle);
+    if (expect_waiting && waiting_cycles == 0) begin
+      fail("no header waited to start decoding, so the descriptor gate was not exercised");
+    end
+    $display("transfers %0d, blocks %0d of %0d started, descriptor errors %0d, cuts %0d, cycles %0d",
+             transfers_accepted, blocks_checked, blocks_started, descriptor_errors, cuts, cycle);
     $display("latency from last subcarrier to region_valid: min %0d max %0d cycles",
              latency_min, latency_max);
     $display("cycles with a transfer offered before the settings load: %0d",
              ready_blocked_cycles);
+    $display("cycles with a header waiting to start decoding: %0d", waiting_cycles);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

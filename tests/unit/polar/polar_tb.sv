@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module polar_tb;
 
-  localparam int RECORD = 10;
+  localparam int RECORD = 18;
   localparam int MAX_CASES = 64;
   localparam int WATCHDOG = 200000;
 
@@ -27,12 +27,12 @@ module polar_tb;
   logic [255:0] rr_read_data;
   logic         region_valid = 1'b0;
   logic         region_id = 1'b0;
-  logic         region_size = 1'b0;
   logic [4:0]   region_tag = '0;
   logic         region_enough_llrs = 1'b0;
   logic         region_accept;
   logic         region_release;
   logic         release_region;
+  logic         header_waiting;
   logic         event_header;
   logic         event_crc_fail;
   logic         result_valid;
@@ -54,12 +54,12 @@ module polar_tb;
     .rr_read_data   (rr_read_data),
     .region_valid   (region_valid),
     .region_id      (region_id),
-    .region_size    (region_size),
     .region_tag         (region_tag),
     .region_enough_llrs (region_enough_llrs),
     .region_accept      (region_accept),
     .region_release     (region_release),
     .release_region     (release_region),
+    .header_waiting     (header_waiting),
     .event_header       (event_header),
     .event_crc_fail     (event_crc_fail),
     .result_valid       (result_valid),
@@ -89,7 +89,7 @@ module polar_tb;
   endfunction
 
   function automatic logic [95:0] expected_word(int number);
-    return vectors[1 + RECORD * number + 9][95:0];
+    return vectors[1 + RECORD * number + 17][95:0];
   endfunction
 
   function automatic int expected_latency(int number);
@@ -108,6 +108,9 @@ module polar_tb;
   int denied_cycles = 0;
   int queued_accepts = 0;
   int sparse_offered = 0;              // CRC matches, but too few nonzero channel LLRs
+  int waiting_cycles = 0;
+  int waiting_run = 0;
+  int waiting_run_longest = 0;
 
   always @(posedge clk) begin
     if (!port_rst_n) begin
@@ -141,6 +144,15 @@ module polar_tb;
     if (rst_n && event_crc_fail) begin
       crc_failures_counted++;
     end
+    if (rst_n && header_waiting) begin
+      waiting_cycles++;
+      waiting_run++;
+      if (waiting_run > waiting_run_longest) begin
+        waiting_run_longest = waiting_run;
+      end
+    end else begin
+      waiting_run = 0;
+    end
     if (rst_n && region_release) begin
       region_busy[release_region] <= 1'b0;
     end
@@ -163,16 +175,19 @@ module polar_tb;
     read_data = rr_read_data;
   endtask
 
+  // A slot holds the 40-bit region in words 16s to 16s + 7 and the 80-bit one above it.
   task automatic write_region(input int number, input logic region);
     logic [255:0] unused;
     logic [255:0] readback;
-    for (int word = 0; word < 8; word++) begin
-      rr_access(1'b1, {2'b00, region, 3'(word)}, region_word(number, word), unused);
+    int           check;
+    for (int word = 0; word < 16; word++) begin
+      rr_access(1'b1, {1'b0, region, 4'(word)}, region_word(number, word), unused);
     end
-    rr_access(1'b0, {2'b00, region, 3'(number % 8)}, '0, unused);
+    check = number % 16;
+    rr_access(1'b0, {1'b0, region, 4'(check)}, '0, unused);
     readback = rr_read_data;
-    if (readback !== region_word(number, number % 8)) begin
-      $display("ERROR: case %0d read back of region word %0d through the arbiter", number, number % 8);
+    if (readback !== region_word(number, check)) begin
+      $display("ERROR: case %0d read back of slot word %0d through the arbiter", number, check);
       errors++;
     end
   endtask
@@ -181,7 +196,6 @@ module polar_tb;
     logic accepted;
     region_valid = 1'b1;
     region_id = region;
-    region_size = vectors[1 + RECORD * number][16];
     region_tag = vectors[1 + RECORD * number][21:17];
     region_enough_llrs = vectors[1 + RECORD * number][22];
     do begin
@@ -264,8 +278,14 @@ module polar_tb;
         @(negedge clk);
       end
     end
-    $display("idle pass: %0d headers, latencies %0d (A=40) and %0d (A=80)", cases,
-             expected_latency(0), expected_latency(1));
+    $display("idle pass: %0d headers, latency %0d cycles", cases, expected_latency(0));
+
+    // On an idle decoder a header waits only for the start, so header_waiting stays short
+    if (waiting_run_longest > 2) begin
+      $display("ERROR: header_waiting high for %0d cycles on an idle decoder", waiting_run_longest);
+      errors++;
+    end
+    waiting_run_longest = 0;
 
     // back to back, regions written during decodes, format_ready random and then held low
     fork
@@ -275,9 +295,9 @@ module polar_tb;
         end
       end
       begin
-        for (int count = 0; count < 6000; count++) begin
+        for (int count = 0; count < 8000; count++) begin
           @(negedge clk);
-          format_ready = (count > 1500 && count < 2500) ? 1'b0 : 1'($urandom_range(0, 1));
+          format_ready = (count > 1500 && count < 3500) ? 1'b0 : 1'($urandom_range(0, 1));
         end
         format_ready = 1'b1;
       end
@@ -297,9 +317,9 @@ module polar_tb;
     end
     // the stream must have met every corner it is there for
     if (stall_cycles == 0 || denied_cycles == 0 || queued_accepts < cases / 2
-        || sparse_offered == 0) begin
-      $display("ERROR: stream left a case untested: %0d stall cycles, %0d denied accesses, %0d queued regions, %0d sparse headers",
-               stall_cycles, denied_cycles, queued_accepts, sparse_offered);
+        || sparse_offered == 0 || waiting_run_longest < 100) begin
+      $display("ERROR: stream left a case untested: %0d stall cycles, %0d denied accesses, %0d queued regions, %0d sparse headers, longest wait %0d cycles",
+               stall_cycles, denied_cycles, queued_accepts, sparse_offered, waiting_run_longest);
       errors++;
     end
     $display("stream pass: %0d headers, %0d CRC failures, %0d stall cycles, %0d denied accesses, %0d queued regions",
