@@ -1018,6 +1018,21 @@ def header_framing():
     traffic.send(transfers, start=traffic.estimate + 300)
     traffic.header(0)
 
+    # A block cut after 50 transfers while the header before it decodes, since its pass opens
+    # once that decode has started, and a block cut after 3 transfers while the header before
+    # it waits for the decoder, since its descriptor and the cut wait behind that header
+    start = traffic.estimate + 300
+    traffic.header(0, start=start)
+    transfers, _ = header_transfers(rng, 21, 1)
+    traffic.send(transfers[:51], start=start)
+    traffic.header(1, start=start)
+    start = traffic.estimate + 1_000
+    traffic.header(1, start=start)
+    traffic.header(0, start=start)
+    transfers, _ = header_transfers(rng, 22, 0)
+    traffic.send(transfers[:3], start=start)
+    traffic.header(1, start=start)
+
     # Back to back with a low-SNR header whose CRC may fail, then two clean ones
     traffic.header(1, snr_db=2.0, start=traffic.estimate + 300)
     traffic.header(0, snr_db=1.0)
