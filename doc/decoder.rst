@@ -141,8 +141,9 @@ right child.
 - Stages 4, 3 and 2 run from the node registers, one step a cycle, on 8, 4 and 2 PEs.
 - The leaf pair takes the two stage-1 LLRs (a, b) and decides u0 from the sign of f, which needs
   only the sign bits and two zero tests, and u1 from the sign of b + a or b - a, chosen by u0.
-  Frozen bits are forced to 0. The partial sums are updated in the same cycle, so the leaf loop
-  closes in one cycle with no multicycle path.
+  Frozen bits are forced to 0, by two flags that are looked up in the pair's PE cycle and
+  registered, so the frozen table stays out of the leaf loop. The partial sums are updated in
+  the same cycle, so the leaf loop closes in one cycle with no multicycle path.
 - A rate-one node at stage t is decided in the cycle after the step that loaded its node
   register (stage-4, stage-3 or stage-2 register, 16, 8 or 4 LLRs). The decisions are the sign
   bits of that register, so the decision cycle holds no adder. They update the partial sums
@@ -305,14 +306,15 @@ stage 4. Both decodes of a header take D2 = 364 cycles, the 80-bit decode starti
 CRC and header bits
 -------------------
 
-Every decision is registered with what the commit needs: the two bits and frozen flags of a
-leaf pair, or the 2^t sign bits and the stage of a rate-one node. In the next cycle, the
+Every decision is registered with what the commit needs: the f and g values and frozen flags
+of a leaf pair, from which its two bits follow, or the stage of a rate-one node and its bits
+u = beta G_t. The decision cycle forms u from the sign bits with an XOR network of four levels,
+off the leaf loop, because the 16-bit CRC step fills the commit cycle. In the next cycle, the
 commit, the information bits enter the CRC and a 96-bit shift register together, in decoding
 order, w bits at once:
 
 - a leaf pair gives w = 0, 1 or 2, its information bits;
-- a rate-one node of stage t gives w = 2^t (4, 8 or 16), its bits u = beta G_t, which the
-  commit forms with the node's XOR network of at most four levels.
+- a rate-one node of stage t gives w = 2^t (4, 8 or 16), its bits u.
 
 The CRC is g(D) = D^16 + D^12 + D^5 + 1 with a zero initial value over all K bits, so a correct
 block leaves a zero remainder. Taking w bits d at once, with R the register and v the top w bits
@@ -483,7 +485,7 @@ register, with no second decoder. Compared with a decoder of one size per header
      - begin a two-cycle decision and the memory step behind it in the same cycle
    * - transform
      - XOR network of 32 gates (16 bits)
-     - u = beta G_t in the commit cycle
+     - u = beta G_t in the decision cycle
    * - CRC and shift register
      - width select of 1, 2, 4, 8 or 16 bits
      - the w-bit update above, in place of two bit steps

@@ -313,7 +313,8 @@ module polar_decoder
 
   // DECISIONS
   // A leaf pair decides from the stage-1 register. A rate-one node takes the sign bits of the node
-  // register that its step loaded, so an LLR of 0 decides 0.
+  // register that its step loaded, so an LLR of 0 decides 0. The pair's frozen flags are looked up
+  // in its PE cycle and registered, which keeps the table out of the leaf loop.
   logic [255:0] frozen_mask;
   logic         frozen_first;
   logic         frozen_second;
@@ -322,8 +323,13 @@ module polar_decoder
   logic [15:0]  signs;
 
   assign frozen_mask = decide_size ? FROZEN_80 : FROZEN_40;
-  assign frozen_first = frozen_mask[{decide_pair, 1'b0}];
-  assign frozen_second = frozen_mask[{decide_pair, 1'b1}];
+
+  always_ff @(posedge clk) begin
+    if (load_one) begin
+      frozen_first <= frozen_mask[{decide_pair, 1'b0}];
+      frozen_second <= frozen_mask[{decide_pair, 1'b1}];
+    end
+  end
 
   polar_leaf u_leaf (
     .a             (stage_one_llrs[7:0]),
@@ -366,13 +372,16 @@ module polar_decoder
 
   // DECISION REGISTER
   // A leaf pair keeps its f and g values, from which its bits follow, and a rate-one node its
-  // sign bits. The commit in the next cycle feeds the CRC and header register, so none of that
-  // logic loads the leaf loop.
+  // bits u = beta G. The butterflies serve every stage because the unused sign bits are 0. They
+  // sit in the decision cycle, off the leaf loop, because the 16-bit CRC step behind them
+  // fills the commit cycle. The commit feeds the CRC and header register, so none of that logic
+  // loads the leaf loop either.
   logic [7:0]  pair_f;
   logic [7:0]  pair_g;
+  logic [15:0] transform;
   logic        commit;
   logic [4:1]  commit_stage;
-  logic [15:0] commit_llrs;          // leaf: {g, f}; rate-one node: sign bits
+  logic [15:0] commit_llrs;          // leaf: {g, f}; rate-one node: its bits, first in bit 0
   logic        commit_frozen_first;
   logic        commit_frozen_second;
   logic        commit_boundary;      // the 40-bit decode's last decision
@@ -401,32 +410,8 @@ module polar_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      commit_stage <= decide_stage;
-      commit_llrs <= decide_stage[1] ? {pair_g, pair_f} : signs;
-      commit_frozen_first <= frozen_first;
-      commit_frozen_second <= frozen_second;
-      commit_boundary <= decide_last && !decide_size;
-    end
-  end
-
-  // COMMIT
-  // A rate-one node's bits are u = beta G, which the butterflies below form for every stage
-  // because the unused sign bits are 0. The bits leave in decoding order, first bit leftmost.
-  logic        leaf_commit;
-  logic        info_first;
-  logic        info_second;
-  logic [15:0] transform;
-  logic [15:0] info_bits;
-  logic [4:0]  info_width;           // one-hot: 1, 2, 4, 8 or 16 bits
-
-  assign leaf_commit = commit && commit_stage[1];
-  assign info_first = leaf_commit && !commit_frozen_first;
-  assign info_second = leaf_commit && !commit_frozen_second;
-
   always_comb begin
-    transform = commit_llrs;
+    transform = signs;
     for (int half = 1; half < 16; half *= 2) begin
       for (int i = 0; i < 16; i++) begin
         if ((i & half) == 0) begin
@@ -436,6 +421,28 @@ module polar_decoder
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      commit_stage <= decide_stage;
+      commit_llrs <= decide_stage[1] ? {pair_g, pair_f} : transform;
+      commit_frozen_first <= frozen_first;
+      commit_frozen_second <= frozen_second;
+      commit_boundary <= decide_last && !decide_size;
+    end
+  end
+
+  // COMMIT
+  // The bits leave in decoding order, first bit leftmost.
+  logic        leaf_commit;
+  logic        info_first;
+  logic        info_second;
+  logic [15:0] info_bits;
+  logic [4:0]  info_width;           // one-hot: 1, 2, 4, 8 or 16 bits
+
+  assign leaf_commit = commit && commit_stage[1];
+  assign info_first = leaf_commit && !commit_frozen_first;
+  assign info_second = leaf_commit && !commit_frozen_second;
+
   always_comb begin
     info_bits = '0;
     if (commit_stage[1]) begin
@@ -443,7 +450,7 @@ module polar_decoder
       info_bits[14] = commit_llrs[15];
     end else begin
       for (int i = 0; i < 16; i++) begin
-        info_bits[15 - i] = transform[i];
+        info_bits[15 - i] = commit_llrs[i];
       end
     end
   end
