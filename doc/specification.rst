@@ -250,8 +250,15 @@ within the frozen outline. ``make synth check-utilization`` gave these figures:
      - 8,921
      - 6,975.5 um2
      - 52.54%
+   * - the same, with rate-one bits formed and frozen flags registered a cycle earlier
+     - 44,525
+     - 8,923
+     - 6,982.3 um2
+     - 52.56%
 
 The decoder added the register steps, the ahead register, the decision register, the kept
 40-bit result and the CRC and header register of 1 to 16 bits a cycle. Rate recovery then gave
 back its 256-bit merge register, because a merge now writes in the cycle after its read
-straight from the memory output, so the change as a whole leaves the design smaller.
+straight from the memory output, so the change as a whole leaves the design smaller. Each row
+is one synthesis run, and a change of the text redraws the cells, so counts move by a few
+hundred cells between runs of nearly the same RTL.
