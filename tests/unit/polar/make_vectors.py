@@ -75,7 +75,10 @@ def main():
 
     kinds = ['clean', 'clean', 'bad_crc', 'noisy', 'saturated', 'full_range', 'empty',
              'sparse_short', 'sparse_enough', 'all_zero']
-    lines = [f"{args.count:064x}"]
+    # The first line also gives the decoder's llr_ram0 cycles in both schedules and their
+    # longest run, in which rr_grant must be low.
+    ram0_cycles, ram0_run = polar.memory_use(polar.blind_schedule())
+    lines = [f"{args.count | ram0_cycles << 32 | ram0_run << 48:064x}"]
     summary = {'40 bits': 0, '80 bits': 0, 'both': 0, 'neither': 0, 'too few LLRs': 0}
     for number in range(args.count):
         header_bits = polar.HEADER_SIZES[number % 2]

@@ -234,6 +234,29 @@ module polar_tb;
     offer_region(number, region, accept_cycle);
   endtask
 
+  // LLR_RAM0 PROBE
+  // While one header decodes on an idle decoder the bench keeps a read of an unused word
+  // requested, so every cycle the decoder takes llr_ram0 shows as a denied grant.
+  localparam logic [5:0] UNUSED_WORD = 6'd63;
+  logic probe_on = 1'b0;
+  int   probe_denied = 0;
+  int   probe_run = 0;
+  int   probe_longest = 0;
+
+  always @(posedge clk) begin
+    if (probe_on) begin
+      if (!rr_grant) begin
+        probe_denied++;
+        probe_run++;
+        if (probe_run > probe_longest) begin
+          probe_longest = probe_run;
+        end
+      end else begin
+        probe_run = 0;
+      end
+    end
+  end
+
   // SEQUENCE
   int  start_cycle;
   int  accept_cycle;
@@ -245,7 +268,7 @@ module polar_tb;
       path = "build/decoder/polar_vectors.hex";
     end
     $readmemh(path, vectors);
-    cases = int'(vectors[0]);
+    cases = int'(vectors[0][31:0]);
     if (cases < 2 || cases > MAX_CASES) begin
       $display("ERROR: %0d cases in %s", cases, path);
       $finish;
@@ -266,8 +289,22 @@ module polar_tb;
       write_region(number, region);
       first_seen_cycle = -1;
       offer_region(number, region, accept_cycle);
+      probe_denied = 0;
+      probe_run = 0;
+      probe_longest = 0;
+      rr_request = 1'b1;
+      rr_write = 1'b0;
+      rr_address = UNUSED_WORD;
+      probe_on = 1'b1;
       while (first_seen_cycle < 0) begin
         @(negedge clk);
+      end
+      probe_on = 1'b0;
+      rr_request = 1'b0;
+      if (probe_denied != int'(vectors[0][47:32]) || probe_longest != int'(vectors[0][55:48])) begin
+        $display("ERROR: case %0d took llr_ram0 in %0d cycles, longest run %0d, model %0d and %0d",
+                 number, probe_denied, probe_longest, vectors[0][47:32], vectors[0][55:48]);
+        errors++;
       end
       latency = first_seen_cycle - accept_cycle;
       if (latency != expected_latency(number)) begin
@@ -278,7 +315,8 @@ module polar_tb;
         @(negedge clk);
       end
     end
-    $display("idle pass: %0d headers, latency %0d cycles", cases, expected_latency(0));
+    $display("idle pass: %0d headers, latency %0d cycles, llr_ram0 taken in %0d cycles, longest %0d",
+             cases, expected_latency(0), vectors[0][47:32], vectors[0][55:48]);
 
     // On an idle decoder a header waits only for the start, so header_waiting stays short
     if (waiting_run_longest > 2) begin
