@@ -663,3 +663,27 @@ They are estimates only, from RVT cells and the memory's abstract model.
 The PE path is the decoder's worst. Its select flop drives 128 multiplexer inputs, and the
 9-bit adders map to ripple chains in this run. It will need LVT cells or duplicated select
 flops in the real synthesis.
+
+With blind decoding, the placed design (``make place`` on the RTL of this chapter, slow
+corner, ideal clocks and wires estimated from placement) gives these worst setup slacks in the
+decoder. The whole design's worst slack in that run was +8.4 ps, in the CORDIC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+   * - read register through a PE to the result and stage-4 registers
+     - +43.5 ps
+   * - CRC remainder, quality fields and header register, from the decision register
+     - +68 ps or more
+   * - leaf loop (stage-1 register, leaf pair, toggles, partial sums)
+     - +97.2 ps
+   * - rate recovery's merge word, ``llr_ram0`` output to its input
+     - +306.6 ps
+
+Two changes came from the placed paths. The XOR network of a rate-one node first sat in the
+commit cycle ahead of the 16-bit CRC step, which left the CRC endpoints at +12.6 ps, so it moved
+to the decision cycle. The frozen flags of a pair were read from the table by the pair's first
+leaf in the decision cycle and led the leaf loop at +70.4 ps, so they are registered in the
+pair's PE cycle.
