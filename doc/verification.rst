@@ -35,7 +35,10 @@ start state behave the same.
 - The sample driver takes each sample's core cycle from the vectors, so bunching, bursts and
   same-stream pairs are all in the data.
 - The subcarrier driver offers each transfer from its earliest cycle on and holds it until it is
-  accepted. It records the cycle that accepts the last subcarrier of each header.
+  accepted. A transfer marked for a reset is offered instead from the first ``core_clk`` edge
+  after a reset pin rises, and the run fails if the transfers before it were still waiting
+  then. The driver records the cycle that accepts each transfer and the last subcarrier of
+  each header.
 - The register driver runs the four-phase handshake on ``cfg_clk``, with ``reg_req`` low for one
   edge between requests. It checks the read data and the number of edges to ``reg_ack``.
 - ``sync_ready`` and ``format_ready`` are held low, held high or random with a given
@@ -63,12 +66,47 @@ The port rules are checked in every cycle:
   reset 14 edges after the pin is first sampled high. The driver drives and samples the port
   on the falling edge of ``cfg_clk``, away from the edges at which the design acts.
 - No word may arrive that the model does not expect, and none may be missing at the end.
+- Every transfer of a header marked as held must be offered with ``subcarrier_valid`` high in
+  every cycle until it is accepted, and a run with held headers fails unless
+  ``subcarrier_ready`` was low in some cycle of them. This is how the bench knows that a header
+  went in while the pass of the one before it took read-back slots and the backlog reached 4.
 - After a core reset the first rise of ``subcarrier_ready`` marks the settings load. It may
   not come while the cfg logic is in reset, nor within one ``cfg_clk`` period of the core
   leaving reset, because no commit can have loaded by then. A sample that the model processes
   may not be driven before it, and one that the model takes before the load may not be driven
   after it or within 8 cycles before it. So the model's load cycle (150 cycles after the
   reset) need not match the real one.
+
+Header timing
+~~~~~~~~~~~~~
+
+Every header is decoded at both sizes, so a header that arrives behind another waits for a
+whole decode of two schedules. The bench sorts the headers by what they found pending when
+their last subcarrier was accepted, where a header is pending from that edge until its format
+word is taken:
+
+- *alone*: no earlier header pending;
+- *behind a decode*: one earlier header pending;
+- *third in a row*: one earlier header pending, which had itself found one pending.
+
+A header that found two or more pending, or whose word ``format_ready`` held back, is left out
+of the latency. Every other header must be within 700 cycles and within the specification's
+bound for its case (395 cycles alone, 625 in the other two). The script gives these bounds, and
+the generator takes them from ``polar.latency_cases()``. The last subcarrier of the third of
+three headers sent back to back is marked in the vectors, and the run fails if that header is
+not measured as third in a row.
+
+The specification places a decode start D2 + 3 = 367 cycles before its format word, so the
+bench can see where each decode started whenever ``format_ready`` was high for the 800 cycles
+before it. For each header after such a start it checks two consequences of the descriptor
+gate and the backlog of 4:
+
+- its last subcarrier is accepted at least 108 cycles after the previous header's decode
+  start;
+- when it follows the previous header with no other transfer between, at most 4 of its
+  transfers are accepted before that start.
+
+A run with headers fails when its script does not give these figures.
 
 .. list-table:: Vector files (hex, one entry a line, ending on an all-zero entry)
    :header-rows: 1
@@ -84,7 +122,9 @@ The port rules are checked in every cycle:
        takes it before the first load after a core reset, [28:24] tag, [23:0] sample
    * - ``NAME.subcarriers.hex``
      - [95:64] earliest cycle, [63] last subcarrier of a header that gives a format word,
-       [47:0] transfer
+       [62] offered in the first cycle after the next reset pin rise at or after the earliest
+       cycle, [61] transfer of a held header, [60] last subcarrier of the third header in a
+       row, [47:0] transfer
    * - ``NAME.sync.hex``
      - [127] valid, [126] in order, [125] timed, [119:96] index of the sample that fills the
        slot, [95:64] cycles that do not depend on ``LANES``, [63:0] sync word
@@ -96,10 +136,17 @@ Expected results
 
 The generator builds every packet and header from the models. A packet is noise, then the STF
 of ``stf.py`` at a chosen sample, then QPSK data, with a fractional and integer carrier offset
-and a random phase, quantized to 12 bits. A header is random bits, encoded by the polar model's
-encoder with its CRC, rate-matched, mapped to QPSK on the 98 data subcarriers with the 14 DMRS,
-and sent through a random two-antenna channel that changes from one DMRS group to the next, with
-noise, quantized to 12 bits.
+and a random phase, quantized to 12 bits. A header is random bits of either size, encoded by the polar
+model's encoder with its CRC, rate-matched, mapped to QPSK on the 98 data subcarriers with the
+14 DMRS, and sent through a random two-antenna channel that changes from one DMRS group to the
+next, with noise, quantized to 12 bits. The descriptor carries no size. Its ignored bit 5
+copies the first header bit, so it takes both values and says nothing about the size.
+
+The block model decodes every header at both sizes. Before a format word is written, the
+generator holds it to the outcome table and the field layout of the interface specification:
+the 40-bit result when the 40-bit decode passes, else the 80-bit result, CRC pass set when
+the reported size passes, and a size passing only when its CRC matches and the header has at
+least 98 nonzero channel LLRs.
 
 The sync path model is cycle-exact, so the samples are placed in design cycles. Design cycle 0
 (the first with the logic out of reset) is core cycle 25 after the first reset. A core reset
@@ -142,10 +189,12 @@ its bench check runs only the first. Every run is built and started the same way
    * - ``workload``
      - All 32 streams at one sample per 9.95 cycles, in bunches of 3 to 8 back-to-back
        samples, for 133,700 cycles. Packets on carriers 3 (antenna 0), 6 (antenna 1), 9 (both)
-       and 14. 28 headers of both sizes, alone, in back-to-back pairs and triples, arriving
-       during a decode, with gaps, and one at 4 dB. Counters, the sticky bits and the
-       dropped-sample count at the end. Prints both figures and gives the activity for power.
-     - header during a decode
+       and 14. 31 headers of random sizes, alone, in back-to-back pairs and three triples,
+       arriving during a decode, with gaps, and one at 4 dB. The second and third of a pair or
+       triple are held, and the third of each triple is marked. Counters, the sticky bits and
+       the dropped-sample count at the end. Prints both figures and gives the activity for
+       power.
+     - header during a decode, third header behind two decodes
    * - ``core_reset``
      - Core reset alone for 400 cycles in mid-traffic, after two commits. Status reads during
        the reset answer at once with 0, a commit does nothing, a written LLR shift stays in
@@ -161,7 +210,9 @@ its bench check runs only the first. Every run is built and started the same way
        over the first is answered on the reset values, a write held over the second is done
        after it, and an access starts in the first cycle after the third. The core runs on
        through each reset, a header spans the first, the counters survive, and the core takes
-       the cfg reset values by the commit that follows.
+       the cfg reset values by the commit that follows. A descriptor is offered in the first
+       core cycle after the second reset and takes the shift the core holds (14), not the one
+       written during the reset.
      - reset of one domain alone, reset assertion
    * - ``header_framing``
      - Garbage before the first descriptor, a block cut after 50 transfers, a chain of six
@@ -193,9 +244,11 @@ its bench check runs only the first. Every run is built and started the same way
        effect.
      - timing on offset samples, lane counts
    * - ``latency``
-     - 67 headers: alone, in pairs and triples of every size mix, and the second of a pair at
-       0 to 460 cycles after the first. ``format_ready`` high. Prints the latency figure.
-     - header during a decode
+     - 82 headers: alone, in pairs, in eight triples of every size order, and the second of a
+       pair at 0 to 460 cycles after the first. Every header sent straight behind another is
+       held, and the third of each triple is marked. ``format_ready`` high. Prints the latency
+       figure.
+     - header during a decode, third header behind two decodes, ready in read-back slots
    * - ``antennas_slots``
      - One packet on both antennas of carrier 5, six packets within a few samples of each other
        for four slots, then a seventh once the slots are free. Then a hold-off of 32,784
@@ -232,25 +285,32 @@ its bench check runs only the first. Every run is built and started the same way
        discarded samples. Abort count and sticky bits after the first abort and at the end.
      - capture held by a stopped stream
    * - ``settings_load``
-     - LLR shift 17 and other detection settings committed, then core resets of 40 cycles and
-       of one cycle, each with a descriptor offered from the first cycle that the port can
-       take. ``subcarrier_ready`` stays low until the load, the headers meet shift 17, and the
+     - LLR shift 17 and other detection settings committed, then a core reset of 40 cycles
+       with a descriptor offered in the first cycle after the pin rises, and one of one cycle
+       with a descriptor offered from the first cycle that the port can take. A descriptor
+       offered any earlier after the short reset would meet the port before the synchronized
+       reset closes it, and be lost with its block. ``subcarrier_ready`` stays low until the load, the headers meet shift 17, and the
        packets after the short reset meet the programmed detection settings (stream 12
-       disabled). Then a core reset that ends inside a cfg reset of 60 cycles, with 11
-       samples before the load that only advance their counts, and a header and packets on
-       the cfg reset values.
-     - traffic before the first load
+       disabled). Then a core reset that ends inside a cfg reset of 60 cycles, with a
+       descriptor in the first cycle after the core pin rises, 11 samples before the load
+       that only advance their counts, and a header and packets on the cfg reset values.
+     - traffic before the first load, descriptor after a core reset
    * - ``empty_header``
-     - Blocks of zero subcarriers at both sizes and one of weak noise that rounds to LLR 0,
-       each with a matching CRC, leave with CRC pass 0 and count as CRC failures. A 40-bit
+     - Blocks of zero subcarriers, with either value of the ignored bit, and one of weak noise
+       that rounds to LLR 0 decode to zeros and match the CRC at both sizes, but pass at
+       neither. They leave at 80 bits with CRC pass 0 and count as CRC failures. A 40-bit
        header with 49 data subcarriers at zero (98 nonzero LLRs) passes, and the same header
-       with one more LLR at zero (97) fails although its CRC matches.
+       with one more LLR at zero (97) passes at neither size although its 40-bit CRC matches.
      - empty block passes the CRC
    * - ``header_size``
-     - An 80-bit header sent with a 40-bit descriptor and a 40-bit header with an 80-bit
-       descriptor leave with CRC pass 0 and count as CRC failures. Each is followed straight
-       on by correct headers of both sizes, which pass.
-     - header size not in the subcarriers
+     - Blind decoding. Headers of both sizes with either value of the ignored descriptor bit,
+       back to back, each reported at its own size. All-zero headers of each size, which pass
+       at both sizes and leave as 40 bits. Two nonzero headers on a clean channel that pass at
+       both sizes (see below), reported as 40 bits. Headers of each size with a CRC bit
+       inverted and a block of random full-scale subcarriers, which pass at neither and leave
+       at 80 bits with CRC pass 0. Then one header of each size that passes. The generator
+       checks that each header meets its intended row of the outcome table.
+     - header size not in the subcarriers, all-zero header passes at both sizes
    * - ``stream_count``
      - Stream 7 loses a sample in a burst early on and stream 12 is disabled for about its first
        250 samples, and the STF ends of their packets must count those samples. Carrier 3 has one
@@ -267,14 +327,32 @@ The review finding on the floorplan regions is a layout matter and has no bench 
 that has headers to which the latency bound applies prints ``FIGURE header_latency``, and every
 run with a timed refinement prints ``FIGURE search_cycles``.
 
+Headers that pass at both sizes
+-------------------------------
+
+A decode at the wrong size passes its 16-bit CRC by chance. We searched the model for such
+headers (``tests/gen_cases.py --search-both-pass N``). Draw i of a size is a random header
+from the seed [7001, size, i], and its 196 coded LLRs on the clean channel of ``header_size``
+(gain 1 on antenna 0, no noise, LLR +22 or -22 at the reset shift) are decoded at the other
+size. Of 262,144 draws of each size, 4 of the 80-bit headers passed at 40 bits (the first is
+draw 2429) and 3 of the 40-bit headers passed at 80 bits (the first is draw 15249), about one
+in 2^16. ``header_size`` sends both first draws. In each, the decode at the wrong size shows
+frozen disagreements, so the comparison reports the size sent with the right header bits.
+
+An all-zero header passes at both sizes, because both sizes map it to the all-zero codeword.
+On the clean channel both decodes have no disagreements and the same minimum magnitude, so
+the tie gives 40 bits for either size sent. Through noise the two decodes differ, and the
+generator draws all-zero headers (seed [7001, 0, i], -1 to 6 dB) until it has one in which
+the disagreements decide for each size and one in which the minimum magnitude decides for
+each size. It finds all four within a few hundred draws.
+
 Figures
 -------
 
 - ``header_latency`` is the worst latency in ``core_clk`` cycles, from the edge that accepts the
   last subcarrier of a header to the cycle in which its format word leaves with
-  ``format_ready`` high. It counts the headers that, at their last subcarrier, find at most one
-  other header accepted and not yet out, because one may be in decode. A header during whose
-  wait ``format_ready`` was low is left out. Every counted header must be within 700 cycles.
+  ``format_ready`` high, over the headers that Header timing counts. The bench also prints
+  the worst of each case.
 - ``dropped_samples`` is ``DROPPED_SAMPLE_COUNT`` read at the end of ``workload``. It must equal
   the model's count, which is 0.
 - ``search_cycles`` is the timing search measured at the ports. From the cycle in which the
@@ -289,8 +367,9 @@ Figures
 Results
 -------
 
-All seventeen runs pass on the RTL at the commit of this chapter, built as above, at 0.909 ns.
-The runs together take about 7 seconds of wall time.
+All seventeen runs pass on the RTL as of the decoder change that forms a rate-one node's bits
+in its decision cycle, the last change to the RTL before this chapter, built as above, at
+0.909 ns. The runs together take about 10 seconds of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -303,28 +382,28 @@ The runs together take about 7 seconds of wall time.
      - figures
    * - ``workload``
      - 13,440
-     - 3,164
+     - 3,503
      - 4
-     - 28
-     - header_latency 318, dropped_samples 0, search_cycles 516
+     - 31
+     - header_latency 422, dropped_samples 0, search_cycles 516
    * - ``core_reset``
      - 3,359
      - 565
      - 2
      - 4
-     - header_latency 318, search_cycles 516
+     - header_latency 422, search_cycles 516
    * - ``cfg_reset``
      - 4,200
-     - 791
+     - 904
      - 2
-     - 7
-     - header_latency 314, search_cycles 516
+     - 8
+     - header_latency 388, search_cycles 516
    * - ``header_framing``
      -
-     - 2,067
+     - 2,686
      -
-     - 12
-     - header_latency 318
+     - 17
+     - header_latency 422
    * - ``stf_timing``
      - 8,976
      -
@@ -339,10 +418,10 @@ The runs together take about 7 seconds of wall time.
      - search_cycles 516
    * - ``latency``
      -
-     - 7,571
+     - 9,266
      -
-     - 67
-     - header_latency 318
+     - 82
+     - header_latency 422
    * - ``antennas_slots``
      - 6,080
      -
@@ -354,13 +433,13 @@ The runs together take about 7 seconds of wall time.
      - 2,147
      - 8
      - 19
-     - header_latency 318
+     - header_latency 422
    * - ``commit_clear``
      - 880
      - 566
      - 2
      - 5
-     - header_latency 306, search_cycles 516
+     - header_latency 382, search_cycles 516
    * - ``fifo``
      - 2,818
      -
@@ -390,39 +469,125 @@ The runs together take about 7 seconds of wall time.
      - 452
      - 5
      - 4
-     - header_latency 314
+     - header_latency 388
    * - ``empty_header``
      -
      - 1,017
      -
      - 9
-     - header_latency 318
+     - header_latency 422
    * - ``header_size``
      -
-     - 678
+     - 1,921
      -
-     - 6
-     - header_latency 318
+     - 17
+     - header_latency 422
 
-The worst header latency is that of a lone 80-bit header. A header block takes about 323
-cycles to enter back to back (the read-back pass and the intake share the subcarrier RAM),
-which is longer than either decode, so in these runs no header ever waits for the decoder and
-the queued case of the Polar decoder and format fields chapter does not arise at the ports.
+The latency by case, as the bench prints it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - alone
+     - behind a decode
+     - third in a row
+   * - ``workload``
+     - 391 (18 headers)
+     - 422 (10)
+     - 422 (3)
+   * - ``latency``
+     - 391 (53)
+     - 422 (21)
+     - 422 (8)
+   * - bound
+     - 395
+     - 625
+     - 625
+
+The worst figure, 422 cycles in ``workload`` and ``latency``, is that of a header behind a
+decode, and the third header of every triple gives the same. Its pass opens at the previous
+decode start and runs at two cycles a data subcarrier, so its last subcarrier comes 311 cycles
+after that start in every such case, against the least 108 of the specification. The word
+follows (D2 + 2) + (D2 + 3) = 733 cycles after that start, which leaves 422. A header behind
+a decode waits exactly as long as the third of three, because the descriptor gate holds both to
+the same decode start. Back to back, exactly 4 transfers of the next header go in before the
+previous decode starts. The worst lone header takes 391 cycles against 395.
 
 The runs also passed from random start states (the simulator's random reset of every variable,
-seeds 1 to 3), and with the build options of the sign-off command.
+seeds 1 to 3). The unit benches pass on the same RTL: ``tests/unit/header`` (runs random1 to
+random3, stall and free, with corrupt failing as it must) and ``tests/unit/polar`` (seeds 1 and
+7, and the PE bench). The decoder bench now also holds a read of an unused word requested
+through each idle decode and counts the denied grants, which must equal the model's 72 cycles
+of the combined schedule, with a longest run of 8.
 
-The sign-off command's design and bench checks pass with the twelve runs of the bench, and its
-coverage and mutant checks with all seventeen. Coverage is 99.5% of lines (1,525 of 1,532) and
-98.7% of branches (742 of 752). What is not
-reached is saturation that the input formats cannot produce (the clamps of P in the
-autocorrelator, an 8-bit LLR of -128), a leaf pair with an information bit first and a frozen
-bit second, which neither frozen set has, the abort branch of rate recovery (see Mutants), the
-default of the refinement's state machine and the scan bypass of the reset synchronizers.
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
 
-Each check was seen to fail. With one expected sync bit, format bit, timing constant or
-drop count changed in a copy of the vectors, the run fails with that mismatch. A bench copy with
-a 300-cycle latency bound fails ``latency``. Single changes to a copy of the RTL fail these runs:
+Each check added for blind decoding was seen to fail on a bad input. The vector and bench
+copies were made outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - model word against the outcome table (generator)
+     - model copy that reports 80 bits whenever that size passes
+     - ``header_size`` stops at the clean all-zero header (word ``3f83...`` where the table
+       gives ``3f82...``)
+   * - model word against the outcome table (generator)
+     - model copy in which a size passes on its CRC alone
+     - ``empty_header`` stops at the first empty block
+   * - intended outcome of each ``header_size`` header (generator)
+     - draw 2430 in place of 2429
+     - stops: passes only at 80 bits
+   * - latency bound alone
+     - bound of 390 in the script
+     - ``latency`` fails at 391 cycles
+   * - latency bound third in a row
+     - bound of 421 in the script
+     - ``latency`` fails at 422 cycles
+   * - third header measured in its case
+     - the RTL before blind decoding, whose one decode is shorter than an intake, so no
+       header waits; and a copy of the vectors that marks the first header as third
+     - ``latency`` fails: the third headers are measured as alone
+   * - spacing behind the previous decode start
+     - least spacing of 312 in the script
+     - ``latency`` fails at 311 cycles
+   * - at most 4 transfers before the previous decode start
+     - RTL copy whose pass ignores ``header_waiting``; bench copy that allows 3
+     - ``latency`` and ``workload`` fail with 24 early transfers; ``latency`` fails with 4
+   * - held header keeps ``subcarrier_valid`` high
+     - vector copy with one held transfer 50,000 cycles late
+     - ``latency`` fails at that transfer
+   * - held header meets ``subcarrier_ready`` low
+     - RTL copy whose ready ignores the backlog and the intake stages
+     - ``latency`` fails (with the data checks)
+   * - descriptor in the first cycle after a reset
+     - vector copy whose entry takes the earlier reset
+     - ``cfg_reset`` fails: not offered in the first cycle
+   * - decode timing given by the script
+     - script copy without it
+     - ``header_size`` fails
+   * - descriptor gate (header unit bench)
+     - RTL copy whose pass ignores ``header_waiting``
+     - stall run fails: a block starts while a header waits
+   * - a header waits in the stall run (header unit bench)
+     - the check applied to random1, where no header waits
+     - fails
+   * - llr_ram0 cycles of a decode (decoder unit bench)
+     - RTL copy whose reads run to the end of each memory step
+     - fails with 123 cycles and a run of 11
+   * - ``header_waiting`` on an idle decoder (decoder unit bench)
+     - RTL copy with ``header_waiting`` held high
+     - fails
+
+The checks from before blind decoding were seen to fail as follows. With one expected sync bit,
+format bit, timing constant or drop count changed in a copy of the vectors, the run fails with
+that mismatch. A bench copy with a 300-cycle latency bound fails ``latency``. Single changes to
+a copy of the RTL before blind decoding failed these runs:
 
 .. list-table::
    :header-rows: 1
@@ -462,46 +627,40 @@ a 300-cycle latency bound fails ``latency``. Single changes to a copy of the RTL
    * - nonzero-LLR minimum ignored
      - ``empty_header``
 
-``header_size`` passes on the RTL before the second review too, because the block already
-decoded at the descriptor's size. It was seen to fail with the CRC pass bit of one expected
-word flipped.
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
 
-Mutants
-~~~~~~~
-
-The sign-off command's mutant check (``signoff run signoff/tarland_sync.toml --only mutants -j 4``,
-about 9 minutes) passes at the commit of this chapter, and CI runs it with the bench. Before
-the cases for the first survivors were added it caught 25 of the 30 mutants drawn over all
-modules, one short of the bar. The column "now" is the run of the second review's RTL with all
-seventeen runs.
+The sign-off command's design, bench, coverage and mutant checks
+(``signoff run signoff/tarland_sync.toml --only design,bench,coverage,mutants -j 8``, about 11
+minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for coverage
+and mutants. Coverage is 99.7% of lines (1,637 of 1,642) and 98.8% of branches (803 of 813).
+What is not reached is saturation that the input formats cannot produce (the clamps of P in
+the autocorrelator, an 8-bit LLR of -128), the abort branches of rate recovery (see mutant 6
+below), its handover waiting for a decoder that does not take the region at once, which the
+descriptor gate leaves no case for, the default of the refinement's state machine and the scan
+bypass of the reset synchronizers.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - bar
-     - before
-     - now
+     - second review's RTL
+     - blind decoding
    * - all modules
      - 26 of 30
-     - 25 (83%)
      - 27 (90%)
+     - 26 (86.7%)
    * - control logic
      - 14 of 20
-     - 19 (95%)
+     - 20 (100%)
      - 20 (100%)
 
-Two of the earlier survivors are now caught:
-
-- bit 15 of the stored hold-off count lost where the detector picks the count (mutant 32 of
-  the draw) fails ``antennas_slots``, where carrier 10 flags again within the hold-off;
-- bit 1 of the bin stuck at 1 in the twiddle of correlator lane 14 (mutant 5) fails ``offsets``,
-  where a packet under its narrow mask gets another integer offset.
-
-The three that survive change no value at the ports in a simulation without delays. The
-command's proof does not settle them in its time limit, so they count as survivors. Mutant 114
-of the earlier draw (the refinement's ``offset`` register loading in every cycle but the one
-with ``offset_done``) is no longer drawn, and the argument for it stands below.
+Four mutants of the draw over all modules survive. Three change no value at the ports in a
+simulation without delays, and the command's proof does not settle them in its time limit, so
+they count as survivors. The fourth, mutant 8, is new with the blind decoder. The refinement's
+``offset`` register loading in every cycle but the one with ``offset_done`` (mutant 114 of an
+earlier draw) is no longer drawn, and the argument for it stands below.
 
 .. list-table::
    :header-rows: 1
@@ -513,26 +672,34 @@ with ``offset_done``) is no longer drawn, and the argument for it stands below.
      - ``read_abort`` of ``header_combiner`` never loads
      - The abort of a cut block reaches rate recovery only in the event that starts the next
        block. Rate recovery lets that start win over the abort in every register the abort
-       drives (state, busy bit of the same region, merge step), and a data event never carries
-       the abort. The abort therefore has no effect of its own, and its branch in
-       ``rate_recovery`` is the one that coverage never reaches. The cut chain of
-       ``header_framing`` passes with this mutant from zero, all-ones and random start states.
+       drives, and a data event never carries the abort. The abort therefore has no effect of
+       its own, and its branches in ``rate_recovery`` are the ones that coverage never
+       reaches. The cut chain of ``header_framing`` passes with this mutant from zero,
+       all-ones and random start states.
+   * - 8
+     - the decoder's memory reads run to the end of every memory step (``cycle < reads`` stuck
+       at 1)
+     - The extra reads only take ``llr_ram0`` from rate recovery in the last cycles of stage-8
+       and stage-6 steps, so the next header's merges wait longer. Every run passes with it,
+       because no word and no latency bound changes, and the specification gives the pace of
+       the intake only as a least spacing. The decoder unit bench now counts the denied grants
+       of each decode against the model's 72 and fails on this change with 123.
    * - 9
      - ``value > 2047`` becomes ``value > 2046`` where the normalized P saturates
      - Only a value of 2047 takes the other branch, and both branches give 2047 for it. The
        packets of ``stf_timing`` whose P reaches exactly 2048 and -2048 take both saturations.
+   * - 19
+     - clock inverted at the decoder's partial-sum clock gate
+     - The partial sums then change at the falling edge of their clear and decision cycles,
+       with the same next value. No register loads from the slice in those cycles, and the
+       next step reads it after the following rising edge. The update only moves by half a
+       cycle, which a simulation without delays cannot see.
    * - 114 (earlier draw)
      - the refinement's ``offset`` register loads in every cycle except the one with
        ``offset_done``
      - The offset search takes sums only in the integer step, so its result stands from
        ``offset_done`` until the next refinement. The register takes it one cycle later, long
        before the result word is formed at the end of the timing search.
-   * - 20
-     - clock inverted at the decoder's partial-sum clock gate
-     - The partial sums then change at the falling edge of their clear and leaf cycles, with the
-       same next value. No register loads from the slice in those cycles, and the next step
-       reads it after the following rising edge. The update only moves by half a cycle, which
-       a simulation without delays cannot see.
 
 Model against the truth
 -----------------------
@@ -549,8 +716,15 @@ matches the model.
 Not checked
 -----------
 
-- The rule that ``subcarrier_ready`` follows the read-back backlog is checked only through the
-  data, not cycle by cycle, since the backlog is not visible at the ports.
+- The rule that ``subcarrier_ready`` follows the read-back backlog is checked through the data
+  and through the count of transfers that go in before the previous decode starts, not cycle
+  by cycle, since the backlog is not visible at the ports.
+- The decode start is taken from the format word and the specification's D2 + 3, not seen at
+  the ports, so the spacing checks hold the design to that figure as well. They are skipped
+  where ``format_ready`` was low in the 800 cycles before the word.
+- A descriptor offered in the first cycle after a core reset of one cycle can be taken before
+  the synchronized reset closes the port, and is then lost with its block. The specification
+  allows this, and the model cannot say in which cycle it happens, so no run offers one there.
 - A clear or a status read that meets an event at one edge, saturated counters and the count
   wrap at 2^24 are not reached.
 - Reset pulses of both domains together are not run, and every run uses the specified clock
