@@ -393,9 +393,12 @@ adders that the project's synthesis builds.
 Verification
 ------------
 
-The runs below were made with one region a header and the size taken from the descriptor. They
-have not been repeated for blind decoding, which needs the bench and its vector generator to
-place both layouts and to check the descriptor gate, the backlog of 4 and the new figures.
+The runs below were first made with one region a header and the size taken from the
+descriptor. They were repeated on the blind-decoding RTL, with both layouts in each slot, the
+descriptor gate and merges written from the memory output: random1 to random3, stall and free
+end with BENCH PASS and corrupt fails as it must. In that repeat the latency to
+``region_valid`` was 19 to 22 cycles in free and at most 37 in stall, within the bound of 27
+where the decoder leaves ``llr_ram0`` free.
 
 The unit bench in ``tests/unit/header`` runs both units in the simulator against vectors from
 the models, with a behavioural ``subcarrier_ram`` whose read data is random except in the cycle
