@@ -397,8 +397,8 @@ The runs below were first made with one region a header and the size taken from 
 descriptor. They were repeated on the blind-decoding RTL, with both layouts in each slot, the
 descriptor gate and merges written from the memory output: random1 to random3, stall and free
 end with BENCH PASS and corrupt fails as it must. In that repeat the latency to
-``region_valid`` was 19 to 22 cycles in free and at most 37 in stall, within the bound of 27
-where the decoder leaves ``llr_ram0`` free.
+``region_valid`` was 19 to 22 cycles in free, within the bound of 27, and at most 37 in stall,
+where the decoder model takes ``llr_ram0`` in bursts.
 
 The unit bench in ``tests/unit/header`` runs both units in the simulator against vectors from
 the models, with a behavioural ``subcarrier_ram`` whose read data is random except in the cycle
