@@ -21,7 +21,7 @@ module cross_correlator
 
   // WINDOW
 
-  logic [23:0] window [64];          // 0 oldest, 63 newest
+  logic [23:0] window [64];          // 0 oldest, 63 newest, odd positions inverted
   logic        window_clk;
 
   clock_gate u_window_gate (
@@ -31,10 +31,12 @@ module cross_correlator
     .gated_clk  (window_clk)
   );
 
+  // Odd positions hold the complement of their sample. The flops have only an inverted
+  // output, so a chain that alternates polarity needs no inverter from stage to stage.
   always_ff @(posedge window_clk) begin
     for (int position = 0; position < 63; position++)
-      window[position] <= window[position+1];
-    window[63] <= shift_sample;
+      window[position] <= ~window[position+1];
+    window[63] <= ~shift_sample;
   end
 
   // LANES
@@ -65,7 +67,7 @@ module cross_correlator
     end
 
     xcorr_lane u_lane (
-      .sample(window[position]),
+      .sample(window[position] ^ {24{position[0]}}),
       .sign_a(sign_a),
       .sign_b(sign_b),
       .part_i(part_i[lane]),
