@@ -64,8 +64,7 @@ module refinement
   logic [23:0] sample;
   logic [15:0] sample_angle;
   logic [20:0] ramp;               // phase of sample n, 2^21 to a circle
-  logic [20:0] step;
-  logic [15:0] theta;
+  logic [20:0] step;               // the CORDIC angle in [15:0], the integer offset above it
 
   logic        cordic_valid;
   logic        cordic_vectoring;
@@ -232,6 +231,7 @@ module refinement
 
   assign granted = capture_read && capture_grant;
   assign index_next = capture_index + 8'(granted);
+  assign read_end = state == INTEGER ? 8'd32 : 8'd192;
   assign read_limit = 9'(BUFFER_DEPTH) + (state == INTEGER ? 9'd32 : 9'd64 + 9'(lag));
 
   // CONTROL
@@ -241,10 +241,8 @@ module refinement
       state <= IDLE;
       capture_read <= 1'b0;
       result_valid <= 1'b0;
-      event_refinement <= 1'b0;
     end else begin
       result_valid <= 1'b0;
-      event_refinement <= 1'b0;
       capture_read <= (state == INTEGER || state == TIMING) && index_next != read_end
                       && 9'(index_next) < read_limit;
 
@@ -281,7 +279,6 @@ module refinement
           if (peak_done) begin
             state <= IDLE;
             result_valid <= 1'b1;
-            event_refinement <= 1'b1;
           end
         end
 
@@ -328,10 +325,8 @@ module refinement
   endfunction
 
   always_ff @(posedge clk) begin
-    if (state == ANGLE && cordic_valid) begin
-      theta <= cordic_angle;
+    if (state == ANGLE && cordic_valid)
       step <= 21'(signed'(cordic_angle));
-    end
     if (state == INTEGER && offset_done) begin
       offset <= offset_found;
       step <= step + {{2{offset_found[2]}}, offset_found, 16'b0};
@@ -349,7 +344,6 @@ module refinement
   always_ff @(posedge clk) begin
     if ((state == ANGLE && cordic_valid) || (state == INTEGER && offset_done)) begin
       capture_index <= '0;
-      read_end <= state == ANGLE ? 8'd32 : 8'd192;
       shifted <= '0;
       lag <= '0;
       bin <= '0;
@@ -376,17 +370,15 @@ module refinement
 
   // RESULT
 
+  // The result is formed from the working registers, which hold it in the cycle of
+  // result_valid, because a new slot is taken at the earliest at the end of that cycle.
   logic [23:0] stf_end;
   logic [19:0] metric_rounded;
 
   assign stf_end = count + 24'(best_lag);
   assign metric_rounded = 20'(best_metric) + 20'd4;
-
-  always_ff @(posedge clk) begin
-    if (state == TIMING && peak_done) begin
-      result_slot <= capture_slot;
-      result_data <= {stream, stf_end, theta, offset, metric_rounded[18:3]};
-    end
-  end
+  assign result_slot = capture_slot;
+  assign result_data = {stream, stf_end, step[15:0], offset, metric_rounded[18:3]};
+  assign event_refinement = result_valid;
 
 endmodule
