@@ -105,38 +105,56 @@ module cordic (
 
   // QUADRANT FOLD
 
-  value_t     x [STAGES+1];
-  value_t     y [STAGES+1];
-  angle_t     z [STAGES+1];
+  value_t     x [1:STAGES];
+  value_t     y [1:STAGES];
+  angle_t     z [1:STAGES];
   logic [STAGES:0] vectoring;
 
-  logic   fold;
-  value_t x_in;
-  value_t y_in;
+  logic               fold;
+  logic signed [12:0] x_in;
+  logic signed [12:0] y_in;
+  logic signed [12:0] x_folded;      // 13 bits, because -2048 folds to +2048
+  logic signed [12:0] y_folded;
+  logic [15:0]        z_folded;
 
   assign fold = in_vectoring ? in_x[11] : (in_angle[15] ^ in_angle[14]);
-  assign x_in = value_t'({{(WIDTH-16){in_x[11]}}, in_x, 4'b0});
-  assign y_in = value_t'({{(WIDTH-16){in_y[11]}}, in_y, 4'b0});
+  assign x_in = {in_x[11], in_x};
+  assign y_in = {in_y[11], in_y};
 
-  // A fold negates the vector and moves the angle by half a circle, which for the
-  // 20-bit angle is just its top bit.
+  // A fold negates the vector and moves the angle by half a circle, which is just the
+  // top bit of the angle.
   always_ff @(posedge gated_clk) begin
-    x[0] <= fold ? -x_in : x_in;
-    y[0] <= fold ? -y_in : y_in;
+    x_folded <= fold ? -x_in : x_in;
+    y_folded <= fold ? -y_in : y_in;
     if (in_vectoring)
-      z[0] <= {fold, 19'b0};
+      z_folded <= {fold, 15'b0};
     else
-      z[0] <= {in_angle[15] ^ fold, in_angle[14:0], 4'b0};
+      z_folded <= {in_angle[15] ^ fold, in_angle[14:0]};
     vectoring[0] <= in_vectoring;
   end
 
   // ITERATIONS
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    value_t                         x_stage;
+    value_t                         y_stage;
+    angle_t                         z_stage;
     logic [2*WIDTH+ANGLE_WIDTH-1:0] first;
     logic [2*WIDTH+ANGLE_WIDTH-1:0] second;
 
-    assign first = iterate(x[stage], y[stage], z[stage], vectoring[stage], 2 * stage);
+    // The guard bits and the four lowest angle bits are zero after the fold, so they
+    // are not stored there.
+    if (stage == 0) begin : g_folded
+      assign x_stage = {x_folded[12], x_folded, 4'b0};
+      assign y_stage = {y_folded[12], y_folded, 4'b0};
+      assign z_stage = {z_folded, 4'b0};
+    end else begin : g_stored
+      assign x_stage = x[stage];
+      assign y_stage = y[stage];
+      assign z_stage = z[stage];
+    end
+
+    assign first = iterate(x_stage, y_stage, z_stage, vectoring[stage], 2 * stage);
     assign second = iterate(first[2*WIDTH+ANGLE_WIDTH-1-:WIDTH], first[WIDTH+ANGLE_WIDTH-1-:WIDTH],
                             first[ANGLE_WIDTH-1:0], vectoring[stage], 2 * stage + 1);
 
