@@ -187,13 +187,8 @@ module capture (
   // LIVE SAMPLES
   // Sample k after the flag fills word k-1 of the slot: the live sample in the low half and,
   // for the first 64, the history sample it displaced (index k-1) in the high half.
-  logic [47:0] live_data;
-
-  always_ff @(posedge clk) begin
-    if (live_valid)
-      live_data <= {live_oldest, live_sample};
-  end
-
+  // The writes take live_sample and live_oldest straight from the autocorrelator's stage
+  // registers, which hold them until two cycles after the later write of a memory's two slots.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= '0;
@@ -245,8 +240,8 @@ module capture (
       ram_address[m] = request[lower] ? {1'b0, word[lower]}
                      : request[upper] ? {1'b1, word[upper]}
                      : {capture_slot[0], read_word};
-      ram_write_data[m] = {8'd0, (request[lower] ? word[lower][6] : word[upper][6]) ? 24'd0 : live_data[47:24],
-                           8'd0, live_data[23:0]};
+      ram_write_data[m] = {8'd0, (request[lower] ? word[lower][6] : word[upper][6]) ? 24'd0 : live_oldest,
+                           8'd0, live_sample};
     end
   end
 
