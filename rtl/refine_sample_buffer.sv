@@ -2,6 +2,7 @@
 module refine_sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        push,
   input  logic [23:0] push_sample,
   input  logic        pop,
@@ -15,9 +16,19 @@ module refine_sample_buffer (
   logic [2:0]  read_pointer;
   logic [3:0]  count;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[write_pointer] <= push_sample;
+  // Each entry has its own clock gate, which saves the hold multiplexer of every bit.
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (push && write_pointer == 3'(index)),
+      .scan_enable(scan_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry[index] <= push_sample;
   end
 
   always_ff @(posedge clk) begin

@@ -116,6 +116,7 @@ module refinement
   refine_sample_buffer u_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_enable(scan_enable),
     .push       (cordic_valid && !cordic_vectoring),
     .push_sample({cordic_x, cordic_y}),
     .pop        (shift),
