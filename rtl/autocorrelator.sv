@@ -61,6 +61,7 @@ module autocorrelator (
   // The launch decision reads stream_enable as it stands, and the detector settings of that
   // cycle are copied at the end of every launch phase. The copy waits one more frame in a
   // second register, so a sample meets the thresholds that stood when it was launched.
+  logic        settings_clk;
   logic [39:0] launch_detect;
   logic [39:0] detect_settings;
   logic [7:0]  detect_high;
@@ -68,15 +69,16 @@ module autocorrelator (
   logic [7:0]  detect_plateau;
   logic [15:0] detect_holdoff;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      launch_detect <= {threshold_high, threshold_low, plateau_length, holdoff};
-      detect_settings <= {threshold_high, threshold_low, plateau_length, holdoff};
-    end
-    else if (phase == LAUNCH_PHASE) begin
-      launch_detect <= {threshold_high, threshold_low, plateau_length, holdoff};
-      detect_settings <= launch_detect;
-    end
+  clock_gate settings_gate (
+    .clk         (clk),
+    .enable      (!rst_n || phase == LAUNCH_PHASE),
+    .scan_enable (scan_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    launch_detect <= {threshold_high, threshold_low, plateau_length, holdoff};
+    detect_settings <= rst_n ? launch_detect : {threshold_high, threshold_low, plateau_length, holdoff};
   end
 
   assign {detect_high, detect_low, detect_plateau, detect_holdoff} = detect_settings;
