@@ -16,9 +16,12 @@ module refine_sample_buffer (
   logic [2:0]  read_pointer;
   logic [3:0]  count;
 
-  // Each entry has its own clock gate, which saves the hold multiplexer of every bit.
+  // Each entry has its own clock gate, which saves the hold multiplexer of every bit. The
+  // register is declared in its own block, so that no reader takes the entries for a memory
+  // with eight write clocks.
   for (genvar index = 0; index < 8; index++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [23:0] value;
 
     clock_gate u_entry_gate (
       .clk        (clk),
@@ -28,7 +31,9 @@ module refine_sample_buffer (
     );
 
     always_ff @(posedge entry_clk)
-      entry[index] <= push_sample;
+      value <= push_sample;
+
+    assign entry[index] = value;
   end
 
   always_ff @(posedge clk) begin
