@@ -233,7 +233,8 @@ The autocorrelator reads ``stream_enable`` at the launch. At the end of every ph
 copies ``threshold_high``, ``threshold_low``, ``plateau_length`` and ``holdoff``, and the
 detector uses that copy one frame later. So every sample is processed with the settings that
 stood in its launch cycle, and a commit takes effect from the first sample launched after it.
-While ``rst_n`` is low the copies follow the inputs.
+While ``rst_n`` is low the copies follow the inputs. Both copies sit behind one clock gate,
+enabled in reset and in the phase-4 cycle.
 
 A sample whose ``stream_enable`` bit is 0 at its launch takes a count-only frame. It leaves the
 FIFO in a launch cycle like any other sample, and the same-stream wait applies to it. The frame
@@ -340,6 +341,8 @@ and 3 in ``capture_ram1``.
   be lost to a race with the lag memories.
 - When two slots of one memory capture the same stream, the lower slot writes first and the
   upper one in the following cycle.
+- The writes take ``live_sample`` and ``live_oldest`` straight from the autocorrelator, whose
+  stage registers hold them until cycle 10 after the launch, two cycles after the later write.
 - After its 128th write the slot is full. ``slot_ready`` offers the lowest full slot from the
   next cycle. ``slot_take`` makes it taken, and ``slot_release`` makes the named slot free from
   the next cycle, so a flag in the release cycle does not see it.

@@ -220,7 +220,7 @@ Clock tree
 ----------
 
 Each clock has its own tree from its north pin. Clock nets route on M4 to M7. ``core_clk``
-drives about 8,500 flops, 20 clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
+drives about 8,500 flops, 29 clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
 wrapper) and the seven SRAMs. ``cfg_clk`` drives about 290 flops of the register file.
 
 - The tree is built by the flow's clock tree step, with timing repair held back until the

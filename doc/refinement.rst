@@ -198,7 +198,9 @@ Correlator
 ----------
 
 The window is a 64-sample shift register (1,536 bits). It shifts by one sample when a new
-sample enters at position 63, and holds otherwise. In each cycle lane l takes window position
+sample enters at position 63, and holds otherwise. Odd positions hold the complement of their
+sample, so that each stage loads the inverted output of the next one without an inverter, and
+odd lanes invert their sample back. In each cycle lane l takes window position
 ``phase x LANES + l``, so a lag takes 64 / ``LANES`` phases. Each lane adds or subtracts the I
 and Q of its sample according to one sign pair, as in (I + jQ)(a - jb).
 
@@ -313,7 +315,9 @@ so it always takes the lowest full slot. Results leave in the order in which slo
 which is not always the order of the flags.
 
 The refinement hands each result to ``sync_output`` on three signals. There is no ready,
-because the FIFO always has room.
+because the FIFO always has room. ``result_slot`` and ``result_data`` are formed from the
+refinement's working registers, which hold through the ``result_valid`` cycle because a new slot
+is taken at the end of that cycle at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +362,8 @@ Clock gating
 
 Three clock gates cover the large registers: one for the CORDIC pipeline, enabled while any
 operation is in it, one for the window, enabled in a cycle that shifts, and one for the lane
-and tree registers, enabled while a lane cycle is in the tree. Their test enables come from
+and tree registers, enabled while a lane cycle is in the tree. Each entry of the sample buffer
+has a gate of its own, enabled when a sample is written to it. Their test enables come from
 ``scan_enable``.
 
 Size

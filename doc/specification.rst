@@ -178,4 +178,6 @@ test, and is recorded with that reason in ``runs/``.
 The second review of the design review chapter changed the RTL after the freeze, within the
 frozen outline. The stream counts, capture aborts, settings load and nonzero-LLR minimum took
 the synthesized design from 43,401 to 45,085 cells and the starting utilization from 52.01% to
-52.92%, as ``runs/count-area.rst`` records.
+52.92%, as ``runs/count-area.rst`` records. To leave room in the band for blind decoding of
+both header sizes, six changes without any change of function then took the cell area down by
+227 um2 and the starting utilization to 52.10% (``runs/area-recovery.rst``).
