@@ -27,3 +27,15 @@ count-8bit,"synthesis (8-bit drop count and count-only frames): starting utiliza
 count-4bit,synthesis (4-bit drop count and count-only frames): starting utilization 52.92%,16,45092,223.776 x 139.860,52.92,,,,,,7081 + 7687 (scan flops counted),count-area.rst
 second-review-1,"whole sign-off in the working checkout: FAIL (record only, figures moved by the new logic)",16,50348 placed,223.776 x 139.860,50.3,+24.3,0,+8.5,,0,7535 + 7687,second-review.rst
 second-review-2,whole sign-off from a clean checkout with --record: SIGNOFF PASS and every project check passed,16,50348 placed,223.776 x 139.860,50.3,+24.3,0,+8.5,,0,7535 + 7687,second-review.rst
+area-units-0,synthesis with each module kept as a group of its cells (area by unit),16,45092,223.776 x 139.860,52.92,,,,,,7081 + 7687 (scan flops counted),area-recovery.rst
+area-1,synthesis (window with odd positions inverted),16,43403,223.776 x 139.860,52.61,,,,,,6995 + 7687 (scan flops counted),area-recovery.rst
+area-2,synthesis (refinement result from its working registers),16,43144,223.776 x 139.860,52.41,,,,,,6940 + 7687 (scan flops counted),area-recovery.rst
+area-3,synthesis (CORDIC fold registers narrowed),16,42864,223.776 x 139.860,52.32,,,,,,6915 + 7687 (scan flops counted),area-recovery.rst
+area-4,synthesis (capture writes the autocorrelator's live registers),16,42851,223.776 x 139.860,52.23,,,,,,6889 + 7687 (scan flops counted),area-recovery.rst
+area-5,synthesis (clock gate for each sample-buffer entry),16,42509,223.776 x 139.860,52.13,,,,,,6863 + 7687 (scan flops counted),area-recovery.rst
+area-6,synthesis (clock gate for the detection settings),16,42364,223.776 x 139.860,52.10,,,,,,6854 + 7687 (scan flops counted),area-recovery.rst
+area-policy-keep-equal,synthesis of area-6 with constant and equal registers free to go,16,42271,223.776 x 139.860,52.04,,,,,,6838 + 7687 (scan flops counted),area-recovery.rst
+area-policy-free,synthesis of area-6 with a free register policy; RTL proof equivalent,16,41461,223.776 x 139.860,51.76,,,,,,6760 + 7687 (scan flops counted),area-recovery.rst
+area-bench,"bench, coverage and mutants of area-6: pass, mutants 27 of 30 and 20 of 20",16,,,,,,,,,,area-recovery.rst
+area-place-0,placement of the RTL before the area changes (ideal clocks),16,,223.776 x 139.860,,-62.6 (placement),-4085,,,,15101 (placed design),area-recovery.rst
+area-place,placement of area-6 (ideal clocks); both equivalence proofs pass,16,,223.776 x 139.860,,-52.1 (placement),-134,,,,14851 (placed design),area-recovery.rst
