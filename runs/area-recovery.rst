@@ -210,6 +210,10 @@ The placed design area fell from 15,101 to 14,851 um2. The new placement is no w
 old one, which closed with +24.3 ps after routing and
 repair in the last sign-off (``runs/second-review.rst``).
 
+The other steps of ``make ci`` passed on the placed design too: the early sign-off, the
+floorplan and scan check (seven ``core_clk`` chains of 1,239 or 1,240 registers, 286 on
+``cfg_clk``) and the SLVT share (14.0% of placed cells).
+
 Not run: the gate-level bench, the whole sign-off and the routed timing. The record check of the
 next whole sign-off will fail on the synthesized cells (42,364 against 45,085) and the cell
 area, which moved by more than its 2%, so that run needs ``SIGNOFF_FLAGS=--record``.
