@@ -139,8 +139,8 @@ the complement of their sample, and each stage loads the inverted output of the 
 directly. A lane reads positions of one parity only (``phase x LANES + lane``), so it inverts
 its sample back at no cost in the lanes.
 
-**Refinement result (area-2, 55.4 um2).** The 66-bit result register was loaded in the cycle
-before ``result_valid`` from the working registers, which hold until a new slot is taken. That
+**Refinement result (area-2, 55.4 um2).** The 66-bit result register was loaded at the edge that
+raised ``result_valid``, from the working registers, which hold until a new slot is taken. That
 happens at the end of the result cycle at the earliest, so the result is now formed from them
 directly. The angle register duplicated the low 16 bits of the step register, the read end was
 32 or 192 by state, and ``event_refinement`` equalled ``result_valid``. These 91 flops are gone.
