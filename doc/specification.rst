@@ -262,3 +262,7 @@ back its 256-bit merge register, because a merge now writes in the cycle after i
 straight from the memory output, so the change as a whole leaves the design smaller. Each row
 is one synthesis run, and a change of the text redraws the cells, so counts move by a few
 hundred cells between runs of nearly the same RTL.
+
+Six changes without any change of function took a further 227 um2 of cell area out of the
+sampling, correlation, CORDIC and capture logic (``runs/area-recovery.rst``), which leaves room
+in the band for the review fixes that follow.
