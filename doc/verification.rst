@@ -630,10 +630,9 @@ a copy of the RTL before blind decoding failed these runs:
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's design, bench, coverage and mutant checks
-(``signoff run signoff/tarland_sync.toml --only design,bench,coverage,mutants -j 8``, about 11
-minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for coverage
-and mutants. Coverage is 99.7% of lines (1,637 of 1,642) and 98.8% of branches (803 of 813).
+The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``, 11 to
+16 minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for
+coverage and mutants. Coverage is 99.7% of lines (1,637 of 1,642) and 98.8% of branches (803 of 813).
 What is not reached is saturation that the input formats cannot produce (the clamps of P in
 the autocorrelator, an 8-bit LLR of -128), the abort branches of rate recovery (see mutant 6
 below), its handover waiting for a decoder that does not take the region at once, which the
