@@ -390,6 +390,12 @@ antenna sum. After sizing and buffering without placement they miss 909 ps by up
 that netlist, in which a plain 26-bit adder between flops misses by 80 ps, so they rest on the
 adders that the project's synthesis builds.
 
+These estimates predate blind decoding. Rate recovery has since dropped its 256-bit merge
+register, and the whole design's synthesis figures before and after that change are in the
+specification chapter under RTL freeze. At placement the merge write from the ``llr_ram0``
+output back to its input has +306.6 ps of setup slack, as the Polar decoder and format fields
+chapter records.
+
 Verification
 ------------
 
