@@ -108,7 +108,7 @@ $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
 
 # HAND-OFF VIEWS
 # The timing models are written from the constraints less set_driving_cell, which would count the
-# input driver into every arc of the model.
+# input driver into every arc of the model. The abstract then gets the notch of the PLL keep-out.
 VIEWS = build/views/$(VARIANT)
 
 views: $(RESULTS)/6_final.gds
@@ -119,6 +119,9 @@ views: $(RESULTS)/6_final.gds
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/logs/model.sdc
 	$(call write_views,$(RESULTS)/6_final.odb,ss,$(SLOW_CELL_LIBS) $(MACRO_LIBS),$(VIEWS)/logs/model.sdc,$(VIEWS))
 	$(call write_views,$(RESULTS)/6_final.odb,ff,$(FAST_CELL_LIBS) $(MACRO_LIBS),$(VIEWS)/logs/model.sdc,$(VIEWS))
+	mv $(VIEWS)/$(TOP).lef $(VIEWS)/logs/abstract.lef
+	python3 scripts/lef_view.py --abstract $(VIEWS)/logs/abstract.lef --def $(RESULTS)/6_final.def \
+		--out $(VIEWS)/$(TOP).lef
 	ls -l $(VIEWS)
 
 # EXPORTS

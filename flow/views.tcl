@@ -22,8 +22,8 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top}_$corner $::env(VIEW_DIR)/${top}_$corner.lib
 
 # ABSTRACT AND NETLIST
-# Every layer in use is blocked over the whole die, which covers the PLL keep-out on all of them.
-# Taps, fill and decap have no function and stay out of the netlist.
+# Every layer in use is blocked over the whole die here, and the notch of the PLL keep-out is cut
+# out of the abstract afterwards. Taps, fill and decap have no function and stay out of the netlist.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top.lef
     set physical {}
