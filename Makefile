@@ -108,20 +108,30 @@ $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
 
 # HAND-OFF VIEWS
 # The timing models are written from the constraints less set_driving_cell, which would count the
-# input driver into every arc of the model. The abstract then gets the notch of the PLL keep-out.
+# input driver into every arc of the model. The abstract then gets the notch of the PLL keep-out,
+# and each mode's constraints are written out with plain values on the routed layout.
 VIEWS = build/views/$(VARIANT)
+VIEW_TIMING = DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
+	SLOW_SPEF=$(VIEWS)/$(TOP)_ss.spef FAST_SPEF=$(VIEWS)/$(TOP)_ff.spef
 
 views: $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(FUNC_SDC) $(VIEWS)/$(TOP)_func.sdc
-	cp $(SHIFT_SDC) $(VIEWS)/$(TOP)_shift.sdc
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/logs/model.sdc
 	$(call write_views,$(RESULTS)/6_final.odb,ss,$(SLOW_CELL_LIBS) $(MACRO_LIBS),$(VIEWS)/logs/model.sdc,$(VIEWS))
 	$(call write_views,$(RESULTS)/6_final.odb,ff,$(FAST_CELL_LIBS) $(MACRO_LIBS),$(VIEWS)/logs/model.sdc,$(VIEWS))
 	mv $(VIEWS)/$(TOP).lef $(VIEWS)/logs/abstract.lef
 	python3 scripts/lef_view.py --abstract $(VIEWS)/logs/abstract.lef --def $(RESULTS)/6_final.def \
 		--out $(VIEWS)/$(TOP).lef
+	@status=0; \
+	for mode in func shift; do \
+		$(VIEW_TIMING) SDC=constraints/$$mode.sdc VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc \
+			openroad -exit -no_splash scripts/sdc_view.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 & \
+	done; \
+	for job in 1 2; do wait -n || status=1; done; \
+	grep -hE '^(wrote|ERROR)' $(VIEWS)/logs/sdc_*.log; \
+	test $$status -eq 0
 	ls -l $(VIEWS)
 
 # EXPORTS
