@@ -115,7 +115,7 @@ VIEW_TIMING = DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_
 	SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
 	SLOW_SPEF=$(VIEWS)/$(TOP)_ss.spef FAST_SPEF=$(VIEWS)/$(TOP)_ff.spef
 
-views: $(RESULTS)/6_final.gds
+views: $(RESULTS)/6_final.gds $(DFT)/cells/models.f
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/logs/model.sdc
@@ -132,6 +132,8 @@ views: $(RESULTS)/6_final.gds
 	for job in 1 2; do wait -n || status=1; done; \
 	grep -hE '^(wrote|ERROR)' $(VIEWS)/logs/sdc_*.log; \
 	test $$status -eq 0
+	python3 scripts/scan_chains.py --netlist $(VIEWS)/$(TOP).v --table $(VIEWS)/logs/chains.hex \
+		$$(cat $(DFT)/cells/models.f) $(SRAM_MODELS) > $(VIEWS)/$(TOP)_scan_chains.txt
 	ls -l $(VIEWS)
 
 # EXPORTS
