@@ -136,9 +136,9 @@ proc emit {command} {
     foreach name [dict keys $::resolved] {
         set command [string map [list "{*}\$$name" [dict get $::resolved $name]] $command]
     }
-    foreach helper {at_mean_arrival mean_clock_arrival clock_arrival ::env} {
-        if {[string first $helper $command] >= 0} {
-            fail "unresolved $helper in: $command"
+    foreach unresolved {at_mean_arrival mean_clock_arrival clock_arrival ::env} {
+        if {[string first $unresolved $command] >= 0} {
+            fail "unresolved $unresolved in: $command"
         }
     }
     if {[string first "{*}" $command] >= 0} {
