@@ -136,6 +136,123 @@ views: $(RESULTS)/6_final.gds $(DFT)/cells/models.f
 		$$(cat $(DFT)/cells/models.f) $(SRAM_MODELS) > $(VIEWS)/$(TOP)_scan_chains.txt
 	ls -l $(VIEWS)
 
+# VIEWS READ BACK
+# Each view is read once more as the chip top would read it, and compared with the routed
+# layout, the sign-off constraints, the RTL and the sign-off timing figures. The Liberty models
+# carry nominal delays, so the chip top derates them by 5% as the block does, and are held to
+# 3 ps of the layout (hold may read up to 15 ps more). The hand-off constraints are held to 3 ps
+# of the sign-off constraints in every port slack, and the netlist with its SPEF to 5 ps of the
+# sign-off slacks. In shift mode OpenSTA gives the registers behind clock gates no clock, so the
+# shift slacks are shown and not compared.
+VIEW_CHECK = $(VIEWS)/check
+SIGNOFF_SLACK = build/signoff/slack
+CHECK_LIBS_slow = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+CHECK_LIBS_fast = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+# Other files can stand in for the views, to see a check fail on a bad one.
+HANDOFF_LEF ?= $(VIEWS)/$(TOP).lef
+HANDOFF_LIB ?= $(VIEWS)/$(TOP)_$$model.lib
+HANDOFF_SDC ?= $(VIEWS)/$(TOP)_$$mode.sdc
+HANDOFF_NETLIST ?= $(VIEWS)/$(TOP).v
+
+.PHONY: views-check views-gds views-lef views-liberty views-sdc views-netlist views-equiv
+
+$(SIGNOFF_SLACK)/report.json: $(RESULTS)/6_final.gds
+	signoff run signoff/$(TOP).toml --only slack --out $(SIGNOFF_SLACK) -j $(THREADS)
+
+HANDOFF_GDS ?= $(VIEWS)/$(TOP).gds
+DIE_AREA = $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
+
+views-gds:
+	mkdir -p $(VIEW_CHECK)
+	python3 scripts/gds_check.py --gds $(HANDOFF_GDS) --top $(TOP) \
+		--width $(word 3,$(DIE_AREA)) --height $(word 4,$(DIE_AREA)) > $(VIEW_CHECK)/gds.txt 2>&1; status=$$?; \
+	cat $(VIEW_CHECK)/gds.txt; test $$status -eq 0
+
+views-lef:
+	mkdir -p $(VIEW_CHECK)
+	TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF_LEF) TOP=$(TOP) openroad -exit -no_splash scripts/lef_check.tcl \
+		> $(VIEW_CHECK)/lef.log 2>&1; status=$$?; \
+	grep -E '^(macro|planned|obstructions|pins|supply|OVERLAP|FAIL|PASS)' $(VIEW_CHECK)/lef.log > $(VIEW_CHECK)/lef.txt; \
+	cat $(VIEW_CHECK)/lef.txt; test $$status -eq 0 && grep -q '^PASS' $(VIEW_CHECK)/lef.txt
+
+views-liberty:
+	mkdir -p $(VIEW_CHECK)
+	@status=0; \
+	for corner in slow fast; do \
+		case $$corner in slow) libs='$(CHECK_LIBS_slow)'; model=ss;; fast) libs='$(CHECK_LIBS_fast)'; model=ff;; esac; \
+		ROLE=flat LIBS="$$libs" DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+			LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' OUT=$(VIEW_CHECK)/layout_$$model \
+			openroad -exit -no_splash scripts/liberty_check.tcl > $(VIEW_CHECK)/layout_$$model.log 2>&1 & \
+	done; \
+	for job in 1 2; do wait -n || status=1; done; \
+	for model in ss ff; do \
+		ROLE=model MODEL_DERATE=1 LIBS=$(HANDOFF_LIB) TOP=$(TOP) OUT=$(VIEW_CHECK)/model_$$model \
+			FLAT_FIGURES=$(VIEW_CHECK)/layout_$$model.txt CORNER=$$model TOLERANCE=3 HOLD_PESSIMISM=15 \
+			sta -exit -no_splash scripts/liberty_check.tcl > $(VIEW_CHECK)/model_$$model.log 2>&1 || status=1; \
+		sed -n '/ figure /,$$p' $(VIEW_CHECK)/model_$$model.log; \
+	done > $(VIEW_CHECK)/liberty.txt; \
+	cat $(VIEW_CHECK)/liberty.txt; \
+	test $$status -eq 0 && test $$(grep -c '^PASS' $(VIEW_CHECK)/liberty.txt) -eq 2
+
+# Both sets of constraints on the routed layout, a session for each mode and corner.
+views-sdc:
+	mkdir -p $(VIEW_CHECK)/sdc
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			case $$corner in slow) libs='$(CHECK_LIBS_slow)'; spef=ss;; fast) libs='$(CHECK_LIBS_fast)'; spef=ff;; esac; \
+			for source in signoff view; do \
+				case $$source in signoff) sdc=constraints/$$mode.sdc;; view) sdc=$(HANDOFF_SDC);; esac; \
+				LIBS="$$libs" DEF=$(RESULTS)/6_final.def SPEF=$(VIEWS)/$(TOP)_$$spef.spef \
+					LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SDC=$$sdc OUT=$(VIEW_CHECK)/sdc/$${source}_$${mode}_$$corner \
+					openroad -exit -no_splash scripts/sdc_timing.tcl > $(VIEW_CHECK)/sdc/$${source}_$${mode}_$$corner.log 2>&1 & \
+			done; \
+		done; \
+	done; \
+	for job in 1 2 3 4 5 6 7 8; do wait -n || status=1; done; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			python3 scripts/sdc_compare.py --signoff $(VIEW_CHECK)/sdc/signoff_$${mode}_$$corner \
+				--view $(VIEW_CHECK)/sdc/view_$${mode}_$$corner --label "$$mode $$corner" --tolerance 3 || status=1; \
+		done; \
+	done > $(VIEW_CHECK)/sdc.txt; \
+	cat $(VIEW_CHECK)/sdc.txt; test $$status -eq 0
+
+# The netlist with its SPEF and the hand-off constraints, against the slacks of sign-off.
+views-netlist: $(SIGNOFF_SLACK)/report.json
+	mkdir -p $(VIEW_CHECK)/netlist
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			case $$corner in slow) libs='$(CHECK_LIBS_slow)'; spef=ss;; fast) libs='$(CHECK_LIBS_fast)'; spef=ff;; esac; \
+			LIBS="$$libs" NETLIST=$(HANDOFF_NETLIST) TOP=$(TOP) PORT_SLACKS=0 SPEF=$(VIEWS)/$(TOP)_$$spef.spef SDC=$(HANDOFF_SDC) \
+				OUT=$(VIEW_CHECK)/netlist/$${mode}_$$corner sta -exit -no_splash scripts/sdc_timing.tcl \
+				> $(VIEW_CHECK)/netlist/$${mode}_$$corner.log 2>&1 & \
+		done; \
+	done; \
+	for job in 1 2 3 4; do wait -n || status=1; done; \
+	python3 scripts/slack_compare.py --signoff $(SIGNOFF_SLACK)/report.json --figures $(VIEW_CHECK)/netlist \
+		--tolerance 5 > $(VIEW_CHECK)/netlist.txt || status=1; \
+	cat $(VIEW_CHECK)/netlist.txt; test $$status -eq 0
+
+# The hand-off netlist against the RTL, by the same two proofs as the placed netlist.
+views-equiv:
+	mkdir -p $(VIEW_CHECK)
+	$(call prove,$(realpath build)/views/$(VARIANT)/equiv,$(abspath $(HANDOFF_NETLIST)),$(abspath $(SYNTH)/synth.v),$(RTL),$(abspath $(SYNTH)/stages)) \
+		&& echo "netlist equal to the RTL" > $(VIEW_CHECK)/equiv.txt \
+		|| { echo "FAIL: netlist not proven equal to the RTL" > $(VIEW_CHECK)/equiv.txt; exit 1; }
+
+VIEW_CHECKS = views-gds views-lef views-liberty views-sdc views-netlist views-equiv
+
+views-check:
+	@status=0; failed=""; \
+	for check in $(VIEW_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	cat $(foreach check,gds lef liberty sdc netlist equiv,$(VIEW_CHECK)/$(check).txt) > $(VIEW_CHECK)/report.txt 2>&1; \
+	echo "views-check: $${failed:-nothing} failed" | tee -a $(VIEW_CHECK)/report.txt; \
+	exit $$status
+
 # EXPORTS
 $(EXPORT)/floorplan.def: $(RESULTS)/2_floorplan.odb
 	$(call export_layout,$<,$@,$(EXPORT)/floorplan.v)
