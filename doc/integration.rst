@@ -1,107 +1,366 @@
 Integration notes
 =================
 
-Tarland-SYNC is delivered as one hard macro, ``tarland_sync``, for the gateway radio chip. This
-note lists what the chip top must provide and what it can rely on. Port behaviour and registers
-are in the interface specification, and the floorplan and grid in the physical design chapter.
+Tarland-SYNC is delivered as one hard macro, ``tarland_sync``, for the gateway radio chip. It
+takes samples and header subcarriers from the OFDM demodulator on its west edge, returns sync
+results there, and sends the format fields east towards the MAC. These notes give what the chip
+top must provide and what it may rely on. Port behaviour and the registers are specified in the
+Interface specification, and the floorplan, grid and clock tree in the Physical design chapter.
 
-Outline and keep-out
---------------------
+Figures name the run that produced them. Run names are those of the run table in ``runs/``. The
+views of run ``views-readback`` were written from a rebuild of the sources of run
+``second-review-2``, and sign-off's slacks of the two layouts agree to the picosecond.
 
-- The die is 223.776 x 139.860 um, wider than tall. The core starts 1.08 um inside every edge.
-- The south-east corner, 55.9 um wide and 46.6 um tall, is kept free for the RF synthesizer's
-  PLL. It holds no cells, no signal routing and no power, and the abstract obstructs it on
-  every layer. The top may place the PLL and its own wiring there.
-- The macro uses M1 to M7 for signals and M8 and M9 for power.
-
-Pins
-----
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-     - layer
-   * - west, south part
-     - ``sample_``
-     - M4
-   * - west, middle
-     - ``sync_``
-     - M4
-   * - west, north part
-     - ``subcarrier_``
-     - M4
-   * - east, above the keep-out
-     - ``format_``
-     - M4
-   * - north
-     - ``reg_``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, scan ports
-     - M5
+   * - clock
+     - functional mode
+     - scan shift
+     - source
+     - drives
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - the chip's 1.1 GHz clock, through the chip's tree to the north pin
+     - every datapath and the seven SRAMs
+   * - ``cfg_clk``
+     - 4 ns (250 MHz)
+     - 10 ns
+     - the clock of the register master
+     - the register port and register file
 
-The demodulator ports sit on the west edge so that the demodulator can abut, and the format
-fields leave east towards the MAC, which is across the die. Every output comes from a flop and
-every input goes into a flop, except ``sync_ready`` and ``format_ready``, which drive the load
-enables of their output registers. No combinational path crosses the macro.
+The two clocks have no phase or frequency relation, and the block assumes none. Every path
+between them goes through a two-flop synchronizer or carries a word that is held until a
+synchronized toggle loads it (Interface specification, Crossings). The held words are only safe
+while four ``core_clk`` periods are shorter than one ``cfg_clk`` period, so the chip must keep
+``cfg_clk`` below a quarter of the ``core_clk`` frequency. The clocks must run while either reset
+is low.
 
-Timing budgets
---------------
+Each clock has its own tree inside the block. The port budgets below count from the mean arrival
+of the clock at the block's registers, which the Liberty models carry as the clock pin's
+insertion delay. The chip top should balance its tree to that arrival.
 
-The budgets below are the part of ``core_clk`` or ``cfg_clk`` that the macro leaves to the
-outside world, counted from the mean clock arrival at the macro's registers. The top must
-balance its clock tree to that arrival, which the timing views give for each corner.
+.. list-table:: Mean clock arrival at the registers, from the pin (run ``views-readback``)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 172.7 ps
+     - 107.2 ps
+   * - ``cfg_clk``
+     - 75.7 ps
+     - 47.4 ps
+
+Resets
+------
+
+``core_rst_n`` resets the ``core_clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Both are
+active low, may come from any source and may change at any time, because each passes a two-flop
+synchronizer in its own domain. A pin sampled low at one edge is enough for a full reset. The
+port flops of the domain take their reset value two edges later and the logic behind them three
+edges later, so no port accepts a transfer while the logic behind it is in reset.
+
+Either domain may be reset alone, in mid-traffic. The chip may rely on the following, which the
+Interface specification gives cycle by cycle under Reset of one domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ports of the reset domain
+     - the other domain
+   * - ``core_rst_n`` alone
+     - ``sync_valid``, ``format_valid`` and ``subcarrier_ready`` are low. Samples are not taken.
+       After release the core takes no traffic until the register file has loaded its settings
+       again, which it does by itself.
+     - The register port keeps working. Status reads return 0 and commits and clears have no
+       effect until the core is linked up again.
+   * - ``cfg_rst_n`` alone
+     - ``reg_ack`` and ``reg_rdata`` are held at 0 and no request is served. A request held over
+       the reset is served after it.
+     - The core keeps running on the settings it has. When the cfg side is back it commits its
+       reset values once.
+
+Everything queued in the core is lost at a core reset, without an event. Counters and sticky
+bits are cleared by a core reset and kept through a cfg reset.
+
+Ports and budgets
+-----------------
+
+Every output comes straight from a flop and every input goes straight into a flop, except that
+``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
+combinational path crosses the block. The output registers of the sync and format ports sit at
+their edges, and the clock reaches every port register within 10.3 ps of the mean arrival
+(sign-off's port skew, run ``second-review-2``).
+
+The budget is the delay that the chip may spend outside the block, counted from the mean clock
+arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
+share at SS, read from the Liberty model with a 5% derate (run ``views-readback``). They are the
+setup time of an input and the late clock-to-output time of an output, both counted from the
+clock edge at the pin.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
+     - ports
      - clock
-     - input and output delay allowed outside
+     - edge
+     - budget outside
+     - setup (input)
+     - clock-to-output
    * - samples
+     - ``sample_valid``, ``sample_data[23:0]``, ``sample_tag[4:0]`` in
      - ``core_clk``
+     - west, south part
      - 365 ps
-   * - sync results, subcarriers
+     - -30.1 ps (``sample_valid``)
+     -
+   * - sync results
+     - ``sync_valid``, ``sync_data[63:0]`` out, ``sync_ready`` in
      - ``core_clk``
+     - west, middle
      - 410 ps
-   * - format fields
+     - 216.4 ps (``sync_ready``)
+     - 449.8 ps (``sync_valid``)
+   * - header subcarriers
+     - ``subcarrier_valid``, ``subcarrier_data[47:0]`` in, ``subcarrier_ready`` out
      - ``core_clk``
+     - west, north part
+     - 410 ps
+     - 212.5 ps (``subcarrier_valid``)
+     - 406.9 ps (``subcarrier_ready``)
+   * - format fields
+     - ``format_valid``, ``format_data[95:0]`` out, ``format_ready`` in
+     - ``core_clk``
+     - east, above the keep-out
      - 500 ps
+     - 119.4 ps (``format_ready``)
+     - 365.9 ps (``format_valid``)
    * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``,
+       ``reg_rdata[31:0]`` out
      - ``cfg_clk``
+     - north
      - 2.0 ns
+     - 74.1 ps (``reg_req``)
+     - 247.0 ps (``reg_rdata[0]``)
+   * - clocks and resets
+     - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+     -
+     - north
+     - resets asynchronous
+     -
+     -
+   * - scan
+     - ``scan_enable``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - both
+     - north
+     - shift mode, see Scan
+     -
+     -
 
-``core_clk`` runs at 1.1 GHz and ``cfg_clk`` at 250 MHz, asynchronous to each other. In scan
-shift both run at 100 MHz.
+The models give clock-to-output at nominal delay, while their setup and hold arcs already include
+the block's derate. The chip top must therefore derate the block like any other cell, 5% early
+and late. It then reads clock-to-output within 0.4 ps and setup within 0.9 ps of the layout
+(run ``views-readback``). At three inputs the model asks up to 13.6 ps more hold than the layout
+needs, which is safe.
 
-Resets
-------
+The ready inputs have the largest setup, because each fans out to the load enables of its whole
+output register (65 flops for ``sync_ready``, 97 for ``format_ready``). A negative setup, as on
+the sample inputs, means that data may still change shortly after the clock edge at the pin,
+because the clock reaches the port flops later than it reaches the pin.
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and may be driven from any source. Each is
-synchronized inside the macro in its own domain, so assertion and release are both taken at a
-clock edge, and both clocks must run while a reset is low. A reset of one domain alone is
-allowed at any time. Its effects, and the time until the ports open again, are given in the
-interface specification under Reset of one domain.
+Streaming handshakes
+--------------------
+
+The subcarrier, sync result and format ports are valid/ready ports. A word is transferred at an
+edge at which valid and ready are both high. On the two output ports, once ``sync_valid`` or
+``format_valid`` is raised it stays high with the same data until the transfer or a core reset,
+and the ready input may change in any cycle. The next word, if any, appears in the cycle after a
+transfer, so a word is never shown twice.
+
+- ``subcarrier_ready`` is high when, one cycle earlier, at most 4 accepted transfers were waiting
+  for the read-back pass and the two intake stages were not both full. The demodulator may
+  change ``subcarrier_valid`` and ``subcarrier_data`` in any cycle. A header block is 113
+  transfers: a descriptor, 14 DMRS subcarriers and 98 data subcarriers.
+- ``format_valid`` presents one 96-bit word for each decoded header. Two more words can wait
+  behind the output register, and the decoder stops while they are full, so the MAC may hold
+  ``format_ready`` low for any time without losing a word.
+- The sample port has no ready. A sample that meets a full 8-entry FIFO is dropped and counted.
+
+The fields of each word and the framing rules are in the Interface specification under
+Streaming ports.
+
+Blind header decoding
+---------------------
+
+Both header sizes fill the same 196 coded bits, so the demodulator cannot tell them apart. The
+release decodes every header at both sizes, one after the other on the same decoder, and reports
+the size whose CRC passes in ``format_data[80]`` with its header bits. The order of the two
+decodes, the outcome when both or neither pass, and the schedules are given in the Polar decoder
+and format fields chapter (Schedule, CRC and header bits, Latency). The two channel regions of
+each header are formed as in the Header front end and rate recovery chapter (Rate recovery,
+Regions and handover).
+
+Header latency runs from the last accepted subcarrier of a header to the first cycle of its
+``format_valid`` with ``format_ready`` high. The bound is 700 ``core_clk`` cycles for any header
+that, at its last subcarrier, finds no other header waiting to start decoding. One header may
+still be in decode. Three cases bound it:
+
+.. list-table:: Header latency in ``core_clk`` cycles
+   :header-rows: 1
+
+   * - case
+     - bound
+     - measured
+   * - decoder idle
+     - 700
+     - from the release run
+   * - a header whose last subcarrier arrives during another header's decode
+     - 700
+     - from the release run
+   * - the third of three headers back to back
+     - 700
+     - from the release run
+   * - worst over the workload at full sample rate (``FIGURE header_latency``)
+     - 700
+     - from the release run
+
+The third case sets the decoder's budget, because that header's intake runs during the first
+header's decode and it must then wait for the whole blind decode of the second. The testbench's
+workload sends three headers back to back, so its measured maximum covers that case.
+
+Registers
+---------
+
+The register port is a four-phase request and acknowledge handshake on ``cfg_clk`` with a 16-bit
+byte address and 32-bit data. ``reg_ack`` is high for exactly one cycle, every address
+acknowledges, and the master needs no time-out. Local registers acknowledge at the edge after
+the request is sampled, and commits, clears and core status reads after four or five edges. The
+register map, the commit of settings into the core and the acknowledge times after a reset are
+in the Interface specification under Register port, Register map and Crossings.
 
 Scan
 ----
 
-Full scan uses eight chains from ``scan_in[k]`` to ``scan_out[k]``, seven on ``core_clk`` and one
-on ``cfg_clk``. The chains invert where their length is odd, because the scan flops have only
-an inverted output. The chain lengths of each layout are printed by the scan shift check. In
-``scan_mode`` both reset pins act directly and the clock gates are opened by ``scan_enable``.
+The block has full scan in eight chains, stitched by location after placement. ``scan_mode`` is
+static, high for test and low in functional operation. With ``scan_mode`` high both reset pins act
+directly, bypassing their synchronizers. ``scan_enable`` high shifts the chains and opens every
+clock gate. Both clocks run at 10 ns in shift.
+
+.. list-table:: Chains of the hand-off netlist (run ``views-readback``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - polarity
+   * - 0, 2, 4
+     - ``core_clk``
+     - 1,261 each
+     - inverting
+   * - 1, 3, 5
+     - ``core_clk``
+     - 1,262 each
+     - non-inverting
+   * - 6
+     - ``core_clk``
+     - 1,262
+     - non-inverting
+   * - 7
+     - ``cfg_clk``
+     - 286
+     - non-inverting
+
+A chain's polarity follows from the number of inverting links in it, because the scan flops have
+only an inverted output, so the pattern generator must take it from the chain record that
+``make views`` writes beside the netlist. No chain ends on a synchronizer's first stage.
+
+The Liberty models cover the functional mode only. Scan shift is covered by the shift-mode
+constraints, in which every port is timed against the 10 ns clocks with 2.0 ns of delay outside,
+and by the chain record. Note that OpenSTA passes no clock edge through a clock gate whose SE is
+held high, so a chip top that times shift mode in OpenSTA with these constraints leaves 4,329 of
+the 9,124 clocked cells, those behind the 20 clock gates, without a check (run
+``views-readback``). Sign-off times them.
 
 Power
 -----
 
-VDD and VSS are reached on the M9 straps. The macro's own static drop is held to 2% per rail
-with feed points on every M9 strap, so the chip's grid must feed the straps at least that
-densely, and its own drop adds to the macro's. The budgeted power of each SRAM is 3 mW, an
-estimate because the SRAM views carry no power.
+The block has one supply, ``VDD`` and ``VSS``, on M9 straps 1.6 um wide, in pairs 10.8 um apart,
+across the whole block outside the keep-out. M8 carries no power inside the block.
+The chip's grid must feed every M9 strap at least every 20 um along its length, which is how
+sign-off fed them.
+
+The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
+grid, so the chip must budget its own drop to the block's straps separately. The block's grid
+measured 1.31% on ``VDD`` and 1.25% on ``VSS`` with 53.4 mW on the workload at TT (run
+``second-review-2``).
+
+Each of the seven SRAMs is budgeted at 3 mW. That figure is an estimate, because the kit's SRAM
+views are typical-only abstracts whose power is not characterized, so every power and drop
+figure through an SRAM is an estimate too.
+
+Outline and keep-out
+--------------------
+
+The die is 223.776 x 139.860 um. The south-east corner, x 167.832 to 223.776 um and y 0 to
+46.710 um, is left free for the RF synthesizer's PLL. The block has no cell, row, pin, signal
+wire or power shape there, on any layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - the chip may place
+     - the chip may route
+   * - the keep-out
+     - the PLL and any other cell
+     - on every layer, M1 to M9 and Pad
+   * - the rest of the block
+     - nothing
+     - nothing, on any layer. The chip's supply connects to the block's M9 pins.
+
+The abstract blocks M1 to M9, Pad and the threshold-voltage layers over the whole die except the
+keep-out, and states the L-shaped outline on the OVERLAP layer, which a placer that reads OVERLAP
+takes as the block's footprint. OpenROAD with the kit's technology, which has no OVERLAP layer,
+drops those shapes with a warning (ODB-0176) and sees the block as its bounding box, so there the
+PLL has to be placed in the notch by hand. Neither placement was tried. The obstructions leave
+the notch free to route in either case.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty timing models at SS and FF, the final
-netlist, SPEF at both corners and the constraints of both modes. Each Liberty model is written
-in a session with that one corner loaded. The SRAM views are typical-only, so every timing and
-power figure that passes through an SRAM is an estimate.
+``make views`` writes the views below into ``build/views/``, and ``make views-check`` reads each
+one back with open tools and writes ``check/report.txt`` beside them. The figures of that read
+back are in the run record ``views-readback``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``tarland_sync.gds``
+     - the layout
+   * - ``tarland_sync.lef``
+     - abstract with pins, obstructions outside the keep-out and the L-shaped outline
+   * - ``tarland_sync_ss.lib``, ``tarland_sync_ff.lib``
+     - timing models at SS and FF of the functional mode, each written with one corner loaded,
+       with nominal clock-to-output delays and the clock tree's insertion delay
+   * - ``tarland_sync.v``
+     - the routed netlist without taps, fill and decap
+   * - ``tarland_sync_ss.spef``, ``tarland_sync_ff.spef``
+     - parasitics (ASAP7 has one set of extraction rules, so both are the same)
+   * - ``tarland_sync_func.sdc``, ``tarland_sync_shift.sdc``
+     - standalone constraints of each mode, with plain delays against each clock and a named
+       reference register for the mean clock arrival
+   * - ``tarland_sync_scan_chains.txt``
+     - the chains of the netlist, with length and polarity
+
+The SRAM views are typical-only, so every timing figure through an SRAM is an estimate.
