@@ -1,5 +1,6 @@
-# Timing of a few ports at one corner, either through the block's timing model in a wrapper, as the
-# chip top sees it, or on the routed layout itself. The model session compares the two.
+# PORTS
+# The model role times them through the block's model in a wrapper, as the chip top would, and
+# compares with the figures that the flat role wrote from the routed layout.
 set inputs {sample_valid sample_data[0] sync_ready subcarrier_valid subcarrier_data[47] format_ready reg_req reg_wdata[31]}
 set outputs {sync_valid sync_data[63] subcarrier_ready format_valid format_data[0] reg_ack reg_rdata[0]}
 set clocks {core_clk 909 cfg_clk 4000}
