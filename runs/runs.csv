@@ -40,3 +40,4 @@ area-policy-free,synthesis of area-6 with a free register policy; RTL proof equi
 area-bench,"bench, coverage and mutants of area-6: pass, mutants 27 of 30 and 20 of 20",16,,,,,,,,,,area-recovery.rst
 area-place-0,placement of the RTL before the area changes (ideal clocks),16,,223.776 x 139.860,,-62.6 (placement),-4085,,,,15101 (placed design),area-recovery.rst
 area-place,placement of area-6 (ideal clocks); both equivalence proofs pass,16,,223.776 x 139.860,,-52.1 (placement),-134,,,,14851 (placed design),area-recovery.rst
+views-readback,"hand-off views rebuilt and read back with the open tools: every check passed, shift-mode slacks shown and not compared",16,,223.776 x 139.860,,+24.3 (sign-off slack),0,+8.5,,,,views-readback.rst
