@@ -367,9 +367,8 @@ Figures
 Results
 -------
 
-All seventeen runs pass on the RTL as of the decoder change that forms a rate-one node's bits
-in its decision cycle, the last change to the RTL before this chapter, built as above, at
-0.909 ns. The runs together take about 10 seconds of wall time.
+All seventeen runs pass on the RTL with blind decoding and the area recovery of the sync path,
+the last change to the RTL before this chapter, built as above, at 0.909 ns. The runs together take about 10 seconds of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +631,7 @@ Coverage and mutants
 
 The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``, 11 to
 16 minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for
-coverage and mutants. Coverage is 99.7% of lines (1,637 of 1,642) and 98.8% of branches (803 of 813).
+coverage and mutants. Coverage is 99.7% of lines (1,621 of 1,626) and 98.8% of branches (796 of 806).
 What is not reached is saturation that the input formats cannot produce (the clamps of P in
 the autocorrelator, an 8-bit LLR of -128), the abort branches of rate recovery (see mutant 6
 below), its handover waiting for a decoder that does not take the region at once, which the
