@@ -134,13 +134,13 @@ A run with headers fails when its script does not give these figures.
 Expected results
 ----------------
 
-The generator builds every packet and header from the models. A packet is noise, then the STF
-of ``stf.py`` at a chosen sample, then QPSK data, with a fractional and integer carrier offset
-and a random phase, quantized to 12 bits. A header is random bits of either size, encoded by the polar
-model's encoder with its CRC, rate-matched, mapped to QPSK on the 98 data subcarriers with the
-14 DMRS, and sent through a random two-antenna channel that changes from one DMRS group to the
-next, with noise, quantized to 12 bits. The descriptor carries no size. Its ignored bit 5
-copies the first header bit, so it takes both values and says nothing about the size.
+The generator builds every packet and header from the models. A packet is noise, then the STF of
+``stf.py`` at a chosen sample, then QPSK data, with a fractional and integer carrier offset and a
+random phase, quantized to 12 bits. A header is random bits of either size, encoded by the polar
+model's encoder with its CRC, rate-matched, mapped to QPSK on the 98 data subcarriers with the 14
+DMRS, and sent through a random two-antenna channel that changes from one DMRS group to the next,
+with noise, quantized to 12 bits. The descriptor carries no size. Its ignored bit 5 copies the first
+header bit, so it takes both values and says nothing about the size.
 
 The block model decodes every header at both sizes. Before a format word is written, the
 generator holds it to the outcome table and the field layout of the interface specification:
@@ -286,14 +286,14 @@ its bench check runs only the first. Every run is built and started the same way
      - capture held by a stopped stream
    * - ``settings_load``
      - LLR shift 17 and other detection settings committed, then a core reset of 40 cycles
-       with a descriptor offered in the first cycle after the pin rises, and one of one cycle
-       with a descriptor offered from the first cycle that the port can take. A descriptor
-       offered any earlier after the short reset would meet the port before the synchronized
-       reset closes it, and be lost with its block. ``subcarrier_ready`` stays low until the load, the headers meet shift 17, and the
-       packets after the short reset meet the programmed detection settings (stream 12
-       disabled). Then a core reset that ends inside a cfg reset of 60 cycles, with a
-       descriptor in the first cycle after the core pin rises, 11 samples before the load
-       that only advance their counts, and a header and packets on the cfg reset values.
+       with a descriptor offered in the first cycle after the pin rises, and one of one cycle with a
+       descriptor offered from the first cycle that the port can take. A descriptor offered any
+       earlier after the short reset would meet the port before the synchronized reset closes it,
+       and be lost with its block. ``subcarrier_ready`` stays low until the load, the headers meet
+       shift 17, and the packets after the short reset meet the programmed detection settings
+       (stream 12 disabled). Then a core reset that ends inside a cfg reset of 60 cycles, with a
+       descriptor in the first cycle after the core pin rises, 11 samples before the load that only
+       advance their counts, and a header and packets on the cfg reset values.
      - traffic before the first load, descriptor after a core reset
    * - ``empty_header``
      - Blocks of zero subcarriers, with either value of the ignored bit, and one of weak noise
@@ -367,8 +367,9 @@ Figures
 Results
 -------
 
-All seventeen runs pass on the RTL with blind decoding and the area recovery of the sync path,
-the last change to the RTL before this chapter, built as above, at 0.909 ns. The runs together take about 10 seconds of wall time.
+All seventeen runs pass on the RTL with blind decoding and the area recovery of the sync path, the
+last change to the RTL before this chapter, built as above, at 0.909 ns. The runs together take
+about 10 seconds of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -629,14 +630,14 @@ a copy of the RTL before blind decoding failed these runs:
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``, 11 to
-16 minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for
-coverage and mutants. Coverage is 99.7% of lines (1,621 of 1,626) and 98.8% of branches (796 of 806).
-What is not reached is saturation that the input formats cannot produce (the clamps of P in
-the autocorrelator, an 8-bit LLR of -128), the abort branches of rate recovery (see mutant 6
-below), its handover waiting for a decoder that does not take the region at once, which the
-descriptor gate leaves no case for, the default of the refinement's state machine and the scan
-bypass of the reset synchronizers.
+The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``, 11 to 16
+minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for coverage and
+mutants. Coverage is 99.7% of lines (1,621 of 1,626) and 98.8% of branches (796 of 806). What is not
+reached is saturation that the input formats cannot produce (the clamps of P in the autocorrelator,
+an 8-bit LLR of -128), the abort branches of rate recovery (see mutant 6 below), its handover
+waiting for a decoder that does not take the region at once, which the descriptor gate leaves no
+case for, the default of the refinement's state machine and the scan bypass of the reset
+synchronizers.
 
 .. list-table::
    :header-rows: 1
