@@ -134,10 +134,9 @@ on the design as it stood. Five held and were fixed or shown handled, and one st
        with the wrong size loses the header. Decoding at both sizes takes two decodes, which
        the 700-cycle bound does not hold for a header behind another's decode.
      - high
-     - Open. The descriptor's size stays the decode size, and a wrong size gives CRC pass 0
-       and a counted CRC failure. Decoding at both sizes is not built. It is listed in
-       ``signoff/pending``.
-     - ``header_size``
+     - Every header is decoded at both sizes and the size whose CRC passes is reported. The
+       descriptor no longer carries a size. The change and its own review follow below.
+     - ``header_size``, ``workload``, ``latency``
    * - After a core reset the core takes a descriptor and samples before the cfg side has
        committed, so the first header is decoded with the reset LLR shift.
      - high
@@ -163,3 +162,89 @@ on the design as it stood. Five held and were fixed or shown handled, and one st
        count-only frame, and a stored sample carries the number of its stream's samples dropped
        before it (exact up to 15 in a row).
      - ``stream_count``, sync-front unit bench
+
+Blind decoding at both header sizes
+-----------------------------------
+
+Decoding every header at both sizes changed the header path and the decoder after the freeze.
+The plan for it was reviewed first, and five findings on the decoder budget and the port rules
+were fixed in the plan. The changed chapters (header path, decoder, interface and the
+specification's latency section) were then reviewed again before any RTL was written, by a
+reviewer who had only the requirements and those chapters. That review reported the last six
+rows. All eleven are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At D2 = 398, header C, buffered during A's decode, completes its intake one cycle after
+       B starts and leaves 799 cycles after its last subcarrier.
+     - high
+     - A header's pass starts only after the previous header has started decoding, and
+       ``subcarrier_ready`` falls when the pass is 4 words behind, so the bound is
+       2 x D2 - 104 and D2 must be 402 or less. The schedule gives D2 = 364.
+     - ``workload``, ``latency`` (third header of each triple), header unit bench
+   * - With ``subcarrier_valid`` held high while a pass runs, a transfer accepted in a
+       read-back slot cannot be written and is overwritten by the next one.
+     - medium
+     - ``subcarrier_ready`` is low in every read-back slot, and the interface chapter says so.
+     - ``latency`` (held headers), ``ready``
+   * - An all-zero header maps to 196 zero coded bits at both sizes and passes the zero-initial
+       CRC at both.
+     - medium
+     - The outcome when both sizes pass is specified (see the size comparison below), and the
+       minimum of 98 nonzero channel LLRs for CRC pass stays.
+     - ``header_size``, ``empty_header``
+   * - A descriptor in the first cycle after a core reset is decoded with the reset LLR shift.
+     - medium
+     - Already fixed by the settings-load rule: no traffic is accepted until the first
+       settings load after a core reset.
+     - ``settings_load``, ``cfg_reset``
+   * - A bit-serial CRC needs 8 cycles for the information bits of one rate-one step, and the
+       latency table took the header spacing as 113 cycles where intake and read-back
+       alternate.
+     - medium
+     - The CRC takes every decided bit of a step at once (1 to 16 bits a cycle), rate-one nodes
+       are decided in one step and memory steps after a decision start early. The latency
+       table is recomputed (395, 625 and 625 cycles).
+     - ``workload``, ``latency`` (FIGURE header_latency), decoder unit bench
+   * - A block cut by a new descriptor while the header before it decodes waits at the
+       descriptor gate for a handover that never comes, so the header path stops until a core
+       reset.
+     - high
+     - The gate holds only at a block boundary. A descriptor met inside an open block is read at
+       once and gives the abort with the new start.
+     - ``header_framing`` (cuts while the previous header decodes and while it waits), header
+       unit bench
+   * - An error-free 80-bit header passes at 40 bits about once in 65,000, and the rule that
+       reported 40 bits whenever it passed gave the wrong size and bits with CRC pass.
+     - medium
+     - When both sizes pass, the decode with fewer frozen disagreements is reported, then the
+       one with the larger minimum magnitude, then 40 bits. In a model run of 400,000
+       noiseless headers every wrong-size pass had 2 or 3 disagreements against 0.
+     - ``header_size`` (two nonzero headers that pass at both sizes, and each deciding field)
+   * - The counted ready cycle was given for the backlog only, so a cycle-exact checker could
+       read the port stage either way.
+     - low
+     - The chapters state that a counted ready cycle also fills the port stage.
+     - ``ready``, ``latency``
+   * - The decision-side copy of a step was specified for stage-2 steps only, but 11 of 21
+       early starts follow stage-3 to stage-5 steps, and two pairs chain back to back.
+     - low
+     - The decoder chapter specifies the hand-over for every step, the chained cases included.
+     - decoder unit bench (every decision cycle against the model), ``workload``
+   * - The size section was older than the change, which adds about 1,000 cells in an outline
+       frozen at 52%.
+     - low
+     - Synthesis before and after is recorded in the specification. Rate recovery gave back its
+       256-bit merge register, so the change leaves the design smaller.
+     - ``runs/blind-decode.rst``, floorplan check
+   * - Four small contradictions between chapters (the subcarrier RAM's contents, when the
+       nonzero-LLR flag is ready, "passes 4" for "reaches 4", and 894 for 895 cycles).
+     - low
+     - Corrected in the chapters.
+     - none (text)
