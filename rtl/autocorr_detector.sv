@@ -3,6 +3,8 @@ module autocorr_detector (
   input  logic               pending,          // partner antenna flagged since this stream's last sample
   input  logic               above,
   input  logic               below,
+  input  logic               i_larger,         // |P_I| > |P_Q|
+  input  logic               q_larger,         // |P_Q| > |P_I|
   input  logic [7:0]         plateau_length,
   input  logic [15:0]        holdoff,
   input  logic [15:0]        holdoff_count,
@@ -20,8 +22,16 @@ module autocorr_detector (
   localparam logic [7:0] RUN_LIMIT = 8'd255;
 
   logic [15:0] holdoff_start;
+  logic        turned_i;
+  logic        turned_q;
+  logic        turned;
 
   assign holdoff_start = pending ? holdoff : holdoff_count;
+
+  // P against the signs of the saved P, which the negated repetition turns round
+  assign turned_i = sums[23] ^ saved[23];
+  assign turned_q = sums[47] ^ saved[47];
+  assign turned = (turned_i && turned_q) || (turned_i && i_larger) || (turned_q && q_larger);
 
   always_comb begin
     next_holdoff_count = '0;
@@ -34,7 +44,7 @@ module autocorr_detector (
       next_holdoff_count = holdoff_start - 16'd1;
     end
     else if (armed) begin
-      if (below) begin
+      if (below || turned) begin
         flag = 1'b1;
         next_holdoff_count = holdoff;
       end

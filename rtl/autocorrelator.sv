@@ -401,6 +401,8 @@ module autocorrelator (
   logic [24:0]        metric;
   logic [23:0]        p_i_magnitude;
   logic [23:0]        p_q_magnitude;
+  logic               i_larger;
+  logic               q_larger;
 
   assign p_i_total = 26'($signed(sum_p_i)) + 26'(new_i) - 26'(old_i);
   assign p_q_total = 26'($signed(sum_p_q)) + 26'(new_q) - 26'(old_q);
@@ -421,6 +423,8 @@ module autocorrelator (
 
   always_ff @(posedge metric_clk) begin
     metric <= {1'b0, p_i_magnitude} + {1'b0, p_q_magnitude};
+    i_larger <= p_i_magnitude > p_q_magnitude;
+    q_larger <= p_q_magnitude > p_i_magnitude;
     low_level <= level_product[31:8];
   end
 
@@ -445,6 +449,8 @@ module autocorrelator (
     .pending            (stream_pending),
     .above              (metric > {1'b0, high_level}),
     .below              (metric < {1'b0, low_level}),
+    .i_larger           (i_larger),
+    .q_larger           (q_larger),
     .plateau_length     (detect_plateau),
     .holdoff            (detect_holdoff),
     .holdoff_count      (sum_holdoff),

@@ -66,6 +66,20 @@ def threshold(setting, power):
     return round_shift(setting * power, THRESHOLD_SHIFT)
 
 
+def has_turned(p_i, p_q, saved_i, saved_q):
+    # P lies more than a quarter turn from the signs of the saved P, as the negated
+    # repetition makes it, even where noise keeps the metric above L
+    turned_i = (p_i < 0) != (saved_i < 0)
+    turned_q = (p_q < 0) != (saved_q < 0)
+    if turned_i and turned_q:
+        return True
+    if turned_i:
+        return abs(p_i) > abs(p_q)
+    if turned_q:
+        return abs(p_q) > abs(p_i)
+    return False
+
+
 # DETECTION
 
 
@@ -112,6 +126,7 @@ class Autocorrelator:
         metric = abs(state.p_i) + abs(state.p_q)
         above = metric > threshold(settings.threshold_high, state.power)
         below = metric < threshold(settings.threshold_low, state.power)
+        turned = has_turned(state.p_i, state.p_q, state.saved_i, state.saved_q)
 
         flag = None
         refused = False
@@ -124,7 +139,7 @@ class Autocorrelator:
             state.armed = False
             state.run = 0
         elif state.armed:
-            if below:
+            if below or turned:
                 flag = (stream, count, state.saved_i, state.saved_q)
                 refused = state.unbroken < HISTORY
                 state.armed = False
