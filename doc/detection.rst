@@ -61,6 +61,10 @@ been written since reset reads as zero. The sums are updated in this order:
 #. The metric is M = abs(P_I) + abs(P_Q), 25 bits unsigned. The levels are
    H = (threshold_high x R + 128) >> 8 and L = (threshold_low x R + 128) >> 8, 24 bits.
 #. The sample is above when M > H, and below when M < L.
+#. P has turned against the saved P (S) when the sign bits of both P_I and P_Q differ from
+   those of S_I and S_Q, or when the sign bits of one part differ and that part of P has the
+   larger magnitude (abs(P_I) > abs(P_Q), or the reverse). This is the sign of the projection
+   of P on sign(S_I) + j sign(S_Q), which lies within 45 degrees of S.
 
 Because every product is rounded before it enters the sum, P is exactly the sum of the 32
 rounded products of its window, with no drift. The window sum reaches 32 x 2^18 = 2^23 only
@@ -176,7 +180,7 @@ is launched in a phase-4 cycle, and each memory access then has a fixed phase.
    * - 7
      - 2
      -
-     - M and L formed
+     - M, L and the larger part of P formed
    * - 8
      - 3
      -
@@ -264,7 +268,7 @@ then cleared.
      - h > 0
      - hold-off count h - 1, disarm, run 0
    * - armed
-     - below
+     - below, or P turned against the saved P
      - flag, disarm, run 0, hold-off count ``holdoff``, set the partner's pending bit
    * - armed
      - run = 255
@@ -282,10 +286,11 @@ then cleared.
      - not above
      - run 0
 
-The flag is raised at the end of the plateau, by the sample whose metric first falls below L
-after arming, about 200 samples into an STF. A stream that stays armed for 256 samples without
-that fall is disarmed, because no STF plateau lasts that long. A ``plateau_length`` of 0 acts as
-1.
+The flag is raised at the end of the plateau, by the first sample after arming whose metric
+falls below L or whose P has turned against the saved P. In an STF both happen in the negated
+repetition, 200 to 208 samples in for every packet of the ``stf_timing`` run. A stream that
+stays armed for 256 samples without either is disarmed, because no STF plateau lasts that long.
+A ``plateau_length`` of 0 acts as 1.
 
 A flag therefore starts a hold-off of ``holdoff`` samples on its own stream, and on the partner
 antenna from the partner's next sample on, so one packet gives one flag. With ``holdoff`` set to
@@ -293,13 +298,30 @@ antenna from the partner's next sample on, so one packet gives one flag. With ``
 covers only the weaker newer window while P still sees the packet. ``holdoff`` must therefore
 cover the longest packet, or its end can raise a second flag.
 
-The fall at the negated repetition is deepest at high SNR. At low SNR the metric may dip only to
-about 0.35 of R, so a low level under that is never crossed in time. In the ``stf_timing`` bench
-run, one packet at 8 dB with ``threshold_low`` 80 (0.31 of R) flagged 240 samples into its STF,
-so its STF end came out 84 samples late and its integer offset one bin off. At the reset value
-of 96 (0.375 of R) every packet of the bench down to 3 dB flagged 198 to 208 samples in. We keep
-``threshold_low`` at 96 or above, and the late packet stays in the bench as a listed miss against
-the true STF end.
+Why P must turn
+~~~~~~~~~~~~~~~
+
+The metric ignores the sign of P, so the negated repetition shows in it only as a dip, and the
+metric is back at full height when the STF ends. The dip has a floor even without noise. Pattern
+sample 16 holds 15.6% of the energy of a repetition, so P steps from +0.13 to -0.18 of its
+plateau value when that sample enters the window, and the metric of a clean packet stays above
+about 0.15 of R. Noise fills the dip further. With the fall below L as the only end of the
+plateau, a dip that stays above L leaves the stream armed until the metric falls after the STF,
+and the true window is then outside the 129 lags.
+
+This happened to the 8 dB packet of stream 23 in the ``stf_timing`` run (thresholds 128 and 80,
+plateau 16, so L = 0.3125 R). Its metric came down to 0.338 of R at STF sample 208 (M = 53,735
+against L = 49,684), rose above H again at sample 211, and first fell below L at sample 240. The
+flag 240 samples in gave an STF end 84 samples late and an integer offset one bin off.
+
+The sign of P does not have this floor. Once the window holds more of repetition 7 than of
+repetition 6, P points away from the saved P, and it stays so until the STF ends. The same
+packet now flags at sample 208, where P = (-26,837, -26,898) against a saved P of
+(167,405, 29,238), and gives the true STF end and offset. The turn adds two flops and a
+24-bit magnitude comparison (``runs/detector-turn.rst``). The fall below L stays, for signals
+without a negated repetition. The trace of the detector for this packet is printed by::
+
+   python3 tests/detector_trace.py --case stf_timing --stream 23 --high 128 --low 80
 
 Outputs of the autocorrelator
 -----------------------------

@@ -178,4 +178,6 @@ test, and is recorded with that reason in ``runs/``.
 The second review of the design review chapter changed the RTL after the freeze, within the
 frozen outline. The stream counts, capture aborts, settings load and nonzero-LLR minimum took
 the synthesized design from 43,401 to 45,085 cells and the starting utilization from 52.01% to
-52.92%, as ``runs/count-area.rst`` records.
+52.92%, as ``runs/count-area.rst`` records. The turn of P as an end of the plateau, for a
+packet of the ``stf_timing`` run that flagged after its STF, took it to 52.98%
+(``runs/detector-turn.rst``).

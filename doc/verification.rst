@@ -537,14 +537,12 @@ with ``offset_done``) is no longer drawn, and the argument for it stands below.
 Model against the truth
 -----------------------
 
-``stf_timing`` has one packet (stream 23, threshold 128, low threshold 80, plateau 16, 8 dB)
-where the model, and with it the design, misses the truth. The metric dips only to 0.35 of R
-where the negated repetition begins, above the low level of 80/256, so the flag comes at the
-fall after the STF, 240 samples in. The true window is then outside the 129 lags, and the STF
-end is off by 84 samples and the offset by one bin. With the reset thresholds the flag came 198
-to 208 samples into the STF for 40 packets each at 3 and 6 dB. The generator reports this miss
-and exits with an error, and the case stays in. The bench run passes, because the design
-matches the model.
+The generator finds no miss of the model against the truth. The 8 dB packet of stream 23 in
+``stf_timing`` (thresholds 128 and 80, plateau 16) was one until the detector took the turn of P
+as an end of the plateau. Its metric stayed above the low level through the negated
+repetition, so it flagged 240 samples into the STF, and its STF end came out 84 samples late.
+It now flags 208 samples in, and all twelve packets of the run flag 200 to 208 samples in with
+the true STF end. The detection chapter gives the cause.
 
 Not checked
 -----------
