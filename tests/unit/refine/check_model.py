@@ -15,6 +15,7 @@ GAIN = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(cordic.ITERATIONS)) / 2
 STRICT_SNR_DB = 3.0              # no miss allowed at or above this SNR
 FRACTIONS = (-0.95, -0.5, 0.0, 0.45, 0.95)
 FLAG_POSITIONS = (96, 170, 200, 215)
+SNRS_DB = (30.0, 10.0, 6.0, 3.0, 0.0)
 
 
 def check_cordic(rng):
@@ -50,31 +51,42 @@ def check_cordic(rng):
     return failures
 
 
+def packets(rng, snr_db):
+    """The 100 packets of one SNR: slot, flag count, saved P, frequency and true STF end."""
+    for offset in range(-2, 3):
+        for fraction in FRACTIONS:
+            for flag_position in FLAG_POSITIONS:
+                start = 100 + rng.randrange(32)
+                flag = start + flag_position
+                frequency = offset / 32 + fraction / 64
+                samples = stf.make_stream(flag + 140, start, rng.choice([400, 1000]), frequency, snr_db,
+                                          seed=rng.randrange(1 << 30))
+                p_i, p_q = stf.plateau_p(samples, start + 90)
+                yield {"slot": stf.capture_slot(samples, flag), "flag": flag, "start": start,
+                       "p_i": p_i, "p_q": p_q, "frequency": frequency,
+                       "true_end": start + stf.LENGTH - 1}
+
+
+def offset_missed(result, frequency):
+    total = result["theta"] + (result["offset"] << 16)
+    return abs(total - frequency * (1 << 21)) > (1 << 15)
+
+
 def check_search(rng):
     failures = 0
-    for snr_db in (30.0, 10.0, 6.0, 3.0, 0.0):
+    for snr_db in SNRS_DB:
         timing_misses = 0
         offset_misses = 0
-        packets = 0
-        for offset in range(-2, 3):
-            for fraction in FRACTIONS:
-                for flag_position in FLAG_POSITIONS:
-                    packets += 1
-                    start = 100 + rng.randrange(32)
-                    flag = start + flag_position
-                    frequency = offset / 32 + fraction / 64
-                    samples = stf.make_stream(flag + 140, start, rng.choice([400, 1000]), frequency, snr_db,
-                                              seed=rng.randrange(1 << 30))
-                    p_i, p_q = stf.plateau_p(samples, start + 90)
-                    result = refine.refine(stf.capture_slot(samples, flag), 0, flag, p_i, p_q,
-                                           stf.signs_word(), stf.mask_word())
-                    true_end = start + stf.LENGTH - 1
-                    if result["stf_end"] != true_end:
-                        timing_misses += 1
-                    total = result["theta"] + (result["offset"] << 16)
-                    if abs(total - frequency * (1 << 21)) > (1 << 15):
-                        offset_misses += 1
-        print(f"SNR {snr_db:5.1f} dB: {timing_misses} STF-end and {offset_misses} offset misses in {packets}")
+        count = 0
+        for packet in packets(rng, snr_db):
+            count += 1
+            result = refine.refine(packet["slot"], 0, packet["flag"], packet["p_i"], packet["p_q"],
+                                   stf.signs_word(), stf.mask_word())
+            if result["stf_end"] != packet["true_end"]:
+                timing_misses += 1
+            if offset_missed(result, packet["frequency"]):
+                offset_misses += 1
+        print(f"SNR {snr_db:5.1f} dB: {timing_misses} STF-end and {offset_misses} offset misses in {count}")
         if snr_db >= STRICT_SNR_DB and (timing_misses or offset_misses):
             failures += 1
     return failures
