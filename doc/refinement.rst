@@ -440,5 +440,36 @@ must be exact at 3 dB and above.
      - 4
      - 3
 
-At 0 dB every miss comes from a wrong integer offset, which the sign-quantized DFT over 32
-samples cannot avoid. The same packets with an exact DFT miss about one in a hundred.
+Misses at 0 dB
+~~~~~~~~~~~~~~
+
+``python3 tests/unit/refine/offset_misses.py`` prints every miss of the model check at 0 dB with
+its figures, and the misses of the same packets refined in floating point (exact angle,
+de-rotation, DFT and reference, with the same search rules). Three causes account for the four
+packets:
+
+- Two packets at -2.475 and +2.475 fs/32 (integer offset -2 or +2, fraction 0.95 of fs/64). Their
+  saved P at 0 dB put theta past half a turn, at +30,372 and -29,065 against a true -31,130 and
+  +31,130, so the total offset needs k = -3 or +3. The search covers -2 to +2 only, no candidate
+  fits, and k = -1 wins both. Floating point misses both packets too.
+- One packet at -0.525 fs/32, flagged 96 samples into the STF, needs k = 0 and gets +2, with
+  S(+2) = 63,510 against S(0) = 62,640, 1.4% apart. An exact DFT of the same de-rotated samples
+  gives S(0) = 42,001 and at most 32,352 for any other shift. The sign-quantized twiddles cause
+  the loss. Each quantized bin also takes in the bins at -3, 5 and -7 times its own index, so a
+  tone in bin -12 reads 41% of its level in bin 4, and tones in bins -7 and -5 read 14% in bins
+  -11 and 15. Bins 4, -11 and 15 are counted by shift +2 and not by shift 0. For the clean
+  pattern this lifts the best wrong shift from 20% to 37% of S(0), and in this packet the eight
+  bins that only shift +2 counts sum to 48,954 against 22,704 in an exact DFT.
+- One packet at -1.25 fs/32, flagged 200 samples in, gets the right k and still misses the STF
+  end. Its search takes lag 55 (metric 13,782) over the true lag 23 (13,024). At lag 55 the
+  window holds the negated repetition and 32 data samples, which match half of the reference.
+  The exact reference on the same de-rotated samples picks lag 23, so the sign-quantized
+  reference loses this packet.
+
+The 32 DFT samples lie inside the plateau for every flag from 96 to 223 samples into the STF, so
+the choice of period plays no part. With the search widened to -3 to +3, floating point has no
+miss in these packets. In the design that takes two more 23-bit scores (46 flops) and their
+adders, well over the 6 um2 that the frozen outline has left, and a k of 3 is outside the sync word's
+specified range. Finer twiddles or an exact reference would grow all 16 lanes. We keep the
+design as it is, since the requirements set no SNR, and 3 dB is the lowest SNR that the model
+check holds exact.
