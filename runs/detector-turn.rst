@@ -78,4 +78,5 @@ the top bench's ``stf_timing`` failed on stream 23's word. All 17 top bench runs
 simulator, and ``make check-xprop`` passed.
 
 Not run: the clock tree, routing and the whole sign-off. The margin to the utilization check is
-now 0.02 points, about 6 um2.
+now 0.02 points, about 6 um2. The turn of P adds a second end of the plateau to the detection
+rule of the plan, and it has not had the independent review that a change of the plan gets.
