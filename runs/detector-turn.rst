@@ -75,7 +75,8 @@ state registers have more than 120 ps.
 The sync-front unit bench passed (``UNIT PASS``). With the detector of the RTL put back to the
 fall below L alone, the same bench failed with 484 errors (5 on flags, 475 on sums words), and
 the top bench's ``stf_timing`` failed on stream 23's word. All 17 top bench runs passed in the
-simulator, and ``make check-xprop`` passed.
+simulator, ``make check-xprop`` passed, and ``make equiv`` proved the synthesized netlist equal
+to the RTL and the placed netlist equal to the synthesized one.
 
 Not run: the clock tree, routing and the whole sign-off. The margin to the utilization check is
 now 0.02 points, about 6 um2. The turn of P adds a second end of the plateau to the detection
