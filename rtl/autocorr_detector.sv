@@ -5,15 +5,18 @@ module autocorr_detector (
   input  logic               below,
   input  logic               i_larger,         // |P_I| > |P_Q|
   input  logic               q_larger,         // |P_Q| > |P_I|
+  input  logic               p_zero,           // P_I = P_Q = 0
   input  logic [7:0]         plateau_length,
   input  logic [15:0]        holdoff,
   input  logic [15:0]        holdoff_count,
   input  logic               armed,
+  input  logic               dip,              // metric at or below H since arming
   input  logic [7:0]         run,
   input  logic [47:0]        sums,
   input  logic [47:0]        saved,
   output logic [15:0]        next_holdoff_count,
   output logic               next_armed,
+  output logic               next_dip,
   output logic [7:0]         next_run,
   output logic [47:0]        next_saved,
   output logic               flag
@@ -25,17 +28,24 @@ module autocorr_detector (
   logic        turned_i;
   logic        turned_q;
   logic        turned;
+  logic        dipped;
 
   assign holdoff_start = pending ? holdoff : holdoff_count;
 
-  // P against the signs of the saved P, which the negated repetition turns round
+  // Projection of P on the sign pair of the saved P below zero. A part whose sign differs
+  // subtracts its magnitude, so P = 0 and equal magnitudes are no turn.
   assign turned_i = sums[23] ^ saved[23];
   assign turned_q = sums[47] ^ saved[47];
-  assign turned = (turned_i && turned_q) || (turned_i && i_larger) || (turned_q && q_larger);
+  assign turned = (turned_i && turned_q && !p_zero) || (turned_i && i_larger) || (turned_q && q_larger);
+
+  // A turn counts only once the metric has left the plateau. A P that rotates at full
+  // height, as a drifting tone or a phase step makes it, is not the negated repetition.
+  assign dipped = dip || !above;
 
   always_comb begin
     next_holdoff_count = '0;
     next_armed = 1'b0;
+    next_dip = 1'b0;
     next_run = '0;
     next_saved = saved;
     flag = 1'b0;
@@ -44,12 +54,13 @@ module autocorr_detector (
       next_holdoff_count = holdoff_start - 16'd1;
     end
     else if (armed) begin
-      if (below || turned) begin
+      if (below || (turned && dipped)) begin
         flag = 1'b1;
         next_holdoff_count = holdoff;
       end
       else if (run != RUN_LIMIT) begin
         next_armed = 1'b1;
+        next_dip = dipped;
         next_run = run + 8'd1;
       end
     end

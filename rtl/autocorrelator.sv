@@ -257,23 +257,24 @@ module autocorrelator (
   logic [6:0]  sum_unbroken;
   logic [7:0]  sum_run;
   logic        sum_armed;
+  logic        sum_dip;
   logic [15:0] sum_holdoff;
   logic [4:0]  state_stream;
   logic [71:0] started_ram0;
   logic [47:0] started_saved;
-  logic [31:0] started_detector;
+  logic [32:0] started_detector;
 
   assign take_started = take_fill != 2'd0 || take_pointer != 6'd0;
   assign take_step = 24'(take_missed) + 24'd1;
   assign started_ram0 = take_started ? ram0_read_data[71:0] : '0;
   assign started_saved = take_started ? ram1_read_data[47:0] : '0;
-  assign started_detector = take_started ? ram1_read_data[103:72] : '0;
+  assign started_detector = take_started ? ram1_read_data[104:72] : '0;
 
   clock_gate sums_gate (.clk(clk), .enable(stage[4]), .scan_enable(scan_enable), .gated_clk(sums_clk));
 
   always_ff @(posedge sums_clk) begin
     {sum_r, sum_p_q, sum_p_i} <= started_ram0;
-    {sum_holdoff, sum_armed, sum_run, sum_unbroken} <= started_detector;
+    {sum_dip, sum_holdoff, sum_armed, sum_run, sum_unbroken} <= started_detector;
     sum_saved <= started_saved;
     live_follows <= take_seen && take_missed == 4'd0 && ram1_read_data[78:72] != 7'd0;
     state_stream <= take_stream;
@@ -287,7 +288,7 @@ module autocorrelator (
 
   // MEMORY PORTS
   logic [71:0]  sums_ram0_word;
-  logic [103:0] sums_ram1_word;
+  logic [104:0] sums_ram1_word;
 
   always_comb begin
     ram0_enable = 1'b0;
@@ -323,7 +324,7 @@ module autocorrelator (
       ram0_address = SUMS_BASE + {3'b000, state_stream};
       ram1_address = SUMS_BASE + {3'b000, state_stream};
       ram0_write_data = {56'd0, sums_ram0_word};
-      ram1_write_data = {24'd0, sums_ram1_word};
+      ram1_write_data = {23'd0, sums_ram1_word};
     end
   end
 
@@ -432,34 +433,44 @@ module autocorrelator (
   logic        state_clk;
   logic [31:0] pending;
   logic        stream_pending;
+  logic        above;
   logic [15:0] next_holdoff_count;
   logic        next_armed;
+  logic        next_dip;
   logic [7:0]  next_run;
   logic [47:0] next_saved;
   logic        raise;
   logic [15:0] new_holdoff_count;
   logic        new_armed;
+  logic        new_dip;
   logic [7:0]  new_run;
   logic [47:0] new_saved;
   logic [6:0]  unbroken;
 
   assign stream_pending = pending[state_stream];
 
+  // A sample with R = 0 is never above. A full-scale window followed by silence leaves
+  // P = (-1, 0) with R = 0, which would otherwise arm the stream on nothing.
+  assign above = metric > {1'b0, high_level} && r != 24'd0;
+
   autocorr_detector detector (
     .pending            (stream_pending),
-    .above              (metric > {1'b0, high_level}),
+    .above              (above),
     .below              (metric < {1'b0, low_level}),
     .i_larger           (i_larger),
     .q_larger           (q_larger),
+    .p_zero             (metric == 25'd0),
     .plateau_length     (detect_plateau),
     .holdoff            (detect_holdoff),
     .holdoff_count      (sum_holdoff),
     .armed              (sum_armed),
+    .dip                (sum_dip),
     .run                (sum_run),
     .sums               ({p_q, p_i}),
     .saved              (sum_saved),
     .next_holdoff_count (next_holdoff_count),
     .next_armed         (next_armed),
+    .next_dip           (next_dip),
     .next_run           (next_run),
     .next_saved         (next_saved),
     .flag               (raise)
@@ -470,6 +481,7 @@ module autocorrelator (
   always_ff @(posedge state_clk) begin
     new_holdoff_count <= state_process ? next_holdoff_count : sum_holdoff;
     new_armed <= state_process ? next_armed : sum_armed;
+    new_dip <= state_process ? next_dip : sum_dip;
     new_run <= state_process ? next_run : sum_run;
     new_saved <= state_process ? next_saved : sum_saved;
   end
@@ -489,7 +501,7 @@ module autocorrelator (
   assign flag_history_complete = unbroken == 7'(HISTORY);
 
   assign sums_ram0_word = {r, p_q, p_i};
-  assign sums_ram1_word = {new_holdoff_count, new_armed, new_run, unbroken, live_count, new_saved};
+  assign sums_ram1_word = {new_dip, new_holdoff_count, new_armed, new_run, unbroken, live_count, new_saved};
 
   // PARTNER HOLD-OFF
   // A flag marks the other antenna of its carrier, whose next sample then starts a hold-off.

@@ -67,17 +67,11 @@ def threshold(setting, power):
 
 
 def has_turned(p_i, p_q, saved_i, saved_q):
-    # P lies more than a quarter turn from the signs of the saved P, as the negated
-    # repetition makes it, even where noise keeps the metric above L
-    turned_i = (p_i < 0) != (saved_i < 0)
-    turned_q = (p_q < 0) != (saved_q < 0)
-    if turned_i and turned_q:
-        return True
-    if turned_i:
-        return abs(p_i) > abs(p_q)
-    if turned_q:
-        return abs(p_q) > abs(p_i)
-    return False
+    # The projection of P on the sign pair of the saved P, with a zero part of the saved P
+    # taken as positive. P = 0 and equal magnitudes with one sign differing give 0, no turn.
+    sign_i = -1 if saved_i < 0 else 1
+    sign_q = -1 if saved_q < 0 else 1
+    return sign_i * p_i + sign_q * p_q < 0
 
 
 # DETECTION
@@ -96,6 +90,7 @@ class StreamState:
         self.saved_q = 0
         self.run = 0
         self.armed = False
+        self.dip = False            # metric at or below H since arming
         self.holdoff = 0
         self.pending = False
 
@@ -124,7 +119,7 @@ class Autocorrelator:
         state.processed = (state.processed + 1) % COUNT_LIMIT
 
         metric = abs(state.p_i) + abs(state.p_q)
-        above = metric > threshold(settings.threshold_high, state.power)
+        above = metric > threshold(settings.threshold_high, state.power) and state.power > 0
         below = metric < threshold(settings.threshold_low, state.power)
         turned = has_turned(state.p_i, state.p_q, state.saved_i, state.saved_q)
 
@@ -138,19 +133,24 @@ class Autocorrelator:
             state.holdoff = holdoff - 1
             state.armed = False
             state.run = 0
+            state.dip = False
         elif state.armed:
-            if below or turned:
+            dipped = state.dip or not above
+            if below or (turned and dipped):
                 flag = (stream, count, state.saved_i, state.saved_q)
                 refused = state.unbroken < HISTORY
                 state.armed = False
                 state.run = 0
+                state.dip = False
                 state.holdoff = settings.holdoff
                 self.streams[partner(stream)].pending = True
             elif state.run == RUN_LIMIT:
                 state.armed = False
                 state.run = 0
+                state.dip = False
             else:
                 state.run += 1
+                state.dip = dipped
         elif above:
             if state.run + 1 >= settings.plateau_length:
                 state.armed = True
@@ -171,6 +171,7 @@ class Autocorrelator:
             "p_q": state.p_q,
             "power": state.power,
             "armed": state.armed,
+            "dip": state.dip,
             "flag": flag,
             "refused": refused,
         }

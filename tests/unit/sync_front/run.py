@@ -207,7 +207,8 @@ def launch_frames(samples, settings_changes, end_cycle, reset_settings, results)
             if any(result[field] != replayed[field] for field in fields):
                 raise RuntimeError(f"replay differs from the model run at launch {cycle}")
         frame.update(saved_i=state.saved_i, saved_q=state.saved_q, run=state.run, armed=state.armed,
-                     holdoff=state.holdoff, unbroken=state.unbroken if frame["processed"] else 0)
+                     dip=state.dip, holdoff=state.holdoff,
+                     unbroken=state.unbroken if frame["processed"] else 0)
         frames.append(frame)
     if len([frame for frame in frames if frame["processed"]]) != len(results):
         raise RuntimeError("processed launches missing from the schedule with every stream enabled")
@@ -560,7 +561,7 @@ def write_vectors(sections, folder):
             if launch + 10 < end:
                 emit("state", [index, launch + 10, frame["stream"], frame["saved_i"], frame["saved_q"],
                                frame["count"], frame["unbroken"], frame["run"], frame["armed"],
-                               frame["holdoff"]])
+                               frame["holdoff"], frame["dip"]])
         for cycle in section.dropped:
             if cycle < end:
                 emit("drop", [index, cycle])

@@ -141,7 +141,7 @@ module sync_front_tb;
   localparam int STIMULUS_FIELDS = 8;
   localparam int LIVE_FIELDS = 7;
   localparam int SUMS_FIELDS = 6;
-  localparam int STATE_FIELDS = 10;
+  localparam int STATE_FIELDS = 11;
   localparam int HISTORY_FIELDS = 6;
   localparam int FLAG_FIELDS = 7;
   localparam int EVENT_FIELDS = 2;
@@ -216,14 +216,15 @@ module sync_front_tb;
     if (state_write && expect_state) begin
       base = state_next * STATE_FIELDS;
       word = correlator.lag_ram1.write_data;
-      model = {24'd0, 16'(state_expected[base + 9]), 1'(state_expected[base + 8]), 8'(state_expected[base + 7]),
+      model = {23'd0, 1'(state_expected[base + 10]), 16'(state_expected[base + 9]), 1'(state_expected[base + 8]),
+               8'(state_expected[base + 7]),
                7'(state_expected[base + 6]), 24'(state_expected[base + 5]), 24'(state_expected[base + 4]),
                24'(state_expected[base + 3])};
       if (correlator.lag_ram1.address != 8'(224 + state_expected[base + 2]) || word != model)
-        fail("state", $sformatf("cycle %0d sums word %0d/%0d/%0d/%0d/%0d/%0d/%012x, model %0d/%0d/%0d/%0d/%0d/%0d/%012x",
+        fail("state", $sformatf("cycle %0d sums word %0d/%0d/%0d/%0d/%0d/%0d/%0d/%012x, model %0d/%0d/%0d/%0d/%0d/%0d/%0d/%012x",
                        cycle, correlator.lag_ram1.address - 8'd224, word[71:48], word[78:72], word[86:79],
-                       word[87], word[103:88], word[47:0], state_expected[base + 2], model[71:48],
-                       model[78:72], model[86:79], model[87], model[103:88], model[47:0]));
+                       word[87], word[103:88], word[104], word[47:0], state_expected[base + 2], model[71:48],
+                       model[78:72], model[86:79], model[87], model[103:88], model[104], model[47:0]));
     end
     if (expect_state)
       state_next++;
