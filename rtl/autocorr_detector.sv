@@ -3,9 +3,7 @@ module autocorr_detector (
   input  logic               pending,          // partner antenna flagged since this stream's last sample
   input  logic               above,
   input  logic               below,
-  input  logic               i_larger,         // |P_I| > |P_Q|
-  input  logic               q_larger,         // |P_Q| > |P_I|
-  input  logic               p_zero,           // P_I = P_Q = 0
+  input  logic               turned,           // P turned against the saved P
   input  logic [7:0]         plateau_length,
   input  logic [15:0]        holdoff,
   input  logic [15:0]        holdoff_count,
@@ -25,18 +23,9 @@ module autocorr_detector (
   localparam logic [7:0] RUN_LIMIT = 8'd255;
 
   logic [15:0] holdoff_start;
-  logic        turned_i;
-  logic        turned_q;
-  logic        turned;
   logic        dipped;
 
   assign holdoff_start = pending ? holdoff : holdoff_count;
-
-  // Projection of P on the sign pair of the saved P below zero. A part whose sign differs
-  // subtracts its magnitude, so P = 0 and equal magnitudes are no turn.
-  assign turned_i = sums[23] ^ saved[23];
-  assign turned_q = sums[47] ^ saved[47];
-  assign turned = (turned_i && turned_q && !p_zero) || (turned_i && i_larger) || (turned_q && q_larger);
 
   // A turn counts only once the metric has left the plateau. A P that rotates at full
   // height, as a drifting tone or a phase step makes it, is not the negated repetition.

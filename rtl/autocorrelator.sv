@@ -402,8 +402,12 @@ module autocorrelator (
   logic [24:0]        metric;
   logic [23:0]        p_i_magnitude;
   logic [23:0]        p_q_magnitude;
+  logic [24:0]        magnitude_difference;
   logic               i_larger;
   logic               q_larger;
+  logic               turned_i;
+  logic               turned_q;
+  logic               turned;
 
   assign p_i_total = 26'($signed(sum_p_i)) + 26'(new_i) - 26'(old_i);
   assign p_q_total = 26'($signed(sum_p_q)) + 26'(new_q) - 26'(old_q);
@@ -420,12 +424,22 @@ module autocorrelator (
   assign p_i_magnitude = p_i[23] ? 24'(-p_i) : p_i;
   assign p_q_magnitude = p_q[23] ? 24'(-p_q) : p_q;
 
+  // TURN OF P
+  // The projection of P on the sign pair of the saved P is below zero. A part whose sign
+  // differs subtracts its magnitude, so P = 0 and equal magnitudes are no turn.
+  assign magnitude_difference = {1'b0, p_i_magnitude} - {1'b0, p_q_magnitude};
+  assign q_larger = magnitude_difference[24];
+  assign i_larger = !magnitude_difference[24] && magnitude_difference[23:0] != 24'd0;
+  assign turned_i = p_i[23] ^ sum_saved[23];
+  assign turned_q = p_q[23] ^ sum_saved[47];
+
   clock_gate metric_gate (.clk(clk), .enable(stage[7]), .scan_enable(scan_enable), .gated_clk(metric_clk));
 
   always_ff @(posedge metric_clk) begin
     metric <= {1'b0, p_i_magnitude} + {1'b0, p_q_magnitude};
-    i_larger <= p_i_magnitude > p_q_magnitude;
-    q_larger <= p_q_magnitude > p_i_magnitude;
+    turned <= (turned_i && turned_q && (p_i != 24'd0 || p_q != 24'd0))
+              || (turned_i && i_larger)
+              || (turned_q && q_larger);
     low_level <= level_product[31:8];
   end
 
@@ -457,9 +471,7 @@ module autocorrelator (
     .pending            (stream_pending),
     .above              (above),
     .below              (metric < {1'b0, low_level}),
-    .i_larger           (i_larger),
-    .q_larger           (q_larger),
-    .p_zero             (metric == 25'd0),
+    .turned             (turned),
     .plateau_length     (detect_plateau),
     .holdoff            (detect_holdoff),
     .holdoff_count      (sum_holdoff),
