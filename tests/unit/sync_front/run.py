@@ -416,6 +416,95 @@ def counts_section(rng):
     return Section("counts", end + 60, samples, changes, reset_settings=replace(settings, stream_enable=without_4))
 
 
+TURN_BASE = (256, 0)
+TURN_LENGTH = 760
+# samples of the doubled constant on stream 7 that put its turn in the sample with run 255
+RUN_STEP = 187
+
+
+def constant(value, length):
+    return [complex(*value)] * length
+
+
+def turn_steps(first, second):
+    # Arms on a constant, dips when the gain doubles, then turns at full height. The sign
+    # pair of the saved P is (+, +), so the turn comes when P_I + P_Q goes below zero.
+    head = constant(TURN_BASE, 120) + constant((512, 0), first)
+    return head + second
+
+
+def tone(amplitude, frequency, length):
+    n = np.arange(length)
+    return list(amplitude * np.exp(2j * np.pi * frequency * n))
+
+
+def chirp(amplitude, rate, length):
+    # frequency rising by rate cycles per sample in every sample
+    n = np.arange(length)
+    return list(amplitude * np.exp(1j * np.pi * rate * n * n))
+
+
+def turns_section(rng):
+    streams = [25, 9, 1, 2, 3, 4, 5, 6, 7, 11, 12]
+    signals = {s: Stream(rng, TURN_LENGTH, noise=0.0) for s in streams}
+    quarter = (0, -512)
+
+    # a turn by itself, with the metric at or above L
+    signals[1].raw(0, turn_steps(80, constant(quarter, 200)))
+    # one sign of P differs from the saved P for 32 samples, and its magnitude ties at the last
+    signals[2].raw(0, turn_steps(80, constant((362, -362), 200)))
+    # a saved P at 225 degrees, then silence, which gives P = 0 with R = 0
+    signals[3].raw(0, tone(500, 0.625 / PERIOD, 200) + constant((0, 0), 300))
+    # a phase step of 70 degrees and a tone drifting by 0.5 kHz/us, at full height
+    signals[4].raw(0, constant(TURN_BASE, 120) + constant((88, -241), 300))
+    signals[5].raw(0, chirp(300, 0.5e9 / 3.456e6 ** 2, TURN_LENGTH))
+    # one large sample turns P and takes the metric below L together
+    signals[6].raw(0, constant((64, 0), 120) + [-2048] + constant((64, 0), 200))
+    # the run reaches 255 in the sample that turns
+    signals[7].raw(0, turn_steps(RUN_STEP, constant(quarter, 200)))
+    # both antennas turn in one sample, so one finds its pending bit set
+    signals[9].raw(0, turn_steps(80, constant(quarter, 200)))
+    signals[25].raw(0, turn_steps(80, constant(quarter, 200)))
+    # a full-scale window, then silence, which leaves P = (-1, 0) with R = 0
+    signals[11].raw(0, constant((-2048, -2048), 100) + constant((0, 0), 400))
+    # disabled while armed after the dip, and enabled again after P has turned
+    signals[12].raw(0, turn_steps(40, constant(quarter, 400)))
+
+    bus = {}
+    end = round_robin(bus, streams, 0, len(streams) * 560, 10, rng)
+    samples = assign(bus, signals)
+    first = Section("turns", end + 60, samples, {})
+    dipped = [result["launch"] for result in first.results if result["stream"] == 12 and result["dip"]]
+    changes = {dipped[2]: replace(BASE, stream_enable=BASE.stream_enable & ~(1 << 12)),
+               dipped[2] + 120 * len(streams) * 10: BASE}
+    return Section("turns", end + 60, samples, changes)
+
+
+def detector_trace(section):
+    """Each processed sample with the detector state before it and the comparisons of its own."""
+    launched, _ = autocorr.schedule(section.samples, section.settings_changes, section.end_cycle,
+                                    section.reset_settings)
+    correlator = autocorr.Autocorrelator()
+    steps = []
+    for cycle, stream, data, settings, count in launched:
+        state = correlator.streams[stream]
+        before = dict(armed=state.armed, dip=state.dip, run=state.run, pending=state.pending,
+                      holdoff=state.holdoff, saved=(state.saved_i, state.saved_q))
+        result = correlator.process(stream, data, settings, count)
+        metric = abs(result["p_i"]) + abs(result["p_q"])
+        high = autocorr.threshold(settings.threshold_high, result["power"])
+        low = autocorr.threshold(settings.threshold_low, result["power"])
+        step = dict(before, stream=stream, count=count, p=(result["p_i"], result["p_q"]),
+                    power=result["power"], above=metric > high and result["power"] > 0,
+                    below=metric < low, metric=metric, high=high,
+                    turned=autocorr.has_turned(result["p_i"], result["p_q"], *before["saved"]),
+                    flag=bool(result["flag"]))
+        step["armed_turn"] = (step["armed"] and not step["holdoff"] and not step["pending"]
+                              and step["turned"])
+        steps.append(step)
+    return steps
+
+
 def runs_of_loss(section, stream):
     # lengths of the runs of samples of a stream lost in a row, in port order
     runs = []
@@ -512,7 +601,47 @@ def model_checks(sections):
             problems.append(f"counts: stream {stream} does not resume once with an unbroken run of 1")
     if [frame["run"] for frame in frames[23] if not frame["processed"]][:1] == [0]:
         problems.append("counts: stream 23 is disabled with a run of 0")
+    problems += turn_checks(sections[7])
     return problems, timeouts
+
+
+def turn_checks(section):
+    steps = detector_trace(section)
+    by_stream = {s: [step for step in steps if step["stream"] == s] for s in range(32)}
+
+    def opposite(value, saved):
+        return (value < 0) != (saved < 0)
+
+    wanted = {
+        1: [s for s in by_stream[1] if s["flag"] and s["armed_turn"] and s["dip"] and not s["below"]],
+        2: [s for s in by_stream[2] if s["armed"] and s["dip"] and not s["flag"] and s["p"][0] != 0
+            and abs(s["p"][0]) == abs(s["p"][1]) and opposite(s["p"][1], s["saved"][1])],
+        3: [s for s in by_stream[3] if s["armed"] and s["p"] == (0, 0) and min(s["saved"]) < 0
+            and max(s["saved"]) < 0 and not s["flag"]],
+        6: [s for s in by_stream[6] if s["flag"] and s["armed_turn"] and s["below"] and not s["dip"]],
+        7: [s for s in by_stream[7] if s["flag"] and s["armed_turn"] and s["run"] == autocorr.RUN_LIMIT],
+        9: [s for s in by_stream[9] if s["armed"] and s["pending"] and s["turned"] and s["dip"]
+            and not s["flag"]],
+        11: [s for s in by_stream[11] if s["p"] == (-1, 0) and s["power"] == 0 and not s["armed"]],
+    }
+    problems = [f"turns: stream {stream} lacks its case" for stream, found in wanted.items() if not found]
+    sides = [s for s in by_stream[2] if s["armed"] and s["dip"] and not s["flag"]
+             and opposite(s["p"][1], s["saved"][1]) and abs(s["p"][1]) < abs(s["p"][0])]
+    if not sides:
+        problems.append("turns: stream 2 has no P with one sign differing at the smaller part")
+    for stream in (4, 5):
+        if not [s for s in by_stream[stream] if s["armed_turn"] and not s["dip"] and s["above"]]:
+            problems.append(f"turns: P of stream {stream} never turns at full height")
+        if [s for s in by_stream[stream] if s["flag"]]:
+            problems.append(f"turns: stream {stream} flags")
+    flagged = [index for index, s in enumerate(by_stream[11]) if s["flag"]]
+    if flagged[:1] != [flagged[-1]] or any(s["armed"] for s in by_stream[11][flagged[0] + 1:]):
+        problems.append("turns: stream 11 arms again with R = 0")
+    idle = [frame for frame in section.frames if frame["stream"] == 12 and not frame["processed"]]
+    resumed = [s for s in by_stream[12] if s["flag"] and s["armed_turn"]]
+    if len(idle) < 5 or not all(frame["dip"] and frame["armed"] for frame in idle) or not resumed:
+        problems.append("turns: stream 12 is not disabled armed after its dip, or does not turn after it")
+    return problems
 
 
 # VECTORS
@@ -605,6 +734,7 @@ def main():
     rng = np.random.default_rng(args.seed)
     sections = [packets_section(rng), bursts_section(rng), slots_section(rng), reset_section(rng, cut=True)]
     sections += [reset_section(rng, cut=False, before=sections[3]), gaps_section(rng), counts_section(rng)]
+    sections.append(turns_section(rng))
     for section in sections:
         print(f"{section.name}: {len(section.results)} samples processed, {len(section.count_only())} count-only, "
               f"{len(section.dropped)} dropped, {len(section.flags())} flags, "
