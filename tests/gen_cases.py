@@ -461,6 +461,11 @@ def custom_packet_samples(rng, length, stf_start, pattern, amplitude=700, snr_db
 
 TRUTH_MISSES = []
 
+# STF samples at which a flag keeps the true window (STF samples 160 to 223) inside the 129
+# lags, which start 63 before the flag to 65 after it
+FLAG_EARLIEST = 95
+FLAG_LATEST = 223
+
 
 def check_truth(model, stream, stf_start, frequency=None):
     """The model must find this packet, with the true STF end and carrier offset.
@@ -473,6 +478,10 @@ def check_truth(model, stream, stf_start, frequency=None):
         TRUTH_MISSES.append(f"stream {stream}: {len(found)} results in the model, expected 1")
         return
     result = found[0]["result"]
+    flag = found[0]["count"] - stf_start
+    if not FLAG_EARLIEST <= flag <= FLAG_LATEST:
+        TRUTH_MISSES.append(f"stream {stream}: flag {flag} samples into the STF, outside "
+                            f"{FLAG_EARLIEST} to {FLAG_LATEST}")
     if result["stf_end"] != stf_start + stf.LENGTH - 1:
         TRUTH_MISSES.append(f"stream {stream}: STF end {result['stf_end']}, true "
                             f"{stf_start + stf.LENGTH - 1}, flag {found[0]['count'] - stf_start} "
