@@ -60,17 +60,30 @@ been written since reset reads as zero. The sums are updated in this order:
 #. R = clamp(R + E(x) - E(a)) to 0 and 2^23 - 1.
 #. The metric is M = abs(P_I) + abs(P_Q), 25 bits unsigned. The levels are
    H = (threshold_high x R + 128) >> 8 and L = (threshold_low x R + 128) >> 8, 24 bits.
-#. The sample is above when M > H, and below when M < L.
-#. P has turned against the saved P (S) when the sign bits of both P_I and P_Q differ from
-   those of S_I and S_Q, or when the sign bits of one part differ and that part of P has the
-   larger magnitude (abs(P_I) > abs(P_Q), or the reverse). This is the sign of the projection
-   of P on sign(S_I) + j sign(S_Q), which lies within 45 degrees of S.
+#. The sample is above when M > H and R > 0, and below when M < L.
+#. P has turned against the saved P (S) when s_I P_I + s_Q P_Q < 0, where s_I is -1 when S_I
+   is negative and +1 otherwise, and the same for s_Q. This is the projection of P on
+   s_I + j s_Q, which lies within 45 degrees of S. It follows that:
+
+   - P = 0 is never a turn;
+   - equal magnitudes of P_I and P_Q with one sign differing from that of S are not a turn
+     (for example P = (a, -a) against S in the first quadrant);
+   - a zero part of S counts as positive;
+   - S is never (0, 0), because a stream arms only with M > H >= 0.
+
+   The RTL forms the projection's sign in the stage that forms M, from the sign bits of P and
+   S, the sign and zero test of abs(P_I) - abs(P_Q), and a zero test of P, and registers it
+   as one bit.
 
 Because every product is rounded before it enters the sum, P is exactly the sum of the 32
 rounded products of its window, with no drift. The window sum reaches 32 x 2^18 = 2^23 only
 when every sample of the window is (-2048, -2048), so the clamps act only at full-scale input.
 R is also clamped at zero, because after a full-scale clamp its window sum would otherwise end
-at -1.
+at -1. P has no such clamp. After a window of (-2048, -2048), P_I has lost 1 to its clamp, so
+when the window empties P stays at (-1, 0) with R = 0 for as long as the input is silent. The
+condition R > 0 for above keeps a stream from arming on that P. It was added to the rule with
+the dip bit below, because the old rule armed on it (M = 1 > H = 0) after every plateau-bound
+disarm, and a 24-bit zero test of R is all it costs.
 
 In the RTL the 12x12 products are split on the right operand into a signed upper and an
 unsigned lower 6-bit half. The first stage registers the eight 12x6 partial products and the
@@ -100,7 +113,7 @@ read.
    * - 224 + s
      - P_I [23:0], P_Q [47:24], R [71:48]
      - saved P_I [23:0], saved P_Q [47:24], count [71:48], unbroken [78:72], run [86:79],
-       armed [87], hold-off count [103:88]
+       armed [87], hold-off count [103:88], dip [104]
 
 Slot k of a word is in bits [24k + 23 : 24k]. Word 6 holds only slots 30 and 31 (or 62 and 63),
 and the bits above 119 of a history word and above the listed fields of a sums word are zero.
@@ -180,7 +193,7 @@ is launched in a phase-4 cycle, and each memory access then has a fixed phase.
    * - 7
      - 2
      -
-     - M, L and the larger part of P formed
+     - M, L and the turn of P formed
    * - 8
      - 3
      -
@@ -268,14 +281,15 @@ then cleared.
      - h > 0
      - hold-off count h - 1, disarm, run 0
    * - armed
-     - below, or P turned against the saved P
+     - below, or P turned against the saved P while the dip bit is set or the sample is not
+       above
      - flag, disarm, run 0, hold-off count ``holdoff``, set the partner's pending bit
    * - armed
      - run = 255
      - disarm, run 0, no flag
    * - armed
      - otherwise
-     - run + 1
+     - run + 1, set the dip bit when the sample is not above
    * - not armed
      - above and run + 1 >= ``plateau_length``
      - arm, save P, run 0
@@ -286,11 +300,44 @@ then cleared.
      - not above
      - run 0
 
+The dip bit is clear whenever the stream is not armed. Every row but "armed, otherwise" clears
+it, and so does arming.
+
 The flag is raised at the end of the plateau, by the first sample after arming whose metric
-falls below L or whose P has turned against the saved P. In an STF both happen in the negated
-repetition, 200 to 208 samples in for every packet of the ``stf_timing`` run. A stream that
-stays armed for 256 samples without either is disarmed, because no STF plateau lasts that long.
-A ``plateau_length`` of 0 acts as 1.
+falls below L, or whose P has turned against the saved P once the metric has been at or below H
+since arming, this sample included. In an STF both happen in the negated repetition. A stream
+that stays armed for 256 samples without either is disarmed, because no STF plateau lasts that
+long. A ``plateau_length`` of 0 acts as 1.
+
+The capture of a flag at STF sample F holds STF samples F - 63 to F + 128, so the 129 lags
+start at F - 63 to F + 65. The true window starts at STF sample 160, so a flag is in time when
+95 <= F <= 223. This window is promised for ``threshold_high`` of 96 or more with
+``plateau_length`` of 16 or more. With lower settings a stream can arm on the rising edge of
+the STF or on noise before it, and its saved P then points anywhere, so the packet's own P can
+turn against it before sample 95. It is also promised only for a sample stream whose phase
+steps after STF sample 48 stay below 100 degrees. A step of 110 degrees or more can dip the
+metric by itself, so the dip bit no longer holds the turn back, and from about 160 degrees the
+fall below L flags early as well.
+
+The ``stf_timing`` bench run has twelve packets at three settings, and all of them flag 200 to
+208 samples in (``python3 tests/gen_cases.py`` checks the window for every packet that it holds
+to the truth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - thresholds, plateau
+     - SNR (dB)
+     - carrier offsets (kHz)
+   * - 160 and 96, 32
+     - 25, 8, 4, 3
+     - -6.9, -18.8, -32.5, 28.1
+   * - 128 and 80, 16
+     - 20, 12, 10, 8
+     - -16.4, -23.9, 4.7, 2.9
+   * - 200 and 120, 64
+     - 30, 20, 12, 9
+     - -19.6, -24.1, 10.4, -3.1
 
 A flag therefore starts a hold-off of ``holdoff`` samples on its own stream, and on the partner
 antenna from the partner's next sample on, so one packet gives one flag. With ``holdoff`` set to
@@ -317,11 +364,58 @@ flag 240 samples in gave an STF end 84 samples late and an integer offset one bi
 The sign of P does not have this floor. Once the window holds more of repetition 7 than of
 repetition 6, P points away from the saved P, and it stays so until the STF ends. The same
 packet now flags at sample 208, where P = (-26,837, -26,898) against a saved P of
-(167,405, 29,238), and gives the true STF end and offset. The turn adds two flops and a
-24-bit magnitude comparison (``runs/detector-turn.rst``). The fall below L stays, for signals
+(167,405, 29,238), and gives the true STF end and offset. The fall below L stays, for signals
 without a negated repetition. The trace of the detector for this packet is printed by::
 
    python3 tests/detector_trace.py --case stf_timing --stream 23 --high 128 --low 80
+
+Why the metric must dip first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A constant carrier offset cannot turn P, because every lag-32 product carries the same angle
+and the saved P turns with it. A P that keeps its size and rotates can, and the turn alone
+flagged on it:
+
+- a narrowband interferer whose frequency drifts by 0.2 kHz/us or more rotates P by
+  2 pi 32 df / fs within the 256 samples that a stream stays armed;
+- a phase step in the front end after arming rotates the products across it by the step.
+  The turn then needs 45 degrees when S lies on an axis (carrier offsets of k x 27 kHz) and
+  90 degrees when it lies on a diagonal.
+
+In both cases the metric stays above H. The negated repetition, by contrast, always takes P
+through a small magnitude on its way round. A turn therefore counts only once the metric has
+been at or below H since arming, which the dip bit records. The figures below are from the
+model alone, at thresholds 128 and 80, plateau 16 and hold-off 0, in the run record of the turn
+of P (``runs/detector-turn.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fall below L only
+     - turn without the dip bit
+     - turn with the dip bit
+   * - tone drifting by 0.5 kHz/us, 300 LSB, flags per 100,000 samples
+     - 0
+     - 470
+     - 0
+   * - tone drifting by 1 kHz/us
+     - 0
+     - 940
+     - 0
+   * - phase step of 70 degrees at STF sample 72, 15 dB, share of packets flagged before
+       sample 95
+     - 0
+     - 0.485
+     - 0
+   * - phase step of 100 degrees at STF sample 64, 13.5 kHz, as above
+     - 0
+     - 1.000
+     - 0
+
+On plain packets the dip bit changes nothing. From -2 to 10 dB at carrier offsets of 0, 13.5,
+27 and 40.5 kHz, every share of packets flagged in time is the same with and without it, to
+within one packet in 200.
 
 Outputs of the autocorrelator
 -----------------------------
@@ -457,9 +551,11 @@ Corner cases
    * - disabled stream
      - its samples take count-only frames, so its count advances and nothing else changes. On
        enabling again the stream resumes with its old history, sums and detector state, so the
-       first 64 samples mix old and new data. Its first processed sample does not follow and
-       has an unbroken run of 1, so no flag takes a slot before 64 new samples have been
-       processed. A pending bit set by the partner while the stream is off waits for that first
+       first 64 samples mix old and new data. A stream that resumes armed keeps its saved P
+       and dip bit and compares the mixed window with the old saved P. A turn or a fall below
+       L then gives a flag that is refused but still sets the partner's pending bit. Its first
+       processed sample does not follow and has an unbroken run of 1, so no flag takes a slot
+       before 64 new samples have been processed. A pending bit set by the partner while the stream is off waits for that first
        processed sample, which then starts a full hold-off.
    * - a stream disabled while one of its slots captures
      - the slot aborts in the first cycle in which the bit is 0. Slots that are full, taken or
@@ -476,8 +572,10 @@ Corner cases
    * - the same stream flags again while its slot captures
      - a second slot captures the same stream from its own flag
    * - full-scale input
-     - P and R clamp. P then no longer equals its window sum until the clamped samples
-       leave the window and the error is worked off.
+     - P and R clamp, and P then no longer equals its window sum. The error is not worked
+       off. After a window of (-2048, -2048) and silence, P stays at (-1, 0) with R = 0. The
+       stream does not arm on it, because R = 0 is never above. A stream armed on the
+       full-scale window flags once, when P turns to (-1, 0).
    * - count wraps at 2^24
      - a sample with count 0 follows one with count 2^24 - 1. History addresses come from the
        pointer, so nothing else changes.
@@ -559,7 +657,7 @@ It checks, with their cycle numbers:
 
 At the end it prints the number of errors of each kind of check.
 
-Its seven sections cover:
+Its eight sections cover:
 
 - packets on eight streams, including both antennas of one carrier;
 - bursts of 17 back-to-back samples that overflow the FIFO, same-stream back-to-back samples,
@@ -580,7 +678,16 @@ Its seven sections cover:
   stored samples, and the second is disabled, so its first launch is a count-only frame with
   count 3. One stream loses 16 samples in a row, so its count falls one behind, and another
   loses 15 with its count exact. One stream is disabled during the hold-off after its flag and
-  one while armed, and both resume with an unbroken run of 1.
+  one while armed, and both resume with an unbroken run of 1;
+- turns, on exact constants and tones without noise, each stream with one case. The streams
+  arm on a constant, dip when its gain doubles, and then take a phase step. The cases are a
+  flag by the turn alone with the metric above L, one sign of P differing at the smaller
+  magnitude and then at equal magnitudes, P = 0 against a saved P in the third quadrant, a
+  turn and a fall below L in one sample, a turn in the sample with run 255, a turn in the
+  sample that finds the pending bit of a flag on the other antenna in the same sample, a
+  phase step of 70 degrees and a tone drifting by 0.5 kHz/us that both turn at full height
+  and never flag, a full-scale window followed by silence, and a stream disabled while armed
+  after its dip and enabled again after P has turned.
 
 The model checks that each section holds the cases that it is meant to hold.
 
@@ -595,11 +702,20 @@ Each of these changes to the RTL makes the bench fail:
 - a count-only frame that updates the detector fields, keeps the unbroken run, writes a history
   word, or does not write ``lag_ram1``;
 - a first count after reset that leaves out the drops before it;
-- a missed count that wraps after 15, or holds at 14.
+- a missed count that wraps after 15, or holds at 14;
+- a turn of P ignored;
+- a tie of the two magnitudes counted as a turn, or a turn on any differing sign;
+- P = 0 counted as a turn;
+- a fall below L and a turn in one sample that cancel each other;
+- the run limit taken before the turn, or the turn taken during a hold-off;
+- a turn counted without the dip bit, or with the dip bit of earlier samples alone;
+- a dip bit that is not cleared when the stream disarms, or that a count-only frame clears;
+- a sample with R = 0 taken as above.
 
 The first count after reset and both changes of the missed count fail only in the counts
 section. The changes to the detector fields and the unbroken run of a count-only frame fail there
-and in the gaps section.
+and in the gaps section. The tie, P = 0, the cancelling ends, the run limit, the turn during a
+hold-off and the count-only frame that clears the dip bit fail only in the turns section.
 
 The bench passes with seeds 1 to 3. With ``--wrappers`` it builds instead with the project's
 SRAM and clock-gate wrappers and their simulation models, and passes the same vectors (seed 1).
