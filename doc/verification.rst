@@ -115,8 +115,8 @@ every case keeps commits well away from the sample or descriptor at which a unit
 
 The generator also holds the model to the truth. For the packets of ``stf_timing``,
 ``offsets``, ``antennas_slots``, ``core_reset`` and ``commit_clear`` the model's STF end must
-be the true one, and for ``stf_timing`` and ``offsets`` its carrier offset must be within
-0.05 fs/32 of the true one. Headers around a commit or a reset must give another format word
+be the true one, its flag must fall 95 to 223 samples into the STF, and for ``stf_timing`` and
+``offsets`` its carrier offset must be within 0.05 fs/32 of the true one. Headers around a commit or a reset must give another format word
 at the LLR shift that a lost or stale commit would leave, so that the bench tells them apart.
 In the same way the long hold-off of ``antennas_slots`` must give fewer results than the same
 hold-off without its bit 15, and the hold-off of 0 in ``offsets`` must give more results than
@@ -542,7 +542,78 @@ The generator finds no miss of the model against the truth. The 8 dB packet of s
 as an end of the plateau. Its metric stayed above the low level through the negated
 repetition, so it flagged 240 samples into the STF, and its STF end came out 84 samples late.
 It now flags 208 samples in, and all twelve packets of the run flag 200 to 208 samples in with
-the true STF end. The detection chapter gives the cause.
+the true STF end. The detection chapter gives the cause, and the run's SNRs and offsets.
+
+With the window narrowed to end at 207, the generator reported stream 23 of ``stf_timing`` as a
+miss and exited with an error, so the window check is seen to fail.
+
+Turn of P in the sync-front unit bench
+--------------------------------------
+
+The turns section of the sync-front unit bench has one stream for each case of the turn. Each
+RTL change below was made in a copy of the sources and run through the whole unit bench
+(seed 1) at the commit of this section. Every one made it fail. The errors column counts the bench's errors, and the last
+column names the first section that failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (stream of the turns section)
+     - RTL change
+     - errors
+     - first failing section
+   * - flag by the turn alone, metric above L (1)
+     - turn ignored
+     - 2,352
+     - bursts
+   * - one sign differing at the smaller magnitude (2)
+     - a turn on any differing sign
+     - 2,287
+     - bursts
+   * - equal magnitudes, one sign differing (2)
+     - tie counted as a turn (the zero test of abs(P_I) - abs(P_Q) left out of both
+       larger-part flags)
+     - 1,785
+     - turns
+   * - P = 0 against a saved P in the third quadrant (3)
+     - P = 0 counted as a turn
+     - 302
+     - turns
+   * - turn and fall below L in one sample (6)
+     - the two ends combined so that they cancel
+     - 445
+     - turns
+   * - turn in the sample with run 255 (7)
+     - run limit taken first
+     - 239
+     - turns
+   * - turn in the sample that finds the pending bit (9)
+     - turn taken during the hold-off
+     - 304
+     - turns
+   * - phase step of 70 degrees, tone drifting by 0.5 kHz/us (4, 5)
+     - dip bit ignored
+     - 6,073
+     - packets
+   * - turn and first sample not above in one sample (11)
+     - dip bit of earlier samples only
+     - 610
+     - bursts
+   * - every sums word of the section
+     - dip bit kept at a disarm
+     - 13,039
+     - packets
+   * - disabled while armed after the dip (12)
+     - count-only frame clears the dip bit
+     - 121
+     - turns
+   * - full-scale window, then silence (11)
+     - R = 0 taken as above
+     - 826
+     - bursts
+
+The copies and the script that made them are not kept. The sign-off command's own mutant check
+draws its mutants at random and is reported below with the bench.
 
 Not checked
 -----------
