@@ -163,3 +163,61 @@ on the design as it stood. Five held and were fixed or shown handled, and one st
        count-only frame, and a stored sample carries the number of its stream's samples dropped
        before it (exact up to 15 in a row).
      - ``stream_count``, sync-front unit bench
+
+Turn of P
+---------
+
+Taking the turn of P as a second end of the plateau changed the detection rule of the plan, so
+the changed detection chapter was reviewed the same way, with only the requirements, the
+chapter and the change. Six cases came back. Five are fixed in the model, the RTL and the
+chapter together, and the sixth was a fault of the chapter's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A P that keeps its size and rotates, as a narrowband interferer drifting by 0.2 to
+       1 kHz/us makes it, turns against the saved P and flags, 15 to 940 times per 100,000
+       samples where the fall below L gave none.
+     - medium
+     - A turn counts only once the metric has been at or below H since arming. A dip bit for
+       each stream, in ``lag_ram1`` bit 104, records it.
+     - sync-front unit bench (turns), ``runs/detector-turn.rst``
+   * - A phase step of 50 to 100 degrees in the front end after arming turns P at full
+       height and flags before STF sample 95 in about half the packets at carrier offsets of
+       k x 27 kHz, and in all of them at 13.5 kHz.
+     - medium
+     - The dip bit holds these back. The detection chapter states that the flag window is
+       promised only for phase steps below 100 degrees after STF sample 48.
+     - sync-front unit bench (turns), ``runs/detector-turn.rst``
+   * - The chapter's two statements of the turn disagree at P = (0, 0) against a saved P with
+       both parts negative, so model and RTL could each follow one and a silent input could
+       flag.
+     - medium
+     - The turn is defined once, as the projection of P on the sign pair of the saved P below
+       zero. P = 0 and equal magnitudes are no turn, and a zero part of the saved P counts as
+       positive. Model and RTL follow it bit for bit.
+     - sync-front unit bench (turns)
+   * - At low ``threshold_high`` or a short plateau a stream arms on the rising edge of the
+       STF or on noise, and its packet's own P turns against that saved P before sample 95.
+     - low
+     - The chapter states the flag window of 95 to 223 and the settings for which it is
+       promised (``threshold_high`` of 96 or more, ``plateau_length`` of 16 or more).
+     - ``stf_timing``, with the window checked by the case generator
+   * - Verification lacked the flag window, the SNRs and offsets of ``stf_timing``, the bench
+       cases for the turn and the RTL changes that must fail them.
+     - medium
+     - The chapter gives the window and the run's settings, SNRs and offsets. The unit bench
+       has a turns section with one stream for each case, and the list of RTL changes that
+       fail it is in the detection and verification chapters.
+     - sync-front unit bench (turns), ``stf_timing``
+   * - After a full-scale window and silence, P stays at (-1, 0) with R = 0, so M = 1 > H = 0
+       and the stream arms on nothing. The chapter said that the clamp error is worked off.
+     - low
+     - The text is corrected. A sample with R = 0 is no longer above, a change of the existing
+       rule that costs one zero test of R.
+     - sync-front unit bench (bursts, turns)
