@@ -179,5 +179,6 @@ The second review of the design review chapter changed the RTL after the freeze,
 frozen outline. The stream counts, capture aborts, settings load and nonzero-LLR minimum took
 the synthesized design from 43,401 to 45,085 cells and the starting utilization from 52.01% to
 52.92%, as ``runs/count-area.rst`` records. The turn of P as an end of the plateau, for a
-packet of the ``stf_timing`` run that flagged after its STF, took it to 52.98%
-(``runs/detector-turn.rst``).
+packet of the ``stf_timing`` run that flagged after its STF, took it to 52.98%. The dip bit
+and the single definition of the turn that followed its review, with the turn formed from one
+subtraction of the magnitudes, took it to 52.87% (``runs/detector-turn.rst``).

@@ -79,5 +79,183 @@ simulator, ``make check-xprop`` passed, and ``make equiv`` proved the synthesize
 to the RTL and the placed netlist equal to the synthesized one.
 
 Not run: the clock tree, routing and the whole sign-off. The margin to the utilization check is
-now 0.02 points, about 6 um2. The turn of P adds a second end of the plateau to the detection
-rule of the plan, and it has not had the independent review that a change of the plan gets.
+now 0.02 points, about 6 um2.
+
+Review of the turn
+------------------
+
+The turn of P changed the detection rule of the plan, so the changed detection chapter was
+reviewed with only the requirements, the chapter and the change. The review found six faults,
+which the design review chapter lists under "Turn of P":
+
+- a P that keeps its size and rotates, as a drifting narrowband interferer makes it, turned
+  and flagged where the fall below L never did;
+- a phase step of 50 to 100 degrees after arming flagged before STF sample 95;
+- the chapter's sign-bit and projection statements of the turn disagreed at P = (0, 0)
+  against a saved P with both parts negative, and the RTL followed the sign-bit one;
+- at low ``threshold_high`` or a short plateau the flag window was not promised;
+- verification was not given the flag window, the run's SNRs and offsets, or cases for the
+  turn;
+- after a full-scale window and silence, P stays at (-1, 0) with R = 0 and the stream armed
+  on it, where the chapter said that the clamp error is worked off.
+
+Fix
+~~~
+
+- An armed stream keeps a dip bit in ``lag_ram1`` bit 104, set once its metric is at or below
+  H. A turn flags only with the dip bit set or in a sample that is not above. The negated
+  repetition always takes P through a small magnitude, and a rotating P at full height does not.
+- The turn is the projection of P on the sign pair of the saved P, below zero. P = 0 is no
+  turn, so the RTL's turn gained a zero test of P.
+- A sample with R = 0 is not above.
+- The chapter states the window, the settings and phase steps for which it is promised, and
+  the settings, SNRs and offsets of ``stf_timing``. The case generator fails when a packet
+  that it holds to the truth flags outside 95 to 223.
+- The sync-front unit bench has a turns section, one noise-free stream for each case.
+
+No generated case file changed. All twelve packets of ``stf_timing`` still flag 200 to 208
+samples into the STF with the true STF end and offset.
+
+The first RTL put the dip bit and the zero test on the two 24-bit magnitude comparisons of the
+turn. Synthesis then gave 45,600 cells and 7,126.1 um2 with scan flops, and the utilization
+check failed::
+
+   cells (scan flops counted) 7126.1 um2, 9121 flops
+   starting utilization 53.08% (target 52% +- 1)
+   FAIL: starting utilization is off target
+
+The same RTL without the R = 0 test gave 13,967.6 um2 of cells against 13,967.8, so that test is
+not what grew. The second RTL forms the turn in the metric stage from one subtraction of the
+magnitudes, whose sign and zero test give both larger-part flags, and registers the turn as
+one bit in place of the two larger-part flops. Synthesis then gave 45,082 cells and
+13,911.0 um2, below the branch head::
+
+   cells (scan flops counted) 7069.2 um2, 9120 flops
+   starting utilization 52.87% (target 52% +- 1)
+   PASS
+
+Results of the review's cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the model alone, with a script kept outside the repository that runs
+the sign-bit rule of the branch head and the rule of this change on the same samples. The STF
+is the project's own, at thresholds 128 and 80, plateau 16 and hold-off 0, 200 packets a
+point. "Turn, sign bits" is the rule before this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fall below L only
+     - turn, sign bits
+     - turn with dip bit
+   * - tone of 300 LSB, noise 20 dB down, triangular sweep of +-200 kHz at 0.2 kHz/us, flags
+       per 100,000 samples
+     - 0
+     - 15
+     - 0
+   * - the same at 0.3, 0.5 and 1 kHz/us
+     - 0, 0, 0
+     - 60, 470, 940
+     - 0, 0, 0
+   * - phase step of 50 degrees at STF sample 64, 15 dB, CFO 0, share flagged before 95
+     - 0
+     - 0.485
+     - 0
+   * - 70 and 100 degrees at sample 72
+     - 0, 0
+     - 0.485, 0.485
+     - 0, 0
+   * - 70 degrees at sample 64 with the gain dropping to 0.3
+     - 0
+     - 0.485
+     - 0
+   * - 100 degrees at sample 64, CFO 13.5 kHz
+     - 0
+     - 1.000
+     - 0
+   * - 110 and 120 degrees at sample 64, CFO 13.5 kHz
+     - 0, 0
+     - 1.000, 1.000
+     - 0.010, 0.340
+   * - 140 degrees at sample 64, CFO 0
+     - 0
+     - 0.995
+     - 0.970
+
+At CFO 0 the saved P lies on an axis, and noise puts it on either side, so about half of the
+packets have their quadrant's diagonal on the side of the step, whatever its size from 50 to 130
+degrees. Steps of 110 degrees and more can dip the metric below H by themselves, which lets the
+turn through again, so the detection chapter promises the window only for steps below 100
+degrees. On plain packets at 128/80 and 96/64, -2 to 10 dB and CFO 0, 13.5, 27 and 40.5 kHz,
+the share flagged in the window differs from that of the sign-bit rule by at most one packet in
+200, and late flags stay at 0.005 or less.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - branch head before the review
+     - after
+   * - cells, scan flops counted (``make synth check-utilization``)
+     - 7,098.4 um2, 9,119 flops
+     - 7,069.2 um2, 9,120 flops (-29.2 um2)
+   * - starting utilization (check 52% +- 1)
+     - 52.98%
+     - 52.87%, pass
+   * - synthesized cells, area, estimate of spare time (synthesis)
+     - 45,327, 13,940.2 um2, 2 ps
+     - 45,082, 13,911.0 um2, 0 ps
+   * - worst setup slack after detailed placement (``make place``, ideal clocks)
+     - -35.46 ps
+     - +3.99 ps
+   * - TNS after detailed placement
+     - -183.9 ps
+     - 0
+   * - placement utilization
+     - 49.8%
+     - 49.6%
+
+A timing run of the placed DEF in OpenROAD with placement parasitics gives the detector's
+registers this setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack (ps)
+     - start of the path
+   * - ``metric`` (25 bits)
+     - 4.0
+     - ``p_q``
+   * - ``turned``
+     - 43.2
+     - ``p_q``
+   * - ``high_level``, ``low_level``
+     - 44.8
+     - ``detect_settings``
+   * - ``pending``
+     - 83.5
+     - ``state_stream``
+   * - ``new_holdoff_count``, ``new_saved``
+     - 106.0, 111.6
+     - ``state_stream``
+   * - ``flag_valid``, ``new_run``
+     - 148.7, 150.9
+     - ``state_stream``, ``sum_run``
+   * - ``new_armed``, ``new_dip``
+     - 197.1, 225.6
+     - ``metric``, ``state_stream``
+
+The metric register is now the worst endpoint of the placed design, 10.6 ps below its slack at
+the branch head, because the magnitudes of P also feed the subtraction of the turn.
+
+The sync-front unit bench passes with seeds 1 to 3. Each of the twelve RTL changes listed in
+the verification chapter fails it, six of them only in the new turns section. ``make equiv``
+proves the synthesized netlist equal to the RTL and the placed netlist equal to the
+synthesized one.
+
+Not run: the clock tree, routing and the whole sign-off.

@@ -28,3 +28,4 @@ count-4bit,synthesis (4-bit drop count and count-only frames): starting utilizat
 second-review-1,"whole sign-off in the working checkout: FAIL (record only, figures moved by the new logic)",16,50348 placed,223.776 x 139.860,50.3,+24.3,0,+8.5,,0,7535 + 7687,second-review.rst
 second-review-2,whole sign-off from a clean checkout with --record: SIGNOFF PASS and every project check passed,16,50348 placed,223.776 x 139.860,50.3,+24.3,0,+8.5,,0,7535 + 7687,second-review.rst
 detector-turn,"placement (turn of P ends the plateau): starting utilization 52.98%",16,45327,223.776 x 139.860,52.98,-35.5 (placement),-184 (placement),,,,7098 + 7687 (scan flops counted),detector-turn.rst
+detector-turn-review,"placement (dip bit before a turn counts, one definition of the turn, R > 0 for above): starting utilization 52.87%",16,45082,223.776 x 139.860,52.87,+4.0 (placement),0 (placement),,,,7069 + 7687 (scan flops counted),detector-turn.rst
