@@ -684,7 +684,7 @@ Its eight sections cover:
   flag by the turn alone with the metric above L, one sign of P differing at the smaller
   magnitude and then at equal magnitudes, P = 0 against a saved P in the third quadrant, a
   turn and a fall below L in one sample, a turn in the sample with run 255, a turn in the
-  sample that finds the pending bit of a flag on the other antenna in the same sample, a
+  sample that finds its pending bit set by the other antenna's turn at the same sample, a
   phase step of 70 degrees and a tone drifting by 0.5 kHz/us that both turn at full height
   and never flag, a full-scale window followed by silence, and a stream disabled while armed
   after its dip and enabled again after P has turned.
