@@ -51,10 +51,11 @@ def main():
                                  arguments.plateau, arguments.holdoff)
     detector = autocorr.Autocorrelator()
     state = detector.streams[arguments.stream]
-    print("STF sample   M/R      L/R     P_I      P_Q     saved P_I  saved P_Q  above below turned")
+    print("STF sample   M/R      L/R     P_I      P_Q     saved P_I  saved P_Q  above below turned dip")
     for result in results:
         saved = (state.saved_i, state.saved_q)
         armed = state.armed
+        dip = state.dip
         step = detector.process(arguments.stream, result["sample"], settings, result["count"])
         position = result["count"] - stf_start
         if not arguments.first <= position <= arguments.last:
@@ -66,7 +67,7 @@ def main():
         turned = armed and autocorr.has_turned(step["p_i"], step["p_q"], *saved)
         print(f"{position:10d}  {metric / power:6.3f}  {arguments.low / 256:6.3f}  {step['p_i']:7d}  "
               f"{step['p_q']:7d}  {saved[0]:9d}  {saved[1]:9d}  {'x' if above else ' ':>5} "
-              f"{'x' if below else ' ':>5} {'x' if turned else ' ':>6}"
+              f"{'x' if below else ' ':>5} {'x' if turned else ' ':>6} {'x' if dip else ' ':>3}"
               f"{'  flag' if step['flag'] else ''}{'' if armed else '  (not armed)'}")
 
 
