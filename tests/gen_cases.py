@@ -718,6 +718,32 @@ def workload():
     return test
 
 
+TONE_LENGTH = 440
+TONE_STEP = 140
+
+
+def full_height_turn(model, stream, first, last):
+    """From its model results, the stream turns against its saved P while armed, with the dip
+    bit clear, and gives no flag between the counts first and last."""
+    saved = None
+    dip = False
+    turns = 0
+    for result in [r for r in model.results if r["stream"] == stream]:
+        if first <= result["count"] < last:
+            if result["flag"]:
+                raise ValueError(f"stf_timing: stream {stream} flags at count {result['count']}")
+            turned = saved is not None and autocorr.has_turned(result["p_i"], result["p_q"], *saved)
+            if result["armed"] and turned and not dip:
+                turns += 1
+        if result["armed"] and saved is None:
+            saved = (result["p_i"], result["p_q"])
+        elif not result["armed"]:
+            saved = None
+        dip = result["dip"]
+    if not turns:
+        raise ValueError(f"stf_timing: stream {stream} never turns at full height")
+
+
 @case
 def stf_timing():
     """STF end at three detector settings and SNRs down to 3 dB (design review: equal peaks)."""
@@ -772,10 +798,20 @@ def stf_timing():
     values[30] = (noise_samples(rng, 76) + edge * 6 + negated + noise_samples(rng, 264))
     values[31] = (noise_samples(rng, 76) + (edge + negated) * 3 + negated
                   + noise_samples(rng, 264))
+
+    # A tone whose lag-32 product lies at 20 degrees steps its phase by -80 degrees after
+    # arming. P turns at full height, so its metric never dips to H and it must not flag there.
+    # Its partner, stream 28, flags before the tone ends, and its hold-off keeps the end of
+    # the tone from flagging, which would put stream 28 in hold-off in turn.
+    k = np.arange(TONE_LENGTH)
+    tone = 600 * np.exp(1j * (2 * np.pi * (1 + 20 / 360) * k / 32 - np.radians(80) * (k >= TONE_STEP)))
+    values[12] = noise_samples(rng, 80) + [autocorr.pack(int(round(v.real)), int(round(v.imag)))
+                                           for v in tone] + noise_samples(rng, 44)
     test.phase(4, at=cycle)
     cycle = add_round_robin(test, values, cycle) + 1_000
 
     model = sync_model(test, settings)
+    full_height_turn(model, 12, 80 + TONE_STEP, 80 + TONE_LENGTH)
     for stream, expected in ((30, 2048), (31, -2048)):
         p_i, p_q = [offer[4:6] for offer in model.offers if offer[2] == stream][0]
         shift = top.normalize_shifts(p_i, p_q)
