@@ -180,8 +180,9 @@ its bench check runs only the first. Every run is built and started the same way
        periodic signal with no negated repetition, which stays armed past the 255-sample bound,
        full-scale blocks followed by zeros, which clamp P and R at both ends, and two built
        repetitions whose saved P is brought to exactly 2048 and -2048 before the refinement
-       saturates it.
-     - equal timing peaks, lane counts
+       saturates it. In that group a tone steps its phase by -80 degrees after arming, so its
+       P turns at full height and must not flag.
+     - equal timing peaks, lane counts, the turn of P
    * - ``offsets``
      - Twelve packets with integer offsets -2 to +2 and fractional offsets from -0.48 to +0.48
        of fs/32. STF end and offset against the truth, words against the model, search count.
@@ -326,7 +327,7 @@ The runs together take about 7 seconds of wall time.
      - 12
      - header_latency 318
    * - ``stf_timing``
-     - 8,976
+     - 9,540
      -
      - 15
      -
@@ -613,7 +614,10 @@ column names the first section that failed.
      - bursts
 
 The copies and the script that made them are not kept. The sign-off command's own mutant check
-draws its mutants at random and is reported below with the bench.
+draws its mutants at random. On this RTL it drew the dip condition stuck at 1, which no
+top-level run caught until ``stf_timing`` took its tone that turns at full height. With that
+tone the check catches 27 of 30 mutants over all modules and every one in the control logic,
+and the three survivors are those argued below (``runs/detector-turn.rst``).
 
 Not checked
 -----------

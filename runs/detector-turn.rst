@@ -253,9 +253,46 @@ registers this setup slack:
 The metric register is now the worst endpoint of the placed design, 10.6 ps below its slack at
 the branch head, because the magnitudes of P also feed the subtraction of the turn.
 
-The sync-front unit bench passes with seeds 1 to 3. Each of the twelve RTL changes listed in
-the verification chapter fails it, six of them only in the new turns section. ``make equiv``
-proves the synthesized netlist equal to the RTL and the placed netlist equal to the
-synthesized one.
+The sync-front unit bench passes with seeds 1 to 3, and with the wrappers and their models
+(seed 1). Each of the twelve RTL changes listed in the verification chapter fails it, six of
+them only in the new turns section. ``make equiv`` proves the synthesized netlist equal to the
+RTL and the placed netlist equal to the synthesized one.
+
+Bench, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ``make bench`` on the new RTL passed every check, but one of its three mutant
+survivors was new: the dip condition stuck at 1, so a turn counts without a dip. No top-level
+run had a P that turns at full height, so the unit bench alone caught it. ``stf_timing`` now
+carries a tone that steps its phase by -80 degrees after arming. Its P turns with the dip bit
+clear, and the generator checks from the model that it gives no flag. With the mutant in a copy
+of the RTL the run failed (an unexpected sync result and the flag, refinement and abort
+counters), and without it the run passed. The second ``make bench``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  bench        16 of 16 items passed, 120 s
+   PASS  mutants      2 of 2 items passed, 461 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - mutants caught, all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
+   * - mutants caught, control logic
+     - 100%
+     - 100%
+   * - line and branch coverage
+     - 99.5%, 98.7%
+     - 99.5%, 98.7%
+
+The three survivors of the second run are the ones that the verification chapter already
+argues (the read abort of ``header_combiner``, the saturation constant of the refinement and
+the inverted clock at the decoder's partial-sum gate).
 
 Not run: the clock tree, routing and the whole sign-off.
