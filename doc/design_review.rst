@@ -186,14 +186,14 @@ chapter together, and the sixth was a fault of the chapter's text.
      - medium
      - A turn counts only once the metric has been at or below H since arming. A dip bit for
        each stream, in ``lag_ram1`` bit 104, records it.
-     - sync-front unit bench (turns), ``runs/detector-turn.rst``
+     - sync-front unit bench (turns), ``stf_timing``, ``runs/detector-turn.rst``
    * - A phase step of 50 to 100 degrees in the front end after arming turns P at full
        height and flags before STF sample 95 in about half the packets at carrier offsets of
        k x 27 kHz, and in all of them at 13.5 kHz.
      - medium
      - The dip bit holds these back. The detection chapter states that the flag window is
        promised only for phase steps below 100 degrees after STF sample 48.
-     - sync-front unit bench (turns), ``runs/detector-turn.rst``
+     - sync-front unit bench (turns), ``stf_timing``, ``runs/detector-turn.rst``
    * - The chapter's two statements of the turn disagree at P = (0, 0) against a saved P with
        both parts negative, so model and RTL could each follow one and a silent input could
        flag.
