@@ -266,3 +266,8 @@ hundred cells between runs of nearly the same RTL.
 Six changes without any change of function took a further 227 um2 of cell area out of the
 sampling, correlation, CORDIC and capture logic (``runs/area-recovery.rst``), which leaves room
 in the band for the review fixes that follow.
+
+The turn of P as a second end of the plateau, for a packet of the ``stf_timing`` run that was
+flagged after its STF, and the dip bit and single definition of the turn that followed its
+review, took the sync path's cell area down by a further 12 um2 against its RTL before the
+change (``runs/detector-turn.rst``).

@@ -162,8 +162,8 @@ every case keeps commits well away from the sample or descriptor at which a unit
 
 The generator also holds the model to the truth. For the packets of ``stf_timing``,
 ``offsets``, ``antennas_slots``, ``core_reset`` and ``commit_clear`` the model's STF end must
-be the true one, and for ``stf_timing`` and ``offsets`` its carrier offset must be within
-0.05 fs/32 of the true one. Headers around a commit or a reset must give another format word
+be the true one, its flag must fall 95 to 223 samples into the STF, and for ``stf_timing`` and
+``offsets`` its carrier offset must be within 0.05 fs/32 of the true one. Headers around a commit or a reset must give another format word
 at the LLR shift that a lost or stale commit would leave, so that the bench tells them apart.
 In the same way the long hold-off of ``antennas_slots`` must give fewer results than the same
 hold-off without its bit 15, and the hold-off of 0 in ``offsets`` must give more results than
@@ -231,8 +231,9 @@ its bench check runs only the first. Every run is built and started the same way
        periodic signal with no negated repetition, which stays armed past the 255-sample bound,
        full-scale blocks followed by zeros, which clamp P and R at both ends, and two built
        repetitions whose saved P is brought to exactly 2048 and -2048 before the refinement
-       saturates it.
-     - equal timing peaks, lane counts
+       saturates it. In that group a tone steps its phase by -80 degrees after arming, so its
+       P turns at full height and must not flag.
+     - equal timing peaks, lane counts, the turn of P
    * - ``offsets``
      - Twelve packets with integer offsets -2 to +2 and fractional offsets from -0.48 to +0.48
        of fs/32. STF end and offset against the truth, words against the model, search count.
@@ -405,7 +406,7 @@ about 10 seconds of wall time.
      - 17
      - header_latency 422
    * - ``stf_timing``
-     - 8,976
+     - 9,540
      -
      - 15
      -
@@ -703,14 +704,86 @@ earlier draw) is no longer drawn, and the argument for it stands below.
 Model against the truth
 -----------------------
 
-``stf_timing`` has one packet (stream 23, threshold 128, low threshold 80, plateau 16, 8 dB)
-where the model, and with it the design, misses the truth. The metric dips only to 0.35 of R
-where the negated repetition begins, above the low level of 80/256, so the flag comes at the
-fall after the STF, 240 samples in. The true window is then outside the 129 lags, and the STF
-end is off by 84 samples and the offset by one bin. With the reset thresholds the flag came 198
-to 208 samples into the STF for 40 packets each at 3 and 6 dB. The generator reports this miss
-and exits with an error, and the case stays in. The bench run passes, because the design
-matches the model.
+The generator finds no miss of the model against the truth. The 8 dB packet of stream 23 in
+``stf_timing`` (thresholds 128 and 80, plateau 16) was one until the detector took the turn of P
+as an end of the plateau. Its metric stayed above the low level through the negated
+repetition, so it flagged 240 samples into the STF, and its STF end came out 84 samples late.
+It now flags 208 samples in, and all twelve packets of the run flag 200 to 208 samples in with
+the true STF end. The detection chapter gives the cause, and the run's SNRs and offsets.
+
+With the window narrowed to end at 207, the generator reported stream 23 of ``stf_timing`` as a
+miss and exited with an error, so the window check is seen to fail.
+
+Turn of P in the sync-front unit bench
+--------------------------------------
+
+The turns section of the sync-front unit bench has one stream for each case of the turn. Each
+RTL change below was made in a copy of the sources and run through the whole unit bench
+(seed 1) at the commit of this section. Every one made it fail. The errors column counts the bench's errors, and the last
+column names the first section that failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (stream of the turns section)
+     - RTL change
+     - errors
+     - first failing section
+   * - flag by the turn alone, metric above L (1)
+     - turn ignored
+     - 2,352
+     - bursts
+   * - one sign differing at the smaller magnitude (2)
+     - a turn on any differing sign
+     - 2,287
+     - bursts
+   * - equal magnitudes, one sign differing (2)
+     - tie counted as a turn (the zero test of abs(P_I) - abs(P_Q) left out of both
+       larger-part flags)
+     - 1,785
+     - turns
+   * - P = 0 against a saved P in the third quadrant (3)
+     - P = 0 counted as a turn
+     - 302
+     - turns
+   * - turn and fall below L in one sample (6)
+     - the two ends combined so that they cancel
+     - 445
+     - turns
+   * - turn in the sample with run 255 (7)
+     - run limit taken first
+     - 239
+     - turns
+   * - turn in the sample that finds the pending bit (9)
+     - turn taken during the hold-off
+     - 304
+     - turns
+   * - phase step of 70 degrees, tone drifting by 0.5 kHz/us (4, 5)
+     - dip bit ignored
+     - 6,073
+     - packets
+   * - turn and first sample not above in one sample (11)
+     - dip bit of earlier samples only
+     - 610
+     - bursts
+   * - every sums word of the section
+     - dip bit kept at a disarm
+     - 13,039
+     - packets
+   * - disabled while armed after the dip (12)
+     - count-only frame clears the dip bit
+     - 121
+     - turns
+   * - full-scale window, then silence (11)
+     - R = 0 taken as above
+     - 826
+     - bursts
+
+The copies and the script that made them are not kept. The sign-off command's own mutant check
+draws its mutants at random. On this RTL it drew the dip condition stuck at 1, which no
+top-level run caught until ``stf_timing`` took its tone that turns at full height. With that
+tone the check catches 27 of 30 mutants over all modules and every one in the control logic,
+and the three survivors are those argued below (``runs/detector-turn.rst``).
 
 Not checked
 -----------

@@ -259,23 +259,24 @@ module autocorrelator (
   logic [6:0]  sum_unbroken;
   logic [7:0]  sum_run;
   logic        sum_armed;
+  logic        sum_dip;
   logic [15:0] sum_holdoff;
   logic [4:0]  state_stream;
   logic [71:0] started_ram0;
   logic [47:0] started_saved;
-  logic [31:0] started_detector;
+  logic [32:0] started_detector;
 
   assign take_started = take_fill != 2'd0 || take_pointer != 6'd0;
   assign take_step = 24'(take_missed) + 24'd1;
   assign started_ram0 = take_started ? ram0_read_data[71:0] : '0;
   assign started_saved = take_started ? ram1_read_data[47:0] : '0;
-  assign started_detector = take_started ? ram1_read_data[103:72] : '0;
+  assign started_detector = take_started ? ram1_read_data[104:72] : '0;
 
   clock_gate sums_gate (.clk(clk), .enable(stage[4]), .scan_enable(scan_enable), .gated_clk(sums_clk));
 
   always_ff @(posedge sums_clk) begin
     {sum_r, sum_p_q, sum_p_i} <= started_ram0;
-    {sum_holdoff, sum_armed, sum_run, sum_unbroken} <= started_detector;
+    {sum_dip, sum_holdoff, sum_armed, sum_run, sum_unbroken} <= started_detector;
     sum_saved <= started_saved;
     live_follows <= take_seen && take_missed == 4'd0 && ram1_read_data[78:72] != 7'd0;
     state_stream <= take_stream;
@@ -289,7 +290,7 @@ module autocorrelator (
 
   // MEMORY PORTS
   logic [71:0]  sums_ram0_word;
-  logic [103:0] sums_ram1_word;
+  logic [104:0] sums_ram1_word;
 
   always_comb begin
     ram0_enable = 1'b0;
@@ -325,7 +326,7 @@ module autocorrelator (
       ram0_address = SUMS_BASE + {3'b000, state_stream};
       ram1_address = SUMS_BASE + {3'b000, state_stream};
       ram0_write_data = {56'd0, sums_ram0_word};
-      ram1_write_data = {24'd0, sums_ram1_word};
+      ram1_write_data = {23'd0, sums_ram1_word};
     end
   end
 
@@ -403,6 +404,12 @@ module autocorrelator (
   logic [24:0]        metric;
   logic [23:0]        p_i_magnitude;
   logic [23:0]        p_q_magnitude;
+  logic [24:0]        magnitude_difference;
+  logic               i_larger;
+  logic               q_larger;
+  logic               turned_i;
+  logic               turned_q;
+  logic               turned;
 
   assign p_i_total = 26'($signed(sum_p_i)) + 26'(new_i) - 26'(old_i);
   assign p_q_total = 26'($signed(sum_p_q)) + 26'(new_q) - 26'(old_q);
@@ -419,10 +426,22 @@ module autocorrelator (
   assign p_i_magnitude = p_i[23] ? 24'(-p_i) : p_i;
   assign p_q_magnitude = p_q[23] ? 24'(-p_q) : p_q;
 
+  // TURN OF P
+  // The projection of P on the sign pair of the saved P is below zero. A part whose sign
+  // differs subtracts its magnitude, so P = 0 and equal magnitudes are no turn.
+  assign magnitude_difference = {1'b0, p_i_magnitude} - {1'b0, p_q_magnitude};
+  assign q_larger = magnitude_difference[24];
+  assign i_larger = !magnitude_difference[24] && magnitude_difference[23:0] != 24'd0;
+  assign turned_i = p_i[23] ^ sum_saved[23];
+  assign turned_q = p_q[23] ^ sum_saved[47];
+
   clock_gate metric_gate (.clk(clk), .enable(stage[7]), .scan_enable(scan_enable), .gated_clk(metric_clk));
 
   always_ff @(posedge metric_clk) begin
     metric <= {1'b0, p_i_magnitude} + {1'b0, p_q_magnitude};
+    turned <= (turned_i && turned_q && (p_i != 24'd0 || p_q != 24'd0))
+              || (turned_i && i_larger)
+              || (turned_q && q_larger);
     low_level <= level_product[31:8];
   end
 
@@ -430,32 +449,42 @@ module autocorrelator (
   logic        state_clk;
   logic [31:0] pending;
   logic        stream_pending;
+  logic        above;
   logic [15:0] next_holdoff_count;
   logic        next_armed;
+  logic        next_dip;
   logic [7:0]  next_run;
   logic [47:0] next_saved;
   logic        raise;
   logic [15:0] new_holdoff_count;
   logic        new_armed;
+  logic        new_dip;
   logic [7:0]  new_run;
   logic [47:0] new_saved;
   logic [6:0]  unbroken;
 
   assign stream_pending = pending[state_stream];
 
+  // A sample with R = 0 is never above. A full-scale window followed by silence leaves
+  // P = (-1, 0) with R = 0, which would otherwise arm the stream on nothing.
+  assign above = metric > {1'b0, high_level} && r != 24'd0;
+
   autocorr_detector detector (
     .pending            (stream_pending),
-    .above              (metric > {1'b0, high_level}),
+    .above              (above),
     .below              (metric < {1'b0, low_level}),
+    .turned             (turned),
     .plateau_length     (detect_plateau),
     .holdoff            (detect_holdoff),
     .holdoff_count      (sum_holdoff),
     .armed              (sum_armed),
+    .dip                (sum_dip),
     .run                (sum_run),
     .sums               ({p_q, p_i}),
     .saved              (sum_saved),
     .next_holdoff_count (next_holdoff_count),
     .next_armed         (next_armed),
+    .next_dip           (next_dip),
     .next_run           (next_run),
     .next_saved         (next_saved),
     .flag               (raise)
@@ -466,6 +495,7 @@ module autocorrelator (
   always_ff @(posedge state_clk) begin
     new_holdoff_count <= state_process ? next_holdoff_count : sum_holdoff;
     new_armed <= state_process ? next_armed : sum_armed;
+    new_dip <= state_process ? next_dip : sum_dip;
     new_run <= state_process ? next_run : sum_run;
     new_saved <= state_process ? next_saved : sum_saved;
   end
@@ -485,7 +515,7 @@ module autocorrelator (
   assign flag_history_complete = unbroken == 7'(HISTORY);
 
   assign sums_ram0_word = {r, p_q, p_i};
-  assign sums_ram1_word = {new_holdoff_count, new_armed, new_run, unbroken, live_count, new_saved};
+  assign sums_ram1_word = {new_dip, new_holdoff_count, new_armed, new_run, unbroken, live_count, new_saved};
 
   // PARTNER HOLD-OFF
   // A flag marks the other antenna of its carrier, whose next sample then starts a hold-off.

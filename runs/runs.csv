@@ -41,3 +41,5 @@ area-bench,"bench, coverage and mutants of area-6: pass, mutants 27 of 30 and 20
 area-place-0,placement of the RTL before the area changes (ideal clocks),16,,223.776 x 139.860,,-62.6 (placement),-4085,,,,15101 (placed design),area-recovery.rst
 area-place,placement of area-6 (ideal clocks); both equivalence proofs pass,16,,223.776 x 139.860,,-52.1 (placement),-134,,,,14851 (placed design),area-recovery.rst
 views-readback,"hand-off views rebuilt and read back with the open tools: every check passed, shift-mode slacks shown and not compared",16,,223.776 x 139.860,,+24.3 (sign-off slack),0,+8.5,,,,views-readback.rst
+detector-turn,"placement (turn of P ends the plateau): starting utilization 52.98%",16,45327,223.776 x 139.860,52.98,-35.5 (placement),-184 (placement),,,,7098 + 7687 (scan flops counted),detector-turn.rst
+detector-turn-review,"placement (dip bit before a turn counts, one definition of the turn, R > 0 for above): starting utilization 52.87%",16,45082,223.776 x 139.860,52.87,+4.0 (placement),0 (placement),,,,7069 + 7687 (scan flops counted),detector-turn.rst
