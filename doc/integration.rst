@@ -205,9 +205,9 @@ Both header sizes fill the same 196 coded bits, so the demodulator cannot tell t
 release decodes every header at both sizes, one after the other on the same decoder, and reports
 the size whose CRC passes in ``format_data[80]`` with its header bits. The order of the two
 decodes, the outcome when both or neither pass, and the schedules are given in the Polar decoder
-and format fields chapter (Schedule, CRC and header bits, Latency). The two channel regions of
+and format fields chapter (Schedule, CRC and header bits, Format word, Latency). The two channel regions of
 each header are formed as in the Header front end and rate recovery chapter (Rate recovery,
-Regions and handover).
+Slots and handover).
 
 Header latency runs from the last accepted subcarrier of a header to the first cycle of its
 ``format_valid`` with ``format_ready`` high. The bound is 700 ``core_clk`` cycles for any header
@@ -218,20 +218,24 @@ still be in decode. Three cases bound it:
    :header-rows: 1
 
    * - case
-     - bound
-     - measured
+     - specified bound
+     - measured in the bench (``workload``, ``latency``)
    * - decoder idle
-     - 700
-     - from the release run
+     - 395
+     - 391
    * - a header whose last subcarrier arrives during another header's decode
-     - 700
-     - from the release run
+     - 625
+     - 422
    * - the third of three headers back to back
-     - 700
-     - from the release run
+     - 625
+     - 422
    * - worst over the workload at full sample rate (``FIGURE header_latency``)
      - 700
-     - from the release run
+     - 422
+
+The specified bounds follow from the decoder's combined schedule of D2 = 364 cycles (the Polar
+decoder and format fields chapter, Latency). The measured figures are those of the release run
+(``runs/release-1.0.rst``).
 
 The third case sets the decoder's budget, because that header's intake runs during the first
 header's decode and it must then wait for the whole blind decode of the second. The testbench's

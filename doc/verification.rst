@@ -688,12 +688,14 @@ earlier draw) is no longer drawn, and the argument for it stands below.
      - ``value > 2047`` becomes ``value > 2046`` where the normalized P saturates
      - Only a value of 2047 takes the other branch, and both branches give 2047 for it. The
        packets of ``stf_timing`` whose P reaches exactly 2048 and -2048 take both saturations.
-   * - 19
+   * - 20
      - clock inverted at the decoder's partial-sum clock gate
      - The partial sums then change at the falling edge of their clear and decision cycles,
        with the same next value. No register loads from the slice in those cycles, and the
        next step reads it after the following rising edge. The update only moves by half a
-       cycle, which a simulation without delays cannot see.
+       cycle, which a simulation without delays cannot see at the ports. The decoder unit
+       bench binds a check to every clock gate that its gated clock rises only while the
+       clock is high, and fails on this change at the first decision.
    * - 114 (earlier draw)
      - the refinement's ``offset`` register loads in every cycle except the one with
        ``offset_done``

@@ -379,3 +379,19 @@ module polar_tb;
   end
 
 endmodule
+
+// Every gated clock of the decoder must rise with the bench clock. A gate fed by the inverted
+// clock moves its registers half a cycle early, which no word of the zero-delay run shows.
+module gated_clock_check (
+  input logic gated_clk
+);
+
+  always @(posedge gated_clk)
+    if (polar_tb.clk !== 1'b1) begin
+      $display("ERROR: %m saw its gated clock rise while the clock was low");
+      polar_tb.errors++;
+    end
+
+endmodule
+
+bind clock_gate gated_clock_check u_gated_clock_check (.gated_clk(gated_clk));
