@@ -7,9 +7,11 @@ results there, and sends the format fields east towards the MAC. These notes giv
 top must provide and what it may rely on. Port behaviour and the registers are specified in the
 Interface specification, and the floorplan, grid and clock tree in the Physical design chapter.
 
-Figures name the run that produced them. Run names are those of the run table in ``runs/``. The
-views of run ``views-readback`` were written from a rebuild of the sources of run
-``second-review-2``, and sign-off's slacks of the two layouts agree to the picosecond.
+Figures name the run that produced them. Run names are those of the run table in ``runs/``.
+Run ``release-1.0`` is the release. The per-port shares of the Liberty models below come from
+run ``views-readback``, which wrote the views of the second review's layout (``second-review-2``).
+The release's own read-back of its views met the same tolerances (``runs/release-1.0.rst``),
+but its per-port shares were not tabulated again.
 
 Clocks
 ------
@@ -44,18 +46,18 @@ Each clock has its own tree inside the block. The port budgets below count from 
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
 insertion delay. The chip top should balance its tree to that arrival.
 
-.. list-table:: Mean clock arrival at the registers, from the pin (run ``views-readback``)
+.. list-table:: Mean clock arrival at the registers, from the pin (run ``release-1.0``)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``core_clk``
-     - 172.7 ps
-     - 107.2 ps
+     - 244.2 ps
+     - 131.5 ps
    * - ``cfg_clk``
-     - 75.7 ps
-     - 47.4 ps
+     - 107.3 ps
+     - 57.8 ps
 
 Resets
 ------
@@ -96,8 +98,8 @@ Ports and budgets
 Every output comes straight from a flop and every input goes straight into a flop, except that
 ``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
 combinational path crosses the block. The output registers of the sync and format ports sit at
-their edges, and the clock reaches every port register within 10.3 ps of the mean arrival
-(sign-off's port skew, run ``second-review-2``).
+their edges, and the clock reaches every port register within 12.4 ps of the mean arrival
+(sign-off's port skew, run ``release-1.0``).
 
 The budget is the delay that the chip may spend outside the block, counted from the mean clock
 arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
@@ -259,25 +261,21 @@ static, high for test and low in functional operation. With ``scan_mode`` high b
 directly, bypassing their synchronizers. ``scan_enable`` high shifts the chains and opens every
 clock gate. Both clocks run at 10 ns in shift.
 
-.. list-table:: Chains of the hand-off netlist (run ``views-readback``)
+.. list-table:: Chains of the hand-off netlist (run ``release-1.0``)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
      - polarity
-   * - 0, 2, 4
+   * - 0, 1, 3, 5
      - ``core_clk``
-     - 1,261 each
+     - 1,212 each
+     - non-inverting
+   * - 2, 4, 6
+     - ``core_clk``
+     - 1,213 each
      - inverting
-   * - 1, 3, 5
-     - ``core_clk``
-     - 1,262 each
-     - non-inverting
-   * - 6
-     - ``core_clk``
-     - 1,262
-     - non-inverting
    * - 7
      - ``cfg_clk``
      - 286
@@ -290,9 +288,9 @@ only an inverted output, so the pattern generator must take it from the chain re
 The Liberty models cover the functional mode only. Scan shift is covered by the shift-mode
 constraints, in which every port is timed against the 10 ns clocks with 2.0 ns of delay outside,
 and by the chain record. Note that OpenSTA passes no clock edge through a clock gate whose SE is
-held high, so a chip top that times shift mode in OpenSTA with these constraints leaves 4,329 of
-the 9,124 clocked cells, those behind the 20 clock gates, without a check (run
-``views-readback``). Sign-off times them.
+held high, so a chip top that times shift mode in OpenSTA with these constraints leaves 4,590 of
+the 8,780 clocked cells, those behind the clock gates, without a check (run
+``release-1.0``). Sign-off times them.
 
 Power
 -----
@@ -304,8 +302,8 @@ sign-off fed them.
 
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid
-measured 1.31% on ``VDD`` and 1.25% on ``VSS`` with 53.4 mW on the workload at TT (run
-``second-review-2``).
+measured 1.26% on ``VDD`` and 1.12% on ``VSS`` with 52.2 mW on the workload at TT (run
+``release-1.0``).
 
 Each of the seven SRAMs is budgeted at 3 mW. That figure is an estimate, because the kit's SRAM
 views are typical-only abstracts whose power is not characterized, so every power and drop

@@ -43,3 +43,7 @@ area-place,placement of area-6 (ideal clocks); both equivalence proofs pass,16,,
 views-readback,"hand-off views rebuilt and read back with the open tools: every check passed, shift-mode slacks shown and not compared",16,,223.776 x 139.860,,+24.3 (sign-off slack),0,+8.5,,,,views-readback.rst
 detector-turn,"placement (turn of P ends the plateau): starting utilization 52.98%",16,45327,223.776 x 139.860,52.98,-35.5 (placement),-184 (placement),,,,7098 + 7687 (scan flops counted),detector-turn.rst
 detector-turn-review,"placement (dip bit before a turn counts, one definition of the turn, R > 0 for above): starting utilization 52.87%",16,45082,223.776 x 139.860,52.87,+4.0 (placement),0 (placement),,,,7069 + 7687 (scan flops counted),detector-turn.rst
+blind-place,"placement of the blind decoder before the area merge (ideal clocks): leaf loop +97.2, decoder paths from +43.5",16,44525,223.776 x 139.860,52.56,+8.4 (placement),,,,,6982 + 7687 (scan flops counted),blind-decode.rst
+blind-route,"blind decoder with the area recovery, laid out to GDS: slack and electrical pass, leaf loop +40.4 setup at SS and +18.0 hold at FF",16,42052,223.776 x 139.860,51.86,+18.7,0,+11.7,,0,6787 + 7687 (scan flops counted),blind-decode.rst
+release-ea8894b,"whole sign-off from a clean checkout with --record: SIGNOFF PASS, check-scan-shift FAIL (trace took no clock inverter on the scan-enable tree)",16,47340 placed,223.776 x 139.860,51.90,+23.7,0,+12.4,,0,7296 + 7687,release-1.0.rst
+release-1.0,whole sign-off from a clean checkout with --record at f676d58: SIGNOFF PASS and every project check passed,16,47340 placed,223.776 x 139.860,51.90,+23.7,0,+12.4,,0,7296 + 7687,release-1.0.rst
