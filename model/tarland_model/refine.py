@@ -9,6 +9,7 @@ LAGS = 129
 DFT_LENGTH = 32
 DFT_FIRST = 0                   # capture index of the first DFT sample
 SHIFTS = (0, -1, 1, -2, 2)      # integer offsets in the order that wins ties
+WIDE_SHIFTS = SHIFTS + (-3, 3)  # a search that the RTL does not have
 RAMP_GUARD = 5
 
 
@@ -78,15 +79,15 @@ def dft_magnitudes(samples):
     return magnitudes
 
 
-def integer_offset(samples, occupied_mask):
-    """Return the winning shift and the five mask correlations by shift."""
+def integer_offset(samples, occupied_mask, shifts=SHIFTS):
+    """Return the winning shift and the mask correlations by shift."""
     magnitudes = dft_magnitudes(samples)
     scores = {}
-    for shift in SHIFTS:
+    for shift in shifts:
         scores[shift] = sum(magnitudes[b] for b in range(DFT_LENGTH)
                             if (occupied_mask >> ((b - shift) % DFT_LENGTH)) & 1)
-    best = SHIFTS[0]
-    for shift in SHIFTS[1:]:
+    best = shifts[0]
+    for shift in shifts[1:]:
         if scores[shift] > scores[best]:
             best = shift
     return best, scores
@@ -146,12 +147,12 @@ def unpack(word):
     }
 
 
-def refine(slot, stream, count, p_i, p_q, stf_signs, occupied_mask):
+def refine(slot, stream, count, p_i, p_q, stf_signs, occupied_mask, shifts=SHIFTS):
     """Run the three steps on one slot and return its 64-bit sync result and the steps."""
     theta = fractional_angle(p_i, p_q)
 
     plateau = derotate(slot[DFT_FIRST:DFT_FIRST + DFT_LENGTH], ramp_step(theta, 0))
-    offset, scores = integer_offset(plateau, occupied_mask)
+    offset, scores = integer_offset(plateau, occupied_mask, shifts)
 
     aligned = derotate(slot, ramp_step(theta, offset))
     lag, metric, metrics = timing_search(aligned, stf_signs)

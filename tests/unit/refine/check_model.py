@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check the refinement model against the true STF end and the CORDIC against floating point."""
 
+import argparse
 import math
 import pathlib
 import random
@@ -72,7 +73,7 @@ def offset_missed(result, frequency):
     return abs(total - frequency * (1 << 21)) > (1 << 15)
 
 
-def check_search(rng):
+def check_search(rng, shifts):
     failures = 0
     for snr_db in SNRS_DB:
         timing_misses = 0
@@ -81,7 +82,7 @@ def check_search(rng):
         for packet in packets(rng, snr_db):
             count += 1
             result = refine.refine(packet["slot"], 0, packet["flag"], packet["p_i"], packet["p_q"],
-                                   stf.signs_word(), stf.mask_word())
+                                   stf.signs_word(), stf.mask_word(), shifts)
             if result["stf_end"] != packet["true_end"]:
                 timing_misses += 1
             if offset_missed(result, packet["frequency"]):
@@ -93,8 +94,14 @@ def check_search(rng):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--wide-search", action="store_true",
+                        help="search integer offsets -3 to +3 in the model, which the RTL does not")
+    arguments = parser.parse_args()
+    shifts = refine.WIDE_SHIFTS if arguments.wide_search else refine.SHIFTS
+
     rng = random.Random(7)
-    failures = check_cordic(rng) + check_search(rng)
+    failures = check_cordic(rng) + check_search(rng, shifts)
     print("MODEL CHECK PASS" if failures == 0 else f"MODEL CHECK FAIL: {failures}")
     sys.exit(1 if failures else 0)
 

@@ -20,7 +20,6 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import check_model  # noqa: E402
 from tarland_model import refine, stf  # noqa: E402
 
-FULL_SHIFTS = (0, -1, 1, -2, 2, -3, 3)
 PATTERN = np.array([complex(i, q) for i, q in stf.pattern()])
 REFERENCE = np.concatenate([PATTERN, -PATTERN])          # repetition 6, then the negated 7
 
@@ -55,7 +54,7 @@ def float_refine(packet, mask, shifts):
     return packet["flag"] + lag, abs(theta + offset - 32 * packet["frequency"]) > 0.5
 
 
-def show_miss(packet, result, mask):
+def show_miss(packet, result, mask, shifts):
     flag_position = packet["flag"] - packet["start"]
     true_total = packet["frequency"] * (1 << 21)
     needed = round((true_total - result["theta"]) / (1 << 16))
@@ -67,7 +66,7 @@ def show_miss(packet, result, mask):
     plateau = refine.derotate(packet["slot"][:refine.DFT_LENGTH], refine.ramp_step(result["theta"], 0))
     quantized = refine.dft_magnitudes(plateau)
     exact = np.abs(np.fft.fft([complex(i, q) for i, q in plateau]))
-    exact_scores = mask_scores(exact, mask, refine.SHIFTS)
+    exact_scores = mask_scores(exact, mask, shifts)
     print("  sign-quantized scores " + ", ".join(f"{k:+d}: {v}" for k, v in result["scores"].items()))
     print("  exact DFT scores      " + ", ".join(f"{k:+d}: {v:.0f}" for k, v in exact_scores.items()))
 
@@ -79,7 +78,7 @@ def show_miss(packet, result, mask):
           f"{result['metrics'][true_lag] if 0 <= true_lag < refine.LAGS else 'outside'}, "
           f"exact reference on the same samples gives lag {int(np.argmax(exact_metrics))}")
 
-    if needed in refine.SHIFTS and needed != result["offset"]:
+    if needed in shifts and needed != result["offset"]:
         for shift, other in ((result["offset"], needed), (needed, result["offset"])):
             bins = [b for b in range(32) if (mask >> ((b - shift) % 32)) & 1
                     and not (mask >> ((b - other) % 32)) & 1]
@@ -92,7 +91,10 @@ def show_miss(packet, result, mask):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--snr", type=float, default=0.0)
+    parser.add_argument("--wide-search", action="store_true",
+                        help="search integer offsets -3 to +3 in the model, which the RTL does not")
     arguments = parser.parse_args()
+    shifts = refine.WIDE_SHIFTS if arguments.wide_search else refine.SHIFTS
     if arguments.snr not in check_model.SNRS_DB:
         sys.exit(f"the model check has no packets at {arguments.snr} dB")
 
@@ -102,7 +104,8 @@ def main():
         check_model.check_cordic(rng)
 
     mask = stf.mask_word()
-    totals = {"model": [0, 0], "floating point": [0, 0], "floating point, k -3 to +3": [0, 0]}
+    model_name = "model, k -3 to +3" if arguments.wide_search else "model"
+    totals = {model_name: [0, 0], "floating point": [0, 0], "floating point, k -3 to +3": [0, 0]}
     count = 0
     for snr_db in check_model.SNRS_DB:
         for packet in check_model.packets(rng, snr_db):
@@ -110,16 +113,16 @@ def main():
                 continue
             count += 1
             result = refine.refine(packet["slot"], 0, packet["flag"], packet["p_i"], packet["p_q"],
-                                   stf.signs_word(), mask)
+                                   stf.signs_word(), mask, shifts)
             timing_miss = result["stf_end"] != packet["true_end"]
             offset_miss = check_model.offset_missed(result, packet["frequency"])
             if timing_miss or offset_miss:
-                show_miss(packet, result, mask)
-            totals["model"][0] += timing_miss
-            totals["model"][1] += offset_miss
-            for name, shifts in (("floating point", refine.SHIFTS),
-                                 ("floating point, k -3 to +3", FULL_SHIFTS)):
-                stf_end, missed = float_refine(packet, mask, shifts)
+                show_miss(packet, result, mask, shifts)
+            totals[model_name][0] += timing_miss
+            totals[model_name][1] += offset_miss
+            for name, float_shifts in (("floating point", refine.SHIFTS),
+                                       ("floating point, k -3 to +3", refine.WIDE_SHIFTS)):
+                stf_end, missed = float_refine(packet, mask, float_shifts)
                 totals[name][0] += stf_end != packet["true_end"]
                 totals[name][1] += missed
 
