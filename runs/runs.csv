@@ -47,3 +47,5 @@ blind-place,"placement of the blind decoder before the area merge (ideal clocks)
 blind-route,"blind decoder with the area recovery, laid out to GDS: slack and electrical pass, leaf loop +40.4 setup at SS and +18.0 hold at FF",16,42052,223.776 x 139.860,51.86,+18.7,0,+11.7,,0,6787 + 7687 (scan flops counted),blind-decode.rst
 release-ea8894b,"whole sign-off from a clean checkout with --record: SIGNOFF PASS, check-scan-shift FAIL (trace took no clock inverter on the scan-enable tree)",16,47340 placed,223.776 x 139.860,51.90,+23.7,0,+12.4,,0,7296 + 7687,release-1.0.rst
 release-1.0,whole sign-off from a clean checkout with --record at f676d58: SIGNOFF PASS and every project check passed,16,47340 placed,223.776 x 139.860,51.90,+23.7,0,+12.4,,0,7296 + 7687,release-1.0.rst
+search-k2,"synthesis and starting utilization check, integer offset search of -2 to +2 as released",16,42125,223.776 x 139.860,51.90,+1 (estimate),,,,,6798 + 7687 (scan flops counted),refine-search-width.rst
+search-k3,"synthesis and starting utilization check of a throw-away integer offset search of -3 to +3: +46 flops, +39.2 um2",16,42334,223.776 x 139.860,52.04,+3 (estimate),,,,,6837 + 7687 (scan flops counted),refine-search-width.rst
