@@ -52,7 +52,7 @@ stamp = $(shell mkdir -p $(STAMPS) && { cat $(2) | sha256sum; echo '$(3)' | sha2
 	{ cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } && echo $(STAMPS)/$(1))
 
 .PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
-	check-utilization check-slvt check-leaf-loop check-clocks check-routed power-sources bench clean
+	check-utilization check-slvt check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
 
 # SYNTHESIS
 ifdef LANES
@@ -72,6 +72,7 @@ $(SYNTH)/synth.v: $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/to
 
 # LAYOUT
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/grid_m8.tcl flow/pdn_m8.tcl \
 	flow/layers.tcl $(FUNC_SDC) tools/tools.mk
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
 CTS_INPUTS = flow/config.mk flow/post_cts.tcl
@@ -270,6 +271,14 @@ $(EXPORT)/routed.png: $(RESULTS)/6_final.gds scripts/picture.tcl scripts/picture
 	$(call picture,$(RESULTS)/6_final.def,$@,800)
 	convert $@ -colors 64 $@
 
+# The supply grid on M8 and M9 over the rows, the SRAMs and the keep-out.
+$(EXPORT)/grid.png: $(RESULTS)/6_final.gds scripts/grid_picture.tcl scripts/grid_picture.py
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def PICTURE_BOXES=$(basename $@).boxes \
+		LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' openroad -exit -no_splash scripts/grid_picture.tcl \
+		> $(basename $@).log 2>&1
+	$(PYTHON_EXE) scripts/grid_picture.py $(basename $@).boxes $@ 900
+	convert $@ -colors 32 $@
+
 picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PICTURE_BOXES=$(basename $(2)).boxes \
 		LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' openroad -exit -no_splash scripts/picture.tcl \
 		> $(basename $(2)).log 2>&1 && \
@@ -305,6 +314,18 @@ check-clocks: $(RESULTS)/6_final.gds
 	$(ROUTED_TIMING) openroad -exit -no_splash scripts/clock_report.tcl | tee $(CHECKS)/clocks.txt
 
 # The keep-out, pins, SRAMs, supplies and chains once more on the routed layout.
+# The current on the M8 straps, from the drop solution of the last sign-off run.
+SIGNOFF_IR = build/signoff/$(TOP)/ir
+
+check-grid-current:
+	mkdir -p $(CHECKS)
+	python3 scripts/grid_current.py $(SIGNOFF_IR) | tee $(CHECKS)/grid_current.txt
+
+# The flow's deck on M8, V8 and M9 over the whole die, since the M8 straps run along its edges.
+check-grid-drc: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/grid_drc.py $< $(PLATFORM_DIR)/drc/asap7.lydrc $(CHECKS)/grid_drc | tee $(CHECKS)/grid_drc.txt
+
 check-routed: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)
 	DEF=$(RESULTS)/6_final.def CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
@@ -330,7 +351,8 @@ early: $(EXPORT)/placed.def
 
 # The whole sign-off, then every check of the project's own on the same layout. The target fails
 # when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS = check-utilization check-slvt check-floorplan check-routed check-leaf-loop check-clocks check-xprop
+OWN_CHECKS = check-utilization check-slvt check-floorplan check-routed check-leaf-loop check-clocks check-xprop \
+	check-grid-current check-grid-drc
 
 signoff: final
 	@status=0; failed=""; \

@@ -42,6 +42,8 @@ export MACRO_ROWS_HALO_X = 2
 # the capture column and llr_ram0.
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+# The M8 ring is drawn after the grid builder, see grid_m8.tcl.
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_m8.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

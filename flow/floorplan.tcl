@@ -39,4 +39,8 @@ foreach row [$block getRows] {
     }
 }
 
+# Rows are cut back from the bands of the M8 ring.
+source [file join $::env(FLOW_SCRIPTS) grid_m8.tcl]
+m8_cut_rows
+
 source [file join $::env(FLOW_SCRIPTS) scan_swap.tcl]

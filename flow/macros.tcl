@@ -66,8 +66,11 @@ put $capture1 [expr {75 * $scale_x}] [expr {$core_bottom + [lindex [size $captur
 # SUBCARRIER MEMORY
 # North-west near the subcarrier pins, pins east to the estimator, with a channel to the west
 # edge for the intake registers.
+# It stands below the north band of the M8 ring: with the band over its top pins, their stacks
+# were lost and its drop rose from 1.26% to 1.43%.
+source [file join $::env(FLOW_SCRIPTS) grid_m8.tcl]
 set subcarrier [sram subcarrier_ram]
-put $subcarrier [expr {12 * $scale_x}] [below_top [lindex [size $subcarrier] 1]] MY
+put $subcarrier [expr {12 * $scale_x}] [below_top [expr {[lindex [size $subcarrier] 1] + [m8_north_depth]}]] MY
 
 # LLR MEMORY
 # North-east, both 256-bit pin edges facing the processing elements across a 57 um channel.

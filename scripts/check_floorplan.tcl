@@ -24,7 +24,9 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
+# The core is the settings', since a DEF has none and the rows no longer span it.
+lassign [setting CORE_AREA] core_x0 core_y0 core_x1 core_y1
+set core [odb::new_Rect {*}[lmap value [list $core_x0 $core_y0 $core_x1 $core_y1] {expr {round($value * $dbu)}}]]
 
 proc um {value} {
     expr {double($value) / $::dbu}
@@ -255,11 +257,60 @@ foreach net [$block getNets] {
     if {[llength $stray]} {
         fail "supply net [$net getName] has straps on [join $stray {, }]"
     }
-    foreach layer {M1 M2 M9} {
+    foreach layer {M1 M2 M8 M9} {
         if {![dict exists $layers $layer]} {
             fail "supply net [$net getName] has nothing on $layer"
         }
     }
+}
+
+# M8 STRAPS
+# Every M8 strap of a supply net crosses at least two M9 straps of its net and is joined to each
+# by a V8 array that fills the crossing.
+proc crossing {a b} {
+    list [expr {max([$a xMin], [$b xMin])}] [expr {max([$a yMin], [$b yMin])}] \
+        [expr {min([$a xMax], [$b xMax])}] [expr {min([$a yMax], [$b yMax])}]
+}
+set strap_size [expr {round(1.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+    set m8 {}
+    set m9 {}
+    set joins {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getDX] < $strap_size || [$box getDY] < $strap_size} continue
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                set via [expr {$via eq "NULL" ? [$box getTechVia] : $via}]
+                if {[[$via getBottomLayer] getName] eq "M8"} {
+                    lappend joins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M8"} {
+                lappend m8 $box
+            } elseif {[[$box getTechLayer] getName] eq "M9"} {
+                lappend m9 $box
+            }
+        }
+    }
+    set length 0.0
+    foreach strap $m8 {
+        set joined 0
+        foreach m9_strap $m9 {
+            lassign [crossing $strap $m9_strap] x0 y0 x1 y1
+            if {$x1 - $x0 < [$m9_strap getDX] || $y1 - $y0 < [$strap getDY]} continue
+            if {[list $x0 $y0 $x1 $y1] in $joins} {
+                incr joined
+            }
+        }
+        if {$joined < 2} {
+            fail "$net_name M8 strap at ([um [$strap xMin]], [um [$strap yMin]]) is joined to $joined M9 straps"
+        }
+        set length [expr {$length + [um [expr {max([$strap getDX], [$strap getDY])}]]}]
+    }
+    if {[llength $m8] == 0} {
+        fail "$net_name has no M8 strap"
+    }
+    puts [format "%s: %d M8 straps, %.1f um long, %d joins to M9" $net_name [llength $m8] $length [llength $joins]]
 }
 
 # SCAN CHAINS
