@@ -296,9 +296,11 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, on M9 straps 1.6 um wide, in pairs 10.8 um apart,
-across the whole block outside the keep-out. M8 carries no power inside the block.
-The chip's grid must feed every M9 strap at least every 20 um along its length, which is how
-sign-off fed them.
+across the whole block outside the keep-out. These straps are the block's supply pins. Inside
+the block an M8 ring of both nets joins them: straps 1 um wide along the south edge up to the
+keep-out, along the north edge and along the top of the keep-out. The ring is not a pin, and
+the chip must not rely on it to feed the block. The chip's grid must feed every M9 strap at
+least every 20 um along its length, which is how sign-off fed them.
 
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid

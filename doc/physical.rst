@@ -60,7 +60,7 @@ Regions
      - ``capture_ram0`` and ``capture_ram1`` MY, stacked 0.5 um apart at x 75, pins east
    * - north-west, x 0-70
      - subcarrier intake, estimator, combiner, LLR mapper, rate recovery
-     - ``subcarrier_ram`` MY at x 12, pins east
+     - ``subcarrier_ram`` MY at x 12 below the north band of the M8 ring, pins east
    * - north-east, x 72-197
      - polar decoder: PE array, leaf logic, partial sums
      - ``llr_ram0`` MY at x 72 and ``llr_ram1`` R0 57 um further east, pins facing each other
@@ -140,6 +140,11 @@ Power grid
      - rails on every row
      - 0.018 um
      - 0.54 um per net
+   * - M8
+     - ring of both nets in bands without rows: along the south edge to the keep-out, along
+       the north edge, and along the top of the keep-out
+     - 1 um
+     - VSS and VDD 1 um apart in each band
    * - M9
      - straps over the whole core, block pins
      - 1.6 um
@@ -152,6 +157,10 @@ Power grid
      - via stack at every crossing of an M9 strap and an SRAM supply pin of its net
      - six columns of cuts
      - cuts 0.114 um apart
+   * - M8 to M9
+     - V8 array filling every crossing of an M8 strap and an M9 strap of its net
+     - 1.6 x 1 um
+     - cuts 0.114 um apart
 
 The stacks keep their cuts 0.114 um apart on every level, because the grid builder's own arrays
 put V6 cuts 34 nm apart where the kit wants 45 nm. The column limit keeps every pad on M3 to M8
@@ -159,17 +168,27 @@ at 0.374 um (rails) or 0.602 um (SRAM pins), below the 640 nm that M7 allows and
 that it forbids. The first VSS strap is centred 1.2 um inside the core, so that both nets
 wholly cross the 5.1 um of rows between the west edge and ``lag_ram0``.
 
-M8 carries no power. It runs parallel to the rails, and every stack from a rail to M9 has to
-pass it, so an M8 strap over the rows leaves the rails beneath it, and within about one rail
-pitch of its edges, without a stack anywhere along their length. The grid builder then stops
-(PDN-0179). Straps narrow enough to lie between two rails did not help: at 0.144 um the builder
-still stopped, and at 0.08 um it built, but M8 must be 0.12 um wide once it is longer than
-1.8 um. Straps centred on rails of their own net built, but the builder lets no stack pass a
-strap of any net, so every rail beneath one was cut off. Drawn by script they would still break
-the deck, which keeps 1 um of clear M8 around any M8 edge longer than 1 um, while the rail
-stacks' M8 pads lie 0.106 um from such a strap. Over the SRAMs the same happens to the stacks
-onto the M4 pins: with M8 straps there, 1,383 of those stacks could not be made, and the first
-IR figures below came from that.
+M8 runs parallel to the rails, and every stack from a rail to M9 has an M8 pad at each M9 strap
+of its net. An M8 strap over the rows therefore cuts the rails beneath it off, since the grid
+builder lets no stack pass a strap (PDN-0179), and the deck keeps 1 um of clear M8 around any
+M8 edge of 1 um or longer (M8.S.8), while the rails lie 0.27 um apart. M8 straps lie only in
+bands that hold no rows, with the nearest rail 1.1 um from a strap and 1 um between the VSS and
+the VDD strap, so a band is 5.2 um deep. The bands run along the south edge of the core from
+the west edge to the keep-out, along the north edge, and along the top of the keep-out from
+half an M9 pitch west of it to the east edge. With the outermost M9 straps on the west and east
+edges and the two beside the keep-out, they close an L-shaped ring of both nets around the
+keep-out. Each M8 strap joins every M9 strap of its net that it crosses.
+
+The rows are cut back from the bands before the SRAMs are placed, which takes 1,401 um2 of the
+18,707 um2 of rows and raises the placed density from 38.2% to 41.3%. No stack onto an SRAM pin
+may come within 1.05 um of a strap, so ``subcarrier_ram`` stands below the north band, and the
+pins of the SRAMs along the south and north edges keep no stack under the bands. The grid
+builder cannot draw M8 in bands of its own, so ``flow/grid_m8.tcl`` reserves the bands with an
+M8 obstruction before it runs and draws the straps and their V8 arrays after it. The gaps
+where rows already stop (1 um above and below an SRAM, 2 um beside it, 0.5 um between the
+capture SRAMs) are too narrow for a strap, and straps across the SRAMs took the stacks off the
+pins beneath them and raised the drop at ``subcarrier_ram`` past 2% (run record
+``pdn-m8-ring``).
 
 IR drop
 ~~~~~~~
@@ -180,10 +199,9 @@ and the SRAMs take 43 of the 53 mW. The M9 straps are fed every 20 um along thei
 where the parent's straps are taken to cross them, and ``make power-sources`` writes these
 points into the sign-off configuration from the routed layout.
 
-We measured the drop on the placed database of the first layout with the grid rebuilt, the
-instance powers of the first sign-off run and sign-off's layer resistances (M9 0.401 ohm a
-square, 0.25 ohm/um for a 1.6 um strap). The same set-up gives sign-off's own figures for the
-first grid.
+The pitch of the M9 straps was set on the placed database of the first layout, with the
+instance powers of its sign-off run and sign-off's layer resistances (M9 0.401 ohm a square,
+0.25 ohm/um for a 1.6 um strap).
 
 .. list-table::
    :header-rows: 1
@@ -201,23 +219,30 @@ first grid.
      - 0.64%
      - 0.68%
 
-On the placed database the worst pin is always that of ``subcarrier_ram`` or ``capture_ram1``,
-and halving the pitch halves the drop, about 0.12% for each micron of pitch. The pitch could
-therefore grow to about 17 um before the 2% is reached. We keep 10.8 um, which leaves 0.7 points for the
-clock tree and hold buffers that the routed layout adds and for the SRAM power, which is an
-estimate. Sign-off's IR check on the routed layout ``grid`` found 53.0 mW and these drops:
+The worst pin is always that of an SRAM, and halving the pitch halves the drop, about 0.12% for
+each micron of pitch. We keep 10.8 um, which leaves margin for the clock tree and hold buffers
+of the routed layout and for the SRAM power, which is an estimate. The M8 ring changes little,
+because every M9 strap is fed every 20 um: its largest strap current is 0.1 mA, against the
+8.7 mA of an SRAM. The drops of the routed layouts were:
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
-     - worst drop
-     - where
-   * - VDD
-     - 1.30% (9.1 mV)
-     - cells just east of ``subcarrier_ram`` (31.9, 134.2 um), midway between two VDD straps
-   * - VSS
-     - 1.12% (7.9 mV)
+   * - layout
+     - VDD
+     - VSS
+     - worst pin
+   * - release 1.0, M9 alone
+     - 1.26%
+     - 1.12%
+     - ``subcarrier_ram``
+   * - M8 ring, ``subcarrier_ram`` under the north band (``m8-ring``)
+     - 1.43%
+     - 1.33%
+     - ``subcarrier_ram``
+   * - M8 ring, ``subcarrier_ram`` below it (``m8-ring-2``)
+     - 1.19%
+     - 1.13%
      - ``subcarrier_ram``
 
 Clock tree
@@ -321,12 +346,12 @@ Flow stages
    * - synthesis at the slow corner, all three thresholds
      - ``synth``
      - ``tools/synth.tcl``
-   * - floorplan, keep-out, scan swap
+   * - floorplan, keep-out, rows cut back from the M8 bands, scan swap
      - ``floorplan``
-     - ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``, ``flow/layers.tcl``
-   * - SRAM placement, taps, power grid
+     - ``flow/floorplan.tcl``, ``flow/grid_m8.tcl``, ``flow/scan_swap.tcl``, ``flow/layers.tcl``
+   * - SRAM placement, taps, power grid, M8 ring
      - ``floorplan``
-     - ``flow/macros.tcl``, ``flow/pdn.tcl``
+     - ``flow/macros.tcl``, ``flow/pdn.tcl``, ``flow/pdn_m8.tcl``
    * - global placement, scan stitch, pins, placement, repair
      - ``place``
      - ``flow/scan_stitch.tcl``, ``flow/pins.tcl``
@@ -357,7 +382,8 @@ placed netlist, ``signoff --early`` on the placed DEF and the project's checks.
      - ``check-floorplan``
      - outline and aspect, keep-out free of cells, rows and wires with an obstruction on every
        layer, pin edges and spans, SRAM names, orientations, channels and overlaps, supply pins,
-       routing and supply layers, the eight chains
+       routing and supply layers, every M8 strap joined to two or more M9 straps of its net,
+       the eight chains
    * - the same, on the routed layout
      - ``check-routed``
      - as above, and no routed wire in the keep-out
@@ -375,3 +401,10 @@ placed netlist, ``signoff --early`` on the placed DEF and the project's checks.
    * - four-state reset
      - ``check-xprop``
      - no control output unknown after reset, from X and from four random start states
+   * - M8 current
+     - ``check-grid-current``
+     - the M8 straps of each net carry current in the last sign-off run's drop solution
+   * - upper supply layers
+     - ``check-grid-drc``
+     - the flow's deck on M8, V8 and M9 over the whole die, no marker within 1.1 um of an M8
+       strap

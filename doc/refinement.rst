@@ -473,8 +473,14 @@ packets:
 
 The 32 DFT samples lie inside the plateau for every flag from 96 to 223 samples into the STF, so
 the choice of period plays no part. With the search widened to -3 to +3, floating point has no
-miss in these packets. In the design that takes two more 23-bit scores (46 flops) and their
-adders, well over the 6 um2 that the frozen outline has left, and a k of 3 is outside the sync word's
-specified range. Finer twiddles or an exact reference would grow all 16 lanes. We keep the
-design as it is, since the requirements set no SNR, and 3 dB is the lowest SNR that the model
-check holds exact.
+miss in these packets. In the design the wider search takes two more 23-bit scores and their
+adders, 46 flops and 39.2 um2 with scan flops counted, which raises the starting utilization
+from 51.90% to 52.04%, inside its band. The offset field of the sync word is 3 bits of two's
+complement and holds -4 to +3, so only its stated range of -2 to +2 would change. The bit-exact
+model gains little from it, though. With seven shifts the model check gives 3 STF-end and 2
+offset misses at 0 dB. The two wrapped packets are found, but the leakage of the sign-quantized
+DFT gives k = +3 to a packet at -0.775 fs/32 that five shifts get right (S(+3) = 32,804 against
+S(-1) = 31,890, where an exact DFT gives 16,664 against 20,108). Results at 3 dB and above do
+not change (run record ``refine-search-width``). Finer twiddles or an exact reference would
+change all 16 lanes and were not measured. We keep the search at -2 to +2, since the
+requirements set no SNR and 3 dB is the lowest SNR that the model check holds exact.

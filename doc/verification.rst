@@ -703,6 +703,15 @@ earlier draw) is no longer drawn, and the argument for it stands below.
        ``offset_done`` until the next refinement. The register takes it one cycle later, long
        before the result word is formed at the end of the timing search.
 
+The decoder unit bench catches mutants 8 and 20, but it cannot stand as an extra bench of the
+sign-off, so the sign-off's figure does not count them. It breaks two of the sign-off's bench
+rules:
+
+- An extra bench must be a bench of the same top. The unit bench drives ``polar_decoder``
+  alone, not ``tarland_sync``.
+- A bench must not reach inside the design. The unit bench binds its gated-clock check into
+  every ``clock_gate`` instance, and that check is what catches mutant 20.
+
 Model against the truth
 -----------------------
 
