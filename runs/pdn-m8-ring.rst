@@ -129,6 +129,13 @@ Own checks of the ring
 ``m8-ring-2``: M9 straps hatched, M8 straps solid, V8 joins yellow, VDD red and VSS blue, rows
 dark grey, SRAMs outlined, keep-out hatched grey.
 
+.. image:: grid-m8-ring-first.png
+   :width: 600
+
+``m8-ring``: the same ring with ``subcarrier_ram`` flush with the north edge, under the band.
+The picture was drawn from a rebuild of this layout from the same flow files, since the first
+build was overwritten.
+
 .. image:: grid-m8-sram.png
    :width: 600
 
