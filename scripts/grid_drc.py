@@ -42,7 +42,7 @@ def copy_layers(source, target):
 
 
 def main(gds, deck, folder):
-    folder = Path(folder)
+    folder = Path(folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     scratch = folder / "grid_layers.gds"
     report = folder / "grid_drc.lyrdb"
