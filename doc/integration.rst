@@ -8,10 +8,10 @@ top must provide and what it may rely on. Port behaviour and the registers are s
 Interface specification, and the floorplan, grid and clock tree in the Physical design chapter.
 
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
-Run ``release-1.0`` is the release. The per-port shares of the Liberty models below come from
+Run ``release-1.1`` is the release. The per-port shares of the Liberty models below come from
 run ``views-readback``, which wrote the views of the second review's layout (``second-review-2``).
-The release's own read-back of its views met the same tolerances (``runs/release-1.0.rst``),
-but its per-port shares were not tabulated again.
+The read-back of the release's Liberty models met the same tolerances (``runs/release-1.1.rst``),
+but their per-port shares were not tabulated again.
 
 Clocks
 ------
@@ -46,18 +46,18 @@ Each clock has its own tree inside the block. The port budgets below count from 
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
 insertion delay. The chip top should balance its tree to that arrival.
 
-.. list-table:: Mean clock arrival at the registers, from the pin (run ``release-1.0``)
+.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.1``)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``core_clk``
-     - 244.2 ps
-     - 131.5 ps
+     - 259.0 ps
+     - 139.0 ps
    * - ``cfg_clk``
-     - 107.3 ps
-     - 57.8 ps
+     - 114.3 ps
+     - 61.9 ps
 
 Resets
 ------
@@ -98,8 +98,8 @@ Ports and budgets
 Every output comes straight from a flop and every input goes straight into a flop, except that
 ``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
 combinational path crosses the block. The output registers of the sync and format ports sit at
-their edges, and the clock reaches every port register within 12.4 ps of the mean arrival
-(sign-off's port skew, run ``release-1.0``).
+their edges, and the clock reaches every port register within 10.8 ps of the mean arrival
+(sign-off's port skew, run ``release-1.1``).
 
 The budget is the delay that the chip may spend outside the block, counted from the mean clock
 arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
@@ -237,7 +237,7 @@ still be in decode. Three cases bound it:
 
 The specified bounds follow from the decoder's combined schedule of D2 = 364 cycles (the Polar
 decoder and format fields chapter, Latency). The measured figures are those of the release run
-(``runs/release-1.0.rst``).
+(``runs/release-1.1.rst``).
 
 The third case sets the decoder's budget, because that header's intake runs during the first
 header's decode and it must then wait for the whole blind decode of the second. The testbench's
@@ -261,7 +261,7 @@ static, high for test and low in functional operation. With ``scan_mode`` high b
 directly, bypassing their synchronizers. ``scan_enable`` high shifts the chains and opens every
 clock gate. Both clocks run at 10 ns in shift.
 
-.. list-table:: Chains of the hand-off netlist (run ``release-1.0``)
+.. list-table:: Chains of the hand-off netlist (run ``release-1.1``)
    :header-rows: 1
 
    * - chain
@@ -290,7 +290,7 @@ constraints, in which every port is timed against the 10 ns clocks with 2.0 ns o
 and by the chain record. Note that OpenSTA passes no clock edge through a clock gate whose SE is
 held high, so a chip top that times shift mode in OpenSTA with these constraints leaves 4,590 of
 the 8,780 clocked cells, those behind the clock gates, without a check (run
-``release-1.0``). Sign-off times them.
+``release-1.1``). Sign-off times them.
 
 Power
 -----
@@ -304,8 +304,8 @@ least every 20 um along its length, which is how sign-off fed them.
 
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid
-measured 1.26% on ``VDD`` and 1.12% on ``VSS`` with 52.2 mW on the workload at TT (run
-``release-1.0``).
+measured 1.19% on ``VDD`` and 1.13% on ``VSS`` with 52.5 mW on the workload at TT (run
+``release-1.1``).
 
 Each of the seven SRAMs is budgeted at 3 mW. That figure is an estimate, because the kit's SRAM
 views are typical-only abstracts whose power is not characterized, so every power and drop
@@ -368,3 +368,8 @@ back are in the run record ``views-readback``.
      - the chains of the netlist, with length and polarity
 
 The SRAM views are typical-only, so every timing figure through an SRAM is an estimate.
+
+The SPEF is written by the layout flow with the platform's extraction rules. On the release it
+holds 49.80 pF of net capacitance against the 45.48 pF of sign-off's extraction of the same
+layout, so flat timing of the netlist with it is pessimistic: the block's worst setup path at SS
+reads +15.1 ps against sign-off's +20.3 ps (run ``release-1.1``).
