@@ -63,8 +63,8 @@ solution.
      - none
    * - ``m8-ring``
      - 17,390 um2 (-1,318)
-     - not kept
-     - not kept
+     - 41.1% (rebuild)
+     - 6 gcell edges (rebuild)
      - +21.3, +12.2 ps
      - 1.43%, 1.33%
      - 0.163, 0.106 mA
@@ -145,7 +145,9 @@ strap and ``lag_ram1`` only a VDD strap, since each has a single M9 strap of the
 Not checked
 -----------
 
-- The grid of ``m8-ring`` was not kept, so its density and overflow are not known.
+- The build of ``m8-ring`` was overwritten. Its density and overflow come from a rebuild from
+  the same flow files, whose final report gave the same worst slack as the first build
+  (+16.97 ps in the flow's own timing). Sign-off did not run on the rebuild.
 - Wider or more straps in the ring were not tried. With feed points every 20 um on every M9
   strap the ring carries at most 0.1 mA, so we do not expect its width to move the drop.
 - The parent's view of the ring is unchanged: the abstract already blocks M8 over the whole

@@ -49,7 +49,7 @@ release-ea8894b,"whole sign-off from a clean checkout with --record: SIGNOFF PAS
 release-1.0,whole sign-off from a clean checkout with --record at f676d58: SIGNOFF PASS and every project check passed,16,47340 placed,223.776 x 139.860,51.90,+23.7,0,+12.4,,0,7296 + 7687,release-1.0.rst
 search-k2,"synthesis and starting utilization check, integer offset search of -2 to +2 as released",16,42125,223.776 x 139.860,51.90,+1 (estimate),,,,,6798 + 7687 (scan flops counted),refine-search-width.rst
 search-k3,"synthesis and starting utilization check of a throw-away integer offset search of -3 to +3: +46 flops, +39.2 um2",16,42334,223.776 x 139.860,52.04,+3 (estimate),,,,,6837 + 7687 (scan flops counted),refine-search-width.rst
-m8-ring,"routed, sign-off layout, decks and timing: M8 ring in bands without rows, subcarrier_ram under the north band; IR 1.43% VDD, 1.33% VSS",16,47972 placed,223.776 x 139.860,51.90,+21.3,0,+12.2,,0,7347 + 7687,pdn-m8-ring.rst
+m8-ring,"routed, sign-off layout, decks and timing: M8 ring in bands without rows, subcarrier_ram under the north band; IR 1.43% VDD, 1.33% VSS; overflow from a rebuild",16,47972 placed,223.776 x 139.860,51.90,+21.3,0,+12.2,6,0,7347 + 7687,pdn-m8-ring.rst
 m8-sram,"routed, sign-off IR, DRC and slack: the ring and M8 straps across each SRAM; IR FAIL at 2.09% VSS (1.95% VDD)",16,,223.776 x 139.860,51.90,+21.3,0,+12.8,11,0,,pdn-m8-ring.rst
 m8-ring-2,"routed, sign-off layout, decks and timing: M8 ring, subcarrier_ram below the north band; IR 1.19% VDD, 1.13% VSS",16,47506 placed,223.776 x 139.860,51.90,+20.3,0,+11.0,5,0,7294 + 7687,pdn-m8-ring.rst
 release-1.1,whole sign-off from a clean checkout with --record at 1a21b9b: SIGNOFF PASS and every check of make signoff passed; views-check failed views-netlist (5.1 ps over 5); signoff --release PASS,16,47506 placed,223.776 x 139.860,51.90,+20.3,0,+11.0,5,0,7294 + 7687,release-1.1.rst
