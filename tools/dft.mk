@@ -27,13 +27,13 @@ $(DFT)/cells/models.f: $(foreach group,$(CELL_MODEL_GROUPS),$(CELL_MODEL_DIR)/as
 # scan_enable high and both clocks at 10 ns. The netlist starts from X and runs without timing.
 SCAN_NETLIST ?= $(EXPORT)/placed.v
 SCAN_DIR = $(DFT)/scan/$(basename $(notdir $(SCAN_NETLIST)))
-SRAM_MODELS = $(wildcard tb/models/fakeram*.sv)
+SRAM_MODELS = $(wildcard $(TB)/models/fakeram*.sv)
 
 $(EXPORT)/placed.v: $(EXPORT)/placed.def ;
 
 check-scan-shift: $(SCAN_NETLIST) $(DFT)/cells/models.f
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	{ cat $(DFT)/cells/models.f; ls $(SRAM_MODELS); echo $(SCAN_NETLIST); echo tb/scan_shift_tb.sv; } > $(SCAN_DIR)/files.f
+	{ cat $(DFT)/cells/models.f; ls $(SRAM_MODELS); echo $(SCAN_NETLIST); echo $(TB)/scan_shift_tb.sv; } > $(SCAN_DIR)/files.f
 	@python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --table $(SCAN_DIR)/chains.hex \
 		$$(cat $(DFT)/cells/models.f) $(SRAM_MODELS) > $(SCAN_DIR)/trace.txt 2>&1; trace=$$?; \
 	$(SIM_TIMEOUT) poppy sim -f $(SCAN_DIR)/files.f --top scan_shift_tb --seed 1 -nospecify \
@@ -58,7 +58,7 @@ XPROP_RUNS = four_state $(foreach seed,$(XPROP_SEEDS),random_$(seed))
 check-xprop:
 	@test -n "$(RTL)" || { echo "check-xprop: FAIL (no RTL listed)"; exit 1; }
 	rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
-	printf '%s\n' $(XPROP_RTL) tb/models/*.sv tb/xprop_tb.sv > $(XPROP_DIR)/files.f
+	printf '%s\n' $(XPROP_RTL) $(TB)/models/*.sv $(TB)/xprop_tb.sv > $(XPROP_DIR)/files.f
 	@failed=0; \
 	for run in $(XPROP_RUNS); do \
 		case $$run in \
