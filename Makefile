@@ -7,21 +7,37 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# SOURCES
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FUNC_SDC = constraints/func.sdc
-SHIFT_SDC = constraints/shift.sdc
-
-# A LANES=8 build takes a copy of the package, so rtl/ stays as committed.
+# A LANES=8 build takes a copy of the package, so rtl/ stays as committed. VARIANT=eco builds
+# and checks the ECO layout of release 1.2 (see ECO below).
 ifdef LANES
 VARIANT := lanes$(LANES)
 else
 VARIANT := base
 endif
+ECO_VARIANT = eco
+
+# SOURCES
+ifeq ($(VARIANT),$(ECO_VARIANT))
+DESIGN_JSON = build/eco/design.json
+TB = build/eco/src/tb
+SIGNOFF_NAME = $(TOP)_eco
+else
+DESIGN_JSON = design.json
+TB = tb
+SIGNOFF_NAME = $(TOP)
+endif
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
 
 # BUILD FOLDERS
 FLOW = build/flow
+ifeq ($(VARIANT),$(ECO_VARIANT))
+SYNTH = build/eco/synth
+else
 SYNTH = $(FLOW)/$(VARIANT)/synth
+endif
 STAMPS = $(FLOW)/$(VARIANT)/stamps
 RESULTS = $(FLOW)/results/asap7/$(TOP)/$(VARIANT)
 REPORTS = $(FLOW)/reports/asap7/$(TOP)/$(VARIANT)
@@ -48,10 +64,11 @@ include tools/dft.mk
 # CONTENT STAMPS
 # $(call stamp,NAME,FILES,WORDS) names a file whose date moves only when the content of FILES
 # or the WORDS change, so a stage is redone for an edit and not for a touch or a fresh clone.
-stamp = $(shell mkdir -p $(STAMPS) && { cat $(2) | sha256sum; echo '$(3)' | sha256sum; } > $(STAMPS)/$(1).new && \
-	{ cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } && echo $(STAMPS)/$(1))
+stamp_in = $(shell mkdir -p $(1) && { cat $(3) | sha256sum; echo '$(4)' | sha256sum; } > $(1)/$(2).new && \
+	{ cmp -s $(1)/$(2).new $(1)/$(2) || mv $(1)/$(2).new $(1)/$(2); } && echo $(1)/$(2))
+stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 
-.PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
+.PHONY: synth floorplan place cts route final views signoff signoff-variant ci early equiv checks check-floorplan \
 	check-utilization check-slvt check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
 
 # SYNTHESIS
@@ -63,12 +80,14 @@ endif
 
 synth: $(SYNTH)/synth.v
 
+ifneq ($(VARIANT),$(ECO_VARIANT))
 $(SYNTH)/synth.v: $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(LANES))
 	@test -n "$(RTL)" || { echo "design.json lists no RTL"; exit 1; }
 	mkdir -p $(SYNTH)
 	$(if $(LANES),sed -E 's/(LANES = )[0-9]+/\1$(LANES)/' rtl/tarland_pkg.sv > $(SYNTH)/tarland_pkg.sv)
 	$(call synthesize,$(SYNTH),$(SYNTH_RTL))
 	grep -E 'FLOW-040' $(SYNTH)/synth.log
+endif
 
 # LAYOUT
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
@@ -100,11 +119,13 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call stamp,route,flow/config.mk,)
 
 # The final report removes every routing obstruction before it writes the DEF, the PLL keep-out's
 # too. The DEF is written again from the final database, which keeps them, before the GDS merge.
+ifneq ($(VARIANT),$(ECO_VARIANT))
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk flow/pre_final_report.tcl,)
 	$(call layout,do-finish)
 	mkdir -p $(EXPORT)
 	$(call export_layout,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(EXPORT)/final.v)
 	$(call layout,do-gds)
+endif
 
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
 
@@ -147,7 +168,7 @@ views: $(RESULTS)/6_final.gds $(DFT)/cells/models.f
 # sign-off slacks. In shift mode OpenSTA gives the registers behind clock gates no clock, so the
 # shift slacks are shown and not compared.
 VIEW_CHECK = $(VIEWS)/check
-SIGNOFF_SLACK = build/signoff/slack
+SIGNOFF_SLACK = build/signoff/slack-$(VARIANT)
 CHECK_LIBS_slow = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 CHECK_LIBS_fast = $(FAST_CELL_LIBS) $(MACRO_LIBS)
 # Other files can stand in for the views, to see a check fail on a bad one.
@@ -159,7 +180,7 @@ HANDOFF_NETLIST ?= $(VIEWS)/$(TOP).v
 .PHONY: views-check views-gds views-lef views-liberty views-sdc views-netlist views-equiv
 
 $(SIGNOFF_SLACK)/report.json: $(RESULTS)/6_final.gds
-	signoff run signoff/$(TOP).toml --only slack --out $(SIGNOFF_SLACK) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(SIGNOFF_SLACK) -j $(THREADS)
 
 HANDOFF_GDS ?= $(VIEWS)/$(TOP).gds
 DIE_AREA = $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
@@ -255,12 +276,92 @@ views-check:
 	echo "views-check: $${failed:-nothing} failed" | tee -a $(VIEW_CHECK)/report.txt; \
 	exit $$status
 
+
+# ECO
+# Release 1.2 is a functional ECO on the routed layout of release 1.1, which the targets above
+# still build from the committed RTL. The RTL, model and test change is eco/refine_wrap.patch. It
+# is applied to a copy under build/eco, whose RTL is synthesized by the same script. The cones of
+# the changed registers are copied from that netlist into the routed database of release 1.1 by
+# eco/refine_wrap.tcl, and the final report and GDS merge of the flow then run on the result as
+# the layout variant eco. Every check takes that variant with VARIANT=eco.
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCH = eco/refine_wrap.patch
+ECO_SCRIPT = eco/refine_wrap.tcl
+ECO_SCOPE = ^refine\.u_offset_search\.
+ECO_COPY = rtl tb tests model design.json
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' 2>/dev/null)
+ECO_COPY_FILES := $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
+FROZEN_SYNTH = $(FLOW)/base/synth
+FROZEN_RESULTS = $(FLOW)/results/asap7/$(TOP)/base
+# Repair of the new logic keeps the margins of the flow.
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+ECO_LAYOUT = ECO_DB=$(FROZEN_RESULTS)/6_final.odb ECO_CELLS=$(ECO)/cells.tcl ECO_OUT=$(RESULTS) \
+	ECO_SDC=$(FUNC_SDC) ECO_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' ECO_FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
+	ECO_SETUP_MARGIN=$(call config_value,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) \
+	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call config_value,MIN_CLK_ROUTING_LAYER) \
+	ROUTING_LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT)
+
+.PHONY: eco-src eco-synth eco eco-bench
+
+eco-src: $(ECO)/design.json
+eco-synth: $(ECO)/synth/synth.v
+
+$(ECO)/design.json: $(call stamp_in,$(ECO)/stamps,src,$(ECO_COPY_FILES) $(ECO_PATCH) scripts/eco_design.py,)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC) $@
+
+$(ECO)/synth/synth.v: $(ECO)/design.json $(call stamp_in,$(ECO)/stamps,synth,$(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+	@test -n "$(ECO_RTL)" || { echo "$(ECO)/design.json lists no RTL"; exit 1; }
+	$(call synthesize,$(ECO)/synth,$(ECO_RTL))
+	grep -E 'FLOW-040' $(ECO)/synth/synth.log
+
+$(ECO)/cells.tcl: $(FROZEN_SYNTH)/synth.v $(ECO)/synth/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --frozen $(FROZEN_SYNTH)/synth.v --patched $(ECO)/synth/synth.v \
+		--scope '$(ECO_SCOPE)' --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --out $@
+
+# The frozen layout first, then the ECO as its own variant.
+eco: final $(ECO)/cells.tcl
+	$(MAKE) --no-print-directory final VARIANT=$(ECO_VARIANT)
+
+ifeq ($(VARIANT),$(ECO_VARIANT))
+$(RESULTS)/6_1_fill.odb: $(FROZEN_RESULTS)/6_final.gds $(ECO)/cells.tcl \
+		$(call stamp,layout,$(ECO_SCRIPT) flow/config.mk,$(LAYOUT_VERSION))
+	mkdir -p $(RESULTS)
+	$(ECO_LAYOUT) $(LAYOUT_EXE) -exit -no_splash $(ECO_SCRIPT) > $(RESULTS)/eco.log 2>&1 || \
+		{ grep -E 'ERROR|Error' $(RESULTS)/eco.log; exit 1; }
+	grep -E '^ECO' $(RESULTS)/eco.log
+
+# The final report, the DEF written again with the keep-out and the GDS merge, as for the frozen
+# layout. The flow's copy of the constraints for the final report comes from the frozen layout.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
+	cp $(FROZEN_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(call layout,do-6_final.sdc do-6_report)
+	mkdir -p $(EXPORT)
+	$(call export_layout,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(EXPORT)/final.v)
+	$(call layout,do-gds)
+
+# The checks of the placed layout read the ECO layout, which has no stage of its own before routing.
+$(EXPORT)/placed.def: $(RESULTS)/6_final.gds
+	$(call export_layout,$(RESULTS)/6_final.odb,$@,$(EXPORT)/placed.v)
+endif
+
+# The patched copy's bench, coverage and mutants.
+eco-bench: $(ECO)/design.json
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-bench -j $(THREADS)
+
 # EXPORTS
 $(EXPORT)/floorplan.def: $(RESULTS)/2_floorplan.odb
 	$(call export_layout,$<,$@,$(EXPORT)/floorplan.v)
 
+ifneq ($(VARIANT),$(ECO_VARIANT))
 $(EXPORT)/placed.def: $(RESULTS)/3_place.odb
 	$(call export_layout,$<,$@,$(EXPORT)/placed.v)
+endif
 
 $(EXPORT)/placed.png: $(EXPORT)/placed.def scripts/picture.tcl scripts/picture.py
 	$(call picture,$<,$@,1600)
@@ -315,7 +416,7 @@ check-clocks: $(RESULTS)/6_final.gds
 
 # The keep-out, pins, SRAMs, supplies and chains once more on the routed layout.
 # The current on the M8 straps, from the drop solution of the last sign-off run.
-SIGNOFF_IR = build/signoff/$(TOP)/ir
+SIGNOFF_IR = build/signoff/$(SIGNOFF_NAME)/ir
 
 check-grid-current:
 	mkdir -p $(CHECKS)
@@ -354,19 +455,27 @@ early: $(EXPORT)/placed.def
 OWN_CHECKS = check-utilization check-slvt check-floorplan check-routed check-leaf-loop check-clocks check-xprop \
 	check-grid-current check-grid-drc
 
-signoff: final
+signoff:
 	@status=0; failed=""; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="sign-off"; }; \
+	$(MAKE) --no-print-directory signoff-variant || { status=1; failed="frozen design"; }; \
+	$(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory signoff-variant VARIANT=$(ECO_VARIANT) || \
+		{ status=1; failed="$$failed ECO"; }; \
+	echo "make signoff: $${failed:-nothing} failed"; \
+	exit $$status
+
+signoff-variant: final
+	@status=0; failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="sign-off"; }; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || \
 		{ status=1; failed="$$failed check-scan-shift"; }; \
-	echo "make signoff: $${failed:-nothing} failed"; \
+	echo "make signoff ($(VARIANT)): $${failed:-nothing} failed"; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt
+CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt eco-bench
 
 ci:
 	@passed=0; failed=0; \
