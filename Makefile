@@ -138,7 +138,18 @@ VIEW_TIMING = DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_
 	SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
 	SLOW_SPEF=$(VIEWS)/$(TOP)_ss.spef FAST_SPEF=$(VIEWS)/$(TOP)_ff.spef
 
-views: $(RESULTS)/6_final.gds $(DFT)/cells/models.f
+# The views come from the ECO layout of release 1.2. HANDOFF_VARIANT=base builds and reads back
+# those of the frozen layout of release 1.1.
+HANDOFF_VARIANT ?= $(ECO_VARIANT)
+HANDOFF_LAYOUT = $(if $(filter $(ECO_VARIANT),$(HANDOFF_VARIANT)),eco,final)
+
+views: $(HANDOFF_LAYOUT)
+	$(MAKE) --no-print-directory views-build VARIANT=$(HANDOFF_VARIANT)
+
+views-check: $(HANDOFF_LAYOUT)
+	$(MAKE) --no-print-directory views-read-back VARIANT=$(HANDOFF_VARIANT)
+
+views-build: $(RESULTS)/6_final.gds $(DFT)/cells/models.f
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/logs/model.sdc
@@ -177,7 +188,7 @@ HANDOFF_LIB ?= $(VIEWS)/$(TOP)_$$model.lib
 HANDOFF_SDC ?= $(VIEWS)/$(TOP)_$$mode.sdc
 HANDOFF_NETLIST ?= $(VIEWS)/$(TOP).v
 
-.PHONY: views-check views-gds views-lef views-liberty views-sdc views-netlist views-equiv
+.PHONY: views-check views-build views-read-back views-gds views-lef views-liberty views-sdc views-netlist views-equiv
 
 $(SIGNOFF_SLACK)/report.json: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack --out $(SIGNOFF_SLACK) -j $(THREADS)
@@ -267,7 +278,7 @@ views-equiv:
 
 VIEW_CHECKS = views-gds views-lef views-liberty views-sdc views-netlist views-equiv
 
-views-check:
+views-read-back:
 	@status=0; failed=""; \
 	for check in $(VIEW_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
