@@ -38,7 +38,7 @@ except = [
     "_76868_", "_76869_", "_76870_", "_76871_", "_76872_", "_76873_", "_76874_", "_76875_",
     "_76876_", "_76877_", "_76878_", "_76879_", "_76880_", "_76881_", "_77400_", "rebuffer1407",
     "rebuffer1408", "rebuffer3172", "rebuffer5479",
-    "refine.u_offset_search.score?5??*?$_DFFE_PP_", "refine.u_offset_search.score?6??*?$_DFFE_PP_",
+    "refine.u_offset_search.score[5]*", "refine.u_offset_search.score[6]*",
 ]
 
 # The targets of the ECO, set from the size of the change: 477 cells copied from the patched
