@@ -163,13 +163,27 @@ exp(-j 2 pi b n / 32) is replaced by 1-j, -1-j, -1+j or 1+j for q = 0, 1, 2, 3, 
 each angle to a diagonal no more than 45 degrees away.
 
 Each bin gives the magnitude ``|X_I| + |X_Q|`` (18 bits unsigned). The magnitudes are
-correlated with the mask at five shifts:
+correlated with the mask at seven shifts:
 
-   S(k) = sum over b of occupied_mask[(b - k) mod 32] x magnitude(b), for k = -2 to +2
+   S(k) = sum over b of occupied_mask[(b - k) mod 32] x magnitude(b), for k = -3 to +3
 
-S(k) is kept to 23 bits, enough for a mask with all 32 bits set. The largest S(k) gives the
-integer offset k in units of fs/32. The candidates are compared in the order 0, -1, +1, -2,
-+2 and only a larger score replaces the best, so a tie goes to the earlier one in that order.
+S(k) is kept to 23 bits, enough for a mask with all 32 bits set. The candidates are compared in
+the order 0, -1, +1, -2, +2, -3, +3, and only a larger score replaces the best, so a tie goes to
+the earlier one in that order. The best candidate gives the integer offset k in units of fs/32.
+
+The offset range that the search covers is -2.5 to +2.5 fs/32, that is k from -2 to +2 with
+theta anywhere in its half turn. Near either end of that range noise can carry theta past half a
+turn, and the packet then needs k = -3 or +3 to keep its total offset. Anywhere else a score at
+a shift of 3 can only lead through leakage of the sign-quantized DFT. The shifts -3 and +3 are
+therefore candidates only near the wrap:
+
+- -3 when theta >= 2^15 - ``WRAP_MARGIN``, that is theta >= 22,528;
+- +3 when theta < ``WRAP_MARGIN`` - 2^15, that is theta < -22,528.
+
+With ``WRAP_MARGIN`` = 10,240 (0.156 of a turn) the total offset k + theta / 2^16 stays within
+2.656 fs/32 of zero. The margin is four standard deviations of theta's error at 0 dB, 4 x 2,255
+LSB, rounded up to a multiple of 2^11 so that each compare reads only theta[15:11] (run record
+``refine-wrap-rule``).
 
 Step 3, timing
 --------------
@@ -251,8 +265,8 @@ overflows, whatever the grant pattern.
      - 64
      - 128
    * - pipeline drain and choice of k
-     - 10
-     - 10
+     - 12
+     - 12
    * - read and turn samples 0 to 71
      - 85
      - 85
@@ -263,8 +277,8 @@ overflows, whatever the grant pattern.
      - 6
      - 6
    * - from ``slot_take`` to the result
-     - 740 + s
-     - 1,320 + s
+     - 742 + s
+     - 1,322 + s
 
 The timing search count runs from the cycle in which lag 0 takes its first lane cycle to the
 cycle in which lag 128 takes its last, both included. Lag 0 starts when the window holds slot
@@ -298,7 +312,8 @@ Sync result
      - fractional angle, signed, full circle = 2^16, the phase gained in 32 samples
    * - 18:16
      - integer offset
-     - k from -2 to +2, two's complement, in units of fs/32
+     - k from -3 to +3, two's complement, in units of fs/32. -3 and +3 come only with theta
+       near half a turn (Step 2).
    * - 15:0
      - peak metric
      - (metric + 4) >> 3 of the winning lag, unsigned, at most 65,504
@@ -398,7 +413,17 @@ The unit bench in ``tests/unit/refine`` runs the refinement and ``sync_output`` 
 behavioural capture unit that holds slots built by the model. Its cases are packets with the
 flag at STF samples 96 to 223, fractional offsets across plus or minus fs/64, integer offsets
 -2 to +2 and SNRs of 3 to 30 dB, and every eighth case is full-scale noise with random
-settings. Each sync word must equal the model's. The runs are:
+settings. Eight more cases reach the choice of -3 and +3:
+
+- two packets at -2.53 and +2.53 fs/32, whose theta has wrapped, so that they need -3 and +3;
+- four packets with a saved P whose angle is exactly 22,528, 22,527, -22,529 and -22,528, on
+  either side of each threshold, at offsets where S(-3) or S(+3) leads, so that the compare
+  alone decides;
+- two packets at plus and minus 0.1 fs/32 under an occupied mask turned by three bins, so that
+  S(+3) or S(-3) leads far from the wrap and must be refused.
+
+``make_cases.py`` fails unless each of the eight gets the shift it is meant to get. Each sync
+word must equal the model's. The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +453,14 @@ settings. Each sync word must equal the model's. The runs are:
      - random
      - a reset during a timing search, then the remaining cases
 
+The wrap rule of release 1.2 and its tests are part of the ECO patch ``eco/refine_wrap.patch``,
+so the model, the unit bench and the scripts named below are those of the patched copy that
+``make eco-src`` writes to ``build/eco/src``, and they run from that folder. The committed
+``rtl/``, ``model/`` and ``tests/`` stay at release 1.1, which searches -2 to +2.
+
 ``tests/unit/refine/check_model.py`` checks the model against the truth over 100 packets at
 each SNR, with flags at STF samples 96, 170, 200 and 215. The STF end and the total offset
-must be exact at 3 dB and above.
+must be exact at 3 dB and above, and at 0 dB the misses must not exceed those in the table.
 
 .. list-table:: Model misses in 100 packets
    :header-rows: 1
@@ -442,21 +472,16 @@ must be exact at 3 dB and above.
      - 0
      - 0
    * - 0 dB
-     - 4
-     - 3
+     - 2
+     - 1
 
 Misses at 0 dB
 ~~~~~~~~~~~~~~
 
 ``python3 tests/unit/refine/offset_misses.py`` prints every miss of the model check at 0 dB with
 its figures, and the misses of the same packets refined in floating point (exact angle,
-de-rotation, DFT and reference, with the same search rules). Three causes account for the four
-packets:
+de-rotation, DFT and reference, with the same search rules). Two packets are missed:
 
-- Two packets at -2.475 and +2.475 fs/32 (integer offset -2 or +2, fraction 0.95 of fs/64). Their
-  saved P at 0 dB put theta past half a turn, at +30,372 and -29,065 against a true -31,130 and
-  +31,130, so the total offset needs k = -3 or +3. The search covers -2 to +2 only, no candidate
-  fits, and k = -1 wins both. Floating point misses both packets too.
 - One packet at -0.525 fs/32, flagged 96 samples into the STF, needs k = 0 and gets +2, with
   S(+2) = 63,510 against S(0) = 62,640, 1.4% apart. An exact DFT of the same de-rotated samples
   gives S(0) = 42,001 and at most 32,352 for any other shift. The sign-quantized twiddles cause
@@ -472,15 +497,20 @@ packets:
   reference loses this packet.
 
 The 32 DFT samples lie inside the plateau for every flag from 96 to 223 samples into the STF, so
-the choice of period plays no part. With the search widened to -3 to +3, floating point has no
-miss in these packets. In the design the wider search takes two more 23-bit scores and their
-adders, 46 flops and 39.2 um2 with scan flops counted, which raises the starting utilization
-from 51.90% to 52.04%, inside its band. The offset field of the sync word is 3 bits of two's
-complement and holds -4 to +3, so only its stated range of -2 to +2 would change. The bit-exact
-model gains little from it, though. With seven shifts the model check gives 3 STF-end and 2
-offset misses at 0 dB. The two wrapped packets are found, but the leakage of the sign-quantized
-DFT gives k = +3 to a packet at -0.775 fs/32 that five shifts get right (S(+3) = 32,804 against
-S(-1) = 31,890, where an exact DFT gives 16,664 against 20,108). Results at 3 dB and above do
-not change (run record ``refine-search-width``). Finer twiddles or an exact reference would
-change all 16 lanes and were not measured. We keep the search at -2 to +2, since the
-requirements set no SNR and 3 dB is the lowest SNR that the model check holds exact.
+the choice of period plays no part. Floating point misses none of these packets with the wrap
+rule.
+
+Two more packets, at -2.475 and +2.475 fs/32, were missed by the search of -2 to +2 of
+release 1.1. Their saved P at 0 dB put theta past half a turn, at +30,372 and -29,065 against a
+true -31,130 and +31,130, so they need k = -3 and +3, which the wrap rule now gives them. A plain
+search of -3 to +3 finds them too, but it also gives k = +3 to a packet at -0.775 fs/32 with
+theta at +18,079, far from the wrap, through the same leakage as above (S(+3) = 32,804 against
+S(-1) = 31,890). The wrap rule refuses that +3 (run records ``refine-search-width`` and
+``refine-wrap-rule``).
+
+Against the search of release 1.1, packet by packet, the rule changes two words in the model
+check and eight in 1,600 packets drawn across the offset range at 0, 3 and 6 dB. Every change
+turns a miss into a hit, and no packet that release 1.1 finds is lost
+(``tests/unit/refine/compare_search.py``, run record ``refine-wrap-rule``). Finer twiddles or an
+exact reference would change all 16 lanes and were not measured. The requirements set no SNR,
+and 3 dB is the lowest SNR at which the model check holds exact.

@@ -11,7 +11,14 @@ which runs the block model ``model/tarland_model/top.py``. That model joins the 
 benches of each chapter stay as they are. This chapter covers the top level.
 
 Each run is one plusarg ``+test=NAME``. The bench reads ``tests/cases/NAME.*.hex`` from the
-project root, and the simulator appends ``+period_ns`` for ``core_clk``.
+project root, or from the folder that ``+cases`` names, and the simulator appends ``+period_ns``
+for ``core_clk``.
+
+Release 1.2 is an ECO on release 1.1. ``rtl/``, ``model/``, ``tb/`` and ``tests/`` hold
+release 1.1, and ``eco/refine_wrap.patch`` holds the change of the wrap rule to all four.
+``make eco-src`` applies it to a copy in ``build/eco/src``, and this chapter's figures for
+release 1.2 come from that copy, whose runs read ``+cases=build/eco/src/tests/cases``. The same
+commands run there from ``build/eco/src``.
 
 .. code-block:: sh
 
@@ -242,8 +249,12 @@ its bench check runs only the first. Every run is built and started the same way
        whose two best integer scores are closest without a tie, so that a few LSB in any DFT
        bin change the integer offset. The partners of the last four streams have flagged, and
        these streams run with a hold-off of 0, under which their pending bits must have no
-       effect.
-     - timing on offset samples, lane counts
+       effect. Last, three packets reach the choice of -3 and +3, each under a mask committed
+       before its refinement. Two at +2.52 and -2.52 fs/32 have a wrapped theta and need +3
+       and -3. One at +0.1 fs/32 runs under the reset mask turned by three bins, so S(+3)
+       leads far from the wrap and must be refused. The generator fails unless each gets the
+       shift it is meant to get.
+     - timing on offset samples, lane counts, the wrap rule
    * - ``latency``
      - 82 headers: alone, in pairs, in eight triples of every size order, and the second of a
        pair at 0 to 460 cycles after the first. Every header sent straight behind another is
@@ -368,9 +379,11 @@ Figures
 Results
 -------
 
-All seventeen runs pass on the RTL with blind decoding and the area recovery of the sync path, the
-last change to the RTL before this chapter, built as above, at 0.909 ns. The runs together take
-about 10 seconds of wall time.
+All seventeen runs pass on the RTL with the wrap rule of the integer offset search, the last
+change to the RTL before this chapter, built as above, at 0.909 ns. The runs together take
+about 10 seconds of wall time. The refinement is two cycles longer than before, in the choice
+of k. The model counts them among the cycles outside the search, so ``search_cycles`` stays at
+516.
 
 .. list-table::
    :header-rows: 1
@@ -412,9 +425,9 @@ about 10 seconds of wall time.
      -
      - search_cycles 516
    * - ``offsets``
-     - 11,680
+     - 13,780
      -
-     - 20
+     - 23
      -
      - search_cycles 516
    * - ``latency``
@@ -584,6 +597,17 @@ copies were made outside the repository.
    * - ``header_waiting`` on an idle decoder (decoder unit bench)
      - RTL copy with ``header_waiting`` held high
      - fails
+   * - wrap packets of ``offsets`` (bench)
+     - release 1.1's ``refine_offset_search`` and ``refinement``
+     - ``offsets`` fails with unexpected words from streams 5 and 7, the two that need +3 and
+       -3 (and with every timed search at 514 cycles)
+   * - refused packet of ``offsets`` (bench)
+     - RTL copy with ``WRAP_MARGIN`` = 65,536, a plain search of -3 to +3
+     - ``offsets`` fails with an unexpected word from stream 13, and from streams 25 and 29,
+       whose narrow masks let S(+3) or S(-3) lead
+   * - intended shift of each wrap packet (generator)
+     - model copy with ``WRAP_MARGIN`` = 65,536
+     - stops: stream 13 gets +3
 
 The checks from before blind decoding were seen to fail as follows. With one expected sync bit,
 format bit, timing constant or drop count changed in a copy of the vectors, the run fails with
@@ -631,9 +655,10 @@ a copy of the RTL before blind decoding failed these runs:
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``, 11 to 16
+The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``, 10 to 16
 minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for coverage and
-mutants. Coverage is 99.7% of lines (1,621 of 1,626) and 98.8% of branches (796 of 806). What is not
+mutants. Coverage is 99.7% of lines (1,649 of 1,654) and 98.8% of branches (804 of 814), and every
+line and branch of the integer offset search is reached. What is not
 reached is saturation that the input formats cannot produce (the clamps of P in the autocorrelator,
 an 8-bit LLR of -128), the abort branches of rate recovery (see mutant 6 below), its handover
 waiting for a decoder that does not take the region at once, which the descriptor gate leaves no
@@ -647,18 +672,22 @@ synchronizers.
      - bar
      - second review's RTL
      - blind decoding
+     - wrap rule
    * - all modules
      - 26 of 30
      - 27 (90%)
+     - 26 (86.7%)
      - 26 (86.7%)
    * - control logic
      - 14 of 20
      - 20 (100%)
      - 20 (100%)
+     - 20 (100%)
 
-Four mutants of the draw over all modules survive. Three change no value at the ports in a
-simulation without delays, and the command's proof does not settle them in its time limit, so
-they count as survivors. The fourth, mutant 8, is new with the blind decoder. The refinement's
+Four mutants of the draw over all modules survive, the same four as before the wrap rule, and
+the one drawn in the integer offset search is caught by ``commit_clear``. Three change no value
+at the ports in a simulation without delays, and the command's proof does not settle them in its
+time limit, so they count as survivors. The fourth, mutant 8, is new with the blind decoder. The refinement's
 ``offset`` register loading in every cycle but the one with ``offset_done`` (mutant 114 of an
 earlier draw) is no longer drawn, and the argument for it stands below.
 
