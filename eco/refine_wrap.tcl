@@ -40,6 +40,23 @@ set touched {}
 set created {}
 set removed 0
 set start_insts [llength [$block getInsts]]
+set start_places {}
+foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [$inst getLocation]
+}
+
+# Cells of the frozen layout that no longer stand where they stood, told after each step.
+proc report_moved {step} {
+    global block start_places
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
+            lappend moved $name
+        }
+    }
+    puts "ECO: [llength $moved] frozen cells moved after $step [lrange $moved 0 9]"
+}
 
 # FILL
 # Fill and decap come out so that the new cells find room, and go back after placement.
@@ -64,6 +81,8 @@ foreach entry $eco_registers {
     if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> drive threshold]} {
         error "ECO: $name is a $master, which has no scan flop"
     }
+    # The database keeps brackets in names escaped, as the netlist reader writes them.
+    set name [string map {[ \\[ ] \\]} $name]
     set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold] $name]
     set output [odb::dbNet_create $block "${name}_QN"]
     [$inst findITerm QN] connect $output
@@ -269,6 +288,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_moved "the placement of the new cells"
 
 # CLOCK AND SCAN OF THE NEW REGISTERS
 # Each new register hangs on the leaf net that clocks the nearest of its siblings, the registers
@@ -322,33 +342,35 @@ if {[llength $new_registers]} {
 }
 
 # TIMING REPAIR
-# Only the new logic is sized and buffered: every cell of the frozen layout is kept from repair,
-# and the buffers that repair adds are legalized with the new cells, the others locked again.
+# Only the new logic is sized and buffered: every cell of the frozen layout is kept from repair
+# and locked in place, and the buffers that repair adds are legalized with the new cells.
 set frozen_insts {}
+set locked {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $created $inst] < 0} {
         $inst setDoNotTouch 1
         lappend frozen_insts $inst
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
 }
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_moved "repair"
 
-set locked {}
+detailed_placement
 foreach inst $frozen_insts {
     $inst setDoNotTouch 0
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
 }
-detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_moved "the placement of the repair buffers"
 
 # Every net on a cell that was not there at the start gets new wires.
 foreach inst [$block getInsts] {
@@ -381,11 +403,13 @@ foreach net $touched {
 puts "ECO: $rerouted nets lose their wires"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt
+report_moved "routing"
 
 # FILL AND SUPPLIES
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 global_connect
 check_placement -verbose
+report_moved "fill"
 
 write_db $::env(ECO_OUT)/6_1_fill.odb
 write_sdc $::env(ECO_OUT)/6_1_fill.sdc
