@@ -408,3 +408,42 @@ placed netlist, ``signoff --early`` on the placed DEF and the project's checks.
      - ``check-grid-drc``
      - the flow's deck on M8, V8 and M9 over the whole die, no marker within 1.1 um of an M8
        strap
+
+ECO
+---
+
+Release 1.2 changes the integer offset search of the refinement after sign-off (the wrap rule,
+see the refinement chapter). It is built as an ECO on the routed layout of release 1.1. The
+committed RTL, flow scripts and sign-off configuration stay at release 1.1, so ``make final``
+still builds that layout, and the change is made in these steps:
+
+- ``eco/refine_wrap.patch`` holds the change to the RTL, the model and the tests. ``make
+  eco-src`` applies it to a copy in ``build/eco/src`` and writes a ``design.json`` for the copy,
+  whose bench runs read the copy's cases.
+- ``make eco-synth`` synthesizes the copy's RTL with the synthesis script of the flow. This
+  netlist is the reference of the equivalence check of the ECO layout.
+- ``scripts/eco_cones.py`` compares the frozen and the patched netlist, register by register, in
+  the scope of the change (``refine.u_offset_search``). A register is changed when only the
+  patched netlist has it, or when 256 random vectors through its next-state logic, with the
+  sources matched by name, give another result. The changed registers and the cones of their
+  next-state logic, up to register outputs, macro outputs and ports, are written as Tcl data.
+- ``eco/refine_wrap.tcl`` edits the routed database of release 1.1 in the layout tool. It takes
+  out fill and decap, makes each new register the SDFH scan flop of its drive, copies the cones,
+  connects the changed registers to them and sweeps the logic that no longer drives anything.
+- New cells start at the mean place of the cells they share nets with and are legalized with
+  every other cell locked. Each new register hangs on the leaf net that clocks its nearest
+  sibling (a register on the same clock in the patched RTL, ``core_clk`` here) and takes scan
+  enable from it. The new registers join the chain of the nearest sibling, just ahead of it.
+- Only the new logic is repaired, with the margins of the flow: every cell of release 1.1 is
+  kept from sizing and locked in place. The touched nets lose their wires and are routed again
+  incrementally. Fill and decap go back, the supplies are connected again, and the flow's final
+  report and GDS merge run on the result as the layout variant ``eco``.
+
+The ECO has its own sign-off configuration, ``signoff/tarland_sync_eco.toml``. It includes the
+same limits and judges the ECO layout against the patched RTL and its netlist. Its ``[frozen]``
+table holds the ports, pin shapes, pin order, outline, placement and clock tree to those of
+release 1.1, except the cells that the ECO takes out and the registers that it adds to the
+tree. Its goals bound the cells added, removed, resized and moved, and the nets routed again.
+``make signoff`` builds and signs off release 1.1 and then the ECO. Every project check takes
+the ECO layout with ``VARIANT=eco``, and ``make views`` builds the hand-off views from it
+(``HANDOFF_VARIANT=base`` builds those of release 1.1).
