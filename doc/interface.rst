@@ -282,8 +282,9 @@ for ``sync_ready`` are never aborted.
      - fractional angle theta, signed, full circle 2^16, phase gained over 32 samples
    * - 18:16
      - integer offset k from -3 to +3, two's complement, in units of fs/32. k = -3 comes only
-       with theta >= 22,528 and k = +3 only with theta < -22,528, so the total offset
-       k + theta / 2^16 stays within plus or minus 2.656 fs/32. -4 never occurs.
+       with theta >= 22,528 and k = +3 only with theta < -22,528, so the total offset is
+       -2.65625 <= k + theta / 2^16 < +2.65625 fs/32. Either needs a mask score more than a
+       quarter above the best of k = -2 to +2 (S(k) > best + (best >> 2)). -4 never occurs.
    * - 15:0
      - peak metric, unsigned
 

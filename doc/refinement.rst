@@ -173,17 +173,27 @@ the earlier one in that order. The best candidate gives the integer offset k in 
 
 The offset range that the search covers is -2.5 to +2.5 fs/32, that is k from -2 to +2 with
 theta anywhere in its half turn. Near either end of that range noise can carry theta past half a
-turn, and the packet then needs k = -3 or +3 to keep its total offset. Anywhere else a score at
-a shift of 3 can only lead through leakage of the sign-quantized DFT. The shifts -3 and +3 are
+turn, and the packet then needs k = -3 or +3 to keep its total offset. The shifts -3 and +3 are
 therefore candidates only near the wrap:
 
 - -3 when theta >= 2^15 - ``WRAP_MARGIN``, that is theta >= 22,528;
 - +3 when theta < ``WRAP_MARGIN`` - 2^15, that is theta < -22,528.
 
-With ``WRAP_MARGIN`` = 10,240 (0.156 of a turn) the total offset k + theta / 2^16 stays within
-2.656 fs/32 of zero. The margin is four standard deviations of theta's error at 0 dB, 4 x 2,255
-LSB, rounded up to a multiple of 2^11 so that each compare reads only theta[15:11] (run record
-``refine-wrap-rule``).
+With ``WRAP_MARGIN`` = 10,240 (0.156 of a turn) a result with k = -3 or +3 has a total offset
+in -2.65625 <= k + theta / 2^16 < +2.65625 fs/32. The margin is four standard deviations of
+theta's error at 0 dB, 4 x 2,255 LSB, rounded up to a multiple of 2^11 so that each compare
+reads only theta[15:11].
+
+Theta also lies near half a turn for packets near plus or minus 0.5 and 1.5 fs/32, which need
+no shift of 3. There the leakage of the sign-quantized DFT can lift a wrong S(-3) or S(+3) just
+above the best of the other five. A candidate -3 or +3 therefore replaces the best only when
+
+   S(k) > best + (best >> 2)
+
+where best is the running best score when -3 or +3 is compared, in 24 bits. Only one of the two
+can be a candidate for a given theta, so best is always the winner of -2 to +2. At 0 dB the
+wrong S(-3) and S(+3) that theta admits reached 1.145 times the best, and a quarter is the
+smallest power-of-two fraction above that (run record ``refine-wrap-rule``).
 
 Step 3, timing
 --------------
@@ -413,17 +423,23 @@ The unit bench in ``tests/unit/refine`` runs the refinement and ``sync_output`` 
 behavioural capture unit that holds slots built by the model. Its cases are packets with the
 flag at STF samples 96 to 223, fractional offsets across plus or minus fs/64, integer offsets
 -2 to +2 and SNRs of 3 to 30 dB, and every eighth case is full-scale noise with random
-settings. Eight more cases reach the choice of -3 and +3:
+settings. Fourteen more cases reach the choice of -3 and +3:
 
 - two packets at -2.53 and +2.53 fs/32, whose theta has wrapped, so that they need -3 and +3;
 - four packets with a saved P whose angle is exactly 22,528, 22,527, -22,529 and -22,528, on
-  either side of each threshold, at offsets where S(-3) or S(+3) leads, so that the compare
-  alone decides;
+  either side of each threshold, at offsets where S(-3) or S(+3) leads by more than a quarter,
+  so that the theta compare alone decides;
 - two packets at plus and minus 0.1 fs/32 under an occupied mask turned by three bins, so that
-  S(+3) or S(-3) leads far from the wrap and must be refused.
+  S(+3) or S(-3) leads far from the wrap and must be refused;
+- two packets with theta held at plus and minus 30,720, where S(-3) or S(+3) leads the best by
+  less than a quarter and must be refused;
+- four packets with theta held at plus and minus 28,672 under masks of a few bits found by
+  search, which put S(-3) and S(+3) exactly at best + (best >> 2), to be refused, and one
+  above it, to win.
 
-``make_cases.py`` fails unless each of the eight gets the shift it is meant to get. Each sync
-word must equal the model's. The runs are:
+``make_cases.py`` fails unless each of the fourteen gets the shift it is meant to get, and a
+refusal counts only where the rule without the refusing condition would take -3 or +3. Each
+sync word must equal the model's. The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -472,15 +488,15 @@ must be exact at 3 dB and above, and at 0 dB the misses must not exceed those in
      - 0
      - 0
    * - 0 dB
+     - 3
      - 2
-     - 1
 
 Misses at 0 dB
 ~~~~~~~~~~~~~~
 
 ``python3 tests/unit/refine/offset_misses.py`` prints every miss of the model check at 0 dB with
 its figures, and the misses of the same packets refined in floating point (exact angle,
-de-rotation, DFT and reference, with the same search rules). Two packets are missed:
+de-rotation, DFT and reference, with the same search rules). Three packets are missed:
 
 - One packet at -0.525 fs/32, flagged 96 samples into the STF, needs k = 0 and gets +2, with
   S(+2) = 63,510 against S(0) = 62,640, 1.4% apart. An exact DFT of the same de-rotated samples
@@ -495,22 +511,27 @@ de-rotation, DFT and reference, with the same search rules). Two packets are mis
   window holds the negated repetition and 32 data samples, which match half of the reference.
   The exact reference on the same de-rotated samples picks lag 23, so the sign-quantized
   reference loses this packet.
+- One packet at +2.475 fs/32, flagged 215 samples in, has a theta of -29,065 against a true
+  +31,130, carried past half a turn, so it needs k = +3. Theta admits +3, but S(+3) = 35,888
+  leads S(-1) = 30,958 by 15.9%, below the quarter that the score margin asks, and k = -1
+  wins. An exact DFT gives 21,111 against 16,977, 24.3% ahead, so floating point with the same
+  rule misses it too.
 
 The 32 DFT samples lie inside the plateau for every flag from 96 to 223 samples into the STF, so
-the choice of period plays no part. Floating point misses none of these packets with the wrap
-rule.
+the choice of period plays no part.
 
-Two more packets, at -2.475 and +2.475 fs/32, were missed by the search of -2 to +2 of
-release 1.1. Their saved P at 0 dB put theta past half a turn, at +30,372 and -29,065 against a
-true -31,130 and +31,130, so they need k = -3 and +3, which the wrap rule now gives them. A plain
-search of -3 to +3 finds them too, but it also gives k = +3 to a packet at -0.775 fs/32 with
-theta at +18,079, far from the wrap, through the same leakage as above (S(+3) = 32,804 against
-S(-1) = 31,890). The wrap rule refuses that +3 (run records ``refine-search-width`` and
-``refine-wrap-rule``).
+Release 1.1, with its search of -2 to +2, also missed a packet at -2.475 fs/32 whose theta of
++30,372 had wrapped. The wrap rule gives it k = -3, with S(-3) = 30,796 against S(-1) = 23,618.
+A plain search of -3 to +3 would find both wrapped packets, but it also gives k = +3 to a packet
+at -0.775 fs/32 with theta at +18,079, far from the wrap, through the same leakage as above
+(S(+3) = 32,804 against S(-1) = 31,890). The theta condition refuses that +3 (run records
+``refine-search-width`` and ``refine-wrap-rule``).
 
-Against the search of release 1.1, packet by packet, the rule changes two words in the model
-check and eight in 1,600 packets drawn across the offset range at 0, 3 and 6 dB. Every change
-turns a miss into a hit, and no packet that release 1.1 finds is lost
-(``tests/unit/refine/compare_search.py``, run record ``refine-wrap-rule``). Finer twiddles or an
-exact reference would change all 16 lanes and were not measured. The requirements set no SNR,
-and 3 dB is the lowest SNR at which the model check holds exact.
+Against the search of release 1.1, packet by packet, the rule gains one packet of the model
+check at 0 dB and loses none at any SNR. In 24,000 further packets at 0 dB and 7,200 each at
+3 and 6 dB, drawn across the offset range after the score margin was fixed, it gains 92 packets
+at 0 dB and 37 at 3 and 6 dB, and loses none. Every packet gained lies near plus or minus
+2.5 fs/32 with a wrapped theta (``tests/unit/refine/compare_search.py``, run record
+``refine-wrap-rule``). Finer twiddles or an exact reference would change all 16 lanes and were
+not measured. The requirements set no SNR, and 3 dB is the lowest SNR at which the model check
+holds exact.

@@ -249,11 +249,13 @@ its bench check runs only the first. Every run is built and started the same way
        whose two best integer scores are closest without a tie, so that a few LSB in any DFT
        bin change the integer offset. The partners of the last four streams have flagged, and
        these streams run with a hold-off of 0, under which their pending bits must have no
-       effect. Last, three packets reach the choice of -3 and +3, each under a mask committed
+       effect. Last, four packets reach the choice of -3 and +3, each under a mask committed
        before its refinement. Two at +2.52 and -2.52 fs/32 have a wrapped theta and need +3
        and -3. One at +0.1 fs/32 runs under the reset mask turned by three bins, so S(+3)
-       leads far from the wrap and must be refused. The generator fails unless each gets the
-       shift it is meant to get.
+       leads far from the wrap and theta must refuse it. One at +0.47 fs/32, with theta near
+       half a turn, runs under a random mask chosen so that S(-3) is the highest score but
+       leads the best of -2 to +2 by about an eighth, and the score margin must refuse it.
+       The generator fails unless each gets the shift it is meant to get.
      - timing on offset samples, lane counts, the wrap rule
    * - ``latency``
      - 82 headers: alone, in pairs, in eight triples of every size order, and the second of a
@@ -379,8 +381,9 @@ Figures
 Results
 -------
 
-All seventeen runs pass on the RTL with the wrap rule of the integer offset search, the last
-change to the RTL before this chapter, built as above, at 0.909 ns. The runs together take
+All seventeen runs pass on the RTL with the score margin of the wrap rule in the integer offset
+search, the last change to the RTL before this chapter, at 0.909 ns, as run by the sign-off
+command's bench, coverage and mutant checks. The runs together take
 about 10 seconds of wall time. The refinement is two cycles longer than before, in the choice
 of k. The model counts them among the cycles outside the search, so ``search_cycles`` stays at
 516.
@@ -425,9 +428,9 @@ of k. The model counts them among the cycles outside the search, so ``search_cyc
      -
      - search_cycles 516
    * - ``offsets``
-     - 13,780
+     - 14,480
      -
-     - 23
+     - 24
      -
      - search_cycles 516
    * - ``latency``
@@ -601,13 +604,16 @@ copies were made outside the repository.
      - release 1.1's ``refine_offset_search`` and ``refinement``
      - ``offsets`` fails with unexpected words from streams 5 and 7, the two that need +3 and
        -3 (and with every timed search at 514 cycles)
-   * - refused packet of ``offsets`` (bench)
-     - RTL copy with ``WRAP_MARGIN`` = 65,536, a plain search of -3 to +3
-     - ``offsets`` fails with an unexpected word from stream 13, and from streams 25 and 29,
-       whose narrow masks let S(+3) or S(-3) lead
+   * - packet of ``offsets`` refused by theta (bench)
+     - RTL copy with ``WRAP_MARGIN`` = 65,536, so that theta admits -3 and +3 everywhere
+     - ``offsets`` fails with an unexpected word from stream 13
    * - intended shift of each wrap packet (generator)
      - model copy with ``WRAP_MARGIN`` = 65,536
-     - stops: stream 13 gets +3
+     - stops at stream 15, whose theta then admits both -3 and +3
+   * - packet of ``offsets`` refused by the score margin (bench)
+     - RTL copy of the wrap rule without its score margin
+     - ``offsets`` fails with an unexpected word from stream 15, which takes -3, and the
+       model's word for it never arrives
 
 The checks from before blind decoding were seen to fail as follows. With one expected sync bit,
 format bit, timing constant or drop count changed in a copy of the vectors, the run fails with
@@ -657,7 +663,7 @@ Coverage and mutants
 
 The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``, 10 to 16
 minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for coverage and
-mutants. Coverage is 99.7% of lines (1,649 of 1,654) and 98.8% of branches (804 of 814), and every
+mutants. Coverage is 99.7% of lines (1,653 of 1,658) and 98.8% of branches (806 of 816), and every
 line and branch of the integer offset search is reached. What is not
 reached is saturation that the input formats cannot produce (the clamps of P in the autocorrelator,
 an 8-bit LLR of -128), the abort branches of rate recovery (see mutant 6 below), its handover
@@ -673,9 +679,11 @@ synchronizers.
      - second review's RTL
      - blind decoding
      - wrap rule
+     - score margin
    * - all modules
      - 26 of 30
      - 27 (90%)
+     - 26 (86.7%)
      - 26 (86.7%)
      - 26 (86.7%)
    * - control logic
@@ -683,9 +691,10 @@ synchronizers.
      - 20 (100%)
      - 20 (100%)
      - 20 (100%)
+     - 20 (100%)
 
-Four mutants of the draw over all modules survive, the same four as before the wrap rule, and
-the one drawn in the integer offset search is caught by ``commit_clear``. Three change no value
+Four mutants of the draw over all modules survive, the same four as before the wrap rule and
+its score margin, and the one drawn in the integer offset search is caught by ``commit_clear``. Three change no value
 at the ports in a simulation without delays, and the command's proof does not settle them in its
 time limit, so they count as survivors. The fourth, mutant 8, is new with the blind decoder. The refinement's
 ``offset`` register loading in every cycle but the one with ``offset_done`` (mutant 114 of an
