@@ -306,3 +306,42 @@ chapter together, and the sixth was a fault of the chapter's text.
      - The text is corrected. A sample with R = 0 is no longer above, a change of the existing
        rule that costs one zero test of R.
      - sync-front unit bench (bursts, turns)
+
+Wrap rule of the integer offset search
+--------------------------------------
+
+The wrap rule of release 1.2 changes what the refinement reports, so it was reviewed the same
+way by a reviewer with no part in it, who had the requirements, the plan, the changed RTL,
+model and chapters. The reviewer worked the rule at the wrap (theta on either side of each
+threshold, at 32,767 and -32,768), at the ends of the offset range and beyond them, and at the
+limits of the 3-bit field (+3 and -3 in the field and in the 21-bit phase step, no -4), with
+ties, the two extra compare cycles and a reset during the choice. A standalone check of the
+search against the model agreed on 3,585 vectors. Two cases came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Theta lies near half a turn for any total offset near plus or minus 0.5, 1.5 and
+       2.5 fs/32, so the rule let -3 or +3 compete there too. At 0 dB leakage of the
+       sign-quantized DFT lifted a wrong one just above the best: a packet at +0.418 fs/32
+       with theta 28,350 took k = -3 (S(-3) = 79,050 against S(0) = 77,604), and over 6,000
+       packets the rule gained 26 and lost 10 against release 1.1.
+     - medium
+     - -3 and +3 must also beat the running best by more than a quarter of it. The quarter is
+       the smallest power-of-two fraction above the largest lead of a wrong -3 or +3 in
+       12,000 packets at 0 dB (1.145). On 28,000 further packets at 0 dB and 15,300 at 3 and
+       6 dB the rule loses no packet that release 1.1 finds.
+     - ``tests/unit/refine/compare_search.py`` and the refinement unit bench (margin cases) in
+       the ECO copy, ``offsets`` (stream 15), ``runs/refine-wrap-rule.rst``
+   * - The chapters gave the total offset of -3 and +3 as within plus or minus 2.656 fs/32,
+       but k = -3 with theta = 22,528 gives -2.65625, so a check written from the text fails
+       on 33 values of theta.
+     - low
+     - The interface and refinement chapters give the exact range, -2.65625 <= k + theta /
+       2^16 < +2.65625.
+     - refinement unit bench (theta held at 22,528, 22,527, -22,528 and -22,529)
