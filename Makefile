@@ -109,9 +109,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
 
 # HAND-OFF VIEWS
-# The timing models are written from the constraints less set_driving_cell, which would count the
-# input driver into every arc of the model. The abstract then gets the notch of the PLL keep-out,
-# and each mode's constraints are written out with plain values on the routed layout.
+# The SPEF of each corner is extracted from the routed DEF in OpenROAD with the platform's rules
+# and via resistances, as sign-off extracts it. The layout tool's own extraction of the same
+# layout gave 9.5% more net capacitance, mostly on M2 to M5. The timing models are written
+# from that SPEF and the constraints less set_driving_cell, which would count the input driver
+# into every arc of the model. The abstract then gets the notch of the PLL keep-out, and each
+# mode's constraints are written out with plain values on the routed layout.
 VIEWS = build/views/$(VARIANT)
 VIEW_TIMING = DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 	SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
@@ -120,6 +123,17 @@ VIEW_TIMING = DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_
 views: $(RESULTS)/6_final.gds $(DFT)/cells/models.f
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	@status=0; \
+	for corner in ss ff; do \
+		case $$corner in ss) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)';; ff) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)';; esac; \
+		LIBS="$$libs" DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+			PLATFORM_RC=$(PLATFORM_DIR)/setRC.tcl RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+			SPEF=$(VIEWS)/$(TOP)_$$corner.spef openroad -exit -no_splash scripts/spef_view.tcl \
+			> $(VIEWS)/logs/spef_$$corner.log 2>&1 & \
+	done; \
+	for job in 1 2; do wait -n || status=1; done; \
+	grep -hE '^(wrote|ERROR)|RCX-0045' $(VIEWS)/logs/spef_*.log; \
+	test $$status -eq 0
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/logs/model.sdc
 	$(call write_views,$(RESULTS)/6_final.odb,ss,$(SLOW_CELL_LIBS) $(MACRO_LIBS),$(VIEWS)/logs/model.sdc,$(VIEWS))
 	$(call write_views,$(RESULTS)/6_final.odb,ff,$(FAST_CELL_LIBS) $(MACRO_LIBS),$(VIEWS)/logs/model.sdc,$(VIEWS))
@@ -140,12 +154,13 @@ views: $(RESULTS)/6_final.gds $(DFT)/cells/models.f
 
 # VIEWS READ BACK
 # Each view is read once more as the chip top would read it, and compared with the routed
-# layout, the sign-off constraints, the RTL and the sign-off timing figures. The Liberty models
-# carry nominal delays, so the chip top derates them by 5% as the block does, and are held to
-# 3 ps of the layout (hold may read up to 15 ps more). The hand-off constraints are held to 3 ps
-# of the sign-off constraints in every port slack, and the netlist with its SPEF to 5 ps of the
-# sign-off slacks. In shift mode OpenSTA gives the registers behind clock gates no clock, so the
-# shift slacks are shown and not compared.
+# layout, the sign-off constraints, sign-off's parasitics, the RTL and the sign-off timing
+# figures. The Liberty models carry nominal delays, so the chip top derates them by 5% as the
+# block does, and are held to 3 ps of the layout timed with the SPEF they were written from (hold
+# may read up to 15 ps more). The hand-off constraints are held to 3 ps of the sign-off
+# constraints in every port slack, and the netlist with its SPEF to 5 ps of the sign-off slacks.
+# In shift mode OpenSTA gives the registers behind clock gates no clock, so the shift slacks are
+# shown and not compared.
 VIEW_CHECK = $(VIEWS)/check
 SIGNOFF_SLACK = build/signoff/slack
 CHECK_LIBS_slow = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
@@ -156,7 +171,7 @@ HANDOFF_LIB ?= $(VIEWS)/$(TOP)_$$model.lib
 HANDOFF_SDC ?= $(VIEWS)/$(TOP)_$$mode.sdc
 HANDOFF_NETLIST ?= $(VIEWS)/$(TOP).v
 
-.PHONY: views-check views-gds views-lef views-liberty views-sdc views-netlist views-equiv
+.PHONY: views-check views-gds views-lef views-liberty views-sdc views-spef views-netlist views-equiv
 
 $(SIGNOFF_SLACK)/report.json: $(RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml --only slack --out $(SIGNOFF_SLACK) -j $(THREADS)
@@ -182,7 +197,7 @@ views-liberty:
 	@status=0; \
 	for corner in slow fast; do \
 		case $$corner in slow) libs='$(CHECK_LIBS_slow)'; model=ss;; fast) libs='$(CHECK_LIBS_fast)'; model=ff;; esac; \
-		ROLE=flat LIBS="$$libs" DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+		ROLE=flat LIBS="$$libs" DEF=$(RESULTS)/6_final.def SPEF=$(VIEWS)/$(TOP)_$$model.spef \
 			LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' OUT=$(VIEW_CHECK)/layout_$$model \
 			openroad -exit -no_splash scripts/liberty_check.tcl > $(VIEW_CHECK)/layout_$$model.log 2>&1 & \
 	done; \
@@ -220,6 +235,20 @@ views-sdc:
 	done > $(VIEW_CHECK)/sdc.txt; \
 	cat $(VIEW_CHECK)/sdc.txt; test $$status -eq 0
 
+# The SPEF of each corner against sign-off's extraction of the same layout. The net capacitance
+# of every group of nets (all, clock, signal by length, by main layer) and the sum of resistors
+# must agree within 1%.
+HANDOFF_SPEF ?= $(VIEWS)/$(TOP)_$$corner.spef
+
+views-spef: $(SIGNOFF_SLACK)/report.json
+	mkdir -p $(VIEW_CHECK)
+	@status=0; \
+	for corner in ss ff; do \
+		python3 scripts/spef_compare.py --reference $(SIGNOFF_SLACK)/parasitics/$${corner^^}.spef \
+			--view $(HANDOFF_SPEF) --def $(RESULTS)/6_final.def --label $${corner^^} --tolerance 1 || status=1; \
+	done > $(VIEW_CHECK)/spef.txt 2>&1; \
+	cat $(VIEW_CHECK)/spef.txt; test $$status -eq 0
+
 # The netlist with its SPEF and the hand-off constraints, against the slacks of sign-off.
 views-netlist: $(SIGNOFF_SLACK)/report.json
 	mkdir -p $(VIEW_CHECK)/netlist
@@ -244,14 +273,14 @@ views-equiv:
 		&& echo "netlist equal to the RTL" > $(VIEW_CHECK)/equiv.txt \
 		|| { echo "FAIL: netlist not proven equal to the RTL" > $(VIEW_CHECK)/equiv.txt; exit 1; }
 
-VIEW_CHECKS = views-gds views-lef views-liberty views-sdc views-netlist views-equiv
+VIEW_CHECKS = views-gds views-lef views-liberty views-sdc views-spef views-netlist views-equiv
 
 views-check:
 	@status=0; failed=""; \
 	for check in $(VIEW_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	cat $(foreach check,gds lef liberty sdc netlist equiv,$(VIEW_CHECK)/$(check).txt) > $(VIEW_CHECK)/report.txt 2>&1; \
+	cat $(foreach check,gds lef liberty sdc spef netlist equiv,$(VIEW_CHECK)/$(check).txt) > $(VIEW_CHECK)/report.txt 2>&1; \
 	echo "views-check: $${failed:-nothing} failed" | tee -a $(VIEW_CHECK)/report.txt; \
 	exit $$status
 

@@ -8,10 +8,7 @@ set top [[ord::get_db_block] getName]
 set corner $::env(VIEW_CORNER)
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so the two corners get equal SPEF files.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $::env(VIEW_DIR)/${top}_$corner.spef
+# The corner's hand-off SPEF, extracted beforehand as sign-off extracts it.
 read_spef $::env(VIEW_DIR)/${top}_$corner.spef
 
 # TIMING MODEL
