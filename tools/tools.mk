@@ -26,10 +26,9 @@ export_layout = mkdir -p $(dir $(2)) && \
 	$(LAYOUT_EXE) -exit -no_splash flow/export.tcl > $(basename $(2)).export.log 2>&1
 
 # HAND-OFF VIEWS
-# One session of the layout tool a corner, on the final database: SPEF and timing model, and at the
-# slow corner also the abstract and the netlist.
+# One session of the layout tool a corner, on the final database with the corner's SPEF from
+# VIEW_DIR: timing model, and at the slow corner also the abstract and the netlist.
 write_views = VIEW_DB=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(3)' VIEW_SDC=$(4) VIEW_DIR=$(5) \
-	VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	$(LAYOUT_EXE) -exit -no_splash flow/views.tcl > $(5)/logs/views_$(2).log 2>&1 || \
 	{ grep -E 'ERROR|Error' $(5)/logs/views_$(2).log; exit 1; }
 
