@@ -343,7 +343,7 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views/``, and ``make views-check`` reads each
 one back with open tools and writes ``check/report.txt`` beside them. The figures of that read
-back are in the run record ``views-readback``.
+back are in the run records ``views-readback`` and, for the SPEF of the release, ``views-spef``.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,8 @@ back are in the run record ``views-readback``.
    * - ``tarland_sync.v``
      - the routed netlist without taps, fill and decap
    * - ``tarland_sync_ss.spef``, ``tarland_sync_ff.spef``
-     - parasitics (ASAP7 has one set of extraction rules, so both are the same)
+     - parasitics of the routed layout, extracted as sign-off extracts them (ASAP7 has one set
+       of extraction rules, so both are the same)
    * - ``tarland_sync_func.sdc``, ``tarland_sync_shift.sdc``
      - standalone constraints of each mode, with plain delays against each clock and a named
        reference register for the mean clock arrival
@@ -369,7 +370,12 @@ back are in the run record ``views-readback``.
 
 The SRAM views are typical-only, so every timing figure through an SRAM is an estimate.
 
-The SPEF is written by the layout flow with the platform's extraction rules. On the release it
-holds 49.80 pF of net capacitance against the 45.48 pF of sign-off's extraction of the same
-layout, so flat timing of the netlist with it is pessimistic: the block's worst setup path at SS
-reads +15.1 ps against sign-off's +20.3 ps (run ``release-1.1``).
+The SPEF is extracted from the routed DEF in OpenROAD with the platform's extraction rules and
+via resistances, which is how sign-off extracts the layout that it times. On the release layout
+it equals sign-off's extraction net for net, with 45.48 pF of net capacitance, and flat timing
+of the netlist with it gives sign-off's worst slacks: setup +20.3 ps at SS and hold +11.0 ps at
+FF (run ``views-spef``). The timing models are written from the same SPEF.
+
+The SPEF of the layout build itself (``6_final.spef``) is not a view. It comes from the layout
+tool's own extraction, which reads 9.5% more net capacitance, and only the project's layout
+checks use it.
