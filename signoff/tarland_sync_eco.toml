@@ -69,13 +69,15 @@ max = 1300
 
 # DIRECTED RUNS
 # The bench takes twelve runs, so the directed runs beyond them stand as a second bench of the
-# same testbench. They count for coverage and mutants, not at a release.
+# same testbench. They count for coverage and mutants, not at a release. Each run reads the
+# patched copy's cases.
 [[extra_bench]]
 top = "tarland_sync_tb"
 files = ["build/eco/src/tb/tarland_sync_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=stream_count", "+test=partner_adjacent", "+test=settings_load",
-            "+test=empty_header", "+test=header_size"]
+plusargs = ["+test=stream_count +cases=build/eco/src/tests/cases", "+test=partner_adjacent +cases=build/eco/src/tests/cases",
+            "+test=settings_load +cases=build/eco/src/tests/cases",
+            "+test=empty_header +cases=build/eco/src/tests/cases", "+test=header_size +cases=build/eco/src/tests/cases"]
 
 # MODES
 [[mode]]
