@@ -41,15 +41,16 @@ except = [
     "refine.u_offset_search.score[5]*", "refine.u_offset_search.score[6]*",
 ]
 
-# The targets of the ECO, set from the size of the change: 477 cells copied from the patched
-# netlist and some 30% more for repair of the new paths, the cones of 29 rewired registers taken
-# out, and no cell of the frozen layout resized or moved. A rerouted net is a new, removed or
-# rewired one: the new cells' outputs, the removed cells' outputs, some 350 nets whose pins change
-# (the 233 sources of the copied cones, the rewired inputs, clock, scan enable and chain), and
-# about 100 neighbours that the router moves.
+# The targets of the ECO, set from the size of the change: the 521 cells of the copied cones and
+# the 46 new registers, some 30% more for repair of the new paths, the cones of 29 rewired
+# registers taken out, and no cell of the frozen layout resized or moved. A rerouted net is a
+# new, removed or rewired one: the new cells' outputs, the removed cells' outputs, some 350 nets
+# whose pins change (the 235 sources of the copied cones, the rewired inputs, clock, scan enable
+# and chain), and about 100 neighbours that the router moves. The first change, before the score
+# margin of -3 and +3, had 477 cells to add and targets of 650 cells and 1,300 nets.
 [[goal]]
 figure = "cells_added"
-max = 650
+max = 750
 
 [[goal]]
 figure = "cells_removed"
@@ -65,7 +66,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1300
+max = 1400
 
 # DIRECTED RUNS
 # The bench takes twelve runs, so the directed runs beyond them stand as a second bench of the
