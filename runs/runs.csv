@@ -54,3 +54,6 @@ m8-sram,"routed, sign-off IR, DRC and slack: the ring and M8 straps across each 
 m8-ring-2,"routed, sign-off layout, decks and timing: M8 ring, subcarrier_ram below the north band; IR 1.19% VDD, 1.13% VSS",16,47506 placed,223.776 x 139.860,51.90,+20.3,0,+11.0,5,0,7294 + 7687,pdn-m8-ring.rst
 release-1.1,whole sign-off from a clean checkout with --record at 1a21b9b: SIGNOFF PASS and every check of make signoff passed; views-check failed views-netlist (5.1 ps over 5); signoff --release PASS,16,47506 placed,223.776 x 139.860,51.90,+20.3,0,+11.0,5,0,7294 + 7687,release-1.1.rst
 views-spef,"hand-off views of release 1.1 with the SPEF extracted as sign-off extracts it: views-check passed, SPEF equal to sign-off's (45.48 pF), netlist setup at SS 20.3 against 20.3 ps",16,,223.776 x 139.860,,+20.3 (sign-off slack),0,+11.0,,,,views-spef.rst
+eco-trial-1,"ECO of the wrap rule without score margin on release 1.1's routed layout, sign-off frozen and goals only: placement and clock_tree changes not yet excepted, nets_rerouted 1,143 over its first target of 600",16,117418 instances,223.776 x 139.860,,,,,,,,eco-refine-wrap.rst
+eco-trial-2,"same ECO, whole sign-off stopped after 384 s: 106 nets with partial parasitics (new registers named with bare brackets), 4 frozen cells moved one site by repair",16,,223.776 x 139.860,,,,,,,,eco-refine-wrap.rst
+eco-trial-3,"ECO with the score margin, whole sign-off: 26 checks passed; coverage and mutants ran the extra bench on the frozen cases, cells_added 693 over 650, no record row",16,48052 placed,223.776 x 139.860,51.99,+18.2,0,+11.1,,0,7359 + 7687,eco-refine-wrap.rst
