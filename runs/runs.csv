@@ -53,3 +53,4 @@ m8-ring,"routed, sign-off layout, decks and timing: M8 ring in bands without row
 m8-sram,"routed, sign-off IR, DRC and slack: the ring and M8 straps across each SRAM; IR FAIL at 2.09% VSS (1.95% VDD)",16,,223.776 x 139.860,51.90,+21.3,0,+12.8,11,0,,pdn-m8-ring.rst
 m8-ring-2,"routed, sign-off layout, decks and timing: M8 ring, subcarrier_ram below the north band; IR 1.19% VDD, 1.13% VSS",16,47506 placed,223.776 x 139.860,51.90,+20.3,0,+11.0,5,0,7294 + 7687,pdn-m8-ring.rst
 release-1.1,whole sign-off from a clean checkout with --record at 1a21b9b: SIGNOFF PASS and every check of make signoff passed; views-check failed views-netlist (5.1 ps over 5); signoff --release PASS,16,47506 placed,223.776 x 139.860,51.90,+20.3,0,+11.0,5,0,7294 + 7687,release-1.1.rst
+hold-trace-1.0,"routed rebuild of release 1.0 (f676d58) beside release 1.1 for the hold trace at the SRAM inputs; check-clocks only: 1,977 hold buffers, 76 at SRAM inputs, as released",16,,223.776 x 139.860,,,,,,,,hold-sram-inputs.rst
