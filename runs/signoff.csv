@@ -15,3 +15,19 @@ tarland_sync,setup_slack_ns,0.020262
 tarland_sync,synth_cells,42118
 tarland_sync,timed_endpoints,37461
 tarland_sync,wire_length_um,297466
+tarland_sync_eco,bench_dropped_samples,0
+tarland_sync_eco,bench_header_latency,422
+tarland_sync_eco,bench_search_cycles,516
+tarland_sync_eco,cell_area_um2,7359.17
+tarland_sync_eco,core_area_um2,28601.8
+tarland_sync_eco,die_area_um2,31297.3
+tarland_sync_eco,excepted_endpoints,4532
+tarland_sync_eco,exceptions,18
+tarland_sync_eco,hold_slack_ns,0.011095
+tarland_sync_eco,max_delays_ns,14.909
+tarland_sync_eco,period_ns,0.909
+tarland_sync_eco,power_mw,52.5463
+tarland_sync_eco,setup_slack_ns,0.018234
+tarland_sync_eco,synth_cells,42208
+tarland_sync_eco,timed_endpoints,37646
+tarland_sync_eco,wire_length_um,303051
