@@ -7,10 +7,23 @@ results there, and sends the format fields east towards the MAC. These notes giv
 top must provide and what it may rely on. Port behaviour and the registers are specified in the
 Interface specification, and the floorplan, grid and clock tree in the Physical design chapter.
 
+Release 1.2 is an ECO on the layout of release 1.1 that widens the integer offset search of the
+refinement (the wrap rule, Refinement chapter). No port, pin, pin place, clock or port budget
+changed, and the chip top reads the new views as it read those of release 1.1. Two things change
+for the OFDM demodulator:
+
+- The integer offset field of the sync word (bits 18:16, two's complement) now carries -3 and +3
+  as well. -3 comes only with theta >= 22,528 and +3 only with theta < -22,528, so the total
+  offset k + theta / 2^16 lies in -2.65625 to +2.65625 fs/32. The demodulator's offset
+  (theta + k 2^16) / 2^21 cycles per sample holds for these values as written, and -4 never
+  occurs.
+- A refinement takes two more cycles, in the choice of k. The timing search, the result FIFO
+  and the header latency are unchanged.
+
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
-Run ``release-1.1`` is the release. The per-port shares of the Liberty models below come from
+Run ``release-1.2`` is the release. The per-port shares of the Liberty models below come from
 run ``views-readback``, which wrote the views of the second review's layout (``second-review-2``).
-The read-back of the release's Liberty models met the same tolerances (``runs/release-1.1.rst``),
+The read-back of the release's Liberty models met the same tolerances (``runs/release-1.2.rst``),
 but their per-port shares were not tabulated again.
 
 Clocks
@@ -46,14 +59,14 @@ Each clock has its own tree inside the block. The port budgets below count from 
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
 insertion delay. The chip top should balance its tree to that arrival.
 
-.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.1``)
+.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.2``)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``core_clk``
-     - 259.0 ps
+     - 259.1 ps
      - 139.0 ps
    * - ``cfg_clk``
      - 114.3 ps
@@ -98,8 +111,8 @@ Ports and budgets
 Every output comes straight from a flop and every input goes straight into a flop, except that
 ``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
 combinational path crosses the block. The output registers of the sync and format ports sit at
-their edges, and the clock reaches every port register within 10.8 ps of the mean arrival
-(sign-off's port skew, run ``release-1.1``).
+their edges, and the clock reaches every port register within 8.6 ps of the mean arrival
+(sign-off's port skew, run ``release-1.2``).
 
 The budget is the delay that the chip may spend outside the block, counted from the mean clock
 arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
@@ -237,7 +250,7 @@ still be in decode. Three cases bound it:
 
 The specified bounds follow from the decoder's combined schedule of D2 = 364 cycles (the Polar
 decoder and format fields chapter, Latency). The measured figures are those of the release run
-(``runs/release-1.1.rst``).
+(``runs/release-1.2.rst``).
 
 The third case sets the decoder's budget, because that header's intake runs during the first
 header's decode and it must then wait for the whole blind decode of the second. The testbench's
@@ -261,16 +274,20 @@ static, high for test and low in functional operation. With ``scan_mode`` high b
 directly, bypassing their synchronizers. ``scan_enable`` high shifts the chains and opens every
 clock gate. Both clocks run at 10 ns in shift.
 
-.. list-table:: Chains of the hand-off netlist (run ``release-1.1``)
+.. list-table:: Chains of the hand-off netlist (run ``release-1.2``)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
      - polarity
-   * - 0, 1, 3, 5
+   * - 0, 1, 5
      - ``core_clk``
      - 1,212 each
+     - non-inverting
+   * - 3
+     - ``core_clk``
+     - 1,258, with the 46 registers of the ECO
      - non-inverting
    * - 2, 4, 6
      - ``core_clk``
@@ -289,8 +306,8 @@ The Liberty models cover the functional mode only. Scan shift is covered by the 
 constraints, in which every port is timed against the 10 ns clocks with 2.0 ns of delay outside,
 and by the chain record. Note that OpenSTA passes no clock edge through a clock gate whose SE is
 held high, so a chip top that times shift mode in OpenSTA with these constraints leaves 4,590 of
-the 8,780 clocked cells, those behind the clock gates, without a check (run
-``release-1.1``). Sign-off times them.
+the 8,826 clocked cells, those behind the clock gates, without a check (run
+``release-1.2``). Sign-off times them.
 
 Power
 -----
@@ -305,7 +322,7 @@ least every 20 um along its length, which is how sign-off fed them.
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid
 measured 1.19% on ``VDD`` and 1.13% on ``VSS`` with 52.5 mW on the workload at TT (run
-``release-1.1``).
+``release-1.2``).
 
 Each of the seven SRAMs is budgeted at 3 mW. That figure is an estimate, because the kit's SRAM
 views are typical-only abstracts whose power is not characterized, so every power and drop

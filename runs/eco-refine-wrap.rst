@@ -114,6 +114,7 @@ Not checked
   not reported, since the incremental route gives no figure.
 - Chain 3 is 46 registers longer than the others. Nothing in the specification bounds chain
   lengths, and the scan shift check flushes every chain.
-- The starting utilization of the patched netlist is 51.99% (``make check-utilization
-  VARIANT=eco``). The SLVT share of the ECO is read on the routed layout (14.8%), since the ECO
-  has no placement stage, so it is not comparable with the placed figure of release 1.1.
+- The starting utilization of the patched netlist is 52.03% (``make check-utilization
+  VARIANT=eco`` in the release run). The SLVT share of the ECO is read on the routed layout
+  (15.0%), since the ECO has no placement stage, so it is not comparable with the placed figure
+  of release 1.1.
