@@ -311,8 +311,8 @@ Wrap rule of the integer offset search
 --------------------------------------
 
 The wrap rule of release 1.2 changes what the refinement reports, so it was reviewed the same
-way by a reviewer with no part in it, who had the requirements, the plan, the changed RTL,
-model and chapters. The reviewer worked the rule at the wrap (theta on either side of each
+way, independently of its design, with the requirements, the plan, the changed RTL, model and
+chapters. The review worked the rule at the wrap (theta on either side of each
 threshold, at 32,767 and -32,768), at the ends of the offset range and beyond them, and at the
 limits of the 3-bit field (+3 and -3 in the field and in the 21-bit phase step, no -4), with
 ties, the two extra compare cycles and a reset during the choice. A standalone check of the
