@@ -316,7 +316,7 @@ chapters. The review worked the rule at the wrap (theta on either side of each
 threshold, at 32,767 and -32,768), at the ends of the offset range and beyond them, and at the
 limits of the 3-bit field (+3 and -3 in the field and in the 21-bit phase step, no -4), with
 ties, the two extra compare cycles and a reset during the choice. A standalone check of the
-search against the model agreed on 3,585 vectors. Two cases came back.
+search against the model, kept outside the repository, agreed on 3,585 vectors. Two cases came back.
 
 .. list-table::
    :header-rows: 1
