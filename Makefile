@@ -7,25 +7,17 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# A LANES=8 build takes a copy of the package, so rtl/ stays as committed. VARIANT=eco builds
-# and checks the ECO layout of release 1.2 (see ECO below).
+# A LANES=8 build takes a copy of the package, so rtl/ stays as committed.
 ifdef LANES
 VARIANT := lanes$(LANES)
 else
 VARIANT := base
 endif
-ECO_VARIANT = eco
 
 # SOURCES
-ifeq ($(VARIANT),$(ECO_VARIANT))
-DESIGN_JSON = build/eco/design.json
-TB = build/eco/src/tb
-SIGNOFF_NAME = $(TOP)_eco
-else
 DESIGN_JSON = design.json
 TB = tb
 SIGNOFF_NAME = $(TOP)
-endif
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC = constraints/func.sdc
@@ -33,11 +25,7 @@ SHIFT_SDC = constraints/shift.sdc
 
 # BUILD FOLDERS
 FLOW = build/flow
-ifeq ($(VARIANT),$(ECO_VARIANT))
-SYNTH = build/eco/synth
-else
 SYNTH = $(FLOW)/$(VARIANT)/synth
-endif
 STAMPS = $(FLOW)/$(VARIANT)/stamps
 RESULTS = $(FLOW)/results/asap7/$(TOP)/$(VARIANT)
 REPORTS = $(FLOW)/reports/asap7/$(TOP)/$(VARIANT)
@@ -68,7 +56,7 @@ stamp_in = $(shell mkdir -p $(1) && { cat $(3) | sha256sum; echo '$(4)' | sha256
 	{ cmp -s $(1)/$(2).new $(1)/$(2) || mv $(1)/$(2).new $(1)/$(2); } && echo $(1)/$(2))
 stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 
-.PHONY: synth floorplan place cts route final views signoff signoff-variant ci early equiv checks check-floorplan \
+.PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
 	check-utilization check-slvt check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
 
 # SYNTHESIS
@@ -80,14 +68,12 @@ endif
 
 synth: $(SYNTH)/synth.v
 
-ifneq ($(VARIANT),$(ECO_VARIANT))
 $(SYNTH)/synth.v: $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(LANES))
 	@test -n "$(RTL)" || { echo "design.json lists no RTL"; exit 1; }
 	mkdir -p $(SYNTH)
 	$(if $(LANES),sed -E 's/(LANES = )[0-9]+/\1$(LANES)/' rtl/tarland_pkg.sv > $(SYNTH)/tarland_pkg.sv)
 	$(call synthesize,$(SYNTH),$(SYNTH_RTL))
 	grep -E 'FLOW-040' $(SYNTH)/synth.log
-endif
 
 # LAYOUT
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
@@ -119,13 +105,11 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call stamp,route,flow/config.mk,)
 
 # The final report removes every routing obstruction before it writes the DEF, the PLL keep-out's
 # too. The DEF is written again from the final database, which keeps them, before the GDS merge.
-ifneq ($(VARIANT),$(ECO_VARIANT))
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk flow/pre_final_report.tcl,)
 	$(call layout,do-finish)
 	mkdir -p $(EXPORT)
 	$(call export_layout,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(EXPORT)/final.v)
 	$(call layout,do-gds)
-endif
 
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
 
@@ -141,16 +125,11 @@ VIEW_TIMING = DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_
 	SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
 	SLOW_SPEF=$(VIEWS)/$(TOP)_ss.spef FAST_SPEF=$(VIEWS)/$(TOP)_ff.spef
 
-# The views come from the ECO layout of release 1.2. HANDOFF_VARIANT=base builds and reads back
-# those of the frozen layout of release 1.1.
-HANDOFF_VARIANT ?= $(ECO_VARIANT)
-HANDOFF_LAYOUT = $(if $(filter $(ECO_VARIANT),$(HANDOFF_VARIANT)),eco,final)
+views: final
+	$(MAKE) --no-print-directory views-build
 
-views: $(HANDOFF_LAYOUT)
-	$(MAKE) --no-print-directory views-build VARIANT=$(HANDOFF_VARIANT)
-
-views-check: $(HANDOFF_LAYOUT)
-	$(MAKE) --no-print-directory views-read-back VARIANT=$(HANDOFF_VARIANT)
+views-check: final
+	$(MAKE) --no-print-directory views-read-back
 
 views-build: $(RESULTS)/6_final.gds $(DFT)/cells/models.f
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
@@ -317,91 +296,12 @@ views-read-back:
 	exit $$status
 
 
-# ECO
-# Release 1.2 is a functional ECO on the routed layout of release 1.1, which the targets above
-# still build from the committed RTL. The RTL, model and test change is eco/refine_wrap.patch. It
-# is applied to a copy under build/eco, whose RTL is synthesized by the same script. The cones of
-# the changed registers are copied from that netlist into the routed database of release 1.1 by
-# eco/refine_wrap.tcl, and the final report and GDS merge of the flow then run on the result as
-# the layout variant eco. Every check takes that variant with VARIANT=eco.
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCH = eco/refine_wrap.patch
-ECO_SCRIPT = eco/refine_wrap.tcl
-ECO_SCOPE = ^refine\.u_offset_search\.
-ECO_COPY = rtl tb tests model design.json
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' 2>/dev/null)
-ECO_COPY_FILES := $(shell find $(ECO_COPY) -type f 2>/dev/null | sort)
-FROZEN_SYNTH = $(FLOW)/base/synth
-FROZEN_RESULTS = $(FLOW)/results/asap7/$(TOP)/base
-# Repair of the new logic keeps the margins of the flow.
-config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
-ECO_LAYOUT = ECO_DB=$(FROZEN_RESULTS)/6_final.odb ECO_CELLS=$(ECO)/cells.tcl ECO_OUT=$(RESULTS) \
-	ECO_SDC=$(FUNC_SDC) ECO_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	ECO_SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' ECO_FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
-	ECO_SETUP_MARGIN=$(call config_value,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) \
-	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
-	MIN_CLK_ROUTING_LAYER=$(call config_value,MIN_CLK_ROUTING_LAYER) \
-	ROUTING_LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT)
-
-.PHONY: eco-src eco-synth eco eco-bench
-
-eco-src: $(ECO)/design.json
-eco-synth: $(ECO)/synth/synth.v
-
-$(ECO)/design.json: $(call stamp_in,$(ECO)/stamps,src,$(ECO_COPY_FILES) $(ECO_PATCH) scripts/eco_design.py,)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SRC) $@
-
-$(ECO)/synth/synth.v: $(ECO)/design.json $(call stamp_in,$(ECO)/stamps,synth,$(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
-	@test -n "$(ECO_RTL)" || { echo "$(ECO)/design.json lists no RTL"; exit 1; }
-	$(call synthesize,$(ECO)/synth,$(ECO_RTL))
-	grep -E 'FLOW-040' $(ECO)/synth/synth.log
-
-$(ECO)/cells.tcl: $(FROZEN_SYNTH)/synth.v $(ECO)/synth/synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py --frozen $(FROZEN_SYNTH)/synth.v --patched $(ECO)/synth/synth.v \
-		--scope '$(ECO_SCOPE)' --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --out $@
-
-# The frozen layout first, then the ECO as its own variant.
-eco: final $(ECO)/cells.tcl
-	$(MAKE) --no-print-directory final VARIANT=$(ECO_VARIANT)
-
-ifeq ($(VARIANT),$(ECO_VARIANT))
-$(RESULTS)/6_1_fill.odb: $(FROZEN_RESULTS)/6_final.gds $(ECO)/cells.tcl \
-		$(call stamp,layout,$(ECO_SCRIPT) flow/config.mk,$(LAYOUT_VERSION))
-	mkdir -p $(RESULTS)
-	$(ECO_LAYOUT) $(LAYOUT_EXE) -exit -no_splash $(ECO_SCRIPT) > $(RESULTS)/eco.log 2>&1 || \
-		{ grep -E 'ERROR|Error' $(RESULTS)/eco.log; exit 1; }
-	grep -E '^ECO' $(RESULTS)/eco.log
-
-# The final report, the DEF written again with the keep-out and the GDS merge, as for the frozen
-# layout. The flow's copy of the constraints for the final report comes from the frozen layout.
-$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
-	cp $(FROZEN_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
-	$(call layout,do-6_final.sdc do-6_report)
-	mkdir -p $(EXPORT)
-	$(call export_layout,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(EXPORT)/final.v)
-	$(call layout,do-gds)
-
-# The checks of the placed layout read the ECO layout, which has no stage of its own before routing.
-$(EXPORT)/placed.def: $(RESULTS)/6_final.gds
-	$(call export_layout,$(RESULTS)/6_final.odb,$@,$(EXPORT)/placed.v)
-endif
-
-# The patched copy's bench, coverage and mutants.
-eco-bench: $(ECO)/design.json
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-bench -j $(THREADS)
-
 # EXPORTS
 $(EXPORT)/floorplan.def: $(RESULTS)/2_floorplan.odb
 	$(call export_layout,$<,$@,$(EXPORT)/floorplan.v)
 
-ifneq ($(VARIANT),$(ECO_VARIANT))
 $(EXPORT)/placed.def: $(RESULTS)/3_place.odb
 	$(call export_layout,$<,$@,$(EXPORT)/placed.v)
-endif
 
 $(EXPORT)/placed.png: $(EXPORT)/placed.def scripts/picture.tcl scripts/picture.py
 	$(call picture,$<,$@,1600)
@@ -495,15 +395,7 @@ early: $(EXPORT)/placed.def
 OWN_CHECKS = check-utilization check-slvt check-floorplan check-routed check-leaf-loop check-clocks check-xprop \
 	check-grid-current check-grid-drc
 
-signoff:
-	@status=0; failed=""; \
-	$(MAKE) --no-print-directory signoff-variant || { status=1; failed="frozen design"; }; \
-	$(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory signoff-variant VARIANT=$(ECO_VARIANT) || \
-		{ status=1; failed="$$failed ECO"; }; \
-	echo "make signoff: $${failed:-nothing} failed"; \
-	exit $$status
-
-signoff-variant: final
+signoff: final
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="sign-off"; }; \
 	for check in $(OWN_CHECKS); do \
@@ -515,7 +407,7 @@ signoff-variant: final
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt eco-bench
+CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt
 
 ci:
 	@passed=0; failed=0; \

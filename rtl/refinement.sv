@@ -201,6 +201,7 @@ module refinement
     .rst_n        (rst_n),
     .start        (slot_take),
     .occupied_mask(occupied_mask),
+    .theta        (step[15:0]),
     .sum_valid    (sum_valid && state == INTEGER),
     .sum_i        (sum_i),
     .sum_q        (sum_q),

@@ -618,11 +618,55 @@ def narrow_mask(rng, model, refinement, trials=20_000):
     bits = (masks[:, None] >> np.arange(32, dtype=np.uint64)) & np.uint64(1)
     bins = np.arange(32)
     scores = np.stack([bits[:, (bins - shift) % 32].astype(np.int64) @ magnitudes
-                       for shift in refine.SHIFTS], axis=1)
+                       for shift in refine.candidates(theta)], axis=1)
     ordered = np.sort(scores, axis=1)
     margins = ordered[:, -1] - ordered[:, -2]
     margins[margins == 0] = np.iinfo(np.int64).max
     return int(masks[np.argmin(margins)])
+
+
+def searched_offsets(model, refinement, mask):
+    """The integer offset of a slot under each integer search of the model."""
+    offer = [offer for offer in model.offers
+             if offer[2:4] == (refinement["stream"], refinement["count"])][0]
+    p_i, p_q, words = offer[4:]
+    samples = [autocorr.split(word) for word in words]
+    return {search: refine.refine(samples, 0, 0, p_i, p_q, STF_SIGNS_RESET, mask, search)["offset"]
+            for search in refine.SEARCHES}
+
+
+def margin_mask(rng, model, refinement, trials=20_000):
+    """A random occupied mask under which the -3 or +3 that theta admits has the highest score
+    of all seven, but leads the best of -2 to +2 by less than a quarter. The lead is kept near
+    an eighth so that neither side of the bar is a matter of a few LSB."""
+    offer = [offer for offer in model.offers
+             if offer[2:4] == (refinement["stream"], refinement["count"])][0]
+    p_i, p_q, words = offer[4:]
+    samples = [autocorr.split(word) for word in words]
+    theta = refine.fractional_angle(p_i, p_q)
+    admitted = refine.candidates(theta, "wrap-theta")[5:]
+    if len(admitted) != 1:
+        raise ValueError(f"margin_mask: theta {theta} admits neither -3 nor +3")
+    plateau = refine.derotate(samples[:refine.DFT_LENGTH], refine.ramp_step(theta, 0))
+    magnitudes = np.array(refine.dft_magnitudes(plateau))
+
+    masks = rng.integers(0, 1 << 32, trials, dtype=np.uint64)
+    bits = (masks[:, None] >> np.arange(32, dtype=np.uint64)) & np.uint64(1)
+    bins = np.arange(32)
+    scores = {shift: bits[:, (bins - shift) % 32].astype(np.int64) @ magnitudes
+              for shift in refine.SHIFTS}
+    best = np.max(np.stack([scores[shift] for shift in refine.SHIFTS[:5]]), axis=0)
+    lead = scores[admitted[0]] / np.maximum(best, 1)
+    lead[(lead <= 1.0625) | (lead >= 1.1875)] = np.inf
+    if np.all(np.isinf(lead)):
+        raise ValueError("margin_mask: no mask gives a lead below a quarter")
+    return int(masks[np.argmin(np.abs(lead - 1.125))])
+
+
+def turned_mask(mask, shift):
+    """The mask under which a packet at integer offset 0 scores best at shift."""
+    shift %= 32
+    return ((mask >> shift) | (mask << (32 - shift))) & 0xFFFFFFFF
 
 
 def open_captures(model):
@@ -942,7 +986,8 @@ def stf_timing():
 
 @case
 def offsets():
-    """Fractional offsets across +-fs/64 and integer offsets -2 to +2 (design review: offset)."""
+    """Fractional offsets across +-fs/64, integer offsets -2 to +2 (design review: offset) and
+    the wrap rule of the integer search."""
     test = Case("offsets", 404)
     test.watchdog(200_000)
     test.lanes()
@@ -982,10 +1027,28 @@ def offsets():
         test.phase(group + 1, at=cycle)
         cycle = add_round_robin(test, values, cycle) + 1_000
 
+    # The wrap rule, one packet at a time: two just beyond the offset range, whose theta has
+    # wrapped so that they need +3 and -3, one at a small offset under a mask turned by three
+    # bins, where S(+3) leads and theta refuses it, and one near half a turn of theta under a
+    # mask where S(-3) leads by less than a quarter and the score margin refuses it.
+    wrapped = {5: (2.52 / 32, OCCUPIED_MASK_RESET, 3), 7: (-2.52 / 32, OCCUPIED_MASK_RESET, -3),
+               13: (0.1 / 32, turned_mask(OCCUPIED_MASK_RESET, 3), None),
+               15: (0.47 / 32, None, None)}
+    values = {}
+    starts = {}
+    for index, (stream, (frequency, _, _)) in enumerate(wrapped.items()):
+        starts[stream] = 70 + 80 * index
+        values[stream] = packet_samples(test.rng, 700, starts[stream], frequency=frequency,
+                                        snr_db=15.0)
+        marked.append(stream)
+    test.phase(6, at=cycle)
+    cycle = add_round_robin(test, values, cycle) + 1_000
+
     first = sync_model(test, settings)
     if len(sync_model(test).refinements) >= len(first.refinements):
         raise ValueError("offsets: the pending bits would not hold off the last group")
     reference = {}
+    masks = {}
     previous = None
     for refinement in first.refinements:
         if refinement["stream"] not in marked:
@@ -994,7 +1057,13 @@ def offsets():
         write_at = previous["done"] + first.zero + 100
         if refinement["take"] + first.zero < write_at + 600:
             raise ValueError("offsets: no room for a mask commit between two refinements")
-        mask = narrow_mask(test.rng, first, refinement)
+        if refinement["stream"] in wrapped:
+            mask = wrapped[refinement["stream"]][1]
+            if mask is None:
+                mask = margin_mask(test.rng, first, refinement)
+            masks[refinement["stream"]] = mask
+        else:
+            mask = narrow_mask(test.rng, first, refinement)
         test.set(OCCUPIED_MASK, mask, at=write_at)
         test.commit()
         reference[write_at + 400] = (STF_SIGNS_RESET, mask)
@@ -1005,6 +1074,25 @@ def offsets():
         raise ValueError("offsets: a packet under its own mask gives no single result")
     for stream, start, frequency in packets:
         check_truth(model, stream, start, frequency)
+
+    # Each wrap packet must reach the rule: +3 or -3 where release 1.1's search cannot give
+    # it, a refusal by theta where a plain -3 to +3 search would take +3, and a refusal by the
+    # score margin where the rule without it would take -3 or +3.
+    for refinement in model.refinements:
+        if refinement["stream"] not in wrapped:
+            continue
+        frequency, _, wanted = wrapped[refinement["stream"]]
+        found = searched_offsets(model, refinement, masks[refinement["stream"]])
+        if wanted is not None:
+            check_truth(model, refinement["stream"], starts[refinement["stream"]], frequency)
+            reached = found["wrap"] == wanted
+        elif wrapped[refinement["stream"]][1] is None:
+            reached = abs(found["wrap-theta"]) == 3 and abs(found["wrap"]) < 3
+        else:
+            reached = found["k3"] == 3 and abs(found["wrap"]) < 3
+        if not reached:
+            raise ValueError(f"offsets: stream {refinement['stream']} does not reach the wrap "
+                             f"rule, offsets {found}")
     add_sync_expectations(test, model)
     test.wait_results(20_000, at=cycle)
     counts = model.counts()

@@ -8,9 +8,15 @@ WINDOW = 64
 LAGS = 129
 DFT_LENGTH = 32
 DFT_FIRST = 0                   # capture index of the first DFT sample
-SHIFTS = (0, -1, 1, -2, 2)      # integer offsets in the order that wins ties
-WIDE_SHIFTS = SHIFTS + (-3, 3)  # a search that the RTL does not have
+SHIFTS = (0, -1, 1, -2, 2, -3, 3)  # integer offsets in the order that wins ties
+WRAP_MARGIN = 10240             # as in rtl/refine_offset_search.sv
+SCORE_MARGIN_SHIFT = 2          # -3 and +3 must beat the best by more than best >> 2
 RAMP_GUARD = 5
+
+# Integer searches: the design's rule, the same rule without its score margin, release 1.1's
+# five shifts and a plain -3 to +3. Only the first is in the RTL, the others are kept to
+# compare against.
+SEARCHES = ("wrap", "wrap-theta", "k2", "k3")
 
 
 # FRACTIONAL OFFSET
@@ -79,18 +85,49 @@ def dft_magnitudes(samples):
     return magnitudes
 
 
-def integer_offset(samples, occupied_mask, shifts=SHIFTS):
-    """Return the winning shift and the mask correlations by shift."""
-    magnitudes = dft_magnitudes(samples)
-    scores = {}
-    for shift in shifts:
-        scores[shift] = sum(magnitudes[b] for b in range(DFT_LENGTH)
-                            if (occupied_mask >> ((b - shift) % DFT_LENGTH)) & 1)
+def candidates(theta, search="wrap", wrap_margin=WRAP_MARGIN):
+    """Shifts that may win, in the order that wins ties.
+
+    Under the wrap rule -3 and +3 take part only while theta lies within wrap_margin of half a
+    turn on the side that needs them, so k + theta / 2^16 stays within 2.5 + wrap_margin / 2^16.
+    """
+    if search == "k2":
+        return SHIFTS[:5]
+    if search == "k3":
+        return SHIFTS
+    if search not in ("wrap", "wrap-theta"):
+        raise ValueError(f"unknown integer search {search}")
+    allowed = list(SHIFTS[:5])
+    if theta >= (1 << 15) - wrap_margin:
+        allowed.append(-3)
+    if theta < wrap_margin - (1 << 15):
+        allowed.append(3)
+    return tuple(allowed)
+
+
+def mask_scores(magnitudes, occupied_mask, shifts=SHIFTS):
+    return {shift: sum(magnitudes[b] for b in range(DFT_LENGTH)
+                       if (occupied_mask >> ((b - shift) % DFT_LENGTH)) & 1) for shift in shifts}
+
+
+def best_shift(scores, shifts, score_margin=None):
+    """The first shift of the highest score. With score_margin set, -3 and +3 must beat the
+    running best by more than best >> score_margin."""
     best = shifts[0]
     for shift in shifts[1:]:
-        if scores[shift] > scores[best]:
+        bar = scores[best]
+        if score_margin is not None and abs(shift) == 3:
+            bar += scores[best] // (1 << score_margin)
+        if scores[shift] > bar:
             best = shift
-    return best, scores
+    return best
+
+
+def integer_offset(samples, occupied_mask, theta, search="wrap", wrap_margin=WRAP_MARGIN):
+    """Return the winning shift and the mask correlations of all seven shifts."""
+    scores = mask_scores(dft_magnitudes(samples), occupied_mask)
+    score_margin = SCORE_MARGIN_SHIFT if search == "wrap" else None
+    return best_shift(scores, candidates(theta, search, wrap_margin), score_margin), scores
 
 
 # TIMING
@@ -147,12 +184,13 @@ def unpack(word):
     }
 
 
-def refine(slot, stream, count, p_i, p_q, stf_signs, occupied_mask, shifts=SHIFTS):
+def refine(slot, stream, count, p_i, p_q, stf_signs, occupied_mask, search="wrap",
+           wrap_margin=WRAP_MARGIN):
     """Run the three steps on one slot and return its 64-bit sync result and the steps."""
     theta = fractional_angle(p_i, p_q)
 
     plateau = derotate(slot[DFT_FIRST:DFT_FIRST + DFT_LENGTH], ramp_step(theta, 0))
-    offset, scores = integer_offset(plateau, occupied_mask, shifts)
+    offset, scores = integer_offset(plateau, occupied_mask, theta, search, wrap_margin)
 
     aligned = derotate(slot, ramp_step(theta, offset))
     lag, metric, metrics = timing_search(aligned, stf_signs)

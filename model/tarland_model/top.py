@@ -63,7 +63,7 @@ class HeaderPath:
 
 # SYNC PATH
 
-REFINEMENT_FIXED = 160          # refinement cycles besides the DFT and the search, at s = 0
+REFINEMENT_FIXED = 162          # refinement cycles besides the DFT and the search, at s = 0
 DFT_CYCLES = 1024               # 32 bins x 32 samples, spread over the lanes
 SEARCH_CYCLES = 129 * 64        # lags x window, spread over the lanes
 

@@ -24,37 +24,26 @@ PATTERN = np.array([complex(i, q) for i, q in stf.pattern()])
 REFERENCE = np.concatenate([PATTERN, -PATTERN])          # repetition 6, then the negated 7
 
 
-def best_shift(scores, shifts):
-    best = shifts[0]
-    for shift in shifts[1:]:
-        if scores[shift] > scores[best]:
-            best = shift
-    return best
-
-
-def mask_scores(magnitudes, mask, shifts):
-    return {shift: sum(magnitudes[b] for b in range(refine.DFT_LENGTH)
-                       if (mask >> ((b - shift) % refine.DFT_LENGTH)) & 1) for shift in shifts}
-
-
 def signed_bin(index):
     return (index + 16) % 32 - 16
 
 
-def float_refine(packet, mask, shifts):
+def float_refine(packet, mask, search):
     """Angle, de-rotation, DFT and timing without quantization, with the model's search rules."""
     slot = np.array([complex(i, q) for i, q in packet["slot"]])
     n = np.arange(slot.size)
     theta = np.angle(complex(packet["p_i"], packet["p_q"])) / (2 * np.pi)
     plateau = slot[:refine.DFT_LENGTH] * np.exp(-2j * np.pi * n[:refine.DFT_LENGTH] * theta / 32)
-    offset = best_shift(mask_scores(np.abs(np.fft.fft(plateau)), mask, shifts), shifts)
+    shifts = refine.candidates(min(round(theta * 65536), 32767), search)
+    margin = refine.SCORE_MARGIN_SHIFT if search == "wrap" else None
+    offset = refine.best_shift(refine.mask_scores(np.abs(np.fft.fft(plateau)), mask), shifts, margin)
     aligned = slot * np.exp(-2j * np.pi * n * (theta + offset) / 32)
     metrics = [abs(np.vdot(REFERENCE, aligned[lag:lag + refine.WINDOW])) for lag in range(refine.LAGS)]
     lag = int(np.argmax(metrics))
     return packet["flag"] + lag, abs(theta + offset - 32 * packet["frequency"]) > 0.5
 
 
-def show_miss(packet, result, mask, shifts):
+def show_miss(packet, result, mask):
     flag_position = packet["flag"] - packet["start"]
     true_total = packet["frequency"] * (1 << 21)
     needed = round((true_total - result["theta"]) / (1 << 16))
@@ -66,7 +55,7 @@ def show_miss(packet, result, mask, shifts):
     plateau = refine.derotate(packet["slot"][:refine.DFT_LENGTH], refine.ramp_step(result["theta"], 0))
     quantized = refine.dft_magnitudes(plateau)
     exact = np.abs(np.fft.fft([complex(i, q) for i, q in plateau]))
-    exact_scores = mask_scores(exact, mask, shifts)
+    exact_scores = refine.mask_scores(exact, mask)
     print("  sign-quantized scores " + ", ".join(f"{k:+d}: {v}" for k, v in result["scores"].items()))
     print("  exact DFT scores      " + ", ".join(f"{k:+d}: {v:.0f}" for k, v in exact_scores.items()))
 
@@ -78,7 +67,7 @@ def show_miss(packet, result, mask, shifts):
           f"{result['metrics'][true_lag] if 0 <= true_lag < refine.LAGS else 'outside'}, "
           f"exact reference on the same samples gives lag {int(np.argmax(exact_metrics))}")
 
-    if needed in shifts and needed != result["offset"]:
+    if needed in refine.SHIFTS and needed != result["offset"]:
         for shift, other in ((result["offset"], needed), (needed, result["offset"])):
             bins = [b for b in range(32) if (mask >> ((b - shift) % 32)) & 1
                     and not (mask >> ((b - other) % 32)) & 1]
@@ -91,10 +80,13 @@ def show_miss(packet, result, mask, shifts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--snr", type=float, default=0.0)
-    parser.add_argument("--wide-search", action="store_true",
-                        help="search integer offsets -3 to +3 in the model, which the RTL does not")
+    parser.add_argument("--search", choices=refine.SEARCHES, default="wrap",
+                        help="integer search of the model: the wrap rule of the RTL (default), "
+                             "the same rule without its score margin, release 1.1's -2 to +2, "
+                             "or a plain -3 to +3")
+    parser.add_argument("--wide-search", action="store_const", const="k3", dest="search",
+                        help="the same as --search k3")
     arguments = parser.parse_args()
-    shifts = refine.WIDE_SHIFTS if arguments.wide_search else refine.SHIFTS
     if arguments.snr not in check_model.SNRS_DB:
         sys.exit(f"the model check has no packets at {arguments.snr} dB")
 
@@ -104,8 +96,9 @@ def main():
         check_model.check_cordic(rng)
 
     mask = stf.mask_word()
-    model_name = "model, k -3 to +3" if arguments.wide_search else "model"
-    totals = {model_name: [0, 0], "floating point": [0, 0], "floating point, k -3 to +3": [0, 0]}
+    model_name = f"model, search {arguments.search}"
+    totals = {model_name: [0, 0]}
+    totals.update({f"floating point, search {search}": [0, 0] for search in refine.SEARCHES})
     count = 0
     for snr_db in check_model.SNRS_DB:
         for packet in check_model.packets(rng, snr_db):
@@ -113,16 +106,16 @@ def main():
                 continue
             count += 1
             result = refine.refine(packet["slot"], 0, packet["flag"], packet["p_i"], packet["p_q"],
-                                   stf.signs_word(), mask, shifts)
+                                   stf.signs_word(), mask, arguments.search)
             timing_miss = result["stf_end"] != packet["true_end"]
             offset_miss = check_model.offset_missed(result, packet["frequency"])
             if timing_miss or offset_miss:
-                show_miss(packet, result, mask, shifts)
+                show_miss(packet, result, mask)
             totals[model_name][0] += timing_miss
             totals[model_name][1] += offset_miss
-            for name, float_shifts in (("floating point", refine.SHIFTS),
-                                       ("floating point, k -3 to +3", refine.WIDE_SHIFTS)):
-                stf_end, missed = float_refine(packet, mask, float_shifts)
+            for search in refine.SEARCHES:
+                name = f"floating point, search {search}"
+                stf_end, missed = float_refine(packet, mask, search)
                 totals[name][0] += stf_end != packet["true_end"]
                 totals[name][1] += missed
 
