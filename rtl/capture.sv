@@ -2,6 +2,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   input  logic [31:0] stream_enable,
 
@@ -247,6 +248,7 @@ module capture (
 
   sram_256x64 capture_ram0 (
     .clk        (clk),
+    .scan_enable (scan_enable),
     .enable     (ram_enable[0]),
     .write      (ram_write[0]),
     .address    (ram_address[0]),
@@ -256,6 +258,7 @@ module capture (
 
   sram_256x64 capture_ram1 (
     .clk        (clk),
+    .scan_enable (scan_enable),
     .enable     (ram_enable[1]),
     .write      (ram_write[1]),
     .address    (ram_address[1]),

@@ -3,6 +3,7 @@ module header_intake (
   input  logic        clk,
   input  logic        port_rst_n,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   input  logic        subcarrier_valid,
   input  logic [47:0] subcarrier_data,
@@ -109,6 +110,7 @@ module header_intake (
 
   sram_128x64 subcarrier_ram (
     .clk        (clk),
+    .scan_enable (scan_enable),
     .enable     (write_grant || read_grant),
     .write      (write_grant),
     .address    (write_grant ? write_address : read_address),

@@ -191,6 +191,7 @@ module polar_decoder
 
   sram_64x256 llr_ram0 (
     .clk        (clk),
+    .scan_enable (scan_enable),
     .enable     (ram0_enable),
     .write      (ram0_write),
     .address    (ram0_address),
@@ -200,6 +201,7 @@ module polar_decoder
 
   sram_64x256 llr_ram1 (
     .clk        (clk),
+    .scan_enable (scan_enable),
     .enable     (ram1_enable),
     .write      (ram1_write),
     .address    (ram1_address),

@@ -201,6 +201,7 @@ module tarland_sync (
   capture capture_store (
     .clk                (core_clk),
     .rst_n              (core_logic_rst_n),
+    .scan_enable        (scan_enable),
     .stream_enable      (stream_enable),
     .live_valid         (live_valid),
     .live_stream        (live_stream),
@@ -291,6 +292,7 @@ module tarland_sync (
     .clk                    (core_clk),
     .port_rst_n             (core_port_rst_n),
     .rst_n                  (core_logic_rst_n),
+    .scan_enable            (scan_enable),
     .subcarrier_valid       (subcarrier_valid),
     .subcarrier_data        (subcarrier_data),
     .subcarrier_ready       (subcarrier_ready),

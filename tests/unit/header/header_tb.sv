@@ -63,6 +63,7 @@ module header_tb;
     .clk                    (clk),
     .port_rst_n             (port_rst_n),
     .rst_n                  (rst_n),
+    .scan_enable            (1'b0),
     .subcarrier_valid       (subcarrier_valid),
     .subcarrier_data        (subcarrier_data),
     .subcarrier_ready       (subcarrier_ready),

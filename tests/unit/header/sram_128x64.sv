@@ -1,6 +1,7 @@
 // Behavioural stand-in for the 128x64 SRAM wrapper, for the unit bench only.
 module sram_128x64 (
   input  logic        clk,
+  input  logic        scan_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,

@@ -1,6 +1,7 @@
 // Bench stand-in for the 256x128 SRAM wrapper with random contents and idle reads.
 module sram_256x128 (
   input  logic           clk,
+  input  logic           scan_enable,
   input  logic           enable,
   input  logic           write,
   input  logic [7:0]     address,

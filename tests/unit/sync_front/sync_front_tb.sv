@@ -104,6 +104,7 @@ module sync_front_tb;
   capture slots (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_enable           (1'b0),
     .stream_enable         (stream_enable),
     .live_valid            (live_valid),
     .live_stream           (live_stream),
