@@ -57,7 +57,7 @@ stamp_in = $(shell mkdir -p $(1) && { cat $(3) | sha256sum; echo '$(4)' | sha256
 stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 
 .PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
-	check-utilization check-slvt check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
+	check-utilization check-slvt check-slvt-routed check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
 
 # SYNTHESIS
 ifdef LANES
@@ -336,6 +336,14 @@ check-slvt: $(EXPORT)/placed.def
 	DEF=$< LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit -no_splash scripts/slvt_share.tcl | tee $(CHECKS)/slvt.txt
 
+# The routed layout against the share of release 1.2's routed layout, 7,221 of 48,052 cells.
+SLVT_ROUTED_LIMIT = 15.03
+
+check-slvt-routed: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SLVT_LIMIT=$(SLVT_ROUTED_LIMIT) \
+		openroad -exit -no_splash scripts/slvt_share.tcl | tee $(CHECKS)/slvt_routed.txt
+
 check-floorplan: $(EXPORT)/placed.def
 	mkdir -p $(CHECKS)
 	DEF=$< CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
@@ -390,12 +398,23 @@ bench:
 early: $(EXPORT)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
 
+# The pins, ports and outline of release 1.2 come from its own placement stage, rebuilt from its
+# commit beside this checkout, for the frozen check of sign-off.
+RELEASE_1_2 = fe3ec88
+FROZEN_START = build/release-1.2/build/flow/base/export/placed.def
+
+$(FROZEN_START):
+	rm -rf build/release-1.2 && mkdir -p build/release-1.2
+	git archive $(RELEASE_1_2) | tar -x -C build/release-1.2
+	$(MAKE) --no-print-directory -C build/release-1.2 build/flow/base/export/placed.def THREADS=$(THREADS) \
+		> build/release-1.2.log 2>&1 || { tail -20 build/release-1.2.log; exit 1; }
+
 # The whole sign-off, then every check of the project's own on the same layout. The target fails
 # when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS = check-utilization check-slvt check-floorplan check-routed check-leaf-loop check-clocks check-xprop \
+OWN_CHECKS = check-utilization check-slvt check-slvt-routed check-floorplan check-routed check-leaf-loop check-clocks check-xprop \
 	check-grid-current check-grid-drc
 
-signoff: final
+signoff: final $(FROZEN_START)
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || { status=1; failed="sign-off"; }; \
 	for check in $(OWN_CHECKS); do \

@@ -345,3 +345,55 @@ search against the model, kept outside the repository, agreed on 3,585 vectors. 
      - The interface and refinement chapters give the exact range, -2.65625 <= k + theta /
        2^16 < +2.65625.
      - refinement unit bench (theta held at 22,528, 22,527, -22,528 and -22,529)
+
+SRAM clock gating and hold recovery on a new layout
+---------------------------------------------------
+
+Release 1.3 is a new layout of release 1.2's function. Each SRAM is clocked through a clock gate
+in its wrapper, enabled by the wrapper's own enable, because the SRAM views charge 1.345 pJ on
+every clock edge whatever the enable does. The layout also recovers hold buffers and area. The
+plan of this release was reviewed the same way, by a reviewer who had the requirements, the plan
+and the released design, and who worked cases through the clock tree, the pins, the power figure,
+the testbench and hold. Five faults came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The clock-tree hook that feeds each SRAM's clock from one level up takes the first input
+       of the driving cell. With the gate in, that input is the gate's enable, so the hook would
+       rewire the enable, and CI's equivalence proof runs before the hook.
+     - high
+     - The hook finds the gate's clock pin by its clock role and never touches the enable. CI
+       proves the netlist after the clock tree equal to the RTL, as well as the placed one.
+     - CI step ``equiv-cts``, and the list of each gate's enable net in ``runs/release-1.3.rst``
+   * - Pins are placed after a first global placement, so a new netlist moves them along their
+       edges, and a floorplan-stage DEF of the released design holds no pin shapes to compare.
+     - high
+     - Every pin is placed from a table that a script writes from the routed DEF of release 1.2.
+       Sign-off's frozen check holds ports, pins, pin order and outline to release 1.2's
+       placement stage, rebuilt from its commit, and a pin check holds the layout to the table.
+     - sign-off ``frozen``, ``make check-pins`` (seen to fail on a moved pin)
+   * - A flat power ceiling of 45 mW passes with only the capture and subcarrier RAMs gated
+       (about 43.8 mW), while the lag and LLR RAMs are still clocked every cycle.
+     - medium
+     - The power goal is release 1.2's power less 90% of the idle-edge power at the measured
+       duties, and at most 42.0 mW. Each SRAM's clock-pin power is held to its duty.
+     - sign-off ``goals``, ``make check-sram-power``, ``runs/power-breakdown.rst``
+   * - The testbench's twelve runs and files are locked, so a surviving mutant in new gate logic
+       has no remedy.
+     - medium
+     - The gate takes the wrapper's existing enable and adds no expression to the draw. New case
+       files beside the locked ones run as extra bench runs, and a survivor that no test can
+       reach is listed.
+     - the mutant result of the release run, ``runs/release-1.3.rst``
+   * - Hold buffers taken out down to +5 ps leave nothing for the chip top, whose flat timing
+       reads hold inside an ASAP7 block some picoseconds worse than the block alone.
+     - medium
+     - Hold at FF must stay at least +10 ps, and a hold buffer is taken out only where its path
+       keeps 15 ps without it, timed on sign-off's extraction.
+     - sign-off ``goals`` (hold), the recovery stage's log, ``runs/release-1.3.rst``

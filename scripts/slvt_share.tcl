@@ -1,4 +1,9 @@
+# The specification allows 35%. A release may hold itself to less, as release 1.3 holds the
+# routed layout to release 1.2's 15.03%.
 set limit 35.0
+if {[info exists ::env(SLVT_LIMIT)]} {
+    set limit $::env(SLVT_LIMIT)
+}
 
 foreach lef $::env(LEFS) {
     read_lef $lef
@@ -23,7 +28,7 @@ if {$cells == 0} {
     exit 1
 }
 set share [expr {100.0 * $slvt / $cells}]
-puts [format "SLVT %d of %d cells, %.1f%% (limit %.0f%%)" $slvt $cells $share $limit]
+puts [format "SLVT %d of %d cells, %.2f%% (limit %.2f%%)" $slvt $cells $share $limit]
 if {$share > $limit} {
     puts "FAIL: too many SLVT cells"
     exit 1
