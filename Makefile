@@ -406,6 +406,74 @@ signoff: final
 	echo "make signoff ($(VARIANT)): $${failed:-nothing} failed"; \
 	exit $$status
 
+# SIMULATION CHECKS
+include tools/sim.mk
+
+.PHONY: check-idle-reads
+
+# Every run of the bench and of the extra bench runs in four states, once on rtl/ and once with
+# the SRAM wrappers of release 1.2, which clock each macro in every cycle. The macro models make
+# a read undefined after an edge with ce_in low, so a read result that depends on an idle edge
+# fails the second set. In the first set every macro must see exactly the edges that access it.
+# IDLE_READS_REPLACE names copies that stand in for RTL, model or bench files of the same name in
+# both sets.
+IDLE_READS = build/idle_reads
+UNGATED_RELEASE = fe3ec88
+IDLE_READS_REPLACE ?=
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 scripts/bench_runs.py $(DESIGN_JSON) $(SIGNOFF_CONFIG) --files 2>/dev/null)
+SRAM_WRAPPERS = $(filter rtl/sram_%,$(RTL))
+idle_reads_files = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(IDLE_READS_REPLACE)),$(file)))
+IDLE_READS_COMMON = $(wildcard $(TB)/models/*.sv) $(BENCH_FILES) tests/four_state/port_unknowns.sv \
+	tests/four_state/sram_edges.sv
+IDLE_READS_gated = $(call idle_reads_files,$(RTL) $(IDLE_READS_COMMON))
+IDLE_READS_ungated = $(call idle_reads_files,$(foreach file,$(RTL),$(if $(filter $(file),$(SRAM_WRAPPERS)),$(IDLE_READS)/ungated/$(file),$(file))) \
+	$(IDLE_READS_COMMON))
+
+check-idle-reads:
+	@test -n "$(RTL)" -a -n "$(SRAM_WRAPPERS)" -a -n "$(BENCH_FILES)" || \
+		{ echo "check-idle-reads: FAIL (no RTL, SRAM wrapper or bench listed)"; exit 1; }
+	rm -rf $(IDLE_READS) && mkdir -p $(IDLE_READS)/ungated/rtl
+	python3 scripts/bench_runs.py $(DESIGN_JSON) $(SIGNOFF_CONFIG) > $(IDLE_READS)/runs.txt
+	@# The wrappers of release 1.2 have no scan_enable port, which their parents now connect, so
+	@# each copy takes an unused one. A copy that still gates its clock stops the check.
+	@for wrapper in $(SRAM_WRAPPERS); do \
+		copy=$(IDLE_READS)/ungated/$$wrapper; \
+		git show $(UNGATED_RELEASE):$$wrapper | \
+			sed '/^ *input  *logic  *clk,$$/a\  input  logic           scan_enable,' > $$copy || exit 1; \
+		if test "$$(grep -c scan_enable $$copy)" -ne 1 || grep -q clock_gate $$copy || \
+			! grep -Eq '\.clk +\(clk\)' $$copy; then \
+			echo "check-idle-reads: FAIL ($$wrapper of $(UNGATED_RELEASE) is not an ungated wrapper)"; exit 1; \
+		fi; \
+	done
+	printf '%s\n' $(IDLE_READS_gated) > $(IDLE_READS)/gated.f
+	printf '%s\n' $(IDLE_READS_ungated) > $(IDLE_READS)/ungated.f
+	@for wrappers in gated ungated; do \
+		mkdir -p $(IDLE_READS)/$$wrappers/logs; \
+		while IFS=$$'\t' read -r run plusargs; do \
+			log=$(IDLE_READS)/$$wrappers/logs/$$run.log; \
+			begin=$$(date +%s); \
+			$(call simulate_bench,$(IDLE_READS)/$$wrappers.f,$(BENCH_TOP),$(IDLE_READS)/$$wrappers/build,$$log,$$plusargs +sram_edges=$$wrappers); \
+			status=$$?; \
+			if test $$status -eq 0 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && \
+				grep -q '^PORT UNKNOWNS: none' $$log && grep -q '^SRAM EDGES' $$log && \
+				{ test $$wrappers = gated || grep -Eq '^SRAM EDGES .* [1-9][0-9]* idle edges' $$log; }; then \
+				verdict=PASS; \
+			else \
+				verdict=FAIL; \
+			fi; \
+			echo "$$wrappers $$run: $$verdict, exit $$status, $$(( $$(date +%s) - begin )) s $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+			test $$verdict = PASS || grep -m 3 -E 'ERROR|BENCH FAIL|rror' $$log; \
+		done < $(IDLE_READS)/runs.txt; \
+	done | tee $(IDLE_READS)/report.txt; \
+	runs=$$(grep -Ec '^(gated|ungated) [^ ]+: PASS,' $(IDLE_READS)/report.txt); \
+	total=$$(( 2 * $$(wc -l < $(IDLE_READS)/runs.txt) )); \
+	if test $$runs -eq $$total -a $$total -gt 0; then \
+		echo "check-idle-reads: PASS ($$total runs)"; \
+	else \
+		echo "check-idle-reads: FAIL ($$runs of $$total runs passed)"; exit 1; \
+	fi
+
 # CONTINUOUS INTEGRATION
 CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt
 
