@@ -411,12 +411,13 @@ include tools/sim.mk
 
 .PHONY: check-idle-reads
 
-# Every run of the bench and of the extra bench runs in four states, once on rtl/ and once with
+# Every run of the bench and of the extra bench runs in four states, once on rtl/ and twice with
 # the SRAM wrappers of release 1.2, which clock each macro in every cycle. The macro models make
 # a read undefined after an edge with ce_in low, so a read result that depends on an idle edge
-# fails the second set. In the first set every macro must see exactly the edges that access it.
-# IDLE_READS_REPLACE names copies that stand in for RTL, model or bench files of the same name in
-# both sets.
+# fails the second set. An unknown can still take one branch of an if or case unseen, so in the
+# third set the models give random data after an idle edge instead. In the first set every macro
+# must see exactly the edges that access it. IDLE_READS_REPLACE names copies that stand in for
+# RTL, model or bench files of the same name in every set.
 IDLE_READS = build/idle_reads
 UNGATED_RELEASE = fe3ec88
 IDLE_READS_REPLACE ?=
@@ -429,6 +430,8 @@ IDLE_READS_COMMON = $(wildcard $(TB)/models/*.sv) $(BENCH_FILES) tests/four_stat
 IDLE_READS_gated = $(call idle_reads_files,$(RTL) $(IDLE_READS_COMMON))
 IDLE_READS_ungated = $(call idle_reads_files,$(foreach file,$(RTL),$(if $(filter $(file),$(SRAM_WRAPPERS)),$(IDLE_READS)/ungated/$(file),$(file))) \
 	$(IDLE_READS_COMMON))
+IDLE_READS_random = $(patsubst $(TB)/models/fakeram%,$(IDLE_READS)/random/models/fakeram%,$(IDLE_READS_ungated))
+IDLE_READS_SETS = gated ungated random
 
 check-idle-reads:
 	@test -n "$(RTL)" -a -n "$(SRAM_WRAPPERS)" -a -n "$(BENCH_FILES)" || \
@@ -448,7 +451,9 @@ check-idle-reads:
 	done
 	printf '%s\n' $(IDLE_READS_gated) > $(IDLE_READS)/gated.f
 	printf '%s\n' $(IDLE_READS_ungated) > $(IDLE_READS)/ungated.f
-	@for wrappers in gated ungated; do \
+	python3 scripts/random_idle_reads.py $(IDLE_READS)/random/models $(wildcard $(TB)/models/fakeram*.sv) > /dev/null
+	printf '%s\n' $(IDLE_READS_random) > $(IDLE_READS)/random.f
+	@for wrappers in $(IDLE_READS_SETS); do \
 		mkdir -p $(IDLE_READS)/$$wrappers/logs; \
 		while IFS=$$'\t' read -r run plusargs; do \
 			log=$(IDLE_READS)/$$wrappers/logs/$$run.log; \
@@ -466,8 +471,8 @@ check-idle-reads:
 			test $$verdict = PASS || grep -m 3 -E 'ERROR|BENCH FAIL|rror' $$log; \
 		done < $(IDLE_READS)/runs.txt; \
 	done | tee $(IDLE_READS)/report.txt; \
-	runs=$$(grep -Ec '^(gated|ungated) [^ ]+: PASS,' $(IDLE_READS)/report.txt); \
-	total=$$(( 2 * $$(wc -l < $(IDLE_READS)/runs.txt) )); \
+	runs=$$(grep -Ec '^[a-z]+ [^ ]+: PASS,' $(IDLE_READS)/report.txt); \
+	total=$$(( $(words $(IDLE_READS_SETS)) * $$(wc -l < $(IDLE_READS)/runs.txt) )); \
 	if test $$runs -eq $$total -a $$total -gt 0; then \
 		echo "check-idle-reads: PASS ($$total runs)"; \
 	else \
