@@ -661,9 +661,9 @@ a copy of the RTL before blind decoding failed these runs:
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``, 10 to 16
-minutes) pass on the same RTL, with the twelve runs of the bench and all seventeen for coverage and
-mutants. Coverage is 99.7% of lines (1,653 of 1,658) and 98.8% of branches (806 of 816), and every
+The sign-off command's lock, design, bench, coverage and mutant checks (``make bench``) pass on
+the RTL with the gated SRAM wrappers, with the twelve runs of the bench and all seventeen for
+coverage and mutants. With three threads they take 11 minutes, 8 of them for the mutants. Coverage is 99.7% of lines (1,653 of 1,658) and 98.8% of branches (806 of 816), and every
 line and branch of the integer offset search is reached. What is not
 reached is saturation that the input formats cannot produce (the clamps of P in the autocorrelator,
 an 8-bit LLR of -128), the abort branches of rate recovery (see mutant 6 below), its handover
@@ -680,9 +680,11 @@ synchronizers.
      - blind decoding
      - wrap rule
      - score margin
+     - SRAM clock gates
    * - all modules
      - 26 of 30
      - 27 (90%)
+     - 26 (86.7%)
      - 26 (86.7%)
      - 26 (86.7%)
      - 26 (86.7%)
@@ -692,13 +694,15 @@ synchronizers.
      - 20 (100%)
      - 20 (100%)
      - 20 (100%)
+     - 20 (100%)
 
-Four mutants of the draw over all modules survive, the same four as before the wrap rule and
-its score margin, and the one drawn in the integer offset search is caught by ``commit_clear``. Three change no value
-at the ports in a simulation without delays, and the command's proof does not settle them in its
-time limit, so they count as survivors. The fourth, mutant 8, is new with the blind decoder. The refinement's
-``offset`` register loading in every cycle but the one with ``offset_done`` (mutant 114 of an
-earlier draw) is no longer drawn, and the argument for it stands below.
+Four mutants of the draw over all modules survive, the same four as in release 1.2. Two are
+equivalent, mutant 8 moves only cycles that the specification leaves free, and mutant 20 moves
+an update by half a cycle, which a simulation without delays cannot see. The command's proof
+does not settle any of them in its time limit, so they count as survivors. No new case can
+catch them, and none was added. The refinement's ``offset`` register loading in every cycle
+but the one with ``offset_done`` (mutant 114 of an earlier draw) is no longer drawn, and the
+argument for it stands below.
 
 .. list-table::
    :header-rows: 1
@@ -708,24 +712,36 @@ earlier draw) is no longer drawn, and the argument for it stands below.
      - why no test at the ports reaches it
    * - 6
      - ``read_abort`` of ``header_combiner`` never loads
-     - The abort of a cut block reaches rate recovery only in the event that starts the next
-       block. Rate recovery lets that start win over the abort in every register the abort
-       drives, and a data event never carries the abort. The abort therefore has no effect of
-       its own, and its branches in ``rate_recovery`` are the ones that coverage never
-       reaches. The cut chain of ``header_framing`` passes with this mutant from zero,
-       all-ones and random start states.
+     - The intake writes the abort bit of an event only together with its start bit, so
+       ``llr_abort`` is never high without ``llr_start``. In ``rate_recovery``,
+       ``abort_block`` (``llr_abort``, ``llr_ready``, state ``COLLECT``) then implies
+       ``start_block``, which wins over it in the state and the slot's busy bit and does the
+       same to the merge registers. ``take`` needs a data event, which never carries the
+       abort. The mutant is equivalent from any start state, the abort path is redundant, and
+       its branches are the ones that coverage never reaches.
    * - 8
      - the decoder's memory reads run to the end of every memory step (``cycle < reads`` stuck
        at 1)
-     - The extra reads only take ``llr_ram0`` from rate recovery in the last cycles of stage-8
-       and stage-6 steps, so the next header's merges wait longer. Every run passes with it,
-       because no word and no latency bound changes, and the specification gives the pace of
-       the intake only as a least spacing. The decoder unit bench now counts the denied grants
+     - The extra reads take ``llr_ram0`` from rate recovery in the last three cycles of every
+       stage-8 and stage-6 step. Before the last subcarrier of the next header they stall its
+       merges, its pass and then its intake, and latency counts from the last accepted
+       subcarrier, so it only falls. In a copy of the RTL with this change all seventeen runs
+       pass in ``make check-idle-reads``, and the worst latency behind a decode falls from 422
+       to 393 cycles, because those headers end 29 cycles later. After the last
+       subcarrier the change can hold the last merges by 3 cycles at most. The last read that
+       it adds is in cycle 356 of the combined schedule (D2 = 364), where the decoder's own
+       last ``llr_ram0`` read is in cycle 353, and the front end of a header has 27 cycles
+       plus the decoder's denied cycles (Header front end and rate recovery, Latency), of
+       which the RTL uses 12 to 24. A directed trial of 20 header pairs, each second header
+       ending 2 to 40 cycles past a least spacing of 338 after the first decode start, where
+       the bound of 395 holds whichever decode start decides, gave 384 cycles on the RTL and
+       388 with the change. It was not kept. The decoder unit bench counts the denied grants
        of each decode against the model's 72 and fails on this change with 123.
    * - 9
      - ``value > 2047`` becomes ``value > 2046`` where the normalized P saturates
-     - Only a value of 2047 takes the other branch, and both branches give 2047 for it. The
-       packets of ``stf_timing`` whose P reaches exactly 2048 and -2048 take both saturations.
+     - Only a value of 2047 takes the other branch, and both branches give 2047 for it, so the
+       mutant is equivalent. The packets of ``stf_timing`` whose P reaches exactly 2048 and
+       -2048 take both saturations.
    * - 20
      - clock inverted at the decoder's partial-sum clock gate
      - The partial sums then change at the falling edge of their clear and decision cycles,
@@ -749,6 +765,121 @@ rules:
   alone, not ``tarland_sync``.
 - A bench must not reach inside the design. The unit bench binds its gated-clock check into
   every ``clock_gate`` instance, and that check is what catches mutant 20.
+
+The SRAM clock gates add no expression to the draw, since each gate takes the wrapper's own
+enable net. They add seven instances in which the draw can invert the clock at the gate's CLK
+pin (``clock_gate.sv`` line 9, which also gave mutant 20). On a macro's gate that inversion
+clocks the macro at the falling edge, so the data of one read is overwritten by the next read
+before it is taken. A copy of ``sram_64x256`` with that inversion fails the ten runs with
+headers on their format words. A change
+that opens a gate in idle cycles, such as SE stuck at 1, changes only the macro's clock pin
+while ``ce_in`` is low. The command sets such mutants aside by its rule for a RAM's idle pins,
+or for a gate's test pin held at 0 by ``[[inserted]]``, and ``make check-idle-reads`` counts
+those edges. In this draw the command set aside mutant 107 (``rr_request`` stuck at 1 at the
+decoder, whose gate then opens for reads that nothing uses) and caught mutant 29 (``write``
+inverted at the ``we_in`` pin of ``lag_ram1``). A second draw (``--seed 2``) caught 26 of 30
+over all modules and 16 of 20 in the control logic. None of its seven survivors lies in a
+wrapper or a gate, and its one gate mutant (``stage[7]`` inverted at ENA of the correlator's
+``metric_gate``) was caught by ``commit_clear``. Its survivors were not analysed, because only
+the default draw counts at a release.
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper clocks its macro through an integrated clock gate (``access_gate``, cell
+``ICGx1_ASAP7_75t_R``). Its ENA is the wrapper's ``enable``, the net that also drives
+``ce_in``, and its SE is ``scan_enable``. The gate's latch is open while the clock is low and
+holds ENA through the high phase, so a rising edge reaches the macro exactly when ``enable`` was
+high before that edge. With ``scan_enable`` low every access edge is kept, and only the idle
+edges are removed. At an access edge the macro sees the same pins and the same contents as with
+the ungated clock, and an idle edge writes nothing, so every access gives the same result as in
+release 1.2. The only difference is the read data after an idle edge, which the kit's views and
+our models leave undefined and which the gated macro holds. The gated design therefore gives
+release 1.2's outputs as long as no read result is used after an idle edge.
+
+``make check-idle-reads`` tests both parts in four-state simulation, on all seventeen runs of the
+bench and the extra bench:
+
+- With the wrappers of ``rtl/``, every macro must see an edge in each cycle that accesses it and
+  in no other. A counter bound into each macro model (``tests/four_state/sram_edges.sv``)
+  compares its edges with the core clock edges at which ``ce_in`` is high.
+- With release 1.2's wrappers, every idle edge leaves the read data unknown, and every run must
+  still pass with no unknown bit at the outputs. The wrappers are taken from commit fe3ec88
+  into ``build/idle_reads`` when the check runs, each with an unused ``scan_enable`` port added,
+  since the parents now connect one.
+- An unknown that reaches an ``if`` or ``case`` condition takes one branch without showing at
+  the outputs. The third set therefore runs release 1.2's wrappers with copies of the models
+  that give random data after an idle edge (``scripts/random_idle_reads.py``), and every word
+  must still match.
+
+The bench compares format words and register reads with ``!=``, and an unknown bit passes that
+comparison. The check therefore binds its own monitor of the outputs
+(``tests/four_state/port_unknowns.sv``), which fails a run on an unknown control output, on
+unknown data with its valid, and on any unknown ``reg_rdata`` bit. A run passes when it ends in
+BENCH PASS with no unknown output, and with release 1.2's wrappers only when some macro saw an
+idle edge.
+
+All 51 runs pass, in 35 seconds together, and every figure is the same in the three sets. In
+``workload`` the edges are as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - access edges, every set
+     - idle edges, release 1.2 wrappers
+     - idle edges, ``rtl/``
+     - share of cycles accessed
+   * - ``lag_ram0``
+     - 47,488
+     - 86,667
+     - 0
+     - 35.4%
+   * - ``lag_ram1``
+     - 46,592
+     - 87,563
+     - 0
+     - 34.7%
+   * - ``capture_ram0``
+     - 704
+     - 133,451
+     - 0
+     - 0.5%
+   * - ``capture_ram1``
+     - 704
+     - 133,451
+     - 0
+     - 0.5%
+   * - ``subcarrier_ram``
+     - 7,006
+     - 127,149
+     - 0
+     - 5.2%
+   * - ``llr_ram0``
+     - 5,927
+     - 128,228
+     - 0
+     - 4.4%
+   * - ``llr_ram1``
+     - 2,449
+     - 131,706
+     - 0
+     - 1.8%
+
+The counts run from the end of the first resets to the end of the run, which is not the window
+of the power figure.
+
+The check was seen to fail on two bad inputs, given through ``IDLE_READS_REPLACE``:
+
+- A copy of ``sram_64x256`` whose gate has SE tied high passes every word, but all seventeen
+  runs with the wrappers of ``rtl/`` fail on the edge count (128,228 idle edges at ``llr_ram0`` in
+  ``workload``).
+- A copy of the ``fakeram7_128x64`` model whose reads of odd addresses give unknown data fails
+  the ten runs with headers in the first two sets. In ``header_size`` the monitor reports all 17 format
+  words as unknown, and the bench's own comparison only 7 of them.
+
+The runs show the rule only for their own traffic, and the argument above covers the rest. In
+scan shift the gate passes every edge, and the scan shift check covers that mode.
 
 Model against the truth
 -----------------------
@@ -852,9 +983,9 @@ Not checked
   periods only.
 - Acknowledge times right after a reset are bounded from above only.
 - The scan ports are held at 0 and ``scan_out`` is not checked.
-- The runs have not been repeated on the synthesized or routed netlist, or in four-state
-  simulation, by the commands of this chapter. The sign-off command's gate-level check runs
-  the twelve runs of the bench on both netlists.
+- The runs have not been repeated on the synthesized or routed netlist by the commands of this
+  chapter. The sign-off command's gate-level check runs the twelve runs of the bench on both
+  netlists. ``make check-idle-reads`` repeats all seventeen in four-state simulation.
 - A stream that loses more than 15 samples in a row at a full FIFO, a flag refused because its
   stream is disabled in the flag's own cycle, and two capture aborts in one cycle are not
   reached at the top level. The sync-front unit bench reaches the first and the last. In the
