@@ -875,8 +875,8 @@ The check was seen to fail on two bad inputs, given through ``IDLE_READS_REPLACE
   runs with the wrappers of ``rtl/`` fail on the edge count (128,228 idle edges at ``llr_ram0`` in
   ``workload``).
 - A copy of the ``fakeram7_128x64`` model whose reads of odd addresses give unknown data fails
-  the ten runs with headers in the first two sets. In ``header_size`` the monitor reports all 17 format
-  words as unknown, and the bench's own comparison only 7 of them.
+  the ten runs with headers in each of the three sets. In ``header_size`` the monitor reports
+  all 17 format words as unknown, and the bench's own comparison only 7 of them.
 
 The runs show the rule only for their own traffic, and the argument above covers the rest. In
 scan shift the gate passes every edge, and the scan shift check covers that mode.
