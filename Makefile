@@ -57,7 +57,7 @@ stamp_in = $(shell mkdir -p $(1) && { cat $(3) | sha256sum; echo '$(4)' | sha256
 stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 
 .PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
-	check-utilization check-slvt check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
+	check-utilization check-slvt check-pins check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
 
 # SYNTHESIS
 ifdef LANES
@@ -79,7 +79,7 @@ $(SYNTH)/synth.v: $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/to
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/grid_m8.tcl flow/pdn_m8.tcl \
 	flow/layers.tcl $(FUNC_SDC) tools/tools.mk
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pins.txt
 CTS_INPUTS = flow/config.mk flow/post_cts.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -341,6 +341,18 @@ check-floorplan: $(EXPORT)/placed.def
 	DEF=$< CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit -no_splash scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.txt
 
+# Every pin of the placed layout, and of the routed one once it exists, against the table that
+# the pins were placed from: the same ports, layers, shapes and places, signal pins fixed.
+PIN_DEFS ?= $(EXPORT)/placed.def $(wildcard $(RESULTS)/6_final.def)
+
+check-pins: $(EXPORT)/placed.def
+	mkdir -p $(CHECKS)
+	@status=0; \
+	for def in $(PIN_DEFS); do \
+		python3 scripts/pin_table.py check --def $$def --table flow/pins.txt || status=1; \
+	done > $(CHECKS)/pins.txt; \
+	cat $(CHECKS)/pins.txt; test $$status -eq 0
+
 # Timing of the routed layout with its extracted parasitics, at both corners.
 ROUTED_TIMING = DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef SDC=$(FUNC_SDC) \
 	LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
@@ -392,8 +404,8 @@ early: $(EXPORT)/placed.def
 
 # The whole sign-off, then every check of the project's own on the same layout. The target fails
 # when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS = check-utilization check-slvt check-floorplan check-routed check-leaf-loop check-clocks check-xprop \
-	check-grid-current check-grid-drc
+OWN_CHECKS = check-utilization check-slvt check-floorplan check-routed check-pins check-leaf-loop check-clocks \
+	check-xprop check-grid-current check-grid-drc
 
 signoff: final
 	@status=0; failed=""; \
@@ -407,7 +419,7 @@ signoff: final
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt
+CI_STEPS = bench place equiv early check-floorplan check-pins check-utilization check-slvt
 
 ci:
 	@passed=0; failed=0; \

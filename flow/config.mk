@@ -48,10 +48,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_m8.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Pins come fixed from the table of release 1.2, so the pin placer that follows has none to place.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export TARLAND_PIN_TABLE = $(FLOW_SCRIPTS)/pins.txt
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # CLOCK TREE
 # Port budgets count from the built tree, so timing repair waits for the constraints to be read again.

@@ -1,49 +1,55 @@
+# PINS FROM THE TABLE
+# Every signal pin takes the layer, shape and place that it had in the routed layout of release
+# 1.2, and is fixed there, so the pin placer that runs next finds nothing to place. A new netlist
+# would otherwise shift the pins within their spans. The supply pins are drawn by the grid
+# builder, so they are left alone here and only compared by the pin check.
 set block [ord::get_db_block]
-set die [$block getDieArea]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set width [expr {double([$die dx]) / $dbu}]
-set height [expr {double([$die dy]) / $dbu}]
-set keepout_top [expr {$height * $::env(KEEPOUT_HEIGHT_SHARE)}]
+if {$dbu != 1000} {
+    error "pin table is in DEF units of 1/1000 um, the database has $dbu a micron"
+}
 
-proc ports_named {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
+set rows {}
+set file [open $::env(TARLAND_PIN_TABLE)]
+while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 10} {
+        error "pin table: unreadable line '$line'"
     }
-    return [lsort -dictionary -unique $names]
+    lassign $line port use layer x0 y0 x1 y1 x y orient
+    if {$use ne "SIGNAL"} continue
+    if {$orient ne "N"} {
+        error "pin table: $port is in orientation $orient"
+    }
+    dict lappend rows $port [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
 }
+close $file
 
-proc span {side from to} {
-    format "%s:%.2f-%.2f" $side $from $to
+set placed 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $rows $port]} {
+        error "port $port is not in the pin table"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [dict get $rows $port] {
+        lassign $shape layer_name left bottom right top
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "pin table: $port is on $layer_name, which the technology lacks"
+        }
+        odb::dbBox_create $bpin $layer $left $bottom $right $top
+    }
+    $bpin setPlacementStatus FIRM   ;# written as FIXED in a DEF
+    dict unset rows $port
+    incr placed
 }
-
-# WEST EDGE
-# The demodulator sits to the west: samples low, sync results in the middle, subcarriers high.
-set_io_pin_constraint -region [span left 4 [expr {$height * 0.30}]] \
-    -pin_names [ports_named {sample_*}]
-set_io_pin_constraint -region [span left [expr {$height * 0.33}] [expr {$height * 0.62}]] \
-    -pin_names [ports_named {sync_*}]
-set_io_pin_constraint -region [span left [expr {$height * 0.66}] [expr {$height - 4}]] \
-    -pin_names [ports_named {subcarrier_*}]
-
-# EAST EDGE
-# Format fields go to the MAC, above the PLL keep-out.
-set_io_pin_constraint -region [span right [expr {$keepout_top + 4}] [expr {$height - 4}]] \
-    -pin_names [ports_named {format_*}]
-
-# NORTH EDGE
-# Register port, clocks and resets over the decoder channel, scan over the north-west band,
-# both clear of the SRAMs that stand on the north edge.
-set_io_pin_constraint -region [span top [expr {$width * 0.49}] [expr {$width * 0.73}]] \
-    -pin_names [ports_named {reg_* core_clk cfg_clk core_rst_n cfg_rst_n}]
-set_io_pin_constraint -region [span top [expr {$width * 0.14}] [expr {$width * 0.31}]] \
-    -pin_names [ports_named {scan_*}]
-
-# BUS ORDER
-foreach bus {sample_data sample_tag sync_data subcarrier_data format_data reg_addr reg_wdata reg_rdata} {
-    set_io_pin_constraint -group -order -pin_names [ports_named [list "${bus}\\\[*"]]
+if {[dict size $rows]} {
+    error "pin table holds ports that the netlist lacks: [dict keys $rows]"
 }
+puts "Pins: $placed placed from $::env(TARLAND_PIN_TABLE), all fixed"
