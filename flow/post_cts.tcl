@@ -1,36 +1,208 @@
 # SRAM CLOCK PINS
-# The tree builder gives each SRAM a leaf buffer of its own, at the level of the register leaves,
-# and the long wire to the SRAM pin clocks it 15 to 35 ps after the registers that feed it. Every
-# SRAM input then needs hold buffers. The SRAM keeps its buffer, but the buffer is fed one level
-# further up the register tree. The SRAM pin stays off the shared nets, whose sinks it would slow.
-proc input_of {inst} {
+# Each SRAM is clocked through the clock gate of its wrapper, which the tree builder hangs on a
+# register leaf and follows with a buffer of its own. The SRAM then trails the registers that
+# write it by the gate and that buffer, and every SRAM input needs hold buffers. The gate is
+# therefore fed from the level of the register tree that gives the SRAM a lead of at least
+# sram_lead over its own launching registers at FF, chosen by trial on placement parasitics.
+# Only the gate's clock input moves. It is found by its Liberty clock role, because the gate's
+# first input is its enable, and the enable net stays as it is.
+set sram_lead 48.0   ;# ps at FF, derived in the physical design notes
+set ::clock_tree_built 1
+read_sdc $::env(TARLAND_SDC)
+estimate_parasitics -placement
+
+proc lib_cell_of {inst} {
+    lindex [get_lib_cells */[[$inst getMaster] getName]] 0
+}
+
+proc clock_input {inst} {
+    set names {}
+    foreach lib_pin [get_lib_pins -of_objects [lib_cell_of $inst]] {
+        if {[get_property $lib_pin is_clock]} {
+            lappend names [get_property $lib_pin name]
+        }
+    }
+    set found {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $names} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc is_buffer {inst} {
+    expr {![[$inst getMaster] isBlock] && [get_property [lib_cell_of $inst] is_buffer]}
+}
+
+proc single_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
             return $iterm
         }
     }
 }
 
+# The late arrival at SS and the early one at FF, in ps. The slow corner gives every late
+# arrival and the fast corner every early one, so the pin properties hold both.
+proc arrivals {pin} {
+    list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}
+
+proc mean_arrivals {pins} {
+    set slow 0.0
+    set fast 0.0
+    foreach pin $pins {
+        lassign [arrivals $pin] late early
+        set slow [expr {$slow + $late}]
+        set fast [expr {$fast + $early}]
+    }
+    list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]
+}
+
+proc worst_setup {args} {
+    set paths [find_timing_paths -corner slow -path_delay max -group_path_count 1 {*}$args]
+    if {[llength $paths] == 0} {
+        return "none"
+    }
+    format %.1f [get_property [lindex $paths 0] slack]
+}
+
+proc data_inputs {sram} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set block [ord::get_db_block]
+set moved {}
 set srams {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend srams $inst
     }
 }
-foreach inst $srams {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"] {
-        set leaf [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-        set buffer [[$leaf getFirstOutput] getInst]
-        if {[llength [$leaf getITerms]] != 2} {
-            puts "[$inst getName]: [$leaf getName] drives other sinks too, left as it is"
-            continue
+
+foreach sram $srams {
+    set name [$sram getName]
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock"]
+    set clock_iterm [$sram findITerm [get_property $clock_pin lib_pin_name]]
+
+    # GATE
+    # Back from the clock pin through the gate's own buffers to the gate.
+    set net [$clock_iterm getNet]
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    set gate NULL
+    while {[$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![is_buffer $driver]} {
+            set gate $driver
+            break
         }
-        set feed [[input_of $buffer] getNet]
-        set upper [[input_of [[$feed getFirstOutput] getInst]] getNet]
-        [input_of $buffer] disconnect
-        [input_of $buffer] connect $upper
-        puts "[$inst getName]: [$buffer getName] moved from [$feed getName] to [$upper getName]"
+        set net [[single_input $driver] getNet]
+        incr sinks [expr {[llength [$net getITerms]] - 2}]
     }
+    if {$gate eq "NULL" || [llength [clock_input $gate]] != 1} {
+        error "$name: no clock gate found in front of the clock pin"
+    }
+    if {$sinks != 1} {
+        puts "$name: [$gate getName] drives other sinks too, left as it is"
+        continue
+    }
+    set gate_clock [lindex [clock_input $gate] 0]
+    set enable_net [[$sram findITerm ce_in] getNet]
+    set enable_pins {}
+    set gate_inputs {}
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $gate_clock} continue
+        lappend gate_inputs [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm getNet] eq $enable_net} {
+            lappend enable_pins [[$iterm getMTerm] getName]
+        }
+    }
+
+    # LAUNCHING REGISTERS
+    # Registers in the fan-in of the SRAM inputs, other SRAMs and ports left out.
+    set launching {}
+    foreach start [get_fanin -to [data_inputs $sram] -flat -startpoints_only] {
+        if {[get_property $start is_register_clock] && ![[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} {
+            lappend launching $start
+        }
+    }
+    lassign [mean_arrivals $launching] launch_slow launch_fast
+
+    # CANDIDATE NETS
+    # From the gate's clock net up the register tree, short of the port net.
+    set old_net [$gate_clock getNet]
+    set candidates {}
+    set net $old_net
+    while {[llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
+        lappend candidates $net
+        set driver [[$net getFirstOutput] getInst]
+        if {![is_buffer $driver]} break
+        set net [[single_input $driver] getNet]
+    }
+
+    # LEVEL BY ARRIVAL
+    # The latest level that leads the launching registers by sram_lead at FF. A level whose
+    # enable path or SRAM inputs then miss setup at SS gives way to the next later one.
+    set chosen ""
+    foreach net $candidates {
+        $gate_clock disconnect
+        $gate_clock connect $net
+        estimate_parasitics -placement
+        lassign [arrivals $clock_pin] slow fast
+        set lead [expr {$launch_fast - $fast}]
+        puts [format "%s: from %-28s SRAM clock %6.1f ps at SS, %6.1f at FF, lead %5.1f at SS, %5.1f at FF" \
+            $name [$net getName] $slow $fast [expr {$launch_slow - $slow}] $lead]
+        if {$lead >= $sram_lead} {
+            set chosen $net
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        set chosen [lindex $candidates end]
+        puts "$name: no level leads by $sram_lead ps, the highest is taken"
+    }
+    set index [lsearch -exact $candidates $chosen]
+    while {1} {
+        $gate_clock disconnect
+        $gate_clock connect [lindex $candidates $index]
+        estimate_parasitics -placement
+        set enable_slack [worst_setup -to $gate_inputs]
+        set input_slack [worst_setup -to [data_inputs $sram]]
+        if {$index == 0 || ($enable_slack ne "none" && $enable_slack >= 0 && $input_slack >= 0)} break
+        puts "$name: from [[lindex $candidates $index] getName] setup misses at SS (enable $enable_slack ps, inputs $input_slack ps), one level later"
+        incr index -1
+    }
+    set new_net [lindex $candidates $index]
+
+    set read_slack [worst_setup -from $clock_pin]
+    dict set moved $name [list $gate $enable_net $enable_pins $old_net $new_net $launching $clock_pin \
+        $enable_slack $input_slack $read_slack]
+}
+
+# REPORT
+# Arrivals once every gate has moved, since each move loads the upper tree a little.
+estimate_parasitics -placement
+dict for {name entry} $moved {
+    lassign $entry gate enable_net enable_pins old_net new_net launching clock_pin enable_slack input_slack read_slack
+    lassign [arrivals $clock_pin] slow fast
+    lassign [mean_arrivals $launching] launch_slow launch_fast
+    if {[llength $enable_pins]} {
+        puts "$name: gate [$gate getName], [join $enable_pins {, }] on [$enable_net getName], the net of ce_in"
+    } else {
+        puts "$name: gate [$gate getName] takes no input from [$enable_net getName], the net of ce_in"
+    }
+    puts "$name: gate clock moved from [$old_net getName] to [$new_net getName]"
+    puts [format "%s: SRAM clock %.1f ps at SS, %.1f at FF; %d launching registers %.1f and %.1f; lead %.1f and %.1f" \
+        $name $slow $fast [llength $launching] $launch_slow $launch_fast \
+        [expr {$launch_slow - $slow}] [expr {$launch_fast - $fast}]]
+    puts "$name: setup at SS before repair, enable into the gate $enable_slack ps, SRAM inputs $input_slack ps, SRAM read $read_slack ps"
 }
 
 # PORT BUFFERS
@@ -59,6 +231,88 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     $net setDoNotTouch 1
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by place before the tree existed, so half of their links join
+# registers on different leaf nets, and those links took most of the hold buffers. Each chain
+# keeps its registers, its first net and its last register, but takes its registers leaf by leaf,
+# the leaves in the order the old chain first met them. Links join QN to SI directly, and the
+# buffers and inverters that fed only SI pins go.
+proc scan_successor {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [$iterm getInst]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set next [scan_successor [[$inst getFirstOutput] getNet]]
+            if {$next ne "NULL"} {
+                return $next
+            }
+        }
+    }
+    return NULL
+}
+
+set removed 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set flop [scan_successor $head]
+    while {$flop ne "NULL" && [llength $flops] < 100000} {
+        lappend flops $flop
+        set flop [scan_successor [[$flop findITerm QN] getNet]]
+    }
+    if {[llength $flops] < 3} {
+        error "scan chain $chain: [llength $flops] registers traced"
+    }
+    set first_net [[[lindex $flops 0] findITerm SI] getNet]
+    set last [lindex $flops end]
+
+    set leaves {}
+    foreach flop [lrange $flops 0 end-1] {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ordered [concat {*}[dict values $leaves] [list $last]]
+    set before 0
+    set after 0
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+        foreach list {flops ordered} {
+            set previous [[[lindex [set $list] [expr {$index - 1}]] findITerm CLK] getNet]
+            if {[[[lindex [set $list] $index] findITerm CLK] getNet] ne $previous} {
+                incr [expr {$list eq "flops" ? "before" : "after"}]
+            }
+        }
+    }
+
+    set stale {}
+    set previous $first_net
+    foreach flop $ordered {
+        set si [$flop findITerm SI]
+        lappend stale [$si getNet]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+
+    # Buffers and inverters left without loads
+    while {[llength $stale]} {
+        set stale [lassign $stale net]
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+        set driver [[$net getFirstOutput] getInst]
+        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+        set input [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        lappend stale $input
+    }
+    puts "Scan chain $chain: [llength $flops] registers, links across leaf nets $before before and $after after"
+}
+puts "Scan order: $removed buffers and inverters on scan links removed"
 
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean arrival at the registers, which exists only now.
