@@ -353,16 +353,32 @@ check-pins: $(EXPORT)/placed.def
 	done > $(CHECKS)/pins.txt; \
 	cat $(CHECKS)/pins.txt; test $$status -eq 0
 
-# Timing of the routed layout with its extracted parasitics, at both corners.
-ROUTED_TIMING = DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef SDC=$(FUNC_SDC) \
-	LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
+# Timing of the routed layout at both corners, with a SPEF of each corner extracted from the
+# routed DEF as sign-off extracts it. The flow's own SPEF holds 9.5% more capacitance.
+ROUTED_SPEF = $(CHECKS)/spef
+ROUTED_TIMING = DEF=$(RESULTS)/6_final.def SLOW_SPEF=$(ROUTED_SPEF)/ss.spef FAST_SPEF=$(ROUTED_SPEF)/ff.spef \
+	SDC=$(FUNC_SDC) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
 	FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)'
 
-check-leaf-loop: $(RESULTS)/6_final.gds
+$(ROUTED_SPEF)/ss.spef $(ROUTED_SPEF)/ff.spef &: $(RESULTS)/6_final.gds scripts/spef_view.tcl
+	mkdir -p $(ROUTED_SPEF)
+	@status=0; \
+	for corner in ss ff; do \
+		case $$corner in ss) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)';; ff) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)';; esac; \
+		LIBS="$$libs" DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+			PLATFORM_RC=$(PLATFORM_DIR)/setRC.tcl RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+			SPEF=$(ROUTED_SPEF)/$$corner.spef openroad -exit -no_splash scripts/spef_view.tcl \
+			> $(ROUTED_SPEF)/$$corner.log 2>&1 & \
+	done; \
+	for job in 1 2; do wait -n || status=1; done; \
+	grep -hE '^(wrote|ERROR)|RCX-0045' $(ROUTED_SPEF)/*.log; \
+	test $$status -eq 0
+
+check-leaf-loop: $(ROUTED_SPEF)/ss.spef $(ROUTED_SPEF)/ff.spef
 	mkdir -p $(CHECKS)
 	$(ROUTED_TIMING) openroad -exit -no_splash scripts/leaf_loop.tcl | tee $(CHECKS)/leaf_loop.txt
 
-check-clocks: $(RESULTS)/6_final.gds
+check-clocks: $(ROUTED_SPEF)/ss.spef $(ROUTED_SPEF)/ff.spef
 	mkdir -p $(CHECKS)
 	$(ROUTED_TIMING) openroad -exit -no_splash scripts/clock_report.tcl | tee $(CHECKS)/clocks.txt
 

@@ -10,10 +10,8 @@ foreach lef $::env(LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF)
-# ASAP7 has one set of extraction rules, so both corners take the same SPEF.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-}
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
