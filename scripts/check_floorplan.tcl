@@ -388,6 +388,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set core_lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set wanted_clock [expr {$chain < 7 ? "core_clk" : "cfg_clk"}]
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -434,10 +435,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
         fail "chain $chain ends on the synchronizer stage [$last getName]"
     }
     puts "chain $chain ($wanted_clock): $length registers"
+    if {$chain < 7} {
+        lappend core_lengths $length
+    }
 }
 set missed [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$missed} {
     fail "$missed scan flops are in no chain"
+}
+# The core chains set the shift time, so they may differ by at most 10 registers.
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+if {$spread > 10} {
+    fail "core chains differ by $spread registers, more than 10"
 }
 
 if {$failures} {
