@@ -116,14 +116,15 @@ foreach sram $srams {
     set gate_clock [lindex [clock_input $gate] 0]
     set enable_net [[$sram findITerm ce_in] getNet]
     set enable_pins {}
-    set gate_inputs {}
     foreach iterm [$gate getITerms] {
-        if {![$iterm isInputSignal] || $iterm eq $gate_clock} continue
-        lappend gate_inputs [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
-        if {[$iterm getNet] eq $enable_net} {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $enable_net} {
             lappend enable_pins [[$iterm getMTerm] getName]
         }
     }
+    if {[llength $enable_pins] == 0} {
+        error "$name: [$gate getName] takes no input from [$enable_net getName], the net of ce_in"
+    }
+    set enable [get_pins [$gate getName]/[lindex $enable_pins 0]]
 
     # LAUNCHING REGISTERS
     # Registers in the fan-in of the SRAM inputs, other SRAMs and ports left out.
@@ -149,7 +150,8 @@ foreach sram $srams {
 
     # LEVEL BY ARRIVAL
     # The latest level that leads the launching registers by sram_lead at FF. A level whose
-    # enable path or SRAM inputs then miss setup at SS gives way to the next later one.
+    # enable path or SRAM inputs then miss setup at SS gives way to the next later one. The
+    # gate's test enable is left out, since scan_enable is free only in the flow's constraints.
     set chosen ""
     foreach net $candidates {
         $gate_clock disconnect
@@ -173,7 +175,7 @@ foreach sram $srams {
         $gate_clock disconnect
         $gate_clock connect [lindex $candidates $index]
         estimate_parasitics -placement
-        set enable_slack [worst_setup -to $gate_inputs]
+        set enable_slack [worst_setup -to $enable]
         set input_slack [worst_setup -to [data_inputs $sram]]
         if {$index == 0 || ($enable_slack ne "none" && $enable_slack >= 0 && $input_slack >= 0)} break
         puts "$name: from [[lindex $candidates $index] getName] setup misses at SS (enable $enable_slack ps, inputs $input_slack ps), one level later"
@@ -193,11 +195,7 @@ dict for {name entry} $moved {
     lassign $entry gate enable_net enable_pins old_net new_net launching clock_pin enable_slack input_slack read_slack
     lassign [arrivals $clock_pin] slow fast
     lassign [mean_arrivals $launching] launch_slow launch_fast
-    if {[llength $enable_pins]} {
-        puts "$name: gate [$gate getName], [join $enable_pins {, }] on [$enable_net getName], the net of ce_in"
-    } else {
-        puts "$name: gate [$gate getName] takes no input from [$enable_net getName], the net of ce_in"
-    }
+    puts "$name: gate [$gate getName], [join $enable_pins {, }] on [$enable_net getName], the net of ce_in"
     puts "$name: gate clock moved from [$old_net getName] to [$new_net getName]"
     puts [format "%s: SRAM clock %.1f ps at SS, %.1f at FF; %d launching registers %.1f and %.1f; lead %.1f and %.1f" \
         $name $slow $fast [llength $launching] $launch_slow $launch_fast \
