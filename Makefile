@@ -57,7 +57,7 @@ stamp_in = $(shell mkdir -p $(1) && { cat $(3) | sha256sum; echo '$(4)' | sha256
 stamp = $(call stamp_in,$(STAMPS),$(1),$(2),$(3))
 
 .PHONY: synth floorplan place cts route final views signoff ci early equiv checks check-floorplan \
-	check-utilization check-slvt check-pins check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
+	check-utilization check-slvt check-leaf-loop check-clocks check-routed check-grid-current check-grid-drc power-sources bench clean
 
 # SYNTHESIS
 ifdef LANES
@@ -345,6 +345,8 @@ check-floorplan: $(EXPORT)/placed.def
 # the pins were placed from: the same ports, layers, shapes and places, signal pins fixed.
 PIN_DEFS ?= $(EXPORT)/placed.def $(wildcard $(RESULTS)/6_final.def)
 
+.PHONY: check-pins
+
 check-pins: $(EXPORT)/placed.def
 	mkdir -p $(CHECKS)
 	@status=0; \
@@ -411,6 +413,20 @@ power-sources:
 equiv: $(EXPORT)/placed.def
 	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv,$(abspath $(EXPORT)/placed.v),$(abspath $(SYNTH)/synth.v),$(RTL),$(abspath $(SYNTH)/stages))
 
+# The netlist after the clock tree by the same proofs, since the tree's hook rewires the clock
+# pins of the SRAM clock gates. EQUIV_CTS_NETLIST can name a copy, to see the proof fail.
+$(EXPORT)/cts.def: $(RESULTS)/4_cts.odb
+	$(call export_layout,$<,$@,$(EXPORT)/cts.v)
+
+$(EXPORT)/cts.v: $(EXPORT)/cts.def ;
+
+EQUIV_CTS_NETLIST ?= $(EXPORT)/cts.v
+
+.PHONY: equiv-cts
+
+equiv-cts: $(EQUIV_CTS_NETLIST)
+	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv_cts,$(abspath $(EQUIV_CTS_NETLIST)),$(abspath $(SYNTH)/synth.v),$(RTL),$(abspath $(SYNTH)/stages))
+
 # SIGN-OFF
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
@@ -435,7 +451,7 @@ signoff: final
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = bench place equiv early check-floorplan check-pins check-utilization check-slvt
+CI_STEPS = bench place equiv cts equiv-cts early check-floorplan check-pins check-utilization check-slvt
 
 ci:
 	@passed=0; failed=0; \
