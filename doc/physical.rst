@@ -123,8 +123,15 @@ Pins
      - 14% to 31%, between ``subcarrier_ram`` and ``llr_ram0``
      - M5
 
-Buses keep their bit order, and pins stand at least two tracks apart. The pins are placed after
-a first global placement, so that the order within a span follows the cells.
+Buses keep their bit order, and pins stand at least two tracks apart. The pins of release 1.2
+were placed after a first global placement, so that the order within a span followed the cells.
+A new netlist would move them, so every layout since release 1.3 takes its pins from
+``flow/pins.txt``, a table of each port's layer, shape and place in the routed layout of release
+1.2 (commit fe3ec88). ``scripts/pin_table.py`` wrote it from that layout's DEF, and its first line
+says so. ``flow/pins.tcl`` draws every signal pin from the table and fixes it before the pin
+placer runs, which then finds no pin to place. The supply pins come from the grid and are only
+compared. ``make check-pins`` holds the placed DEF, and the routed one once it exists, to the
+table: the same ports both ways, the same layer, shape and place, and every signal pin fixed.
 
 Power grid
 ----------
@@ -249,20 +256,47 @@ Clock tree
 ----------
 
 Each clock has its own tree from its north pin. Clock nets route on M4 to M7. ``core_clk``
-drives about 8,500 flops, 29 clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
-wrapper) and the seven SRAMs. ``cfg_clk`` drives about 290 flops of the register file.
+drives about 8,500 flops and 36 clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
+wrapper). Seven of the gates clock one SRAM each. ``cfg_clk`` drives about 290 flops of the
+register file.
 
 - The tree is built by the flow's clock tree step, with timing repair held back until the
   constraints are read again on the built tree (``flow/post_cts.tcl``), because the port budgets
   count from the mean arrival at the registers.
-- The tree builder gives each SRAM a leaf buffer of its own, and the long wire to its clock pin
-  put it up to 35 ps after the registers that write it, which cost hold buffers on every SRAM
-  input. ``flow/post_cts.tcl`` feeds that buffer from one level further up the register tree, so
-  that each SRAM is clocked no later than the mean register. This halved the hold buffers at
-  the SRAM inputs (``runs/sram-clock.rst``).
+- Each SRAM is clocked through the clock gate of its wrapper (``access_gate.gate``), whose
+  enable is the net that also drives the SRAM's ``ce_in``. The tree builder hangs the gate on a
+  register leaf and adds a buffer of its own behind it, so the SRAM would trail its launching
+  registers by the gate and that buffer. ``flow/post_cts.tcl`` follows the SRAM's clock pin back
+  to the gate and moves the gate's clock input, found by its Liberty clock role, to a net higher
+  up the register tree. The enable stays where it is.
+- The level is chosen by arrival. With placement parasitics, the hook tries each net from the
+  gate's own up to the root buffer's output and takes the latest one at which the SRAM leads the
+  mean of its launching registers (the registers in the fan-in of its data inputs) by L at FF.
+  Where the enable path into the gate or the SRAM inputs would then miss setup at SS, it takes
+  the next later level. Each SRAM's gate, enable net, old and new net, arrivals and setup slacks
+  are printed in the clock tree log.
+- After the tree the scan chains are taken leaf by leaf (see Scan), because links between
+  registers on different leaf nets took most of the hold buffers.
 - The registers at the ports must arrive within 5% of the period or 30 ps of the mean arrival.
   The output flops of ``sync_`` and ``format_`` sit at their edges, and their ready inputs drive
   the load enables straight.
+
+SRAM lead
+~~~~~~~~~
+
+A hold check at an SRAM input needs the data to arrive 75 ps after the SRAM clock: the 50 ps
+hold time of the SRAM views, 10 ps of hold uncertainty and the flow's hold margin of 15 ps. If
+the SRAM clock leads the launching register by L, a path of delay d needs no hold buffer when
+L + d >= 75 ps. The shortest path is a register's clock-to-output into a short wire. On the
+launching registers of the seven SRAMs at FF this is 25.1 ps (an ``SDFH`` QN, early derate) plus
+about 2 ps of wire, so
+
+    L = 50 + 10 + 15 - 27 = 48 ps at FF.
+
+The hook measures the lead on early arrivals at FF, the SRAM's against the mean over its
+launching registers, because the flow's timer gives the fast corner's early arrival for every
+pin. ``make check-clocks`` reads late arrivals at both corners on the routed layout, so its
+figures are not the hook's.
 
 Constraints
 -----------
@@ -334,6 +368,17 @@ takes a foreign clock or a reset pin and feeds one register alone, which is how 
 first stage looks. The RTL ties ``scan_out`` low; the stitch removes each tie cell and hangs the
 port on its chain.
 
+The stitch runs before the clock tree exists, so about half of the links joined registers on
+different leaf nets. A scan link has no logic, and such a link needed hold buffers where a link
+within one leaf rarely does (1,212 of 3,769 against 62 of 4,778 under 15 ps of hold slack at FF,
+run record ``layout-1.3``). After the tree,
+``flow/post_cts.tcl`` therefore takes the registers of each chain leaf by leaf, the leaves in
+the order in which the old chain first met them and the registers of a leaf in their old order.
+A chain keeps its registers, its first net and its last register, so its length and its end
+stay as the stitch made them. Links then join QN to SI directly, and the buffers and inverters
+that fed nothing but SI pins are removed. The seven core chains hold 1,219 registers each, and
+the check allows them to differ by at most 10 registers.
+
 Flow stages
 -----------
 
@@ -352,10 +397,11 @@ Flow stages
    * - SRAM placement, taps, power grid, M8 ring
      - ``floorplan``
      - ``flow/macros.tcl``, ``flow/pdn.tcl``, ``flow/pdn_m8.tcl``
-   * - global placement, scan stitch, pins, placement, repair
+   * - global placement, scan stitch, pins from the table, placement, repair
      - ``place``
      - ``flow/scan_stitch.tcl``, ``flow/pins.tcl``
-   * - clock tree, constraints again, repair
+   * - clock tree, SRAM clock gates moved up the tree, chains by leaf, constraints again,
+       repair
      - ``cts``
      - ``flow/post_cts.tcl``
    * - routing, final views
@@ -364,7 +410,9 @@ Flow stages
 
 A stage is redone when the content of its inputs changes (``build/flow/VARIANT/stamps``), not
 their dates. ``make ci`` runs the bench, the flow to placement, the equivalence check of the
-placed netlist, ``signoff --early`` on the placed DEF and the project's checks.
+placed netlist, the flow through the clock tree and the same check of its netlist
+(``equiv-cts``, since the tree's hook rewires clock pins), ``signoff --early`` on the placed DEF
+and the project's checks.
 
 .. list-table::
    :header-rows: 1
@@ -383,18 +431,26 @@ placed netlist, ``signoff --early`` on the placed DEF and the project's checks.
      - outline and aspect, keep-out free of cells, rows and wires with an obstruction on every
        layer, pin edges and spans, SRAM names, orientations, channels and overlaps, supply pins,
        routing and supply layers, every M8 strap joined to two or more M9 straps of its net,
-       the eight chains
+       the eight chains, the seven core chains within 10 registers of each other
+   * - pins
+     - ``check-pins``
+     - the ports, layers, shapes and places of the pin table in the placed and the routed DEF,
+       every signal pin fixed
    * - the same, on the routed layout
      - ``check-routed``
      - as above, and no routed wire in the keep-out
    * - leaf loop
      - ``check-leaf-loop``
      - worst slack into and out of the partial-sum register, setup and hold, at SS and FF, on
-       the routed layout with its SPEF, all of them positive
+       the routed layout with a SPEF of each corner extracted as sign-off extracts, all of them
+       positive
    * - clocks
      - ``check-clocks``
      - every register and SRAM reached by its clock at SS and FF, each SRAM clocked no later
-       than the mean register; reports insertion delay, skew and hold buffers
+       than the mean register and no later than the mean of its own launching registers, at
+       most 1,700 hold buffers and at most 100 of them in the fan-in of SRAM inputs; reports
+       insertion delay, skew and clock tree buffers beside release 1.2's, on the same SPEF as
+       the leaf loop
    * - scan shift
      - ``check-scan-shift``
      - all eight chains traced in the netlist and shifted through in simulation

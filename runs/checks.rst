@@ -31,6 +31,24 @@ DEF of the first full layout, edited by hand, and an earlier outline in the sett
        ``FAIL: chain 7: 0 scan links after registers.config_side.reg_rdata\[0\]$_DFF_P_``,
        ``FAIL: 15 scan flops are in no chain``, exit 1
      - PASS
+   * - ``pin_table.py check`` (``check-pins``)
+     - a copy of the placed DEF of release 1.3 with ``sample_data[3]`` one M4 track up
+     - ``FAIL: sample_data[3]: table M4 (-42 -12) (42 12) at (42 39996) N, layout M4 (-42 -12)
+       (42 12) at (42 40044) N``, exit 1
+     - PASS on the placed and the routed DEF
+   * - ``clock_report.tcl``
+     - the routed layout of release 1.2
+     - ``hold buffers over the limit of 1700``, ``hold buffers at SRAM inputs over the limit of
+       100``, FAIL, exit 1
+     - PASS, 1,192 hold buffers, 5 at SRAM inputs
+   * - ``check_floorplan.tcl``
+     - the routed layout of release 1.2, chain 3 at 1,258 registers
+     - ``FAIL: core chains differ by 46 registers, more than 10``, exit 1
+     - PASS, every core chain 1,219 registers
+   * - ``equiv-cts``
+     - the netlist after the clock tree with ``ENA`` of ``capture_ram0``'s gate on its clock net
+     - the proof against the synthesized netlist ends not equivalent, make exit 2
+     - both proofs pass
    * - ``leaf_loop.tcl``
      - not yet run on a failing input
      -

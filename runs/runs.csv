@@ -59,3 +59,6 @@ eco-trial-2,"same ECO, whole sign-off stopped after 384 s: 106 nets with partial
 eco-trial-3,"ECO with the score margin, whole sign-off: 26 checks passed; coverage and mutants ran the extra bench on the frozen cases, cells_added 693 over 650, no record row",16,48052 placed,223.776 x 139.860,51.99,+18.2,0,+11.1,,0,7359 + 7687,eco-refine-wrap.rst
 hold-trace-1.0,"routed rebuild of release 1.0 (f676d58) beside release 1.1 for the hold trace at the SRAM inputs; check-clocks only: 1,977 hold buffers, 76 at SRAM inputs, as released",16,,223.776 x 139.860,,,,,,,,hold-sram-inputs.rst
 release-1.2,"whole sign-off of release 1.1 and of the ECO from a clean checkout with --record at fe3ec88: SIGNOFF PASS for both and every check of make signoff passed; views from the ECO layout, views-check passed; signoff --release PASS for both",16,48052 placed,223.776 x 139.860,52.03,+18.2,0,+11.1,,0,7359 + 7687,release-1.2.rst
+layout-1.3-1,"routed layout of release 1.3 with the pin table and the SRAM gates moved up the tree, chains in stitch order; hold buffers only: 2,582, 43 at SRAM inputs, 2,070 on scan links",16,,223.776 x 139.860,,,,,,,,layout-1.3.rst
+layout-1.3-2,"the same with the chains taken leaf by leaf after the tree, the hook's setup test on the gate's test enable too; sign-off slack, clocks, electrical PASS; 782 hold buffers, 38 at SRAM inputs",16,,223.776 x 139.860,,+34.8,0,+12.7,,0 (router),7379 (flow's report) + 7687,layout-1.3.rst
+layout-1.3,"the same with the hook's setup test on the gate's enable alone; sign-off slack, clocks, electrical PASS; 1,192 hold buffers, 5 at SRAM inputs; cell area over 7,250",16,47063 placed,223.776 x 139.860,,+15.9,0,+12.3,,0 (router),7303 + 7687,layout-1.3.rst
