@@ -27,8 +27,8 @@ SRAM clock gates
 The tree builder hangs each SRAM's gate on a register leaf and puts a buffer of its own behind
 it. Before the hook, six of the seven SRAMs trailed their launching registers, by up to 18.8 ps
 at FF, and 523 SRAM inputs had less than 15 ps of hold slack. The hook of release 1.2 takes the
-gate's first input, its enable, for the clock, as the design review found. In a trial with that hook it
-moved the SRAM's buffer from the gate's output to ``_10533_``, the enable net of
+gate's first input, its enable, for the clock, as the design review found. In a trial with
+that hook it moved the SRAM's buffer from the gate's output to ``_10533_``, the enable net of
 ``capture_ram0``.
 
 The new hook finds the gate from the SRAM pin, takes its clock input by the Liberty clock role
