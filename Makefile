@@ -79,7 +79,7 @@ $(SYNTH)/synth.v: $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/to
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/grid_m8.tcl flow/pdn_m8.tcl \
 	flow/layers.tcl $(FUNC_SDC) tools/tools.mk
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pins.txt
 CTS_INPUTS = flow/config.mk flow/post_cts.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -349,16 +349,46 @@ check-floorplan: $(EXPORT)/placed.def
 	DEF=$< CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit -no_splash scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.txt
 
-# Timing of the routed layout with its extracted parasitics, at both corners.
-ROUTED_TIMING = DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef SDC=$(FUNC_SDC) \
-	LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
+# Every pin of the placed layout, and of the routed one once it exists, against the table that
+# the pins were placed from: the same ports, layers, shapes and places, signal pins fixed.
+PIN_DEFS ?= $(EXPORT)/placed.def $(wildcard $(RESULTS)/6_final.def)
+
+.PHONY: check-pins
+
+check-pins: $(EXPORT)/placed.def
+	mkdir -p $(CHECKS)
+	@status=0; \
+	for def in $(PIN_DEFS); do \
+		python3 scripts/pin_table.py check --def $$def --table flow/pins.txt || status=1; \
+	done > $(CHECKS)/pins.txt; \
+	cat $(CHECKS)/pins.txt; test $$status -eq 0
+
+# Timing of the routed layout at both corners, with a SPEF of each corner extracted from the
+# routed DEF as sign-off extracts it. The flow's own SPEF holds 9.5% more capacitance.
+ROUTED_SPEF = $(CHECKS)/spef
+ROUTED_TIMING = DEF=$(RESULTS)/6_final.def SLOW_SPEF=$(ROUTED_SPEF)/ss.spef FAST_SPEF=$(ROUTED_SPEF)/ff.spef \
+	SDC=$(FUNC_SDC) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
 	FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)'
 
-check-leaf-loop: $(RESULTS)/6_final.gds
+$(ROUTED_SPEF)/ss.spef $(ROUTED_SPEF)/ff.spef &: $(RESULTS)/6_final.gds scripts/spef_view.tcl
+	mkdir -p $(ROUTED_SPEF)
+	@status=0; \
+	for corner in ss ff; do \
+		case $$corner in ss) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)';; ff) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)';; esac; \
+		LIBS="$$libs" DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+			PLATFORM_RC=$(PLATFORM_DIR)/setRC.tcl RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+			SPEF=$(ROUTED_SPEF)/$$corner.spef openroad -exit -no_splash scripts/spef_view.tcl \
+			> $(ROUTED_SPEF)/$$corner.log 2>&1 & \
+	done; \
+	for job in 1 2; do wait -n || status=1; done; \
+	grep -hE '^(wrote|ERROR)|RCX-0045' $(ROUTED_SPEF)/*.log; \
+	test $$status -eq 0
+
+check-leaf-loop: $(ROUTED_SPEF)/ss.spef $(ROUTED_SPEF)/ff.spef
 	mkdir -p $(CHECKS)
 	$(ROUTED_TIMING) openroad -exit -no_splash scripts/leaf_loop.tcl | tee $(CHECKS)/leaf_loop.txt
 
-check-clocks: $(RESULTS)/6_final.gds
+check-clocks: $(ROUTED_SPEF)/ss.spef $(ROUTED_SPEF)/ff.spef
 	mkdir -p $(CHECKS)
 	$(ROUTED_TIMING) openroad -exit -no_splash scripts/clock_report.tcl | tee $(CHECKS)/clocks.txt
 
@@ -391,6 +421,20 @@ power-sources:
 equiv: $(EXPORT)/placed.def
 	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv,$(abspath $(EXPORT)/placed.v),$(abspath $(SYNTH)/synth.v),$(RTL),$(abspath $(SYNTH)/stages))
 
+# The netlist after the clock tree by the same proofs, since the tree's hook rewires the clock
+# pins of the SRAM clock gates. EQUIV_CTS_NETLIST can name a copy, to see the proof fail.
+$(EXPORT)/cts.def: $(RESULTS)/4_cts.odb
+	$(call export_layout,$<,$@,$(EXPORT)/cts.v)
+
+$(EXPORT)/cts.v: $(EXPORT)/cts.def ;
+
+EQUIV_CTS_NETLIST ?= $(EXPORT)/cts.v
+
+.PHONY: equiv-cts
+
+equiv-cts: $(EQUIV_CTS_NETLIST)
+	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv_cts,$(abspath $(EQUIV_CTS_NETLIST)),$(abspath $(SYNTH)/synth.v),$(RTL),$(abspath $(SYNTH)/stages))
+
 # SIGN-OFF
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
@@ -411,8 +455,8 @@ $(FROZEN_START):
 
 # The whole sign-off, then every check of the project's own on the same layout. The target fails
 # when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS = check-utilization check-slvt check-slvt-routed check-floorplan check-routed check-leaf-loop check-clocks check-xprop \
-	check-grid-current check-grid-drc
+OWN_CHECKS = check-utilization check-slvt check-slvt-routed check-floorplan check-routed check-pins check-leaf-loop \
+	check-clocks check-xprop check-idle-reads check-grid-current check-grid-drc
 
 signoff: final $(FROZEN_START)
 	@status=0; failed=""; \
@@ -499,7 +543,7 @@ check-idle-reads:
 	fi
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt
+CI_STEPS = bench check-idle-reads place equiv cts equiv-cts early check-floorplan check-pins check-utilization check-slvt
 
 ci:
 	@passed=0; failed=0; \
