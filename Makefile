@@ -406,6 +406,49 @@ signoff: final
 	echo "make signoff ($(VARIANT)): $${failed:-nothing} failed"; \
 	exit $$status
 
+# POWER BREAKDOWN
+# The power of a sign-off run by unit and kind, and the clock pin of each SRAM against its access
+# duty on the workload. POWER_RUN can name the run of another layout.
+include tools/power.mk
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
+POWER_LIMITS = signoff/$(TOP).limits.toml
+POWER_REPORTS = build/power/$(VARIANT)
+
+.PHONY: power-breakdown check-sram-power hold-buffers
+
+power-breakdown: $(DUTY_LOG)
+	mkdir -p $(POWER_REPORTS)
+	python3 scripts/power_breakdown.py $(POWER_RUN) --limits $(POWER_LIMITS) --duties $(DUTY_LOG) \
+		| tee $(POWER_REPORTS)/breakdown.txt
+
+check-sram-power: $(DUTY_LOG)
+	mkdir -p $(CHECKS)
+	python3 scripts/check_sram_power.py $(POWER_RUN) --limits $(POWER_LIMITS) --duties $(DUTY_LOG) \
+		| tee $(CHECKS)/sram_power.txt
+
+# Every hold buffer of the routed layout, timed with sign-off's extraction in both modes at both
+# corners, one session each, then classed by what it serves and by what asks for it.
+HOLD_DEF ?= $(RESULTS)/6_final.def
+HOLD_PARASITICS ?= $(POWER_RUN)/parasitics
+HOLD_REPORTS = $(POWER_REPORTS)/hold
+
+hold-buffers:
+	rm -rf $(HOLD_REPORTS) && mkdir -p $(HOLD_REPORTS)
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			case $$corner in slow) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)'; spef=SS;; fast) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)'; spef=FF;; esac; \
+			LIBS="$$libs" LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' DEF=$(HOLD_DEF) \
+				SPEF=$(HOLD_PARASITICS)/$$spef.spef PROJECT=$(CURDIR) SDC=constraints/$$mode.sdc \
+				OUT=$(HOLD_REPORTS)/$${mode}_$$corner.tsv openroad -exit -no_splash scripts/hold_buffers.tcl \
+				> $(HOLD_REPORTS)/$${mode}_$$corner.log 2>&1 & \
+		done; \
+	done; \
+	for job in 1 2 3 4; do wait -n || status=1; done; \
+	grep -h -E '^(hold buffers|worst hold slack|wrote|ERROR)' $(HOLD_REPORTS)/*.log; \
+	test $$status -eq 0
+	python3 scripts/hold_summary.py $(HOLD_REPORTS) --out $(HOLD_REPORTS)/buffers.tsv | tee $(HOLD_REPORTS)/summary.txt
+
 # CONTINUOUS INTEGRATION
 CI_STEPS = bench place equiv early check-floorplan check-utilization check-slvt
 
