@@ -44,18 +44,23 @@ proc clock_leaf {pin} {
     return [get_full_name [get_cells -of_objects $driver]]
 }
 
-# The timer gives no arrival at a register's clock pin, so the launch clock is read from the
-# expanded report of the path.
-proc launch_clock {through instance} {
+# The timer gives no arrival at a register's clock pin, so the launch clock, the uncertainty and
+# the reconvergence credit are read from the expanded report of the path.
+proc report_figures {through instance} {
     sta::redirect_string_begin
     report_checks -path_delay min -through $through -format full_clock_expanded -digits 2
     set text [sta::redirect_string_end]
+    set figures [dict create launch ? uncertainty ? credit ?]
     foreach line [split $text \n] {
         if {[regexp {^\s*\S+\s+(\S+)\s+[\^v]\s+(\S+)/(?:CLK|clk)\s} $line -> time pin] && $pin eq $instance} {
-            return $time
+            dict set figures launch $time
+        } elseif {[regexp {^\s*(\S+)\s+\S+\s+clock uncertainty} $line -> value]} {
+            dict set figures uncertainty $value
+        } elseif {[regexp {^\s*(\S+)\s+\S+\s+clock reconvergence pessimism} $line -> value]} {
+            dict set figures credit [format %.2f [expr {abs($value)}]]
         }
     }
-    return ?
+    return $figures
 }
 
 # The launching register's clock leaf follows its clock pin in the path's pins, which run from
@@ -92,8 +97,8 @@ proc endpoint_kind {endpoint} {
 # path, the clock arrivals at both ends and every endpoint in its fan-out.
 set out [open $::env(OUT) w]
 puts $out [join {buffer cell x_um y_um slack_ps own_delay_ps path_hold_delay_ps path_hold_buffers startpoint endpoint
-    launch_clock_ps launch_leaf capture_clock_ps capture_leaf required_ps margin_ps endpoints sram_endpoints
-    scan_endpoints port_endpoints register_endpoints first_endpoint} \t]
+    launch_clock_ps launch_leaf capture_clock_ps capture_leaf required_ps margin_ps uncertainty_ps credit_ps
+    endpoints sram_endpoints scan_endpoints port_endpoints register_endpoints first_endpoint} \t]
 set block [ord::get_db_block]
 foreach buffer $buffers {
     set name [get_full_name $buffer]
@@ -111,7 +116,7 @@ foreach buffer $buffers {
 
     set path [lindex [find_timing_paths -path_delay min -through $output -group_path_count 1] 0]
     if {$path eq "" || [$path is_unconstrained]} {
-        puts $out [join [list $name [get_property $buffer ref_name] $x $y - - - - - - - - - - - - \
+        puts $out [join [list $name [get_property $buffer ref_name] $x $y - - - - - - - - - - - - - - \
             [llength $endpoints] {*}[dict values $kinds] $first] \t]
         continue
     }
@@ -151,14 +156,18 @@ foreach buffer $buffers {
     # An input's launch is its own arrival, the mean clock arrival less nothing at -min 0. The
     # report runs a new search, which frees the path found above, so it comes last.
     set launch [list [format %.2f [expr {[[[$path path] start_path] arrival] * 1e12}]] input]
-    if {[string first / $start] >= 0} {
-        set leaf [launch_leaf $path]
-        set launch [list [launch_clock $output [file dirname $start]] $leaf]
+    set register [expr {[string first / $start] >= 0}]
+    if {$register} {
+        set launch [list ? [launch_leaf $path]]
+    }
+    set figures [report_figures $output [file dirname $start]]
+    if {$register} {
+        lset launch 0 [dict get $figures launch]
     }
     puts $out [join [list $name [get_property $buffer ref_name] $x $y \
         $slack [format %.2f $own] [format %.2f $chain] $chained \
         $start $end {*}$launch {*}$capture \
-        $required $margin \
+        $required $margin [dict get $figures uncertainty] [dict get $figures credit] \
         [llength $endpoints] {*}[dict values $kinds] $first] \t]
 }
 close $out

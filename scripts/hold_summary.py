@@ -52,10 +52,11 @@ def skew_band(skew):
     return "capture clock later by over 40 ps"
 
 
+# The skew is the late capture arrival less the early launch arrival, less the credit for the
+# clock path that both share.
 def cause(row, kind):
-    launch = number(row["launch_clock_ps"])
-    capture = number(row["capture_clock_ps"])
-    skew = capture - launch if launch is not None and capture is not None else None
+    launch, capture, credit = (number(row[key]) for key in ("launch_clock_ps", "capture_clock_ps", "credit_ps"))
+    skew = capture - credit - launch if None not in (launch, capture, credit) else None
     if kind == "SRAM inputs":
         return f"SRAM hold time {float(row['margin_ps']):.0f} ps, {skew_band(skew)}"
     if is_port(row["startpoint"]):
