@@ -123,6 +123,35 @@ from = ["registers.core_side.snapshot"]
 modes = ["func"]
 reason = "status snapshot held on core_clk until the synchronized read acknowledge lets reg_rdata take it"
 
+# PINS OF RELEASE 1.2
+# The block drops into the chip top in place of release 1.2, so its ports, pins, pin order and
+# outline are held to release 1.2's placement stage, which make signoff rebuilds from that
+# release's commit.
+[frozen]
+start = "build/release-1.2/build/flow/base/export/placed.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new layout of release 1.2's function that the chip top takes in its place"
+
+# TARGETS OF THIS RELEASE
+# Power on the locked workload at TT: release 1.2's 52.546 mW less 90% of the 18.250 mW that the
+# SRAM clock pins draw in idle cycles at their measured duties (runs/power-breakdown.rst).
+[[goal]]
+figure = "power_mw"
+max = 36.12
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7250
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+# The chip top's flat timing reads hold a few ps worse than the block alone.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # SCAN
 [[inserted]]
 hold = { scan_enable = 0 }
