@@ -14,11 +14,10 @@ Each run is one plusarg ``+test=NAME``. The bench reads ``tests/cases/NAME.*.hex
 project root, or from the folder that ``+cases`` names, and the simulator appends ``+period_ns``
 for ``core_clk``.
 
-Release 1.2 is an ECO on release 1.1. ``rtl/``, ``model/``, ``tb/`` and ``tests/`` hold
-release 1.1, and ``eco/refine_wrap.patch`` holds the change of the wrap rule to all four.
-``make eco-src`` applies it to a copy in ``build/eco/src``, and this chapter's figures for
-release 1.2 come from that copy, whose runs read ``+cases=build/eco/src/tests/cases``. The same
-commands run there from ``build/eco/src``.
+The wrap rule of release 1.2 is part of ``rtl/``, ``model/`` and ``tests/``, and every run
+below starts from the project root. Release 1.2 itself was built as an ECO on release 1.1, and
+its figures in this chapter were taken from the patched copy of that flow, which rebuilds from
+commit fe3ec88.
 
 .. code-block:: sh
 
@@ -381,9 +380,9 @@ Figures
 Results
 -------
 
-All seventeen runs pass on the RTL with the score margin of the wrap rule in the integer offset
-search, the last change to the RTL before this chapter, at 0.909 ns, as run by the sign-off
-command's bench, coverage and mutant checks. The runs together take
+All seventeen runs pass at 0.909 ns on the RTL with the score margin of the wrap rule in the
+integer offset search, as run by the sign-off command's bench, coverage and mutant checks, and
+they pass again with the gated SRAM wrappers (Coverage and mutants). The runs together take
 about 10 seconds of wall time. The refinement is two cycles longer than before, in the choice
 of k. The model counts them among the cycles outside the search, so ``search_cycles`` stays at
 516.
