@@ -469,11 +469,6 @@ sync word must equal the model's. The runs are:
      - random
      - a reset during a timing search, then the remaining cases
 
-The wrap rule of release 1.2 and its tests are part of the ECO patch ``eco/refine_wrap.patch``,
-so the model, the unit bench and the scripts named below are those of the patched copy that
-``make eco-src`` writes to ``build/eco/src``, and they run from that folder. The committed
-``rtl/``, ``model/`` and ``tests/`` stay at release 1.1, which searches -2 to +2.
-
 ``tests/unit/refine/check_model.py`` checks the model against the truth over 100 packets at
 each SNR, with flags at STF samples 96, 170, 200 and 215. The STF end and the total offset
 must be exact at 3 dB and above, and at 0 dB the misses must not exceed those in the table.
