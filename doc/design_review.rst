@@ -336,8 +336,8 @@ search against the model, kept outside the repository, agreed on 3,585 vectors. 
        the smallest power-of-two fraction above the largest lead of a wrong -3 or +3 in
        12,000 packets at 0 dB (1.145). On 28,000 further packets at 0 dB and 15,300 at 3 and
        6 dB the rule loses no packet that release 1.1 finds.
-     - ``tests/unit/refine/compare_search.py`` and the refinement unit bench (margin cases) in
-       the ECO copy, ``offsets`` (stream 15), ``runs/refine-wrap-rule.rst``
+     - ``tests/unit/refine/compare_search.py`` and the refinement unit bench (margin cases),
+       ``offsets`` (stream 15), ``runs/refine-wrap-rule.rst``
    * - The chapters gave the total offset of -3 and +3 as within plus or minus 2.656 fs/32,
        but k = -3 with theta = 22,528 gives -2.65625, so a check written from the text fails
        on 33 values of theta.
