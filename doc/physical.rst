@@ -468,38 +468,25 @@ and the project's checks.
 ECO
 ---
 
-Release 1.2 changes the integer offset search of the refinement after sign-off (the wrap rule,
-see the refinement chapter). It is built as an ECO on the routed layout of release 1.1. The
-committed RTL, flow scripts and sign-off configuration stay at release 1.1, so ``make final``
-still builds that layout, and the change is made in these steps:
+Release 1.2 (the wrap rule of the refinement chapter) was built as an ECO on the routed layout
+of release 1.1. Its RTL change was a patch applied to a copy, the edit was a script on the
+routed database, and it had a sign-off configuration of its own that held the rest of the
+layout frozen (run records ``eco-refine-wrap`` and ``release-1.2``). It rebuilds from its
+commit, fe3ec88. The main line carries the same function in its RTL and builds a new layout of
+it with the flow above.
 
-- ``eco/refine_wrap.patch`` holds the change to the RTL, the model and the tests. ``make
-  eco-src`` applies it to a copy in ``build/eco/src`` and writes a ``design.json`` for the copy,
-  whose bench runs read the copy's cases.
-- ``make eco-synth`` synthesizes the copy's RTL with the synthesis script of the flow. This
-  netlist is the reference of the equivalence check of the ECO layout.
-- ``scripts/eco_cones.py`` compares the frozen and the patched netlist, register by register, in
-  the scope of the change (``refine.u_offset_search``). A register is changed when only the
-  patched netlist has it, or when 256 random vectors through its next-state logic, with the
-  sources matched by name, give another result. The changed registers and the cones of their
-  next-state logic, up to register outputs, macro outputs and ports, are written as Tcl data.
-- ``eco/refine_wrap.tcl`` edits the routed database of release 1.1 in the layout tool. It takes
-  out fill and decap, makes each new register the SDFH scan flop of its drive, copies the cones,
-  connects the changed registers to them and sweeps the logic that no longer drives anything.
-- New cells start at the mean place of the cells they share nets with and are legalized with
-  every other cell locked. Each new register hangs on the leaf net that clocks its nearest
-  sibling (a register on the same clock in the patched RTL, ``core_clk`` here) and takes scan
-  enable from it. The new registers join the chain of the nearest sibling, just ahead of it.
-- Only the new logic is repaired, with the margins of the flow: every cell of release 1.1 is
-  kept from sizing and locked in place. The touched nets lose their wires and are routed again
-  incrementally. Fill and decap go back, the supplies are connected again, and the flow's final
-  report and GDS merge run on the result as the layout variant ``eco``.
+These lessons still hold for any edit of a routed database:
 
-The ECO has its own sign-off configuration, ``signoff/tarland_sync_eco.toml``. It includes the
-same limits and judges the ECO layout against the patched RTL and its netlist. Its ``[frozen]``
-table holds the ports, pin shapes, pin order, outline, placement and clock tree to those of
-release 1.1, except the cells that the ECO takes out and the registers that it adds to the
-tree. Its goals bound the cells added, removed, resized and moved, and the nets routed again.
-``make signoff`` builds and signs off release 1.1 and then the ECO. Every project check takes
-the ECO layout with ``VARIANT=eco``, and ``make views`` builds the hand-off views from it
-(``HANDOFF_VARIANT=base`` builds those of release 1.1).
+- Every frozen cell must stay locked through repair as well as through placement, and cells out
+  of place are counted after every step. Repair moved four frozen cells by one site although
+  they were kept from sizing.
+- A cell made in the database must carry escaped brackets in its name, as the netlist reader
+  writes them. With bare brackets sign-off found no parasitics on the nets of the new
+  registers.
+- Fill and decap come out before the edit and go back after it, and the supplies are connected
+  again. Only the touched nets lose their wires and are routed again.
+- The count of rerouted nets includes every new and every removed net, so its target is set from
+  a comparison of the two DEF files and not from the nets whose wires are taken out.
+- New registers joined the chain of their nearest sibling, and the 46 of release 1.2 made chain
+  3 1,258 registers long against 1,212 or 1,213. A chain grown like that fails the floorplan
+  check now, which holds the core chains to within 10 registers of each other.
