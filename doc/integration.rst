@@ -7,10 +7,10 @@ results there, and sends the format fields east towards the MAC. These notes giv
 top must provide and what it may rely on. Port behaviour and the registers are specified in the
 Interface specification, and the floorplan, grid and clock tree in the Physical design chapter.
 
-Release 1.2 is an ECO on the layout of release 1.1 that widens the integer offset search of the
-refinement (the wrap rule, Refinement chapter). No port, pin, pin place, clock or port budget
-changed, and the chip top reads the new views as it read those of release 1.1. Two things change
-for the OFDM demodulator:
+Release 1.2 widens the integer offset search of the refinement (the wrap rule, Refinement
+chapter). No port, pin, pin place, clock or port budget changed from release 1.1, and the chip
+top reads its views as it read those of release 1.1. Two things change for the OFDM
+demodulator:
 
 - The integer offset field of the sync word (bits 18:16, two's complement) now carries -3 and +3
   as well. -3 comes only with theta >= 22,528 and +3 only with theta < -22,528, so the total
@@ -19,6 +19,11 @@ for the OFDM demodulator:
   occurs.
 - A refinement takes two more cycles, in the choice of k. The timing search, the result FIFO
   and the header latency are unchanged.
+
+Release 1.2 was built as an ECO on the layout of release 1.1 and rebuilds from commit fe3ec88.
+The main line builds a new layout of the same function, in which each SRAM is clocked through a
+clock gate in its wrapper. Its ports, pin places, pin order and outline are those of release
+1.2.
 
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
 Run ``release-1.2`` is the release. The per-port shares of the Liberty models below come from
@@ -269,45 +274,37 @@ in the Interface specification under Register port, Register map and Crossings.
 Scan
 ----
 
-The block has full scan in eight chains, stitched by location after placement. ``scan_mode`` is
-static, high for test and low in functional operation. With ``scan_mode`` high both reset pins act
-directly, bypassing their synchronizers. ``scan_enable`` high shifts the chains and opens every
-clock gate. Both clocks run at 10 ns in shift.
+The block has full scan in eight chains, stitched by location after placement and taken leaf by
+leaf after the clock tree. ``scan_mode`` is static, high for test and low in functional
+operation. With ``scan_mode`` high both reset pins act directly, bypassing their synchronizers.
+``scan_enable`` high shifts the chains and opens every clock gate. Both clocks run at 10 ns in
+shift.
 
-.. list-table:: Chains of the hand-off netlist (run ``release-1.2``)
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - chain
      - clock
-     - flops
-     - polarity
-   * - 0, 1, 5
+     - registers
+   * - 0 to 6
      - ``core_clk``
-     - 1,212 each
-     - non-inverting
-   * - 3
-     - ``core_clk``
-     - 1,258, with the 46 registers of the ECO
-     - non-inverting
-   * - 2, 4, 6
-     - ``core_clk``
-     - 1,213 each
-     - inverting
+     - the ``core_clk`` registers, with chain lengths at most 10 registers apart
    * - 7
      - ``cfg_clk``
-     - 286
-     - non-inverting
+     - the ``cfg_clk`` registers of the register file
 
 A chain's polarity follows from the number of inverting links in it, because the scan flops have
-only an inverted output, so the pattern generator must take it from the chain record that
-``make views`` writes beside the netlist. No chain ends on a synchronizer's first stage.
+only an inverted output. The pattern generator must take the order, length and polarity of each
+chain from the chain record that ``make views`` writes beside the netlist. No chain ends on a
+synchronizer's first stage.
 
 The Liberty models cover the functional mode only. Scan shift is covered by the shift-mode
 constraints, in which every port is timed against the 10 ns clocks with 2.0 ns of delay outside,
 and by the chain record. Note that OpenSTA passes no clock edge through a clock gate whose SE is
 held high, so a chip top that times shift mode in OpenSTA with these constraints leaves 4,590 of
 the 8,826 clocked cells, those behind the clock gates, without a check (run
-``release-1.2``). Sign-off times them.
+``release-1.2``). In the new layout the seven SRAMs are behind clock gates as well. Sign-off
+times them.
 
 Power
 -----
