@@ -17,6 +17,8 @@ Common rules
 - Every flop is clocked on the rising edge. There is no asynchronous reset anywhere, because the
   ASAP7 scan flops have none.
 - SRAMs, clock gates and synchronizers are used only through the wrappers below.
+- Every unit that holds a clock gate or an SRAM wrapper takes ``scan_enable`` for the test
+  enable of its gates.
 - No ``initial`` block, system task or ``ifdef`` in RTL. Assertions may stay in RTL.
 - One module per file, ``rtl/NAME.sv``. The only parameters are in ``tarland_pkg`` and the two
   generated packages, and no instance overrides them.
@@ -31,13 +33,18 @@ Wrappers
      - ports
      - behaviour
    * - ``sram_256x128``, ``sram_256x64``, ``sram_128x64``, ``sram_64x256``
-     - ``clk``, ``enable``, ``write``, ``address``, ``write_data``, ``read_data``
+     - ``clk``, ``scan_enable``, ``enable``, ``write``, ``address``, ``write_data``,
+       ``read_data``
      - single port. A read (``enable`` high, ``write`` low) gives ``read_data`` in the next
        cycle only. ``read_data`` is undefined after a write or an idle cycle, so the user
-       registers it in the cycle after its own read. Contents are undefined after reset.
+       registers it in the cycle after its own read. Contents are undefined after reset. The
+       macro (instance ``macro``) is clocked through ``access_gate``, a ``clock_gate`` enabled
+       by the wrapper's ``enable``, the net that also drives ``ce_in``. With ``scan_enable``
+       low the gate removes the idle edges, on which the kit's views charge clock energy
+       whatever ``ce_in`` does. With ``scan_enable`` high every edge passes.
    * - ``clock_gate``
      - ``clk``, ``enable``, ``scan_enable``, ``gated_clk``
-     - ICGx1_ASAP7_75t_R. ``enable`` is sampled while ``clk`` is low.
+     - ICGx1_ASAP7_75t_R (instance ``gate``). ``enable`` is sampled while ``clk`` is low.
    * - ``sync_2ff``
      - ``clk``, ``rst_n``, ``d``, ``q``
      - two-flop synchronizer for one bit, reset to 0
@@ -297,8 +304,6 @@ for ``p`` from 0 to 15, so one word feeds the 16 PEs at the root. Rate recovery 
    * - ``region_release``, ``release_region``
      - in
      - the decoder has read slot ``release_region`` for the last time, and it may be preset again
-
-``polar_decoder`` also takes ``scan_enable`` for its clock gates.
 
 ``format_output`` keeps the ``format_`` port. The decoder passes it one 96-bit word per header.
 
