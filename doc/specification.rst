@@ -182,9 +182,17 @@ transfer while any logic behind it is in reset. Every flop has a synchronous res
 In ``scan_mode`` the reset pins bypass the synchronizers. The interface specification gives
 what a reset of each domain alone does.
 
+Clock gates sit behind the ``clock_gate`` wrapper. Each SRAM is clocked through the gate in its
+own wrapper (``access_gate``), enabled by the wrapper's ``enable``, the net that also drives the
+SRAM's ``ce_in``. In functional operation an SRAM therefore sees a clock edge only in a cycle
+that accesses it. The kit's SRAM views charge clock energy on every edge, idle or not, and the
+gate removes the idle ones. Every access keeps its edge and gives the result that it gave with
+the SRAM clocked in every cycle (Verification, SRAM clock gates).
+
 Full scan uses 8 chains, 7 on ``core_clk`` and 1 on ``cfg_clk``. Flops are swapped to scan
-flops after the floorplan and the chains are stitched by location after global placement.
-Clock gates sit behind the ``clock_gate`` wrapper, with their test enable on ``scan_enable``.
+flops after the floorplan, the chains are stitched by location after global placement, and
+each chain is taken leaf by leaf after the clock tree. The test enable of every clock gate is
+``scan_enable``, which opens every gate in shift, the SRAM gates included.
 
 Size
 ----
