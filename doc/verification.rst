@@ -22,6 +22,7 @@ commit fe3ec88.
 .. code-block:: sh
 
    python3 tests/gen_cases.py            # rewrites tests/cases, fails on a model miss
+   mkdir -p build/bench
    verilator --binary --timing -j 4 -Wno-fatal --top-module tarland_sync_tb \
      -Mdir build/bench/obj -o tb rtl/tarland_pkg.sv rtl/stf_pkg.sv rtl/polar_tables_pkg.sv \
      $(ls rtl/*.sv | grep -v pkg) tb/models/*.sv tb/tarland_sync_tb.sv
