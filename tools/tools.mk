@@ -25,6 +25,10 @@ export_layout = mkdir -p $(dir $(2)) && \
 	EXPORT_DB=$(1) EXPORT_DEF=$(2) EXPORT_VERILOG=$(3) EXPORT_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
 	$(LAYOUT_EXE) -exit -no_splash flow/export.tcl > $(basename $(2)).export.log 2>&1
 
+# POST-ROUTE RECOVERY
+# One script of the recovery stage in the layout tool, its log in the second argument.
+run_layout = $(LAYOUT_EXE) -exit -no_splash $(1) > $(2) 2>&1
+
 # HAND-OFF VIEWS
 # One session of the layout tool a corner, on the final database with the corner's SPEF from
 # VIEW_DIR: timing model, and at the slow corner also the abstract and the netlist.
