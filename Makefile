@@ -103,10 +103,78 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,$(CTS_INPUTS),)
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call stamp,route,flow/config.mk,)
 	$(call layout,do-route)
 
+# POST-ROUTE RECOVERY
+# Hold buffers that sign-off's extraction no longer needs come out, and logic with setup slack
+# takes a smaller drive or a higher threshold. Each round writes the layout as DEF, extracts it as
+# sign-off does, times both modes at SS and FF and edits the database. After the first round an
+# edit only puts back what the new extraction shows below the margins, and the stage ends with the
+# first round that finds nothing to put back.
+RECOVER = $(FLOW)/$(VARIANT)/recover
+RECOVER_INPUTS = flow/recover.tcl flow/recover_timing.tcl scripts/spef_view.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+	flow/config.mk tools/tools.mk
+RECOVER_ROUNDS = 3
+RECOVER_HOLD_KEEP = 15
+RECOVER_SETUP_KEEP = 25
+RECOVER_WIRE_ALLOWANCE = 1
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+RECOVER_MARGINS = RECOVER_HOLD_MARGIN=10 RECOVER_SETUP_MARGIN=10
+RECOVER_EDIT = RECOVER_THREADS=$(THREADS) RECOVER_SDC=$(FUNC_SDC) $(RECOVER_MARGINS) \
+	RECOVER_SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' RECOVER_FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
+	RECOVER_HOLD_KEEP=$(RECOVER_HOLD_KEEP) RECOVER_SETUP_KEEP=$(RECOVER_SETUP_KEEP) \
+	RECOVER_WIRE_ALLOWANCE=$(RECOVER_WIRE_ALLOWANCE) \
+	RECOVER_RECORD=$(RECOVER)/record.tcl \
+	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call config_value,MIN_CLK_ROUTING_LAYER) \
+	ROUTING_LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT)
+
+.PHONY: recover
+recover: $(RESULTS)/6_1_fill.odb
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(call stamp,recover,$(RECOVER_INPUTS),$(LAYOUT_VERSION) $(RECOVER_HOLD_KEEP) $(RECOVER_SETUP_KEEP) $(RECOVER_WIRE_ALLOWANCE))
+	rm -rf $(RECOVER) && mkdir -p $(RECOVER)
+	cp $< $(RECOVER)/round0.odb
+	@start=$$(date +%s); \
+	for round in $$(seq 0 $(RECOVER_ROUNDS)); do \
+		dir=$(RECOVER)/$$round; \
+		mkdir -p $$dir; \
+		$(call export_layout,$(RECOVER)/round$$round.odb,$$dir/layout.def,$$dir/layout.v) || exit 1; \
+		status=0; \
+		for corner in slow fast; do \
+			case $$corner in slow) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)';; fast) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)';; esac; \
+			LIBS="$$libs" DEF=$$dir/layout.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+				PLATFORM_RC=$(PLATFORM_DIR)/setRC.tcl RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+				SPEF=$$dir/$$corner.spef openroad -exit -no_splash scripts/spef_view.tcl > $$dir/spef_$$corner.log 2>&1 & \
+		done; \
+		for job in 1 2; do wait -n || status=1; done; \
+		test $$status -eq 0 || { grep -h ERROR $$dir/spef_*.log; exit 1; }; \
+		for mode in func shift; do \
+			for corner in slow fast; do \
+				case $$corner in slow) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)';; fast) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)';; esac; \
+				RECOVER_LIBS="$$libs" RECOVER_DB=$(RECOVER)/round$$round.odb RECOVER_SPEF=$$dir/$$corner.spef $(RECOVER_MARGINS) \
+					RECOVER_SDC=constraints/$$mode.sdc RECOVER_MODE=$$mode RECOVER_CORNER=$$corner \
+					RECOVER_FIGURES=$$dir/$${mode}_$$corner.tcl RECOVER_WATCH=$(RECOVER)/$$((round - 1))/watch.tcl \
+					$(call run_layout,flow/recover_timing.tcl,$$dir/timing_$${mode}_$$corner.log) & \
+			done; \
+		done; \
+		for job in 1 2 3 4; do wait -n || status=1; done; \
+		test $$status -eq 0 || { grep -h -B2 -A2 -i error $$dir/timing_*.log; exit 1; }; \
+		grep -h '^RECOVER' $$dir/timing_*.log; \
+		$(RECOVER_EDIT) RECOVER_DB=$(RECOVER)/round$$round.odb RECOVER_ROUND=$$round RECOVER_FIGURES=$$dir \
+			RECOVER_SLOW_SPEF=$$dir/slow.spef RECOVER_FAST_SPEF=$$dir/fast.spef RECOVER_OUT=$$dir \
+			$(call run_layout,flow/recover.tcl,$$dir/edit.log) || { grep -E 'ERROR|Error' $$dir/edit.log; exit 1; }; \
+		grep -E '^RECOVER|DRT-0199' $$dir/edit.log | tail -n 12; \
+		test -e $$dir/clean && break; \
+		test -e $$dir/round$$((round + 1)).odb && mv $$dir/round$$((round + 1)).odb $(RECOVER)/; \
+	done; \
+	test -e $$dir/clean || { echo "RECOVER: still changing after $(RECOVER_ROUNDS) rounds"; exit 1; }; \
+	echo "RECOVER: $$round rounds in $$(( $$(date +%s) - start )) s"; \
+	cp $(RECOVER)/round$$round.odb $@
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+
 # The final report removes every routing obstruction before it writes the DEF, the PLL keep-out's
 # too. The DEF is written again from the final database, which keeps them, before the GDS merge.
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(call stamp,final,flow/config.mk flow/pre_final_report.tcl,)
-	$(call layout,do-finish)
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb $(call stamp,final,flow/config.mk flow/pre_final_report.tcl,)
+	$(call layout,do-6_final.sdc do-6_report)
 	mkdir -p $(EXPORT)
 	$(call export_layout,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(EXPORT)/final.v)
 	$(call layout,do-gds)

@@ -358,9 +358,49 @@ Flow stages
    * - clock tree, constraints again, repair
      - ``cts``
      - ``flow/post_cts.tcl``
-   * - routing, final views
-     - ``route``, ``final``
+   * - routing
+     - ``route``
      -
+   * - post-route recovery of hold buffers, drive and threshold
+     - ``recover``
+     - ``flow/recover.tcl``, ``flow/recover_timing.tcl``
+   * - final report, DEF and GDS
+     - ``final``
+     -
+
+Post-route recovery
+-------------------
+
+The flow repairs hold to a 15 ps margin on its own parasitic estimates, with the scan enable
+left free. The routed layout, timed as sign-off times it, then carries buffers that no mode
+needs and cells faster than their paths need. The recovery stage takes these back on the routed
+database, between routing and the final report, and ``make final`` always runs it.
+
+Each round writes the database as DEF, extracts it with ``scripts/spef_view.tcl`` as sign-off
+extracts it, and times ``func`` and ``shift`` at SS and FF in four sessions. The edit then works
+on the database with both corners and the functional constraints loaded:
+
+- A hold buffer is a candidate where its hold slack at FF less its own delay, less 1 ps for the
+  wire that will replace it, leaves 15 ps in both modes. Each candidate is taken out (its loads
+  move to its input net) and timed at once. It stays out only if every pin that it drove keeps
+  16 ps of hold at FF and the cell that now drives them keeps 25 ps of setup at SS. Buffers in
+  series are timed one after the other, so two removals on one path add up.
+- Logic cells with at least 25 ps of setup slack at SS take the next smaller drive of the same
+  function and threshold, and then a higher threshold (SLVT to LVT, LVT to RVT). Each change is
+  timed at once and is kept only if the cell and the cells that drive it keep 25 ps of setup at
+  SS and 15 ps of hold at FF, or lose nothing. The clock tree, clock gates, registers and cells
+  on paths under a margin are never changed. A smaller drive must also be narrower, since the
+  x1 of some functions (XOR2, XNOR2) is wider than its x2.
+- The touched nets lose their wires and are routed again incrementally. Fill and decap go back,
+  and the supplies are connected again.
+
+The next round extracts and times the result again. A removed buffer goes back where a pin that
+it drove keeps less than 15 ps of hold at FF in either mode, or sits on a path under 10 ps. A
+change is undone where its cell keeps less than 10 ps of setup at SS, or sits on or beside a path
+under 10 ps. The stage ends with the first round that finds nothing to undo, and fails after
+three rounds. It also fails where the final figures fall below 10 ps of hold at FF, 10 ps of
+setup at SS or a closed leaf loop, unless the routed layout already stood below that figure and
+the stage made it no worse. The record of each round is in ``build/flow/VARIANT/recover``.
 
 A stage is redone when the content of its inputs changes (``build/flow/VARIANT/stamps``), not
 their dates. ``make ci`` runs the bench, the flow to placement, the equivalence check of the

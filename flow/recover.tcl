@@ -1,0 +1,489 @@
+# LIBRARIES AND DATABASE
+set_thread_count $::env(RECOVER_THREADS)
+define_corners slow fast
+foreach lib $::env(RECOVER_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(RECOVER_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(RECOVER_DB)
+read_spef -corner slow $::env(RECOVER_SLOW_SPEF)
+read_spef -corner fast $::env(RECOVER_FAST_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(RECOVER_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# MARGINS
+set hold_keep $::env(RECOVER_HOLD_KEEP)      ;# hold slack a path keeps without its buffer
+set hold_margin $::env(RECOVER_HOLD_MARGIN)
+set setup_margin $::env(RECOVER_SETUP_MARGIN)
+set setup_keep $::env(RECOVER_SETUP_KEEP)    ;# setup slack a path keeps after a resize or swap
+# Removing a buffer moves its loads onto its input wire, which the extraction has not seen yet.
+set wire_allowance $::env(RECOVER_WIRE_ALLOWANCE)
+
+# FIGURES OF THIS LAYOUT
+foreach name {func_fast shift_fast func_slow shift_slow} {
+    namespace eval $name [list source $::env(RECOVER_FIGURES)/$name.tcl]
+}
+
+# Every removal and every change of master so far, with what it takes to undo it.
+set removed {}
+set changed {}
+if {[file exists $::env(RECOVER_RECORD)]} {
+    source $::env(RECOVER_RECORD)
+}
+set round $::env(RECOVER_ROUND)
+set touched {}
+
+# Pins are named as the timer matches them: the database keeps the brackets of instance names
+# escaped, and those of bus pins are escaped here.
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"
+}
+
+proc find_iterm {name} {
+    global block
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "RECOVER: no instance for $name"
+    }
+    return [$inst findITerm [string map {\\[ [ \\] ]} [string range $name [expr {$split + 1}] end]]]
+}
+
+# The loads recorded for a buffer can include the input of a buffer removed after it, which
+# then stands for that buffer's own loads.
+proc final_loads {name} {
+    global removed block
+    set pins {}
+    foreach pin [lindex [dict get $removed $name] 4] {
+        set load [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[dict exists $removed $load] && [$block findInst $load] eq "NULL"} {
+            lappend pins {*}[final_loads $load]
+        } else {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc wires_of {inst} {
+    global touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched $net
+        }
+    }
+}
+
+# JUDGEMENT OF THE LAST ROUND
+# A removed buffer goes back where a pin that it drove keeps less than the hold margin of its
+# removal in either mode, or where one of its loads sits on a path under a margin. A change of
+# master is undone where its cell's worst setup path at SS keeps less than the setup margin, or
+# where the cell sits on or beside a path under a margin. The timer names cells unescaped.
+set suspects {}
+foreach mode {func_fast shift_fast func_slow shift_slow} {
+    foreach name [set ${mode}::suspects] {
+        dict set suspects [string map {[ \\[ ] \\]} $name] 1
+    }
+}
+set put_back {}
+set undo {}
+dict for {name entry} $removed {
+    foreach pin [final_loads $name] {
+        set load [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        foreach mode {func_fast shift_fast} {
+            set slack [lindex [dict get [set ${mode}::pin_slack] $pin] 0]
+            if {(($slack ne "" && $slack < $hold_keep) || [dict exists $suspects $load]) && [lsearch -exact $put_back $name] < 0} {
+                lappend put_back $name
+            }
+        }
+    }
+}
+dict for {name old} $changed {
+    set slack [dict get $func_slow::cell_slack $name]
+    if {($slack ne "" && $slack < $setup_margin) || [dict exists $suspects $name]} {
+        lappend undo $name
+    }
+}
+puts "RECOVER: round $round puts back [llength $put_back] buffers and undoes [llength $undo] changes"
+
+# The margins bind from what the routed layout had: a miss that it brought along is reported,
+# and the stage fails only where it made a path worse than that.
+if {$round == 0} {
+    set start [dict create \
+        func_hold $func_fast::worst_hold shift_hold $shift_fast::worst_hold setup $func_slow::worst_setup \
+        loop_setup $func_slow::leaf_loop_setup loop_hold $func_fast::leaf_loop_hold]
+}
+if {$round > 0 && ![llength $put_back] && ![llength $undo]} {
+    set failed {}
+    foreach {figure value margin} [list \
+            func_hold $func_fast::worst_hold $hold_margin shift_hold $shift_fast::worst_hold $hold_margin \
+            setup $func_slow::worst_setup $setup_margin \
+            loop_setup $func_slow::leaf_loop_setup 0 loop_hold $func_fast::leaf_loop_hold 0] {
+        set floor [expr {min($margin, [dict get $start $figure])}]
+        if {$value < $margin} {
+            puts "RECOVER: $figure [format %.1f $value] ps against $margin ps, [format %.1f [dict get $start $figure]] ps at the start"
+        }
+        if {$value < $floor} {
+            lappend failed $figure
+        }
+    }
+    if {[llength $failed]} {
+        error "RECOVER: worse than the routed layout and below the margins: $failed"
+    }
+    close [open $::env(RECOVER_OUT)/clean w]
+    puts "RECOVER: round $round leaves the layout as it is"
+    exit
+}
+
+# FILL
+# Fill and decap come out so that resized and restored cells find their room, and go back at the end.
+set fill_masters {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master]} {
+        dict incr fill_masters $master
+        odb::dbInst_destroy $inst
+    }
+}
+puts "RECOVER: [tcl::mathop::+ 0 {*}[dict values $fill_masters]] fill and decap cells taken out"
+
+global_route -start_incremental
+
+# PUT BACK
+# A buffer returns under its own name, place and output net, between the net that now feeds its
+# old loads and those loads. Buffers go back in the reverse order of their removal, which
+# rebuilds a chain.
+proc put_in {name} {
+    global block db removed touched
+    lassign [dict get $removed $name] master x y orient loads output_name
+    set loads [final_loads $name]
+    set input [[find_iterm [lindex $loads 0]] getNet]
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $output_name]
+    foreach pin $loads {
+        set iterm [find_iterm $pin]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend touched $input $output
+    dict unset removed $name
+    return $inst
+}
+
+set restored {}
+foreach name [lreverse [dict keys $removed]] {
+    if {[lsearch -exact $put_back $name] >= 0} {
+        lappend restored [put_in $name]
+    }
+}
+
+foreach name $undo {
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster [dict get $changed $name]]
+    wires_of $inst
+    lappend restored $inst
+    dict unset changed $name
+}
+
+if {[llength $restored]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $restored $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# HOLD BUFFERS
+# A buffer is a candidate where its hold slack at FF less its own delay keeps the margin in both
+# modes. Each candidate is then taken out and timed at once on the functional constraints: every
+# pin that it drove must keep the margin at FF, and the cell that now drives them the setup
+# margin at SS, or the buffer goes back. The merged net is timed on estimated wires until it is
+# routed and extracted again, and the next round judges it on the new extraction.
+proc estimate {name} {
+    global wire_allowance
+    set worst ""
+    foreach mode {func_fast shift_fast} {
+        set entries [set ${mode}::buffers]
+        if {![dict exists $entries $name]} {
+            return ""
+        }
+        lassign [dict get $entries $name] slack delay
+        if {$slack eq ""} {
+            return ""
+        }
+        set left [expr {$slack - $delay - $wire_allowance}]
+        if {$worst eq "" || $left < $worst} {
+            set worst $left
+        }
+    }
+    return $worst
+}
+
+proc take_out {inst} {
+    global block removed touched
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads [pin_name $iterm]
+        }
+    }
+    lassign [$inst getLocation] x y
+    dict set removed [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient] $loads [$output getName]]
+    foreach pin $loads {
+        set iterm [find_iterm $pin]
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend touched $input
+}
+
+set ranked {}
+if {$round == 0} {
+    dict for {name entry} $func_fast::buffers {
+        set value [estimate $name]
+        if {$value ne "" && $value >= $hold_keep} {
+            lappend ranked [list $value $name]
+        }
+    }
+}
+set taken 0
+foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
+    set name [lindex $entry 1]
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[$input isDoNotTouch] || [llength [$output getBTerms]] || [$input getFirstOutput] eq "NULL"} continue
+    set driver [get_pins [pin_name [$input getFirstOutput]]]
+    take_out $inst
+    set good [expr {[get_property $driver slack_max] >= $setup_keep}]
+    foreach pin [lindex [dict get $removed $name] 4] {
+        if {[get_property [get_pins $pin] slack_min] < $hold_keep + $wire_allowance} {
+            set good 0
+        }
+    }
+    if {$good} {
+        incr taken
+    } else {
+        put_in $name
+    }
+}
+puts "RECOVER: $taken of [llength $ranked] candidate hold buffers taken out"
+
+# CANDIDATES FOR RESIZING
+# Logic cells and the hold buffers that stay: the clock tree, clock gates, registers, ties and
+# taps are left as they are. Masters that synthesis may not use are never chosen.
+set allowed {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {[regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> base drive suffix vt]} {
+            dict lappend allowed "$base $vt" [list $drive $suffix $name]
+        }
+    }
+}
+
+proc output_slack {inst side} {
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set candidates {}
+if {$round == 0} {
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [dict exists $suspects [$inst getName]]} continue
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAP|FILLER|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$clock} continue
+        set slack [output_slack $inst max]
+        if {$slack ne "" && $slack > $setup_keep} {
+            lappend candidates [list $slack [$inst getName]]
+        }
+    }
+    set candidates [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]]
+}
+puts "RECOVER: [llength $candidates] logic cells above $setup_keep ps of setup slack"
+
+# Each change is timed at once. It stands only where the cell keeps the setup margin at SS and
+# its hold slack at FF stays above the hold margin, or does not fall. The new input pins load the
+# cells that drive them, so their other paths are held to the same rule.
+proc drivers {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend pins [get_pins [pin_name $driver]]
+        }
+    }
+    return $pins
+}
+
+proc keeps {before after keep strict} {
+    expr {$after eq "" || $after >= $keep || (!$strict && $before ne "" && $after >= $before)}
+}
+
+# A smaller drive moves the pins, so its nets are routed again and every check is strict.
+proc try_master {inst master strict} {
+    global setup_keep hold_keep
+    set old [$inst getMaster]
+    set checks [list [list [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] \
+        [output_slack $inst max] [output_slack $inst min]]]
+    foreach pin [drivers $inst] {
+        lappend checks [list $pin [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    if {![$inst swapMaster $master]} {
+        return 0
+    }
+    set setup_after [output_slack $inst max]
+    set good [expr {$setup_after ne "" && $setup_after >= $setup_keep}]
+    foreach check $checks {
+        if {!$good} break
+        lassign $check pins setup hold
+        foreach pin $pins {
+            if {![keeps $setup [get_property $pin slack_max] $setup_keep $strict] || ![keeps $hold [get_property $pin slack_min] $hold_keep $strict]} {
+                set good 0
+            }
+        }
+    }
+    if {$good} {
+        return 1
+    }
+    $inst swapMaster $old
+    return 0
+}
+
+# SMALLER DRIVE
+set resized 0
+set area_before 0
+set area_after 0
+foreach candidate $candidates {
+    set inst [$block findInst [lindex $candidate 1]]
+    set old [$inst getMaster]
+    if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} [$old getName] -> base drive suffix vt]} continue
+    set smaller {}
+    foreach option [lsort -integer -decreasing -index 0 [dict get $allowed "$base $vt"]] {
+        lassign $option other_drive other_suffix other
+        if {$other_drive < $drive && $other_suffix eq $suffix} {
+            set smaller $other
+            break
+        }
+    }
+    if {$smaller eq ""} continue
+    set master [$db findMaster $smaller]
+    # Some x1 cells are wider than their x2 (XOR2, XNOR2), and a wider cell would overlap its neighbour.
+    if {[$master getWidth] >= [$old getWidth]} continue
+    if {[try_master $inst $master 1]} {
+        dict set changed [$inst getName] [$old getName]
+        wires_of $inst
+        incr resized
+        set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
+        set area_after [expr {$area_after + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+}
+puts [format "RECOVER: %d cells take a smaller drive, %.1f um2 less" $resized [expr {$area_before - $area_after}]]
+
+# HIGHER THRESHOLD
+# The flavours share their footprints, so a swap needs no new wires. SLVT goes to LVT and LVT
+# to RVT, one step a pass.
+set swapped 0
+foreach step {{SL L} {L R}} {
+    lassign $step from to
+    foreach candidate $candidates {
+        set inst [$block findInst [lindex $candidate 1]]
+        set old [$inst getMaster]
+        if {![regexp "^(.+)_ASAP7_75t_$from\$" [$old getName] -> stem]} continue
+        set master [$db findMaster ${stem}_ASAP7_75t_$to]
+        if {$master eq "NULL"} continue
+        if {[try_master $inst $master 0]} {
+            if {![dict exists $changed [$inst getName]]} {
+                dict set changed [$inst getName] [$old getName]
+            }
+            incr swapped
+        }
+    }
+}
+puts "RECOVER: $swapped threshold swaps"
+
+# ROUTING
+set rerouted 0
+foreach net [lsort -unique $touched] {
+    if {[catch {$net getName}]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "RECOVER: $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(RECOVER_OUT)/drc_$round.rpt
+
+# FILL AND SUPPLIES
+filler_placement [lsort [dict keys $fill_masters]]
+global_connect
+check_placement -verbose
+
+write_db $::env(RECOVER_OUT)/round[expr {$round + 1}].odb
+
+# RECORD
+# The record carries the changes to the next round, and the watch list tells its timing sessions
+# which pins and cells to report.
+set record [open $::env(RECOVER_RECORD).new w]
+puts $record [list set start $start]
+dict for {name entry} $removed {
+    puts $record [list dict set removed $name $entry]
+}
+dict for {name old} $changed {
+    puts $record [list dict set changed $name $old]
+}
+close $record
+file rename -force $::env(RECOVER_RECORD).new $::env(RECOVER_RECORD)
+
+set watch [open $::env(RECOVER_OUT)/watch.tcl w]
+set pins {}
+dict for {name entry} $removed {
+    lappend pins {*}[final_loads $name]
+}
+puts $watch [list set watch_pins [lsort -unique $pins]]
+puts $watch [list set watch_cells [lsort [dict keys $changed]]]
+close $watch
+puts "RECOVER: round $round done, [dict size $removed] buffers out, [dict size $changed] cells changed"
