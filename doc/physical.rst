@@ -378,29 +378,35 @@ database, between routing and the final report, and ``make final`` always runs i
 
 Each round writes the database as DEF, extracts it with ``scripts/spef_view.tcl`` as sign-off
 extracts it, and times ``func`` and ``shift`` at SS and FF in four sessions. The edit then works
-on the database with both corners and the functional constraints loaded:
+on the database with both corners and the functional constraints loaded. Each change is timed
+at once and undone at once where it breaks its rule:
 
+- Logic cells with at least 25 ps of setup slack at SS take a higher threshold (SLVT to LVT,
+  LVT to RVT). A swap stands where the cell and the cells that drive it keep 25 ps of setup at
+  SS and 15 ps of hold at FF, or lose nothing. The flavours share their footprints, so the
+  swaps are made before the routing session and keep their wires.
 - A hold buffer is a candidate where its hold slack at FF less its own delay, less 1 ps for the
-  wire that will replace it, leaves 15 ps in both modes. Each candidate is taken out (its loads
-  move to its input net) and timed at once. It stays out only if every pin that it drove keeps
-  16 ps of hold at FF and the cell that now drives them keeps 25 ps of setup at SS. Buffers in
-  series are timed one after the other, so two removals on one path add up.
-- Logic cells with at least 25 ps of setup slack at SS take the next smaller drive of the same
-  function and threshold, and then a higher threshold (SLVT to LVT, LVT to RVT). Each change is
-  timed at once and is kept only if the cell and the cells that drive it keep 25 ps of setup at
-  SS and 15 ps of hold at FF, or lose nothing. The clock tree, clock gates, registers and cells
-  on paths under a margin are never changed. A smaller drive must also be narrower, since the
-  x1 of some functions (XOR2, XNOR2) is wider than its x2.
+  wire that replaces it, leaves 15 ps in both modes. Its loads then move to its input net. It
+  stays out where every pin that it drove keeps 16 ps of hold at FF and the cell that now
+  drives them keeps 25 ps of setup at SS. Buffers in series are timed one after the other, so
+  two removals on one path add up.
+- The same logic cells take the next smaller drive of their function and threshold where that
+  cell is narrower (the x1 of XOR2 and XNOR2 is wider than the x2). The new pins need new wires,
+  so the cell and its drivers must keep 25 ps of setup and 15 ps of hold outright.
 - The touched nets lose their wires and are routed again incrementally. Fill and decap go back,
   and the supplies are connected again.
 
-The next round extracts and times the result again. A removed buffer goes back where a pin that
-it drove keeps less than 15 ps of hold at FF in either mode, or sits on a path under 10 ps. A
-change is undone where its cell keeps less than 10 ps of setup at SS, or sits on or beside a path
-under 10 ps. The stage ends with the first round that finds nothing to undo, and fails after
-three rounds. It also fails where the final figures fall below 10 ps of hold at FF, 10 ps of
-setup at SS or a closed leaf loop, unless the routed layout already stood below that figure and
-the stage made it no worse. The record of each round is in ``build/flow/VARIANT/recover``.
+The clock tree, clock gates, registers, ties and cells on a path under a margin are never
+changed. The next round extracts and times the result again. A removed buffer goes back where
+a pin that it drove keeps less than 15 ps of hold at FF in either mode, or sits on a path under
+10 ps. A change is undone where its cell keeps less than 10 ps of setup at SS, or sits on or
+beside a path under 10 ps. The stage ends with the first round that finds nothing to undo, and
+fails after three rounds. It also fails where the final figures fall below 10 ps of hold at FF,
+10 ps of setup at SS or a closed leaf loop. A figure that the routed layout already missed is
+held to its own value less 0.5 ps instead, because port budgets count from the mean clock
+arrival, which moves by tenths of a picosecond when wires beside the clock nets are routed
+again. The record
+of each round is in ``build/flow/VARIANT/recover``.
 
 A stage is redone when the content of its inputs changes (``build/flow/VARIANT/stamps``), not
 their dates. ``make ci`` runs the bench, the flow to placement, the equivalence check of the

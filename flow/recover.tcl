@@ -117,7 +117,9 @@ dict for {name old} $changed {
 puts "RECOVER: round $round puts back [llength $put_back] buffers and undoes [llength $undo] changes"
 
 # The margins bind from what the routed layout had: a miss that it brought along is reported,
-# and the stage fails only where it made a path worse than that.
+# and the stage fails only where it made a path worse than that. Such a miss may move by up to
+# 0.5 ps without a change on its path, because port budgets count from the mean clock arrival,
+# which moves when wires beside the clock nets are routed again.
 if {$round == 0} {
     set start [dict create \
         func_hold $func_fast::worst_hold shift_hold $shift_fast::worst_hold setup $func_slow::worst_setup \
@@ -129,7 +131,7 @@ if {$round > 0 && ![llength $put_back] && ![llength $undo]} {
             func_hold $func_fast::worst_hold $hold_margin shift_hold $shift_fast::worst_hold $hold_margin \
             setup $func_slow::worst_setup $setup_margin \
             loop_setup $func_slow::leaf_loop_setup 0 loop_hold $func_fast::leaf_loop_hold 0] {
-        set floor [expr {min($margin, [dict get $start $figure])}]
+        set floor [expr {[dict get $start $figure] < $margin ? [dict get $start $figure] - 0.5 : $margin}]
         if {$value < $margin} {
             puts "RECOVER: $figure [format %.1f $value] ps against $margin ps, [format %.1f [dict get $start $figure]] ps at the start"
         }
@@ -156,6 +158,135 @@ foreach inst [$block getInsts] {
     }
 }
 puts "RECOVER: [tcl::mathop::+ 0 {*}[dict values $fill_masters]] fill and decap cells taken out"
+
+# CANDIDATES FOR RESIZING
+# Logic cells and the hold buffers that stay: the clock tree, clock gates, registers, ties and
+# taps are left as they are. Masters that synthesis may not use are never chosen.
+set allowed {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {[regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> base drive suffix vt]} {
+            dict lappend allowed "$base $vt" [list $drive $suffix $name]
+        }
+    }
+}
+
+proc output_slack {inst side} {
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set candidates {}
+if {$round == 0} {
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [dict exists $suspects [$inst getName]]} continue
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAP|FILLER|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$clock} continue
+        set slack [output_slack $inst max]
+        if {$slack ne "" && $slack > $setup_keep} {
+            lappend candidates [list $slack [$inst getName]]
+        }
+    }
+    set candidates [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]]
+}
+puts "RECOVER: [llength $candidates] logic cells above $setup_keep ps of setup slack"
+
+# Each change is timed at once. It stands only where the cell keeps the setup margin at SS and
+# its hold slack at FF stays above the hold margin, or does not fall. The new input pins load the
+# cells that drive them, so their other paths are held to the same rule.
+proc drivers {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend pins [get_pins [pin_name $driver]]
+        }
+    }
+    return $pins
+}
+
+proc keeps {before after keep strict} {
+    expr {$after eq "" || $after >= $keep || (!$strict && $before ne "" && $after >= $before)}
+}
+
+# A smaller drive moves the pins, so its nets are routed again and every check is strict. A
+# slower slew also reaches paths that only share a later cell, so the worst slacks of the whole
+# layout must stay at their floors as well.
+set setup_floor [expr {min($setup_keep, [sta::worst_slack -max])}]
+set hold_floor [expr {min($hold_keep, [sta::worst_slack -min])}]
+
+proc floors_kept {} {
+    global setup_floor hold_floor
+    expr {[sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor}
+}
+
+proc try_master {inst master strict} {
+    global setup_keep hold_keep
+    set old [$inst getMaster]
+    set checks [list [list [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] \
+        [output_slack $inst max] [output_slack $inst min]]]
+    foreach pin [drivers $inst] {
+        lappend checks [list $pin [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    if {![$inst swapMaster $master]} {
+        return 0
+    }
+    set setup_after [output_slack $inst max]
+    set good [expr {$setup_after ne "" && $setup_after >= $setup_keep}]
+    foreach check $checks {
+        if {!$good} break
+        lassign $check pins setup hold
+        foreach pin $pins {
+            if {![keeps $setup [get_property $pin slack_max] $setup_keep $strict] || ![keeps $hold [get_property $pin slack_min] $hold_keep $strict]} {
+                set good 0
+            }
+        }
+    }
+    if {$good && [floors_kept]} {
+        return 1
+    }
+    $inst swapMaster $old
+    return 0
+}
+
+# HIGHER THRESHOLD
+# The flavours share their footprints, so a swap needs no new wires. The swaps come before the
+# routing session, which takes the wires off every net whose cells change within it, and are
+# timed on the extraction alone. SLVT goes to LVT and LVT to RVT, one step a pass.
+set swapped 0
+foreach step {{SL L} {L R}} {
+    lassign $step from to
+    foreach candidate $candidates {
+        set inst [$block findInst [lindex $candidate 1]]
+        set old [$inst getMaster]
+        if {![regexp "^(.+)_ASAP7_75t_$from\$" [$old getName] -> stem]} continue
+        set master [$db findMaster ${stem}_ASAP7_75t_$to]
+        if {$master eq "NULL"} continue
+        if {[try_master $inst $master 0]} {
+            if {![dict exists $changed [$inst getName]]} {
+                dict set changed [$inst getName] [$old getName]
+            }
+            incr swapped
+        }
+    }
+}
+puts "RECOVER: $swapped threshold swaps"
 
 global_route -start_incremental
 
@@ -281,7 +412,7 @@ foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
     if {[$input isDoNotTouch] || [llength [$output getBTerms]] || [$input getFirstOutput] eq "NULL"} continue
     set driver [get_pins [pin_name [$input getFirstOutput]]]
     take_out $inst
-    set good [expr {[get_property $driver slack_max] >= $setup_keep}]
+    set good [expr {[get_property $driver slack_max] >= $setup_keep && [floors_kept]}]
     foreach pin [lindex [dict get $removed $name] 4] {
         if {[get_property [get_pins $pin] slack_min] < $hold_keep + $wire_allowance} {
             set good 0
@@ -295,108 +426,13 @@ foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
 }
 puts "RECOVER: $taken of [llength $ranked] candidate hold buffers taken out"
 
-# CANDIDATES FOR RESIZING
-# Logic cells and the hold buffers that stay: the clock tree, clock gates, registers, ties and
-# taps are left as they are. Masters that synthesis may not use are never chosen.
-set allowed {}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        set name [$master getName]
-        if {[regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> base drive suffix vt]} {
-            dict lappend allowed "$base $vt" [list $drive $suffix $name]
-        }
-    }
-}
-
-proc output_slack {inst side} {
-    set worst ""
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-        set slack [get_property $pin slack_$side]
-        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-set candidates {}
-if {$round == 0} {
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || [dict exists $suspects [$inst getName]]} continue
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAP|FILLER|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
-        set clock 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                set clock 1
-            }
-        }
-        if {$clock} continue
-        set slack [output_slack $inst max]
-        if {$slack ne "" && $slack > $setup_keep} {
-            lappend candidates [list $slack [$inst getName]]
-        }
-    }
-    set candidates [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]]
-}
-puts "RECOVER: [llength $candidates] logic cells above $setup_keep ps of setup slack"
-
-# Each change is timed at once. It stands only where the cell keeps the setup margin at SS and
-# its hold slack at FF stays above the hold margin, or does not fall. The new input pins load the
-# cells that drive them, so their other paths are held to the same rule.
-proc drivers {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL"} continue
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            lappend pins [get_pins [pin_name $driver]]
-        }
-    }
-    return $pins
-}
-
-proc keeps {before after keep strict} {
-    expr {$after eq "" || $after >= $keep || (!$strict && $before ne "" && $after >= $before)}
-}
-
-# A smaller drive moves the pins, so its nets are routed again and every check is strict.
-proc try_master {inst master strict} {
-    global setup_keep hold_keep
-    set old [$inst getMaster]
-    set checks [list [list [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] \
-        [output_slack $inst max] [output_slack $inst min]]]
-    foreach pin [drivers $inst] {
-        lappend checks [list $pin [get_property $pin slack_max] [get_property $pin slack_min]]
-    }
-    if {![$inst swapMaster $master]} {
-        return 0
-    }
-    set setup_after [output_slack $inst max]
-    set good [expr {$setup_after ne "" && $setup_after >= $setup_keep}]
-    foreach check $checks {
-        if {!$good} break
-        lassign $check pins setup hold
-        foreach pin $pins {
-            if {![keeps $setup [get_property $pin slack_max] $setup_keep $strict] || ![keeps $hold [get_property $pin slack_min] $hold_keep $strict]} {
-                set good 0
-            }
-        }
-    }
-    if {$good} {
-        return 1
-    }
-    $inst swapMaster $old
-    return 0
-}
-
 # SMALLER DRIVE
 set resized 0
 set area_before 0
 set area_after 0
 foreach candidate $candidates {
     set inst [$block findInst [lindex $candidate 1]]
+    if {$inst eq "NULL"} continue
     set old [$inst getMaster]
     if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} [$old getName] -> base drive suffix vt]} continue
     set smaller {}
@@ -420,28 +456,6 @@ foreach candidate $candidates {
     }
 }
 puts [format "RECOVER: %d cells take a smaller drive, %.1f um2 less" $resized [expr {$area_before - $area_after}]]
-
-# HIGHER THRESHOLD
-# The flavours share their footprints, so a swap needs no new wires. SLVT goes to LVT and LVT
-# to RVT, one step a pass.
-set swapped 0
-foreach step {{SL L} {L R}} {
-    lassign $step from to
-    foreach candidate $candidates {
-        set inst [$block findInst [lindex $candidate 1]]
-        set old [$inst getMaster]
-        if {![regexp "^(.+)_ASAP7_75t_$from\$" [$old getName] -> stem]} continue
-        set master [$db findMaster ${stem}_ASAP7_75t_$to]
-        if {$master eq "NULL"} continue
-        if {[try_master $inst $master 0]} {
-            if {![dict exists $changed [$inst getName]]} {
-                dict set changed [$inst getName] [$old getName]
-            }
-            incr swapped
-        }
-    }
-}
-puts "RECOVER: $swapped threshold swaps"
 
 # ROUTING
 set rerouted 0
