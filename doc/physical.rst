@@ -396,7 +396,9 @@ at once and undone at once where it breaks its rule:
 - The touched nets lose their wires and are routed again incrementally. Fill and decap go back,
   and the supplies are connected again.
 
-The clock tree, clock gates, registers, ties and cells on a path under a margin are never
+Every change must also keep the worst setup and hold slack of the whole layout at their
+starting values or at 25 and 15 ps, because a slower slew reaches paths that only share a later
+cell. The clock tree, clock gates, registers, ties and cells on a path under a margin are never
 changed. The next round extracts and times the result again. A removed buffer goes back where
 a pin that it drove keeps less than 15 ps of hold at FF in either mode, or sits on a path under
 10 ps. A change is undone where its cell keeps less than 10 ps of setup at SS, or sits on or

@@ -27,6 +27,7 @@ set setup_margin $::env(RECOVER_SETUP_MARGIN)
 set setup_keep $::env(RECOVER_SETUP_KEEP)    ;# setup slack a path keeps after a resize or swap
 # Removing a buffer moves its loads onto its input wire, which the extraction has not seen yet.
 set wire_allowance $::env(RECOVER_WIRE_ALLOWANCE)
+set max_slew $::env(RECOVER_MAX_SLEW)
 
 # FIGURES OF THIS LAYOUT
 foreach name {func_fast shift_fast func_slow shift_slow} {
@@ -231,6 +232,31 @@ proc keeps {before after keep strict} {
 set setup_floor [expr {min($setup_keep, [sta::worst_slack -max])}]
 set hold_floor [expr {min($hold_keep, [sta::worst_slack -min])}]
 
+# Slew is held to the kit's limit on every pin of a changed cell's nets, or to what it was.
+proc net_slews {inst} {
+    set slews {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set pin [pin_name $other]
+            dict set slews $pin [get_property [get_pins $pin] slew_max]
+        }
+    }
+    return $slews
+}
+
+proc slews_kept {before} {
+    global max_slew
+    dict for {pin slew} $before {
+        set after [get_property [get_pins $pin] slew_max]
+        if {$after ne "" && $after > $max_slew && ($slew eq "" || $after > $slew)} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc floors_kept {} {
     global setup_floor hold_floor
     expr {[sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor}
@@ -244,6 +270,7 @@ proc try_master {inst master strict} {
     foreach pin [drivers $inst] {
         lappend checks [list $pin [get_property $pin slack_max] [get_property $pin slack_min]]
     }
+    set slews [net_slews $inst]
     if {![$inst swapMaster $master]} {
         return 0
     }
@@ -258,7 +285,7 @@ proc try_master {inst master strict} {
             }
         }
     }
-    if {$good && [floors_kept]} {
+    if {$good && [floors_kept] && [slews_kept $slews]} {
         return 1
     }
     $inst swapMaster $old
@@ -411,12 +438,18 @@ foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
     set output [[$inst findITerm Y] getNet]
     if {[$input isDoNotTouch] || [llength [$output getBTerms]] || [$input getFirstOutput] eq "NULL"} continue
     set driver [get_pins [pin_name [$input getFirstOutput]]]
+    set slews [net_slews $inst]
     take_out $inst
     set good [expr {[get_property $driver slack_max] >= $setup_keep && [floors_kept]}]
     foreach pin [lindex [dict get $removed $name] 4] {
         if {[get_property [get_pins $pin] slack_min] < $hold_keep + $wire_allowance} {
             set good 0
         }
+    }
+    dict unset slews $name/A
+    dict unset slews $name/Y
+    if {$good && ![slews_kept $slews]} {
+        set good 0
     }
     if {$good} {
         incr taken
