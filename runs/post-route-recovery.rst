@@ -122,10 +122,15 @@ were read from the DEF of each round in OpenROAD, leakage at TT with ``report_po
      - +24.6 / +15.2 ps
 
 Sign-off of the trial before the slew fix passed ``slack``, ``clocks`` (16 of 16),
-``placement`` and ``routing`` and failed ``electrical`` as shown above. The slew fix changed 3
-resizes and 5 nets, and its layout was signed off again with ``--only
-slack,electrical,placement,routing`` (run ``build/signoff/recover``); ``clocks`` was not run
-again, since the stage leaves the clock tree as it is.
+``placement`` and ``routing`` and failed ``electrical`` as shown above. The layout of this run
+passed ``slack`` (setup +18.2 ps, hold +5.4 ps), ``placement`` and ``routing`` and still failed
+``electrical``::
+
+    fail slew/func/SS: 129 pins over; worst refine.u_cordic.z[3][17]$_DFF_P_/SE 0.3486 ns (at most 0.32)
+
+These pins hang on the ``scan_enable`` tree, which the functional constraints hold constant, so
+the stage saw no slew on them and changed their drivers. Cells on nets held constant must be
+left out of the changes. ``clocks`` was not run on this layout.
 
 What failed or was not checked
 ------------------------------

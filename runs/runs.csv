@@ -59,4 +59,4 @@ eco-trial-2,"same ECO, whole sign-off stopped after 384 s: 106 nets with partial
 eco-trial-3,"ECO with the score margin, whole sign-off: 26 checks passed; coverage and mutants ran the extra bench on the frozen cases, cells_added 693 over 650, no record row",16,48052 placed,223.776 x 139.860,51.99,+18.2,0,+11.1,,0,7359 + 7687,eco-refine-wrap.rst
 hold-trace-1.0,"routed rebuild of release 1.0 (f676d58) beside release 1.1 for the hold trace at the SRAM inputs; check-clocks only: 1,977 hold buffers, 76 at SRAM inputs, as released",16,,223.776 x 139.860,,,,,,,,hold-sram-inputs.rst
 release-1.2,"whole sign-off of release 1.1 and of the ECO from a clean checkout with --record at fe3ec88: SIGNOFF PASS for both and every check of make signoff passed; views from the ECO layout, views-check passed; signoff --release PASS for both",16,48052 placed,223.776 x 139.860,52.03,+18.2,0,+11.1,,0,7359 + 7687,release-1.2.rst
-recover,"main line with the post-route recovery stage, make final THREADS=4: 258 hold buffers out, 10,282 cells resized or swapped, 2,960 nets routed again in 548 s; signoff slack, placement and routing passed",16,"47,378 placed",223.776 x 139.860,,+17.5,0,+5.4,,0,7274 + 7687,post-route-recovery.rst
+recover,"main line with the post-route recovery stage, make final THREADS=4: 258 hold buffers out, 10,282 cells resized or swapped, 2,960 nets routed again in 548 s; signoff slack, placement and routing passed, electrical failed on 129 scan_enable pins over 320 ps",16,"47,378 placed",223.776 x 139.860,,+18.2,0,+5.4,,0,7274 + 7687,post-route-recovery.rst
