@@ -62,3 +62,4 @@ release-1.2,"whole sign-off of release 1.1 and of the ECO from a clean checkout 
 layout-1.3-1,"routed layout of release 1.3 with the pin table and the SRAM gates moved up the tree, chains in stitch order; hold buffers only: 2,582, 43 at SRAM inputs, 2,070 on scan links",16,,223.776 x 139.860,,,,,,,,layout-1.3.rst
 layout-1.3-2,"the same with the chains taken leaf by leaf after the tree, the hook's setup test on the gate's test enable too; sign-off slack, clocks, electrical PASS; 782 hold buffers, 38 at SRAM inputs",16,,223.776 x 139.860,,+34.8,0,+12.7,,0 (router),7379 (flow's report) + 7687,layout-1.3.rst
 layout-1.3,"the same with the hook's setup test on the gate's enable alone; sign-off slack, clocks, electrical PASS; 1,192 hold buffers, 5 at SRAM inputs; cell area over 7,250",16,47063 placed,223.776 x 139.860,,+15.9,0,+12.3,,0 (router),7303 + 7687,layout-1.3.rst
+recover,"main line with the post-route recovery stage, make final THREADS=4: 258 hold buffers out, 10,282 cells resized or swapped, 2,960 nets routed again in 548 s; signoff slack, placement and routing passed, electrical failed on 129 scan_enable pins over 320 ps",16,"47,378 placed",223.776 x 139.860,,+18.2,0,+5.4,,0,7274 + 7687,post-route-recovery.rst
