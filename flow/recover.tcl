@@ -25,6 +25,7 @@ set hold_keep $::env(RECOVER_HOLD_KEEP)      ;# hold slack a path keeps without 
 set hold_margin $::env(RECOVER_HOLD_MARGIN)
 set setup_margin $::env(RECOVER_SETUP_MARGIN)
 set setup_keep $::env(RECOVER_SETUP_KEEP)    ;# setup slack a path keeps after a resize or swap
+set period [get_property [get_clocks core_clk] period]
 # Removing a buffer moves its loads onto its input wire, which the extraction has not seen yet.
 set wire_allowance $::env(RECOVER_WIRE_ALLOWANCE)
 set max_slew $::env(RECOVER_MAX_SLEW)
@@ -197,8 +198,11 @@ if {$round == 0} {
             }
         }
         if {$clock} continue
+        # More setup slack than a whole period means a net that func mode holds constant or leaves
+        # untimed, such as the scan_enable tree. This session sees neither its shift timing nor
+        # its slew, so the cell stays.
         set slack [output_slack $inst max]
-        if {$slack ne "" && $slack > $setup_keep} {
+        if {$slack ne "" && $slack > $setup_keep && $slack < $period} {
             lappend candidates [list $slack [$inst getName]]
         }
     }

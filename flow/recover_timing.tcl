@@ -55,8 +55,10 @@ proc min_delay {inst} {
     foreach rf {rise fall} {
         set in [get_property [get_pins $inst/A] arrival_min_$rf]
         set out [get_property [get_pins $inst/Y] arrival_min_$rf]
-        if {$in ne "" && $out ne "" && $out - $in > $delay} {
-            set delay [expr {$out - $in}]
+        # A pin that no clocked path reaches reads an infinite arrival.
+        if {$in eq "" || $out eq "" || [catch {expr {$out - $in}} difference]} continue
+        if {$difference > $delay} {
+            set delay $difference
         }
     }
     return $delay
