@@ -414,48 +414,6 @@ Flow stages
      - ``final``
      -
 
-Post-route recovery
--------------------
-
-The flow repairs hold to a 15 ps margin on its own parasitic estimates, with the scan enable
-left free. The routed layout, timed as sign-off times it, then carries buffers that no mode
-needs and cells faster than their paths need. The recovery stage takes these back on the routed
-database, between routing and the final report, and ``make final`` always runs it.
-
-Each round writes the database as DEF, extracts it with ``scripts/spef_view.tcl`` as sign-off
-extracts it, and times ``func`` and ``shift`` at SS and FF in four sessions. The edit then works
-on the database with both corners and the functional constraints loaded. Each change is timed
-at once and undone at once where it breaks its rule:
-
-- Logic cells with at least 25 ps of setup slack at SS take a higher threshold (SLVT to LVT,
-  LVT to RVT). A swap stands where the cell and the cells that drive it keep 25 ps of setup at
-  SS and 15 ps of hold at FF, or lose nothing. The flavours share their footprints, so the
-  swaps are made before the routing session and keep their wires.
-- A hold buffer is a candidate where its hold slack at FF less its own delay, less 1 ps for the
-  wire that replaces it, leaves 15 ps in both modes. Its loads then move to its input net. It
-  stays out where every pin that it drove keeps 16 ps of hold at FF and the cell that now
-  drives them keeps 25 ps of setup at SS. Buffers in series are timed one after the other, so
-  two removals on one path add up.
-- The same logic cells take the next smaller drive of their function and threshold where that
-  cell is narrower (the x1 of XOR2 and XNOR2 is wider than the x2). The new pins need new wires,
-  so the cell and its drivers must keep 25 ps of setup and 15 ps of hold outright.
-- The touched nets lose their wires and are routed again incrementally. Fill and decap go back,
-  and the supplies are connected again.
-
-Every change must also keep the worst setup and hold slack of the whole layout at their
-starting values or at 25 and 15 ps, because a slower slew reaches paths that only share a later
-cell. The clock tree, clock gates, registers, ties and cells on a path under a margin are never
-changed. The next round extracts and times the result again. A removed buffer goes back where
-a pin that it drove keeps less than 15 ps of hold at FF in either mode, or sits on a path under
-10 ps. A change is undone where its cell keeps less than 10 ps of setup at SS, or sits on or
-beside a path under 10 ps. The stage ends with the first round that finds nothing to undo, and
-fails after three rounds. It also fails where the final figures fall below 10 ps of hold at FF,
-10 ps of setup at SS or a closed leaf loop. A figure that the routed layout already missed is
-held to its own value less 0.5 ps instead, because port budgets count from the mean clock
-arrival, which moves by tenths of a picosecond when wires beside the clock nets are routed
-again. The record
-of each round is in ``build/flow/VARIANT/recover``.
-
 A stage is redone when the content of its inputs changes (``build/flow/VARIANT/stamps``), not
 their dates. ``make ci`` runs the bench, the flow to placement, the equivalence check of the
 placed netlist, the flow through the clock tree and the same check of its netlist
@@ -472,8 +430,9 @@ and the project's checks.
      - ``check-utilization``
      - 52% plus or minus 1 point
    * - SLVT share
-     - ``check-slvt``
-     - at most 35% of the cells, taps and fill aside
+     - ``check-slvt``, ``check-slvt-routed``
+     - at most 35% of the cells at placement, taps and fill aside, and at most release 1.2's
+       15.03% on the routed layout
    * - floorplan and scan
      - ``check-floorplan``
      - outline and aspect, keep-out free of cells, rows and wires with an obstruction on every
@@ -505,6 +464,15 @@ and the project's checks.
    * - four-state reset
      - ``check-xprop``
      - no control output unknown after reset, from X and from four random start states
+   * - idle SRAM reads
+     - ``check-idle-reads``
+     - every bench run passes in four states with the gated SRAM wrappers and with release
+       1.2's ungated ones (see the verification notes, SRAM clock gates)
+   * - SRAM clock power
+     - ``check-sram-power``
+     - each SRAM's clock-pin power in the last sign-off run within 10% of its views' energy
+       times its access duty on the workload, and the power outside the SRAMs no higher than
+       release 1.2's 9.7552 mW (``runs/power-breakdown.rst``)
    * - M8 current
      - ``check-grid-current``
      - the M8 straps of each net carry current in the last sign-off run's drop solution
@@ -512,6 +480,50 @@ and the project's checks.
      - ``check-grid-drc``
      - the flow's deck on M8, V8 and M9 over the whole die, no marker within 1.1 um of an M8
        strap
+
+Post-route recovery
+-------------------
+
+The flow repairs hold to a 15 ps margin on its own parasitic estimates, with the scan enable
+left free. The routed layout, timed as sign-off times it, then carries buffers that no mode
+needs and cells faster than their paths need. The recovery stage takes these back on the routed
+database, between routing and the final report, and ``make final`` always runs it.
+
+Each round writes the database as DEF, extracts it with ``scripts/spef_view.tcl`` as sign-off
+extracts it, and times ``func`` and ``shift`` at SS and FF in four sessions. The edit then works
+on the database with both corners and the functional constraints loaded. Each change is timed
+at once and undone at once where it breaks its rule:
+
+- Logic cells with at least 25 ps of setup slack at SS take a higher threshold (SLVT to LVT,
+  LVT to RVT). A swap stands where the cell and the cells that drive it keep 25 ps of setup at
+  SS and 15 ps of hold at FF, or lose nothing. The flavours share their footprints, so the
+  swaps are made before the routing session and keep their wires.
+- A hold buffer is a candidate where its hold slack at FF less its own delay, less 1 ps for the
+  wire that replaces it, leaves 15 ps in both modes. Its loads then move to its input net. It
+  stays out where every pin that it drove keeps 16 ps of hold at FF and the cell that now
+  drives them keeps 25 ps of setup at SS. Buffers in series are timed one after the other, so
+  two removals on one path add up.
+- The same logic cells take the next smaller drive of their function and threshold where that
+  cell is narrower (the x1 of XOR2 and XNOR2 is wider than the x2). The new pins need new wires,
+  so the cell and its drivers must keep 25 ps of setup and 15 ps of hold outright.
+- The touched nets lose their wires and are routed again incrementally. Fill and decap go back,
+  and the supplies are connected again.
+
+Every change must also keep the worst setup and hold slack of the whole layout at their
+starting values or at 25 and 15 ps, because a slower slew reaches paths that only share a later
+cell. The clock tree, clock gates, registers, ties and cells on a path under a margin are never
+changed. Nor is a cell with more setup slack than a whole period, because it sits on a net that
+the functional constraints hold constant (the ``scan_enable`` tree) or leave untimed, whose
+shift timing and slew the edit session cannot see. The next round extracts and times the result again. A removed buffer goes back where
+a pin that it drove keeps less than 15 ps of hold at FF in either mode, or sits on a path under
+10 ps. A change is undone where its cell keeps less than 10 ps of setup at SS, or sits on or
+beside a path under 10 ps. The stage ends with the first round that finds nothing to undo, and
+fails after three rounds. It also fails where the final figures fall below 10 ps of hold at FF,
+10 ps of setup at SS or a closed leaf loop. A figure that the routed layout already missed is
+held to its own value less 0.5 ps instead, because port budgets count from the mean clock
+arrival, which moves by tenths of a picosecond when wires beside the clock nets are routed
+again. The record
+of each round is in ``build/flow/VARIANT/recover``.
 
 ECO
 ---
