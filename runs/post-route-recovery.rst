@@ -147,3 +147,46 @@ What failed or was not checked
 - The layout is the main line with the clock hook of release 1.2, not the layout of release 1.3
   that the flow work will bring. The stage ran on release 1.1's routed database only in its
   trials of single steps, not as a whole.
+
+On the layout of release 1.3
+----------------------------
+
+Two faults stopped the stage on the layout of release 1.3 (pins from the table, gates moved up
+the tree, chains by leaf), and both were fixed before its run:
+
+- A hold buffer whose pins no clocked path reaches reads an infinite arrival, and the delay
+  table of ``flow/recover_timing.tcl`` stopped with ``domain error: argument not in valid
+  range`` in all four sessions. Such a buffer is now left out of the table.
+- Cells on the ``scan_enable`` tree were changed, which broke the slew limit above. A cell with
+  more setup slack than a whole period sits on a net that the functional constraints hold
+  constant or leave untimed, so the stage now leaves it alone.
+
+``make final THREADS=6`` on that layout then ran the stage in 509 s and two rounds. Sign-off's
+``placement``, ``slack``, ``electrical`` and ``routing`` passed on the result
+(``signoff run ... --only placement,slack,electrical,clocks,routing``), and ``make check-clocks``
+passed::
+
+    RECOVER: 601 of 813 candidate hold buffers taken out
+    RECOVER: 1010 cells take a smaller drive, 16.1 um2 less
+    RECOVER: 2447 nets routed again
+    RECOVER: round 1 puts back 5 buffers and undoes 0 changes
+    RECOVER: round 2 leaves the layout as it is
+    hold buffers: 596, of which 5 in the fan-in of SRAM inputs (release 1.2: 2154 and 451; limits 1700 and 100)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, stage's own timing on sign-off's extraction
+     - routed
+     - after the stage
+   * - hold buffers
+     - 1,192
+     - 596
+   * - setup at SS, func
+     - +14.7 ps
+     - +16.8 ps
+   * - hold at FF, func and shift
+     - +12.3 ps
+     - +12.8 ps
+
+The figures of the release run, at eight threads, are in ``runs/release-1.3.rst``.
