@@ -21,12 +21,14 @@ demodulator:
   and the header latency are unchanged.
 
 Release 1.2 was built as an ECO on the layout of release 1.1 and rebuilds from commit fe3ec88.
-The main line builds a new layout of the same function, in which each SRAM is clocked through a
-clock gate in its wrapper. Its ports, pin places, pin order and outline are those of release
-1.2.
+Release 1.3 is a new layout of the same function, in which each SRAM is clocked through a clock
+gate in its wrapper, so that it is clocked only in cycles that access it. Its ports, pin places,
+pin order, outline and port budgets are those of release 1.2, and the chip top takes its views
+in place of release 1.2's. What the chip top sees change is the mean clock arrival at the
+registers (below), the port skew and the power.
 
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
-Run ``release-1.2`` is the release. The per-port shares of the Liberty models below come from
+Run ``release-1.3`` is the release. The per-port shares of the Liberty models below come from
 run ``views-readback``, which wrote the views of the second review's layout (``second-review-2``).
 The read-back of the release's Liberty models met the same tolerances (``runs/release-1.2.rst``),
 but their per-port shares were not tabulated again.
@@ -64,18 +66,18 @@ Each clock has its own tree inside the block. The port budgets below count from 
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
 insertion delay. The chip top should balance its tree to that arrival.
 
-.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.2``)
+.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.3``)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``core_clk``
-     - 259.1 ps
-     - 139.0 ps
+     - 268.7 ps
+     - 149.7 ps
    * - ``cfg_clk``
-     - 114.3 ps
-     - 61.9 ps
+     - 110.9 ps
+     - 59.3 ps
 
 Resets
 ------
@@ -116,8 +118,8 @@ Ports and budgets
 Every output comes straight from a flop and every input goes straight into a flop, except that
 ``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
 combinational path crosses the block. The output registers of the sync and format ports sit at
-their edges, and the clock reaches every port register within 8.6 ps of the mean arrival
-(sign-off's port skew, run ``release-1.2``).
+their edges, and the clock reaches every port register within 18.7 ps of the mean arrival
+(sign-off's port skew, run ``release-1.3``).
 
 The budget is the delay that the chip may spend outside the block, counted from the mean clock
 arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
@@ -255,7 +257,7 @@ still be in decode. Three cases bound it:
 
 The specified bounds follow from the decoder's combined schedule of D2 = 364 cycles (the Polar
 decoder and format fields chapter, Latency). The measured figures are those of the release run
-(``runs/release-1.2.rst``).
+(``runs/release-1.3.rst``), and the same as release 1.2's.
 
 The third case sets the decoder's budget, because that header's intake runs during the first
 header's decode and it must then wait for the whole blind decode of the second. The testbench's
@@ -302,9 +304,9 @@ The Liberty models cover the functional mode only. Scan shift is covered by the 
 constraints, in which every port is timed against the 10 ns clocks with 2.0 ns of delay outside,
 and by the chain record. Note that OpenSTA passes no clock edge through a clock gate whose SE is
 held high, so a chip top that times shift mode in OpenSTA with these constraints leaves 4,590 of
-the 8,826 clocked cells, those behind the clock gates, without a check (run
-``release-1.2``). In the new layout the seven SRAMs are behind clock gates as well. Sign-off
-times them.
+the 8,826 clocked cells of release 1.2, those behind the clock gates, without a check (run
+``release-1.2``). In release 1.3 the seven SRAMs are behind clock gates as well, and that count
+was not taken again. Sign-off times them.
 
 Power
 -----
@@ -318,12 +320,21 @@ least every 20 um along its length, which is how sign-off fed them.
 
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid
-measured 1.19% on ``VDD`` and 1.13% on ``VSS`` with 52.5 mW on the workload at TT (run
-``release-1.2``).
+measured 0.84% on ``VDD`` and 1.01% on ``VSS`` with 33.8 mW on the workload at TT (run
+``release-1.3``). Release 1.2 drew 52.5 mW and measured 1.19% and 1.13%.
 
-Each of the seven SRAMs is budgeted at 3 mW. That figure is an estimate, because the kit's SRAM
-views are typical-only abstracts whose power is not characterized, so every power and drop
-figure through an SRAM is an estimate too.
+Each of the seven SRAMs is budgeted at 3 mW on top of what its views give. The views are
+typical-only abstracts that charge 1.345 pJ on every edge of the clock pin and little else, so
+the 3 mW is the specification's estimate of the rest, and every power and drop figure through
+an SRAM is an estimate too.
+
+Each SRAM is clocked through the clock gate of its wrapper, enabled by the wrapper's own enable,
+so its clock pin toggles only in the cycles that access it. On the workload the SRAMs are
+accessed in 0.5% (``capture_ram0`` and ``capture_ram1``) to 35% (``lag_ram0``) of the cycles,
+and their clock pins draw 2.5 mW in all instead of 20.7 mW (``runs/power-breakdown.rst``,
+``runs/release-1.3.rst``). The power of the block therefore follows its traffic: with every
+SRAM accessed in every cycle the SRAM clock pins alone would draw about 18 mW more than on the
+workload. With ``scan_enable`` high every gate is open.
 
 Outline and keep-out
 --------------------

@@ -63,3 +63,6 @@ layout-1.3-1,"routed layout of release 1.3 with the pin table and the SRAM gates
 layout-1.3-2,"the same with the chains taken leaf by leaf after the tree, the hook's setup test on the gate's test enable too; sign-off slack, clocks, electrical PASS; 782 hold buffers, 38 at SRAM inputs",16,,223.776 x 139.860,,+34.8,0,+12.7,,0 (router),7379 (flow's report) + 7687,layout-1.3.rst
 layout-1.3,"the same with the hook's setup test on the gate's enable alone; sign-off slack, clocks, electrical PASS; 1,192 hold buffers, 5 at SRAM inputs; cell area over 7,250",16,47063 placed,223.776 x 139.860,,+15.9,0,+12.3,,0 (router),7303 + 7687,layout-1.3.rst
 recover,"main line with the post-route recovery stage, make final THREADS=4: 258 hold buffers out, 10,282 cells resized or swapped, 2,960 nets routed again in 548 s; signoff slack, placement and routing passed, electrical failed on 129 scan_enable pins over 320 ps",16,"47,378 placed",223.776 x 139.860,,+18.2,0,+5.4,,0,7274 + 7687,post-route-recovery.rst
+pre-recover,"layout-1.3 merged on the main line, whole sign-off before the recovery stage: 28 checks passed, goals failed on cell area 7303.4 over 7250 and record on power (33.94 mW against 52.46 recorded); power, IR, DRC and LVS passed",16,"47,063 placed",223.776 x 139.860,52.07,+15.9,0,+12.3,,0,7303 + 7687,release-1.3.rst
+recover-1.3,"layout-1.3 with the recovery stage fixed for unreached hold buffers and the scan_enable tree, make final THREADS=6: 1,192 to 596 hold buffers; signoff placement, slack, electrical, routing PASS",16,,223.776 x 139.860,52.07,+16.8 (stage),0,+12.8 (stage),,0,7239 + 7687,post-route-recovery.rst
+release-1.3,"whole sign-off from a clean checkout with --record at 6a966e1: SIGNOFF PASS (29 passed) and every check of make signoff passed; 33.82 mW, 596 hold buffers, 5 at SRAM inputs",16,"46,467 placed",223.776 x 139.860,52.07,+19.5,0,+12.8,,0,7239 + 7687,release-1.3.rst
