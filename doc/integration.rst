@@ -30,7 +30,7 @@ registers (below), the port skew and the power.
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
 Run ``release-1.3`` is the release. The per-port shares of the Liberty models below come from
 run ``views-readback``, which wrote the views of the second review's layout (``second-review-2``).
-The read-back of the release's Liberty models met the same tolerances (``runs/release-1.2.rst``),
+The read-back of the release's Liberty models met the same tolerances (``runs/release-1.3.rst``),
 but their per-port shares were not tabulated again.
 
 Clocks

@@ -19,7 +19,22 @@ and ran the whole sign-off and every project check, at eight threads in 43 minut
     make signoff (base): nothing failed
 
 The record check is not applicable in a run that renews the record, and ``runs/signoff.csv``
-now holds this run's figures. Commits after 6a966e1 change documents and run records only.
+now holds this run's figures. In the same clone ``signoff run signoff/tarland_sync.toml
+--release`` then judged the layout against the release bars and the renewed record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tarland_sync: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views views-check`` built the hand-off views from the release layout and read each one
+back (run record ``views-readback`` describes the checks)::
+
+    PASS: 30 figures within 3 ps, hold within -3 to +15 ps
+    PASS: SS capacitance of every group and resistance within 1.0% of sign-off's extraction
+    PASS: FF capacitance of every group and resistance within 1.0% of sign-off's extraction
+    PASS: every compared slack within 5.0 ps of sign-off
+    views-check: nothing failed
+
+Commits after 6a966e1 change documents and run records only.
 
 Targets of release 1.3
 ----------------------
