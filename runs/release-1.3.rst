@@ -281,6 +281,44 @@ Sign-off's ``clocks`` check passed, with a skew of 61.9 ps, a port skew of 18.7 
 because six SRAM gates now hang on the root buffer's output, whose added load slows the first
 level of the tree unevenly (``runs/layout-1.3.rst``).
 
+Hold buffers by class
+---------------------
+
+``make hold-buffers`` on the release layout, timed with sign-off's extraction in both modes at
+both corners, against release 1.2's figures of ``runs/power-breakdown.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2
+     - release 1.3
+     - cause in release 1.3
+   * - in the fan-in of SRAM inputs
+     - 451
+     - 5
+     - the SRAM views' 50 ps hold time, at ``subcarrier_ram``
+   * - on scan shift paths
+     - 1,350
+     - 203
+     - 88 on links within one leaf, 112 on links across leaves, mostly 10 to 40 ps apart
+   * - at ports
+     - 338
+     - 303
+     - inputs at their -min 0 delay
+   * - register to register
+     - 15
+     - 85
+     - capture clock later than launch, by over 40 ps for 73 of them
+   * - total
+     - 2,154
+     - 596
+     -
+
+FF asks for 569 of them in func mode and 570 in shift, SS for 15 and 16, and no scenario asks
+for 26 on the final layout (8 of them could go with their whole chain). The register-to-register
+class grew with the skew of the tree, which the SRAM gates on the root net brought.
+
 Project checks
 --------------
 
@@ -352,7 +390,7 @@ What was not done or not checked
 - ``core_clk`` skew is 61.9 ps at SS against 20.8 ps, from the SRAM gates on the root net. Port
   skew stays within sign-off's 30 ps. Placing the moved gates beside the root buffer was not
   tried.
-- The hold buffers of release 1.3 were not classed by cause as release 1.2's were; only the
-  counts of ``check-clocks`` are given.
+- 26 hold buffers that no scenario asks for on the final layout stay, since the recovery stage
+  judged them on the 15 ps rule in its own rounds.
 - ``stf_end_at_0db`` stays in ``signoff/pending`` with release 1.2's figures, since the function
   is unchanged.
