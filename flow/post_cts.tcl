@@ -1,16 +1,18 @@
 # SRAM CLOCK PINS
 # Each SRAM is clocked through the clock gate of its wrapper, which the tree builder hangs on a
 # register leaf and follows with a buffer of its own. The SRAM then trails the registers that
-# write it by the gate and that buffer, and every SRAM input needs hold buffers. The gate is
-# therefore fed from the level of the register tree that gives the SRAM a lead of at least
-# sram_lead over its own launching registers at FF, chosen by trial on placement parasitics.
+# write it by the gate and that buffer, and every SRAM input needs hold buffers. The gates are
+# therefore fed from a branch of their own beside the root buffer, or from a register tree level
+# below the root, whichever is the latest to give the SRAM a lead of at least sram_lead over its
+# own launching registers at FF on placement parasitics. No gate goes on the root net, whose
+# first-level buffers its long wires would delay unevenly.
 # Only the gate's clock input moves. It is found by its Liberty clock role, because the gate's
 # first input is its enable, and the enable net stays as it is.
 set sram_lead 48.0   ;# ps at FF, derived in the physical design notes
+set branch_masters {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set ::clock_tree_built 1
 read_sdc $::env(TARLAND_SDC)
 estimate_parasitics -placement
-
 proc lib_cell_of {inst} {
     lindex [get_lib_cells */[[$inst getMaster] getName]] 0
 }
@@ -78,7 +80,47 @@ proc data_inputs {sram} {
     return $pins
 }
 
+# Spread of the register clock arrivals of core_clk, late at SS and early at FF, in ps.
+proc register_skew {} {
+    set slow {}
+    set fast {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        lassign [arrivals $pin] late early
+        lappend slow $late
+        lappend fast $early
+    }
+    list [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
+        [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]
+}
+
 set block [ord::get_db_block]
+set db [ord::get_db]
+puts [format "core_clk register skew from the tree builder: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
+
+# SRAM CLOCK BRANCH
+# A buffer beside the root buffer on the port net. Its input adds a few microns of wire to the
+# port net and nothing to the root net.
+set port_net [[$block findBTerm core_clk] getNet]
+set root NULL
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set root [$iterm getInst]
+    }
+}
+if {$root eq "NULL"} {
+    error "core_clk: no root buffer on the port net"
+}
+set root_net [[$root getFirstOutput] getNet]
+set branch [odb::dbInst_create $block [$db findMaster [lindex $branch_masters 1]] clkbuf_sram_core_clk]
+set branch_net [odb::dbNet_create $block clknet_sram_core_clk]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $port_net
+[$branch findITerm Y] connect $branch_net
+lassign [$root getLocation] x y
+$branch setLocation $x [expr {$y + [[$root getMaster] getHeight]}]
+$branch setOrient [$root getOrient]
+$branch setPlacementStatus PLACED
 set moved {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -134,63 +176,88 @@ foreach sram $srams {
             lappend launching $start
         }
     }
-    lassign [mean_arrivals $launching] launch_slow launch_fast
 
     # CANDIDATE NETS
-    # From the gate's clock net up the register tree, short of the port net.
+    # From the gate's clock net up the register tree, short of the root net.
     set old_net [$gate_clock getNet]
     set candidates {}
     set net $old_net
-    while {[llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
+    while {$net ne $root_net && [llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
         lappend candidates $net
         set driver [[$net getFirstOutput] getInst]
         if {![is_buffer $driver]} break
         set net [[single_input $driver] getNet]
     }
 
-    # LEVEL BY ARRIVAL
-    # The latest level that leads the launching registers by sram_lead at FF. A level whose
-    # enable path or SRAM inputs then miss setup at SS gives way to the next later one. The
-    # gate's test enable is left out, since scan_enable is free only in the flow's constraints.
-    set chosen ""
-    foreach net $candidates {
-        $gate_clock disconnect
-        $gate_clock connect $net
+    $gate_clock disconnect
+    $gate_clock connect $branch_net
+    dict set moved $name [list $gate $gate_clock $enable $enable_net $enable_pins $old_net $candidates $launching $clock_pin]
+}
+
+# BRANCH SIZE
+# The drive that gives the gates' clock pins the sharpest edge at SS. Repair must not resize or
+# remove the buffer afterwards, so it is kept from both.
+set gate_clocks {}
+foreach iterm [$branch_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend gate_clocks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+if {[llength $gate_clocks] == 0} {
+    puts "SRAM clock branch: no gate takes it, removed"
+    odb::dbInst_destroy $branch
+    odb::dbNet_destroy $branch_net
+} else {
+    set best ""
+    foreach master $branch_masters {
+        $branch swapMaster [$db findMaster $master]
         estimate_parasitics -placement
-        lassign [arrivals $clock_pin] slow fast
-        set lead [expr {$launch_fast - $fast}]
-        puts [format "%s: from %-28s SRAM clock %6.1f ps at SS, %6.1f at FF, lead %5.1f at SS, %5.1f at FF" \
-            $name [$net getName] $slow $fast [expr {$launch_slow - $slow}] $lead]
-        if {$lead >= $sram_lead} {
-            set chosen $net
-            break
+        set latest [tcl::mathfunc::max {*}[lmap pin $gate_clocks {lindex [arrivals $pin] 0}]]
+        set slew [tcl::mathfunc::max {*}[lmap pin $gate_clocks {get_property $pin slew_max}]]
+        puts [format "SRAM clock branch: %s, %d gates, latest gate clock %.1f ps at SS, slew %.1f ps" \
+            $master [llength $gate_clocks] $latest $slew]
+        if {$best eq "" || $slew < [lindex $best 1]} {
+            set best [list $master $slew]
         }
     }
-    if {$chosen eq ""} {
-        set chosen [lindex $candidates end]
-        puts "$name: no level leads by $sram_lead ps, the highest is taken"
-    }
-    set index [lsearch -exact $candidates $chosen]
-    while {1} {
-        $gate_clock disconnect
-        $gate_clock connect [lindex $candidates $index]
-        estimate_parasitics -placement
+    $branch swapMaster [$db findMaster [lindex $best 0]]
+    $branch setDoNotTouch 1
+    puts "SRAM clock branch: [lindex $best 0] taken"
+}
+
+# SETUP ON THE BRANCH
+# The branch is the earliest clock that leaves the root net alone. Where the enable path into a
+# gate or the SRAM inputs miss setup at SS from it, the gate goes down its old path in the
+# register tree, one level at a time, to the first level that meets setup. The gate's test
+# enable is left out, since scan_enable is free only in the flow's constraints.
+estimate_parasitics -placement
+dict for {name entry} $moved {
+    lassign $entry gate gate_clock enable enable_net enable_pins old_net candidates launching clock_pin
+    set sram [$block findInst $name]
+    set levels [concat [list $branch_net] [lreverse $candidates]]
+    foreach net $levels {
+        if {$net ne [$gate_clock getNet]} {
+            $gate_clock disconnect
+            $gate_clock connect $net
+            estimate_parasitics -placement
+        }
         set enable_slack [worst_setup -to $enable]
         set input_slack [worst_setup -to [data_inputs $sram]]
-        if {$index == 0 || ($enable_slack ne "none" && $enable_slack >= 0 && $input_slack >= 0)} break
-        puts "$name: from [[lindex $candidates $index] getName] setup misses at SS (enable $enable_slack ps, inputs $input_slack ps), one level later"
-        incr index -1
+        lassign [arrivals $clock_pin] slow fast
+        lassign [mean_arrivals $launching] launch_slow launch_fast
+        puts [format "%s: from %-28s SRAM clock %6.1f ps at SS, %6.1f at FF, lead %5.1f at SS, %5.1f at FF, setup %s and %s ps" \
+            $name [$net getName] $slow $fast [expr {$launch_slow - $slow}] [expr {$launch_fast - $fast}] $enable_slack $input_slack]
+        if {$enable_slack ne "none" && $enable_slack >= 0 && $input_slack >= 0} break
     }
-    set new_net [lindex $candidates $index]
-
     set read_slack [worst_setup -from $clock_pin]
-    dict set moved $name [list $gate $enable_net $enable_pins $old_net $new_net $launching $clock_pin \
+    dict set moved $name [list $gate $enable_net $enable_pins $old_net [$gate_clock getNet] $launching $clock_pin \
         $enable_slack $input_slack $read_slack]
 }
 
 # REPORT
 # Arrivals once every gate has moved, since each move loads the upper tree a little.
 estimate_parasitics -placement
+puts [format "core_clk register skew with the SRAM gates moved: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
 dict for {name entry} $moved {
     lassign $entry gate enable_net enable_pins old_net new_net launching clock_pin enable_slack input_slack read_slack
     lassign [arrivals $clock_pin] slow fast
