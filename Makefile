@@ -115,16 +115,20 @@ RECOVER_INPUTS = flow/recover.tcl flow/recover_timing.tcl scripts/spef_view.tcl 
 RECOVER_ROUNDS = 3
 RECOVER_HOLD_KEEP = 15
 RECOVER_SETUP_KEEP = 25
+# The leaf loop keeps 5% of the period at SS, and hold at FF for the chip top's flat timing.
+RECOVER_LOOP_SETUP_KEEP = 45
+RECOVER_LOOP_HOLD_KEEP = 15
 RECOVER_WIRE_ALLOWANCE = 1
 # The kit's max_transition at SS, in ps.
 RECOVER_MAX_SLEW = 320
 config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
-RECOVER_MARGINS = RECOVER_HOLD_MARGIN=10 RECOVER_SETUP_MARGIN=10
+RECOVER_MARGINS = RECOVER_HOLD_MARGIN=10 RECOVER_SETUP_MARGIN=10 \
+	RECOVER_LOOP_SETUP_KEEP=$(RECOVER_LOOP_SETUP_KEEP) RECOVER_LOOP_HOLD_KEEP=$(RECOVER_LOOP_HOLD_KEEP)
 RECOVER_EDIT = RECOVER_THREADS=$(THREADS) RECOVER_SDC=$(FUNC_SDC) $(RECOVER_MARGINS) \
 	RECOVER_SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' RECOVER_FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
 	RECOVER_HOLD_KEEP=$(RECOVER_HOLD_KEEP) RECOVER_SETUP_KEEP=$(RECOVER_SETUP_KEEP) \
 	RECOVER_WIRE_ALLOWANCE=$(RECOVER_WIRE_ALLOWANCE) RECOVER_MAX_SLEW=$(RECOVER_MAX_SLEW) \
-	RECOVER_RECORD=$(RECOVER)/record.tcl \
+	RECOVER_RECORD=$(RECOVER)/record.tcl RECOVER_KEPT=$(RECOVER)/hold_kept.tsv \
 	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call config_value,MIN_CLK_ROUTING_LAYER) \
 	ROUTING_LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT)
@@ -132,7 +136,7 @@ RECOVER_EDIT = RECOVER_THREADS=$(THREADS) RECOVER_SDC=$(FUNC_SDC) $(RECOVER_MARG
 .PHONY: recover
 recover: $(RESULTS)/6_1_fill.odb
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(call stamp,recover,$(RECOVER_INPUTS),$(LAYOUT_VERSION) $(RECOVER_HOLD_KEEP) $(RECOVER_SETUP_KEEP) $(RECOVER_WIRE_ALLOWANCE))
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(call stamp,recover,$(RECOVER_INPUTS),$(LAYOUT_VERSION) $(RECOVER_HOLD_KEEP) $(RECOVER_SETUP_KEEP) $(RECOVER_WIRE_ALLOWANCE) $(RECOVER_LOOP_SETUP_KEEP) $(RECOVER_LOOP_HOLD_KEEP))
 	rm -rf $(RECOVER) && mkdir -p $(RECOVER)
 	cp $< $(RECOVER)/round0.odb
 	@start=$$(date +%s); \
@@ -637,6 +641,9 @@ check-sram-power: $(DUTY_LOG)
 HOLD_DEF ?= $(RESULTS)/6_final.def
 HOLD_PARASITICS ?= $(POWER_RUN)/parasitics
 HOLD_REPORTS = $(POWER_REPORTS)/hold
+# The recovery stage's reasons for the buffers it kept, which the summary lists against the ones
+# that nothing asks for.
+HOLD_KEPT ?= $(RECOVER)/hold_kept.tsv
 
 hold-buffers:
 	rm -rf $(HOLD_REPORTS) && mkdir -p $(HOLD_REPORTS)
@@ -653,7 +660,8 @@ hold-buffers:
 	for job in 1 2 3 4; do wait -n || status=1; done; \
 	grep -h -E '^(hold buffers|worst hold slack|wrote|ERROR)' $(HOLD_REPORTS)/*.log; \
 	test $$status -eq 0
-	python3 scripts/hold_summary.py $(HOLD_REPORTS) --out $(HOLD_REPORTS)/buffers.tsv | tee $(HOLD_REPORTS)/summary.txt
+	python3 scripts/hold_summary.py $(HOLD_REPORTS) --out $(HOLD_REPORTS)/buffers.tsv \
+		$(if $(wildcard $(HOLD_KEPT)),--reasons $(HOLD_KEPT)) | tee $(HOLD_REPORTS)/summary.txt
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = bench check-idle-reads place equiv cts equiv-cts early check-floorplan check-pins check-utilization check-slvt

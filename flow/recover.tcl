@@ -25,6 +25,8 @@ set hold_keep $::env(RECOVER_HOLD_KEEP)      ;# hold slack a path keeps without 
 set hold_margin $::env(RECOVER_HOLD_MARGIN)
 set setup_margin $::env(RECOVER_SETUP_MARGIN)
 set setup_keep $::env(RECOVER_SETUP_KEEP)    ;# setup slack a path keeps after a resize or swap
+set loop_setup_keep $::env(RECOVER_LOOP_SETUP_KEEP)  ;# leaf loop, setup at SS
+set loop_hold_keep $::env(RECOVER_LOOP_HOLD_KEEP)    ;# leaf loop, hold at FF
 set period [get_property [get_clocks core_clk] period]
 # Removing a buffer moves its loads onto its input wire, which the extraction has not seen yet.
 set wire_allowance $::env(RECOVER_WIRE_ALLOWANCE)
@@ -93,7 +95,7 @@ proc wires_of {inst} {
 # where the cell sits on or beside a path under a margin. The timer names cells unescaped.
 set suspects {}
 foreach mode {func_fast shift_fast func_slow shift_slow} {
-    foreach name [set ${mode}::suspects] {
+    foreach name [concat [set ${mode}::suspects] [set ${mode}::loop_suspects]] {
         dict set suspects [string map {[ \\[ ] \\]} $name] 1
     }
 }
@@ -132,7 +134,7 @@ if {$round > 0 && ![llength $put_back] && ![llength $undo]} {
     foreach {figure value margin} [list \
             func_hold $func_fast::worst_hold $hold_margin shift_hold $shift_fast::worst_hold $hold_margin \
             setup $func_slow::worst_setup $setup_margin \
-            loop_setup $func_slow::leaf_loop_setup 0 loop_hold $func_fast::leaf_loop_hold 0] {
+            loop_setup $func_slow::leaf_loop_setup $loop_setup_keep loop_hold $func_fast::leaf_loop_hold $loop_hold_keep] {
         set floor [expr {[dict get $start $figure] < $margin ? [dict get $start $figure] - 0.5 : $margin}]
         if {$value < $margin} {
             puts "RECOVER: $figure [format %.1f $value] ps against $margin ps, [format %.1f [dict get $start $figure]] ps at the start"
@@ -162,8 +164,8 @@ foreach inst [$block getInsts] {
 puts "RECOVER: [tcl::mathop::+ 0 {*}[dict values $fill_masters]] fill and decap cells taken out"
 
 # CANDIDATES FOR RESIZING
-# Logic cells and the hold buffers that stay: the clock tree, clock gates, registers, ties and
-# taps are left as they are. Masters that synthesis may not use are never chosen.
+# Logic cells and the hold buffers that stay: the clock tree, clock gates, registers, ties, taps
+# and spare cells are left as they are. Masters that synthesis may not use are never chosen.
 set allowed {}
 foreach lib [$db getLibs] {
     foreach master [$lib getMasters] {
@@ -189,7 +191,7 @@ set candidates {}
 if {$round == 0} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || [dict exists $suspects [$inst getName]]} continue
+        if {[$inst isDoNotTouch] || [dict exists $suspects [$inst getName]] || [string match spare_* [$inst getName]]} continue
         if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAP|FILLER|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
         set clock 0
         foreach iterm [$inst getITerms] {
@@ -261,14 +263,63 @@ proc slews_kept {before} {
     return 1
 }
 
+# LEAF LOOP
+# Paths into and out of the partial-sum register. A change on a net of the loop's cells must leave
+# the loop its own setup keep at SS.
+set sums [get_cells -quiet {decoder.u_partial_sums.sums*}]
+if {![llength $sums]} {
+    error "RECOVER: no partial-sum registers found"
+}
+set loop_into [get_pins -of_objects $sums -filter "direction == input && name == D"]
+set loop_out_of [get_pins -of_objects $sums -filter "name == CLK"]
+set loop_nets {}
+set loop_cells [concat [get_fanin -to $loop_into -flat -only_cells] \
+    [get_fanout -from [get_pins -of_objects $sums -filter "direction == output"] -flat -only_cells]]
+foreach cell $loop_cells {
+    foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            dict set loop_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+puts "RECOVER: [llength $loop_cells] cells and [dict size $loop_nets] nets on the leaf loop"
+
+proc near_loop {inst} {
+    global loop_nets
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $loop_nets [[$iterm getNet] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc loop_setup {} {
+    global loop_into loop_out_of
+    set worst ""
+    foreach endpoints [list [list -to $loop_into] [list -from $loop_out_of]] {
+        foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 1 {*}$endpoints] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
 proc floors_kept {} {
     global setup_floor hold_floor
     expr {[sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor}
 }
 
 proc try_master {inst master strict} {
-    global setup_keep hold_keep
+    global setup_keep hold_keep loop_setup_keep
     set old [$inst getMaster]
+    set on_loop [near_loop $inst]
+    if {$on_loop} {
+        set loop_before [loop_setup]
+    }
     set checks [list [list [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] \
         [output_slack $inst max] [output_slack $inst min]]]
     foreach pin [drivers $inst] {
@@ -288,6 +339,9 @@ proc try_master {inst master strict} {
                 set good 0
             }
         }
+    }
+    if {$good && $on_loop && ![keeps $loop_before [loop_setup] $loop_setup_keep $strict]} {
+        set good 0
     }
     if {$good && [floors_kept] && [slews_kept $slews]} {
         return 1
@@ -425,13 +479,28 @@ proc take_out {inst} {
     lappend touched $input
 }
 
+# Every hold buffer that stays gets its reason in the kept list: what asks for it, or what stopped
+# its removal.
+set kept {}
 set ranked {}
 if {$round == 0} {
     dict for {name entry} $func_fast::buffers {
         set value [estimate $name]
         if {$value ne "" && $value >= $hold_keep} {
             lappend ranked [list $value $name]
+            continue
         }
+        set reasons {}
+        foreach mode {func_fast shift_fast} {
+            lassign [dict get [set ${mode}::buffers] $name] slack delay
+            if {$slack eq ""} {
+                lappend reasons "no hold path through it in [lindex [split $mode _] 0]"
+            } elseif {$slack - $delay - $wire_allowance < $hold_keep} {
+                lappend reasons [format "asked for by %s at FF, %.1f ps of hold without it" [lindex [split $mode _] 0] \
+                    [expr {$slack - $delay - $wire_allowance}]]
+            }
+        }
+        dict set kept $name [join $reasons "; "]
     }
 }
 set taken 0
@@ -440,27 +509,54 @@ foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
     set inst [$block findInst $name]
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    if {[$input isDoNotTouch] || [llength [$output getBTerms]] || [$input getFirstOutput] eq "NULL"} continue
+    if {[$input isDoNotTouch] || [$input getFirstOutput] eq "NULL"} {
+        dict set kept $name "its input is a port net, which keeps the one buffer that sign-off asks for"
+        continue
+    }
+    if {[llength [$output getBTerms]]} {
+        dict set kept $name "it drives an output port"
+        continue
+    }
     set driver [get_pins [pin_name [$input getFirstOutput]]]
     set slews [net_slews $inst]
     take_out $inst
-    set good [expr {[get_property $driver slack_max] >= $setup_keep && [floors_kept]}]
+    set reason ""
+    set driver_setup [get_property $driver slack_max]
+    if {$driver_setup < $setup_keep} {
+        set reason [format "without it the driver keeps %.1f ps of setup at SS" $driver_setup]
+    } elseif {![floors_kept]} {
+        set reason "without it the worst slack of the layout falls below its floor"
+    }
     foreach pin [lindex [dict get $removed $name] 4] {
-        if {[get_property [get_pins $pin] slack_min] < $hold_keep + $wire_allowance} {
-            set good 0
+        set hold [get_property [get_pins $pin] slack_min]
+        if {$reason eq "" && $hold < $hold_keep + $wire_allowance} {
+            set reason [format "without it %s keeps %.1f ps of hold at FF" $pin $hold]
         }
     }
     dict unset slews $name/A
     dict unset slews $name/Y
-    if {$good && ![slews_kept $slews]} {
-        set good 0
+    if {$reason eq "" && ![slews_kept $slews]} {
+        set reason "without it a pin of its nets goes over the slew limit"
     }
-    if {$good} {
+    if {$reason eq ""} {
         incr taken
     } else {
+        dict set kept $name $reason
         put_in $name
     }
 }
+if {$round == 0} {
+    set list [open $::env(RECOVER_KEPT) w]
+} else {
+    set list [open $::env(RECOVER_KEPT) a]
+    foreach name $put_back {
+        dict set kept $name "put back in round $round: a pin that it drove keeps under $hold_keep ps of hold at FF, or sits on a path under a margin"
+    }
+}
+dict for {name reason} $kept {
+    puts $list "$name\t$reason"
+}
+close $list
 puts "RECOVER: $taken of [llength $ranked] candidate hold buffers taken out"
 
 # SMALLER DRIVE

@@ -45,6 +45,26 @@ foreach {side name} {max setup min hold} {
     set loop [expr {min([worst $side -to $into], [worst $side -from $out_of])}]
     puts $out "set leaf_loop_$name $loop"
 }
+
+# LEAF LOOP UNDER ITS KEEP
+# Cells on leaf loop paths under the loop's own setup keep at SS or hold keep at FF. Their
+# changes are undone and the buffers at their pins put back.
+if {$corner eq "fast"} {
+    set side min
+    set keep $::env(RECOVER_LOOP_HOLD_KEEP)
+} else {
+    set side max
+    set keep $::env(RECOVER_LOOP_SETUP_KEEP)
+}
+set loop_suspects {}
+foreach endpoints [list [list -to $into] [list -from $out_of]] {
+    foreach path [find_timing_paths -path_delay $side -slack_max $keep -group_path_count 1000 -endpoint_path_count 1 {*}$endpoints] {
+        foreach point [get_property $path points] {
+            lappend loop_suspects [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        }
+    }
+}
+puts $out [list set loop_suspects [lsort -unique $loop_suspects]]
 puts "RECOVER $mode $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 
 # HOLD BUFFERS

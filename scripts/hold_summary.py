@@ -81,6 +81,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="folder of the per-scenario tables of hold_buffers.tcl")
     parser.add_argument("--out", required=True, help="table of every buffer with its class, cause and askers")
+    parser.add_argument("--reasons", help="the recovery stage's list of the hold buffers it kept, with reasons")
     arguments = parser.parse_args()
 
     tables = {scenario: read(arguments.folder, scenario) for scenario in SCENARIOS}
@@ -164,6 +165,23 @@ def main():
     table(["SRAM", "buffers", "asked", "none asks", "chain keeps the margin"],
           [[sram, counts["buffers"], counts["asked"], counts["not asked"], counts["chain"]]
            for sram, counts in sorted(per_sram.items())])
+
+    # KEPT THOUGH NONE ASKS
+    # Each buffer that no scenario asks for on this layout, with the reason the recovery stage gave
+    # for keeping it. One without a reason means that the list is not of this layout.
+    if arguments.reasons:
+        reasons = {}
+        with open(arguments.reasons) as file:
+            for line in file:
+                name, _, reason = line.rstrip("\n").partition("\t")
+                reasons[name] = reason
+        unasked = [record for record in records if record[3] == "none"]
+        print(f"Buffers that none asks for, kept by recovery: {len(unasked)}")
+        table(["buffer", "class", "kept without it (ps)", "reason of the recovery stage"],
+              [[record[0], record[1], record[5], reasons.get(record[0], "no reason recorded")] for record in unasked])
+        missing = [record[0] for record in unasked if record[0] not in reasons]
+        if missing:
+            sys.exit(f"FAIL: {len(missing)} buffers that none asks for have no reason in {arguments.reasons}")
 
 
 if __name__ == "__main__":
