@@ -406,8 +406,8 @@ check-slvt: $(EXPORT)/placed.def
 	DEF=$< LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit -no_splash scripts/slvt_share.tcl | tee $(CHECKS)/slvt.txt
 
-# The routed layout against the share of release 1.2's routed layout, 7,221 of 48,052 cells.
-SLVT_ROUTED_LIMIT = 15.03
+# The routed layout against a limit of 6.0%, with release 1.3's routed layout at 4.50%.
+SLVT_ROUTED_LIMIT = 6.0
 
 check-slvt-routed: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)
@@ -512,16 +512,16 @@ bench:
 early: $(EXPORT)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early -j $(THREADS)
 
-# The pins, ports and outline of release 1.2 come from its own placement stage, rebuilt from its
+# The pins, ports and outline of release 1.3 come from its own placement stage, rebuilt from its
 # commit beside this checkout, for the frozen check of sign-off.
-RELEASE_1_2 = fe3ec88
-FROZEN_START = build/release-1.2/build/flow/base/export/placed.def
+RELEASE_1_3 = 6a966e1
+FROZEN_START = build/release-1.3/build/flow/base/export/placed.def
 
 $(FROZEN_START):
-	rm -rf build/release-1.2 && mkdir -p build/release-1.2
-	git archive $(RELEASE_1_2) | tar -x -C build/release-1.2
-	$(MAKE) --no-print-directory -C build/release-1.2 build/flow/base/export/placed.def THREADS=$(THREADS) \
-		> build/release-1.2.log 2>&1 || { tail -20 build/release-1.2.log; exit 1; }
+	rm -rf build/release-1.3 && mkdir -p build/release-1.3
+	git archive $(RELEASE_1_3) | tar -x -C build/release-1.3
+	$(MAKE) --no-print-directory -C build/release-1.3 build/flow/base/export/placed.def THREADS=$(THREADS) \
+		> build/release-1.3.log 2>&1 || { tail -20 build/release-1.3.log; exit 1; }
 
 # The whole sign-off, then every check of the project's own on the same layout. The target fails
 # when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

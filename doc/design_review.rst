@@ -397,3 +397,58 @@ the testbench and hold. Five faults came back.
      - Hold at FF must stay at least +10 ps, and a hold buffer is taken out only where its path
        keeps 15 ps without it, timed on sign-off's extraction.
      - sign-off ``goals`` (hold), the recovery stage's log, ``runs/release-1.3.rst``
+
+Spare cells, clock balance and a metal-only ECO
+-----------------------------------------------
+
+Release 1.4 is a new layout of release 1.3's function with spare cells for metal-only changes,
+the SRAM clock gates taken off the root net of core_clk, and a metal-only ECO rehearsed on the
+routed database. Its plan was reviewed by one reviewer, who had the requirements, the plan and
+the released design. Five faults came back, and the plan was fixed before any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - An incremental route on the routed database moves untouched neighbouring wires and
+       clock trunks, so a change meant for the metal layers alone rewires nets that nobody
+       touched, the clock among them.
+     - high
+     - The touched nets are routed in a scratch session from the DEF in which every other net
+       is held as special wiring, and only their wiring is spliced into the patched DEF.
+     - the DEF-to-DEF comparison of changed nets in the ECO stage, and the ECO's sign-off
+       goal on ``nets_rerouted``
+   * - Spare scan flops off the chains fail the project's chain checks, and a stitch that runs
+       after them takes them into the chains.
+     - high
+     - Spares are created after the chains are stitched, and every chain check leaves out
+       exactly the instances of the spare table.
+     - ``make check-floorplan``, ``make check-routed`` and ``make check-scan-shift``, each seen
+       to fail on a functional register left off a chain
+   * - A spare register with its clock tied is unclocked for sign-off, and using it later adds a
+       sink to the tree, which the ECO's frozen clock tree rejects.
+     - high
+     - Spare registers are sinks of the balanced tree, with data, scan input and scan enable
+       tied, and their clock power counts in the power figure.
+     - sign-off ``constrained`` and ``clocks``, the register skew of ``make check-clocks``
+       with the spare registers counted, and the ECO's frozen ``clock_tree``
+   * - The spare check as first planned fails on the spares that the rehearsal uses, and it
+       needs a routed layout, which CI does not build.
+     - medium
+     - The check tells free spares from used ones and judges used spares as logic. CI runs it
+       on the DEF after the clock tree, and make signoff on both routed DEFs.
+     - ``make check-spares`` in CI and in ``make signoff``, on the release and on the ECO
+       variant
+   * - The SRAM lead of 48 ps was derived on early arrivals at FF but judged on other
+       arrivals, and several targets sat off release 1.3's figures, so they could pass with a
+       worse layout.
+     - medium
+     - check-clocks judges each SRAM's lead on early arrivals at FF against 48 ps, and lists an
+       SRAM whose input setup can't give that lead with both figures. The targets were
+       tightened to release 1.3's figures or better.
+     - ``make check-clocks``, ``make check-leaf-loop``, ``make hold-buffers`` and sign-off
+       ``goals``, in ``runs/release-1.4.rst``

@@ -123,21 +123,21 @@ from = ["registers.core_side.snapshot"]
 modes = ["func"]
 reason = "status snapshot held on core_clk until the synchronized read acknowledge lets reg_rdata take it"
 
-# PINS OF RELEASE 1.2
-# The block drops into the chip top in place of release 1.2, so its ports, pins, pin order and
-# outline are held to release 1.2's placement stage, which make signoff rebuilds from that
+# PINS OF RELEASE 1.3
+# The block drops into the chip top in place of release 1.3, so its ports, pins, pin order and
+# outline are held to release 1.3's placement stage, which make signoff rebuilds from that
 # release's commit.
 [frozen]
-start = "build/release-1.2/build/flow/base/export/placed.def"
+start = "build/release-1.3/build/flow/base/export/placed.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new layout of release 1.2's function that the chip top takes in its place"
+reason = "a new layout of release 1.3's function, with spare cells, that the chip top takes in its place"
 
 # TARGETS OF THIS RELEASE
-# Power on the locked workload at TT: release 1.2's 52.546 mW less 90% of the 18.250 mW that the
-# SRAM clock pins draw in idle cycles at their measured duties (runs/power-breakdown.rst).
+# Power on the locked workload at TT: release 1.3's 33.823 mW with room for the spare registers,
+# their clock buffers and leakage.
 [[goal]]
 figure = "power_mw"
-max = 36.12
+max = 34.3
 
 [[goal]]
 figure = "cell_area_um2"
