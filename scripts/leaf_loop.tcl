@@ -36,9 +36,15 @@ proc worst {corner side args} {
     get_property [lindex $paths 0] slack
 }
 
+# BARS
+# Setup at SS keeps 5% of the period, and hold at FF keeps room for the chip top's flat timing.
+# The other two checks need only be met.
+set bars {slow,setup 45.0 slow,hold 0.0 fast,setup 0.0 fast,hold 15.0}
+
 set failed 0
 foreach corner {slow fast} {
     foreach {side check} {max setup min hold} {
+        set bar [dict get $bars $corner,$check]
         foreach {direction endpoints} [list into [list -to $into] out_of [list -from $out_of]] {
             set slack [worst $corner $side {*}$endpoints]
             if {$slack eq ""} {
@@ -46,10 +52,12 @@ foreach corner {slow fast} {
                 incr failed
                 continue
             }
-            puts [format "%-5s %-5s %-7s worst slack %7.1f ps" $corner $check $direction $slack]
-            if {$slack < 0} {
+            set line [format "%-5s %-5s %-7s worst slack %7.1f ps, bar %5.1f" $corner $check $direction $slack $bar]
+            if {$slack < $bar} {
+                append line "  under the bar"
                 incr failed
             }
+            puts $line
         }
     }
 }
