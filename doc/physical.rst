@@ -5,7 +5,7 @@ Tarland-SYNC is laid out flat in ASAP7 as one hard macro, ``tarland_sync``, with
 placed by script. Data enters at the west edge, the sync path runs east along the south half and
 the header path along the north half, and the format fields leave at the east edge above the
 PLL keep-out. This chapter gives the outline and how it was sized, the regions, the pins, the
-power grid, the clock plan, the constraints and the stages of the flow.
+power grid, the clock plan, the constraints, the spare cells and the stages of the flow.
 
 Outline
 -------
@@ -379,6 +379,206 @@ stay as the stitch made them. Links then join QN to SI directly, and the buffers
 that fed nothing but SI pins are removed. The seven core chains hold 1,219 registers each, and
 the check allows them to differ by at most 10 registers.
 
+Spare cells
+-----------
+
+The layout carries clusters of spare cells, so that a late fix (a hold buffer that the chip
+top's flat timing asks for, a gate cloned off a heavy net, a changed select) can be made in the
+metal layers alone. Every cluster holds one cell of each type below, all RVT, and one
+``TIELOx1_ASAP7_75t_R`` that gives every spare input a level. No spare input floats and no
+spare output has a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - width (um)
+     - what it serves in a late fix
+   * - ``inv2``, ``inv4``
+     - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 0.216, 0.324
+     - a polarity change, or a small and a stronger repeater as an inverter pair
+   * - ``buf2``, ``buf4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 0.270, 0.378
+     - hold delay on a short path, or half of a heavy net's loads taken off its driver
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 0.324, 0.324
+     - a gated term, an extra enable or a forced value
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 0.540, 0.540
+     - a two-term sum of products or product of sums in one stage
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 0.486
+     - a two-way select with decoded selects, without an inverter
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 0.648
+     - an inverted bit, a parity or a comparison
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1.350
+     - a pipeline stage or a retimed bit, on the balanced tree (QN only)
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 0.162
+     - drives every input of the cluster's spares
+
+Names
+~~~~~
+
+A spare is named ``spare_cNNN_TYPE``, with NNN the three-digit cluster index and TYPE the word
+of the table (``spare_c007_nand2``, ``spare_c007_tie``). The tie net of a cluster is
+``spare_cNNN_low``. Clusters are numbered from the south-west, row of clusters by row. No
+functional instance begins with ``spare_``. A spare is free while every input is on its
+cluster's tie net and its output has no net. Anything else makes it a used spare, and it is
+then judged as logic.
+
+Each cluster is one block of three rows, 1.89 um wide (35 sites) and 0.81 um tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells, west to east
+   * - north
+     - ``ao22``, ``buf4``, ``inv4``, ``nand2``, ``nor2``
+   * - middle
+     - ``xor2``, ``tie``, ``aoi22``, ``oai22``
+   * - south
+     - ``dff``, ``inv2``, ``buf2``
+
+The tie cell sits in the middle row, so that no tie wire is longer than the cluster. The cells
+take the orientation of their rows.
+
+Pattern and count
+~~~~~~~~~~~~~~~~~
+
+Every logic cell must lie within 20 um, Manhattan, of a full cluster. Manhattan balls are
+diamonds, and diamonds of radius p tile the plane when their centres lie on a square lattice of
+pitch p turned by 45 degrees, the points (i p, j p) with i + j even. Every point is then within
+p of a lattice point, at one lattice point per 2 p\ :sup:`2`. An upright square lattice leaves the
+same distance with one point per p\ :sup:`2`, twice as many clusters.
+
+We take p = 12 um. A cluster ends up to 1.36 um from its centre (0.95 + 0.41 um), and snapping
+to a site, a row and a gap between taps moves the centre off its lattice point by a fraction of
+a micron. That leaves about 6 um of the 20 um for cells at the edge of an SRAM or the keep-out,
+whose nearest lattice point falls inside it.
+
+``flow/spares.tcl`` runs at the end of the scan stitch, after the first global placement, and
+builds the clusters from the database:
+
+- The free places are the row segments less every fixed cell (taps, end caps), each SRAM grown
+  by its placement halo (``MACRO_PLACE_HALO``, 2 um) and the placement blockages, which hold
+  the PLL keep-out. Rows already stop short of the SRAMs and the M8 bands.
+- Each lattice point takes the nearest place, by Manhattan distance of the cluster's centre,
+  where the three rows of the cluster are free, within 10 um. A point deep inside an SRAM or
+  the keep-out finds none and is dropped, and a point pushed out beside another cluster (less
+  than p / 2 away) is dropped too.
+- Dense zones take the other half of the lattice as well (the points with i + j odd). That
+  doubles the clusters there but leaves the distance at p, so it buys spare capacity where
+  fixes gather. The zones reach one pitch out from what they serve:
+
+  - the partial-sum register of the leaf loop (``decoder.u_partial_sums.sums*``, found where
+    global placement put it), the one-cycle path of the decoder, where a late setup fix is most
+    likely;
+  - the pin edge of each SRAM, found from its pin shapes, where hold buffers gather on the SRAM
+    inputs;
+  - the west and east edges over the span of the ``core_clk`` data ports, taken from the pin
+    table (the pins are placed after this hook), where hold fixes from the chip top's flat timing
+    land.
+
+- A grid of row sites every 2 um is then held to a fill limit of 13 um from the nearest cluster
+  centre, and a site beyond it gets a cluster of its own, the worst first.
+
+A cluster is held by a fixed placement status, so later global and detailed placement, the
+tree builder and repair go round it. Spare gates, tie cells and tie nets are dont_touch. The
+spare registers are not, because a dont_touch register stops the tree builder. Each spare
+register has CLK on ``core_clk`` before the tree is built, so it is a sink of the balanced tree
+like any other register, and a later use adds no sink. D, SI and SE are on the tie net.
+
+The hook prints the zones, the clusters by kind, the cells by type, the area and the worst row
+site. We ran it on the first global placement of release 1.3 before the first layout, and the
+place stage of run ``spares-1`` gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters (lattice, dense zones, fill)
+     - 125 (87, 35, 3)
+   * - spares (11 types of 125 each), tie cells
+     - 1,375, 125
+   * - share of release 1.3's 46,467 placed cells
+     - 2.96% (2% needs 930, 85 clusters)
+   * - worst row site to the nearest cluster centre
+     - 12.44 um
+
+Spare area and power
+~~~~~~~~~~~~~~~~~~~~
+
+A cluster is 1.502 um\ :sup:`2` of cells (5.562 um of cell width in 0.27 um rows), so 125
+clusters take 187.7 um\ :sup:`2`. The spare registers join the leaf clusters of the tree among
+functional registers, and a leaf buffer serves about 22 sinks in release 1.3. We allow for six
+``BUFx10_ASAP7_75t_R`` leaf buffers (0.204 um\ :sup:`2` each) that serve spare registers alone.
+The spare area is therefore 189 um\ :sup:`2`, and the cell-area goal of the release becomes
+7,250 + 189 = 7,439 um\ :sup:`2`.
+
+The power of a cluster at TT, from the Liberty views with its inputs held low and
+``core_clk`` at 1.1 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - each cluster
+     - 125 clusters
+   * - spare register, internal power of CLK
+     - 1.245 uW
+     - 0.156 mW
+   * - CLK pin, 0.477 fF at 0.7 V
+     - 0.257 uW
+     - 0.032 mW
+   * - leaf wire to CLK, taken equal to the pin
+     - 0.257 uW
+     - 0.032 mW
+   * - tree buffers, release 1.3's 2.767 mW of clock power over 8,834 registers
+     - 0.313 uW
+     - 0.039 mW
+   * - leakage of the twelve cells
+     - 1.6 nW
+     - 0.0002 mW
+   * - total
+     - 2.07 uW
+     - 0.26 mW
+
+Release 1.3 drew 33.823 mW, so the spares take 0.26 of the 0.477 mW below the release's goal
+of 34.3 mW. The spare registers' share is read back from the instance power table of the
+release run.
+
+Test coverage
+~~~~~~~~~~~~~
+
+Spares are created after the chains are stitched, so no chain holds a spare register and the
+chain checks leave out the spare table's instances. While a spare is free this costs nothing,
+since a free spare drives no net. A used spare register is a non-scan register:
+
+- scan cannot load it, so faults in the logic that it drives are tested only where a capture
+  cycle first loads it from its D input;
+- scan cannot read it, so faults in the cone in front of its D input are lost unless that cone
+  also reaches a scan register;
+- its own pins add ten stuck-at faults that only such sequential patterns reach.
+
+A fix of a few gates around one spare register thus loses some tens of stuck-at faults, about
+0.01% of the block's. A fix that uses several spare registers in one path should be weighed by
+the test engineer with a sequential pattern run. In shift mode a used spare register keeps
+loading its D input, since its SE stays tied low, and it disturbs no chain.
+
 Flow stages
 -----------
 
@@ -397,9 +597,9 @@ Flow stages
    * - SRAM placement, taps, power grid, M8 ring
      - ``floorplan``
      - ``flow/macros.tcl``, ``flow/pdn.tcl``, ``flow/pdn_m8.tcl``
-   * - global placement, scan stitch, pins from the table, placement, repair
+   * - global placement, scan stitch, spare clusters, pins from the table, placement, repair
      - ``place``
-     - ``flow/scan_stitch.tcl``, ``flow/pins.tcl``
+     - ``flow/scan_stitch.tcl``, ``flow/spares.tcl``, ``flow/pins.tcl``
    * - clock tree, SRAM clock gates moved up the tree, chains by leaf, constraints again,
        repair
      - ``cts``
