@@ -79,7 +79,7 @@ $(SYNTH)/synth.v: $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/to
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/grid_m8.tcl flow/pdn_m8.tcl \
 	flow/layers.tcl $(FUNC_SDC) tools/tools.mk
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pins.txt
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/pins.tcl flow/pins.txt
 CTS_INPUTS = flow/config.mk flow/post_cts.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb

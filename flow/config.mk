@@ -48,6 +48,9 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_m8.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Spare clusters keep out of the SRAM halos. The flow passes MACRO_PLACE_HALO to the macro
+# stage alone, so the hook reads it under this name.
+export TARLAND_SPARE_HALO = $(MACRO_PLACE_HALO)
 # Pins come fixed from the table of release 1.2, so the pin placer that follows has none to place.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export TARLAND_PIN_TABLE = $(FLOW_SCRIPTS)/pins.txt

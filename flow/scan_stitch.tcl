@@ -184,3 +184,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     $scan_out connect $previous
     puts "Scan chain $chain ($domain): [llength $flops] registers"
 }
+
+# SPARE CELLS
+# Spares come after the stitch, so that no chain takes a spare register.
+source [file join $::env(FLOW_SCRIPTS) spares.tcl]
