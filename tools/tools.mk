@@ -13,11 +13,14 @@ synthesize = mkdir -p $(1) && \
 # synthesizing again, and the flow's own stages run through their do- targets.
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 LAYOUT_EXE = /usr/local/bin/laypnr
+# The tool's tree builder spends skew on setup paths unless -max_skew bounds it. The bound, in ps,
+# is the configuration's CTS_MAX_SKEW.
+LAYOUT_CTS_ARGS = -max_skew $(shell sed -n 's/^export CTS_MAX_SKEW = //p' flow/config.mk)
 
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW)) FLOW_VARIANT=$(VARIANT) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH)/synth.v) DONT_USE_CELLS='$(DONT_USE)' \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH)/synth.v) DONT_USE_CELLS='$(DONT_USE)' CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
 	-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc $(1)
 
 # A database of the layout tool goes out as DEF and Verilog for the open tools and the checks.
