@@ -61,10 +61,9 @@ export IO_PLACER_V = M5
 # Port budgets count from the built tree, so timing repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# The tree builder spends skew on setup unless it is bounded, and every ps of it comes back as
-# hold buffers. The bound is in ps and holds the reserve for routing.
+# Bound on the tree builder's skew in ps, its reserve for routing included. Skew spent on setup
+# paths comes back as hold buffers between registers.
 export CTS_MAX_SKEW = 20
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
