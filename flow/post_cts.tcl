@@ -2,17 +2,16 @@
 # Each SRAM is clocked through the clock gate of its wrapper, which the tree builder hangs on a
 # register leaf and follows with a buffer of its own. The SRAM then trails the registers that
 # write it by the gate and that buffer, and every SRAM input needs hold buffers. The gates are
-# therefore fed from a branch of their own beside the root buffer, or from a register tree level
-# below the root, whichever is the latest to give the SRAM a lead of at least sram_lead over its
-# own launching registers at FF on placement parasitics. No gate goes on the root net, whose
-# first-level buffers its long wires would delay unevenly.
+# therefore fed from branches of their own beside the root buffer, which give the SRAMs a lead of
+# about 48 ps at FF (derived in the physical design notes). No gate goes on the root net or any other net of the register tree,
+# whose registers its long wire would delay.
 # Only the gate's clock input moves. It is found by its Liberty clock role, because the gate's
 # first input is its enable, and the enable net stays as it is.
-set sram_lead 48.0   ;# ps at FF, derived in the physical design notes
 set branch_masters {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set ::clock_tree_built 1
 read_sdc $::env(TARLAND_SDC)
 estimate_parasitics -placement
+
 proc lib_cell_of {inst} {
     lindex [get_lib_cells */[[$inst getMaster] getName]] 0
 }
@@ -98,9 +97,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 puts [format "core_clk register skew from the tree builder: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
 
-# SRAM CLOCK BRANCH
-# A buffer beside the root buffer on the port net. Its input adds a few microns of wire to the
-# port net and nothing to the root net.
+# SRAM CLOCK BRANCHES
+# Buffers beside the root buffer on the port net, one for the gates west of the root and one for
+# those east of it, so that each drives half the wire. Their inputs add a few microns of wire to
+# the port net and nothing to the root net.
 set port_net [[$block findBTerm core_clk] getNet]
 set root NULL
 foreach iterm [$port_net getITerms] {
@@ -111,16 +111,29 @@ foreach iterm [$port_net getITerms] {
 if {$root eq "NULL"} {
     error "core_clk: no root buffer on the port net"
 }
-set root_net [[$root getFirstOutput] getNet]
-set branch [odb::dbInst_create $block [$db findMaster [lindex $branch_masters 1]] clkbuf_sram_core_clk]
-set branch_net [odb::dbNet_create $block clknet_sram_core_clk]
-$branch_net setSigType CLOCK
-[$branch findITerm A] connect $port_net
-[$branch findITerm Y] connect $branch_net
-lassign [$root getLocation] x y
-$branch setLocation $x [expr {$y + [[$root getMaster] getHeight]}]
-$branch setOrient [$root getOrient]
-$branch setPlacementStatus PLACED
+lassign [$root getLocation] root_x root_y
+set ::sram_branches {}
+
+# The hook is sourced inside a procedure of the flow, so the branches are kept under ::.
+proc branch_net {side root master} {
+    if {[dict exists $::sram_branches $side]} {
+        return [[[dict get $::sram_branches $side] getFirstOutput] getNet]
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_sram_${side}_core_clk]
+    set net [odb::dbNet_create $block clknet_sram_${side}_core_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$root findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    lassign [$root getLocation] x y
+    set row [[$root getMaster] getHeight]
+    $buffer setLocation $x [expr {$side eq "west" ? $y + $row : $y - $row}]
+    $buffer setOrient [$root getOrient]
+    $buffer setPlacementStatus PLACED
+    dict set ::sram_branches $side $buffer
+    return $net
+}
+
 set moved {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -177,80 +190,87 @@ foreach sram $srams {
         }
     }
 
-    # CANDIDATE NETS
-    # From the gate's clock net up the register tree, short of the root net.
     set old_net [$gate_clock getNet]
-    set candidates {}
-    set net $old_net
-    while {$net ne $root_net && [llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
-        lappend candidates $net
-        set driver [[$net getFirstOutput] getInst]
-        if {![is_buffer $driver]} break
-        set net [[single_input $driver] getNet]
-    }
-
+    set side [expr {[lindex [$gate getLocation] 0] < $root_x ? "west" : "east"}]
+    set branch_net [branch_net $side $root [lindex $branch_masters 1]]
     $gate_clock disconnect
     $gate_clock connect $branch_net
-    dict set moved $name [list $gate $gate_clock $enable $enable_net $enable_pins $old_net $candidates $launching $clock_pin]
+    dict set moved $name [list $gate $gate_clock $enable $enable_net $enable_pins $old_net $launching $clock_pin $branch_net]
 }
 
 # BRANCH SIZE
 # The drive that gives the gates' clock pins the sharpest edge at SS. Repair must not resize or
-# remove the buffer afterwards, so it is kept from both.
-set gate_clocks {}
-foreach iterm [$branch_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend gate_clocks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+# remove the buffers afterwards, so they are kept from both.
+dict for {side branch} $::sram_branches {
+    set gate_clocks {}
+    foreach iterm [[[$branch getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend gate_clocks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
     }
-}
-if {[llength $gate_clocks] == 0} {
-    puts "SRAM clock branch: no gate takes it, removed"
-    odb::dbInst_destroy $branch
-    odb::dbNet_destroy $branch_net
-} else {
     set best ""
     foreach master $branch_masters {
         $branch swapMaster [$db findMaster $master]
         estimate_parasitics -placement
         set latest [tcl::mathfunc::max {*}[lmap pin $gate_clocks {lindex [arrivals $pin] 0}]]
         set slew [tcl::mathfunc::max {*}[lmap pin $gate_clocks {get_property $pin slew_max}]]
-        puts [format "SRAM clock branch: %s, %d gates, latest gate clock %.1f ps at SS, slew %.1f ps" \
-            $master [llength $gate_clocks] $latest $slew]
+        puts [format "SRAM clock branch %s: %s, %d gates, latest gate clock %.1f ps at SS, slew %.1f ps" \
+            $side $master [llength $gate_clocks] $latest $slew]
         if {$best eq "" || $slew < [lindex $best 1]} {
             set best [list $master $slew]
         }
     }
     $branch swapMaster [$db findMaster [lindex $best 0]]
     $branch setDoNotTouch 1
-    puts "SRAM clock branch: [lindex $best 0] taken"
+    puts "SRAM clock branch $side: [lindex $best 0] taken"
 }
 
 # SETUP ON THE BRANCH
 # The branch is the earliest clock that leaves the root net alone. Where the enable path into a
-# gate or the SRAM inputs miss setup at SS from it, the gate goes down its old path in the
-# register tree, one level at a time, to the first level that meets setup. The gate's test
-# enable is left out, since scan_enable is free only in the flow's constraints.
+# gate or the SRAM inputs miss setup at SS from it by more than setup_allowance, buffers of the
+# gate's own go between the branch and its clock pin, one at a time, until setup is within it.
+# The register tree is never loaded, since a gate on one of its nets delays every register below.
+# The slacks are those before repair, which closes a miss of a few ps on these paths and cannot
+# close tens. The gate's test enable is left out, since scan_enable is free only in the flow's
+# constraints.
+set setup_allowance 10.0   ;# ps at SS, closed by the repair below
+set delay_master BUFx2_ASAP7_75t_R
+set delay_limit 8
+set delays 0
 estimate_parasitics -placement
 dict for {name entry} $moved {
-    lassign $entry gate gate_clock enable enable_net enable_pins old_net candidates launching clock_pin
+    lassign $entry gate gate_clock enable enable_net enable_pins old_net launching clock_pin branch_net
     set sram [$block findInst $name]
-    set levels [concat [list $branch_net] [lreverse $candidates]]
-    foreach net $levels {
-        if {$net ne [$gate_clock getNet]} {
-            $gate_clock disconnect
-            $gate_clock connect $net
-            estimate_parasitics -placement
-        }
+    set chain 0
+    while {1} {
         set enable_slack [worst_setup -to $enable]
         set input_slack [worst_setup -to [data_inputs $sram]]
         lassign [arrivals $clock_pin] slow fast
         lassign [mean_arrivals $launching] launch_slow launch_fast
-        puts [format "%s: from %-28s SRAM clock %6.1f ps at SS, %6.1f at FF, lead %5.1f at SS, %5.1f at FF, setup %s and %s ps" \
-            $name [$net getName] $slow $fast [expr {$launch_slow - $slow}] [expr {$launch_fast - $fast}] $enable_slack $input_slack]
-        if {$enable_slack ne "none" && $enable_slack >= 0 && $input_slack >= 0} break
+        puts [format "%s: %d own buffers, SRAM clock %6.1f ps at SS, %6.1f at FF, lead %5.1f at SS, %5.1f at FF, setup %s and %s ps" \
+            $name $chain $slow $fast [expr {$launch_slow - $slow}] [expr {$launch_fast - $fast}] $enable_slack $input_slack]
+        if {$enable_slack ne "none" && $enable_slack >= -$setup_allowance && $input_slack >= -$setup_allowance} break
+        if {$chain == $delay_limit} {
+            puts "$name: setup still misses after $delay_limit own buffers"
+            break
+        }
+        incr delays
+        incr chain
+        set buffer [odb::dbInst_create $block [$db findMaster $delay_master] clkbuf_sram_delay_${delays}_core_clk]
+        set net [odb::dbNet_create $block clknet_sram_delay_${delays}_core_clk]
+        $net setSigType CLOCK
+        set feed [$gate_clock getNet]
+        $gate_clock disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $gate_clock connect $net
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        estimate_parasitics -placement
     }
     set read_slack [worst_setup -from $clock_pin]
-    dict set moved $name [list $gate $enable_net $enable_pins $old_net [$gate_clock getNet] $launching $clock_pin \
+    dict set moved $name [list $gate $enable_net $enable_pins $old_net $branch_net $chain $launching $clock_pin \
         $enable_slack $input_slack $read_slack]
 }
 
@@ -259,11 +279,11 @@ dict for {name entry} $moved {
 estimate_parasitics -placement
 puts [format "core_clk register skew with the SRAM gates moved: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
 dict for {name entry} $moved {
-    lassign $entry gate enable_net enable_pins old_net new_net launching clock_pin enable_slack input_slack read_slack
+    lassign $entry gate enable_net enable_pins old_net new_net chain launching clock_pin enable_slack input_slack read_slack
     lassign [arrivals $clock_pin] slow fast
     lassign [mean_arrivals $launching] launch_slow launch_fast
     puts "$name: gate [$gate getName], [join $enable_pins {, }] on [$enable_net getName], the net of ce_in"
-    puts "$name: gate clock moved from [$old_net getName] to [$new_net getName]"
+    puts "$name: gate clock moved from [$old_net getName] to [$new_net getName] through $chain own buffers"
     puts [format "%s: SRAM clock %.1f ps at SS, %.1f at FF; %d launching registers %.1f and %.1f; lead %.1f and %.1f" \
         $name $slow $fast [llength $launching] $launch_slow $launch_fast \
         [expr {$launch_slow - $slow}] [expr {$launch_fast - $fast}]]
