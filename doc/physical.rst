@@ -263,23 +263,55 @@ register file.
 - The tree is built by the flow's clock tree step, with timing repair held back until the
   constraints are read again on the built tree (``flow/post_cts.tcl``), because the port budgets
   count from the mean arrival at the registers.
+- The tree builder's skew is bounded at 20 ps (``CTS_MAX_SKEW``). Unbounded, it spends skew on
+  setup paths: 46.4 ps at SS on release 1.3's placement, which came back as hold buffers between
+  registers. With the bound the same placement gives 10.0 ps, for about 15 ps more insertion.
 - Each SRAM is clocked through the clock gate of its wrapper (``access_gate.gate``), whose
   enable is the net that also drives the SRAM's ``ce_in``. The tree builder hangs the gate on a
   register leaf and adds a buffer of its own behind it, so the SRAM would trail its launching
   registers by the gate and that buffer. ``flow/post_cts.tcl`` follows the SRAM's clock pin back
-  to the gate and moves the gate's clock input, found by its Liberty clock role, to a net higher
-  up the register tree. The enable stays where it is.
-- The level is chosen by arrival. With placement parasitics, the hook tries each net from the
-  gate's own up to the root buffer's output and takes the latest one at which the SRAM leads the
-  mean of its launching registers (the registers in the fan-in of its data inputs) by L at FF.
-  Where the enable path into the gate or the SRAM inputs would then miss setup at SS, it takes
-  the next later level. Each SRAM's gate, enable net, old and new net, arrivals and setup slacks
-  are printed in the clock tree log.
+  to the gate and moves the gate's clock input, found by its Liberty clock role, to an SRAM
+  clock branch described below. The enable stays where it is.
+- Where the enable path into a gate or the SRAM inputs would miss setup at SS from its branch by
+  more than 10 ps before repair, ``BUFx2`` buffers of the gate's own go between the branch and
+  the gate, one at a time and at most eight, until the miss is within 10 ps, which repair then
+  closes. Each SRAM's gate, enable net, old and new net, own buffers, arrivals, lead and setup
+  slacks are printed in the clock tree log, with the register skew before and after the move.
 - After the tree the scan chains are taken leaf by leaf (see Scan), because links between
   registers on different leaf nets took most of the hold buffers.
 - The registers at the ports must arrive within 5% of the period or 30 ps of the mean arrival.
   The output flops of ``sync_`` and ``format_`` sit at their edges, and their ready inputs drive
   the load enables straight.
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+The gates need an early clock, and the earliest point of the register tree is the root net
+(``clknet_0_core_clk``). Release 1.3 hung six gates there. The root net drives the four
+first-level buffers, and each gate added its pin and a wire of up to 100 um to the SRAM it sits
+beside. The wires grew the net's tree unevenly, so the first-level buffers were delayed by
+different amounts (24 ps at ``clkbuf_leaf_0`` and 13 ps at ``clkbuf_leaf_2`` on placement
+parasitics), and the register skew at SS rose from 21.9 to 71.4 ps.
+
+We considered two places that leave the root net alone:
+
+- A first-level net. On release 1.3's placement none of the levels below the root gave any SRAM
+  the lead at FF (the best was 37.7 ps, ``lag_ram1`` from ``clknet_leaf_0``), and a gate there
+  slows a quarter of the registers by its wire. In a trial on the spare placement, one gate on
+  ``clknet_1_0__f_core_clk`` raised the register skew at SS after the move from 19.8 to 27.4 ps.
+- Branches of their own. Buffers on the port net beside the root buffer see the same input edge
+  as the root buffer, so their nets are at the root net's level. Their inputs add pins and a few
+  microns of wire to the port net, which delays the whole tree alike. Only the gates load their
+  nets.
+
+We took the branches, one for the gates west of the root buffer (``clkbuf_sram_west_core_clk``)
+and one for those east of it (``clkbuf_sram_east_core_clk``), so that each drives about half the
+wire. With one branch for all seven gates, the leads at FF on the routed layout without spares
+were 42.1 to 56.3 ps and four SRAMs fell short of 48 ps by 1.0 to 5.9 ps. The hook sizes each
+branch buffer among ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` for the sharpest edge at its gates
+and marks it dont_touch so that repair keeps it. The router takes the branch nets as clock nets.
+An SRAM whose inputs cannot take the branch's lead in setup is delayed by buffers of its own
+rather than by a register tree net, for the same reason.
 
 SRAM lead
 ~~~~~~~~~
@@ -293,10 +325,19 @@ about 2 ps of wire, so
 
     L = 50 + 10 + 15 - 27 = 48 ps at FF.
 
-The hook measures the lead on early arrivals at FF, the SRAM's against the mean over its
-launching registers, because the flow's timer gives the fast corner's early arrival for every
-pin. ``make check-clocks`` reads late arrivals at both corners on the routed layout, so its
-figures are not the hook's.
+The lead is measured on early arrivals at FF, the SRAM's against the mean over its launching
+registers (the registers in the fan-in of its data inputs). The hook reads it on placement
+parasitics and ``make check-clocks`` on the routed layout with sign-off's extraction.
+
+Every ps of lead at FF costs about r ps of setup into the SRAM inputs at SS, where r is the ratio
+of the mean register arrival at SS to that at FF (2.14 on release 1.3). An SRAM short of the lead
+by s ps is therefore accepted only where its input setup slack at SS is below r x s, and
+``check-clocks`` prints both figures for it.
+
+On the routed layout of release 1.4 (``runs/clock-1.4.rst``) six SRAMs lead by 52.5 to 63.5 ps
+at FF. ``llr_ram0`` leads by 19.9 ps behind three buffers of its own: its inputs missed setup at
+SS by 69 ps before repair from its branch, and keep 31.8 ps on the routed layout, where the
+missing 28.1 ps of lead would cost about 60 ps.
 
 Constraints
 -----------
@@ -600,8 +641,8 @@ Flow stages
    * - global placement, scan stitch, spare clusters, pins from the table, placement, repair
      - ``place``
      - ``flow/scan_stitch.tcl``, ``flow/spares.tcl``, ``flow/pins.tcl``
-   * - clock tree, SRAM clock gates moved up the tree, chains by leaf, constraints again,
-       repair
+   * - clock tree, SRAM clock gates moved to their branches, chains by leaf, constraints
+       again, repair
      - ``cts``
      - ``flow/post_cts.tcl``
    * - routing
@@ -648,16 +689,16 @@ and the project's checks.
      - as above, and no routed wire in the keep-out
    * - leaf loop
      - ``check-leaf-loop``
-     - worst slack into and out of the partial-sum register, setup and hold, at SS and FF, on
-       the routed layout with a SPEF of each corner extracted as sign-off extracts, all of them
-       positive
+     - worst slack into and out of the partial-sum register on the routed layout with a SPEF of
+       each corner extracted as sign-off extracts, at least 45 ps of setup at SS and 15 ps of
+       hold at FF, and met at the other two checks
    * - clocks
      - ``check-clocks``
-     - every register and SRAM reached by its clock at SS and FF, each SRAM clocked no later
-       than the mean register and no later than the mean of its own launching registers, at
-       most 1,700 hold buffers and at most 100 of them in the fan-in of SRAM inputs; reports
-       insertion delay, skew and clock tree buffers beside release 1.2's, on the same SPEF as
-       the leaf loop
+     - every register and SRAM reached by its clock at SS and FF, register skew of ``core_clk``
+       at SS at most 30 ps with the spare registers, each SRAM's lead at least 48 ps or short by
+       what its input setup cannot give (see SRAM lead), at most 540 hold buffers and at most 10
+       of them in the fan-in of SRAM inputs. It reports insertion delay, skew and clock tree
+       buffers beside releases 1.2 and 1.3, on the same SPEF as the leaf loop
    * - scan shift
      - ``check-scan-shift``
      - all eight chains traced in the netlist and shifted through in simulation
@@ -711,19 +752,29 @@ at once and undone at once where it breaks its rule:
 
 Every change must also keep the worst setup and hold slack of the whole layout at their
 starting values or at 25 and 15 ps, because a slower slew reaches paths that only share a later
-cell. The clock tree, clock gates, registers, ties and cells on a path under a margin are never
-changed. Nor is a cell with more setup slack than a whole period, because it sits on a net that
+cell. A change on a net of the leaf loop (the cells on paths into the partial-sum register and
+out of it) must also leave the loop 45 ps of setup at SS, 5% of the period, or for a threshold
+swap no less than it had. The clock tree, clock gates, registers, ties, spare cells
+(``spare_*``) and cells on a path under a margin are never changed, and a spare is never
+removed or moved. Nor is a cell with more setup slack than a whole period, because it sits on a net that
 the functional constraints hold constant (the ``scan_enable`` tree) or leave untimed, whose
 shift timing and slew the edit session cannot see. The next round extracts and times the result again. A removed buffer goes back where
 a pin that it drove keeps less than 15 ps of hold at FF in either mode, or sits on a path under
 10 ps. A change is undone where its cell keeps less than 10 ps of setup at SS, or sits on or
-beside a path under 10 ps. The stage ends with the first round that finds nothing to undo, and
+beside a path under 10 ps. Cells on leaf loop paths under 45 ps of setup at SS or 15 ps of hold
+at FF count as such paths too. The stage ends with the first round that finds nothing to undo, and
 fails after three rounds. It also fails where the final figures fall below 10 ps of hold at FF,
-10 ps of setup at SS or a closed leaf loop. A figure that the routed layout already missed is
+10 ps of setup at SS, 45 ps of leaf loop setup at SS or 15 ps of leaf loop hold at FF. A figure that the routed layout already missed is
 held to its own value less 0.5 ps instead, because port budgets count from the mean clock
 arrival, which moves by tenths of a picosecond when wires beside the clock nets are routed
-again. The record
-of each round is in ``build/flow/VARIANT/recover``.
+again. The record of each round is in ``build/flow/VARIANT/recover``.
+
+Every hold buffer that the stage keeps is written to ``hold_kept.tsv`` there with its reason:
+the mode that asks for it and the hold it would keep without it, or what stopped its removal (a
+port net, which keeps the one buffer that sign-off asks for, the driver's setup, a pin's hold or
+slew). ``make hold-buffers`` classifies the buffers of the final layout on a sign-off run's
+parasitics and lists each one that no mode and no corner asks for with that reason. It fails
+where such a buffer has no reason in the list.
 
 ECO
 ---
