@@ -201,7 +201,7 @@ foreach clock [all_clocks] {
         set skew [expr {$latest - $earliest}]
         dict set average $name $corner [mean $times]
         puts [format "%-6s %9.1f %9.1f %9.1f %9.1f   %s" $corner $earliest [mean $times] $latest $skew \
-            [join [lmap {average spread} [release_figures $name $corner] {format %.1f/%.1f $average $spread}] "  "]]
+            [join [lmap {old_mean old_skew} [release_figures $name $corner] {format %.1f/%.1f $old_mean $old_skew}] "  "]]
         if {$name eq "core_clk" && $corner eq "slow" && $skew > $skew_limit} {
             puts [format "  %s register skew at SS %.1f ps, over %.1f" $name $skew $skew_limit]
             incr failed
