@@ -163,6 +163,48 @@ missed setup at SS by 69 ps before repair when clocked from its branch, against 
 +31.9 ps on release 1.3's placement, so it takes three own buffers and leads by 19.9 ps. The
 other SRAMs keep the derived lead. Only one hold buffer serves an SRAM input.
 
+Each gate keeps the wrapper's enable net, as the clock tree log of the layout with spares
+shows (the gate's ``ENA`` on the net of the SRAM's ``ce_in``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - enable net
+     - gate clock, before and after
+     - own buffers
+   * - ``capture_ram0``
+     - ``_10533_``
+     - ``clknet_leaf_13`` to the west branch
+     - 0
+   * - ``capture_ram1``
+     - ``_10620_``
+     - ``clknet_leaf_14`` to the west branch
+     - 0
+   * - ``lag_ram0``
+     - ``_10427_``
+     - ``clknet_leaf_11`` to the west branch
+     - 0
+   * - ``lag_ram1``
+     - ``_09835_``
+     - ``clknet_leaf_14`` to the west branch
+     - 0
+   * - ``llr_ram0``
+     - ``_11007_``
+     - ``clknet_leaf_16`` to the east branch
+     - 3
+   * - ``llr_ram1``
+     - ``_10722_``
+     - ``clknet_leaf_20`` to the east branch
+     - 0
+   * - ``subcarrier_ram``
+     - ``_11662_``
+     - ``clknet_leaf_15`` to the west branch
+     - 0
+
+``make equiv-cts`` proves the netlist after this tree equal to the RTL and to the synthesized
+netlist (both proofs ``Verdict: EQUIVALENT (exit 0)``).
+
 Leaf loop and recovery
 ----------------------
 
@@ -171,7 +213,9 @@ smaller drive on a net of its 3,107 cells, undoes the changes of cells on loop p
 of setup at SS or 15 ps of hold at FF, and never changes a cell named ``spare_*``. On the layout
 with spares it ran two rounds in 757 s: 11,316 threshold swaps before routing and 1,058 smaller
 drives, 294 of 471 candidate hold buffers out in the first round and 4 put back in the second.
-The loop kept +46.0 ps of setup at SS and +20.2 ps of hold at FF, against +22.8 ps of setup in
+The 1,500 spare cells have the same masters, places, orientations and FIXED status in the
+routed DEF as in the DEF after the tree (a comparison by script, not the spare check). The
+loop kept +46.0 ps of setup at SS and +20.2 ps of hold at FF, against +22.8 ps of setup in
 release 1.3, whose stage had held the loop only to 0 ps::
 
   slow  setup into    worst slack    46.0 ps, bar  45.0
@@ -235,8 +279,6 @@ What failed or was not checked
   release 1.3's synthesis and floorplan were reused from its build: we did not run the flow
   from a clean checkout. Only the ``timing`` and ``power`` groups of sign-off were run, so
   equivalence of the layout, DRC, LVS, IR drop and the frozen pins were not checked here.
-- ``equiv-cts`` was not run on the netlist after the new hook. The hook moves only clock pins of
-  the gates and adds clock buffers, and it never touches a gate's enable.
 - The hold-buffer reasons of the recovery stage rest on its own extraction of the layout after
   the last routing round, and differ from sign-off's by up to 16 ps on some port buffers
   (``hold5905`` keeps 0.8 ps there and 16.6 ps on sign-off's parasitics).
