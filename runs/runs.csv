@@ -66,3 +66,4 @@ recover,"main line with the post-route recovery stage, make final THREADS=4: 258
 pre-recover,"layout-1.3 merged on the main line, whole sign-off before the recovery stage: 28 checks passed, goals failed on cell area 7303.4 over 7250 and record on power (33.94 mW against 52.46 recorded); power, IR, DRC and LVS passed",16,"47,063 placed",223.776 x 139.860,52.07,+15.9,0,+12.3,,0,7303 + 7687,release-1.3.rst
 recover-1.3,"layout-1.3 with the recovery stage fixed for unreached hold buffers and the scan_enable tree, make final THREADS=6: 1,192 to 596 hold buffers; signoff placement, slack, electrical, routing PASS",16,,223.776 x 139.860,52.07,+16.8 (stage),0,+12.8 (stage),,0,7239 + 7687,post-route-recovery.rst
 release-1.3,"whole sign-off from a clean checkout with --record at 6a966e1: SIGNOFF PASS (29 passed) and every check of make signoff passed; 33.82 mW, 596 hold buffers, 5 at SRAM inputs",16,"46,467 placed",223.776 x 139.860,52.07,+19.5,0,+12.8,,0,7239 + 7687,release-1.3.rst
+clock-1.4,"spare placement of this branch with the SRAM clock branches and the tree bounded at 20 ps, make final THREADS=4 and signoff --only timing,power: 9 of 9 passed, 34.345 mW, register skew 21.3 ps at SS, 561 hold buffers",16,,223.776 x 139.860,,+19.0,0,+11.2,,0 (router),,clock-1.4.rst
