@@ -313,6 +313,16 @@ and marks it dont_touch so that repair keeps it. The router takes the branch net
 An SRAM whose inputs cannot take the branch's lead in setup is delayed by buffers of its own
 rather than by a register tree net, for the same reason.
 
+Skew
+~~~~
+
+The tree builder reports 11.0 ps on the spare placement, against 46.4 ps for release 1.3 and
+39.2 ps for release 1.0 (release 1.2's tree, an ECO layout, has no such figure on record). After
+routing, ``check-clocks`` reads 21.3 ps at SS with the 125 spare registers, against 21.9 ps for
+release 1.2 and 71.4 ps for release 1.3 (``runs/clock-1.4.rst``). Of what remains, 11 ps is
+the tree builder's, up to 8 ps comes from the leaves that the gates leave lighter when they move
+to their branches, and routing adds about 2 ps.
+
 SRAM lead
 ~~~~~~~~~
 
