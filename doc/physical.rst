@@ -265,7 +265,8 @@ register file.
   count from the mean arrival at the registers.
 - The tree builder's skew is bounded at 20 ps (``CTS_MAX_SKEW``). Unbounded, it spends skew on
   setup paths: 46.4 ps at SS on release 1.3's placement, which came back as hold buffers between
-  registers. With the bound the same placement gives 10.0 ps, for about 15 ps more insertion.
+  registers. With the bound the same placement gives 10.0 ps, and 14 ps more mean insertion
+  after routing.
 - Each SRAM is clocked through the clock gate of its wrapper (``access_gate.gate``), whose
   enable is the net that also drives the SRAM's ``ce_in``. The tree builder hangs the gate on a
   register leaf and adds a buffer of its own behind it, so the SRAM would trail its launching
@@ -298,7 +299,8 @@ We considered two places that leave the root net alone:
 - A first-level net. On release 1.3's placement none of the levels below the root gave any SRAM
   the lead at FF (the best was 37.7 ps, ``lag_ram1`` from ``clknet_leaf_0``), and a gate there
   slows a quarter of the registers by its wire. In a trial on the spare placement, one gate on
-  ``clknet_1_0__f_core_clk`` raised the register skew at SS after the move from 19.8 to 27.4 ps.
+  ``clknet_1_0__f_core_clk`` raised the register skew at SS after the move to 27.4 ps, against
+  19.0 ps with that SRAM behind buffers of its own.
 - Branches of their own. Buffers on the port net beside the root buffer see the same input edge
   as the root buffer, so their nets are at the root net's level. Their inputs add pins and a few
   microns of wire to the port net, which delays the whole tree alike. Only the gates load their
