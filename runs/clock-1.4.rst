@@ -29,7 +29,7 @@ it.
    :header-rows: 1
 
    * - run
-     - tree builder (CTS-0901)
+     - tree builder, its own report
      - after the tree builder
      - after the SRAM gates moved
    * - release 1.3, gates on the root net
@@ -61,10 +61,9 @@ Release 1.2's layout is an ECO on release 1.1's, and its tree builder figure is 
 records. The nearest one is release 1.0's 39.2 ps (``runs/layout-1.3.rst``).
 
 The unbounded tree builder spends its skew where setup gains from it, and that skew comes back
-as hold buffers. With the bound it reports a reserve of 47 ps for legalizing and routing::
-
-  [INFO CTS-0911] The tree is balanced: 47 ps are kept back for what cells, legalizing and routing
-  may add to a tree with skew on purpose (they mostly add less), which takes up the limit of 20 ps.
+as hold buffers. With the bound it keeps back a reserve of 47 ps for legalizing and routing,
+which takes up the whole 20 ps, so it balances the tree fully (the tool's log lines are in
+``tools/logs/clock-1.4.txt``).
 
 The gates leave lighter leaves behind them, whose registers then run early. That accounts for
 the 4 to 8 ps between the second and the third column. A gate on a first-level net delays a
@@ -269,7 +268,7 @@ What failed or was not checked
 - Power: 34.345 mW at TT against the target of 34.3 mW. Clock power rose from 2.767 to 3.125
   mW: the balanced tree has 439 buffers on ``core_clk`` against 386 and 27 ps more insertion,
   and the spare cells take 0.167 mW in the instance table. A trial with the bound at 25 ps gave
-  the same tree as 20 ps (CTS-0911 asks for about 60 ps before the builder leaves it room), so
+  the same tree as 20 ps (the tree builder's log asks for about 60 ps before it leaves room), so
   the bound cannot trade skew for power below that, and the trial was stopped after the tree.
   This target stays open with one attempt made.
 - ``llr_ram0`` leads by 19.9 ps, short of 48 ps, and is listed by ``check-clocks`` with its
