@@ -182,6 +182,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb $(call stamp,final,flow/config.m
 	$(call layout,do-gds)
 
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds ;
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.gds ;
 
 # HAND-OFF VIEWS
 # The SPEF of each corner is extracted from the routed DEF in OpenROAD with the platform's rules
@@ -482,6 +483,36 @@ check-routed: $(RESULTS)/6_final.gds
 
 checks: check-utilization check-slvt check-floorplan check-routed
 
+# SPARE CELLS
+# The spare table of a DEF, with every spare in its cluster, every free spare tied and unloaded,
+# spare flops on the tree of core_clk and, with SPARE_BAR, every logic cell within that many um
+# of a cluster that has every type free. With SPARE_REFERENCE (a spare table), every spare of
+# that table must stand where it stood, as a metal-only change leaves it.
+SPARE_DEF ?= $(RESULTS)/6_final.def
+SPARE_REFERENCE ?=
+SPARE_BAR ?= 20
+SPARE_RECORD ?= runs/spare-table-1.4.txt
+
+spare_check = python3 scripts/spare_table.py --def $(1) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	--table $(2) $(if $(SPARE_BAR),--bar $(SPARE_BAR)) $(if $(3),--reference $(3)) $(4)
+
+.PHONY: check-spares check-spares-cts spare-table
+
+check-spares: $(SPARE_DEF) $(SPARE_REFERENCE)
+	mkdir -p $(CHECKS)
+	$(call spare_check,$(SPARE_DEF),$(CHECKS)/spare_table.txt,$(SPARE_REFERENCE)) | tee $(CHECKS)/spares.txt
+
+# The clock tree's DEF, for CI, which builds no routed layout.
+check-spares-cts: $(EXPORT)/cts.def
+	mkdir -p $(CHECKS)
+	$(call spare_check,$<,$(CHECKS)/spare_table_cts.txt,) | tee $(CHECKS)/spares_cts.txt
+
+# The committed table, written only from a passing check.
+spare-table: check-spares
+	$(call spare_check,$(SPARE_DEF),$(SPARE_RECORD),$(SPARE_REFERENCE),--command 'make spare-table SPARE_DEF=$(SPARE_DEF)') \
+		> /dev/null
+	head -3 $(SPARE_RECORD)
+
 # The IR feed points of the sign-off configuration follow the M9 straps of the routed layout.
 power-sources:
 	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/$(TOP).toml
@@ -526,7 +557,7 @@ $(FROZEN_START):
 # The whole sign-off, then every check of the project's own on the same layout. The target fails
 # when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check-utilization check-slvt check-slvt-routed check-floorplan check-routed check-pins check-leaf-loop \
-	check-clocks check-xprop check-idle-reads check-sram-power check-grid-current check-grid-drc
+	check-clocks check-xprop check-idle-reads check-sram-power check-grid-current check-grid-drc check-spares
 
 signoff: final $(FROZEN_START)
 	@status=0; failed=""; \
@@ -656,7 +687,8 @@ hold-buffers:
 	python3 scripts/hold_summary.py $(HOLD_REPORTS) --out $(HOLD_REPORTS)/buffers.tsv | tee $(HOLD_REPORTS)/summary.txt
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = bench check-idle-reads place equiv cts equiv-cts early check-floorplan check-pins check-utilization check-slvt
+CI_STEPS = bench check-idle-reads place equiv cts equiv-cts check-spares-cts early check-floorplan check-pins \
+	check-utilization check-slvt
 
 ci:
 	@passed=0; failed=0; \
