@@ -415,7 +415,11 @@ check-slvt-routed: $(RESULTS)/6_final.gds
 	DEF=$(RESULTS)/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SLVT_LIMIT=$(SLVT_ROUTED_LIMIT) \
 		openroad -exit -no_splash scripts/slvt_share.tcl | tee $(CHECKS)/slvt_routed.txt
 
-check-floorplan: $(EXPORT)/placed.def
+# FLOORPLAN_DEF and ROUTED_DEF can name a copy, to see the checks fail on a bad one.
+FLOORPLAN_DEF ?= $(EXPORT)/placed.def
+ROUTED_DEF ?= $(RESULTS)/6_final.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	mkdir -p $(CHECKS)
 	DEF=$< CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit -no_splash scripts/check_floorplan.tcl | tee $(CHECKS)/floorplan.txt
@@ -476,9 +480,9 @@ check-grid-drc: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)
 	$(PYTHON_EXE) scripts/grid_drc.py $< $(PLATFORM_DIR)/drc/asap7.lydrc $(CHECKS)/grid_drc | tee $(CHECKS)/grid_drc.txt
 
-check-routed: $(RESULTS)/6_final.gds
+check-routed: $(ROUTED_DEF)
 	mkdir -p $(CHECKS)
-	DEF=$(RESULTS)/6_final.def CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	DEF=$< CONFIG=flow/config.mk LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 		openroad -exit -no_splash scripts/check_floorplan.tcl | tee $(CHECKS)/routed.txt
 
 checks: check-utilization check-slvt check-floorplan check-routed

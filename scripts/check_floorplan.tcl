@@ -315,8 +315,9 @@ foreach net_name {VDD VSS} {
 
 # SCAN CHAINS
 # Eight chains from scan_in[k] to scan_out[k] through SI and QN, through buffers and inverters
-# only: 0 to 6 on core_clk and 7 on cfg_clk, every scan flop in exactly one chain, every SE on
-# scan_enable, and no chain ending on a synchronizer's first stage.
+# only: 0 to 6 on core_clk and 7 on cfg_clk, every functional scan flop in exactly one chain and
+# every spare in none, every SE on scan_enable, and no chain ending on a synchronizer's first
+# stage.
 proc single_input_cell {inst} {
     expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}
 }
@@ -349,7 +350,11 @@ proc root_port {net} {
             return ""
         }
         set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$driver findITerm $pin] getNet]
+        set iterm [$driver findITerm $pin]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+        set net [$iterm getNet]
     }
     return ""
 }
@@ -379,8 +384,24 @@ proc next_links {net} {
     return $found
 }
 
+# Spare flops are found by the spare table's own naming rule. They are tied off and belong to
+# no chain.
+if {[catch {exec python3 [file join [file dirname [info script]] spare_table.py] --names --def $::env(DEF)} spare_names]} {
+    fail "spare instances not listed: $spare_names"
+    set spare_names {}
+}
+set spares {}
+foreach name $spare_names {
+    dict set spares $name 1
+}
+
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
+    if {[dict exists $spares [$inst getName]]} {
+        incr spare_flops [string match SDFH* [[$inst getMaster] getName]]
+        continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         dict set scan_flops [$inst getName] 0
         if {[root_port [[$inst findITerm SE] getNet]] ne "scan_enable"} {
@@ -412,6 +433,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         set name [$target getName]
+        if {[dict exists $spares $name]} {
+            fail "chain $chain holds the spare $name"
+            break
+        }
         if {![dict exists $scan_flops $name]} {
             fail "chain $chain reaches $name, which is no scan flop"
             break
@@ -439,10 +464,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend core_lengths $length
     }
 }
-set missed [llength [lsearch -all [dict values $scan_flops] 0]]
-if {$missed} {
-    fail "$missed scan flops are in no chain"
+set missed [lmap {name seen} $scan_flops { expr {$seen ? [continue] : $name} }]
+if {[llength $missed]} {
+    fail "[llength $missed] scan flops are in no chain, such as [lindex $missed 0]"
 }
+puts "[dict size $spares] spare instances left out of the chains, $spare_flops of them flops"
 # The core chains set the shift time, so they may differ by at most 10 registers.
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 if {$spread > 10} {

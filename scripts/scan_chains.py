@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_table import spare_of  # noqa: E402
 
 CHAINS = 8
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["cfg_clk"]
@@ -132,8 +136,12 @@ class Netlist:
 
 def trace(netlist):
     failures = []
-    flops = sorted(name for name, (master, _) in netlist.instances.items()
-                   if SCAN_FLOP.match(master))
+    # Spare flops are found by the spare table's naming rule. They are tied off and belong to
+    # no chain, so only their presence on one is a fault.
+    scan_flops = sorted(name for name, (master, _) in netlist.instances.items()
+                        if SCAN_FLOP.match(master))
+    spares = [name for name in scan_flops if spare_of(name)]
+    flops = [name for name in scan_flops if not spare_of(name)]
 
     # CLOCK AND ENABLE OF EVERY SCAN FLOP
     clock_of = {}
@@ -148,12 +156,14 @@ def trace(netlist):
     # LINKS
     # Each SI is followed back to the QN or scan input that feeds it.
     successors = {}
-    for flop in flops:
+    for flop in scan_flops:
         kind, name, pin, inversions = netlist.source(netlist.instances[flop][1].get("SI", ""))
         if kind == "port" and name.startswith("scan_in["):
             key = ("port", name)
         elif kind == "cell" and SCAN_FLOP.match(netlist.instances[name][0]) and pin == "QN":
             key = ("flop", name)
+        elif flop in spares:
+            continue
         else:
             failures.append(f"{flop}/SI is driven by {kind} {name}, not by a chain")
             continue
@@ -199,7 +209,10 @@ def trace(netlist):
             inversions += end_inversions
         if last and SYNC_FIRST_STAGE.search(last):
             failures.append(f"chain {chain} ends on the synchronizer stage {last}")
-        foreign = [flop for flop in members if clock_of[flop] != CHAIN_CLOCKS[chain]]
+        on_chain = [flop for flop in members if flop in spares]
+        if on_chain:
+            failures.append(f"chain {chain} holds {len(on_chain)} spare flops, such as {on_chain[0]}")
+        foreign = [flop for flop in members if flop not in spares and clock_of[flop] != CHAIN_CLOCKS[chain]]
         if foreign:
             failures.append(f"chain {chain} holds {len(foreign)} flops not on "
                             f"{CHAIN_CLOCKS[chain]}, such as {foreign[0]} "
@@ -209,7 +222,7 @@ def trace(netlist):
     missed = [flop for flop in flops if flop not in seen]
     if missed:
         failures.append(f"{len(missed)} scan flops are in no chain, such as {missed[0]}")
-    return flops, table, failures
+    return flops, spares, table, failures
 
 
 def main():
@@ -221,7 +234,7 @@ def main():
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, arguments.top, read_outputs(arguments.models))
-    flops, table, failures = trace(netlist)
+    flops, spares, table, failures = trace(netlist)
 
     # The table holds one line a chain: the inversion bit, then the length.
     with open(arguments.table, "w") as handle:
@@ -231,7 +244,8 @@ def main():
     for chain, length, inverted in table:
         polarity = "inverting" if inverted else "non-inverting"
         print(f"chain {chain} ({CHAIN_CLOCKS[chain]}): {length} flops, {polarity}")
-    print(f"{len(flops)} scan flops, {sum(length for _, length, _ in table)} on chains")
+    print(f"{len(flops)} scan flops, {sum(length for _, length, _ in table)} on chains, "
+          f"{len(spares)} spare flops left out")
     for failure in failures:
         print(f"FAIL: {failure}")
     print("chain trace " + ("FAIL" if failures else "PASS"))
