@@ -384,6 +384,27 @@ proc next_links {net} {
     return $found
 }
 
+# The scan input port or scan flop that a net reaches back through buffers and inverters.
+proc chain_source {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        if {[string match SDFH* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        if {![single_input_cell $driver]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # Spare flops are found by the spare table's own naming rule. They are tied off and belong to
 # no chain.
 if {[catch {exec python3 [file join [file dirname [info script]] spare_table.py] --names --def $::env(DEF)} spare_names]} {
@@ -399,7 +420,13 @@ set scan_flops {}
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {[dict exists $spares [$inst getName]]} {
-        incr spare_flops [string match SDFH* [[$inst getMaster] getName]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr spare_flops
+            set source [chain_source [[$inst findITerm SI] getNet]]
+            if {[string match scan_in* $source] || ($source ne "" && ![dict exists $spares $source])} {
+                fail "spare flop [$inst getName]/SI hangs on the chain after $source"
+            }
+        }
         continue
     }
     if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -167,6 +167,8 @@ def trace(netlist):
         else:
             failures.append(f"{flop}/SI is driven by {kind} {name}, not by a chain")
             continue
+        if flop in spares:
+            failures.append(f"spare flop {flop}/SI hangs on the chain after {key[1]}")
         successors.setdefault(key, []).append((flop, inversions))
 
     ends = {}
