@@ -881,6 +881,242 @@ The check was seen to fail on two bad inputs, given through ``IDLE_READS_REPLACE
 The runs show the rule only for their own traffic, and the argument above covers the rest. In
 scan shift the gate passes every edge, and the scan shift check covers that mode.
 
+Spare cells
+-----------
+
+``scripts/spare_table.py`` reads a DEF with the LEFs of the kit and the SRAMs, writes the spare
+table and checks the spares against the spare plan. It finds the spares by name alone:
+``spare_c<NNN>_<type>``, where NNN is the three-digit cluster number and the type word is one of
+the table below or ``tie``. An instance that begins with ``spare_`` in any other form fails the
+check, since no functional instance may carry that prefix.
+
+.. list-table:: Spare types
+   :header-rows: 1
+
+   * - type word
+     - master
+   * - ``inv2``, ``inv4``
+     - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+   * - ``buf2``, ``buf4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+   * - ``aoi22``, ``oai22``, ``ao22``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R`` or ``TIEHIx1_ASAP7_75t_R``
+
+We use these definitions:
+
+- A spare is *free* when every input is on its cluster's tie net (``spare_c<NNN>_low``) and its
+  output drives nothing. For a spare flop the inputs are D, SI and SE, and CLK is judged apart.
+  Any other spare is *used* and counts as logic. A tie cell is free while its net reaches only
+  its own cluster.
+- A cluster is *full* when its free spares hold every type of the plan (the eleven types above,
+  ties aside).
+- *Logic cells* are the placed cells of the kit's core class, taps, fill, decap and tie cells
+  aside, used spares included and free spares left out. SRAMs are not logic cells.
+- The distance from a logic cell to a full cluster is the Manhattan distance from the centre of
+  the cell to the centre of the farthest free spare of that cluster, so that every type lies
+  within it. The figure is the largest, over the logic cells, of the distance to the nearest full
+  cluster.
+- The centre of a cluster is the median of its cells' centres in x and in y, so that one moved
+  cell does not drag the centre with it.
+
+Every item below fails the check:
+
+- a spare whose master is not that of its type word, or whose placement status is not FIXED;
+- a cluster without one of the eleven types or without its tie cell;
+- a spare whose centre lies more than 6 um, Manhattan, from its cluster's centre;
+- an input of any spare, free or used, that is floating or on a net that nothing drives, or that
+  is on the tie net of another cluster;
+- a tie net of a cluster with free spares that is not driven by exactly one TIELO or TIEHI cell;
+- a spare flop whose CLK does not lead back to the port ``core_clk`` through buffers and an even
+  number of inverters, such as a pin that is floating, tied, behind a clock gate or on
+  ``cfg_clk``;
+- with ``--bar``, a logic cell farther from every full cluster than the bar, or no full cluster;
+- with ``--reference`` (a spare table), a spare of the table that is missing, has another master
+  or stands at another location, and a spare that the table does not hold;
+- a DEF or table that cannot be read, a COMPONENTS or NETS section whose count differs from the
+  entries read, a master without a LEF, and a DEF with no spare at all.
+
+The bound of 6 um comes from the cluster content. The eleven spares and the tie cell are 5.56 um
+wide together, so a cluster laid out in one row has its farthest cell centre less than 3 um from
+the median, and less again in two or three rows. A spare moved by more than about 9 um is
+therefore always caught. A smaller move is seen in the distance figure, which is computed on the
+cells as they stand, and in the ECO variant the reference table catches any move.
+
+The table holds one line a spare (instance, master, DEF location in um, cluster, free or used)
+under two comment lines that name the DEF and the command that wrote it. The report gives the
+free and used spares of each type, the number of full clusters and the largest distance with its
+cell and cluster.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - target
+     - DEF
+     - output in ``build/flow/VARIANT/checks``
+   * - ``make check-spares``
+     - ``SPARE_DEF``, by default the routed ``6_final.def``, with the bar ``SPARE_BAR`` (20 um
+       unless set empty) and the reference ``SPARE_REFERENCE`` when set
+     - ``spares.txt``, ``spare_table.txt``
+   * - ``make check-spares-cts``
+     - the DEF after the clock tree (``build/flow/VARIANT/export/cts.def``), with the bar
+     - ``spares_cts.txt``, ``spare_table_cts.txt``
+   * - ``make spare-table``
+     - as ``check-spares``, and only after it passes
+     - the committed table, ``SPARE_RECORD`` (``runs/spare-table-1.4.txt``)
+
+``make signoff`` runs ``check-spares`` among the project checks, and ``make ci`` runs
+``check-spares-cts`` after ``equiv-cts``, since CI builds no routed layout. The ECO variant is
+judged with ``SPARE_BAR=`` and ``SPARE_REFERENCE`` set to release 1.4's table, which reports the
+distance and the free spares by type without holding the bar.
+
+Test layouts
+~~~~~~~~~~~~
+
+Until the flow places spares, the check was run on test layouts made in the build folder. An
+odb script read release 1.3's routed DEF and its DEF after the clock tree, put 123 clusters by
+the naming conventions on a 15 um grid into free row space near each grid point (fill taken out
+under them), tied every spare input to its cluster's TIELO, hung each spare flop on the nearest
+leaf net of the ``core_clk`` tree and wrote a DEF and a netlist. The figures below belong to these
+test layouts and not to release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test layout
+     - spare cells
+     - full clusters
+     - logic cells
+     - largest distance
+     - median distance
+     - time
+   * - release 1.3 routed, with spares
+     - 1,476 (1,353 spares, 123 ties)
+     - 123
+     - 46,988
+     - 16.25 um
+     - 8.1 um
+     - 6.6 s
+   * - release 1.3 after the clock tree, with spares
+     - 1,476
+     - 123
+     - 46,441
+     - 16.25 um
+     - 8.1 um
+     - 3.2 s
+
+Both pass with ``--bar 20``. A first test layout with a 17 um grid hung each spare flop on the
+clock net of its nearest register. The check failed it on 45 spare flops behind clock gates or
+on ``cfg_clk`` (``FAIL: spare_c006_dff/CLK is not clocked from core_clk: gated by
+refine.u_cordic.u_clock_gate.gate``) and on the bar (``FAIL: 9 logic cells lie more than 20 um
+from a full cluster, the farthest 21.06 um``). Release 1.3's own routed DEF fails with ``FAIL: no
+spare cells found``.
+
+A copy of the routed test layout with ``spare_c040_buf4/A`` moved from its tie net to a
+functional net, checked as the ECO variant against the table of the test layout, passes with
+1,352 free and 1 used spare and 122 full clusters.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each damaged copy was made from the routed test layout (``build/test/final_spares.def``) by an
+edit of the DEF text, and checked with the command given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - command
+     - failing line
+   * - ``spare_c040_nand2`` moved 20 um east
+     - ``make check-spares SPARE_DEF=build/test/bad/moved.def``
+     - ``FAIL: spare_c040_nand2 lies 20.41 um from the centre of cluster c040 (113.56, 58.05),
+       more than 6 um``
+   * - ``spare_c040_nand2/A`` taken off its tie net, left floating
+     - ``make check-spares SPARE_DEF=build/test/bad/floating.def``
+     - ``FAIL: spare_c040_nand2/A is floating``
+   * - ``spare_c040_nand2`` moved 0.216 um (4 sites) east, inside its cluster
+     - ``make check-spares SPARE_DEF=build/test/bad/nudged.def SPARE_BAR=
+       SPARE_REFERENCE=build/test/final_spares.table``
+     - ``FAIL: spare_c040_nand2 stands at (113.616, 57.510), the reference at (113.400,
+       57.510)``
+   * - ``spare_c000_dff/CLK`` moved onto its tie net
+     - ``make check-spares SPARE_DEF=build/test/bad/clock_tied.def``
+     - ``FAIL: spare_c000_dff/CLK is not clocked from core_clk: tied by spare_c000_tie``
+
+Every run exits 1 with ``spare check FAIL`` as its last line, and ``make`` stops on it.
+
+Not checked by the spare check: dont_touch, which the DEF does not carry; whether a spare lies
+under an SRAM halo or pin channel (the floorplan check keeps every cell out of the keep-out, and
+sign-off's placement check finds overlaps); the skew that spare flops add, which ``check-clocks``
+reports; the polarity of a TIEHI against the cells it ties.
+
+Scan chains with spares
+-----------------------
+
+Spares are made after the chains are stitched, so spare flops are on no chain and their SE is
+tied. The chain checks of ``check-floorplan`` and ``check-routed`` (``scripts/check_floorplan.tcl``)
+and the trace of ``check-scan-shift`` and the views (``scripts/scan_chains.py``) leave out exactly
+the instances of the spare table. The Tcl check lists them by ``scripts/spare_table.py --names``
+on the same DEF, and the trace imports the same naming rule, so neither keeps a rule of its own.
+A spare flop found on a chain fails both, and every functional scan flop must still be on exactly
+one chain with its SE on ``scan_enable``. A layout without spares is checked as before. On
+release 1.3's routed DEF ``check-routed`` passes with ``0 spare instances left out of the
+chains``, and on the test layouts every check passes with the 8,819 functional scan flops on
+their eight chains and 123 spare flops left out. ``check-scan-shift`` on the routed test netlist
+shifted all eight chains with no wrong bit.
+
+Each check was seen to fail on a functional register taken off its chain. The copy reconnects
+SI of ``capture_store.abort_queue[1]$_DFF_P_`` (chain 2) to ``spare_c054_low``, the tie net of
+its nearest cluster. ``FLOORPLAN_DEF`` and ``ROUTED_DEF`` name a DEF for the two floorplan
+targets, and ``SCAN_NETLIST`` the netlist for the scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - failing lines
+   * - ``check-floorplan``, copy of the test layout after the clock tree
+     - ``make check-floorplan FLOORPLAN_DEF=build/test/bad/register_off_chain_cts.def``
+     - ``FAIL: chain 2: 0 scan links after capture_store.word\[2\]\[0\]$_DFFE_PP_`` and
+       ``FAIL: 793 scan flops are in no chain, such as
+       capture_store.abort_queue\[0\]$_DFF_P_``
+   * - ``check-routed``, copy of the routed test layout
+     - ``make check-routed ROUTED_DEF=build/test/bad/register_off_chain.def``
+     - the same two lines
+   * - ``check-scan-shift``, copy of the routed test netlist
+     - ``make check-scan-shift SCAN_NETLIST=build/test/bad/register_off_chain.v``
+     - ``FAIL: capture_store.abort_queue[1]$_DFF_P_/SI is driven by cell spare_c054_tie, not
+       by a chain``, then ``SCAN SHIFT FAIL: 1 of 8 chains`` with 554 wrong bits on chain 2
+
+A spare flop on a chain was shown the same way. In a second copy the SI of ``spare_c000_dff``
+moves from its tie net to ``_05498_``, the chain link into
+``capture_store.abort_queue[1]$_DFF_P_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - failing line
+   * - ``check-routed``
+     - ``make check-routed ROUTED_DEF=build/test/bad/spare_on_chain.def``
+     - ``FAIL: spare flop spare_c000_dff/SI hangs on the chain after
+       capture_store.word\[2\]\[0\]$_DFFE_PP_``
+   * - ``check-scan-shift``
+     - ``make check-scan-shift SCAN_NETLIST=build/test/bad/spare_on_chain.v``
+     - ``FAIL: spare flop spare_c000_dff/SI hangs on the chain after
+       capture_store.word[2][0]$_DFFE_PP_``. The shift itself passes, because the spare only
+       listens on the link, so the trace alone fails the check.
+
 Model against the truth
 -----------------------
 
