@@ -1023,6 +1023,50 @@ A copy of the routed test layout with ``spare_c040_buf4/A`` moved from its tie n
 functional net, checked as the ECO variant against the table of the test layout, passes with
 1,352 free and 1 used spare and 122 full clusters.
 
+First flow run with spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first flow run that places spares (commit 43ad6e6, 125 clusters) was exported to DEF after
+placement, after the clock tree and after routing, before the recovery stage, and checked with
+``make check-spares SPARE_DEF=...``. Every DEF passes with ``--bar 20``, every spare free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - spare cells
+     - full clusters
+     - logic cells
+     - largest distance
+     - median distance
+   * - placement
+     - 1,500 (1,375 spares, 125 ties)
+     - 125
+     - 45,156
+     - 14.31 um (``rebuffer1101``, to ``c079``)
+     - 7.7 um
+   * - clock tree
+     - 1,500
+     - 125
+     - 46,252
+     - 14.58 um (``rebuffer3355``, to ``c079``)
+     - 7.7 um
+   * - routing
+     - 1,500
+     - 125
+     - 46,510
+     - 14.58 um (``rebuffer3355``, to ``c079``)
+     - 7.7 um
+
+``check-floorplan`` on the placed DEF and ``check-routed`` on the routed DEF pass with 1,500 spare
+instances left out of the chains, 125 of them flops. ``check-scan-shift`` on the routed netlist
+passes with 8,819 scan flops on the eight chains, 125 spare flops left out and no wrong bit. The
+netlist was written by the export of the routed database, which keeps the LVT and SLVT fill and
+decap cells. The trace refuses them (``no cell model for DECAPx10_ASAP7_75t_L, ...``), so they
+were taken out of a copy first. The flow's final netlist needs no such step, since release
+1.3's ``6_final.v`` traces as it is. The final layout, after
+recovery and fill, was not yet built when these notes were written.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
