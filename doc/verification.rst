@@ -1094,7 +1094,7 @@ edit of the DEF text, and checked with the command given.
    * - ``spare_c000_dff/CLK`` moved onto its tie net
      - ``make check-spares SPARE_DEF=build/test/bad/clock_tied.def``
      - ``FAIL: spare_c000_dff/CLK is not clocked from core_clk: tied by spare_c000_tie``
-   * - the first 30 MB of the DEF, cut inside the special nets
+   * - the first 30 MB of the DEF, cut inside the NETS section
      - ``python3 scripts/spare_table.py --def build/test/bad/truncated.def --lefs ... --bar 20``
      - ``FAIL: no NETS section``
 
