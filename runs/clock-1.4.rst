@@ -213,8 +213,9 @@ of setup at SS or 15 ps of hold at FF, and never changes a cell named ``spare_*`
 with spares it ran two rounds in 757 s: 11,316 threshold swaps before routing and 1,058 smaller
 drives, 294 of 471 candidate hold buffers out in the first round and 4 put back in the second.
 The 1,500 spare cells have the same masters, places, orientations and FIXED status in the
-routed DEF as in the DEF after the tree (a comparison by script, not the spare check). The
-loop kept +46.0 ps of setup at SS and +20.2 ps of hold at FF, against +22.8 ps of setup in
+routed DEF as in the DEF after the tree (a comparison by script), and ``make check-spares``
+passes on the routed DEF with 1,375 free spares and every logic cell within 14.42 um of a full
+cluster. The loop kept +46.0 ps of setup at SS and +20.2 ps of hold at FF, against +22.8 ps of setup in
 release 1.3, whose stage had held the loop only to 0 ps::
 
   slow  setup into    worst slack    46.0 ps, bar  45.0
