@@ -396,6 +396,7 @@ foreach place $places {
             $inst setDoNotTouch 1
         }
     }
+    # The tie net too, so that tie fan-out repair keeps one tie cell to a cluster.
     $low setDoNotTouch 1
     incr cluster
 }
