@@ -519,6 +519,10 @@ place stage of run ``spares-1`` gave the same figures:
    * - worst row site to the nearest cluster centre
      - 12.44 um
 
+In run ``spares-1`` every spare kept its master, place and orientation through repair, the tree
+and its hook, routing, recovery and filler, and the spare check found every logic cell of the
+routed layout within 14.58 um of a full cluster (run record ``spares-1``).
+
 Spare area and power
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -66,3 +66,4 @@ recover,"main line with the post-route recovery stage, make final THREADS=4: 258
 pre-recover,"layout-1.3 merged on the main line, whole sign-off before the recovery stage: 28 checks passed, goals failed on cell area 7303.4 over 7250 and record on power (33.94 mW against 52.46 recorded); power, IR, DRC and LVS passed",16,"47,063 placed",223.776 x 139.860,52.07,+15.9,0,+12.3,,0,7303 + 7687,release-1.3.rst
 recover-1.3,"layout-1.3 with the recovery stage fixed for unreached hold buffers and the scan_enable tree, make final THREADS=6: 1,192 to 596 hold buffers; signoff placement, slack, electrical, routing PASS",16,,223.776 x 139.860,52.07,+16.8 (stage),0,+12.8 (stage),,0,7239 + 7687,post-route-recovery.rst
 release-1.3,"whole sign-off from a clean checkout with --record at 6a966e1: SIGNOFF PASS (29 passed) and every check of make signoff passed; 33.82 mW, 596 hold buffers, 5 at SRAM inputs",16,"46,467 placed",223.776 x 139.860,52.07,+19.5,0,+12.8,,0,7239 + 7687,release-1.3.rst
+spares-1,"release 1.3's synthesis and floorplan with 125 spare clusters (1,375 spares and 125 tie cells), make final THREADS=4: every spare fixed in its place through recovery and filler, spare check PASS at 14.58 um, 659 hold buffers; recovery's extraction for the slacks",16,"47,933 placed",223.776 x 139.860,,+19.7 (stage),0,+11.4 (stage),15,0 (router),7422 + 7687,spares-1.rst
