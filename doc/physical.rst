@@ -464,10 +464,16 @@ pitch p turned by 45 degrees, the points (i p, j p) with i + j even. Every point
 p of a lattice point, at one lattice point per 2 p\ :sup:`2`. An upright square lattice leaves the
 same distance with one point per p\ :sup:`2`, twice as many clusters.
 
-We take p = 12 um. A cluster ends up to 1.36 um from its centre (0.95 + 0.41 um), and snapping
-to a site, a row and a gap between taps moves the centre off its lattice point by a fraction of
-a micron. That leaves about 6 um of the 20 um for cells at the edge of an SRAM or the keep-out,
-whose nearest lattice point falls inside it.
+The count sets the pitch more than the distance does. At least 2% of release 1.3's 46,467
+placed cells must be spares, 930 spares or 85 clusters of 11. A pitch of 20 um would meet the
+distance with 48 lattice points over the core, of which only about 27 would fall in the rows,
+which cover 57% of the core. We take p = 12 um, which puts 130 lattice points over the core and 87 clusters in the
+standard-cell area from the lattice alone, before the dense zones below add theirs.
+
+A cluster ends up to 1.36 um from its centre (0.95 + 0.41 um), and snapping to a site, a row
+and a gap between taps moves the centre off its lattice point by a fraction of a micron. That
+leaves about 6 um of the 20 um for cells at the edge of an SRAM or the keep-out, whose nearest
+lattice point falls inside it.
 
 ``flow/spares.tcl`` runs at the end of the scan stitch, after the first global placement, and
 builds the clusters from the database:
@@ -533,8 +539,8 @@ functional registers, and a leaf buffer serves about 22 sinks in release 1.3. We
 The spare area is therefore 189 um\ :sup:`2`, and the cell-area goal of the release becomes
 7,250 + 189 = 7,439 um\ :sup:`2`.
 
-The power of a cluster at TT, from the Liberty views with its inputs held low and
-``core_clk`` at 1.1 GHz:
+The power of a cluster at TT, timed in OpenSTA from the kit's TT Liberty views with its inputs
+held low and ``core_clk`` at 1.1 GHz:
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +585,7 @@ since a free spare drives no net. A used spare register is a non-scan register:
 - its own pins add ten stuck-at faults that only such sequential patterns reach.
 
 A fix of a few gates around one spare register thus loses some tens of stuck-at faults, about
-0.01% of the block's. A fix that uses several spare registers in one path should be weighed by
+0.01% of the block's 400,000 or so (eight to a cell). A fix that uses several spare registers in one path should be weighed by
 the test engineer with a sequential pattern run. In shift mode a used spare register keeps
 loading its D input, since its SE stays tied low, and it disturbs no chain.
 

@@ -106,6 +106,32 @@ registers, which reach no compared output, so the proof holds with them in the n
 passed structure (6 of 6 items) and constrained (19 of 19) with no ``[[allow]]`` entry. The
 spares' unloaded outputs and tied inputs need none, and the spare registers are clocked.
 
-Not run on this layout: the whole sign-off, ``check-clocks``, ``check-leaf-loop``, power and
-the frozen check. The spares' power is the plan's estimate until a sign-off run reads it from
+``make check-leaf-loop check-clocks THREADS=4`` passed on the routed layout. A comment added
+to ``flow/spares.tcl`` afterwards made these targets rebuild the layout from placement, and the
+rebuild gave the same recovery figures and the same spares in the same places. On its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - ``spares-1``
+   * - leaf loop, setup at SS into the partial sums, ps
+     - +22.8
+     - +25.1
+   * - leaf loop, hold at FF out of the partial sums, ps
+     - +20.8
+     - +18.4
+   * - register skew of ``core_clk`` at SS, ``check-clocks``, ps
+     - 71.4
+     - 39.3
+   * - hold buffers in the fan-in of SRAM inputs
+     - 5
+     - 0
+
+This layout has release 1.3's clock tree plan. Its register skew and its SRAM leads over their
+launching registers (33.5 to 84.6 ps at FF on the late arrivals of ``check-clocks``) are left to
+the change of the clock tree.
+
+Not run on this layout: the whole sign-off, power and the frozen check. The spares' power is the plan's estimate until a sign-off run reads it from
 the instance power table.
