@@ -505,6 +505,61 @@ EQUIV_CTS_NETLIST ?= $(EXPORT)/cts.v
 equiv-cts: $(EQUIV_CTS_NETLIST)
 	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv_cts,$(abspath $(EQUIV_CTS_NETLIST)),$(abspath $(SYNTH)/synth.v),$(RTL),$(abspath $(SYNTH)/stages))
 
+# METAL-ONLY ECO
+# The change of ECO_CHANGE is made on the routed DEF of the release with its free spares. Only the
+# nets whose pins change are routed, in a scratch session from the patched DEF in which every other
+# net is held as special wiring, and their wires are spliced into the patched DEF. The result is
+# the layout variant "eco" with its own GDS, and nothing but those nets' wiring may differ.
+ECO_CHANGE = eco/metal_rehearsal.tcl
+ECO_START = $(FLOW)/results/asap7/$(TOP)/base
+ECO_RESULTS = $(FLOW)/results/asap7/$(TOP)/eco
+ECO_REPORTS = $(FLOW)/reports/asap7/$(TOP)/eco
+ECO_WORK = $(FLOW)/eco/work
+ECO_INPUTS = $(ECO_CHANGE) flow/eco_patch.tcl flow/eco_route.tcl scripts/def_splice.py scripts/def_statements.py \
+	flow/config.mk tools/tools.mk
+ECO_SESSION = ECO_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' ECO_THREADS=$(THREADS) ECO_OUT=$(ECO_REPORTS) \
+	ECO_BASE_DEF=$(ECO_START)/6_final.def ECO_CHANGE=$(ECO_CHANGE) ECO_PATCHED_DEF=$(ECO_WORK)/patched.def \
+	ECO_TOUCHED=$(ECO_REPORTS)/touched.txt ECO_ROUTED_DEF=$(ECO_WORK)/routed.def \
+	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	ROUTING_LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT)
+
+.PHONY: eco check-eco-nets eco-timing
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.def: $(ECO_START)/6_final.gds $(call stamp_in,$(FLOW)/eco/stamps,eco,$(ECO_INPUTS),$(LAYOUT_VERSION))
+	rm -rf $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ECO_SESSION) $(call run_layout,flow/eco_patch.tcl,$(ECO_REPORTS)/patch.log) || \
+		{ grep -E 'ERROR|ECO' $(ECO_REPORTS)/patch.log; exit 1; }
+	grep '^ECO' $(ECO_REPORTS)/patch.log
+	$(ECO_SESSION) $(call run_layout,flow/eco_route.tcl,$(ECO_REPORTS)/route.log) || \
+		{ grep -E 'ERROR' $(ECO_REPORTS)/route.log; exit 1; }
+	@# The router's last count of violations, its report and the antenna check of the routed nets.
+	grep -E '^ECO|Number of violations|ANT-' $(ECO_REPORTS)/route.log | tail -n 4
+	test "$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(ECO_REPORTS)/route.log | tail -n 1)" = 0
+	test -e $(ECO_REPORTS)/route_drc.rpt && ! test -s $(ECO_REPORTS)/route_drc.rpt
+	grep -Eq 'ANT-0002\] Found 0 net violations' $(ECO_REPORTS)/route.log
+	python3 scripts/def_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
+		--touched $(ECO_REPORTS)/touched.txt --out $@.new
+	mv $@.new $@
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(FLOW)/logs/asap7/$(TOP)/eco
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+		WORK_HOME=$(abspath $(FLOW)) FLOW_VARIANT=eco do-gds > $(ECO_REPORTS)/gds.log 2>&1 || \
+		{ tail -n 20 $(ECO_REPORTS)/gds.log; exit 1; }
+	test -s $@
+
+# The nets whose pins or wiring differ from the release's routed DEF must be exactly the touched
+# nets, none of them a clock, with the same components, pins and special nets.
+ECO_COMPARE_DEF ?= $(ECO_RESULTS)/6_final.def
+
+check-eco-nets: $(ECO_RESULTS)/6_final.def
+	python3 scripts/def_compare.py --before $(ECO_START)/6_final.def --after $(ECO_COMPARE_DEF) \
+		--touched $(ECO_REPORTS)/touched.txt > $(ECO_REPORTS)/def_compare.txt; status=$$?; \
+	grep -vE '^(changed net: .*\(touched\))$$' $(ECO_REPORTS)/def_compare.txt; test $$status -eq 0
+
 # SIGN-OFF
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
