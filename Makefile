@@ -484,7 +484,7 @@ checks: check-utilization check-slvt check-floorplan check-routed
 
 # The IR feed points of the sign-off configuration follow the M9 straps of the routed layout.
 power-sources:
-	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/$(TOP).toml
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/$(TOP).common.toml
 
 # EQUIVALENCE
 # The last netlist of the placement stage against the RTL, with scan held off.

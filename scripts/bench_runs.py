@@ -4,6 +4,17 @@ import sys
 import tomllib
 
 
+def extra_benches(path):
+    """The extra benches of a configuration and of the files that it includes."""
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    included = config.get("include", [])
+    result = list(config.get("extra_bench", []))
+    for name in [included] if isinstance(included, str) else included:
+        result += extra_benches(name)
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
@@ -13,8 +24,6 @@ def main():
 
     with open(args.design) as file:
         design = json.load(file)
-    with open(args.config, "rb") as file:
-        config = tomllib.load(file)
 
     bench = design["bench"]
     if args.files:
@@ -23,7 +32,7 @@ def main():
 
     # Extra benches share one build with the main bench, so they must be the same bench
     runs = list(bench["plusargs"])
-    for extra in config.get("extra_bench", []):
+    for extra in extra_benches(args.config):
         if extra["top"] != bench["top"] or sorted(extra["files"]) != sorted(bench["files"]):
             sys.exit(f"extra bench {extra['top']} {extra['files']} is not the bench of {args.design}")
         runs += extra["plusargs"]
