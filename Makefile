@@ -560,6 +560,35 @@ check-eco-nets: $(ECO_RESULTS)/6_final.def
 		--touched $(ECO_REPORTS)/touched.txt > $(ECO_REPORTS)/def_compare.txt; status=$$?; \
 	grep -vE '^(changed net: .*\(touched\))$$' $(ECO_REPORTS)/def_compare.txt; test $$status -eq 0
 
+# Figures of the change for its run record: both layouts extracted as sign-off extracts them, the
+# touched nets timed in each, and the clock arrival of every register against the release's.
+ECO_TIMING = $(FLOW)/eco/timing
+
+eco-timing: $(ECO_RESULTS)/6_final.def
+	rm -rf $(ECO_TIMING) && mkdir -p $(ECO_TIMING)
+	@status=0; \
+	for layout in base eco; do \
+		for corner in ss ff; do \
+			case $$corner in ss) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)';; ff) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)';; esac; \
+			LIBS="$$libs" DEF=$(FLOW)/results/asap7/$(TOP)/$$layout/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+				PLATFORM_RC=$(PLATFORM_DIR)/setRC.tcl RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+				SPEF=$(ECO_TIMING)/$${layout}_$$corner.spef openroad -exit -no_splash scripts/spef_view.tcl \
+				> $(ECO_TIMING)/spef_$${layout}_$$corner.log 2>&1 & \
+		done; \
+	done; \
+	for job in 1 2 3 4; do wait -n || status=1; done; \
+	test $$status -eq 0
+	@for layout in base eco; do \
+		DEF=$(FLOW)/results/asap7/$(TOP)/$$layout/6_final.def SLOW_SPEF=$(ECO_TIMING)/$${layout}_ss.spef \
+			FAST_SPEF=$(ECO_TIMING)/$${layout}_ff.spef SDC=$(FUNC_SDC) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+			SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
+			TOUCHED=$(ECO_REPORTS)/touched.txt ARRIVALS=$(ECO_TIMING)/$$layout.arrivals \
+			REFERENCE=$$(test $$layout = eco && echo $(ECO_TIMING)/base.arrivals) \
+			openroad -exit -no_splash scripts/eco_timing.tcl > $(ECO_TIMING)/$$layout.log 2>&1 || \
+			{ grep -E 'Error|ERROR' $(ECO_TIMING)/$$layout.log; exit 1; }; \
+		echo "$$layout:"; grep -E '^(layout|net|clock)' $(ECO_TIMING)/$$layout.log; \
+	done | tee $(ECO_REPORTS)/timing.txt
+
 # SIGN-OFF
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
@@ -578,8 +607,12 @@ $(FROZEN_START):
 	$(MAKE) --no-print-directory -C build/release-1.2 build/flow/base/export/placed.def THREADS=$(THREADS) \
 		> build/release-1.2.log 2>&1 || { tail -20 build/release-1.2.log; exit 1; }
 
-# The whole sign-off, then every check of the project's own on the same layout. The target fails
-# when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole sign-off, then every check of the project's own on the same layout, then the metal-only
+# ECO built on that layout with its own sign-off, its spare table and its DEF comparison. The target
+# fails when any of them does, and its last line names them. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+ECO_SIGNOFF = build/signoff/eco
 OWN_CHECKS = check-utilization check-slvt check-slvt-routed check-floorplan check-routed check-pins check-leaf-loop \
 	check-clocks check-xprop check-idle-reads check-sram-power check-grid-current check-grid-drc
 
@@ -591,7 +624,13 @@ signoff: final $(FROZEN_START)
 	done; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || \
 		{ status=1; failed="$$failed check-scan-shift"; }; \
-	echo "make signoff ($(VARIANT)): $${failed:-nothing} failed"; \
+	$(MAKE) --no-print-directory eco THREADS=$(THREADS) || { status=1; failed="$$failed eco"; }; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || \
+		{ status=1; failed="$$failed eco-sign-off"; }; \
+	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(ECO_RESULTS)/6_final.def \
+		SPARE_REFERENCE=$(ECO_START)/6_final.def || { status=1; failed="$$failed eco-check-spares"; }; \
+	$(MAKE) --no-print-directory check-eco-nets || { status=1; failed="$$failed check-eco-nets"; }; \
+	echo "make signoff ($(VARIANT) and eco): $${failed:-nothing} failed"; \
 	exit $$status
 
 # SIMULATION CHECKS
