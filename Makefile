@@ -563,14 +563,15 @@ check-eco-nets: $(ECO_RESULTS)/6_final.def
 # Figures of the change for its run record: both layouts extracted as sign-off extracts them, the
 # touched nets timed in each, and the clock arrival of every register against the release's.
 ECO_TIMING = $(FLOW)/eco/timing
+ECO_LAYOUT_DEF = eco_layout_def() { case $$1 in base) echo $(ECO_START)/6_final.def;; eco) echo $(ECO_RESULTS)/6_final.def;; esac; }
 
 eco-timing: $(ECO_RESULTS)/6_final.def
 	rm -rf $(ECO_TIMING) && mkdir -p $(ECO_TIMING)
-	@status=0; \
+	@$(ECO_LAYOUT_DEF); status=0; \
 	for layout in base eco; do \
 		for corner in ss ff; do \
 			case $$corner in ss) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)';; ff) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)';; esac; \
-			LIBS="$$libs" DEF=$(FLOW)/results/asap7/$(TOP)/$$layout/6_final.def LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+			LIBS="$$libs" DEF=$$(eco_layout_def $$layout) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 				PLATFORM_RC=$(PLATFORM_DIR)/setRC.tcl RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 				SPEF=$(ECO_TIMING)/$${layout}_$$corner.spef openroad -exit -no_splash scripts/spef_view.tcl \
 				> $(ECO_TIMING)/spef_$${layout}_$$corner.log 2>&1 & \
@@ -578,8 +579,8 @@ eco-timing: $(ECO_RESULTS)/6_final.def
 	done; \
 	for job in 1 2 3 4; do wait -n || status=1; done; \
 	test $$status -eq 0
-	@for layout in base eco; do \
-		DEF=$(FLOW)/results/asap7/$(TOP)/$$layout/6_final.def SLOW_SPEF=$(ECO_TIMING)/$${layout}_ss.spef \
+	@$(ECO_LAYOUT_DEF); for layout in base eco; do \
+		DEF=$$(eco_layout_def $$layout) SLOW_SPEF=$(ECO_TIMING)/$${layout}_ss.spef \
 			FAST_SPEF=$(ECO_TIMING)/$${layout}_ff.spef SDC=$(FUNC_SDC) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 			SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
 			TOUCHED=$(ECO_REPORTS)/touched.txt ARRIVALS=$(ECO_TIMING)/$$layout.arrivals \

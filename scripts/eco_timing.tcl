@@ -29,7 +29,7 @@ puts "layout: setup at SS [worst slow max] ps, hold at FF [worst fast min] ps"
 
 # TOUCHED NETS
 # Each net that exists in this layout: its driver's slew at SS, and the worst setup at SS and
-# hold at FF through the driver and at the net's loads.
+# hold at FF of the paths through its driver.
 set in [open $::env(TOUCHED)]
 set touched [split [string trim [read $in]] \n]
 close $in
@@ -41,15 +41,14 @@ foreach name $touched {
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {$driver eq "" || $loads eq ""} {
-        puts [format "net %-28s has no driver or no load" $name]
+    if {$driver eq ""} {
+        puts [format "net %-28s has no driver" $name]
         continue
     }
     set slew [format %.1f [expr {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall])}]]
-    puts [format "net %-28s %-36s %3d loads  slew %6s ps  setup %7s / %7s ps  hold %7s / %7s ps" \
+    puts [format "net %-28s %-28s %3d loads  slew %6s ps  setup %7s ps  hold %7s ps" \
         $name [get_full_name $driver] [llength $loads] $slew \
-        [worst slow max -through $driver] [worst slow max -to $loads] \
-        [worst fast min -through $driver] [worst fast min -to $loads]]
+        [worst slow max -through $driver] [worst fast min -through $driver]]
 }
 
 # CLOCK ARRIVALS
