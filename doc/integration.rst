@@ -404,3 +404,74 @@ FF (run ``views-spef``). The timing models are written from the same SPEF.
 The SPEF of the layout build itself (``6_final.spef``) is not a view. It comes from the layout
 tool's own extraction, which reads 9.5% more net capacitance, and only the project's layout
 checks use it.
+
+Metal-only ECO
+--------------
+
+From release 1.4 the block carries clusters of spare cells (Physical design chapter, Spare
+cells), so that a late fix, such as a hold buffer that the chip top's flat timing asks for, can
+be made without new base layers. A metal-only ECO reconnects free spares where they stand and
+reroutes only the nets whose pins change. It may change the signal layers M1 to M7 and the vias
+V1 to V6. The base layers, every cell and its place, orientation and status, the fill and decap
+cells, the supply grid on M8 and M9, the pins and the clock tree stay as released.
+
+We make such an ECO as follows:
+
+- The change is written as a Tcl file under ``eco/`` that finds its targets by query on the
+  routed layout, picks the nearest free spare of each type it needs and reconnects it, and
+  states beforehand how many nets it touches. ``eco/metal_rehearsal.tcl`` is the example, and
+  the procedures it calls are in ``flow/eco_patch.tcl``.
+- ``make eco ECO_CHANGE=eco/NAME.tcl`` applies it to the routed DEF of the release, routes the
+  touched nets and writes the layout variant ``eco`` under
+  ``build/flow/results/asap7/tarland_sync/eco/``, with its DEF and GDS. The stage stops when the
+  change touches another number of nets than it states, touches a clock net, or when the router
+  leaves a violation or an antenna fault on a touched net.
+- ``make check-eco-nets`` compares the new DEF with the release's. The nets whose pins or
+  wiring differ must be exactly the touched nets, none of them a clock net, and the components,
+  pins, special nets and blockages must be equal.
+- ``make check-spares`` on the new DEF marks the spares that the ECO used and still checks the
+  free ones.
+- ``signoff/tarland_sync_eco.toml`` signs the ECO off with the limits of the block, a frozen
+  table against the release's routed DEF and goals of no cell added, removed, moved or resized,
+  and of exactly the stated number of rerouted nets. Its goal ``nets_rerouted`` must be set to
+  the count that the change file states.
+
+The touched nets are routed in a scratch session that reads the patched DEF, in which every other
+net is made a special net with its wires and vias as special shapes. The router then cannot move
+them, which it does on a routed database whatever their status, and only the touched nets'
+wiring is taken from that session into the patched DEF. A taken spare's inputs leave its
+cluster's tie net, so that tie net is rerouted too and counts among the touched nets.
+
+A used spare register is a non-scan register (Physical design chapter, Spare cells), and a
+change that uses one must leave its clock pin on the tree. The ECO may not take a spare of a
+type that has no free instance within reach, and ``make eco`` then stops at the query.
+
+.. list-table:: Free spares by type on the release layout (spare table of run ``release-1.4``)
+   :header-rows: 1
+
+   * - type
+     - cell
+     - free spares
+   * - ``inv2``, ``inv4``
+     - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``buf2``, ``buf4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``aoi22``, ``oai22``, ``ao22``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+
+The place stage creates 125 clusters, one spare of each type in each (Physical design chapter,
+Spare cells). The table takes its counts from the spare table of the release run, once that run
+exists. The ECO rehearsal of the release (run record ``metal-eco-rehearsal``) used one ``buf4``
+and one ``nand2``.
