@@ -452,17 +452,32 @@ type that has no free instance within reach, and ``make eco`` then stops at the 
    * - type
      - cell
      - free spares
-   * - ``inv2``, ``inv4``
-     - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+   * - ``inv2``
+     - ``INVx2_ASAP7_75t_R``
      - RELEASE-1.4 FIGURE PENDING
-   * - ``buf2``, ``buf4``
-     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+   * - ``inv4``
+     - ``INVx4_ASAP7_75t_R``
      - RELEASE-1.4 FIGURE PENDING
-   * - ``nand2``, ``nor2``
-     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+   * - ``buf2``
+     - ``BUFx2_ASAP7_75t_R``
      - RELEASE-1.4 FIGURE PENDING
-   * - ``aoi22``, ``oai22``, ``ao22``
-     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
+   * - ``buf4``
+     - ``BUFx4_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - RELEASE-1.4 FIGURE PENDING
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
      - RELEASE-1.4 FIGURE PENDING
    * - ``xor2``
      - ``XOR2x1_ASAP7_75t_R``
