@@ -558,7 +558,7 @@ ECO_SESSION = ECO_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' ECO_THREADS=$(TH
 	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
 	ROUTING_LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT)
 
-.PHONY: eco check-eco-nets eco-timing
+.PHONY: eco check-eco-nets check-eco-spares eco-timing
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -594,6 +594,14 @@ check-eco-nets: $(ECO_RESULTS)/6_final.def
 	python3 scripts/def_compare.py --before $(ECO_START)/6_final.def --after $(ECO_COMPARE_DEF) \
 		--touched $(ECO_REPORTS)/touched.txt > $(ECO_REPORTS)/def_compare.txt; status=$$?; \
 	grep -vE '^(changed net: .*\(touched\))$$' $(ECO_REPORTS)/def_compare.txt; test $$status -eq 0
+
+# The spare table of the ECO against the release's, which check-spares writes: every spare where
+# it stood, the used ones marked and judged as logic, and the free ones still tied. The distance
+# bar of the release is not applied, since used spares leave gaps in their clusters.
+check-eco-spares: $(ECO_RESULTS)/6_final.def
+	test -e $(CHECKS)/spare_table.txt || $(MAKE) --no-print-directory check-spares
+	$(MAKE) --no-print-directory check-spares VARIANT=eco SPARE_DEF=$(ECO_RESULTS)/6_final.def \
+		SPARE_REFERENCE=$(CHECKS)/spare_table.txt SPARE_BAR=
 
 # Figures of the change for its run record: both layouts extracted as sign-off extracts them, the
 # touched nets timed in each, and the clock arrival of every register against the release's.
@@ -663,8 +671,7 @@ signoff: final $(FROZEN_START)
 	$(MAKE) --no-print-directory eco THREADS=$(THREADS) || { status=1; failed="$$failed eco"; }; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || \
 		{ status=1; failed="$$failed eco-sign-off"; }; \
-	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(ECO_RESULTS)/6_final.def \
-		SPARE_REFERENCE=$(ECO_START)/6_final.def || { status=1; failed="$$failed eco-check-spares"; }; \
+	$(MAKE) --no-print-directory check-eco-spares || { status=1; failed="$$failed check-eco-spares"; }; \
 	$(MAKE) --no-print-directory check-eco-nets || { status=1; failed="$$failed check-eco-nets"; }; \
 	echo "make signoff ($(VARIANT) and eco): $${failed:-nothing} failed"; \
 	exit $$status
