@@ -598,10 +598,10 @@ check-eco-nets: $(ECO_RESULTS)/6_final.def
 # The spare table of the ECO against the release's, which check-spares writes: every spare where
 # it stood, the used ones marked and judged as logic, and the free ones still tied. The distance
 # bar of the release is not applied, since used spares leave gaps in their clusters.
+check-eco-spares: SPARE_BAR =
 check-eco-spares: $(ECO_RESULTS)/6_final.def
 	test -e $(CHECKS)/spare_table.txt || $(MAKE) --no-print-directory check-spares
-	$(MAKE) --no-print-directory check-spares VARIANT=eco SPARE_DEF=$(ECO_RESULTS)/6_final.def \
-		SPARE_REFERENCE=$(CHECKS)/spare_table.txt SPARE_BAR=
+	$(call spare_check,$<,$(ECO_REPORTS)/spare_table.txt,$(CHECKS)/spare_table.txt) | tee $(ECO_REPORTS)/spares.txt
 
 # Figures of the change for its run record: both layouts extracted as sign-off extracts them, the
 # touched nets timed in each, and the clock arrival of every register against the release's.
