@@ -569,11 +569,11 @@ $(ECO_RESULTS)/6_final.def: $(ECO_START)/6_final.gds $(call stamp_in,$(FLOW)/eco
 	grep '^ECO' $(ECO_REPORTS)/patch.log
 	$(ECO_SESSION) $(call run_layout,flow/eco_route.tcl,$(ECO_REPORTS)/route.log) || \
 		{ grep -E 'ERROR' $(ECO_REPORTS)/route.log; exit 1; }
-	@# The router's last count of violations, its report and the antenna check of the routed nets.
-	grep -E '^ECO|Number of violations|ANT-' $(ECO_REPORTS)/route.log | tail -n 4
+	@# The router's last count of violations and its report. The kit has no antenna rules, so no
+	@# antenna check is made.
+	grep -E '^ECO|Number of violations' $(ECO_REPORTS)/route.log | tail -n 3
 	test "$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(ECO_REPORTS)/route.log | tail -n 1)" = 0
 	test -e $(ECO_REPORTS)/route_drc.rpt && ! test -s $(ECO_REPORTS)/route_drc.rpt
-	grep -Eq 'ANT-0002\] Found 0 net violations' $(ECO_REPORTS)/route.log
 	python3 scripts/def_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
 		--touched $(ECO_REPORTS)/touched.txt --out $@.new
 	mv $@.new $@

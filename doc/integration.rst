@@ -425,7 +425,7 @@ We make such an ECO as follows:
   touched nets and writes the layout variant ``eco`` under
   ``build/flow/results/asap7/tarland_sync/eco/``, with its DEF and GDS. The stage stops when the
   change touches another number of nets than it states, touches a clock net, or when the router
-  leaves a violation or an antenna fault on a touched net.
+  leaves a violation. The kit has no antenna rules, so antennas are not checked.
 - ``make check-eco-nets`` compares the new DEF with the release's. The nets whose pins or
   wiring differ must be exactly the touched nets, none of them a clock net, and the components,
   pins, special nets and blockages must be equal.

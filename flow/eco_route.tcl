@@ -51,8 +51,4 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -guide_file $::env(ECO_OUT)/route.guide
 detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -verbose 1
 
-# ANTENNAS
-# Only the touched nets carry ordinary wires in this session, so only they are checked.
-check_antennas -report_file $::env(ECO_OUT)/antenna.rpt
-
 write_def $::env(ECO_ROUTED_DEF)
