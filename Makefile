@@ -551,8 +551,9 @@ ECO_RESULTS = $(FLOW)/results/asap7/$(TOP)/eco
 ECO_REPORTS = $(FLOW)/reports/asap7/$(TOP)/eco
 ECO_WORK = $(FLOW)/eco/work
 ECO_INPUTS = $(ECO_CHANGE) flow/eco_patch.tcl flow/eco_route.tcl scripts/def_splice.py scripts/def_statements.py \
-	flow/config.mk tools/tools.mk
+	$(FUNC_SDC) flow/config.mk tools/tools.mk
 ECO_SESSION = ECO_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' ECO_THREADS=$(THREADS) ECO_OUT=$(ECO_REPORTS) \
+	ECO_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' ECO_SDC=$(FUNC_SDC) ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
 	ECO_BASE_DEF=$(ECO_START)/6_final.def ECO_CHANGE=$(ECO_CHANGE) ECO_PATCHED_DEF=$(ECO_WORK)/patched.def \
 	ECO_TOUCHED=$(ECO_REPORTS)/touched.txt ECO_ROUTED_DEF=$(ECO_WORK)/routed.def \
 	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
@@ -608,8 +609,10 @@ check-eco-spares: $(ECO_RESULTS)/6_final.def
 ECO_TIMING = $(FLOW)/eco/timing
 ECO_LAYOUT_DEF = eco_layout_def() { case $$1 in base) echo $(ECO_START)/6_final.def;; eco) echo $(ECO_RESULTS)/6_final.def;; esac; }
 
-eco-timing: $(ECO_RESULTS)/6_final.def
-	rm -rf $(ECO_TIMING) && mkdir -p $(ECO_TIMING)
+ECO_SPEFS = $(foreach layout,base eco,$(foreach corner,ss ff,$(ECO_TIMING)/$(layout)_$(corner).spef))
+
+$(ECO_SPEFS) &: $(ECO_START)/6_final.def $(ECO_RESULTS)/6_final.def scripts/spef_view.tcl
+	mkdir -p $(ECO_TIMING)
 	@$(ECO_LAYOUT_DEF); status=0; \
 	for layout in base eco; do \
 		for corner in ss ff; do \
@@ -622,6 +625,8 @@ eco-timing: $(ECO_RESULTS)/6_final.def
 	done; \
 	for job in 1 2 3 4; do wait -n || status=1; done; \
 	test $$status -eq 0
+
+eco-timing: $(ECO_SPEFS)
 	@$(ECO_LAYOUT_DEF); for layout in base eco; do \
 		DEF=$$(eco_layout_def $$layout) SLOW_SPEF=$(ECO_TIMING)/$${layout}_ss.spef \
 			FAST_SPEF=$(ECO_TIMING)/$${layout}_ff.spef SDC=$(FUNC_SDC) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \

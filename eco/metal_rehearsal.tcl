@@ -6,9 +6,13 @@ set stated_touched_nets 8
 # Each spare is taken at least this far from where it is needed, to rehearse a long connection.
 set min_distance 10.0
 
+# A target keeps at least this setup slack at SS (ps), so that the spare and its wire fit. The first
+# rehearsal split the format_ready enable net, which had 26 ps, and missed setup by 35.6 ps.
+set min_slack 100.0
+
 # LOAD SPLIT
 # A spare buffer takes the farther half of the loads of the block's highest-fanout signal net.
-set split_net [highest_fanout_net]
+set split_net [highest_fanout_net $min_slack]
 set moved [farther_half $split_net]
 puts "ECO: split [$split_net getName], [llength [loads $split_net]] loads, [llength $moved] move"
 set buffer [nearest_spare buf4 [centroid $moved] $min_distance]
@@ -20,7 +24,7 @@ move_loads $moved $buffer_out
 
 # CLONED GATE
 # The NAND2 with the most loads is cloned on a spare NAND2, which takes the farther half of them.
-set gate [highest_fanout_gate nand2]
+set gate [highest_fanout_gate nand2 $min_slack]
 set gate_net [[$gate findITerm Y] getNet]
 set moved [farther_half $gate_net]
 puts "ECO: clone [$gate getName] ([[$gate getMaster] getName]), [llength [loads $gate_net]] loads, [llength $moved] move"

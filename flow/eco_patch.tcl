@@ -1,10 +1,21 @@
 # LAYOUT
+foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+}
 foreach lef $::env(ECO_LEFS) {
     read_lef $lef
 }
 read_def $::env(ECO_BASE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# TIMING AT SS
+# Placement estimates are enough to keep the change off paths with little setup slack.
+source $::env(ECO_SET_RC)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 set touched {}    ;# nets whose pins change, in the order the change reaches them
 set used {}       ;# spares that the change takes
@@ -81,9 +92,20 @@ proc touch {net} {
     }
 }
 
+# Worst setup slack at SS of the paths through the net's driver, in ps.
+proc setup_slack {net} {
+    set source [driver $net]
+    set pin [get_pins -quiet "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+    if {$pin eq ""} {
+        error "ECO: no timing pin for the driver of [$net getName]"
+    }
+    return [get_property $pin slack_max]
+}
+
 # Nets that a timing fix may take: signal nets driven by a logic cell, with no scan enable among
-# their loads, since func mode holds that tree constant.
-proc candidate_net {net} {
+# their loads, since func mode holds that tree constant, and with min_slack ps of setup slack
+# for the spare's delay.
+proc candidate_net {net {min_slack ""}} {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match spare_* [$net getName]]} {
         return 0
     }
@@ -96,24 +118,30 @@ proc candidate_net {net} {
             return 0
         }
     }
+    if {$min_slack ne "" && [setup_slack $net] < $min_slack} {
+        puts [format "ECO: %s has %d loads and %.1f ps of setup slack, too little" \
+            [$net getName] [llength [loads $net]] [setup_slack $net]]
+        return 0
+    }
     return 1
 }
 
-proc highest_fanout_net {} {
+proc highest_fanout_net {min_slack} {
     global block
-    set best ""
-    set best_count 0
+    set ranked {}
     foreach net [$block getNets] {
         set count [llength [loads $net]]
-        if {$count > $best_count && [candidate_net $net]} {
-            set best $net
-            set best_count $count
+        if {$count > 1 && [candidate_net $net]} {
+            lappend ranked [list $count [$net getName] $net]
         }
     }
-    if {$best eq ""} {
-        error "ECO: no signal net to split"
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $ranked]] {
+        set net [lindex $entry 2]
+        if {[candidate_net $net $min_slack]} {
+            return $net
+        }
     }
-    return $best
+    error "ECO: no signal net to split"
 }
 
 # Masters of each spare type's function, by name.
@@ -122,29 +150,26 @@ array set function_pattern {
     aoi22 {^AOI22x} oai22 {^OAI22x} ao22 {^AO22x} xor2 {^XOR2x}
 }
 
-proc highest_fanout_gate {type} {
+proc highest_fanout_gate {type min_slack} {
     global block function_pattern
-    set best ""
-    set best_count 0
+    set ranked {}
     foreach inst [$block getInsts] {
         if {![regexp $function_pattern($type) [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-                set net [$iterm getNet]
-                set count [llength [loads $net]]
-                if {$count > $best_count && [candidate_net $net]} {
-                    set best $inst
-                    set best_count $count
-                }
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [candidate_net [$iterm getNet]]} {
+                lappend ranked [list [llength [loads [$iterm getNet]]] [$inst getName] $inst]
             }
         }
     }
-    if {$best eq ""} {
-        error "ECO: no $type gate to clone"
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $ranked]] {
+        set inst [lindex $entry 2]
+        if {[candidate_net [[$inst findITerm Y] getNet] $min_slack]} {
+            return $inst
+        }
     }
-    return $best
+    error "ECO: no $type gate to clone"
 }
 
 # A free spare has every input on its cluster's tie net and an unloaded output. The flop's
