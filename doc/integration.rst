@@ -419,7 +419,8 @@ We make such an ECO as follows:
 
 - The change is written as a Tcl file under ``eco/`` that finds its targets by query on the
   routed layout, picks the nearest free spare of each type it needs and reconnects it, and
-  states beforehand how many nets it touches. ``eco/metal_rehearsal.tcl`` is the example, and
+  states beforehand how many nets it touches. A query can ask a target for setup slack at SS,
+  which the patch session estimates from placement, to keep a spare's delay off critical paths. ``eco/metal_rehearsal.tcl`` is the example, and
   the procedures it calls are in ``flow/eco_patch.tcl``.
 - ``make eco ECO_CHANGE=eco/NAME.tcl`` applies it to the routed DEF of the release, routes the
   touched nets and writes the layout variant ``eco`` under

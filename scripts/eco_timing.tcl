@@ -17,7 +17,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 proc worst {corner side args} {
-    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 {*}$args]
+    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
     if {[llength $paths] == 0} {
         return ""
     }
