@@ -1,0 +1,207 @@
+Metal-only ECO rehearsal
+========================
+
+The rehearsal makes a metal-only change on the routed layout of release 1.4 with its spares, as a
+late fix would be made once masks exist: a spare buffer takes half of the loads of a high-fanout
+net, and a spare NAND2 clones a gate and takes half of its loads. The change is
+``eco/metal_rehearsal.tcl``, applied by ``make eco`` (integration notes, Metal-only ECO), and the
+result is the layout variant ``eco``, signed off by ``signoff/tarland_sync_eco.toml``.
+
+The routed layout that the change starts from was built on this branch with the spare clusters
+of the place stage merged in (``make final THREADS=4``, 1,375 spares in 125 clusters, spare check
+PASS with every logic cell within 14.6 um of a full cluster). It does not yet carry the
+rebalanced clock tree of release 1.4, so the figures below are those of that build and not of the
+release run.
+
+Development on release 1.3
+--------------------------
+
+Release 1.3 has no spares, so the scratch session, the splice and the comparison were first run
+on its routed DEF with the two like inputs of one ``NAND2x1_ASAP7_75t_R`` swapped. Both input
+nets were routed again in 12 s with 49,861 nets held as special wiring, the router ended with no
+violation, and the comparison named exactly those two nets.
+
+A second trial put 32 test clusters into the places of decap cells of that routed layout. The
+router found no access to four input pins of the AOI22 and OAI22 cells (DRT-0073), because the
+wires of other nets ran over the decap sites. The spares of release 1.4 are placed before
+routing and their inputs are reached by the tie nets, so their pins are free once a tie net
+loses its wires, and neither rehearsal met the fault. A spare placed after routing would need
+the covering nets routed again too.
+
+First run: a target on a port path
+----------------------------------
+
+The first change took the highest-fanout signal net with no scan enable among its loads. That
+was ``net1546`` (63 loads), and ``spare_c115_buf4`` at 14.7 um took its 32 farther loads. The
+clone took ``_64315_`` (12 loads) on ``spare_c055_nand2`` at 10.1 um. The stage, the DEF
+comparison and the spare check passed, and sign-off passed lock, placement, grid, structure,
+design, frozen, lvs, equiv, crossings, parasitics and electrical. Slack failed::
+
+    FAIL  slack        35 of 36 items passed, 800 s
+            fail setup/func/SS: -0.035599 ns (at least 0), format_ready to format_port.queue[1][84]$_DFFE_PP_/D;
+            32 of 18627 endpoints miss, by 0.9563 ns in all
+
+``net1546`` is the load enable of the format output register behind ``format_ready``, a port
+path with a 500 ps budget. It had +26.4 ps of setup at SS (``make eco-timing`` on that layout),
+and the spare buffer and its wire added 82 ps::
+
+    32   18.6779    0.0542    0.0509    0.9926 ^ rebuffer1562/Y (BUFx6f_ASAP7_75t_R)
+    32   19.0146    0.0845    0.0817    1.0743 ^ spare_c115_buf4/Y (BUFx4_ASAP7_75t_R)
+     1    0.6345    0.0222    0.0649    1.1392 ^ _68314_/Y (AO32x1_ASAP7_75t_R)
+
+The run was stopped after the slack check, so the goals, power, DRC and the bench were not
+reached. The change file now asks each target for 100 ps of setup slack at SS, by the layout
+tool's placement estimate, before it takes a spare for it. That estimate read -0.4 ps on
+``net1546`` against sign-off's +26.4, so it is pessimistic here, and it passed over four more
+nets of 62 and 63 loads with 30.3 ps or less.
+
+Second run: the rehearsal
+-------------------------
+
+The change file states eight touched nets. ``make eco`` took 49 s, of which 7 s were detailed
+routing and 19 s the GDS merge::
+
+    ECO: split net2243, 62 loads, 31 move
+    ECO: buf4 takes spare_c010_buf4 (BUFx4_ASAP7_75t_R) at 16.3 um
+    ECO: clone _48652_ (NAND2xp67_ASAP7_75t_R), 8 loads, 4 move
+    ECO: nand2 takes spare_c058_nand2 (NAND2x1_ASAP7_75t_R) at 11.7 um
+    ECO: 8 touched nets: spare_c010_low net2243 spare_c010_buf4_y spare_c058_low _00269_ net1185 spare_c058_nand2_y _13481_
+    ECO: 49391 nets held, 8 to route
+    [INFO DRT-0199]   Number of violations = 0.
+
+``make check-eco-nets`` found the same 118,103 components in the same places, orientations and
+status, the same 351 pins, special nets, blockages and via definitions, and::
+
+    nets: 49397 before, 49399 after, 8 changed, 8 touched
+    def_compare: PASS (8 nets changed, exactly the touched nets, no clock net)
+
+``make check-eco-spares`` marked ``spare_c010_buf4`` and ``spare_c058_nand2`` as used, found the
+other 1,373 spares free, tied and where the release table has them, and passed. With the two used
+spares judged as logic, the largest distance from a logic cell to a full cluster is 18.93 um.
+
+Sign-off of the second run (``signoff run signoff/tarland_sync_eco.toml -j 4 --out
+build/signoff/eco``) passed every check that had ended when this record was written, 38 minutes
+in::
+
+    PASS  frozen       7 of 7 items passed, 298 s
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  lvs          7 of 7 items passed, 479 s
+    PASS  slack        36 of 36 items passed, 1255 s
+    PASS  routing      6 of 6 items passed, 1420 s
+    PASS  ir           2 of 2 items passed, 1493 s
+    PASS  clocks       16 of 16 items passed, 2067 s
+    PASS  gatesim      24 of 24 items passed, 2298 s
+
+Lock, placement, grid, size, structure, design, crossings, bench, power, parasitics,
+electrical, corners, coverage, rtl, macros, constrained, exceptions and sdc passed too, and
+antenna and rebuilt were not applicable. The drc and mutants checks were still running, and the
+goals (``cells_added`` to ``cells_resized`` at 0, ``nets_rerouted`` at 8) and the verdict come
+only at the end of the run, so neither is recorded here. The frozen check passed with
+``base_layers``, ``logic`` and ``clock_tree`` kept, so sign-off judged the reconnected spares as
+a metal-only change and no item went to the pending list.
+
+Timing of the change
+--------------------
+
+``make eco-timing`` extracts both layouts as sign-off extracts them and times the functional
+mode with the driver's slew at SS, the worst setup at SS and the worst hold at FF through each
+touched net's driver.
+
+.. list-table:: Touched nets before and after (``make eco-timing``, second run)
+   :header-rows: 1
+
+   * - net
+     - loads
+     - driver slew at SS (ps)
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``net2243`` (split net, from ``rebuffer2259``)
+     - 62 / 32
+     - 120.3 / 76.9
+     - 203.7 / 168.0
+     - 179.4 / 169.5
+   * - ``spare_c010_buf4_y`` (its 31 farther loads)
+     - / 31
+     - / 78.8
+     - / 168.0
+     - / 215.3
+   * - ``_13481_`` (output of the cloned ``_48652_``)
+     - 8 / 4
+     - 135.1 / 121.2
+     - 3441.7 / 3447.2
+     - 69.0 / 81.7
+   * - ``spare_c058_nand2_y`` (the clone's 4 loads)
+     - / 4
+     - / 72.7
+     - / 3470.9
+     - / 70.0
+   * - ``_00269_`` (clone input A, from ``request_data[31]``)
+     - 2 / 3
+     - 59.5 / 121.2
+     - 3672.2 / 3639.5
+     - 28.2 / 42.1
+   * - ``net1185`` (clone input B, from ``rebuffer1201``)
+     - 48 / 49
+     - 101.0 / 109.1
+     - 3441.7 / 3447.2
+     - 127.1 / 128.4
+   * - whole layout, func mode
+     -
+     -
+     - 21.9 / 21.8
+     - 11.3 / 11.3
+
+The split is what a slew fix on a high-fanout net looks like: the driver's slew fell from 120.3
+to 76.9 ps, and the moved half of the loads paid 35.7 ps of setup for the spare buffer, which stands
+16.3 um from the centre of those loads, with 168 ps left. The clone took the cloned gate's slew from 135.1 to 121.2 ps, and
+its long input wire raised the slew on ``_00269_`` from 59.5 to 121.2 ps. The cloned gate sits
+in the register file on ``cfg_clk``, so its setup slack is counted against the 4 ns period. The
+worst slacks of the layout moved by 0.1 ps at most.
+
+The clock arrival at every one of the 8,951 clock pins of registers and SRAMs, late at SS and
+early at FF, changed by 0.15 ps at most, which is the coupling of the new wires. No clock net
+was touched.
+
+Fail demonstrations
+-------------------
+
+Each check of the stage was run once on a bad input:
+
+- The stated count. The patch session of ``make eco`` (``flow/eco_patch.tcl`` with the
+  environment of the stage, writing to ``build/eco-bad/seven``) was given a copy of the change
+  file that states 7 nets. It stopped with
+  ``ECO: the change touches 8 nets, and its file states 7``.
+- The DEF comparison, on copies of the first run's DEF with one wire segment moved by 36 nm on
+  ``_00001_`` and by 48 nm on the clock net ``_09781_``
+  (``make check-eco-nets ECO_COMPARE_DEF=build/eco-bad/neighbour.def``, then ``clock.def``)::
+
+      changed net: _00001_ (NOT TOUCHED)
+      FAIL: 9 nets changed, which are not exactly the 8 touched nets
+      def_compare: FAIL (1 failures)
+
+      changed net: _09781_ (NOT TOUCHED)
+      FAIL: 9 nets changed, which are not exactly the 8 touched nets
+      FAIL: clock net changed: _09781_
+      def_compare: FAIL (2 failures)
+
+  On the release 1.3 trial it also named ``VDD`` and ``VSS``, whose pins the test clusters had
+  joined one by one, as changed nets that were not touched.
+- The splice, with a net list that adds ``_00001_``, which the scratch session held::
+
+      def_splice: _00001_ still has wires in the patched DEF
+      def_splice: _00001_ was not routed
+      def_splice: FAIL (2 errors)
+
+- The router's count, on a copy of the route log whose last count reads 3: the stage's test
+  ``test "$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' route.log | tail -n 1)" = 0``
+  exits 1.
+
+What was not checked
+--------------------
+
+- Antennas. The kit's LEFs have no antenna rules, sign-off reports antenna as not applicable,
+  and the layout tool's check found nothing because it had no rule to apply. The stage makes no
+  antenna check.
+- The release's own sign-off of this build was not run here, so figures of the change come from
+  ``make eco-timing``, which extracts both layouts as sign-off does.
+- The rehearsal has not been repeated on the release run's layout with the rebalanced clock tree.
