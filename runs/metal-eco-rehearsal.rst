@@ -80,7 +80,7 @@ other 1,373 spares free, tied and where the release table has them, and passed. 
 spares judged as logic, the largest distance from a logic cell to a full cluster is 18.93 um.
 
 Sign-off of the second run (``signoff run signoff/tarland_sync_eco.toml -j 4 --out
-build/signoff/eco``) passed every check that had ended when this record was written, 38 minutes
+build/signoff/eco``) passed every check that had ended when this record was written, 47 minutes
 in::
 
     PASS  frozen       7 of 7 items passed, 298 s
@@ -91,10 +91,11 @@ in::
     PASS  ir           2 of 2 items passed, 1493 s
     PASS  clocks       16 of 16 items passed, 2067 s
     PASS  gatesim      24 of 24 items passed, 2298 s
+    PASS  drc          3 of 3 items passed, 2663 s
 
 Lock, placement, grid, size, structure, design, crossings, bench, power, parasitics,
 electrical, corners, coverage, rtl, macros, constrained, exceptions and sdc passed too, and
-antenna and rebuilt were not applicable. The drc and mutants checks were still running, and the
+antenna and rebuilt were not applicable. The mutants check was still running, and the
 goals (``cells_added`` to ``cells_resized`` at 0, ``nets_rerouted`` at 8) and the verdict come
 only at the end of the run, so neither is recorded here. The frozen check passed with
 ``base_layers``, ``logic`` and ``clock_tree`` kept, so sign-off judged the reconnected spares as
