@@ -67,4 +67,4 @@ pre-recover,"layout-1.3 merged on the main line, whole sign-off before the recov
 recover-1.3,"layout-1.3 with the recovery stage fixed for unreached hold buffers and the scan_enable tree, make final THREADS=6: 1,192 to 596 hold buffers; signoff placement, slack, electrical, routing PASS",16,,223.776 x 139.860,52.07,+16.8 (stage),0,+12.8 (stage),,0,7239 + 7687,post-route-recovery.rst
 release-1.3,"whole sign-off from a clean checkout with --record at 6a966e1: SIGNOFF PASS (29 passed) and every check of make signoff passed; 33.82 mW, 596 hold buffers, 5 at SRAM inputs",16,"46,467 placed",223.776 x 139.860,52.07,+19.5,0,+12.8,,0,7239 + 7687,release-1.3.rst
 metal-eco-1,"metal-only ECO on the routed layout of release 1.4 with spares (this branch's build, without the rebalanced tree): 8 nets rerouted, DEF comparison and spare check PASS; sign-off stopped after slack, which failed setup at SS by 35.6 ps on format_ready behind the spare buffer",16,,223.776 x 139.860,,-35.6,-956.3,,,0,,metal-eco-rehearsal.rst
-metal-eco-2,"metal-only ECO rehearsal on the same layout with targets of 100 ps setup slack: buf4 splits net2243 (62 loads), nand2 clones _48652_; exactly 8 nets rerouted, clock arrivals within 0.15 ps; 28 sign-off checks passed with drc, frozen, equiv and slack, mutants, goals and verdict not reached",16,,223.776 x 139.860,,+21.8 (eco-timing),0,+11.3 (eco-timing),,0,,metal-eco-rehearsal.rst
+metal-eco-2,"metal-only ECO rehearsal on the same layout with targets of 100 ps setup slack: buf4 splits net2243 (62 loads), nand2 clones _48652_; exactly 8 nets rerouted, clock arrivals within 0.15 ps; 27 sign-off checks passed with drc, frozen, equiv and slack, mutants, goals and verdict not reached",16,,223.776 x 139.860,,+21.8 (eco-timing),0,+11.3 (eco-timing),,0,,metal-eco-rehearsal.rst
