@@ -523,7 +523,7 @@ spare-table: check-spares
 
 # The IR feed points of the sign-off configuration follow the M9 straps of the routed layout.
 power-sources:
-	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/$(TOP).toml
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/$(TOP).common.toml
 
 # EQUIVALENCE
 # The last netlist of the placement stage against the RTL, with scan held off.
@@ -544,6 +544,104 @@ EQUIV_CTS_NETLIST ?= $(EXPORT)/cts.v
 equiv-cts: $(EQUIV_CTS_NETLIST)
 	$(call prove,$(realpath build)/flow/$(VARIANT)/equiv_cts,$(abspath $(EQUIV_CTS_NETLIST)),$(abspath $(SYNTH)/synth.v),$(RTL),$(abspath $(SYNTH)/stages))
 
+# METAL-ONLY ECO
+# The change of ECO_CHANGE is made on the routed DEF of the release with its free spares. Only the
+# nets whose pins change are routed, in a scratch session from the patched DEF in which every other
+# net is held as special wiring, and their wires are spliced into the patched DEF. The result is
+# the layout variant "eco" with its own GDS, and nothing but those nets' wiring may differ.
+ECO_CHANGE = eco/metal_rehearsal.tcl
+ECO_START = $(FLOW)/results/asap7/$(TOP)/base
+ECO_RESULTS = $(FLOW)/results/asap7/$(TOP)/eco
+ECO_REPORTS = $(FLOW)/reports/asap7/$(TOP)/eco
+ECO_WORK = $(FLOW)/eco/work
+ECO_INPUTS = $(ECO_CHANGE) flow/eco_patch.tcl flow/eco_route.tcl scripts/def_splice.py scripts/def_statements.py \
+	$(FUNC_SDC) flow/config.mk tools/tools.mk
+ECO_SESSION = ECO_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' ECO_THREADS=$(THREADS) ECO_OUT=$(ECO_REPORTS) \
+	ECO_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' ECO_SDC=$(FUNC_SDC) ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	ECO_BASE_DEF=$(ECO_START)/6_final.def ECO_CHANGE=$(ECO_CHANGE) ECO_PATCHED_DEF=$(ECO_WORK)/patched.def \
+	ECO_TOUCHED=$(ECO_REPORTS)/touched.txt ECO_ROUTED_DEF=$(ECO_WORK)/routed.def \
+	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	ROUTING_LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT)
+
+.PHONY: eco check-eco-nets check-eco-spares eco-timing
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.def: $(ECO_START)/6_final.gds $(call stamp_in,$(FLOW)/eco/stamps,eco,$(ECO_INPUTS),$(LAYOUT_VERSION))
+	rm -rf $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ECO_SESSION) $(call run_layout,flow/eco_patch.tcl,$(ECO_REPORTS)/patch.log) || \
+		{ grep -E 'ERROR|ECO' $(ECO_REPORTS)/patch.log; exit 1; }
+	grep '^ECO' $(ECO_REPORTS)/patch.log
+	$(ECO_SESSION) $(call run_layout,flow/eco_route.tcl,$(ECO_REPORTS)/route.log) || \
+		{ grep -E 'ERROR' $(ECO_REPORTS)/route.log; exit 1; }
+	@# The router's last count of violations and its report. The kit has no antenna rules, so no
+	@# antenna check is made.
+	grep -E '^ECO|Number of violations' $(ECO_REPORTS)/route.log | tail -n 3
+	test "$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(ECO_REPORTS)/route.log | tail -n 1)" = 0
+	test -e $(ECO_REPORTS)/route_drc.rpt && ! test -s $(ECO_REPORTS)/route_drc.rpt
+	python3 scripts/def_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
+		--touched $(ECO_REPORTS)/touched.txt --out $@.new
+	mv $@.new $@
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(FLOW)/logs/asap7/$(TOP)/eco
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+		WORK_HOME=$(abspath $(FLOW)) FLOW_VARIANT=eco do-gds > $(ECO_REPORTS)/gds.log 2>&1 || \
+		{ tail -n 20 $(ECO_REPORTS)/gds.log; exit 1; }
+	test -s $@
+
+# The nets whose pins or wiring differ from the release's routed DEF must be exactly the touched
+# nets, none of them a clock, with the same components, pins and special nets.
+ECO_COMPARE_DEF ?= $(ECO_RESULTS)/6_final.def
+
+check-eco-nets: $(ECO_RESULTS)/6_final.def
+	python3 scripts/def_compare.py --before $(ECO_START)/6_final.def --after $(ECO_COMPARE_DEF) \
+		--touched $(ECO_REPORTS)/touched.txt > $(ECO_REPORTS)/def_compare.txt; status=$$?; \
+	grep -vE '^(changed net: .*\(touched\))$$' $(ECO_REPORTS)/def_compare.txt; test $$status -eq 0
+
+# The spare table of the ECO against the release's, which check-spares writes: every spare where
+# it stood, the used ones marked and judged as logic, and the free ones still tied. The distance
+# bar of the release is not applied, since used spares leave gaps in their clusters.
+check-eco-spares: SPARE_BAR =
+check-eco-spares: $(ECO_RESULTS)/6_final.def
+	test -e $(CHECKS)/spare_table.txt || $(MAKE) --no-print-directory check-spares
+	$(call spare_check,$<,$(ECO_REPORTS)/spare_table.txt,$(CHECKS)/spare_table.txt) | tee $(ECO_REPORTS)/spares.txt
+
+# Figures of the change for its run record: both layouts extracted as sign-off extracts them, the
+# touched nets timed in each, and the clock arrival of every register against the release's.
+ECO_TIMING = $(FLOW)/eco/timing
+ECO_LAYOUT_DEF = eco_layout_def() { case $$1 in base) echo $(ECO_START)/6_final.def;; eco) echo $(ECO_RESULTS)/6_final.def;; esac; }
+
+ECO_SPEFS = $(foreach layout,base eco,$(foreach corner,ss ff,$(ECO_TIMING)/$(layout)_$(corner).spef))
+
+$(ECO_SPEFS) &: $(ECO_START)/6_final.def $(ECO_RESULTS)/6_final.def scripts/spef_view.tcl
+	mkdir -p $(ECO_TIMING)
+	@$(ECO_LAYOUT_DEF); status=0; \
+	for layout in base eco; do \
+		for corner in ss ff; do \
+			case $$corner in ss) libs='$(SLOW_CELL_LIBS) $(MACRO_LIBS)';; ff) libs='$(FAST_CELL_LIBS) $(MACRO_LIBS)';; esac; \
+			LIBS="$$libs" DEF=$$(eco_layout_def $$layout) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+				PLATFORM_RC=$(PLATFORM_DIR)/setRC.tcl RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+				SPEF=$(ECO_TIMING)/$${layout}_$$corner.spef openroad -exit -no_splash scripts/spef_view.tcl \
+				> $(ECO_TIMING)/spef_$${layout}_$$corner.log 2>&1 & \
+		done; \
+	done; \
+	for job in 1 2 3 4; do wait -n || status=1; done; \
+	test $$status -eq 0
+
+eco-timing: $(ECO_SPEFS)
+	@$(ECO_LAYOUT_DEF); for layout in base eco; do \
+		DEF=$$(eco_layout_def $$layout) SLOW_SPEF=$(ECO_TIMING)/$${layout}_ss.spef \
+			FAST_SPEF=$(ECO_TIMING)/$${layout}_ff.spef SDC=$(FUNC_SDC) LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+			SLOW_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
+			TOUCHED=$(ECO_REPORTS)/touched.txt ARRIVALS=$(ECO_TIMING)/$$layout.arrivals \
+			REFERENCE=$$(test $$layout = eco && echo $(ECO_TIMING)/base.arrivals) \
+			openroad -exit -no_splash scripts/eco_timing.tcl > $(ECO_TIMING)/$$layout.log 2>&1 || \
+			{ grep -E 'Error|ERROR' $(ECO_TIMING)/$$layout.log; exit 1; }; \
+		echo "$$layout:"; grep -E '^(layout|net|clock)' $(ECO_TIMING)/$$layout.log; \
+	done | tee $(ECO_REPORTS)/timing.txt
+
 # SIGN-OFF
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
@@ -562,8 +660,12 @@ $(FROZEN_START):
 	$(MAKE) --no-print-directory -C build/release-1.3 build/flow/base/export/placed.def THREADS=$(THREADS) \
 		> build/release-1.3.log 2>&1 || { tail -20 build/release-1.3.log; exit 1; }
 
-# The whole sign-off, then every check of the project's own on the same layout. The target fails
-# when the sign-off or any one of the checks does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole sign-off, then every check of the project's own on the same layout, then the metal-only
+# ECO built on that layout with its own sign-off, its spare table and its DEF comparison. The target
+# fails when any of them does, and its last line names them. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+ECO_SIGNOFF = build/signoff/eco
 OWN_CHECKS = check-utilization check-slvt check-slvt-routed check-floorplan check-routed check-pins check-leaf-loop \
 	check-clocks check-xprop check-idle-reads check-sram-power check-grid-current check-grid-drc check-spares
 
@@ -575,7 +677,12 @@ signoff: final $(FROZEN_START)
 	done; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v || \
 		{ status=1; failed="$$failed check-scan-shift"; }; \
-	echo "make signoff ($(VARIANT)): $${failed:-nothing} failed"; \
+	$(MAKE) --no-print-directory eco THREADS=$(THREADS) || { status=1; failed="$$failed eco"; }; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || \
+		{ status=1; failed="$$failed eco-sign-off"; }; \
+	$(MAKE) --no-print-directory check-eco-spares || { status=1; failed="$$failed check-eco-spares"; }; \
+	$(MAKE) --no-print-directory check-eco-nets || { status=1; failed="$$failed check-eco-nets"; }; \
+	echo "make signoff ($(VARIANT) and eco): $${failed:-nothing} failed"; \
 	exit $$status
 
 # SIMULATION CHECKS
