@@ -317,12 +317,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $net setDoNotTouch 1
 }
 
-# SCAN ORDER BY CLOCK LEAF
+# SCAN ORDER BY CLOCK ARRIVAL
 # The chains were stitched by place before the tree existed, so half of their links join
-# registers on different leaf nets, and those links took most of the hold buffers. Each chain
-# keeps its registers, its first net and its last register, but takes its registers leaf by leaf,
-# the leaves in the order the old chain first met them. Links join QN to SI directly, and the
-# buffers and inverters that fed only SI pins go.
+# registers on different leaf nets. A link whose capture register is clocked later than its
+# launch register needs a hold buffer at FF, even on one leaf. Each chain keeps its registers,
+# its first net and its last register, but takes its registers leaf by leaf, the leaves from the
+# latest mean clock arrival at FF to the earliest and the registers of a leaf the same way, so
+# that most links run from a later clock into an earlier one. Links join QN to SI directly, and
+# the buffers and inverters that fed only SI pins go.
 proc scan_successor {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -340,6 +342,32 @@ proc scan_successor {net} {
         }
     }
     return NULL
+}
+
+# Early arrival at FF of every register clock pin, by instance name
+estimate_parasitics -placement
+set clock_arrival {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_arrival [[sta::sta_to_db_inst [$pin instance]] getName] [lindex [arrivals $pin] 1]
+}
+set dbu [$block getDbUnitsPerMicron]
+
+proc link_figures {order arrival dbu} {
+    set leaf_changes 0
+    set later 0
+    set length 0.0
+    foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+        if {[[$capture findITerm CLK] getNet] ne [[$launch findITerm CLK] getNet]} {
+            incr leaf_changes
+        }
+        if {[dict get $arrival [$capture getName]] > [dict get $arrival [$launch getName]]} {
+            incr later
+        }
+        lassign [$launch getLocation] x0 y0
+        lassign [$capture getLocation] x1 y1
+        set length [expr {$length + double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    }
+    list $leaf_changes $later $length
 }
 
 set removed 0
@@ -361,16 +389,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
     foreach flop [lrange $flops 0 end-1] {
         dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set ordered [concat {*}[dict values $leaves] [list $last]]
-    set before 0
-    set after 0
-    for {set index 1} {$index < [llength $flops]} {incr index} {
-        foreach list {flops ordered} {
-            set previous [[[lindex [set $list] [expr {$index - 1}]] findITerm CLK] getNet]
-            if {[[[lindex [set $list] $index] findITerm CLK] getNet] ne $previous} {
-                incr [expr {$list eq "flops" ? "before" : "after"}]
+    set groups {}
+    dict for {leaf members} $leaves {
+        foreach flop $members {
+            if {![dict exists $clock_arrival [$flop getName]]} {
+                error "scan chain $chain: [$flop getName] has no clock arrival"
             }
         }
+        set timed [lsort -real -decreasing -index 0 [lmap flop $members {list [dict get $clock_arrival [$flop getName]] $flop}]]
+        set mean [expr {[tcl::mathop::+ {*}[lmap pair $timed {lindex $pair 0}]] / [llength $timed]}]
+        lappend groups [list $mean [lmap pair $timed {lindex $pair 1}]]
+    }
+    set ordered [concat {*}[lmap group [lsort -real -decreasing -index 0 $groups] {lindex $group 1}] [list $last]]
+    if {[llength $ordered] != [llength $flops]} {
+        error "scan chain $chain: [llength $ordered] registers ordered of [llength $flops]"
+    }
+    set figures {}
+    foreach order [list $flops [concat {*}[dict values $leaves] [list $last]] $ordered] {
+        lappend figures {*}[link_figures $order $clock_arrival $dbu]
     }
 
     set stale {}
@@ -395,7 +431,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
         incr removed
         lappend stale $input
     }
-    puts "Scan chain $chain: [llength $flops] registers, links across leaf nets $before before and $after after"
+    puts [format "Scan chain %d: %d registers; as stitched, by leaf, by arrival: %d, %d, %d links across leaf nets, %d, %d, %d into a later clock, %.0f, %.0f, %.0f um of links" \
+        $chain [llength $flops] {*}[lmap index {0 3 6 1 4 7 2 5 8} {lindex $figures $index}]]
 }
 puts "Scan order: $removed buffers and inverters on scan links removed"
 
