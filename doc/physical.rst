@@ -278,8 +278,8 @@ register file.
   the gate, one at a time and at most eight, until the miss is within 10 ps, which repair then
   closes. Each SRAM's gate, enable net, old and new net, own buffers, arrivals, lead and setup
   slacks are printed in the clock tree log, with the register skew before and after the move.
-- After the tree the scan chains are taken leaf by leaf (see Scan), because links between
-  registers on different leaf nets took most of the hold buffers.
+- After the tree the scan chains are taken leaf by leaf and by clock arrival (see Scan),
+  because links into a later clocked register took most of the hold buffers.
 - The registers at the ports must arrive within 5% of the period or 30 ps of the mean arrival.
   The output flops of ``sync_`` and ``format_`` sit at their edges, and their ready inputs drive
   the load enables straight.
@@ -425,9 +425,11 @@ The stitch runs before the clock tree exists, so about half of the links joined 
 different leaf nets. A scan link has no logic, and such a link needed hold buffers where a link
 within one leaf rarely does (1,212 of 3,769 against 62 of 4,778 under 15 ps of hold slack at FF,
 run record ``layout-1.3``). After the tree,
-``flow/post_cts.tcl`` therefore takes the registers of each chain leaf by leaf, the leaves in
-the order in which the old chain first met them and the registers of a leaf in their old order.
-A chain keeps its registers, its first net and its last register, so its length and its end
+``flow/post_cts.tcl`` therefore takes the registers of each chain leaf by leaf. A link whose
+capture register is clocked later than its launch register also needs a buffer within one leaf,
+so the leaves go from the latest mean clock arrival at FF to the earliest, and the registers of
+a leaf the same way, by the early arrivals at FF on placement parasitics. The links are then
+about 1.6 times as long as in place order (``runs/clock-1.4.rst``). A chain keeps its registers, its first net and its last register, so its length and its end
 stay as the stitch made them. Links then join QN to SI directly, and the buffers and inverters
 that fed nothing but SI pins are removed. The seven core chains hold 1,219 registers each, and
 the check allows them to differ by at most 10 registers.
