@@ -260,18 +260,143 @@ were asked for on the recovery stage's own extraction, three would have left a p
 of hold at FF, three would have lowered the worst slack of the layout below its floor, one its
 driver's setup below 25 ps, and two were put back in the second round.
 
+Hold buffers and power, further attempts
+----------------------------------------
+
+Both attempts below start from the layout above. Each went through ``make final THREADS=4``
+from the first stage whose inputs changed. The hold buffers were classed by ``make
+hold-buffers``, and the power and slacks come from ``signoff run signoff/tarland_sync.toml --only
+timing,power -j 4``.
+
+Scan links
+~~~~~~~~~~
+
+The first attempt took each chain leaf by leaf in the order the old chain met the leaves. Of
+its 230 scan-link buffers, 96 served links within one leaf and 128 links across leaves, each for
+a capture clock later than the launch clock. On FF with 10 ps of uncertainty and the flow's
+15 ps margin, a link with no logic has almost no hold slack to give, so a few ps of later
+capture clock is enough to need a buffer.
+
+The hook now reads the early arrival at FF of every register on placement parasitics and takes
+the leaves of a chain from the latest mean arrival to the earliest, and the registers of a leaf
+the same way. Chains keep their registers, first net and last register. From the clock tree
+log of attempt 3::
+
+  Scan chain 0: 1219 registers; as stitched, by leaf, by arrival: 562, 64, 65 links across leaf nets, 583, 572, 59 into a later clock, 3218, 3424, 5124 um of links
+
+Over the eight chains the links into a later clock fell from 4,317 to 431, mostly at the leaf
+changes. The links are about 1.6 times as long, because the leaves are no longer visited in
+place order (39,305 um against 24,969 um in all).
+
+Clock slew aim
+~~~~~~~~~~~~~~
+
+The tree builder aims its leaves at 37.5 ps at the registers (LPN-0154), and 368 leaves drove
+8,665 sinks, 24 on average. In the instance table of ``clock-1.4`` the leaf buffers draw 2.54
+of the 3.12 mW of clock power, 1.31 mW in the 189 ``BUFx10``. Sign-off allows 60 ps of clock
+slew at TT, and the tree's slew at TT was 0.73 of its aim at SS (28.1 against 38.5 ps), so an
+aim of 50 ps would still leave margin at TT. The option went to the layout tool as
+``-max_slew`` from a configuration variable.
+
+The spare registers add few leaves of their own: four leaves of the routed layout hold only
+spare registers and seven more are at least half spare, against 69 leaves with any spare.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1: leaf order, default aim (``clock-1.4``)
+     - 2: arrival order, aim 50 ps
+     - 3: arrival order, default aim (``holdpower-3``)
+   * - tree buffers, leaves (``core_clk``)
+     - 434, 368
+     - 380, 331
+     - 434, 368
+   * - tree builder skew, latency at SS
+     - 11.0 ps, 311.6 to 322.6 ps
+     - 17.9 ps, 286.4 to 304.4 ps
+     - 11.0 ps, 311.6 to 322.6 ps
+   * - hold buffers after the tree, after routing, after recovery
+     - 519, 851, 561
+     - 376, 735, 438
+     - 435, 697, 469
+   * - hold buffers at ports, scan links, register to register, SRAM inputs
+     - 311, 230, 19, 1
+     - 300, 121, 17, 0 (recovery's parasitics)
+     - 308, 144, 16, 1
+   * - hold at FF
+     - +11.2 ps
+     - +7.1 ps (recovery stage, failed)
+     - +11.9 ps
+   * - setup at SS
+     - +19.0 ps
+     - +17.9 ps (recovery stage)
+     - +21.9 ps
+   * - power at TT, of it clock
+     - 34.345, 3.125 mW
+     - not measured
+     - 34.383, 3.149 mW
+   * - leaf loop, setup at SS / hold at FF
+     - +46.0 / +20.2 ps
+     - not measured
+     - +45.7 / +22.1 ps
+
+Attempt 2 changed both the scan order and the slew aim. The tree had fewer buffers and 25 ps
+less insertion, but its builder left 17.9 ps of skew where the default aim gives 11.0. The
+recovery stage stopped with ``RECOVER: worse than the routed layout and below the margins:
+func_hold shift_hold``. The worst hold path at FF was ``sample_valid`` into
+``intake.input_valid$_DFF_P_/D``, whose register was clocked at 172.5 ps against the 145.3 ps
+mean arrival that the input delay counts from::
+
+  145.3  clock network delay (propagated)   launch, input external delay 0
+  172.5  clock network delay (propagated)   capture
+    7.1  slack (MET)
+
+The hook's SRAM leads at FF also fell to 47.1 ps (``lag_ram0``) and 47.3 ps
+(``subcarrier_ram``) on placement parasitics, because the registers arrive earlier and the SRAM
+branches do not. The hold-buffer classes in the table were taken from the recovery stage's
+last layout and its own extraction, since no sign-off run was made on it.
+
+A trial with an aim of 44 ps, between the two, was stopped after the tree. It gave 473 buffers,
+396 leaves and 349.7 to 360.5 ps of latency, more than the default aim, and 580 hold buffers
+after the tree. Three SRAMs then needed own buffers (``llr_ram0`` four). The tree builder's
+leaf count does not fall steadily with the aim, so we kept the default.
+
+Attempt 3 keeps the new scan order alone, with the tree of ``clock-1.4``.
+Attempt 3 meets the hold-buffer target with 469 buffers, 71 under the limit of 540, and keeps
+every other target. ``check-clocks`` passes with 20.6 ps of register skew at SS and six SRAMs
+leading by 51.8 to 63.0 ps at FF (``llr_ram0`` 19.8 ps, listed as before). ``check-leaf-loop``
+passes with +45.7 / +22.1 ps, ``check-spares`` with 1,375 free spares, and
+``check-slvt-routed`` with 4.07%. Sign-off gave SIGNOFF PARTIAL with all 9 of its checks
+passed, clock skew 17.4 ps and port skew 10.3 ps. ``make equiv-cts`` proves the netlist after
+the tree equal to the RTL and to the synthesized netlist (both ``Verdict: EQUIVALENT (exit 0)``).
+
+The scan-link buffers fell from 230 to 144 (``make hold-buffers`` on ``holdpower-3``). Of
+these, 82 still serve links within one leaf whose capture clock is later by up to 10 ps on
+sign-off's parasitics. The hook orders a leaf by placement parasitics, where its registers lie
+within a few ps of each other, and routing reorders them. The port class stays at 308.
+
+Power rose by 0.038 mW to 34.383 mW. Switching power rose from 2.597 to 2.633 mW, which we
+take to be the longer scan links: each register's QN drives its link in the functional
+workload too. The 92 hold buffers that went had drawn less than 1 uW between them.
+
 What failed or was not checked
 ------------------------------
 
-- Hold buffers: 561 against the target of 540, so ``check-clocks`` fails on this layout. The
-  port class (311, inputs at their -min 0 delay) and the scan links (230) make up 541 on their
-  own, both up from release 1.3. We did not trace why, nor try a second layout for it.
+- Hold buffers: 561 against the target of 540 on the first layout. The third attempt meets it
+  with 469 (Hold buffers and power, further attempts). The port class was not traced.
 - Power: 34.345 mW at TT against the target of 34.3 mW. Clock power rose from 2.767 to 3.125
   mW: the balanced tree has 439 buffers on ``core_clk`` against 386 and 27 ps more insertion,
   and the spare cells take 0.167 mW in the instance table. A trial with the bound at 25 ps gave
   the same tree as 20 ps (the tree builder's log asks for about 60 ps before it leaves room), so
   the bound cannot trade skew for power below that, and the trial was stopped after the tree.
-  This target stays open with one attempt made.
+  This target stays open after three attempts. The best figure is 34.345 mW, on the first
+  layout. The second attempt's slew aim of 50 ps cut the tree to 380 buffers but unbalanced it,
+  and the aim of 44 ps grew it, so the tree builder's leaf count limits clock power here. The
+  third attempt's scan order costs 0.038 mW of switching power on top.
 - ``llr_ram0`` leads by 19.9 ps, short of 48 ps, and is listed by ``check-clocks`` with its
   input setup. The spare clusters at the SRAM pin edges lengthened its write path, which had
   32 ps of slack at SS on release 1.3's placement.
@@ -282,6 +407,14 @@ What failed or was not checked
 - The hold-buffer reasons of the recovery stage rest on its own extraction of the layout after
   the last routing round, and differ from sign-off's by up to 16 ps on some port buffers
   (``hold5905`` keeps 0.8 ps there and 16.6 ps on sign-off's parasitics).
+- ``make equiv-cts`` for attempt 3 ran beside ``make check-clocks``. The two calls raced on the
+  stamp files and the first rebuilt floorplan, placement and the clock tree before the proof.
+  The rebuilt tree's log repeats the routed run's figures (434 buffers, 435 hold buffers, the
+  same scan figures), but the proof is on that rebuilt netlist. Run make targets one at a time.
+- The two guards that the new scan order adds (a register without a clock arrival, and an
+  ordered chain of another length) were not seen to fail.
+- Attempt 2 was not signed off, so its power is not known. Only the ``timing`` and ``power``
+  groups of sign-off were run on attempt 3.
 
 Checks seen to fail
 -------------------
