@@ -383,6 +383,39 @@ Power rose by 0.038 mW to 34.383 mW. Switching power rose from 2.597 to 2.633 mW
 take to be the longer scan links: each register's QN drives its link in the functional
 workload too. The 92 hold buffers that went had drawn less than 1 uW between them.
 
+Clock leaf spacing
+~~~~~~~~~~~~~~~~~~
+
+A fourth attempt at power gave the 475 clock nets that the tree builder leaves without a rule
+(the nets at the registers and behind the SRAM gates) double spacing from M4 to M7, so that
+their coupling capacitance would fall. The leaf buffers and their wires are most of the clock
+power, and the tree builder already spaces its upper levels so. On the layout of attempt 3 this
+was run from the clock tree step (``make final THREADS=8``) and judged by ``signoff run
+signoff/tarland_sync.toml --only timing,power -j 12`` (run ``ndr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt 3 (``holdpower-3``)
+     - attempt 4, leaf spacing (``ndr``)
+   * - power at TT, of it clock
+     - 34.383, 3.149 mW
+     - 34.390, 3.155 mW
+   * - hold buffers after recovery
+     - 469
+     - 483, 9 at SRAM inputs
+   * - setup at SS / hold at FF
+     - +21.9 / +11.9 ps
+     - +23.7 / +13.5 ps
+   * - sign-off ``electrical``
+     - passed
+     - failed, ``slew/func/SS: 4 pins over; worst _46567_/A3 0.325 ns (at most 0.32)``
+
+Sign-off's extraction gave the spaced clock nets no less switching power, so the coupling of
+the leaf wires is not what sets the clock power. The leaf buffers' own internal power and the
+register clock pins are. The change was not kept.
+
 What failed or was not checked
 ------------------------------
 
@@ -393,10 +426,11 @@ What failed or was not checked
   and the spare cells take 0.167 mW in the instance table. A trial with the bound at 25 ps gave
   the same tree as 20 ps (the tree builder's log asks for about 60 ps before it leaves room), so
   the bound cannot trade skew for power below that, and the trial was stopped after the tree.
-  This target stays open after three attempts. The best figure is 34.345 mW, on the first
-  layout. The second attempt's slew aim of 50 ps cut the tree to 380 buffers but unbalanced it,
+  This target stays open after four attempts. The best figure is 34.345 mW, on the first
+  layout, and 34.383 mW on the layout that is kept (attempt 3). The second attempt's slew aim of 50 ps cut the tree to 380 buffers but unbalanced it,
   and the aim of 44 ps grew it, so the tree builder's leaf count limits clock power here. The
-  third attempt's scan order costs 0.038 mW of switching power on top.
+  third attempt's scan order costs 0.038 mW of switching power on top, and the fourth
+  attempt's double spacing on the clock leaves saved nothing.
 - ``llr_ram0`` leads by 19.9 ps, short of 48 ps, and is listed by ``check-clocks`` with its
   input setup. The spare clusters at the SRAM pin edges lengthened its write path, which had
   32 ps of slack at SS on release 1.3's placement.

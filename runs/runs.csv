@@ -72,3 +72,4 @@ metal-eco-1,"metal-only ECO on the routed layout of release 1.4 with spares (thi
 metal-eco-2,"metal-only ECO rehearsal on the same layout with targets of 100 ps setup slack: buf4 splits net2243 (62 loads), nand2 clones _48652_; exactly 8 nets rerouted, clock arrivals within 0.15 ps; 27 sign-off checks passed with drc, frozen, equiv and slack, mutants, goals and verdict not reached",16,,223.776 x 139.860,,+21.8 (eco-timing),0,+11.3 (eco-timing),,0,,metal-eco-rehearsal.rst
 holdpower-2,"scan order by clock arrival and a tree slew aim of 50 ps, make final THREADS=4: the recovery stage stopped on hold at FF (+7.1 ps at an input port, its register 27 ps after the mean arrival); 438 hold buffers; no sign-off run",16,,223.776 x 139.860,,+17.9 (stage),,+7.1 (stage),,,,clock-1.4.rst
 holdpower-3,"scan order by clock arrival with the tree of clock-1.4, make final THREADS=4 and signoff --only timing,power: 9 of 9 passed, 34.383 mW, 469 hold buffers, register skew 20.6 ps at SS",16,,223.776 x 139.860,,+21.9,0,+11.9,,0 (router),,clock-1.4.rst
+ndr,"holdpower-3 with double spacing on the 475 clock nets at registers and behind the SRAM gates, make final THREADS=8 and signoff --only timing,power: 34.390 mW (clock 3.155), 483 hold buffers; electrical failed on 4 pins at 0.325 ns slew; not kept",16,,223.776 x 139.860,,+23.7,0,+13.5,,0 (router),,clock-1.4.rst
