@@ -420,8 +420,8 @@ the released design. Five faults came back, and the plan was fixed before any ru
      - high
      - The touched nets are routed in a scratch session from the DEF in which every other net
        is held as special wiring, and only their wiring is spliced into the patched DEF.
-     - the DEF-to-DEF comparison of changed nets in the ECO stage, and the ECO's sign-off
-       goal on ``nets_rerouted``
+     - ``make check-eco-nets`` (the DEF-to-DEF comparison of changed nets), and the ECO's
+       sign-off goal on ``nets_rerouted``
    * - Spare scan flops off the chains fail the project's chain checks, and a stitch that runs
        after them takes them into the chains.
      - high
@@ -441,8 +441,8 @@ the released design. Five faults came back, and the plan was fixed before any ru
      - medium
      - The check tells free spares from used ones and judges used spares as logic. CI runs it
        on the DEF after the clock tree, and make signoff on both routed DEFs.
-     - ``make check-spares`` in CI and in ``make signoff``, on the release and on the ECO
-       variant
+     - ``make check-spares-cts`` in CI, ``make check-spares`` and ``make check-eco-spares`` in
+       ``make signoff``
    * - The SRAM lead of 48 ps was derived on early arrivals at FF but judged on other
        arrivals, and several targets sat off release 1.3's figures, so they could pass with a
        worse layout.

@@ -27,10 +27,17 @@ pin order, outline and port budgets are those of release 1.2, and the chip top t
 in place of release 1.2's. What the chip top sees change is the mean clock arrival at the
 registers (below), the port skew and the power.
 
+Release 1.4 is a new layout of the same function with clusters of spare cells for metal-only
+ECOs (Metal-only ECO, below), a clock tree balanced to about 20 ps of register skew, and its
+SRAM clock gates on clock branches of their own. Its ports, pin places, pin order, outline and
+port budgets are those of release 1.3, and the chip top takes its views in place of release
+1.3's. The mean clock arrival at the registers is 27 ps later at SS, the port skew smaller and
+the power 0.56 mW higher.
+
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
-Run ``release-1.3`` is the release. The per-port shares of the Liberty models below come from
+Run ``release-1.4`` is the release. The per-port shares of the Liberty models below come from
 run ``views-readback``, which wrote the views of the second review's layout (``second-review-2``).
-The read-back of the release's Liberty models met the same tolerances (``runs/release-1.3.rst``),
+The read-back of the release's Liberty models met the same tolerances (``runs/release-1.4.rst``),
 but their per-port shares were not tabulated again.
 
 Clocks
@@ -66,18 +73,18 @@ Each clock has its own tree inside the block. The port budgets below count from 
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
 insertion delay. The chip top should balance its tree to that arrival.
 
-.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.3``)
+.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.4``)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``core_clk``
-     - 268.7 ps
-     - 149.7 ps
+     - 296.0 ps
+     - 162.6 ps
    * - ``cfg_clk``
-     - 110.9 ps
-     - 59.3 ps
+     - 136.2 ps
+     - 75.8 ps
 
 Resets
 ------
@@ -118,8 +125,8 @@ Ports and budgets
 Every output comes straight from a flop and every input goes straight into a flop, except that
 ``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
 combinational path crosses the block. The output registers of the sync and format ports sit at
-their edges, and the clock reaches every port register within 18.7 ps of the mean arrival
-(sign-off's port skew, run ``release-1.3``).
+their edges, and the clock reaches every port register within 10.3 ps of the mean arrival
+(sign-off's port skew, run ``release-1.4``).
 
 The budget is the delay that the chip may spend outside the block, counted from the mean clock
 arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
@@ -257,7 +264,7 @@ still be in decode. Three cases bound it:
 
 The specified bounds follow from the decoder's combined schedule of D2 = 364 cycles (the Polar
 decoder and format fields chapter, Latency). The measured figures are those of the release run
-(``runs/release-1.3.rst``), and the same as release 1.2's.
+(``runs/release-1.4.rst``), and the same as release 1.2's.
 
 The third case sets the decoder's budget, because that header's intake runs during the first
 header's decode and it must then wait for the whole blind decode of the second. The testbench's
@@ -320,8 +327,8 @@ least every 20 um along its length, which is how sign-off fed them.
 
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid
-measured 0.84% on ``VDD`` and 1.01% on ``VSS`` with 33.8 mW on the workload at TT (run
-``release-1.3``). Release 1.2 drew 52.5 mW and measured 1.19% and 1.13%.
+measured 1.07% on ``VDD`` and 1.39% on ``VSS`` with 34.4 mW on the workload at TT (run
+``release-1.4``). Release 1.3 drew 33.8 mW and measured 0.84% and 1.01%.
 
 Each of the seven SRAMs is budgeted at 3 mW on top of what its views give. The views are
 typical-only abstracts that charge 1.345 pJ on every edge of the clock pin and little else, so
@@ -455,39 +462,40 @@ type that has no free instance within reach, and ``make eco`` then stops at the 
      - free spares
    * - ``inv2``
      - ``INVx2_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``inv4``
      - ``INVx4_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``buf2``
      - ``BUFx2_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``buf4``
      - ``BUFx4_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``nand2``
      - ``NAND2x1_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``nor2``
      - ``NOR2x1_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``aoi22``
      - ``AOI22x1_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``oai22``
      - ``OAI22x1_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``ao22``
      - ``AO22x1_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``xor2``
      - ``XOR2x1_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
    * - ``dff``
      - ``SDFHx1_ASAP7_75t_R``
-     - RELEASE-1.4 FIGURE PENDING
+     - 125
 
 The place stage creates 125 clusters, one spare of each type in each (Physical design chapter,
-Spare cells). The table takes its counts from the spare table of the release run, once that run
-exists. The ECO rehearsal of the release (run record ``metal-eco-rehearsal``) used one ``buf4``
+Spare cells). The counts are those of the spare table of the release run
+(``runs/spare-table-1.4.txt``), in which every logic cell lies within 14.42 um of a cluster with
+every type free. The ECO rehearsal of the release (run record ``metal-eco-rehearsal``) used one ``buf4``
 and one ``nand2``.

@@ -320,8 +320,9 @@ Skew
 
 The tree builder reports 11.0 ps on the spare placement, against 46.4 ps for release 1.3 and
 39.2 ps for release 1.0 (release 1.2's tree, an ECO layout, has no such figure on record). After
-routing, ``check-clocks`` reads 21.3 ps at SS with the 125 spare registers, against 21.9 ps for
-release 1.2 and 71.4 ps for release 1.3 (``runs/clock-1.4.rst``). Of what remains, 11 ps is
+routing, ``check-clocks`` reads 20.6 ps at SS with the 125 spare registers, against 21.9 ps for
+release 1.2 and 71.4 ps for release 1.3 (run ``release-1.4``; ``runs/clock-1.4.rst`` has the
+steps). Of what remains, 11 ps is
 the tree builder's, up to 8 ps comes from the leaves that the gates leave lighter when they move
 to their branches, and routing adds about 2 ps.
 
@@ -346,10 +347,10 @@ of the mean register arrival at SS to that at FF (2.14 on release 1.3). An SRAM 
 by s ps is therefore accepted only where its input setup slack at SS is below r x s, and
 ``check-clocks`` prints both figures for it.
 
-On the routed layout of release 1.4 (``runs/clock-1.4.rst``) six SRAMs lead by 52.5 to 63.5 ps
-at FF. ``llr_ram0`` leads by 19.9 ps behind three buffers of its own: its inputs missed setup at
-SS by 69 ps before repair from its branch, and keep 31.8 ps on the routed layout, where the
-missing 28.1 ps of lead would cost about 60 ps.
+On the routed layout of release 1.4 (run ``release-1.4``) six SRAMs lead by 51.8 to 63.0 ps
+at FF. ``llr_ram0`` leads by 19.8 ps behind three buffers of its own: its inputs missed setup at
+SS by 69 ps before repair from its branch, and keep 31.9 ps on the routed layout, where the
+missing 28.2 ps of lead would cost about 61 ps.
 
 Constraints
 -----------
@@ -582,7 +583,9 @@ place stage of run ``spares-1`` gave the same figures:
 
 In run ``spares-1`` every spare kept its master, place and orientation through repair, the tree
 and its hook, routing, recovery and filler, and the spare check found every logic cell of the
-routed layout within 14.58 um of a full cluster (run record ``spares-1``).
+routed layout within 14.58 um of a full cluster (run record ``spares-1``). On the release layout
+the largest distance is 14.42 um, with 125 free spares of every type (run ``release-1.4``,
+``runs/spare-table-1.4.txt``).
 
 Spare area and power
 ~~~~~~~~~~~~~~~~~~~~
@@ -623,8 +626,10 @@ held low and ``core_clk`` at 1.1 GHz:
      - 0.26 mW
 
 Release 1.3 drew 33.823 mW, so the spares take 0.26 of the 0.477 mW below the release's goal
-of 34.3 mW. The spare registers' share is read back from the instance power table of the
-release run.
+of 34.3 mW. The instance power table of the release run (run ``release-1.4``) gives 0.166 mW for
+the 125 spare registers, 0.0002 mW for the spare gates and tie cells, and 0.034 mW for the four
+leaf buffers that clock only spare registers, 0.200 mW in all. The share of the leaf buffers
+that clock spare and functional registers together is not split out.
 
 Test coverage
 ~~~~~~~~~~~~~

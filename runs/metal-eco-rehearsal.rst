@@ -7,11 +7,69 @@ net, and a spare NAND2 clones a gate and takes half of its loads. The change is
 ``eco/metal_rehearsal.tcl``, applied by ``make eco`` (integration notes, Metal-only ECO), and the
 result is the layout variant ``eco``, signed off by ``signoff/tarland_sync_eco.toml``.
 
-The routed layout that the change starts from was built on this branch with the spare clusters
-of the place stage merged in (``make final THREADS=4``, 1,375 spares in 125 clusters, spare check
-PASS with every logic cell within 14.6 um of a full cluster). It does not yet carry the
-rebalanced clock tree of release 1.4, so the figures below are those of that build and not of the
-release run.
+The stage was developed on a routed layout with the spare clusters but without the rebalanced
+clock tree (``make final THREADS=4``, 1,375 spares in 125 clusters, spare check PASS with every
+logic cell within 14.6 um of a full cluster), in the runs described after the release run.
+
+Release run
+-----------
+
+``make signoff`` of the release run (``runs/release-1.4.rst``, commit 6d7b47e) built the ECO on
+the routed layout of release 1.4 after the release's own sign-off and project checks. The
+change picked the same targets and spares as in the development runs::
+
+    ECO: split net2243, 62 loads, 31 move
+    ECO: buf4 takes spare_c010_buf4 (BUFx4_ASAP7_75t_R) at 16.2 um
+    ECO: clone _48652_ (NAND2xp67_ASAP7_75t_R), 8 loads, 4 move
+    ECO: nand2 takes spare_c058_nand2 (NAND2x1_ASAP7_75t_R) at 11.7 um
+    ECO: 8 touched nets: spare_c010_low net2243 spare_c010_buf4_y spare_c058_low _00269_ net1185 spare_c058_nand2_y _13481_
+
+The router ended with no violation. Sign-off of the variant and the two checks of the stage
+gave::
+
+    PASS  frozen       7 of 7 items passed, 413 s
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS tarland_sync_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    1500 spare cells in 125 clusters, 123 clusters with every type free
+    46371 logic cells, distance to the nearest full cluster: median 7.8 um, largest 18.90 um at refine.u_offset_search.rotated_mask\[5\]$_DFFE_PP_ (115.64, 73.58) to cluster c069
+    spare check PASS
+    nets: 49405 before, 49407 after, 8 changed, 8 touched
+    def_compare: PASS (8 nets changed, exactly the touched nets, no clock net)
+
+.. list-table:: The ECO against release 1.4 (sign-off of each, run ``release-1.4``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - ECO
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     -
+     - 0, 0, 0, 0
+   * - ``nets_rerouted`` (goal: the 8 stated in the change file)
+     -
+     - 8
+   * - setup at SS in func, hold at FF
+     - +21.9 ps, +11.9 ps
+     - +21.9 ps, +12.8 ps
+   * - clock skew, port skew
+     - 17.4 ps, 10.3 ps
+     - 17.4 ps, 10.4 ps
+   * - power on the workload at TT
+     - 34.383 mW
+     - 34.383 mW
+   * - cell area
+     - 7,422.7 um2
+     - 7,422.7 um2
+   * - free spares of ``buf4`` and ``nand2``, of every other type
+     - 125, 125
+     - 124, 125
+
+The frozen check kept ``base_layers``, ``logic``, ``ports``, ``pins``, ``pin_order``, ``outline``
+and ``clock_tree``, so sign-off judged the reconnected spares as a metal-only change, and no item
+of the ECO went to the pending list. ``signoff run signoff/tarland_sync_eco.toml --release`` in
+the same clone gave RELEASE_ECO_VERDICT.
+
+ECO_TIMING_RELEASE
 
 Development on release 1.3
 --------------------------
@@ -203,6 +261,5 @@ What was not checked
 - Antennas. The kit's LEFs have no antenna rules, sign-off reports antenna as not applicable,
   and the layout tool's check found nothing because it had no rule to apply. The stage makes no
   antenna check.
-- The release's own sign-off of this build was not run here, so figures of the change come from
-  ``make eco-timing``, which extracts both layouts as sign-off does.
-- The rehearsal has not been repeated on the release run's layout with the rebalanced clock tree.
+- The development runs' figures come from ``make eco-timing`` and from a sign-off that was
+  stopped before its end. The release run's sign-off of the ECO ran to its verdict.
