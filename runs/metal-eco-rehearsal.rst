@@ -67,9 +67,62 @@ gave::
 The frozen check kept ``base_layers``, ``logic``, ``ports``, ``pins``, ``pin_order``, ``outline``
 and ``clock_tree``, so sign-off judged the reconnected spares as a metal-only change, and no item
 of the ECO went to the pending list. ``signoff run signoff/tarland_sync_eco.toml --release`` in
-the same clone gave RELEASE_ECO_VERDICT.
+the same clone then gave ``SIGNOFF PASS tarland_sync_eco: 30 passed``, with its record check
+passing 18 of 18 items.
 
-ECO_TIMING_RELEASE
+``make eco-timing`` in the same clone extracted both layouts as sign-off extracts them:
+
+.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.4``)
+   :header-rows: 1
+
+   * - net
+     - loads
+     - driver slew at SS (ps)
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``net2243`` (split net, from ``rebuffer2259``)
+     - 62 / 32
+     - 122.6 / 80.1
+     - 248.9 / 213.1
+     - 169.2 / 160.5
+   * - ``spare_c010_buf4_y`` (its 31 farther loads)
+     - / 31
+     - / 76.2
+     - / 213.1
+     - / 205.9
+   * - ``_13481_`` (output of the cloned ``_48652_``)
+     - 8 / 4
+     - 126.8 / 121.3
+     - 3431.5 / 3431.3
+     - 68.2 / 83.2
+   * - ``spare_c058_nand2_y`` (the clone's 4 loads)
+     - / 4
+     - / 77.7
+     - / 3449.9
+     - / 73.7
+   * - ``_00269_`` (clone input A, from ``request_data[31]``)
+     - 2 / 3
+     - 55.0 / 118.3
+     - 3678.0 / 3637.2
+     - 28.5 / 43.5
+   * - ``net1185`` (clone input B, from ``rebuffer1201``)
+     - 48 / 49
+     - 103.7 / 112.5
+     - 3431.5 / 3431.3
+     - 133.3 / 135.4
+   * - whole layout, func mode
+     -
+     -
+     - 21.9 / 21.9
+     - 12.8 / 12.8
+
+The split fixed the slew of a 62-load net: its driver's slew fell from 122.6 to 80.1 ps, and the
+31 loads that moved to the spare buffer see 76.2 ps. They paid 35.8 ps of setup for the buffer,
+which stands 16.2 um from their centre, and keep 213.1 ps. The clone took the cloned gate's
+slew from 126.8 to 121.3 ps and gave its four moved loads 77.7 ps, while its long input wire
+raised the slew on ``_00269_`` from 55.0 to 118.3 ps. The worst slacks of the layout did not
+move. The clock arrival at every one of the 8,951 clock pins of registers and SRAMs changed by
+0.93 ps at most, which is the coupling of the new wires, and no clock net was touched.
 
 Development on release 1.3
 --------------------------

@@ -31,7 +31,9 @@ the renewed record::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF FAIL tarland_sync (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
-    RELEASE_ECO_VERDICT
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tarland_sync_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 A release run fails on an open item, so the power goal fails the release of the block. The ECO's
 configuration has no power goal, and its verdict is its own.
@@ -68,7 +70,7 @@ first layout of this release. Release 1.3's figures are those of its release run
    * - hold buffers: all, register to register, in the fan-in of SRAM inputs
      - at most 540, 20 and 10
      - 596, 85 and 5
-     - 469, HOLD_REG and 1
+     - 469, 16 and 1
      - ``make check-clocks``, ``make hold-buffers``
    * - leaf loop, setup at SS and hold at FF
      - at least +45 ps and +15 ps
@@ -135,7 +137,42 @@ the sign-off run feeds from the same M9 points.
 Power after against before
 --------------------------
 
-POWER_TABLE
+``make power-breakdown`` on the sign-off run of each release (mW, workload at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.3
+     - release 1.4
+   * - SRAM views
+     - 3.448
+     - 3.450
+   * - SRAM estimate of the limits, 3 mW each
+     - 21.000
+     - 21.000
+   * - clock tree buffers and clock gates
+     - 2.767
+     - 3.149
+   * - registers, the 125 spare registers included
+     - 5.674
+     - 5.841
+   * - hold buffers
+     - 0.008
+     - 0.007
+   * - other logic
+     - 0.927
+     - 0.936
+   * - total (``power_mw``)
+     - 33.823
+     - 34.383
+
+The spare registers draw 0.166 mW, which is the whole rise of the register class, and the four
+leaf buffers that clock only spare registers 0.034 mW. The rest of the rise is the tree that
+balances ``core_clk`` to 20.6 ps, with 439 buffers against 386. Each SRAM's clock-pin power is
+its duty times 2.956 mW within +0.7% to +1.0%, as in release 1.3 (``make check-sram-power``).
+The SRAM figures rest on the kit's abstract, typical-only views and on the limits' estimate, so
+they are estimates.
 
 Spares
 ------
@@ -172,7 +209,48 @@ port skew and a clock slew of 28.4 ps. The mean arrival that the port budgets co
 296.0 ps at SS and 162.6 ps at FF, against 268.7 and 149.7 ps in release 1.3, so the chip top
 balances its tree to an arrival 27 ps later at SS (``doc/integration.rst``).
 
-HOLD_TABLE
+Hold buffers by class
+---------------------
+
+``make hold-buffers`` on the release layout, timed with sign-off's extraction in both modes at
+both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3
+     - release 1.4
+     - cause in release 1.4
+   * - in the fan-in of SRAM inputs
+     - 5
+     - 1
+     - at ``llr_ram0``, whose clock trails the branch by its own buffers
+   * - on scan shift paths
+     - 203
+     - 144
+     - 82 on links within one leaf whose capture clock is later by up to 10 ps, 55 on links
+       across leaves
+   * - at ports
+     - 303
+     - 308
+     - inputs at their -min 0 delay
+   * - register to register
+     - 85
+     - 16
+     - capture clock later than launch by up to 40 ps
+   * - total
+     - 596
+     - 469
+     -
+
+FF asks for 459 of them in func mode and 446 in shift, SS for one, and no scenario asks for 10
+on the final layout. The recovery stage kept each of those 10 with its reason: five are asked
+for at FF by its own extraction, with 10.0 to 14.6 ps of hold without them, three keep the
+worst slack of the layout above its floor, one was put back in its first round for a pin under
+15 ps, and one is kept for its driver's setup at SS. The scan order by
+clock arrival took the scan class from 230 to 144 and the tree's balance the register class
+from 85 to 16 (``runs/clock-1.4.rst``).
 
 Project checks
 --------------
@@ -217,7 +295,17 @@ power, so the check fails, and it stands in ``signoff/pending`` as a listed miss
 Hand-off views
 --------------
 
-VIEWS_RESULT
+``make views views-check`` built the hand-off views from the release layout and read each one
+back (run record ``views-readback`` describes the checks)::
+
+    PASS: 30 figures within 3 ps, hold within -3 to +15 ps
+    PASS: SS capacitance of every group and resistance within 1.0% of sign-off's extraction
+    PASS: FF capacitance of every group and resistance within 1.0% of sign-off's extraction
+    PASS: every compared slack within 5.0 ps of sign-off
+    netlist equal to the RTL
+    views-check: nothing failed
+
+The views are those of the release layout, not of the ECO variant.
 
 What was not done
 -----------------
