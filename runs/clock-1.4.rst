@@ -89,7 +89,7 @@ placement with one branch for all seven gates.
      - release 1.2
      - release 1.3
      - 1.4, no spares, one branch
-     - 1.4 with spares (this branch)
+     - 1.4 with spares (run ``clock-1.4``)
    * - ``core_clk`` register skew at SS / FF (``check-clocks``)
      - 21.9 / 15.3 ps
      - 71.4 / 46.8 ps
@@ -434,7 +434,7 @@ What failed or was not checked
 - ``llr_ram0`` leads by 19.9 ps, short of 48 ps, and is listed by ``check-clocks`` with its
   input setup. The spare clusters at the SRAM pin edges lengthened its write path, which had
   32 ps of slack at SS on release 1.3's placement.
-- The spare placement was taken from a run of this branch after merging the spare branch, and
+- The spare placement was taken from a run with the spare clusters of the place stage, and
   release 1.3's synthesis and floorplan were reused from its build: we did not run the flow
   from a clean checkout. Only the ``timing`` and ``power`` groups of sign-off were run, so
   equivalence of the layout, DRC, LVS, IR drop and the frozen pins were not checked here.

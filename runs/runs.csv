@@ -67,8 +67,8 @@ pre-recover,"layout-1.3 merged on the main line, whole sign-off before the recov
 recover-1.3,"layout-1.3 with the recovery stage fixed for unreached hold buffers and the scan_enable tree, make final THREADS=6: 1,192 to 596 hold buffers; signoff placement, slack, electrical, routing PASS",16,,223.776 x 139.860,52.07,+16.8 (stage),0,+12.8 (stage),,0,7239 + 7687,post-route-recovery.rst
 release-1.3,"whole sign-off from a clean checkout with --record at 6a966e1: SIGNOFF PASS (29 passed) and every check of make signoff passed; 33.82 mW, 596 hold buffers, 5 at SRAM inputs",16,"46,467 placed",223.776 x 139.860,52.07,+19.5,0,+12.8,,0,7239 + 7687,release-1.3.rst
 spares-1,"release 1.3's synthesis and floorplan with 125 spare clusters (1,375 spares and 125 tie cells), make final THREADS=4: every spare fixed in its place through recovery and filler, spare check PASS at 14.58 um, 659 hold buffers; recovery's extraction for the slacks",16,"47,933 placed",223.776 x 139.860,,+19.7 (stage),0,+11.4 (stage),15,0 (router),7422 + 7687,spares-1.rst
-clock-1.4,"spare placement of this branch with the SRAM clock branches and the tree bounded at 20 ps, make final THREADS=4 and signoff --only timing,power: 9 of 9 passed, 34.345 mW, register skew 21.3 ps at SS, 561 hold buffers",16,,223.776 x 139.860,,+19.0,0,+11.2,,0 (router),,clock-1.4.rst
-metal-eco-1,"metal-only ECO on the routed layout of release 1.4 with spares (this branch's build, without the rebalanced tree): 8 nets rerouted, DEF comparison and spare check PASS; sign-off stopped after slack, which failed setup at SS by 35.6 ps on format_ready behind the spare buffer",16,,223.776 x 139.860,,-35.6,-956.3,,,0,,metal-eco-rehearsal.rst
+clock-1.4,"spare placement with the SRAM clock branches and the tree bounded at 20 ps, make final THREADS=4 and signoff --only timing,power: 9 of 9 passed, 34.345 mW, register skew 21.3 ps at SS, 561 hold buffers",16,,223.776 x 139.860,,+19.0,0,+11.2,,0 (router),,clock-1.4.rst
+metal-eco-1,"metal-only ECO on the routed layout of release 1.4 with spares (a build without the rebalanced tree): 8 nets rerouted, DEF comparison and spare check PASS; sign-off stopped after slack, which failed setup at SS by 35.6 ps on format_ready behind the spare buffer",16,,223.776 x 139.860,,-35.6,-956.3,,,0,,metal-eco-rehearsal.rst
 metal-eco-2,"metal-only ECO rehearsal on the same layout with targets of 100 ps setup slack: buf4 splits net2243 (62 loads), nand2 clones _48652_; exactly 8 nets rerouted, clock arrivals within 0.15 ps; 27 sign-off checks passed with drc, frozen, equiv and slack, mutants, goals and verdict not reached",16,,223.776 x 139.860,,+21.8 (eco-timing),0,+11.3 (eco-timing),,0,,metal-eco-rehearsal.rst
 holdpower-2,"scan order by clock arrival and a tree slew aim of 50 ps, make final THREADS=4: the recovery stage stopped on hold at FF (+7.1 ps at an input port, its register 27 ps after the mean arrival); 438 hold buffers; no sign-off run",16,,223.776 x 139.860,,+17.9 (stage),,+7.1 (stage),,,,clock-1.4.rst
 holdpower-3,"scan order by clock arrival with the tree of clock-1.4, make final THREADS=4 and signoff --only timing,power: 9 of 9 passed, 34.383 mW, 469 hold buffers, register skew 20.6 ps at SS",16,,223.776 x 139.860,,+21.9,0,+11.9,,0 (router),,clock-1.4.rst
