@@ -3,16 +3,19 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-set spare_pitch 12.0      ;# um, lattice spacing and Manhattan covering radius
-set spare_fill_limit 13.0 ;# um, from a row site to the nearest cluster centre
+set spare_pitch 16.0      ;# um, lattice spacing and Manhattan covering radius
+set spare_phase 0.5       ;# pitches from the core's south-west corner to the first lattice point
+set spare_fill_limit 16.5 ;# um, from a row site to the nearest cluster centre
+set spare_least 930       ;# spares, 2% of release 1.3's 46,467 placed cells
 set spare_search 10.0     ;# um, how far a cluster may move off its lattice point
 set spare_sample 2.0      ;# um, grid of row sites for the coverage estimate
 
-# Three rows of a cluster, south to north, each listed west to east.
+# Four rows of a cluster, south to north, each listed west to east.
 set spare_rows {
-    {dff SDFHx1_ASAP7_75t_R inv2 INVx2_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R}
-    {xor2 XOR2x1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R}
-    {ao22 AO22x1_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R inv4 INVx4_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R}
+    {dff SDFHx1_ASAP7_75t_R inv2 INVx2_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R inv4 INVx4_ASAP7_75t_R}
+    {xor2 XOR2x1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R buf3 BUFx3_ASAP7_75t_R}
+    {ao22 AO22x1_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R}
+    {xnor2 XNOR2x1_ASAP7_75t_R maj MAJx2_ASAP7_75t_R nand3 NAND3x1_ASAP7_75t_R nor3 NOR3x1_ASAP7_75t_R}
 }
 
 proc um {value} {
@@ -166,89 +169,11 @@ proc centre_of {place} {
     list [expr {$cx + $cluster_width / 2}] [expr {$cy + $cluster_height / 2}]
 }
 
-# DENSE ZONES
-# Twice the clusters where late fixes gather: the leaf loop's partial-sum register, each SRAM's
-# pin edge (hold buffers on the SRAM inputs) and the port edges (hold fixes from the chip top's
-# flat timing). Each zone reaches one pitch out from what it serves.
 set reach [um $spare_pitch]
-set zones {}
-
-set sums_box {}
-foreach inst [$block getInsts] {
-    if {![string match decoder.u_partial_sums.sums* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$sums_box eq ""} {
-        set sums_box [list $x $y $x $y]
-    }
-    lassign $sums_box x0 y0 x1 y1
-    set sums_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-}
-if {$sums_box eq ""} {
-    error "no partial-sum register (decoder.u_partial_sums.sums*) found"
-}
-lassign $sums_box x0 y0 x1 y1
-lappend zones [list leaf_loop [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
-
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set pins_x 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-        set pin [$iterm getBBox]
-        incr pins_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        incr count
-    }
-    if {$count == 0} continue
-    set pins_x [expr {$pins_x / $count}]
-    if {$pins_x - [$box xMin] < [$box xMax] - $pins_x} {
-        lappend zones [list "[$inst getName] pins" [expr {[$box xMin] - $reach - [um $halo_x]}] [$box yMin] [$box xMin] [$box yMax]]
-    } else {
-        lappend zones [list "[$inst getName] pins" [$box xMax] [$box yMin] [expr {[$box xMax] + $reach + [um $halo_x]}] [$box yMax]]
-    }
-}
-
-# Port edges, over the span of the core_clk data ports on the west and east edges. The pins
-# are placed only after this hook, so their places come from the pin table.
-set port_spans {}
-set file [open $::env(TARLAND_PIN_TABLE)]
-while {[gets $file line] >= 0} {
-    if {[string match #* $line] || [llength $line] != 10} continue
-    lassign $line port use layer x0 y0 x1 y1 x y orient
-    if {$use ne "SIGNAL" || ![regexp {^(sample|sync|subcarrier|format)_} $port]} continue
-    set side [expr {$x < [$core xMin] ? "west" : ($x > [$core xMax] ? "east" : "")}]
-    if {$side eq ""} continue
-    if {![dict exists $port_spans $side]} {
-        dict set port_spans $side [list $y $y]
-    }
-    lassign [dict get $port_spans $side] low high
-    dict set port_spans $side [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
-}
-close $file
-dict for {side span} $port_spans {
-    lassign $span low high
-    if {$side eq "west"} {
-        lappend zones [list "$side ports" [$core xMin] $low [expr {[$core xMin] + $reach}] $high]
-    } else {
-        lappend zones [list "$side ports" [expr {[$core xMax] - $reach}] $low [$core xMax] $high]
-    }
-}
-
-proc in_zone {x y} {
-    upvar zones zones
-    foreach zone $zones {
-        lassign $zone name x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
 
 # LATTICE
 # A square lattice turned by 45 degrees (points where i + j is even) leaves every point within
-# one pitch, Manhattan, of a lattice point. Dense zones take the other points as well.
+# one pitch, Manhattan, of a lattice point.
 set places {}
 set dropped 0
 set columns [expr {int(ceil([$core dx] / double($reach)))}]
@@ -256,12 +181,10 @@ set levels [expr {int(ceil([$core dy] / double($reach)))}]
 set targets {}
 for {set j 0} {$j <= $levels} {incr j} {
     for {set i 0} {$i <= $columns} {incr i} {
-        set x [expr {[$core xMin] + $i * $reach}]
-        set y [expr {[$core yMin] + $j * $reach}]
+        set x [expr {[$core xMin] + round(($i + $spare_phase) * $reach)}]
+        set y [expr {[$core yMin] + round(($j + $spare_phase) * $reach)}]
         if {($i + $j) % 2 == 0} {
             lappend targets [list $x $y base]
-        } elseif {[in_zone $x $y]} {
-            lappend targets [list $x $y dense]
         }
     }
 }
@@ -291,8 +214,9 @@ foreach target $targets {
 }
 
 # COVERAGE
-# Row sites on a coarse grid, each to its nearest cluster centre. Any beyond the fill limit
-# gets a cluster of its own, the worst first.
+# Row sites on a coarse grid, each to its nearest cluster centre. Where sites lie beyond the fill
+# limit, a cluster goes to the free place that brings the most of them within it, tried at every
+# second such site, until none is left.
 set samples {}
 set step [um $spare_sample]
 dict for {y segments} $row_segments {
@@ -304,20 +228,23 @@ dict for {y segments} $row_segments {
         }
     }
 }
+proc nearest_centre {x y centres} {
+    set nearest ""
+    foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
 proc worst_sample {} {
     upvar samples samples places places cluster_width cluster_width cluster_height cluster_height
     set worst 0
     set worst_at ""
     set centres [lmap place $places { centre_of $place }]
     foreach sample $samples {
-        lassign $sample x y
-        set nearest ""
-        foreach centre $centres {
-            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-            }
-        }
+        set nearest [nearest_centre {*}$sample $centres]
         if {$nearest > $worst} {
             set worst $nearest
             set worst_at $sample
@@ -325,17 +252,54 @@ proc worst_sample {} {
     }
     list $worst $worst_at
 }
+set limit [um $spare_fill_limit]
 set filled 0
 while {1} {
-    lassign [worst_sample] worst worst_at
-    if {$worst <= [um $spare_fill_limit]} break
-    set place [find_place {*}$worst_at]
-    if {$place eq ""} {
-        error "no room for a spare cluster near [lmap value $worst_at { expr {$value / double($dbu)} }] um"
+    set centres [lmap place $places { centre_of $place }]
+    set open {}
+    foreach sample $samples {
+        if {[nearest_centre {*}$sample $centres] > $limit} {
+            lappend open $sample
+        }
     }
-    reserve $place
-    lappend places [concat $place fill]
+    if {![llength $open]} break
+    set best ""
+    set best_count 0
+    foreach {target -} $open {
+        set place [find_place {*}$target]
+        if {$place eq ""} continue
+        lassign [centre_of $place] cx cy
+        set count 0
+        foreach sample $open {
+            if {abs([lindex $sample 0] - $cx) + abs([lindex $sample 1] - $cy) <= $limit} {
+                incr count
+            }
+        }
+        if {$count > $best_count} {
+            set best $place
+            set best_count $count
+        }
+    }
+    if {$best eq ""} {
+        error "no room for a spare cluster near [llength $open] row sites, first at [lmap value [lindex $open 0] { expr {$value / double($dbu)} }] um"
+    }
+    reserve $best
+    lappend places [concat $best fill]
     incr filled
+}
+
+# COUNT
+# Every type but the tie cell is a spare.
+set per_cluster 0
+foreach row $spare_rows {
+    foreach {type master_name} $row {
+        if {$type ne "tie"} {
+            incr per_cluster
+        }
+    }
+}
+if {[llength $places] * $per_cluster < $spare_least} {
+    error "[llength $places] clusters of $per_cluster spares are fewer than $spare_least spares"
 }
 
 # CREATE
@@ -407,11 +371,6 @@ lassign [worst_sample] worst worst_at
 set by_kind {}
 foreach place $places {
     dict incr by_kind [lindex $place 3]
-}
-foreach zone $zones {
-    lassign $zone name x0 y0 x1 y1
-    puts [format "Spare zone %-36s x %7.2f to %7.2f, y %7.2f to %7.2f um" $name \
-        [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
 puts "Spare clusters: $cluster ([join [lmap {kind count} $by_kind { list $kind $count }] {, }]), $dropped lattice points dropped"
 puts "Spare cells: [join [lmap {type count} $counts { list $type $count }] {, }]"

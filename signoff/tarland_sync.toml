@@ -25,11 +25,11 @@ reason = "a new layout of release 1.3's function, with spare cells, that the chi
 figure = "power_mw"
 max = 34.3
 
-# Cell area: release 1.3's goal of 7,250 um2 plus the spare plan's 189 um2 (physical design notes,
+# Cell area: release 1.3's goal of 7,250 um2 plus the spare plan's 163 um2 (physical design notes,
 # spare area and power).
 [[goal]]
 figure = "cell_area_um2"
-max = 7439
+max = 7413
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
