@@ -64,6 +64,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Bound on the tree builder's skew in ps, its reserve for routing included. Skew spent on setup
 # paths comes back as hold buffers between registers.
 export CTS_MAX_SKEW = 20
+# The tree's buffers, all RVT. Left to choose, the tree builder took the RVT family for release
+# 1.4's first layout (459 buffers, 3.128 mW) and the SLVT family for its second (534 buffers,
+# 3.372 mW, and the SLVT share up by about one point).
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+	BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+	BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

@@ -292,8 +292,10 @@ dict for {name entry} $moved {
 
 # PORT BUFFERS
 # Repair at placement hangs logic straight on some input ports beside their buffer (sync_ready on
-# an OR2 of the load enables), while sign-off wants a buffer at every port that switches. Such
-# loads move behind the port's buffer, and the port nets are kept from later repair.
+# an OR2 of the load enables), or takes the buffer away and leaves only logic on the port
+# (sync_ready on an AND2 and an OR2 in release 1.4's second layout), while sign-off wants a buffer
+# at every port that switches. Such loads move behind the port's buffer, or behind a new BUFx2
+# where the port has none, and the port nets are kept from later repair.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
@@ -303,9 +305,33 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
         if {[get_property $cell is_buffer]} {
             lappend buffers $iterm
-        } else {
+        } elseif {![get_property $cell is_inverter]} {
             lappend others $iterm
         }
+    }
+    set clocked 0
+    foreach iterm $others {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clocked 1
+        }
+    }
+    if {[llength $buffers] == 0 && [llength $others] && !$clocked} {
+        set port [string map {[ _ ] {}} [$bterm getName]]
+        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] portbuf_$port]
+        set buffered [odb::dbNet_create [ord::get_db_block] portbuf_${port}_y]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        set xs 0
+        set ys 0
+        foreach iterm $others {
+            lassign [[$iterm getInst] getLocation] x y
+            incr xs $x
+            incr ys $y
+        }
+        $buffer setLocation [expr {$xs / [llength $others]}] [expr {$ys / [llength $others]}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers [$buffer findITerm A]
+        puts "[$bterm getName]: [$buffer getName] added, the port had no buffer"
     }
     if {[llength $buffers] != 1} continue
     set buffered [[[[lindex $buffers 0] getInst] getFirstOutput] getNet]
