@@ -455,14 +455,22 @@ spare output has a net.
      - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
      - 0.216, 0.324
      - a polarity change, or a small and a stronger repeater as an inverter pair
-   * - ``buf2``, ``buf4``
-     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
-     - 0.270, 0.378
-     - hold delay on a short path, or half of a heavy net's loads taken off its driver
+   * - ``buf2``, ``buf3``, ``buf4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx3_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 0.270, 0.324, 0.378
+     - hold delay on a short path, or part of a heavy net's loads taken off its driver
    * - ``nand2``, ``nor2``
      - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
      - 0.324, 0.324
      - a gated term, an extra enable or a forced value
+   * - ``nand3``, ``nor3``
+     - ``NAND3x1_ASAP7_75t_R``, ``NOR3x1_ASAP7_75t_R``
+     - 0.594, 0.594
+     - a term of three inputs, or a forced value on a gated term
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 0.432, 0.432
+     - an override or an enable added to a term in one stage
    * - ``aoi22``, ``oai22``
      - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
      - 0.540, 0.540
@@ -471,9 +479,13 @@ spare output has a net.
      - ``AO22x1_ASAP7_75t_R``
      - 0.486
      - a two-way select with decoded selects, without an inverter
-   * - ``xor2``
-     - ``XOR2x1_ASAP7_75t_R``
-     - 0.648
+   * - ``maj``
+     - ``MAJx2_ASAP7_75t_R``
+     - 0.486
+     - a carry, or a vote of three
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_R``
+     - 0.648, 0.648
      - an inverted bit, a parity or a comparison
    * - ``dff``
      - ``SDFHx1_ASAP7_75t_R``
@@ -483,6 +495,10 @@ spare output has a net.
      - ``TIELOx1_ASAP7_75t_R``
      - 0.162
      - drives every input of the cluster's spares
+
+A cluster has one register among 18 spares. A spare register is clocked every cycle and draws
+almost all of its cluster's power, 1.25 uW against 1.5 nW of leakage in the 17 gates (Spare area and power), while a late fix
+needs gates far more often than a register.
 
 Names
 ~~~~~
@@ -494,7 +510,7 @@ functional instance begins with ``spare_``. A spare is free while every input is
 cluster's tie net and its output has no net. Anything else makes it a used spare, and it is
 then judged as logic.
 
-Each cluster is one block of three rows, 1.89 um wide (35 sites) and 0.81 um tall:
+Each cluster is one block of four rows, 2.376 um wide (44 sites) and 1.08 um tall:
 
 .. list-table::
    :header-rows: 1
@@ -502,13 +518,15 @@ Each cluster is one block of three rows, 1.89 um wide (35 sites) and 0.81 um tal
    * - row
      - cells, west to east
    * - north
-     - ``ao22``, ``buf4``, ``inv4``, ``nand2``, ``nor2``
-   * - middle
-     - ``xor2``, ``tie``, ``aoi22``, ``oai22``
+     - ``xnor2``, ``maj``, ``nand3``, ``nor3``
+   * - third
+     - ``ao22``, ``buf4``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``
+   * - second
+     - ``xor2``, ``tie``, ``aoi22``, ``oai22``, ``buf3``
    * - south
-     - ``dff``, ``inv2``, ``buf2``
+     - ``dff``, ``inv2``, ``buf2``, ``inv4``
 
-The tie cell sits in the middle row, so that no tie wire is longer than the cluster. The cells
+The tie cell sits in the second row, so that no tie wire is longer than the cluster. The cells
 take the orientation of their rows.
 
 Pattern and count
@@ -520,16 +538,42 @@ pitch p turned by 45 degrees, the points (i p, j p) with i + j even. Every point
 p of a lattice point, at one lattice point per 2 p\ :sup:`2`. An upright square lattice leaves the
 same distance with one point per p\ :sup:`2`, twice as many clusters.
 
-The count sets the pitch more than the distance does. At least 2% of release 1.3's 46,467
-placed cells must be spares, 930 spares or 85 clusters of 11. A pitch of 20 um would meet the
-distance with 48 lattice points over the core, of which only about 27 would fall in the rows,
-which cover 57% of the core. We take p = 12 um, which puts 130 lattice points over the core and 87 clusters in the
-standard-cell area from the lattice alone, before the dense zones below add theirs.
+At least 2% of release 1.3's 46,467 placed cells must be spares, 930 spares or 52 clusters of
+18. The distance then sets the count: each cluster costs a spare register on the tree, so we
+take the widest pitch that keeps the distance with room to spare. A cluster ends up to 1.73 um
+from its centre (1.19 + 0.54 um), and the spare check measures to the farthest spare of the
+cluster, so a cluster centre within 16.5 um of every row site leaves every logic cell within
+about 18.5 um. We take p = 16 um, with the first lattice point half a pitch in from the core's
+south-west corner, and a fill limit of 16.5 um.
 
-A cluster ends up to 1.36 um from its centre (0.95 + 0.41 um), and snapping to a site, a row
-and a gap between taps moves the centre off its lattice point by a fraction of a micron. That
-leaves about 6 um of the 20 um for cells at the edge of an SRAM or the keep-out, whose nearest
-lattice point falls inside it.
+Release 1.4's first layout had p = 12 um and 125 clusters of 11, 35 of them in dense zones that
+took the other half of the lattice at the leaf loop, at the SRAM pin edges and at the port edges
+(run ``release-1.4`` at commit 6d7b47e). Its spare registers drew 0.166 mW and the four leaf
+buffers that clocked only spare registers 0.034 mW, which kept the release over its power goal
+(runs/clock-1.4.rst), and the clusters at ``llr_ram0``'s pin edge lengthened its write path.
+This plan has no dense zones: every cluster holds 17 gates instead of 10, so there are more
+spare gates near any cell than the dense zones gave, with half the registers.
+
+On release 1.3's first global placement the hook gave these counts, each with the fill below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pitch, fill limit
+     - first lattice point at the core's corner
+     - half a pitch in
+   * - 16 um, 16.5 um
+     - 71 clusters
+     - 66 clusters (this plan)
+   * - 17 um, 16.5 um
+     - 79
+     - 81
+   * - 18 um, 16.5 um
+     - 85
+     - 85
+
+A wider pitch leaves more holes at the SRAMs and the keep-out, and the fill then needs more
+clusters than the lattice saves.
 
 ``flow/spares.tcl`` runs at the end of the scan stitch, after the first global placement, and
 builds the clusters from the database:
@@ -538,24 +582,13 @@ builds the clusters from the database:
   by its placement halo (``MACRO_PLACE_HALO``, 2 um) and the placement blockages, which hold
   the PLL keep-out. Rows already stop short of the SRAMs and the M8 bands.
 - Each lattice point takes the nearest place, by Manhattan distance of the cluster's centre,
-  where the three rows of the cluster are free, within 10 um. A point deep inside an SRAM or
+  where the four rows of the cluster are free, within 10 um. A point deep inside an SRAM or
   the keep-out finds none and is dropped, and a point pushed out beside another cluster (less
   than p / 2 away) is dropped too.
-- Dense zones take the other half of the lattice as well (the points with i + j odd). That
-  doubles the clusters there but leaves the distance at p, so it buys spare capacity where
-  fixes gather. The zones reach one pitch out from what they serve:
-
-  - the partial-sum register of the leaf loop (``decoder.u_partial_sums.sums*``, found where
-    global placement put it), the one-cycle path of the decoder, where a late setup fix is most
-    likely;
-  - the pin edge of each SRAM, found from its pin shapes, where hold buffers gather on the SRAM
-    inputs;
-  - the west and east edges over the span of the ``core_clk`` data ports, taken from the pin
-    table (the pins are placed after this hook), where hold fixes from the chip top's flat timing
-    land.
-
-- A grid of row sites every 2 um is then held to a fill limit of 13 um from the nearest cluster
-  centre, and a site beyond it gets a cluster of its own, the worst first.
+- A grid of row sites every 2 um is then held to the fill limit of 16.5 um from the nearest
+  cluster centre. While any site lies beyond it, a cluster goes to the free place that brings
+  the most such sites within the limit, tried at every second such site.
+- The hook stops with an error if the clusters hold fewer than 930 spares.
 
 A cluster is held by a fixed placement status, so later global and detailed placement, the
 tree builder and repair go round it. Spare gates, tie cells and tie nets are dont_touch. The
@@ -563,73 +596,73 @@ spare registers are not, because a dont_touch register stops the tree builder. E
 register has CLK on ``core_clk`` before the tree is built, so it is a sink of the balanced tree
 like any other register, and a later use adds no sink. D, SI and SE are on the tie net.
 
-The hook prints the zones, the clusters by kind, the cells by type, the area and the worst row
-site. We ran it on the first global placement of release 1.3 before the first layout, and the
-place stage of run ``spares-1`` gave the same figures:
+The hook prints the clusters by kind, the cells by type, the area and the worst row site. We
+ran it on the first global placement of release 1.4's first layout (the place stage of run
+``release-1.4``, its clusters taken out) before this plan's first layout:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - clusters (lattice, dense zones, fill)
-     - 125 (87, 35, 3)
-   * - spares (11 types of 125 each), tie cells
-     - 1,375, 125
+   * - clusters (lattice, fill), lattice points dropped
+     - 66 (53, 13), 22
+   * - spares (18 types of 66 each), tie cells
+     - 1,188, 66
    * - share of release 1.3's 46,467 placed cells
-     - 2.96% (2% needs 930, 85 clusters)
+     - 2.56% (2% needs 930, 52 clusters)
    * - worst row site to the nearest cluster centre
-     - 12.44 um
+     - 16.27 um
+   * - largest distance of a logic cell of release 1.4's first routed layout to a full cluster
+     - 18.33 um
 
-In run ``spares-1`` every spare kept its master, place and orientation through repair, the tree
-and its hook, routing, recovery and filler, and the spare check found every logic cell of the
-routed layout within 14.58 um of a full cluster (run record ``spares-1``). On the release layout
-the largest distance is 14.42 um, with 125 free spares of every type (run ``release-1.4``,
-``runs/spare-table-1.4.txt``).
+RELEASE_SPARE_FIGURES
 
 Spare area and power
 ~~~~~~~~~~~~~~~~~~~~
 
-A cluster is 1.502 um\ :sup:`2` of cells (5.562 um of cell width in 0.27 um rows), so 125
-clusters take 187.7 um\ :sup:`2`. The spare registers join the leaf clusters of the tree among
+A cluster is 2.449 um\ :sup:`2` of cells (9.072 um of cell width in 0.27 um rows), so 66
+clusters take 161.7 um\ :sup:`2`. The spare registers join the leaf clusters of the tree among
 functional registers, and a leaf buffer serves about 22 sinks in release 1.3. We allow for six
 ``BUFx10_ASAP7_75t_R`` leaf buffers (0.204 um\ :sup:`2` each) that serve spare registers alone.
-The spare area is therefore 189 um\ :sup:`2`, and the cell-area goal of the release becomes
-7,250 + 189 = 7,439 um\ :sup:`2`.
+The spare area is therefore 163 um\ :sup:`2`, and the cell-area goal of the release becomes
+7,250 + 163 = 7,413 um\ :sup:`2` (7,439 um\ :sup:`2` with the first plan's 189 um\ :sup:`2`).
 
 The power of a cluster at TT, timed in OpenSTA from the kit's TT Liberty views with its inputs
-held low and ``core_clk`` at 1.1 GHz:
+held low and ``core_clk`` at 1.1 GHz, with the leakage of the gates taken as the views' mean over
+their states:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - each cluster
-     - 125 clusters
+     - 66 clusters
    * - spare register, internal power of CLK
      - 1.245 uW
-     - 0.156 mW
+     - 0.082 mW
    * - CLK pin, 0.477 fF at 0.7 V
      - 0.257 uW
-     - 0.032 mW
+     - 0.017 mW
    * - leaf wire to CLK, taken equal to the pin
      - 0.257 uW
-     - 0.032 mW
+     - 0.017 mW
    * - tree buffers, release 1.3's 2.767 mW of clock power over 8,834 registers
      - 0.313 uW
-     - 0.039 mW
-   * - leakage of the twelve cells
-     - 1.6 nW
-     - 0.0002 mW
+     - 0.021 mW
+   * - leakage of the nineteen cells
+     - 1.5 nW
+     - 0.0001 mW
    * - total
      - 2.07 uW
-     - 0.26 mW
+     - 0.137 mW
 
-Release 1.3 drew 33.823 mW, so the spares take 0.26 of the 0.477 mW below the release's goal
-of 34.3 mW. The instance power table of the release run (run ``release-1.4``) gives 0.166 mW for
-the 125 spare registers, 0.0002 mW for the spare gates and tie cells, and 0.034 mW for the four
-leaf buffers that clock only spare registers, 0.200 mW in all. The share of the leaf buffers
-that clock spare and functional registers together is not split out.
+The first plan's 125 clusters came to 0.26 mW by the same reckoning, and the instance power table
+of its release run (run ``release-1.4``) gave 0.166 mW for the 125 spare registers, 0.0002 mW
+for the spare gates and tie cells, and 0.034 mW for the four leaf buffers that clocked only
+spare registers, 0.200 mW in all.
+
+RELEASE_SPARE_POWER
 
 Test coverage
 ~~~~~~~~~~~~~
