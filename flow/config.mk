@@ -64,9 +64,14 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Bound on the tree builder's skew in ps, its reserve for routing included. Skew spent on setup
 # paths comes back as hold buffers between registers.
 export CTS_MAX_SKEW = 20
+# The slew that the tree's leaves aim at on register clock pins, in ps. Left to choose, the tree
+# builder aimed at 37.5 ps on release 1.4's first layout (434 buffers on core_clk) and at 33.1 ps
+# on its second, with fewer spare clusters in the rows (539 buffers); an aim of 44 ps grew the
+# tree and one of 50 ps unbalanced it (runs/clock-1.4.rst).
+export CTS_MAX_SLEW = 37.5
 # The tree's buffers, all RVT. Left to choose, the tree builder took the RVT family for release
-# 1.4's first layout (459 buffers, 3.128 mW) and the SLVT family for its second (534 buffers,
-# 3.372 mW, and the SLVT share up by about one point).
+# 1.4's first layout (459 buffers, 3.128 mW) and the SLVT family for a trial of its second (534
+# buffers, 3.372 mW, and the SLVT share up by about one point).
 export CTS_BUF_LIST = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
 	BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
 	BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
