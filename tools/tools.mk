@@ -14,9 +14,10 @@ synthesize = mkdir -p $(1) && \
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 LAYOUT_EXE = /usr/local/bin/laypnr
 # The tool's tree builder spends skew on setup paths unless -max_skew bounds it. The bound, in ps,
-# is the configuration's CTS_MAX_SKEW, and its cells are the configuration's CTS_BUF_LIST (these
-# arguments replace the stock flow's own).
+# is the configuration's CTS_MAX_SKEW, its leaves aim at CTS_MAX_SLEW and its cells are
+# CTS_BUF_LIST (these arguments replace the stock flow's own).
 LAYOUT_CTS_ARGS = -max_skew $(shell sed -n 's/^export CTS_MAX_SKEW = //p' flow/config.mk) \
+	-max_slew $(shell sed -n 's/^export CTS_MAX_SLEW = //p' flow/config.mk) \
 	-buf_list {$(shell sed -n '/^export CTS_BUF_LIST = /,/[^\\]$$/p' flow/config.mk | sed 's/^export CTS_BUF_LIST = //; s/\\$$//' | tr -s ' \t\n' ' ')}
 
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
