@@ -97,6 +97,87 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 puts [format "core_clk register skew from the tree builder: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
 
+# LEAF SIZES
+# The tree builder sizes each leaf buffer for its own wire and registers, and leaves the leaves
+# that come out early as they are. Each leaf buffer of core_clk takes the next smaller buffer of
+# the tree's list (CTS_BUF_LIST, from the smallest up) as long as the registers under its parent,
+# its own and its siblings', stay within the earliest and the latest register arrival of the tree
+# at SS, and its own registers' slew within the leaves' aim (CTS_MAX_SLEW), or within the slew
+# they had where that was above it. A smaller leaf slows its own registers and, by its smaller
+# input, speeds its siblings. That evens the tree, and a leaf buffer that clocks free-running
+# registers saves the internal power of the larger cell at every edge.
+proc net_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc late_range {pins} {
+    set late [lmap pin $pins {lindex [arrivals $pin] 0}]
+    list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]
+}
+
+proc max_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
+}
+
+set leaf_sizes $::env(CTS_BUF_LIST)
+set leaf_aim $::env(CTS_MAX_SLEW)
+set register_clocks {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend register_clocks $pin
+    }
+}
+lassign [late_range $register_clocks] tree_earliest tree_latest
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
+        lappend leaves [list [$inst getName] $inst]
+    }
+}
+set downsized 0
+set steps 0
+set width 0
+foreach entry [lsort -dictionary -index 0 $leaves] {
+    set leaf [lindex $entry 1]
+    set index [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
+    set own [net_sinks [[$leaf getFirstOutput] getNet]]
+    if {$index <= 0 || ![llength $own]} continue
+    # The registers under the parent: every leaf on the parent's net.
+    set family {}
+    foreach iterm [[[single_input $leaf] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getFirstOutput] ne "NULL"} {
+            lappend family {*}[net_sinks [[[$iterm getInst] getFirstOutput] getNet]]
+        }
+    }
+    set slew_bar [expr {max($leaf_aim, [max_slew $own])}]
+    set taken 0
+    while {$index > 0} {
+        set master [$leaf getMaster]
+        $leaf swapMaster [$db findMaster [lindex $leaf_sizes [expr {$index - 1}]]]
+        lassign [late_range $family] earliest latest
+        if {$earliest < $tree_earliest || $latest > $tree_latest || [max_slew $own] > $slew_bar} {
+            $leaf swapMaster $master
+            break
+        }
+        set width [expr {$width + [$master getWidth] - [[$leaf getMaster] getWidth]}]
+        incr index -1
+        incr taken
+    }
+    if {$taken} {
+        incr downsized
+        incr steps $taken
+    }
+}
+puts [format "Leaf sizes: %d of %d leaf buffers smaller by %d steps in all, %.2f um of cell width less; registers %.1f to %.1f ps at SS" \
+    $downsized [llength $leaves] $steps [expr {$width / double([$block getDbUnitsPerMicron])}] $tree_earliest $tree_latest]
+puts [format "core_clk register skew after the leaf sizes: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
+
 # SRAM CLOCK BRANCHES
 # Buffers beside the root buffer on the port net, one for the gates west of the root and one for
 # those east of it, so that each drives half the wire. Their inputs add a few microns of wire to
@@ -199,8 +280,13 @@ foreach sram $srams {
 }
 
 # BRANCH SIZE
-# The drive that gives the gates' clock pins the sharpest edge at SS. Repair must not resize or
-# remove the buffers afterwards, so they are kept from both.
+# The smallest drive that keeps the slew at the gates' clock pins within branch_slew at SS on
+# placement parasitics, or the sharpest edge where none does. Sign-off allows 60 ps of clock slew
+# at TT, where slews came to 0.73 of those at SS (run record "Clock tree of release 1.4", Clock
+# slew aim), so 82
+# ps at SS, less room for routing. Repair must not resize or remove the buffers afterwards, so
+# they are kept from both.
+set branch_slew 70.0
 dict for {side branch} $::sram_branches {
     set gate_clocks {}
     foreach iterm [[[$branch getFirstOutput] getNet] getITerms] {
@@ -216,7 +302,7 @@ dict for {side branch} $::sram_branches {
         set slew [tcl::mathfunc::max {*}[lmap pin $gate_clocks {get_property $pin slew_max}]]
         puts [format "SRAM clock branch %s: %s, %d gates, latest gate clock %.1f ps at SS, slew %.1f ps" \
             $side $master [llength $gate_clocks] $latest $slew]
-        if {$best eq "" || $slew < [lindex $best 1]} {
+        if {$best eq "" || ([lindex $best 1] > $branch_slew && $slew < [lindex $best 1])} {
             set best [list $master $slew]
         }
     }
