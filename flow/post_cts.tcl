@@ -102,8 +102,8 @@ puts [format "core_clk register skew from the tree builder: %.1f ps at SS, %.1f 
 # that come out early as they are. Each leaf buffer of core_clk takes the next smaller buffer of
 # the tree's list (CTS_BUF_LIST, from the smallest up) as long as the registers under its parent,
 # its own and its siblings', stay within the earliest and the latest register arrival of the tree
-# at SS, and its own registers' slew within the leaves' aim (CTS_MAX_SLEW), or within the slew
-# they had where that was above it. A smaller leaf slows its own registers and, by its smaller
+# at SS, and its own registers' slew within 45 ps at SS, or within the slew they had where that
+# was above it. A smaller leaf slows its own registers and, by its smaller
 # input, speeds its siblings. That evens the tree, and a leaf buffer that clocks free-running
 # registers saves the internal power of the larger cell at every edge.
 proc net_sinks {net} {
@@ -126,7 +126,8 @@ proc max_slew {pins} {
 }
 
 set leaf_sizes $::env(CTS_BUF_LIST)
-set leaf_aim $::env(CTS_MAX_SLEW)
+# Sign-off allows 60 ps of clock slew at TT, about 82 ps at SS; the leaves keep well within it.
+set leaf_aim 45.0
 set register_clocks {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
