@@ -321,6 +321,11 @@ dict for {side branch} $::sram_branches {
 # close tens. The gate's test enable is left out, since scan_enable is free only in the flow's
 # constraints.
 set setup_allowance 10.0   ;# ps at SS, closed by the repair below
+# An own buffer delays the SRAM by about 16 ps at FF. Where one takes the lead at FF below the
+# 48 ps that the SRAM inputs need for hold (SRAM lead, physical design notes) while the miss it
+# was added for is no more than repair_reach, it is taken out again and repair closes the miss.
+set lead_floor 48.0        ;# ps at FF
+set repair_reach 25.0      ;# ps at SS
 set delay_master BUFx2_ASAP7_75t_R
 set delay_limit 8
 set delays 0
@@ -355,6 +360,26 @@ dict for {name entry} $moved {
         $buffer setPlacementStatus PLACED
         $buffer setDoNotTouch 1
         estimate_parasitics -placement
+        set misses [lmap slack [list $enable_slack $input_slack] {expr {$slack eq "none" ? [continue] : $slack}}]
+        set miss [expr {[llength $misses] ? [tcl::mathfunc::min {*}$misses] : 0.0}]
+        lassign [arrivals $clock_pin] slow fast
+        set lead [expr {[lindex [mean_arrivals $launching] 1] - $fast}]
+        if {$lead < $lead_floor && $miss >= -$repair_reach} {
+            $gate_clock disconnect
+            $buffer setDoNotTouch 0
+            $net setDoNotTouch 0
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            $gate_clock connect $feed
+            incr delays -1
+            incr chain -1
+            estimate_parasitics -placement
+            puts [format "%s: own buffer taken out again, it left a lead of %.1f ps at FF; repair closes the miss of %.1f ps" \
+                $name $lead [expr {-$miss}]]
+            set enable_slack [worst_setup -to $enable]
+            set input_slack [worst_setup -to [data_inputs $sram]]
+            break
+        }
     }
     set read_slack [worst_setup -from $clock_pin]
     dict set moved $name [list $gate $enable_net $enable_pins $old_net $branch_net $chain $launching $clock_pin \
