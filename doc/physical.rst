@@ -267,6 +267,18 @@ register file.
   setup paths: 46.4 ps at SS on release 1.3's placement, which came back as hold buffers between
   registers. With the bound the same placement gives 10.0 ps, and 14 ps more mean insertion
   after routing.
+- The tree is built from the RVT buffers ``BUFx2`` to ``BUFx24`` (``CTS_BUF_LIST``) and its
+  leaves aim at a slew of 37.5 ps at SS (``CTS_MAX_SLEW``). Left to choose, the tree builder
+  took both from the placement: on release 1.4's first layout it took RVT and 37.5 ps and built
+  434 buffers on ``core_clk``; on the placement with the spare plan below it took SLVT and
+  33.1 ps and built 534, which drew 0.24 mW more clock power, and RVT with 33.1 ps built 539
+  (run record ``power-1.4``).
+- After the tree, each leaf buffer of ``core_clk`` takes smaller sizes of the list while the
+  registers under its parent stay within the tree's earliest and latest arrival at SS and its
+  own registers' slew within 45 ps at SS. Sign-off allows 60 ps of clock slew at TT, about 82 ps
+  at SS. A smaller leaf slows its own registers and speeds its siblings, so the tree gets no
+  wider, and a leaf that clocks free-running registers saves the internal power of the larger
+  cell at every edge.
 - Each SRAM is clocked through the clock gate of its wrapper (``access_gate.gate``), whose
   enable is the net that also drives the SRAM's ``ce_in``. The tree builder hangs the gate on a
   register leaf and adds a buffer of its own behind it, so the SRAM would trail its launching
@@ -276,10 +288,19 @@ register file.
 - Where the enable path into a gate or the SRAM inputs would miss setup at SS from its branch by
   more than 10 ps before repair, ``BUFx2`` buffers of the gate's own go between the branch and
   the gate, one at a time and at most eight, until the miss is within 10 ps, which repair then
-  closes. Each SRAM's gate, enable net, old and new net, own buffers, arrivals, lead and setup
+  closes. An own buffer delays the SRAM by about 16 ps at FF. Where one takes the SRAM's lead
+  at FF below 48 ps (SRAM lead, below) for a miss of 25 ps or less, it is taken out again and
+  repair closes the miss: on a trial layout ``subcarrier_ram`` missed by 14.1 ps, and its own
+  buffer left it 4.9 ps short of the lead with 32.3 ps of setup to spare after routing. Each SRAM's gate, enable net, old and new net, own buffers, arrivals, lead and setup
   slacks are printed in the clock tree log, with the register skew before and after the move.
 - After the tree the scan chains are taken leaf by leaf and by clock arrival (see Scan),
   because links into a later clocked register took most of the hold buffers.
+- Sign-off wants a buffer between every port and the logic. The first global placement buffers
+  the ports, but the placement's and repair's own rebuffering can hang a gate straight on an
+  input port beside its buffer, or take the buffer away. The hook moves such loads behind the
+  port's buffer, adds a ``BUFx2`` where the port has none (``sync_ready``, whose AND2 and OR2
+  sat on the port in a trial layout that failed sign-off's ``port_buffers``, and ``scan_mode``),
+  and keeps the port nets from later repair.
 - The registers at the ports must arrive within 5% of the period or 30 ps of the mean arrival.
   The output flops of ``sync_`` and ``format_`` sit at their edges, and their ready inputs drive
   the load enables straight.
@@ -310,8 +331,10 @@ We took the branches, one for the gates west of the root buffer (``clkbuf_sram_w
 and one for those east of it (``clkbuf_sram_east_core_clk``), so that each drives about half the
 wire. With one branch for all seven gates, the leads at FF on the routed layout without spares
 were 42.1 to 56.3 ps and four SRAMs fell short of 48 ps by 1.0 to 5.9 ps. The hook sizes each
-branch buffer among ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` for the sharpest edge at its gates
-and marks it dont_touch so that repair keeps it. The router takes the branch nets as clock nets.
+branch buffer among ``BUFx12f``, ``BUFx16f`` and ``BUFx24``: the smallest that keeps the slew
+at its gates within 70 ps at SS on placement parasitics, or the sharpest where none does. Sign-off
+allows 60 ps of clock slew at TT, where slews came to 0.73 of those at SS, so 82 ps at SS less
+room for routing. It marks the buffer dont_touch so that repair keeps it. The router takes the branch nets as clock nets.
 An SRAM whose inputs cannot take the branch's lead in setup is delayed by buffers of its own
 rather than by a register tree net, for the same reason.
 

@@ -284,9 +284,8 @@ foreach sram $srams {
 # The smallest drive that keeps the slew at the gates' clock pins within branch_slew at SS on
 # placement parasitics, or the sharpest edge where none does. Sign-off allows 60 ps of clock slew
 # at TT, where slews came to 0.73 of those at SS (run record "Clock tree of release 1.4", Clock
-# slew aim), so 82
-# ps at SS, less room for routing. Repair must not resize or remove the buffers afterwards, so
-# they are kept from both.
+# slew aim), so 82 ps at SS, less room for routing. Repair must not resize or remove the buffers
+# afterwards, so they are kept from both.
 set branch_slew 70.0
 dict for {side branch} $::sram_branches {
     set gate_clocks {}
