@@ -97,88 +97,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 puts [format "core_clk register skew from the tree builder: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
 
-# LEAF SIZES
-# The tree builder sizes each leaf buffer for its own wire and registers, and leaves the leaves
-# that come out early as they are. Each leaf buffer of core_clk takes the next smaller buffer of
-# the tree's list (CTS_BUF_LIST, from the smallest up) as long as the registers under its parent,
-# its own and its siblings', stay within the earliest and the latest register arrival of the tree
-# at SS, and its own registers' slew within 45 ps at SS, or within the slew they had where that
-# was above it. A smaller leaf slows its own registers and, by its smaller
-# input, speeds its siblings. That evens the tree, and a leaf buffer that clocks free-running
-# registers saves the internal power of the larger cell at every edge.
-proc net_sinks {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $pins
-}
-
-proc late_range {pins} {
-    set late [lmap pin $pins {lindex [arrivals $pin] 0}]
-    list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]
-}
-
-proc max_slew {pins} {
-    tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
-}
-
-set leaf_sizes $::env(CTS_BUF_LIST)
-# Sign-off allows 60 ps of clock slew at TT, about 82 ps at SS; the leaves keep well within it.
-set leaf_aim 45.0
-set register_clocks {}
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        lappend register_clocks $pin
-    }
-}
-lassign [late_range $register_clocks] tree_earliest tree_latest
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
-        lappend leaves [list [$inst getName] $inst]
-    }
-}
-set downsized 0
-set steps 0
-set width 0
-foreach entry [lsort -dictionary -index 0 $leaves] {
-    set leaf [lindex $entry 1]
-    set index [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
-    set own [net_sinks [[$leaf getFirstOutput] getNet]]
-    if {$index <= 0 || ![llength $own]} continue
-    # The registers under the parent: every leaf on the parent's net.
-    set family {}
-    foreach iterm [[[single_input $leaf] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getFirstOutput] ne "NULL"} {
-            lappend family {*}[net_sinks [[[$iterm getInst] getFirstOutput] getNet]]
-        }
-    }
-    set slew_bar [expr {max($leaf_aim, [max_slew $own])}]
-    set taken 0
-    while {$index > 0} {
-        set master [$leaf getMaster]
-        $leaf swapMaster [$db findMaster [lindex $leaf_sizes [expr {$index - 1}]]]
-        lassign [late_range $family] earliest latest
-        if {$earliest < $tree_earliest || $latest > $tree_latest || [max_slew $own] > $slew_bar} {
-            $leaf swapMaster $master
-            break
-        }
-        set width [expr {$width + [$master getWidth] - [[$leaf getMaster] getWidth]}]
-        incr index -1
-        incr taken
-    }
-    if {$taken} {
-        incr downsized
-        incr steps $taken
-    }
-}
-puts [format "Leaf sizes: %d of %d leaf buffers smaller by %d steps in all, %.2f um of cell width less; registers %.1f to %.1f ps at SS" \
-    $downsized [llength $leaves] $steps [expr {$width / double([$block getDbUnitsPerMicron])}] $tree_earliest $tree_latest]
-puts [format "core_clk register skew after the leaf sizes: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
-
 # SRAM CLOCK BRANCHES
 # Buffers beside the root buffer on the port net, one for the gates west of the root and one for
 # those east of it, so that each drives half the wire. Their inputs add a few microns of wire to
@@ -400,6 +318,89 @@ dict for {name entry} $moved {
         [expr {$launch_slow - $slow}] [expr {$launch_fast - $fast}]]
     puts "$name: setup at SS before repair, enable into the gate $enable_slack ps, SRAM inputs $input_slack ps, SRAM read $read_slack ps"
 }
+
+# LEAF SIZES
+# The tree builder sizes each leaf buffer for its own wire and registers, and leaves the leaves
+# that come out early as they are. This runs once the SRAM gates have left their leaves, on the
+# tree as routing will take it. Each leaf buffer of core_clk takes the next smaller buffer of
+# the tree's list (CTS_BUF_LIST, from the smallest up) as long as the registers under its parent,
+# its own and its siblings', stay within the earliest and the latest register arrival of the tree
+# at SS, and its own registers' slew within 45 ps at SS, or within the slew they had where that
+# was above it. A smaller leaf slows its own registers and, by its smaller
+# input, speeds its siblings. That evens the tree, and a leaf buffer that clocks free-running
+# registers saves the internal power of the larger cell at every edge.
+proc net_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc late_range {pins} {
+    set late [lmap pin $pins {lindex [arrivals $pin] 0}]
+    list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]
+}
+
+proc max_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
+}
+
+set leaf_sizes $::env(CTS_BUF_LIST)
+# Sign-off allows 60 ps of clock slew at TT, about 82 ps at SS; the leaves keep well within it.
+set leaf_aim 45.0
+set register_clocks {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend register_clocks $pin
+    }
+}
+lassign [late_range $register_clocks] tree_earliest tree_latest
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
+        lappend leaves [list [$inst getName] $inst]
+    }
+}
+set downsized 0
+set steps 0
+set width 0
+foreach entry [lsort -dictionary -index 0 $leaves] {
+    set leaf [lindex $entry 1]
+    set index [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
+    set own [net_sinks [[$leaf getFirstOutput] getNet]]
+    if {$index <= 0 || ![llength $own]} continue
+    # The registers under the parent: every leaf on the parent's net.
+    set family {}
+    foreach iterm [[[single_input $leaf] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getFirstOutput] ne "NULL"} {
+            lappend family {*}[net_sinks [[[$iterm getInst] getFirstOutput] getNet]]
+        }
+    }
+    set slew_bar [expr {max($leaf_aim, [max_slew $own])}]
+    set taken 0
+    while {$index > 0} {
+        set master [$leaf getMaster]
+        $leaf swapMaster [$db findMaster [lindex $leaf_sizes [expr {$index - 1}]]]
+        lassign [late_range $family] earliest latest
+        if {$earliest < $tree_earliest || $latest > $tree_latest || [max_slew $own] > $slew_bar} {
+            $leaf swapMaster $master
+            break
+        }
+        set width [expr {$width + [$master getWidth] - [[$leaf getMaster] getWidth]}]
+        incr index -1
+        incr taken
+    }
+    if {$taken} {
+        incr downsized
+        incr steps $taken
+    }
+}
+puts [format "Leaf sizes: %d of %d leaf buffers smaller by %d steps in all, %.2f um of cell width less; registers %.1f to %.1f ps at SS" \
+    $downsized [llength $leaves] $steps [expr {$width / double([$block getDbUnitsPerMicron])}] $tree_earliest $tree_latest]
+puts [format "core_clk register skew after the leaf sizes: %.1f ps at SS, %.1f at FF" {*}[register_skew]]
 
 # PORT BUFFERS
 # Repair at placement hangs logic straight on some input ports beside their buffer (sync_ready on
