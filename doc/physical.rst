@@ -273,9 +273,9 @@ register file.
   434 buffers on ``core_clk``; on the placement with the spare plan below it took SLVT and
   33.1 ps and built 534, which drew 0.24 mW more clock power, and RVT with 33.1 ps built 539
   (run record ``power-1.4``).
-- After the tree, each leaf buffer of ``core_clk`` takes smaller sizes of the list while the
-  registers under its parent stay within the tree's earliest and latest arrival at SS and its
-  own registers' slew within 45 ps at SS. Sign-off allows 60 ps of clock slew at TT, about 82 ps
+- Once the SRAM gates have moved to their branches (below), each leaf buffer of ``core_clk``
+  takes smaller sizes of the list while the registers under its parent stay within the tree's
+  earliest and latest arrival at SS and its own registers' slew within 45 ps at SS. Sign-off allows 60 ps of clock slew at TT, about 82 ps
   at SS. A smaller leaf slows its own registers and speeds its siblings, so the tree gets no
   wider, and a leaf that clocks free-running registers saves the internal power of the larger
   cell at every edge.

@@ -103,11 +103,19 @@ Runs
    * - ``own-buffer``
      - as ``leaf-sizes-45``; an SRAM's own buffer that takes its lead below 48 ps for a setup
        miss of 25 ps or less is taken out again
-     - OWN_BUFFER_POWER
+     - 34.323, 3.144 mW
      - 492, 418
-     - OWN_BUFFER_HOLD
-     - OWN_BUFFER_SLACKS
-     - OWN_BUFFER_SHOWED
+     - 484
+     - +22.4, +14.2 ps
+     - ``check-clocks`` passes: register skew 18.6 ps at SS, every SRAM leads by 56.5 to 70.1 ps
+       at FF
+   * - ``leaf-sizes-late``
+     - as ``own-buffer``, leaf sizes once the SRAM gates have left their leaves
+     - LATE_POWER
+     - 492, 418
+     - LATE_HOLD
+     - LATE_SLACKS
+     - LATE_SHOWED
 
 Clock tree family and aim
 -------------------------
@@ -146,10 +154,11 @@ Leaf sizes
 ----------
 
 The tree builder sizes each leaf buffer for its own wire and registers. On the placement
-parasitics of run ``tree-rvt``'s routed tree the hook's leaf sizing, with the tree's arrival
-range of 13.4 ps, took 146 of 221 ``core_clk`` leaves smaller and 0.10 mW off the clock
-group's internal power in OpenSTA's report at SS. Right after the tree builder the range is
-9.4 ps, and only 4 leaves (aim 37.5 ps) or 10 leaves (45 ps) went smaller. The clock power of
+parasitics of the tree of run ``leaf-sizes`` after its hook and repair, the leaf sizing with a
+slew bar of 45 ps and the tree's arrival range of 13.4 ps took 146 of 221 ``core_clk`` leaves
+smaller and 0.10 mW off the clock group's internal power in OpenSTA's report at SS. Right after
+the tree builder the range is 9.4 ps, and only 4 leaves (aim 37.5 ps) or 10 leaves (45 ps) went
+smaller, so the sizing moved behind the SRAM gates' move, where the range is 13.4 ps. The clock power of
 runs ``leaf-sizes`` and ``leaf-sizes-45`` differs from that of ``tree-rvt`` by +0.034 and
 -0.015 mW, more than the few changed leaves explain: the switching power of the leaf nets moves
 by up to 0.04 mW from one routing of the same tree to the next.
@@ -164,7 +173,15 @@ setup to spare, and ``check-clocks`` failed on it in every run from ``tree-rvt``
 takes such a buffer out again where the miss it was added for is 25 ps or less, and repair
 closes the miss.
 
-OWN_BUFFER_SECTION
+In run ``own-buffer`` the hook took ``subcarrier_ram``'s buffer out again::
+
+  header_front.subcarrier_ram.macro: own buffer taken out again, it left a lead of 43.9 ps at FF; repair closes the miss of 14.1 ps
+
+and ``make check-clocks`` on the routed layout passed: ``subcarrier_ram`` leads by 56.9 ps with
+28.5 ps of input setup left, and ``llr_ram0``, which release 1.4's first layout listed at
+19.8 ps, leads by 67.8 ps without own buffers, since no spare clusters crowd its pin edge now.
+
+LATE_SECTION
 
 What was not checked
 --------------------
