@@ -639,8 +639,6 @@ ran it on the first global placement of release 1.4's first layout (the place st
    * - largest distance of a logic cell of release 1.4's first routed layout to a full cluster
      - 18.33 um
 
-RELEASE_SPARE_FIGURES
-
 Spare area and power
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -684,8 +682,6 @@ The first plan's 125 clusters came to 0.26 mW by the same reckoning, and the ins
 of its release run (run ``release-1.4``) gave 0.166 mW for the 125 spare registers, 0.0002 mW
 for the spare gates and tie cells, and 0.034 mW for the four leaf buffers that clocked only
 spare registers, 0.200 mW in all.
-
-RELEASE_SPARE_POWER
 
 Test coverage
 ~~~~~~~~~~~~~

@@ -111,11 +111,12 @@ Runs
        at FF
    * - ``leaf-sizes-late``
      - as ``own-buffer``, leaf sizes once the SRAM gates have left their leaves
-     - LATE_POWER
+     - 34.226, 3.043 mW
      - 492, 418
-     - LATE_HOLD
-     - LATE_SLACKS
-     - LATE_SHOWED
+     - 470
+     - +22.7, +13.2 ps
+     - 148 of 221 leaves smaller, register skew 13.2 ps at SS and 11.9 ps at FF on placement
+       parasitics after the sizing (13.4 and 13.6 before); kept for the release
 
 Clock tree family and aim
 -------------------------
@@ -181,7 +182,14 @@ and ``make check-clocks`` on the routed layout passed: ``subcarrier_ram`` leads 
 28.5 ps of input setup left, and ``llr_ram0``, which release 1.4's first layout listed at
 19.8 ps, leads by 67.8 ps without own buffers, since no spare clusters crowd its pin edge now.
 
-LATE_SECTION
+In run ``leaf-sizes-late`` the sizing ran once the SRAM gates had moved::
+
+  core_clk register skew with the SRAM gates moved: 13.4 ps at SS, 13.6 at FF
+  Leaf sizes: 148 of 221 leaf buffers smaller by 174 steps in all, 20.14 um of cell width less; registers 340.5 to 353.9 ps at SS
+  core_clk register skew after the leaf sizes: 13.2 ps at SS, 11.9 at FF
+
+Its clock power fell by 0.101 mW against run ``own-buffer``, and the layout drew 34.226 mW. The
+release was built from this configuration.
 
 What was not checked
 --------------------
