@@ -124,9 +124,9 @@ Clock tree family and aim
 The tree builder picks its cells and the slew aim of its leaves from the libraries and the
 placement unless it is given them. On the first layout it aimed at 37.5 ps with RVT buffers and
 built 434 buffers on ``core_clk``. On the placement with the new spare plan, which leaves more
-room in the rows, it aimed at 33.1 ps, kept to the SLVT family (its log: the tree keeps to the
-families of ``BUFx10_ASAP7_75t_SL`` and ``CKINVDCx10_ASAP7_75t_L``) and built 514 buffers, whose
-clock power was 0.24 mW above the first layout's. A trial with RVT buffers alone and the aim of
+room in the rows, it aimed at 33.1 ps, kept to the SLVT family and built 514 buffers, whose
+clock power was 0.24 mW above the first layout's (the tool's log lines are in
+``tools/logs/power-1.4.txt``). A trial with RVT buffers alone and the aim of
 33.1 ps built 539 buffers on ``core_clk`` and was stopped after the tree. With RVT buffers and
 the aim of 37.5 ps it built 492, with 418 leaves against 368, and its clock power came to the
 first layout's (3.137 against 3.128 mW). The configuration now gives both (``CTS_BUF_LIST``,

@@ -75,3 +75,11 @@ holdpower-3,"scan order by clock arrival with the tree of clock-1.4, make final 
 ndr,"holdpower-3 with double spacing on the 475 clock nets at registers and behind the SRAM gates, make final THREADS=8 and signoff --only timing,power: 34.390 mW (clock 3.155), 483 hold buffers; electrical failed on 4 pins at 0.325 ns slew; not kept",16,,223.776 x 139.860,,+23.7,0,+13.5,,0 (router),,clock-1.4.rst
 release-1.4,"whole sign-off from a clean checkout with --record at 6d7b47e: SIGNOFF OPEN (28 passed, power goal open at 34.383 mW), every project check passed but check-sram-power; --release FAIL on the open goal with record 18 of 18; 469 hold buffers, register skew 20.6 ps, leaf loop +45.7/+22.1 ps, 125 spare clusters",16,"47,944 placed",223.776 x 139.860,52.07,+21.9,0,+11.9,,0,7423 + 7687,release-1.4.rst
 metal-eco-1.4,"metal-only ECO rehearsal of the release run on its routed layout: buf4 splits net2243, nand2 clones _48652_, 8 nets rerouted, no cell added, removed, moved or resized; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS",16,"47,944 placed",223.776 x 139.860,52.07,+21.9,0,+12.8,,0,7423 + 7687,metal-eco-rehearsal.rst
+spares-2,"spare plan of 66 clusters of 18, make final THREADS=8 and signoff --only timing,power: electrical failed (port_buffers on sync_ready); 34.551 mW, the tree builder took SLVT buffers and a 33.1 ps aim (514 buffers); 388 hold buffers",16,,223.776 x 139.860,,+20.9,0,+9.9,,,,power-1.4.rst
+spares-2-window,"spares-2 with scan leaves within 2 ps of arrival taken nearest first: electrical failed as spares-2; 34.575 mW; 399 hold buffers",16,,223.776 x 139.860,,+22.2,0,+13.0,,,,power-1.4.rst
+tree-rvt,"RVT buffer list and a 37.5 ps leaf aim for the tree builder (492 buffers), a buffer for a port without one; signoff --only timing,power 9 of 9 passed, 34.314 mW, 468 hold buffers; check-clocks failed on subcarrier_ram 5.5 ps short of its lead",16,,223.776 x 139.860,,+18.3,0,+11.5,,,,power-1.4.rst
+tree-rvt-window,"tree-rvt with the scan window: 9 of 9 passed, 34.308 mW, 541 hold buffers (limit 540); not kept",16,,223.776 x 139.860,,+21.4,0,+13.7,,,,power-1.4.rst
+leaf-sizes,"tree-rvt with leaf sizes after the tree at the 37.5 ps aim (4 leaves) and SRAM branches sized by a 70 ps slew bar: 9 of 9 passed, 34.355 mW, 472 hold buffers; check-clocks failed on subcarrier_ram 4.9 ps short",16,,223.776 x 139.860,,+22.2,0,+12.9,,,,power-1.4.rst
+leaf-sizes-45,"leaf-sizes with leaf slew up to 45 ps (10 leaves): 9 of 9 passed, 34.298 mW, 476 hold buffers; check-clocks failed on subcarrier_ram 5.9 ps short",16,,223.776 x 139.860,,+22.7,0,+13.6,,,,power-1.4.rst
+own-buffer,"leaf-sizes-45 with an own SRAM buffer taken out where it leaves the lead under 48 ps for a miss of 25 ps or less: 9 of 9 passed, 34.323 mW, 484 hold buffers; check-clocks passed (skew 18.6 ps, leads 56.5 to 70.1 ps)",16,,223.776 x 139.860,,+22.4,0,+14.2,,,,power-1.4.rst
+leaf-sizes-late,"own-buffer with leaf sizes after the SRAM gates move (148 leaves): 9 of 9 passed, 34.226 mW, 470 hold buffers; the configuration of the release",16,,223.776 x 139.860,,+22.7,0,+13.2,,,,power-1.4.rst
