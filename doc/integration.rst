@@ -454,7 +454,7 @@ A used spare register is a non-scan register (Physical design chapter, Spare cel
 change that uses one must leave its clock pin on the tree. The ECO may not take a spare of a
 type that has no free instance within reach, and ``make eco`` then stops at the query.
 
-.. list-table:: Free spares by type on the release layout (spare table of run ``release-1.4``)
+.. list-table:: Free spares by type on the release layout (spare table of run ``release-1.4b``)
    :header-rows: 1
 
    * - type
@@ -462,40 +462,61 @@ type that has no free instance within reach, and ``make eco`` then stops at the 
      - free spares
    * - ``inv2``
      - ``INVx2_ASAP7_75t_R``
-     - 125
+     - 66
    * - ``inv4``
      - ``INVx4_ASAP7_75t_R``
-     - 125
+     - 66
    * - ``buf2``
      - ``BUFx2_ASAP7_75t_R``
-     - 125
+     - 66
+   * - ``buf3``
+     - ``BUFx3_ASAP7_75t_R``
+     - 66
    * - ``buf4``
      - ``BUFx4_ASAP7_75t_R``
-     - 125
+     - 66
    * - ``nand2``
      - ``NAND2x1_ASAP7_75t_R``
-     - 125
+     - 66
    * - ``nor2``
      - ``NOR2x1_ASAP7_75t_R``
-     - 125
+     - 66
+   * - ``nand3``
+     - ``NAND3x1_ASAP7_75t_R``
+     - 66
+   * - ``nor3``
+     - ``NOR3x1_ASAP7_75t_R``
+     - 66
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 66
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 66
    * - ``aoi22``
      - ``AOI22x1_ASAP7_75t_R``
-     - 125
+     - 66
    * - ``oai22``
      - ``OAI22x1_ASAP7_75t_R``
-     - 125
+     - 66
    * - ``ao22``
      - ``AO22x1_ASAP7_75t_R``
-     - 125
+     - 66
+   * - ``maj``
+     - ``MAJx2_ASAP7_75t_R``
+     - 66
    * - ``xor2``
      - ``XOR2x1_ASAP7_75t_R``
-     - 125
+     - 66
+   * - ``xnor2``
+     - ``XNOR2x1_ASAP7_75t_R``
+     - 66
    * - ``dff``
      - ``SDFHx1_ASAP7_75t_R``
-     - 125
+     - 66
 
-The place stage creates 125 clusters, one spare of each type in each (Physical design chapter,
+The place stage creates 66 clusters, one spare of each type in each (Physical design chapter,
 Spare cells). The counts are those of the spare table of the release run
-(``runs/spare-table-1.4.txt``), in which every logic cell lies within 14.42 um of a cluster with
-every type free. The ECO rehearsal of the release (run record ``metal-eco-rehearsal``) used one ``buf4``
-and one ``nand2``.
+(``runs/spare-table-1.4.txt``), in which every logic cell lies within SPARE_DISTANCE um of a
+cluster with every type free. The ECO rehearsal of the release (run record
+``metal-eco-rehearsal``) used one ``buf4`` and one ``nand2``.

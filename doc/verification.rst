@@ -1100,6 +1100,28 @@ edit of the DEF text, and checked with the command given.
 
 Every run exits 1 with ``spare check FAIL`` as its last line, and ``make`` stops on it.
 
+The check learned the seven types of the second spare plan (``buf3``, ``nand3``, ``nor3``,
+``aoi21``, ``oai21``, ``maj``, ``xnor2``; physical design notes, Spare cells). It was run again on
+the routed DEF of run ``leaf-sizes-45`` (66 clusters of 18, record ``power-1.4``), where it passed
+with 1,188 free spares and every logic cell within 18.52 um of a full cluster, and on two copies
+damaged by an edit of the DEF text:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failing lines
+   * - ``spare_c030_maj`` moved 20 um east
+     - ``FAIL: spare_c030_maj lies 19.73 um from the centre of cluster c030 (105.27, 73.04), more
+       than 6 um`` and ``FAIL: 519 logic cells lie more than 20 um from a full cluster, the
+       farthest 26.24 um``
+   * - ``spare_c030_nand3/A`` taken off its tie net, left floating
+     - ``FAIL: spare_c030_nand3/A is floating`` and ``FAIL: 816 logic cells lie more than 20 um
+       from a full cluster, the farthest 29.19 um``
+
+With one cluster no longer full, cells around it are farther than 20 um from the next full
+one, since the second plan's clusters stand 16 um apart.
+
 Not checked by the spare check: dont_touch, which the DEF does not carry; whether a spare lies
 under an SRAM halo or pin channel (the floorplan check keeps every cell out of the keep-out, and
 sign-off's placement check finds overlaps); the skew that spare flops add, which ``check-clocks``

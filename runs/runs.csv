@@ -73,7 +73,7 @@ metal-eco-2,"metal-only ECO rehearsal on the same layout with targets of 100 ps 
 holdpower-2,"scan order by clock arrival and a tree slew aim of 50 ps, make final THREADS=4: the recovery stage stopped on hold at FF (+7.1 ps at an input port, its register 27 ps after the mean arrival); 438 hold buffers; no sign-off run",16,,223.776 x 139.860,,+17.9 (stage),,+7.1 (stage),,,,clock-1.4.rst
 holdpower-3,"scan order by clock arrival with the tree of clock-1.4, make final THREADS=4 and signoff --only timing,power: 9 of 9 passed, 34.383 mW, 469 hold buffers, register skew 20.6 ps at SS",16,,223.776 x 139.860,,+21.9,0,+11.9,,0 (router),,clock-1.4.rst
 ndr,"holdpower-3 with double spacing on the 475 clock nets at registers and behind the SRAM gates, make final THREADS=8 and signoff --only timing,power: 34.390 mW (clock 3.155), 483 hold buffers; electrical failed on 4 pins at 0.325 ns slew; not kept",16,,223.776 x 139.860,,+23.7,0,+13.5,,0 (router),,clock-1.4.rst
-release-1.4,"whole sign-off from a clean checkout with --record at 6d7b47e: SIGNOFF OPEN (28 passed, power goal open at 34.383 mW), every project check passed but check-sram-power; --release FAIL on the open goal with record 18 of 18; 469 hold buffers, register skew 20.6 ps, leaf loop +45.7/+22.1 ps, 125 spare clusters",16,"47,944 placed",223.776 x 139.860,52.07,+21.9,0,+11.9,,0,7423 + 7687,release-1.4.rst
+release-1.4,"whole sign-off from a clean checkout with --record at 6d7b47e: SIGNOFF OPEN (28 passed, power goal open at 34.383 mW), every project check passed but check-sram-power; --release FAIL on the open goal with record 18 of 18; 469 hold buffers, register skew 20.6 ps, leaf loop +45.7/+22.1 ps, 125 spare clusters",16,"47,944 placed",223.776 x 139.860,52.07,+21.9,0,+11.9,,0,7423 + 7687,release-1.4-first.rst
 metal-eco-1.4,"metal-only ECO rehearsal of the release run on its routed layout: buf4 splits net2243, nand2 clones _48652_, 8 nets rerouted, no cell added, removed, moved or resized; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS",16,"47,944 placed",223.776 x 139.860,52.07,+21.9,0,+12.8,,0,7423 + 7687,metal-eco-rehearsal.rst
 spares-2,"spare plan of 66 clusters of 18, make final THREADS=8 and signoff --only timing,power: electrical failed (port_buffers on sync_ready); 34.551 mW, the tree builder took SLVT buffers and a 33.1 ps aim (514 buffers); 388 hold buffers",16,,223.776 x 139.860,,+20.9,0,+9.9,,,,power-1.4.rst
 spares-2-window,"spares-2 with scan leaves within 2 ps of arrival taken nearest first: electrical failed as spares-2; 34.575 mW; 399 hold buffers",16,,223.776 x 139.860,,+22.2,0,+13.0,,,,power-1.4.rst

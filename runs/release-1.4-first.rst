@@ -1,7 +1,12 @@
-Release 1.4
-===========
+Release 1.4, first layout
+=========================
 
-Release 1.4 is a new layout of release 1.3's function with spare cells for metal-only changes.
+This is the record of release 1.4's first layout (run ``release-1.4``, commit 6d7b47e), which
+was not signed off: its power goal was missed. The release was built again from a second layout
+with a new spare plan and clock tree settings (``runs/power-1.4.rst``), recorded in
+``runs/release-1.4.rst``. The figures below are those of the first layout.
+
+Release 1.4's first layout is a new layout of release 1.3's function with spare cells for metal-only changes.
 The place stage adds 125 clusters of eleven spare types after the scan chains are stitched
 (physical design notes, Spare cells). The SRAM clock gates hang on two branches of their own
 beside the root buffer instead of the root net, the tree builder's skew is bounded at 20 ps, and
