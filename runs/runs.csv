@@ -83,3 +83,5 @@ leaf-sizes,"tree-rvt with leaf sizes after the tree at the 37.5 ps aim (4 leaves
 leaf-sizes-45,"leaf-sizes with leaf slew up to 45 ps (10 leaves): 9 of 9 passed, 34.298 mW, 476 hold buffers; check-clocks failed on subcarrier_ram 5.9 ps short",16,,223.776 x 139.860,,+22.7,0,+13.6,,,,power-1.4.rst
 own-buffer,"leaf-sizes-45 with an own SRAM buffer taken out where it leaves the lead under 48 ps for a miss of 25 ps or less: 9 of 9 passed, 34.323 mW, 484 hold buffers; check-clocks passed (skew 18.6 ps, leads 56.5 to 70.1 ps)",16,,223.776 x 139.860,,+22.4,0,+14.2,,,,power-1.4.rst
 leaf-sizes-late,"own-buffer with leaf sizes after the SRAM gates move (148 leaves): 9 of 9 passed, 34.226 mW, 470 hold buffers; the configuration of the release",16,,223.776 x 139.860,,+22.7,0,+13.2,,,,power-1.4.rst
+release-1.4b,"whole sign-off of the second layout from a clean checkout with --record at ba97dbf: SIGNOFF FAIL on goals (28 passed; cell area 7,422.9 against 7,413 um2, and the first layout's pending power row still in that commit); power 34.226 mW meets its goal; every project check passed but check-sram-power (9.777 mW outside the SRAMs); views-check failed on sync_ready setup at FF (7.6 ps over); 470 hold buffers, 41 between registers; register skew 24.2 ps; leaf loop +47.7/+23.6 ps; 66 spare clusters, 18.17 um",16,"48,042 placed",223.776 x 139.860,52.07,+22.7,0,+13.2,,0,7423 + 7687,release-1.4.rst
+metal-eco-1.4b,"metal-only ECO rehearsal of release-1.4b on its routed layout: buf4 splits net2336 (slew 125.8 to 84.9 ps), nand2 clones _48652_, 8 nets rerouted, no cell added, removed, moved or resized, clock arrivals within 0.04 ps; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS",16,"48,042 placed",223.776 x 139.860,52.07,+22.7,0,+13.2,,0,7423 + 7687,metal-eco-rehearsal.rst
