@@ -17,6 +17,11 @@ The recovery stage now keeps the leaf loop's margins and never touches a spare c
 ``check-clocks`` and ``check-leaf-loop`` hold the new bars (physical design notes, Clock tree
 and Post-route recovery).
 
+This record covers release 1.4's first layout (run ``release-1.4``). Its second layout, with a
+new spare plan, the tree's cells and leaf slew given to the tree builder, leaf sizes after the
+SRAM gates' move and own SRAM buffers taken out where they cost the lead, is recorded in
+``runs/power-1.4.rst``.
+
 Tree builder and hook
 ---------------------
 

@@ -14,29 +14,39 @@ logic cell within 14.6 um of a full cluster), in the runs described after the re
 Release run
 -----------
 
-``make signoff`` of the release run (``runs/release-1.4.rst``, commit 6d7b47e) built the ECO on
-the routed layout of release 1.4 after the release's own sign-off and project checks. The
-change picked the same targets and spares as in the development runs::
+``make signoff`` of the release run (run ``release-1.4b``, ``runs/release-1.4.rst``, commit
+ba97dbf) built the ECO on the routed layout of release 1.4 after the release's own sign-off and
+project checks. The change took the highest-fanout net with at least 100 ps of setup slack and
+the NAND2 with the most loads that has it::
 
-    ECO: split net2243, 62 loads, 31 move
-    ECO: buf4 takes spare_c010_buf4 (BUFx4_ASAP7_75t_R) at 16.2 um
+    ECO: net1862 has 64 loads and 10.9 ps of setup slack, too little
+    ECO: net3532 has 64 loads and 18.8 ps of setup slack, too little
+    ECO: net1821 has 63 loads and 38.7 ps of setup slack, too little
+    ECO: net5100 has 63 loads and 33.5 ps of setup slack, too little
+    ECO: split net2336, 62 loads, 31 move
+    ECO: buf4 takes spare_c006_buf4 (BUFx4_ASAP7_75t_R) at 17.5 um
+    ECO: _30080_ has 12 loads and -5.1 ps of setup slack, too little
+    ECO: _21239_ has 11 loads and -20.5 ps of setup slack, too little
     ECO: clone _48652_ (NAND2xp67_ASAP7_75t_R), 8 loads, 4 move
-    ECO: nand2 takes spare_c058_nand2 (NAND2x1_ASAP7_75t_R) at 11.7 um
-    ECO: 8 touched nets: spare_c010_low net2243 spare_c010_buf4_y spare_c058_low _00269_ net1185 spare_c058_nand2_y _13481_
+    ECO: nand2 takes spare_c039_nand2 (NAND2x1_ASAP7_75t_R) at 15.5 um
+    ECO: 8 touched nets: spare_c006_low net2336 spare_c006_buf4_y spare_c039_low _00269_ _13353_ spare_c039_nand2_y _13481_
 
 The router ended with no violation. Sign-off of the variant and the two checks of the stage
 gave::
 
-    PASS  frozen       7 of 7 items passed, 413 s
-    PASS  goals        12 of 12 items passed, 0 s
     SIGNOFF PASS tarland_sync_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    1500 spare cells in 125 clusters, 123 clusters with every type free
-    46371 logic cells, distance to the nearest full cluster: median 7.8 um, largest 18.90 um at refine.u_offset_search.rotated_mask\[5\]$_DFFE_PP_ (115.64, 73.58) to cluster c069
+    1254 spare cells in 66 clusters, 64 clusters with every type free
+    46715 logic cells, distance to the nearest full cluster: median 11.3 um, largest 30.59 um at hold7471 (121.31, 86.54) to cluster c031
     spare check PASS
-    nets: 49405 before, 49407 after, 8 changed, 8 touched
+    nets: 49686 before, 49688 after, 8 changed, 8 touched
     def_compare: PASS (8 nets changed, exactly the touched nets, no clock net)
 
-.. list-table:: The ECO against release 1.4 (sign-off of each, run ``release-1.4``)
+With two spares used, two clusters are no longer full, and the cells around them are up to
+30.59 um from the next full one, since the clusters stand 16 um apart. The spare check gives
+that distance on the ECO variant and holds no bar there; a later ECO near ``c006`` or ``c039``
+takes its spares from a neighbouring cluster.
+
+.. list-table:: The ECO against release 1.4 (sign-off of each, run ``release-1.4b``)
    :header-rows: 1
 
    * - figure
@@ -49,30 +59,34 @@ gave::
      -
      - 8
    * - setup at SS in func, hold at FF
-     - +21.9 ps, +11.9 ps
-     - +21.9 ps, +12.8 ps
+     - +22.7 ps, +13.2 ps
+     - +22.7 ps, +13.2 ps
    * - clock skew, port skew
-     - 17.4 ps, 10.3 ps
-     - 17.4 ps, 10.4 ps
+     - 19.6 ps, 11.0 ps
+     - 19.6 ps, 11.0 ps
    * - power on the workload at TT
-     - 34.383 mW
-     - 34.383 mW
+     - 34.226 mW
+     - 34.226 mW
    * - cell area
-     - 7,422.7 um2
-     - 7,422.7 um2
+     - 7,422.9 um2
+     - 7,422.9 um2
    * - free spares of ``buf4`` and ``nand2``, of every other type
-     - 125, 125
-     - 124, 125
+     - 66, 66
+     - 65, 66
 
 The frozen check kept ``base_layers``, ``logic``, ``ports``, ``pins``, ``pin_order``, ``outline``
-and ``clock_tree``, so sign-off judged the reconnected spares as a metal-only change, and no item
-of the ECO went to the pending list. ``signoff run signoff/tarland_sync_eco.toml --release`` in
+and ``clock_tree`` with 0 changes each, so sign-off judged the reconnected spares as a metal-only
+change, and no item of the ECO went to the pending list. ``signoff run signoff/tarland_sync_eco.toml --release`` in
 the same clone then gave ``SIGNOFF PASS tarland_sync_eco: 30 passed``, with its record check
 passing 18 of 18 items.
 
+The first layout's rehearsal (run ``release-1.4``, commit 6d7b47e) split ``net2243`` on
+``spare_c010_buf4`` and cloned the same ``_48652_`` on ``spare_c058_nand2``, with the same
+verdicts (``runs/release-1.4-first.rst``).
+
 ``make eco-timing`` in the same clone extracted both layouts as sign-off extracts them:
 
-.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.4``)
+.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.4b``)
    :header-rows: 1
 
    * - net
@@ -80,49 +94,49 @@ passing 18 of 18 items.
      - driver slew at SS (ps)
      - setup at SS (ps)
      - hold at FF (ps)
-   * - ``net2243`` (split net, from ``rebuffer2259``)
+   * - ``net2336`` (split net, from ``rebuffer2352``)
      - 62 / 32
-     - 122.6 / 80.1
-     - 248.9 / 213.1
-     - 169.2 / 160.5
-   * - ``spare_c010_buf4_y`` (its 31 farther loads)
+     - 125.8 / 84.9
+     - 159.8 / 125.1
+     - 195.1 / 186.5
+   * - ``spare_c006_buf4_y`` (its 31 farther loads)
      - / 31
-     - / 76.2
-     - / 213.1
-     - / 205.9
+     - / 77.1
+     - / 125.1
+     - / 230.9
    * - ``_13481_`` (output of the cloned ``_48652_``)
      - 8 / 4
-     - 126.8 / 121.3
-     - 3431.5 / 3431.3
-     - 68.2 / 83.2
-   * - ``spare_c058_nand2_y`` (the clone's 4 loads)
+     - 141.1 / 102.1
+     - 3331.1 / 3351.1
+     - 73.2 / 75.3
+   * - ``spare_c039_nand2_y`` (the clone's 4 loads)
      - / 4
-     - / 77.7
-     - / 3449.9
-     - / 73.7
+     - / 86.0
+     - / 3361.5
+     - / 71.3
    * - ``_00269_`` (clone input A, from ``request_data[31]``)
      - 2 / 3
-     - 55.0 / 118.3
-     - 3678.0 / 3637.2
-     - 28.5 / 43.5
-   * - ``net1185`` (clone input B, from ``rebuffer1201``)
-     - 48 / 49
-     - 103.7 / 112.5
-     - 3431.5 / 3431.3
-     - 133.3 / 135.4
+     - 53.6 / 94.4
+     - 3670.6 / 3668.1
+     - 24.6 / 35.0
+   * - ``_13353_`` (clone input B, from ``_48524_``)
+     - 24 / 25
+     - 124.1 / 143.2
+     - 3331.1 / 3351.1
+     - 169.4 / 172.8
    * - whole layout, func mode
      -
      -
-     - 21.9 / 21.9
-     - 12.8 / 12.8
+     - 22.7 / 22.7
+     - 13.2 / 13.2
 
-The split fixed the slew of a 62-load net: its driver's slew fell from 122.6 to 80.1 ps, and the
-31 loads that moved to the spare buffer see 76.2 ps. They paid 35.8 ps of setup for the buffer,
-which stands 16.2 um from their centre, and keep 213.1 ps. The clone took the cloned gate's
-slew from 126.8 to 121.3 ps and gave its four moved loads 77.7 ps, while its long input wire
-raised the slew on ``_00269_`` from 55.0 to 118.3 ps. The worst slacks of the layout did not
-move. The clock arrival at every one of the 8,951 clock pins of registers and SRAMs changed by
-0.93 ps at most, which is the coupling of the new wires, and no clock net was touched.
+The split fixed the slew of a 62-load net: its driver's slew fell from 125.8 to 84.9 ps, and the
+31 loads that moved to the spare buffer see 77.1 ps. They paid 34.7 ps of setup for the buffer,
+which stands 17.5 um from their centre, and keep 125.1 ps. The clone took the cloned gate's
+slew from 141.1 to 102.1 ps and gave its four moved loads 86.0 ps, while its input wires raised
+the slew on ``_00269_`` from 53.6 to 94.4 ps and on ``_13353_`` from 124.1 to 143.2 ps. The worst
+slacks of the layout did not move. The clock arrival at every one of the 8,892 clock pins of
+registers and SRAMs changed by 0.04 ps at most, and no clock net was touched.
 
 Development on release 1.3
 --------------------------
@@ -133,7 +147,7 @@ nets were routed again in 12 s with 49,861 nets held as special wiring, the rout
 violation, and the comparison named exactly those two nets.
 
 A second trial put 32 test clusters into the places of decap cells of that routed layout. The
-router found no access to four input pins of the AOI22 and OAI22 cells (DRT-0073), because the
+router found no access to four input pins of the AOI22 and OAI22 cells, because the
 wires of other nets ran over the decap sites. The spares of release 1.4 are placed before
 routing and their inputs are reached by the tie nets, so their pins are free once a tie net
 loses its wires, and neither rehearsal met the fault. A spare placed after routing would need
@@ -178,7 +192,6 @@ routing and 19 s the GDS merge::
     ECO: nand2 takes spare_c058_nand2 (NAND2x1_ASAP7_75t_R) at 11.7 um
     ECO: 8 touched nets: spare_c010_low net2243 spare_c010_buf4_y spare_c058_low _00269_ net1185 spare_c058_nand2_y _13481_
     ECO: 49391 nets held, 8 to route
-    [INFO DRT-0199]   Number of violations = 0.
 
 ``make check-eco-nets`` found the same 118,103 components in the same places, orientations and
 status, the same 351 pins, special nets, blockages and via definitions, and::
