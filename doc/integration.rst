@@ -28,14 +28,15 @@ in place of release 1.2's. What the chip top sees change is the mean clock arriv
 registers (below), the port skew and the power.
 
 Release 1.4 is a new layout of the same function with clusters of spare cells for metal-only
-ECOs (Metal-only ECO, below), a clock tree balanced to about 20 ps of register skew, and its
+ECOs (Metal-only ECO, below), a clock tree balanced to about 25 ps of register skew, and its
 SRAM clock gates on clock branches of their own. Its ports, pin places, pin order, outline and
 port budgets are those of release 1.3, and the chip top takes its views in place of release
-1.3's. The mean clock arrival at the registers is 27 ps later at SS, the port skew smaller and
-the power 0.56 mW higher.
+1.3's. The mean clock arrival of ``core_clk`` at the registers is 29 ps later at SS, the port
+skew smaller and the power 0.40 mW higher.
 
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
-Run ``release-1.4`` is the release. The per-port shares of the Liberty models below come from
+Run ``release-1.4b`` is the release (release 1.4's first layout, run ``release-1.4``, was not
+released). The per-port shares of the Liberty models below come from
 run ``views-readback``, which wrote the views of the second review's layout (``second-review-2``).
 The read-back of the release's Liberty models met the same tolerances (``runs/release-1.4.rst``),
 but their per-port shares were not tabulated again.
@@ -73,18 +74,21 @@ Each clock has its own tree inside the block. The port budgets below count from 
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
 insertion delay. The chip top should balance its tree to that arrival.
 
-.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.4``)
+.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.4b``)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``core_clk``
-     - 296.0 ps
-     - 162.6 ps
+     - 297.6 ps
+     - 163.0 ps
    * - ``cfg_clk``
-     - 136.2 ps
-     - 75.8 ps
+     - 121.9 ps
+     - 64.0 ps
+
+On release 1.4's first layout these were 296.0 and 162.6 ps for ``core_clk`` and 136.2 and
+75.8 ps for ``cfg_clk``, whose tree now has 10 buffers against 20.
 
 Resets
 ------
@@ -125,8 +129,8 @@ Ports and budgets
 Every output comes straight from a flop and every input goes straight into a flop, except that
 ``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
 combinational path crosses the block. The output registers of the sync and format ports sit at
-their edges, and the clock reaches every port register within 10.3 ps of the mean arrival
-(sign-off's port skew, run ``release-1.4``).
+their edges, and the clock reaches every port register within 11.0 ps of the mean arrival
+(sign-off's port skew, run ``release-1.4b``).
 
 The budget is the delay that the chip may spend outside the block, counted from the mean clock
 arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
@@ -327,8 +331,8 @@ least every 20 um along its length, which is how sign-off fed them.
 
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid
-measured 1.07% on ``VDD`` and 1.39% on ``VSS`` with 34.4 mW on the workload at TT (run
-``release-1.4``). Release 1.3 drew 33.8 mW and measured 0.84% and 1.01%.
+measured 0.94% on ``VDD`` and 0.87% on ``VSS`` with 34.2 mW on the workload at TT (run
+``release-1.4b``). Release 1.3 drew 33.8 mW and measured 0.84% and 1.01%.
 
 Each of the seven SRAMs is budgeted at 3 mW on top of what its views give. The views are
 typical-only abstracts that charge 1.345 pJ on every edge of the clock pin and little else, so
@@ -517,6 +521,6 @@ type that has no free instance within reach, and ``make eco`` then stops at the 
 
 The place stage creates 66 clusters, one spare of each type in each (Physical design chapter,
 Spare cells). The counts are those of the spare table of the release run
-(``runs/spare-table-1.4.txt``), in which every logic cell lies within SPARE_DISTANCE um of a
+(``runs/spare-table-1.4.txt``), in which every logic cell lies within 18.17 um of a
 cluster with every type free. The ECO rehearsal of the release (run record
 ``metal-eco-rehearsal``) used one ``buf4`` and one ``nand2``.

@@ -341,13 +341,15 @@ rather than by a register tree net, for the same reason.
 Skew
 ~~~~
 
-The tree builder reports 11.0 ps on the spare placement, against 46.4 ps for release 1.3 and
-39.2 ps for release 1.0 (release 1.2's tree, an ECO layout, has no such figure on record). After
-routing, ``check-clocks`` reads 20.6 ps at SS with the 125 spare registers, against 21.9 ps for
-release 1.2 and 71.4 ps for release 1.3 (run ``release-1.4``; ``runs/clock-1.4.rst`` has the
-steps). Of what remains, 11 ps is
-the tree builder's, up to 8 ps comes from the leaves that the gates leave lighter when they move
-to their branches, and routing adds about 2 ps.
+The tree builder reports 8.9 ps on the placement with the second spare plan, against 11.0 ps on
+release 1.4's first layout, 46.4 ps for release 1.3 and 39.2 ps for release 1.0 (release 1.2's
+tree, an ECO layout, has no such figure on record). The SRAM gates' move and the leaf sizes leave
+13.2 ps at SS on placement parasitics. After routing, ``check-clocks`` reads 24.2 ps at SS and
+14.7 ps at FF with the 66 spare registers (run ``release-1.4b``), against 20.6 ps on the first
+layout, 21.9 ps for release 1.2 and 71.4 ps for release 1.3 (``runs/power-1.4.rst`` and
+``runs/clock-1.4.rst`` have the steps). The leaf sizes keep each family of leaves within the
+range of arrivals on placement parasitics, and routing spreads the smaller leaves further: the
+first layout, without them, went from 19.0 to 20.6 ps.
 
 SRAM lead
 ~~~~~~~~~
@@ -370,10 +372,10 @@ of the mean register arrival at SS to that at FF (2.14 on release 1.3). An SRAM 
 by s ps is therefore accepted only where its input setup slack at SS is below r x s, and
 ``check-clocks`` prints both figures for it.
 
-On the routed layout of release 1.4 (run ``release-1.4``) six SRAMs lead by 51.8 to 63.0 ps
-at FF. ``llr_ram0`` leads by 19.8 ps behind three buffers of its own: its inputs missed setup at
-SS by 69 ps before repair from its branch, and keep 31.9 ps on the routed layout, where the
-missing 28.2 ps of lead would cost about 61 ps.
+On the routed layout of release 1.4 (run ``release-1.4b``) every SRAM leads by 53.9 to 69.3 ps
+at FF, none behind own buffers. On the first layout ``llr_ram0`` had led by only 19.8 ps behind
+three own buffers, because the spare clusters at its pin edge had lengthened its write path;
+the second spare plan has no cluster there.
 
 Constraints
 -----------
@@ -639,6 +641,10 @@ ran it on the first global placement of release 1.4's first layout (the place st
    * - largest distance of a logic cell of release 1.4's first routed layout to a full cluster
      - 18.33 um
 
+On the routed DEF of the release the spare check found every spare in its cluster, free, tied
+and unloaded, and every logic cell within 18.17 um of a full cluster, with 66 free spares of
+every type (run ``release-1.4b``, ``runs/spare-table-1.4.txt``).
+
 Spare area and power
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -681,7 +687,10 @@ their states:
 The first plan's 125 clusters came to 0.26 mW by the same reckoning, and the instance power table
 of its release run (run ``release-1.4``) gave 0.166 mW for the 125 spare registers, 0.0002 mW
 for the spare gates and tie cells, and 0.034 mW for the four leaf buffers that clocked only
-spare registers, 0.200 mW in all.
+spare registers, 0.200 mW in all. On the release layout of this plan (run ``release-1.4b``) the
+table gives 0.088 mW for the 66 spare registers, 0.0002 mW for the spare gates and tie cells,
+and 0.014 mW for the three leaf buffers (``BUFx3``, ``BUFx4f``, ``BUFx5``) that clock only spare
+registers, 0.102 mW in all. Spare registers share 43 other leaves with functional registers.
 
 Test coverage
 ~~~~~~~~~~~~~
