@@ -37,8 +37,10 @@ run_layout = $(LAYOUT_EXE) -exit -no_splash $(1) > $(2) 2>&1
 
 # HAND-OFF VIEWS
 # One session of the layout tool a corner, on the final database with the corner's SPEF from
-# VIEW_DIR: timing model, and at the slow corner also the abstract and the netlist.
+# VIEW_DIR: timing model, and at the slow corner also the abstract and the netlist. The model is
+# written with the tool's settings in model_hook.tcl.
 write_views = VIEW_DB=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(3)' VIEW_SDC=$(4) VIEW_DIR=$(5) \
+	VIEW_HOOK=$(abspath tools/model_hook.tcl) \
 	$(LAYOUT_EXE) -exit -no_splash flow/views.tcl > $(5)/logs/views_$(2).log 2>&1 || \
 	{ grep -E 'ERROR|Error' $(5)/logs/views_$(2).log; exit 1; }
 
