@@ -13,9 +13,13 @@ read_spef $::env(VIEW_DIR)/${top}_$corner.spef
 
 # TIMING MODEL
 # The constraints come without set_driving_cell, which the model would count into every arc.
+# The hook holds settings of the layout tool's own timer that sign-off's timer does not share.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(VIEW_HOOK)]} {
+    source $::env(VIEW_HOOK)
+}
 write_timing_model -library_name ${top}_$corner $::env(VIEW_DIR)/${top}_$corner.lib
 
 # ABSTRACT AND NETLIST
