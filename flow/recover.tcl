@@ -559,36 +559,106 @@ dict for {name reason} $kept {
 close $list
 puts "RECOVER: $taken of [llength $ranked] candidate hold buffers taken out"
 
+# REPAIR BUFFERS
+# Repair before the tree and at global routing left buffers on paths that the routed layout no
+# longer needs them on. Each goes out only where its driver and loads keep the setup keep and the
+# repair keep more at SS, its loads the hold keep at FF, its nets the slew limit, and the layout
+# its floors and its count of capacitance and fanout misses. The merged net is timed on estimated
+# wires until the next round's extraction, which puts back a buffer whose loads then miss.
+set repair_keep $::env(RECOVER_REPAIR_KEEP)
+set repair_fanout $::env(RECOVER_REPAIR_FANOUT)
+set repair_candidates {}
+if {$round == 0} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match rebuffer* $name] || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set output [[$inst findITerm Y] getNet]
+        set input [[$inst findITerm A] getNet]
+        if {$output eq "NULL" || $input eq "NULL" || [llength [$output getBTerms]] || [$input getFirstOutput] eq "NULL" || [$input isDoNotTouch]} continue
+        # The merged net is timed on estimated wires, which on a wide net can hide a slew and
+        # capacitance miss (a tree of the reset enable went from 46 to 130 loads and 129 ps of
+        # setup). Only narrow nets are merged.
+        if {[llength [$input getITerms]] + [llength [$output getITerms]] - 3 > $repair_fanout} continue
+        set slack [output_slack $inst max]
+        if {$slack ne "" && $slack > $setup_keep + $repair_keep && $slack < $period} {
+            lappend repair_candidates [list $slack $name]
+        }
+    }
+}
+set cap_violations [sta::max_capacitance_violation_count]
+set fanout_violations [sta::max_fanout_violation_count]
+set repair_taken 0
+set repair_area 0
+foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $repair_candidates]] {
+    set name [lindex $entry 1]
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set driver [get_pins [pin_name [$input getFirstOutput]]]
+    set slews [net_slews $inst]
+    set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
+    take_out $inst
+    dict unset slews $name/A
+    dict unset slews $name/Y
+    set good [expr {[get_property $driver slack_max] >= $setup_keep + $repair_keep && [floors_kept] && [slews_kept $slews]}]
+    foreach pin [lindex [dict get $removed $name] 4] {
+        if {!$good} break
+        set object [get_pins $pin]
+        if {[get_property $object slack_max] < $setup_keep + $repair_keep || [get_property $object slack_min] < $hold_keep + $wire_allowance} {
+            set good 0
+        }
+    }
+    if {$good && ([sta::max_capacitance_violation_count] > $cap_violations || [sta::max_fanout_violation_count] > $fanout_violations)} {
+        set good 0
+    }
+    if {$good} {
+        incr repair_taken
+        set repair_area [expr {$repair_area + $area}]
+    } else {
+        put_in $name
+    }
+}
+puts [format "RECOVER: %d of %d repair buffers taken out, %.1f um2 less" $repair_taken [llength $repair_candidates] $repair_area]
+
 # SMALLER DRIVE
+# One step down a pass; a cell that took a smaller drive is tried again in the next pass.
 set resized 0
 set area_before 0
 set area_after 0
-foreach candidate $candidates {
-    set inst [$block findInst [lindex $candidate 1]]
-    if {$inst eq "NULL"} continue
-    set old [$inst getMaster]
-    if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} [$old getName] -> base drive suffix vt]} continue
-    set smaller {}
-    foreach option [lsort -integer -decreasing -index 0 [dict get $allowed "$base $vt"]] {
-        lassign $option other_drive other_suffix other
-        if {$other_drive < $drive && $other_suffix eq $suffix} {
-            set smaller $other
-            break
+set passes 0
+while {[llength $candidates] && $passes < $::env(RECOVER_DRIVE_PASSES)} {
+    incr passes
+    set next {}
+    foreach candidate $candidates {
+        set inst [$block findInst [lindex $candidate 1]]
+        if {$inst eq "NULL"} continue
+        set old [$inst getMaster]
+        if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} [$old getName] -> base drive suffix vt]} continue
+        set smaller {}
+        foreach option [lsort -integer -decreasing -index 0 [dict get $allowed "$base $vt"]] {
+            lassign $option other_drive other_suffix other
+            if {$other_drive < $drive && $other_suffix eq $suffix} {
+                set smaller $other
+                break
+            }
+        }
+        if {$smaller eq ""} continue
+        set master [$db findMaster $smaller]
+        # Some x1 cells are wider than their x2 (XOR2, XNOR2), and a wider cell would overlap its neighbour.
+        if {[$master getWidth] >= [$old getWidth]} continue
+        if {[try_master $inst $master 1]} {
+            if {![dict exists $changed [$inst getName]]} {
+                dict set changed [$inst getName] [$old getName]
+            }
+            wires_of $inst
+            incr resized
+            set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
+            set area_after [expr {$area_after + [$master getWidth] * [$master getHeight] / 1e6}]
+            lappend next $candidate
         }
     }
-    if {$smaller eq ""} continue
-    set master [$db findMaster $smaller]
-    # Some x1 cells are wider than their x2 (XOR2, XNOR2), and a wider cell would overlap its neighbour.
-    if {[$master getWidth] >= [$old getWidth]} continue
-    if {[try_master $inst $master 1]} {
-        dict set changed [$inst getName] [$old getName]
-        wires_of $inst
-        incr resized
-        set area_before [expr {$area_before + [$old getWidth] * [$old getHeight] / 1e6}]
-        set area_after [expr {$area_after + [$master getWidth] * [$master getHeight] / 1e6}]
-    }
+    set candidates $next
 }
-puts [format "RECOVER: %d cells take a smaller drive, %.1f um2 less" $resized [expr {$area_before - $area_after}]]
+puts [format "RECOVER: %d changes to a smaller drive in %d passes, %.1f um2 less" $resized $passes [expr {$area_before - $area_after}]]
 
 # ROUTING
 set rerouted 0
