@@ -31,6 +31,7 @@ set period [get_property [get_clocks core_clk] period]
 # Removing a buffer moves its loads onto its input wire, which the extraction has not seen yet.
 set wire_allowance $::env(RECOVER_WIRE_ALLOWANCE)
 set max_slew $::env(RECOVER_MAX_SLEW)
+set slew_margin $::env(RECOVER_SLEW_MARGIN)
 
 # FIGURES OF THIS LAYOUT
 foreach name {func_fast shift_fast func_slow shift_slow} {
@@ -88,6 +89,33 @@ proc wires_of {inst} {
     }
 }
 
+# Slew is held under the kit's limit less a margin on every pin of a changed cell's nets, or to
+# what it was. The margin is for the extraction of the wires that the change routes again: a pin
+# that this stage timed at 320 ps came to 321.6 ps at sign-off (run e1b).
+proc net_slews {inst} {
+    set slews {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set pin [pin_name $other]
+            dict set slews $pin [get_property [get_pins $pin] slew_max]
+        }
+    }
+    return $slews
+}
+
+proc slews_kept {before} {
+    global max_slew slew_margin
+    dict for {pin slew} $before {
+        set after [get_property [get_pins $pin] slew_max]
+        if {$after ne "" && $after > $max_slew - $slew_margin && ($slew eq "" || $after > $slew)} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # JUDGEMENT OF THE LAST ROUND
 # A removed buffer goes back where a pin that it drove keeps less than the hold margin of its
 # removal in either mode, or where one of its loads sits on a path under a margin. A change of
@@ -118,7 +146,31 @@ dict for {name old} $changed {
         lappend undo $name
     }
 }
-puts "RECOVER: round $round puts back [llength $put_back] buffers and undoes [llength $undo] changes"
+# On the new extraction every pin of a changed cell's nets, and every pin that a removed buffer
+# drove, must keep the kit's slew limit, or the change is undone and the buffer goes back.
+set over_slew 0
+dict for {name old} $changed {
+    if {[lsearch -exact $undo $name] >= 0} continue
+    dict for {pin slew} [net_slews [$block findInst $name]] {
+        if {$slew ne "" && $slew > $max_slew} {
+            lappend undo $name
+            incr over_slew
+            break
+        }
+    }
+}
+dict for {name entry} $removed {
+    if {[lsearch -exact $put_back $name] >= 0} continue
+    foreach pin [final_loads $name] {
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew ne "" && $slew > $max_slew} {
+            lappend put_back $name
+            incr over_slew
+            break
+        }
+    }
+}
+puts "RECOVER: round $round puts back [llength $put_back] buffers and undoes [llength $undo] changes, $over_slew of them for a pin over $max_slew ps of slew"
 
 # The margins bind from what the routed layout had: a miss that it brought along is reported,
 # and the stage fails only where it made a path worse than that. Such a miss may move by up to
@@ -237,31 +289,6 @@ proc keeps {before after keep strict} {
 # layout must stay at their floors as well.
 set setup_floor [expr {min($setup_keep, [sta::worst_slack -max])}]
 set hold_floor [expr {min($hold_keep, [sta::worst_slack -min])}]
-
-# Slew is held to the kit's limit on every pin of a changed cell's nets, or to what it was.
-proc net_slews {inst} {
-    set slews {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-            set pin [pin_name $other]
-            dict set slews $pin [get_property [get_pins $pin] slew_max]
-        }
-    }
-    return $slews
-}
-
-proc slews_kept {before} {
-    global max_slew
-    dict for {pin slew} $before {
-        set after [get_property [get_pins $pin] slew_max]
-        if {$after ne "" && $after > $max_slew && ($slew eq "" || $after > $slew)} {
-            return 0
-        }
-    }
-    return 1
-}
 
 # LEAF LOOP
 # Paths into and out of the partial-sum register. A change on a net of the loop's cells must leave
@@ -550,7 +577,7 @@ if {$round == 0} {
 } else {
     set list [open $::env(RECOVER_KEPT) a]
     foreach name $put_back {
-        dict set kept $name "put back in round $round: a pin that it drove keeps under $hold_keep ps of hold at FF, or sits on a path under a margin"
+        dict set kept $name "put back in round $round: a pin that it drove keeps under $hold_keep ps of hold at FF, sits on a path under a margin or goes over the slew limit"
     }
 }
 dict for {name reason} $kept {
