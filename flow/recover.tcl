@@ -150,8 +150,9 @@ dict for {name old} $changed {
 # drove, must keep the kit's slew limit, or the change is undone and the buffer goes back.
 set over_slew 0
 dict for {name old} $changed {
-    if {[lsearch -exact $undo $name] >= 0} continue
-    dict for {pin slew} [net_slews [$block findInst $name]] {
+    set inst [$block findInst $name]
+    if {[lsearch -exact $undo $name] >= 0 || $inst eq "NULL"} continue
+    dict for {pin slew} [net_slews $inst] {
         if {$slew ne "" && $slew > $max_slew} {
             lappend undo $name
             incr over_slew
@@ -424,6 +425,14 @@ proc put_in {name} {
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     lappend touched $input $output
+    # Put back in the round that took it out, both nets get their extracted wires again.
+    global merged
+    if {[dict exists $merged $output_name]} {
+        lassign [dict get $merged $output_name] input_wire output_wire
+        lump $input $input_wire
+        lump $output $output_wire
+        dict unset merged $output_name
+    }
     dict unset removed $name
     return $inst
 }
@@ -437,6 +446,9 @@ foreach name [lreverse [dict keys $removed]] {
 
 foreach name $undo {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "RECOVER: $name is to be undone but is not in the layout"
+    }
     $inst swapMaster [$db findMaster [dict get $changed $name]]
     wires_of $inst
     lappend restored $inst
@@ -484,8 +496,34 @@ proc estimate {name} {
     return $worst
 }
 
+# The timer keeps the extracted wire of the input net and knows nothing of the wire that the
+# merged net gains from the buffer's output net: a repair buffer before a scan input 82 um away
+# came out on 1.5 fF of wire and met 20.3 fF on the next extraction, 54 ps short (run
+# slew-margin). The merged net is timed as one lump of both extracted wires, which the timer
+# puts before the parasitics of the net, until it is routed and extracted again.
+set lumped {}
+set merged {}
+proc wire_of {net} {
+    global lumped
+    if {[dict exists $lumped [$net getName]]} {
+        return [dict get $lumped [$net getName]]
+    }
+    set iterm [$net getFirstOutput]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set timed [get_nets -of_objects [get_pins [pin_name $iterm]]]
+    return [expr {[$timed wire_capacitance [sta::find_corner slow] max] * 1e15}]
+}
+
+proc lump {net wire} {
+    global lumped
+    dict set lumped [$net getName] $wire
+    set_load $wire [get_nets -of_objects [get_pins [pin_name [$net getFirstOutput]]]]
+}
+
 proc take_out {inst} {
-    global block removed touched
+    global block removed touched merged
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     set loads {}
@@ -494,6 +532,9 @@ proc take_out {inst} {
             lappend loads [pin_name $iterm]
         }
     }
+    set input_wire [wire_of $input]
+    set output_wire [wire_of $output]
+    set output_name [$output getName]
     lassign [$inst getLocation] x y
     dict set removed [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient] $loads [$output getName]]
     foreach pin $loads {
@@ -504,6 +545,10 @@ proc take_out {inst} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     lappend touched $input
+    if {[$input getFirstOutput] ne "NULL"} {
+        dict set merged $output_name [list $input_wire $output_wire]
+        lump $input [expr {$input_wire + $output_wire}]
+    }
 }
 
 # Every hold buffer that stays gets its reason in the kept list: what asks for it, or what stopped
@@ -567,6 +612,8 @@ foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
     }
     if {$reason eq ""} {
         incr taken
+        # A buffer that took a higher threshold before it came out has no change left to undo.
+        dict unset changed $name
     } else {
         dict set kept $name $reason
         put_in $name
@@ -638,6 +685,7 @@ foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $repair_candidat
         set good 0
     }
     if {$good} {
+        dict unset changed $name
         incr repair_taken
         set repair_area [expr {$repair_area + $area}]
     } else {
