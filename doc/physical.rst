@@ -344,9 +344,9 @@ Skew
 The tree builder reports 8.9 ps on the placement with the second spare plan, against 11.0 ps on
 release 1.4's first layout, 46.4 ps for release 1.3 and 39.2 ps for release 1.0 (release 1.2's
 tree, an ECO layout, has no such figure on record). The SRAM gates' move and the leaf sizes leave
-13.2 ps at SS on placement parasitics. After routing, ``check-clocks`` reads 24.2 ps at SS and
-14.7 ps at FF with the 66 spare registers (run ``release-1.4b``), against 20.6 ps on the first
-layout, 21.9 ps for release 1.2 and 71.4 ps for release 1.3 (``runs/power-1.4.rst`` and
+13.2 ps at SS on placement parasitics. After routing, ``check-clocks`` reads 23.5 ps at SS and
+14.5 ps at FF with the 66 spare registers (run ``release-1.4c``; 24.2 and 14.7 ps on the second
+layout, run ``release-1.4b``, whose tree it shares), against 20.6 ps on the first layout, 21.9 ps for release 1.2 and 71.4 ps for release 1.3 (``runs/power-1.4.rst`` and
 ``runs/clock-1.4.rst`` have the steps). The leaf sizes keep each family of leaves within the
 range of arrivals on placement parasitics, and routing spreads the smaller leaves further: the
 first layout, without them, went from 19.0 to 20.6 ps.
@@ -372,7 +372,7 @@ of the mean register arrival at SS to that at FF (2.14 on release 1.3). An SRAM 
 by s ps is therefore accepted only where its input setup slack at SS is below r x s, and
 ``check-clocks`` prints both figures for it.
 
-On the routed layout of release 1.4 (run ``release-1.4b``) every SRAM leads by 53.9 to 69.3 ps
+On the routed layout of release 1.4 (run ``release-1.4c``) every SRAM leads by 54.1 to 69.2 ps
 at FF, none behind own buffers. On the first layout ``llr_ram0`` had led by only 19.8 ps behind
 three own buffers, because the spare clusters at its pin edge had lengthened its write path;
 the second spare plan has no cluster there.
@@ -643,7 +643,7 @@ ran it on the first global placement of release 1.4's first layout (the place st
 
 On the routed DEF of the release the spare check found every spare in its cluster, free, tied
 and unloaded, and every logic cell within 18.17 um of a full cluster, with 66 free spares of
-every type (run ``release-1.4b``, ``runs/spare-table-1.4.txt``).
+every type (run ``release-1.4c``, ``runs/spare-table-1.4.txt``).
 
 Spare area and power
 ~~~~~~~~~~~~~~~~~~~~
@@ -687,8 +687,8 @@ their states:
 The first plan's 125 clusters came to 0.26 mW by the same reckoning, and the instance power table
 of its release run (run ``release-1.4``) gave 0.166 mW for the 125 spare registers, 0.0002 mW
 for the spare gates and tie cells, and 0.034 mW for the four leaf buffers that clocked only
-spare registers, 0.200 mW in all. On the release layout of this plan (run ``release-1.4b``) the
-table gives 0.088 mW for the 66 spare registers, 0.0002 mW for the spare gates and tie cells,
+spare registers, 0.200 mW in all. On the release layout of this plan (run ``release-1.4c``, the
+same on run ``release-1.4b``) the table gives 0.088 mW for the 66 spare registers, 0.0002 mW for the spare gates and tie cells,
 and 0.014 mW for the three leaf buffers (``BUFx3``, ``BUFx4f``, ``BUFx5``) that clock only spare
 registers, 0.102 mW in all. Spare registers share 43 other leaves with functional registers.
 
@@ -834,9 +834,26 @@ at once and undone at once where it breaks its rule:
   stays out where every pin that it drove keeps 16 ps of hold at FF and the cell that now
   drives them keeps 25 ps of setup at SS. Buffers in series are timed one after the other, so
   two removals on one path add up.
+- Buffers that repair placed before the tree and at global routing (``rebuffer*``) come out
+  where the net they would merge into has at most 12 loads, and the driver and every load keep
+  40 ps of setup at SS (the 25 ps keep and 15 ps for the wire the merged net gains) and 16 ps
+  of hold at FF, and the layout's counts of capacitance and fanout misses do not rise. Wider
+  nets are left alone: on one run (``e1``, ``runs/recovery-area-1.4.rst``) a removed buffer
+  merged a tree of the reset enable into 130 loads, which the edit timed as met and the next
+  extraction found at -127.7 ps of setup at SS.
+- Where a hold or repair buffer comes out, its loads move to its input net, which keeps its
+  extracted wire in the timer but gains none for the buffer's output wire. The merged net is
+  therefore timed as one lump of both extracted wires (a net load, which the timer puts before
+  the net's parasitics) until the next round extracts it. Without the lump, run
+  ``slew-margin`` took out four repair buffers before scan inputs up to 82 um away, and the
+  next extraction found their register outputs driving 20 fF and 54 ps short of setup.
 - The same logic cells take the next smaller drive of their function and threshold where that
-  cell is narrower (the x1 of XOR2 and XNOR2 is wider than the x2). The new pins need new wires,
-  so the cell and its drivers must keep 25 ps of setup and 15 ps of hold outright.
+  cell is narrower (the x1 of XOR2 and XNOR2 is wider than the x2), one step a pass and up to
+  three passes. The new pins need new wires, so the cell and its drivers must keep 25 ps of
+  setup and 15 ps of hold outright.
+- Every change keeps every pin of its cell's nets under 300 ps of slew, 20 ps under the kit's
+  320 ps, or no worse than it was. The margin is for the wires that the change routes again:
+  a pin timed here at 320 ps came to 321.6 ps at sign-off (run ``e1b``).
 - The touched nets lose their wires and are routed again incrementally. Fill and decap go back,
   and the supplies are connected again.
 
@@ -851,7 +868,9 @@ the functional constraints hold constant (the ``scan_enable`` tree) or leave unt
 shift timing and slew the edit session cannot see. The next round extracts and times the result again. A removed buffer goes back where
 a pin that it drove keeps less than 15 ps of hold at FF in either mode, or sits on a path under
 10 ps. A change is undone where its cell keeps less than 10 ps of setup at SS, or sits on or
-beside a path under 10 ps. Cells on leaf loop paths under 45 ps of setup at SS or 15 ps of hold
+beside a path under 10 ps. A change is undone and a buffer goes back where a pin of the
+changed cell's nets, or a pin that the buffer drove, is over 320 ps of slew on the new
+extraction. Cells on leaf loop paths under 45 ps of setup at SS or 15 ps of hold
 at FF count as such paths too. The stage ends with the first round that finds nothing to undo, and
 fails after three rounds. It also fails where the final figures fall below 10 ps of hold at FF,
 10 ps of setup at SS, 45 ps of leaf loop setup at SS or 15 ps of leaf loop hold at FF. A figure that the routed layout already missed is
