@@ -35,11 +35,12 @@ port budgets are those of release 1.3, and the chip top takes its views in place
 skew smaller and the power 0.40 mW higher.
 
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
-Run ``release-1.4b`` is the release (release 1.4's first layout, run ``release-1.4``, was not
-released). The per-port shares of the Liberty models below come from
-run ``views-readback``, which wrote the views of the second review's layout (``second-review-2``).
-The read-back of the release's Liberty models met the same tolerances (``runs/release-1.4.rst``),
-but their per-port shares were not tabulated again.
+Run ``release-1.4c`` is the release (release 1.4's first and second layouts, runs
+``release-1.4`` and ``release-1.4b``, were not released). The per-port shares of the Liberty
+models below come from run ``views-readback``, which wrote the views of the second review's
+layout (``second-review-2``). The read-back of the release's Liberty models met the same
+tolerances (run record *Release 1.4*, section Hand-off views), but their per-port shares were
+not tabulated again.
 
 Clocks
 ------
@@ -74,21 +75,22 @@ Each clock has its own tree inside the block. The port budgets below count from 
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
 insertion delay. The chip top should balance its tree to that arrival.
 
-.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.4b``)
+.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.4c``)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``core_clk``
-     - 297.6 ps
-     - 163.0 ps
+     - 297.0 ps
+     - 162.7 ps
    * - ``cfg_clk``
-     - 121.9 ps
-     - 64.0 ps
+     - 121.5 ps
+     - 63.8 ps
 
 On release 1.4's first layout these were 296.0 and 162.6 ps for ``core_clk`` and 136.2 and
-75.8 ps for ``cfg_clk``, whose tree now has 10 buffers against 20.
+75.8 ps for ``cfg_clk``, whose tree now has 10 buffers against 20, and on the second layout
+297.6, 163.0, 121.9 and 64.0 ps.
 
 Resets
 ------
@@ -129,8 +131,8 @@ Ports and budgets
 Every output comes straight from a flop and every input goes straight into a flop, except that
 ``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
 combinational path crosses the block. The output registers of the sync and format ports sit at
-their edges, and the clock reaches every port register within 11.0 ps of the mean arrival
-(sign-off's port skew, run ``release-1.4b``).
+their edges, and the clock reaches every port register within 10.5 ps of the mean arrival
+(sign-off's port skew, run ``release-1.4c``).
 
 The budget is the delay that the chip may spend outside the block, counted from the mean clock
 arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
@@ -203,7 +205,10 @@ The models give clock-to-output at nominal delay, while their setup and hold arc
 the block's derate. The chip top must therefore derate the block like any other cell, 5% early
 and late. It then reads clock-to-output within 0.4 ps and setup within 0.9 ps of the layout
 (run ``views-readback``). At three inputs the model asks up to 13.6 ps more hold than the layout
-needs, which is safe.
+needs, which is safe. The models are written with the layout tool's delay for inputs of one
+cell that switch together turned off, as sign-off's timer times the layout: with it on, the FF
+model asked 73.9 ps of setup at ``sync_ready`` where the layout needs 66.3 ps, from 7.07 ps that
+the tool added on two inputs of one OA332 cell (run ``release-1.4b``).
 
 The ready inputs have the largest setup, because each fans out to the load enables of its whole
 output register (65 flops for ``sync_ready``, 97 for ``format_ready``). A negative setup, as on
@@ -331,8 +336,8 @@ least every 20 um along its length, which is how sign-off fed them.
 
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid
-measured 0.94% on ``VDD`` and 0.87% on ``VSS`` with 34.2 mW on the workload at TT (run
-``release-1.4b``). Release 1.3 drew 33.8 mW and measured 0.84% and 1.01%.
+measured 0.95% on ``VDD`` and 0.88% on ``VSS`` with 34.2 mW on the workload at TT (run
+``release-1.4c``). Release 1.3 drew 33.8 mW and measured 0.84% and 1.01%.
 
 Each of the seven SRAMs is budgeted at 3 mW on top of what its views give. The views are
 typical-only abstracts that charge 1.345 pJ on every edge of the clock pin and little else, so
@@ -458,7 +463,7 @@ A used spare register is a non-scan register (Physical design chapter, Spare cel
 change that uses one must leave its clock pin on the tree. The ECO may not take a spare of a
 type that has no free instance within reach, and ``make eco`` then stops at the query.
 
-.. list-table:: Free spares by type on the release layout (spare table of run ``release-1.4b``)
+.. list-table:: Free spares by type on the release layout (spare table of run ``release-1.4c``)
    :header-rows: 1
 
    * - type

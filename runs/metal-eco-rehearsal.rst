@@ -14,15 +14,15 @@ logic cell within 14.6 um of a full cluster), in the runs described after the re
 Release run
 -----------
 
-``make signoff`` of the release run (run ``release-1.4b``, ``runs/release-1.4.rst``, commit
-ba97dbf) built the ECO on the routed layout of release 1.4 after the release's own sign-off and
+``make signoff`` of the release run (run ``release-1.4c``, run record *Release 1.4*, commit
+25f3413) built the ECO on the routed layout of release 1.4 after the release's own sign-off and
 project checks. The change took the highest-fanout net with at least 100 ps of setup slack and
 the NAND2 with the most loads that has it::
 
-    ECO: net1862 has 64 loads and 10.9 ps of setup slack, too little
-    ECO: net3532 has 64 loads and 18.8 ps of setup slack, too little
-    ECO: net1821 has 63 loads and 38.7 ps of setup slack, too little
-    ECO: net5100 has 63 loads and 33.5 ps of setup slack, too little
+    ECO: net1862 has 64 loads and 10.8 ps of setup slack, too little
+    ECO: net3532 has 64 loads and 10.4 ps of setup slack, too little
+    ECO: net1821 has 63 loads and 38.1 ps of setup slack, too little
+    ECO: net5100 has 63 loads and 43.1 ps of setup slack, too little
     ECO: split net2336, 62 loads, 31 move
     ECO: buf4 takes spare_c006_buf4 (BUFx4_ASAP7_75t_R) at 17.5 um
     ECO: _30080_ has 12 loads and -5.1 ps of setup slack, too little
@@ -36,9 +36,9 @@ gave::
 
     SIGNOFF PASS tarland_sync_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     1254 spare cells in 66 clusters, 64 clusters with every type free
-    46715 logic cells, distance to the nearest full cluster: median 11.3 um, largest 30.59 um at hold7471 (121.31, 86.54) to cluster c031
+    46643 logic cells, distance to the nearest full cluster: median 11.3 um, largest 30.59 um at hold7471 (121.31, 86.54) to cluster c031
     spare check PASS
-    nets: 49686 before, 49688 after, 8 changed, 8 touched
+    nets: 49614 before, 49616 after, 8 changed, 8 touched
     def_compare: PASS (8 nets changed, exactly the touched nets, no clock net)
 
 With two spares used, two clusters are no longer full, and the cells around them are up to
@@ -46,7 +46,7 @@ With two spares used, two clusters are no longer full, and the cells around them
 that distance on the ECO variant and holds no bar there; a later ECO near ``c006`` or ``c039``
 takes its spares from a neighbouring cluster.
 
-.. list-table:: The ECO against release 1.4 (sign-off of each, run ``release-1.4b``)
+.. list-table:: The ECO against release 1.4 (sign-off of each, run ``release-1.4c``)
    :header-rows: 1
 
    * - figure
@@ -59,17 +59,17 @@ takes its spares from a neighbouring cluster.
      -
      - 8
    * - setup at SS in func, hold at FF
-     - +22.7 ps, +13.2 ps
-     - +22.7 ps, +13.2 ps
+     - +20.4 ps, +12.9 ps
+     - +20.4 ps, +12.9 ps
    * - clock skew, port skew
-     - 19.6 ps, 11.0 ps
-     - 19.6 ps, 11.0 ps
+     - 18.9 ps, 10.5 ps
+     - 18.9 ps, 10.5 ps
    * - power on the workload at TT
-     - 34.226 mW
-     - 34.226 mW
+     - 34.220 mW
+     - 34.220 mW
    * - cell area
-     - 7,422.9 um2
-     - 7,422.9 um2
+     - 7,411.9 um2
+     - 7,411.9 um2
    * - free spares of ``buf4`` and ``nand2``, of every other type
      - 66, 66
      - 65, 66
@@ -82,11 +82,13 @@ passing 18 of 18 items.
 
 The first layout's rehearsal (run ``release-1.4``, commit 6d7b47e) split ``net2243`` on
 ``spare_c010_buf4`` and cloned the same ``_48652_`` on ``spare_c058_nand2``, with the same
-verdicts (``runs/release-1.4-first.rst``).
+verdicts (run record *Release 1.4, first layout*). The second layout's (run ``release-1.4b``,
+commit ba97dbf) made the same change as the release on the same nets and spares, with the same
+verdicts; the flow up to routing is the same, and only the recovery stage differs.
 
 ``make eco-timing`` in the same clone extracted both layouts as sign-off extracts them:
 
-.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.4b``)
+.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.4c``)
    :header-rows: 1
 
    * - net
@@ -96,47 +98,49 @@ verdicts (``runs/release-1.4-first.rst``).
      - hold at FF (ps)
    * - ``net2336`` (split net, from ``rebuffer2352``)
      - 62 / 32
-     - 125.8 / 84.9
-     - 159.8 / 125.1
-     - 195.1 / 186.5
+     - 230.1 / 147.7
+     - 118.5 / 87.6
+     - 211.1 / 195.7
    * - ``spare_c006_buf4_y`` (its 31 farther loads)
      - / 31
-     - / 77.1
-     - / 125.1
-     - / 230.9
+     - / 82.8
+     - / 87.6
+     - / 242.5
    * - ``_13481_`` (output of the cloned ``_48652_``)
      - 8 / 4
-     - 141.1 / 102.1
-     - 3331.1 / 3351.1
-     - 73.2 / 75.3
+     - 140.9 / 101.4
+     - 3331.4 / 3351.8
+     - 73.2 / 75.2
    * - ``spare_c039_nand2_y`` (the clone's 4 loads)
      - / 4
-     - / 86.0
-     - / 3361.5
-     - / 71.3
+     - / 80.2
+     - / 3366.0
+     - / 69.9
    * - ``_00269_`` (clone input A, from ``request_data[31]``)
      - 2 / 3
      - 53.6 / 94.4
-     - 3670.6 / 3668.1
+     - 3670.7 / 3668.4
      - 24.6 / 35.0
    * - ``_13353_`` (clone input B, from ``_48524_``)
      - 24 / 25
-     - 124.1 / 143.2
-     - 3331.1 / 3351.1
-     - 169.4 / 172.8
+     - 124.1 / 143.1
+     - 3331.4 / 3351.8
+     - 169.3 / 172.8
    * - whole layout, func mode
      -
      -
-     - 22.7 / 22.7
-     - 13.2 / 13.2
+     - 20.4 / 20.4
+     - 12.8 / 12.8
 
-The split fixed the slew of a 62-load net: its driver's slew fell from 125.8 to 84.9 ps, and the
-31 loads that moved to the spare buffer see 77.1 ps. They paid 34.7 ps of setup for the buffer,
-which stands 17.5 um from their centre, and keep 125.1 ps. The clone took the cloned gate's
-slew from 141.1 to 102.1 ps and gave its four moved loads 86.0 ps, while its input wires raised
-the slew on ``_00269_`` from 53.6 to 94.4 ps and on ``_13353_`` from 124.1 to 143.2 ps. The worst
-slacks of the layout did not move. The clock arrival at every one of the 8,892 clock pins of
-registers and SRAMs changed by 0.04 ps at most, and no clock net was touched.
+The split fixed the slew of a 62-load net: its driver's slew fell from 230.1 to 147.7 ps, and
+the 31 loads that moved to the spare buffer see 82.8 ps. The recovery stage had taken its
+driver ``rebuffer2352`` from ``INVx5`` to ``INVx2``, so the net's slew was higher than on the second
+layout (125.8 ps) and the split gains more. The loads paid 30.9 ps of setup and keep 87.6 ps.
+The clone took the cloned gate's slew from 140.9 to 101.4 ps and gave its four moved loads
+80.2 ps, while its input wires raised the slew on ``_00269_`` from 53.6 to 94.4 ps and on
+``_13353_`` from 124.1 to 143.1 ps. The worst slacks of the layout did not move. The clock
+arrival at every one of the 8,892 clock pins of registers and SRAMs changed by 0.04 ps at most,
+and no clock net was touched.
 
 Development on release 1.3
 --------------------------

@@ -3,8 +3,9 @@ Release 1.4, first layout
 
 This is the record of release 1.4's first layout (run ``release-1.4``, commit 6d7b47e), which
 was not signed off: its power goal was missed. The release was built again from a second layout
-with a new spare plan and clock tree settings (``runs/power-1.4.rst``), recorded in
-``runs/release-1.4.rst``. The figures below are those of the first layout.
+with a new spare plan and clock tree settings (``runs/power-1.4.rst``), recorded in the run
+record *Release 1.4, second layout*, and released from a third (run record *Release 1.4*). The
+figures below are those of the first layout.
 
 Release 1.4's first layout is a new layout of release 1.3's function with spare cells for metal-only changes.
 The place stage adds 125 clusters of eleven spare types after the scan chains are stitched

@@ -1,5 +1,9 @@
-Release 1.4
-===========
+Release 1.4, second layout
+==========================
+
+This is the record of the second layout of release 1.4, which was not released: it missed the
+cell-area goal. Release 1.4 was made from the third layout (run ``release-1.4c``, run record
+*Release 1.4*). The figures below are those of the second layout.
 
 Release 1.4 is a new layout of release 1.3's function with spare cells for metal-only changes.
 The place stage adds 66 clusters of eighteen spare types after the scan chains are stitched

@@ -83,5 +83,12 @@ leaf-sizes,"tree-rvt with leaf sizes after the tree at the 37.5 ps aim (4 leaves
 leaf-sizes-45,"leaf-sizes with leaf slew up to 45 ps (10 leaves): 9 of 9 passed, 34.298 mW, 476 hold buffers; check-clocks failed on subcarrier_ram 5.9 ps short",16,,223.776 x 139.860,,+22.7,0,+13.6,,,,power-1.4.rst
 own-buffer,"leaf-sizes-45 with an own SRAM buffer taken out where it leaves the lead under 48 ps for a miss of 25 ps or less: 9 of 9 passed, 34.323 mW, 484 hold buffers; check-clocks passed (skew 18.6 ps, leads 56.5 to 70.1 ps)",16,,223.776 x 139.860,,+22.4,0,+14.2,,,,power-1.4.rst
 leaf-sizes-late,"own-buffer with leaf sizes after the SRAM gates move (148 leaves): 9 of 9 passed, 34.226 mW, 470 hold buffers; the configuration of the release",16,,223.776 x 139.860,,+22.7,0,+13.2,,,,power-1.4.rst
-release-1.4b,"whole sign-off of the second layout from a clean checkout with --record at ba97dbf: SIGNOFF FAIL on goals (28 passed; cell area 7,422.9 against 7,413 um2, and the first layout's pending power row still in that commit); power 34.226 mW meets its goal; every project check passed but check-sram-power (9.777 mW outside the SRAMs); views-check failed on sync_ready setup at FF (7.6 ps over); 470 hold buffers, 41 between registers; register skew 24.2 ps; leaf loop +47.7/+23.6 ps; 66 spare clusters, 18.17 um",16,"48,042 placed",223.776 x 139.860,52.07,+22.7,0,+13.2,,0,7423 + 7687,release-1.4.rst
+release-1.4b,"whole sign-off of the second layout from a clean checkout with --record at ba97dbf: SIGNOFF FAIL on goals (28 passed; cell area 7,422.9 against 7,413 um2, and the first layout's pending power row still in that commit); power 34.226 mW meets its goal; every project check passed but check-sram-power (9.777 mW outside the SRAMs); views-check failed on sync_ready setup at FF (7.6 ps over); 470 hold buffers, 41 between registers; register skew 24.2 ps; leaf loop +47.7/+23.6 ps; 66 spare clusters, 18.17 um",16,"48,042 placed",223.776 x 139.860,52.07,+22.7,0,+13.2,,0,7423 + 7687,release-1.4-second.rst
 metal-eco-1.4b,"metal-only ECO rehearsal of release-1.4b on its routed layout: buf4 splits net2336 (slew 125.8 to 84.9 ps), nand2 clones _48652_, 8 nets rerouted, no cell added, removed, moved or resized, clock arrivals within 0.04 ps; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS",16,"48,042 placed",223.776 x 139.860,52.07,+22.7,0,+13.2,,0,7423 + 7687,metal-eco-rehearsal.rst
+e1,"release-1.4b's routed layout with recovery taking out repair buffers and up to three drive steps, make final THREADS=8: the first round's extraction found setup at -127.7 ps (a removed buffer merged a reset-enable tree into 130 loads), 779 changes undone; 7,411.3 um2; sign-off electrical failed on 355 pins over slew (worst 377 ps)",16,,223.776 x 139.860,52.07,,,,,,7411 + 7687,recovery-area-1.4.rst
+e1b,"e1 with merged nets of at most 12 loads (ee4aca5), make final THREADS=8: 80 repair buffers out (6.4 um2), 1,443 drive steps (23.7 um2), first round -53.7 ps and 273 changes undone; 7,411.5 um2, 471 hold buffers; sign-off slack, corners, power and parasitics passed, electrical failed on 17 pins over 320 ps of slew (worst 321.6 ps)",16,,223.776 x 139.860,52.07,+22.4,0,,,,7412 + 7687,recovery-area-1.4.rst
+slew-margin,"e1b with changes held 20 ps under the slew limit and later rounds undoing changes over it (88f11e7), make final THREADS=8: first round -53.8 ps at SS through four register outputs that removed repair buffers had merged with scan-input wires of up to 82 um; stopped in the second round's edit on a removed cell still listed as changed",16,,223.776 x 139.860,52.07,-53.8,,,,,,recovery-area-1.4.rst
+wire-lump,"slew-margin with merged nets timed as one lump of both extracted wires (25f3413), make final THREADS=8: 70 repair buffers out (5.7 um2), 1,426 drive steps (23.5 um2), nothing undone; 7,411.9 um2; signoff --only timing,power,placement,goals (run val): every check passed, goals on cell area and power passed (the bench figures not run)",16,"47,970 placed",223.776 x 139.860,52.07,+20.4,0,+12.9,,,7412 + 7687,recovery-area-1.4.rst
+gate,"release-1.4b's configuration with a clock buffer inserted before each clock gate whose registers lead the tree's mean arrival by more than 4 ps at SS, in the clock tree hook, make cts THREADS=8: on placement parasitics none of the 29 clock gates qualified, so the tree was unchanged; stopped after the clock tree and not kept",16,,223.776 x 139.860,52.07,,,,,,,release-1.4.rst
+release-1.4c,"whole sign-off of the third layout from a clean checkout with --record at 25f3413, make signoff THREADS=8 in 104 minutes: SIGNOFF PASS (29 passed); cell area 7,411.9 against 7,413 um2, power 34.220 mW; every project check passed but check-sram-power (9.772 mW outside the SRAMs); then signoff run --release SIGNOFF PASS (30 passed, record 18 of 18); views-check passed; 468 hold buffers, 40 between registers; register skew 23.5 ps; leaf loop +47.0/+23.6 ps; 66 spare clusters, 18.17 um",16,"47,970 placed",223.776 x 139.860,52.07,+20.4,0,+12.9,,0,7412 + 7687,release-1.4.rst
+metal-eco-1.4c,"metal-only ECO rehearsal of release-1.4c on its routed layout: buf4 splits net2336 (slew 230.1 to 147.7 ps), nand2 clones _48652_, 8 nets rerouted, no cell added, removed, moved or resized, clock arrivals within 0.04 ps; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS; signoff run --release SIGNOFF PASS (30 passed)",16,"47,970 placed",223.776 x 139.860,52.07,+20.4,0,+12.9,,0,7412 + 7687,metal-eco-rehearsal.rst
