@@ -50,11 +50,13 @@ module format_output (
   end
 
   // OUTPUT REGISTER
+  // After a reset pulse of one edge the port flops run again at the edge at which rst_n resets
+  // the queue, so rst_n gates the load: no word queued before the reset is offered after it.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       format_valid <= 1'b0;
     end else if (load) begin
-      format_valid <= (count != 2'd0) || result_valid;
+      format_valid <= rst_n && ((count != 2'd0) || result_valid);
     end
   end
 

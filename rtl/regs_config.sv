@@ -313,16 +313,19 @@ module regs_config (
   end
 
   // PORT OUTPUT FLOPS
+  // After a reset pulse of one edge the port flops run again at the edge at which rst_n resets
+  // the transaction control, so rst_n gates their inputs: a request cut by the reset is not
+  // acknowledged then, and is served once after the reset if reg_req is still high.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end
     else begin
-      reg_ack <= finish_local || finish_crossing;
-      if (finish_local && !request_write)
+      reg_ack <= rst_n && (finish_local || finish_crossing);
+      if (rst_n && finish_local && !request_write)
         reg_rdata <= local_data;
-      else if (read_done)
+      else if (rst_n && read_done)
         reg_rdata <= snapshot;
       else
         reg_rdata <= '0;

@@ -55,12 +55,14 @@ module sync_output (
   // OUTPUT REGISTER
 
   // sync_ready goes straight to the load enable, so a word leaves exactly once
-  // without a registered ready.
+  // without a registered ready. After a reset pulse of one edge the port flops run again at
+  // the edge at which rst_n resets the queue, so rst_n gates the load: nothing queued before
+  // the reset is offered after it.
   always_ff @(posedge clk) begin
     if (!port_rst_n)
       sync_valid <= 1'b0;
     else if (load)
-      sync_valid <= count != 2'd0 || result_valid;
+      sync_valid <= rst_n && (count != 2'd0 || result_valid);
   end
 
   always_ff @(posedge clk) begin
