@@ -303,8 +303,10 @@ set loop_out_of [get_pins -of_objects $sums -filter "name == CLK"]
 set loop_nets {}
 set loop_cells [concat [get_fanin -to $loop_into -flat -only_cells] \
     [get_fanout -from [get_pins -of_objects $sums -filter "direction == output"] -flat -only_cells]]
+# A scan chain that ends on a partial-sum register reaches scan_out, whose cell is the top itself.
+set loop_cells [lsearch -all -inline -not -exact [lmap cell $loop_cells {get_full_name $cell}] ""]
 foreach cell $loop_cells {
-    foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+    foreach iterm [[$block findInst $cell] getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
             dict set loop_nets [[$iterm getNet] getName] 1
         }
