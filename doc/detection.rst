@@ -545,7 +545,7 @@ Corner cases
      - the lag-32 products across the gap no longer match, so the metric usually falls and the
        stream flags within about 30 samples. That flag is refused, because its history is
        broken.
-   * - a flag with all four slots busy
+   * - a flag with a complete history and all four slots busy
      - ``event_flag_dropped``. The flag is still counted, and the hold-off and the partner's
        pending bit still apply.
    * - a flag refused for its history, or for a stream disabled in the flag cycle

@@ -69,7 +69,8 @@ between them goes through a two-flop synchronizer or carries a word that is held
 synchronized toggle loads it (Interface specification, Crossings). The held words are only safe
 while four ``core_clk`` periods are shorter than one ``cfg_clk`` period, so the chip must keep
 ``cfg_clk`` below a quarter of the ``core_clk`` frequency. The clocks must run while either reset
-is low.
+is low. ``cfg_clk`` may stop between register accesses while both resets are high. After a core
+reset the core takes no traffic until ``cfg_clk`` has run for the commit that the link-up starts.
 
 Each clock has its own tree inside the block. The port budgets below count from the mean arrival
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
@@ -224,7 +225,7 @@ edge at which valid and ready are both high. On the two output ports, once ``syn
 and the ready input may change in any cycle. The next word, if any, appears in the cycle after a
 transfer, so a word is never shown twice.
 
-- ``subcarrier_ready`` is high when, one cycle earlier, at most 4 accepted transfers were waiting
+- ``subcarrier_ready`` is high when, one cycle earlier, at most 3 accepted transfers were waiting
   for the read-back pass and the two intake stages were not both full. The demodulator may
   change ``subcarrier_valid`` and ``subcarrier_data`` in any cycle. A header block is 113
   transfers: a descriptor, 14 DMRS subcarriers and 98 data subcarriers.

@@ -683,13 +683,14 @@ leaves them alone.
    * - 0
      - FIFO overflow, a sample dropped at the sample port
    * - 1
-     - dropped flag, a flag that found no free capture slot
+     - dropped flag, a flag with a complete history that found no free capture slot
    * - 2
      - descriptor error
    * - 3
      - cut header
    * - 4
-     - aborted capture, a capture aborted or a flag refused for a gap in its history
+     - aborted capture, a capture aborted or a flag refused for a gap in its history or for a
+       disabled stream
 
 .. list-table:: Counters
    :header-rows: 1
@@ -707,7 +708,7 @@ leaves them alone.
    * - ``DROPPED_SAMPLE_COUNT`` (0x54)
      - samples dropped at the sample port
    * - ``ABORTED_CAPTURE_COUNT`` (0x58)
-     - captures aborted, and flags refused for a gap in their history
+     - captures aborted, and flags refused for a gap in their history or for a disabled stream
 
 The events are the one-cycle pulses of the Unit interfaces chapter. A pulse in cycle c is
 registered at edge c+1 and reaches its counter or sticky bit at edge c+2.

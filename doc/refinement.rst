@@ -134,8 +134,8 @@ It never stalls, so the refinement only issues work that has room waiting downst
 Iteration i turns by the arctangent of 2^-i, counterclockwise when the angle left is zero or
 positive (rotation mode) or when y is negative (vectoring mode). Its shifts x >> i and y >> i
 round half up. The fold stage negates x and y and moves the angle by half a circle when the
-input x is negative (vectoring) or when the angle is outside plus or minus a quarter circle
-(rotation), so the iterations only see angles within their range.
+input x is negative (vectoring) or when bits 15 and 14 of the angle differ (rotation), that is
+outside -2^14 to 2^14 - 1, so the iterations only see angles within their range.
 
 - Rotation mode gives the input turned by the angle with a gain of 1.6468, then rounded half
   up by 5 bits and saturated to plus or minus 2047. The overall gain is 0.823.
@@ -156,9 +156,9 @@ phase gained in 32 samples, so the fractional offset covers -fs/64 to +fs/64.
 Step 2, integer offset
 ----------------------
 
-Slot samples 0 to 31 pass through the CORDIC, sample n turned by -n theta / 32, into the upper
-half of the correlator window. The lanes then take a 32-point DFT with sign-quantized
-twiddles. For bin b and sample n, let q be bits 4:3 of (b n mod 32). The twiddle
+Slot samples 0 to 31 pass through the CORDIC, sample n turned as in Step 3 by a ramp whose step
+is theta, into the upper half of the correlator window. The lanes then take a 32-point DFT with
+sign-quantized twiddles. For bin b and sample n, let q be bits 4:3 of (b n mod 32). The twiddle
 exp(-j 2 pi b n / 32) is replaced by 1-j, -1-j, -1+j or 1+j for q = 0, 1, 2, 3, which moves
 each angle to a diagonal no more than 45 degrees away.
 
@@ -200,8 +200,8 @@ Step 3, timing
 
 All 192 slot samples pass through the CORDIC, sample n turned by -n (theta + k 2^16) / 32.
 The phase ramp is a 21-bit accumulator that starts at 0 for sample 0 and adds the step
-(theta + k 2^16) mod 2^21 for each sample. Sample n is turned by minus the ramp rounded half
-up to 16 bits.
+(theta + k 2^16) mod 2^21 for each sample. Sample n is turned by -((ramp + 16) >> 5), the ramp
+rounded half up to 16 bits and then negated.
 
 For each lag j from 0 to 128, the window of samples j to j + 63 is correlated with the
 reference, which is the sign pattern for samples 0 to 31 and its negation for samples 32 to
@@ -289,6 +289,10 @@ overflows, whatever the grant pattern.
    * - from ``slot_take`` to the result
      - 742 + s
      - 1,322 + s
+
+A refused read is held until it is granted. Each read refused among the 32 of Step 2 and the
+first 72 of Step 3 adds one cycle, because the DFT waits for all 32 samples and lag 0 for
+samples 0 to 71.
 
 The timing search count runs from the cycle in which lag 0 takes its first lane cycle to the
 cycle in which lag 128 takes its last, both included. Lag 0 starts when the window holds slot
