@@ -173,6 +173,25 @@ dict for {name entry} $removed {
 }
 puts "RECOVER: round $round puts back [llength $put_back] buffers and undoes [llength $undo] changes, $over_slew of them for a pin over $max_slew ps of slew"
 
+# HOLD MISSES
+# Repair before routing can leave a few pins under the hold margin once the layout is extracted:
+# the sample port's registers take their clock about 30 ps after the mean arrival that the input
+# budget counts from (8.6 ps at FF in run release-1.5a). The first round gives each pin under the
+# repair margin in either mode a buffer of its own, and a later round each pin still under the
+# hold margin.
+set hold_limit [expr {$round == 0 ? $::env(RECOVER_HOLD_REPAIR) : $hold_margin}]
+set hold_pins {}
+foreach mode {func_fast shift_fast} {
+    foreach {pin slack} [set ${mode}::hold_misses] {
+        if {$slack >= $hold_limit || [dict exists $hold_pins [string map {[ \\[ ] \\]} $pin]]} continue
+        if {[string first / $pin] < 0} {
+            puts "RECOVER: port $pin keeps [format %.1f $slack] ps of hold at FF in [lindex [split $mode _] 0], which no buffer here can mend"
+            continue
+        }
+        dict set hold_pins [string map {[ \\[ ] \\]} $pin] $slack
+    }
+}
+
 # The margins bind from what the routed layout had: a miss that it brought along is reported,
 # and the stage fails only where it made a path worse than that. Such a miss may move by up to
 # 0.5 ps without a change on its path, because port budgets count from the mean clock arrival,
@@ -182,7 +201,7 @@ if {$round == 0} {
         func_hold $func_fast::worst_hold shift_hold $shift_fast::worst_hold setup $func_slow::worst_setup \
         loop_setup $func_slow::leaf_loop_setup loop_hold $func_fast::leaf_loop_hold]
 }
-if {$round > 0 && ![llength $put_back] && ![llength $undo]} {
+if {$round > 0 && ![llength $put_back] && ![llength $undo] && ![dict size $hold_pins]} {
     set failed {}
     foreach {figure value margin} [list \
             func_hold $func_fast::worst_hold $hold_margin shift_hold $shift_fast::worst_hold $hold_margin \
@@ -472,6 +491,47 @@ if {[llength $restored]} {
     check_placement -verbose
 }
 
+# HOLD REPAIR
+# A buffer goes between the pin and its net, beside the pin's cell, where the pin keeps enough
+# setup at SS for its delay. Its name keeps it out of the hold buffers that this stage removes.
+set added {}
+dict for {pin slack} $hold_pins {
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup ne "" && $setup < $setup_keep + 30} {
+        puts "RECOVER: $pin keeps [format %.1f $slack] ps of hold at FF, since [format %.1f $setup] ps of setup leave no room for a buffer"
+        continue
+    }
+    set iterm [find_iterm $pin]
+    set input [$iterm getNet]
+    set name hold_routed_${round}_[dict size $added]
+    set inst [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+    lassign [[$iterm getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $output
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend touched $input $output
+    dict set added $name [format "added after routing: %s kept %.1f ps of hold at FF" $pin $slack]
+}
+if {[dict size $added]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+puts "RECOVER: [dict size $added] hold buffers added ahead of pins under [format %.1f $hold_limit] ps of hold at FF"
+
 # HOLD BUFFERS
 # A buffer is a candidate where its hold slack at FF less its own delay keeps the margin in both
 # modes. Each candidate is then taken out and timed at once on the functional constraints: every
@@ -555,7 +615,7 @@ proc take_out {inst} {
 
 # Every hold buffer that stays gets its reason in the kept list: what asks for it, or what stopped
 # its removal.
-set kept {}
+set kept $added
 set ranked {}
 if {$round == 0} {
     dict for {name entry} $func_fast::buffers {

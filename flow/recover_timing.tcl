@@ -121,6 +121,15 @@ foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path
 }
 puts $out [list set suspects [lsort -unique $suspects]]
 
+# PINS UNDER THE HOLD REPAIR MARGIN
+if {$corner eq "fast"} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(RECOVER_HOLD_REPAIR) -group_path_count 1000 -endpoint_path_count 1] {
+        lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    puts $out [list set hold_misses $misses]
+}
+
 # WATCHED PINS AND CELLS
 # The previous round names the pins that a removed buffer drove and the cells that changed size
 # or threshold, so that it can judge them on this extraction.
