@@ -513,9 +513,10 @@ Clocks and resets
 -----------------
 
 - ``rst_n`` resets the decoder's control (sequencer, region queue, result and event flags) and
-  the format queue pointers. ``port_rst_n`` resets only ``format_valid``. Datapath registers,
-  the partial sums, the CRC and the header shift register have no reset and are cleared at the
-  start of each decode.
+  the format queue pointers. ``port_rst_n`` resets only ``format_valid``, which also takes
+  ``rst_n`` into its input, so that after a reset pin low at one edge only it does not offer a
+  word queued before the reset. Datapath registers, the partial sums, the CRC and the header
+  shift register have no reset and are cleared at the start of each decode.
 - Eight clock gates (``clock_gate``) run the read register, the result register, the half-word
   register, the four node registers and the partial sums only in the cycles that load them.
   The partial sums load at the start, in every decision cycle and in the clear at cycle 162.

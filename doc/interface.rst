@@ -865,7 +865,10 @@ synchronizers, with both clocks at their specified periods and a random phase. I
   the reset and in the first cycle after it, and 40 rounds of random resets of either or both;
 - that the working stream enable is 0 from a core reset to the first load, and that the
   settings-loaded flag is set by that load, survives a cfg reset and clears only at a core
-  reset.
+  reset;
+- that a commit, a clear or a status read whose crossing's done arrives at the edge at which a
+  one-edge cfg reset resets the cfg logic is not acknowledged then, and is acknowledged exactly
+  once after the reset while the master still holds ``reg_req``.
 
 It runs with ``make -C tests/unit/regs`` (eight seeds) and passes in the simulator and in the
 four-state simulator. It was seen to fail on each of these changes to the RTL: no commit on
@@ -874,7 +877,8 @@ drops the event of its own cycle, no saturation, an acknowledge event not gated 
 requests not held while the link settles, toggles reset by the domain reset alone, a status
 read that returns the old snapshot during a core reset, a working stream enable that resets to
 all ones, a settings-loaded flag cleared when the link drops, a status range that ends before
-``ABORTED_CAPTURE_COUNT``, and an aborted capture that does not reach its sticky bit.
+``ABORTED_CAPTURE_COUNT``, an aborted capture that does not reach its sticky bit, and
+``reg_ack`` and ``reg_rdata`` loading without the logic reset.
 
 Not checked here are the units' own fixed points and the streaming ports, which the top-level
 testbench covers, and clock ratios other than the specified one.

@@ -381,10 +381,10 @@ Resets
 ------
 
 ``port_rst_n`` resets ``sync_valid``. ``rst_n``, one cycle later, resets the FIFO pointers, the
-refinement's state and valid bits, and the CORDIC and correlator pipelines. When the reset is
-released, ``sync_valid`` stays low in the cycle in which only ``port_rst_n`` is high, because the
-FIFO is still empty. A reset drops every result in progress or waiting. The capture unit frees
-its slots in the same reset.
+refinement's state and valid bits, and the CORDIC and correlator pipelines. ``sync_valid`` takes
+``rst_n`` into its input, so it stays low in the cycle in which only ``port_rst_n`` is high, even
+after a reset pin low at one edge only, when the FIFO has not yet been emptied. A reset drops
+every result in progress or waiting. The capture unit frees its slots in the same reset.
 
 Clock gating
 ------------

@@ -14,6 +14,10 @@ Common rules
   synchronizer and resets only the flops that accept or offer a transfer at a top-level port.
   ``rst_n`` is one cycle later and resets everything else. Datapath registers have no reset
   when their content is qualified by a valid bit.
+- A port flop that loads from the logic behind it (``sync_valid``, ``format_valid``,
+  ``subcarrier_ready``, ``reg_ack`` and ``reg_rdata``) also takes ``rst_n`` into its input. After
+  a reset pin low at one edge only, the port flops run again at the edge at which ``rst_n``
+  resets the logic, and they must not load the logic's state from before the reset.
 - Every flop is clocked on the rising edge. There is no asynchronous reset anywhere, because the
   ASAP7 scan flops have none.
 - SRAMs, clock gates and synchronizers are used only through the wrappers below.

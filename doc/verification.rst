@@ -168,9 +168,10 @@ Settings loaded by a commit are given to the model at a cycle after the commit's
 every case keeps commits well away from the sample or descriptor at which a unit takes them.
 
 The generator also holds the model to the truth. For the packets of ``stf_timing``,
-``offsets``, ``antennas_slots``, ``core_reset`` and ``commit_clear`` the model's STF end must
-be the true one, its flag must fall 95 to 223 samples into the STF, and for ``stf_timing`` and
-``offsets`` its carrier offset must be within 0.05 fs/32 of the true one. Headers around a commit or a reset must give another format word
+``offsets``, ``antennas_slots``, ``core_reset``, ``commit_clear`` and those after the reset in
+``core_reset_pulse`` the model's STF end must be the true one, its flag must fall 95 to 223
+samples into the STF, and for ``stf_timing`` and ``offsets`` its carrier offset must be within
+0.05 fs/32 of the true one. Headers around a commit or a reset must give another format word
 at the LLR shift that a lost or stale commit would leave, so that the bench tells them apart.
 In the same way the long hold-off of ``antennas_slots`` must give fewer results than the same
 hold-off without its bit 15, and the hold-off of 0 in ``offsets`` must give more results than
@@ -182,10 +183,11 @@ Runs
 ----
 
 The sign-off command takes at most twelve runs in the bench of ``design.json``. The first
-twelve runs below stand there. The last five, written for the second review, stand as a second
-bench of the same testbench in the sign-off configuration (``[[extra_bench]]``). The command's
-coverage and mutant checks run both benches and fail if any run fails with no mutant on, but
-its bench check runs only the first. Every run is built and started the same way.
+twelve runs below stand there. The other six, five written for the second review and
+``core_reset_pulse``, stand as a second bench of the same testbench in the sign-off
+configuration (``[[extra_bench]]``). The command's coverage and mutant checks run both benches
+and fail if any run fails with no mutant on, but its bench check runs only the first. Every
+run is built and started the same way.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +338,13 @@ its bench check runs only the first. Every run is built and started the same way
        served 5 cycles apart, antenna 0 first for one packet and antenna 1 first for the next.
        One flag and one result for each packet, with the flag count read after each.
      - partner reads before the flag
+   * - ``core_reset_pulse``
+     - ``sync_ready`` and ``format_ready`` low until four sync results (one shown, three
+       queued) and three format words (one shown, two queued) wait, with the flag, refinement
+       and header counts read. Then ``core_rst_n`` low at one edge. After the settings load
+       both readies rise, and two packets and two headers follow. Only their words may leave,
+       and the counters hold only what came after the reset.
+     - reset of one domain alone
 
 The review finding on the floorplan regions is a layout matter and has no bench run. Every run
 that has headers to which the latency bound applies prints ``FIGURE header_latency``, and every
@@ -538,11 +547,86 @@ random3, stall and free, with corrupt failing as it must) and ``tests/unit/polar
 through each idle decode and counts the denied grants, which must equal the model's 72 cycles
 of the combined schedule, with a longest run of 8.
 
+One-edge resets
+~~~~~~~~~~~~~~~
+
+A reset pin sampled low at edge t alone is sampled high again at t+1, so the port flops of its
+domain run again at edge t+3, the edge at which the logic behind them is reset. At that edge
+they must load nothing that the logic held before the reset. Two checks cover it.
+
+``core_reset_pulse`` closes the core ports over four waiting sync results and three waiting
+format words (see Runs). The bench keeps a header record for every last subcarrier that the
+vectors mark and takes the format words against these records in order. The generator
+therefore leaves the ends of the three lost headers unmarked, so that the first header after
+the reset meets the first record. The run passes with 3,280 samples, 565 transfers, 2 sync
+words, 2 format words and ``header_latency`` 388, in about 0.2 s when built as at the top of
+this chapter. It also passes in the four-state simulator with seeds 1 to 3, from three random
+start states and in ``make check-idle-reads`` (now 54 runs, all passing).
+
+The register file unit bench (``tests/unit/regs``) has a section for the register port. A
+``COMMIT``, a ``CLEAR`` and reads of ``STICKY``, ``FLAG_COUNT`` and ``DROPPED_SAMPLE_COUNT`` are
+each first sampled at cfg edge t0, and ``cfg_rst_n`` is low at edge t0+1 alone, at a random
+point in the cycle. The crossing's done then arrives at edge t0+4, where the cfg logic is reset.
+The master holds ``reg_req`` for 14 to 24 cycles after every acknowledge. The bench checks:
+
+- no ``reg_ack`` up to edge t0+4, and exactly one acknowledge, by edge t0+16;
+- the read data of that acknowledge against the events pulsed before the request;
+- for a commit, shadows equal to the cfg reset values at the acknowledge;
+- for a clear, exactly one clear on the core side after the reset and none after the
+  acknowledge, and a flag pulsed after the acknowledge still counted (``FLAG_COUNT`` 1,
+  ``STICKY`` 0x02);
+- that the pin was sampled low at edge t0+1 alone, and that the done fell at the reset edge.
+
+Each request kind runs four trials, at random numbers of idle cycles, so the ``core_clk`` phase
+differs from trial to trial. The section prints how many trials had their done at the reset
+edge and fails for a kind with none. With ``make run`` (seeds 1 to 8) and in the four-state
+simulator (seeds 1 and 2) every seed passes with the done at the reset edge in 20 of 20
+trials. Over seeds 1 to 8 the last ``core_clk`` edge before edge t0+1 fell 1 to 893 ps before
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - port flops loading without ``rst_n``
+   * - ``core_reset_pulse``, seeds 1 to 3, and built as at the top of this chapter
+     - pass
+     - fail, 7 errors
+   * - ``core_reset``, ``cfg_reset``, ``ready``, ``settings_load``, seeds 1 to 3
+     - pass
+     - pass
+   * - register file unit bench, seeds 1 to 3
+     - pass, 20 of 20 trials at the reset edge
+     - fail, 84 errors, 20 of 20 trials at the reset edge
+
+The second column is an RTL copy whose ``sync_valid``, ``format_valid``, ``reg_ack`` and
+``reg_rdata`` load without the ``rst_n`` term. There ``core_reset_pulse`` fails when the readies
+rise:
+
+.. code-block:: text
+
+   ERROR at 22892.4 ns, core cycle 25156: unexpected sync result 300009effee80e76
+   ERROR at 22892.4 ns, core cycle 25156: format word 0 is 0d33086129061a96d9326a16, expected 0c5f4fc1193f49e2f87477d5
+   ERROR at 22892.4 ns, core cycle 25156: format word with no header sent for it
+
+The sync word (stream 6) is the first of the three results queued behind the one shown before
+the reset, and the format word is that of the second lost header, the first queued. In the
+unit bench every trial of every kind fails, with lines such as:
+
+.. code-block:: text
+
+   COMMIT: reg_ack at edge t0+4, before the cfg reset has ended
+   COMMIT: acknowledge 2 at edge t0+16, the first was at t0+4
+   at the acknowledge of a commit held over a cfg reset: shadow 7 is 00000001, expected 0000000e
+   CLEAR performed again after its acknowledge (1 more)
+   flag counter 0 after a CLEAR held over a cfg reset, expected 1
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-Each check added for blind decoding was seen to fail on a bad input. The vector and bench
-copies were made outside the repository.
+Each check added for blind decoding or for one-edge resets was seen to fail on a bad input.
+The vector, bench and RTL copies were made outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -614,6 +698,18 @@ copies were made outside the repository.
      - RTL copy of the wrap rule without its score margin
      - ``offsets`` fails with an unexpected word from stream 15, which takes -3, and the
        model's word for it never arrives
+   * - nothing from before a one-edge core reset leaves the sync and format ports (bench)
+     - RTL copy whose ``sync_valid`` and ``format_valid`` load without ``rst_n``
+     - ``core_reset_pulse`` fails with an unexpected sync word and a lost header's format word
+       in place of the first new one (7 errors)
+   * - one acknowledge after a one-edge cfg reset at a crossing's done (register file unit
+       bench)
+     - RTL copy whose ``reg_ack`` and ``reg_rdata`` load without ``rst_n``
+     - every trial fails, acknowledged at t0+4 and again at t0+16 (84 errors a seed)
+   * - done at the cfg reset edge (register file unit bench)
+     - bench copy that lowers the pin one cycle later
+     - fails with 0 of 20 trials at the reset edge, and with the pin not sampled low at t0+1
+       alone
 
 The checks from before blind decoding were seen to fail as follows. With one expected sync bit,
 format bit, timing constant or drop count changed in a copy of the vectors, the run fails with
@@ -797,8 +893,8 @@ release 1.2. The only difference is the read data after an idle edge, which the 
 our models leave undefined and which the gated macro holds. The gated design therefore gives
 release 1.2's outputs as long as no read result is used after an idle edge.
 
-``make check-idle-reads`` tests both parts in four-state simulation, on all seventeen runs of the
-bench and the extra bench:
+``make check-idle-reads`` tests both parts in four-state simulation, on every run of the bench
+and the extra bench:
 
 - With the wrappers of ``rtl/``, every macro must see an edge in each cycle that accesses it and
   in no other. A counter bound into each macro model (``tests/four_state/sram_edges.sv``)
@@ -819,8 +915,8 @@ unknown data with its valid, and on any unknown ``reg_rdata`` bit. A run passes 
 BENCH PASS with no unknown output, and with release 1.2's wrappers only when some macro saw an
 idle edge.
 
-All 51 runs pass, in 35 seconds together, and every figure is the same in the three sets. In
-``workload`` the edges are as follows:
+All 54 runs pass, in about 20 seconds together with four threads, and every figure is the same
+in the three sets. In ``workload`` the edges are as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1287,10 +1383,14 @@ Not checked
 - Reset pulses of both domains together are not run, and every run uses the specified clock
   periods only.
 - Acknowledge times right after a reset are bounded from above only.
+- In simulation at the specified periods a crossing's done always arrives at edge t+4, so the
+  unit bench never meets an acknowledge at t+5 or a done at t0+5 after a one-edge cfg reset.
+  The top-level register driver lowers ``reg_req`` at once after the acknowledge, so the
+  one-edge cfg reset at a done is checked in the unit bench only.
 - The scan ports are held at 0 and ``scan_out`` is not checked.
 - The runs have not been repeated on the synthesized or routed netlist by the commands of this
   chapter. The sign-off command's gate-level check runs the twelve runs of the bench on both
-  netlists. ``make check-idle-reads`` repeats all seventeen in four-state simulation.
+  netlists. ``make check-idle-reads`` repeats all eighteen in four-state simulation.
 - A stream that loses more than 15 samples in a row at a full FIFO, a flag refused because its
   stream is disabled in the flag's own cycle, and two capture aborts in one cycle are not
   reached at the top level. The sync-front unit bench reaches the first and the last. In the

@@ -8,7 +8,7 @@ top = "tarland_sync_tb"
 files = ["tb/tarland_sync_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=stream_count", "+test=partner_adjacent", "+test=settings_load",
-            "+test=empty_header", "+test=header_size"]
+            "+test=empty_header", "+test=header_size", "+test=core_reset_pulse"]
 
 # MODES
 [[mode]]

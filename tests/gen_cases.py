@@ -1593,6 +1593,74 @@ def core_reset():
     return test
 
 
+@case
+def core_reset_pulse():
+    """A core reset pin low at one edge while results and format words wait behind low readies."""
+    test = Case("core_reset_pulse", 1616)
+    test.watchdog(100_000)
+    test.lanes()
+    rng = test.rng
+
+    # Readies low, and an LLR shift that the load after the reset must bring back
+    test.sync_ready(READY_LOW, at=100)
+    test.format_ready(READY_LOW)
+    test.set(LLR_SHIFT, 18)
+    test.commit()
+    test.get(STATUS, 1)
+
+    # Four packets refined in turn. With sync_ready low no slot is released, so one result is
+    # shown and three wait behind it.
+    streams = (1, 6, 18, 23)
+    values = {stream: packet_samples(rng, 560, 70 + 24 * index, snr_db=20.0)
+              for index, stream in enumerate(streams)}
+    samples_end = add_round_robin(test, values, 300)
+    first = sync_model(test, release_delay=None)
+    if len(first.refinements) != 4 or first.flags_dropped:
+        raise ValueError("core_reset_pulse needs four results waiting before the reset")
+    reset_at = max(samples_end, max(r["done"] for r in first.refinements) + first.zero) + 2_000
+
+    # Three headers, whose words fill the output register and the two entries behind it. The
+    # reset loses them, so they are sent with no word expected. The bench keeps a record for
+    # every header whose last subcarrier is marked, and takes the format words against these
+    # records in order, so a marked lost header would stand in front of the first new one.
+    traffic = HeaderTraffic(test, llr_shift=18)
+    for index, size in enumerate((0, 1, 0)):
+        transfers, _ = header_transfers(rng, int(rng.integers(0, 32)), size)
+        traffic.send(transfers, start=1_000 + 3_000 * index, expect_word=False)
+    if traffic.model.headers != 3 or traffic.estimate > reset_at - 3_000:
+        raise ValueError("core_reset_pulse header plan is off")
+    test.counters(flags=first.counts()["flags"], refinements=4, headers=3,
+                  at=reset_at - 1_000)
+
+    # The pin is low at one edge. Nothing shown or queued before it may leave after it, and
+    # the readies rise after the settings load, before any new result is ready.
+    zero, load = test.core_reset(reset_at, 1)
+    traffic.model.reset()
+    test.op(OP_WAIT_CORE_RESET)
+    test.poll(STATUS, 1)
+    test.sync_ready(READY_HIGH, at=load + 300)
+    test.format_ready(READY_HIGH)
+
+    # New packets on two of the streams, whose counts start again at 0, and two headers
+    after = {1: packet_samples(rng, 520, 90, frequency=0.006, snr_db=20.0),
+             6: packet_samples(rng, 520, 110, frequency=-0.004, snr_db=20.0)}
+    samples_end = add_round_robin(test, after, load + 400)
+    second = sync_model(test, zero=zero, first=zero - 1, loaded=load)
+    if len(second.refinements) != 2:
+        raise ValueError("core_reset_pulse needs two results after the reset")
+    add_sync_expectations(test, second)
+    check_truth(second, 1, 90)
+    check_truth(second, 6, 110)
+    traffic.header(1, start=zero + 1_000, wrong=(LLR_SHIFT_RESET,))
+    traffic.header(0, start=zero + 4_000, wrong=(LLR_SHIFT_RESET,))
+
+    test.wait_results(40_000, at=samples_end + 100)
+    counts = second.counts()
+    test.counters(flags=counts["flags"], refinements=2, headers=traffic.model.headers,
+                  crc_failures=traffic.model.crc_failures, dropped=0, sticky=0)
+    return test
+
+
 def register_checks(test):
     """Reset values, field widths, unmapped addresses and read-only registers."""
     test.get(IDENTITY, IDENTITY_VALUE)

@@ -29,6 +29,7 @@ module regs_tb;
   localparam logic [15:0] LLR_SHIFT = 16'h003C;
   localparam logic [15:0] STICKY = 16'h0040;
   localparam logic [15:0] FLAG_COUNT = 16'h0044;
+  localparam logic [15:0] DROPPED_SAMPLE_COUNT = 16'h0054;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -831,6 +832,199 @@ module regs_tb;
     check_recovered("after a request over a cfg reset");
   endtask
 
+  // ONE-EDGE CFG RESET AT A DONE
+  // A crossing request first sampled at cfg edge t0 meets a cfg_rst_n pin sampled low at edge
+  // t0+1 alone. Its done then arrives at edge t0+4, the edge at which the cfg logic is reset.
+  // The master holds reg_req for 14 to 24 cycles after every acknowledge, as the handshake
+  // allows, so a request whose record was lost in the reset would be served twice.
+  localparam int PULSE_KINDS = 5;
+  localparam int PULSE_TRIALS = 4;
+  localparam int PULSE_ACK_LAST = 16;         // edge t0+16, 14 after the pin is sampled high
+  localparam logic [15:0] PULSE_ADDRESS [PULSE_KINDS] = '{COMMIT, CLEAR, STICKY, FLAG_COUNT,
+                                                          DROPPED_SAMPLE_COUNT};
+  localparam string PULSE_NAME [PULSE_KINDS] = '{"COMMIT", "CLEAR", "STICKY", "FLAG_COUNT",
+                                                 "DROPPED_SAMPLE_COUNT"};
+  int clears_performed = 0;
+  int done_at_reset_edge [PULSE_KINDS] = '{0, 0, 0, 0, 0};
+  longint core_rise_ps = 0;
+  int pulse_phase [PULSE_KINDS][PULSE_TRIALS];   // ps from the last core_clk edge to edge t0+1
+
+  always @(negedge core_clk)
+    if (core_rst_n && dut.core_side.clear_arrived)
+      clears_performed++;
+
+  always @(posedge core_clk)
+    core_rise_ps = $time;
+
+  task automatic pulse_events(input logic [8:0] select, input int count);
+    repeat (count) begin
+      @(negedge core_clk);
+      single_events = select;
+      @(posedge core_clk);
+    end
+    quiet_events(4);
+  endtask
+
+  task automatic pulse_at_done(input int kind, input int trial);
+    logic        write;
+    logic [31:0] expected;
+    logic [31:0] value;
+    int          edge_number;
+    int          acks;
+    int          first_ack;
+    int          release_edge;
+    int          clears_at_reset;
+    int          clears_at_ack;
+    logic        at_reset_edge;
+    int          count;
+
+    write = kind < 2;
+    quiet_events(4);
+    clear(2'b11);
+
+    // SET UP
+    count = $urandom_range(1, 5);
+    expected = '0;
+    case (kind)
+      0: for (int number = 0; number < SETTINGS; number++)
+           write_register(setting_address(number), $urandom() & ~reset_setting[number]);
+      1: pulse_events(9'b0_0000_0111, count);
+      2: begin
+        pulse_events(9'b0_0001_0000, count);
+        expected = 32'h4;
+      end
+      3: begin
+        pulse_events(9'b0_0000_0010, count);
+        expected = 32'(count);
+      end
+      default: begin
+        pulse_events(9'b0_0000_0001, count);
+        expected = 32'(count);
+      end
+    endcase
+    repeat ($urandom_range(0, 8)) @(negedge cfg_clk);
+
+    // REQUEST AND PULSE
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = PULSE_ADDRESS[kind];
+    reg_wdata = kind == 1 ? {$urandom_range(0, 32'h3FFF_FFFF), 2'b11} : $urandom();
+    waiting_for_ack = 1'b1;
+    expect_read_data = !write;
+    fork
+      begin
+        @(posedge cfg_clk);
+        #($urandom_range(200, 3800));
+        cfg_rst_pin = 1'b0;
+        @(posedge cfg_clk);
+        pulse_phase[kind][trial] = int'($time - core_rise_ps);
+        #($urandom_range(200, 3800));
+        cfg_rst_pin = 1'b1;
+      end
+    join_none
+
+    // Edge numbers count from t0, and each negedge sees what the edge before it loaded.
+    acks = 0;
+    first_ack = -1;
+    release_edge = ACCESS_TIMEOUT;
+    at_reset_edge = 1'b0;
+    clears_at_reset = 0;
+    clears_at_ack = 0;
+    for (edge_number = 0; edge_number <= release_edge; edge_number++) begin
+      @(negedge cfg_clk);
+      if ((cfg_reset.first_stage === 1'b0) != (edge_number == 1))
+        fail($sformatf("%s: cfg reset pin not sampled low at edge t0+1 alone",
+                       PULSE_NAME[kind]));
+      if (edge_number == 3) begin
+        at_reset_edge = !cfg_rst_n && dut.config_side.waiting
+                        && (dut.config_side.commit_done || dut.config_side.clear_done
+                            || dut.config_side.read_done);
+        if (at_reset_edge)
+          done_at_reset_edge[kind]++;
+      end
+      if (edge_number == 4)
+        clears_at_reset = clears_performed;
+      if (reg_ack) begin
+        acks++;
+        if (acks == 1) begin
+          first_ack = edge_number;
+          clears_at_ack = clears_performed;
+          value = reg_rdata;
+          if (kind == 0) begin
+            committed = written;
+            check_shadows("at the acknowledge of a commit held over a cfg reset");
+          end
+          if (kind == 1)
+            single_events = 9'b0_0000_0110;
+        end
+        else begin
+          fail($sformatf("%s: acknowledge %0d at edge t0+%0d, the first was at t0+%0d",
+                         PULSE_NAME[kind], acks, edge_number, first_ack));
+        end
+        if (edge_number <= 4)
+          fail($sformatf("%s: reg_ack at edge t0+%0d, before the cfg reset has ended",
+                         PULSE_NAME[kind], edge_number));
+        else if (edge_number > PULSE_ACK_LAST)
+          fail($sformatf("%s: reg_ack at edge t0+%0d, after t0+%0d", PULSE_NAME[kind],
+                         edge_number, PULSE_ACK_LAST));
+        release_edge = edge_number + $urandom_range(14, 24);
+      end
+    end
+    reg_req = 1'b0;
+    reg_write = 1'($urandom_range(0, 1));
+    reg_addr = 16'($urandom());
+    repeat (4) @(negedge cfg_clk);
+    waiting_for_ack = 1'b0;
+    expect_read_data = 1'b0;
+
+    // OUTCOME
+    if (acks == 0)
+      fail($sformatf("%s: no acknowledge after a one-edge cfg reset", PULSE_NAME[kind]));
+    if (!write && acks > 0 && value !== expected)
+      fail($sformatf("%s held over a cfg reset read %h, expected %h", PULSE_NAME[kind], value,
+                     expected));
+    if (kind == 1) begin
+      if (clears_performed - clears_at_reset != 1)
+        fail($sformatf("CLEAR performed %0d times after the cfg reset, expected once",
+                       clears_performed - clears_at_reset));
+      if (clears_performed != clears_at_ack)
+        fail($sformatf("CLEAR performed again after its acknowledge (%0d more)",
+                       clears_performed - clears_at_ack));
+    end
+    check_recovered($sformatf("after a one-edge cfg reset at a %s", PULSE_NAME[kind]));
+    if (kind == 1) begin
+      read_status(FLAG_COUNT, value);
+      if (value !== 32'd1)
+        fail($sformatf("flag counter %0d after a CLEAR held over a cfg reset, expected 1",
+                       value));
+      read_status(STICKY, value);
+      if (value !== 32'h2)
+        fail($sformatf("sticky bits %h after a CLEAR held over a cfg reset, expected 02", value));
+    end
+  endtask
+
+  task automatic test_pulse_at_done();
+    int total;
+
+    total = 0;
+    for (int kind = 0; kind < PULSE_KINDS; kind++) begin
+      string phases;
+      phases = "";
+      for (int trial = 0; trial < PULSE_TRIALS; trial++) begin
+        pulse_at_done(kind, trial);
+        phases = $sformatf("%s %0d", phases, pulse_phase[kind][trial]);
+      end
+      $display("%s: done at the cfg reset edge in %0d of %0d trials, core_clk phase (ps)%s",
+               PULSE_NAME[kind], done_at_reset_edge[kind], PULSE_TRIALS, phases);
+      if (done_at_reset_edge[kind] == 0)
+        fail($sformatf("%s: the done never fell at the cfg reset edge", PULSE_NAME[kind]));
+      total += done_at_reset_edge[kind];
+    end
+    $display("done at the cfg reset edge in %0d of %0d trials", total,
+             PULSE_KINDS * PULSE_TRIALS);
+  endtask
+
   // Both pins together and apart in random order, with the port busy.
   task automatic test_random_resets(input int rounds);
     for (int round = 0; round < rounds; round++) begin
@@ -892,6 +1086,8 @@ module regs_tb;
     test_cfg_reset(1, 1'b1);
     test_cfg_reset(12, 1'b1);
     test_request_over_cfg_reset();
+    $display("one-edge cfg reset at a crossing's done");
+    test_pulse_at_done();
     $display("random resets");
     test_random_resets(40);
 
