@@ -758,6 +758,12 @@ puts [format "RECOVER: %d of %d repair buffers taken out, %.1f um2 less" $repair
 
 # SMALLER DRIVE
 # One step down a pass; a cell that took a smaller drive is tried again in the next pass.
+# A buffer put back above is timed on lumped wires until it is routed again, which can read
+# several ps of hold under its extraction (a scan input from 12.4 to 8.2 ps in run release-1.5a),
+# and would then hold every change below to that floor. The floors are taken again here, and the
+# next round judges the layout on the new extraction.
+set setup_floor [expr {min($setup_keep, [sta::worst_slack -max])}]
+set hold_floor [expr {min($hold_keep, [sta::worst_slack -min])}]
 set resized 0
 set area_before 0
 set area_after 0
