@@ -829,6 +829,13 @@ at once and undone at once where it breaks its rule:
   LVT to RVT). A swap stands where the cell and the cells that drive it keep 25 ps of setup at
   SS and 15 ps of hold at FF, or lose nothing. The flavours share their footprints, so the
   swaps are made before the routing session and keep their wires.
+- A pin that the routed layout leaves under 12 ps of hold at FF in either mode gets a buffer of
+  its own (``hold_routed_*``, BUFx2), between it and its net and placed beside its cell, where
+  the pin keeps 55 ps of setup at SS. Repair before routing counts on estimated wires, and the
+  sample port's registers, whose leaf clock arrives about 30 ps after the mean arrival from
+  which the input budget counts, came out of routing at 8.6 ps in run ``release-1.5a``. The
+  2 ps above the 10 ps margin cover the drift of that mean arrival between rounds, and a later
+  round buffers each pin still under 10 ps. These buffers are never candidates for removal.
 - A hold buffer is a candidate where its hold slack at FF less its own delay, less 1 ps for the
   wire that replaces it, leaves 15 ps in both modes. Its loads then move to its input net. It
   stays out where every pin that it drove keeps 16 ps of hold at FF and the cell that now
@@ -859,7 +866,10 @@ at once and undone at once where it breaks its rule:
 
 Every change must also keep the worst setup and hold slack of the whole layout at their
 starting values or at 25 and 15 ps, because a slower slew reaches paths that only share a later
-cell. A change on a net of the leaf loop (the cells on paths into the partial-sum register and
+cell. The drive changes take these floors again from the state before them, because a buffer
+put back in the same round is timed on lumped wires until it is routed again: in run
+``release-1.5a`` one read a scan input 4.2 ps under its extraction, and with the first floors
+no cell took a smaller drive. A change on a net of the leaf loop (the cells on paths into the partial-sum register and
 out of it) must also leave the loop 45 ps of setup at SS, 5% of the period, or for a threshold
 swap no less than it had. The clock tree, clock gates, registers, ties, spare cells
 (``spare_*``) and cells on a path under a margin are never changed, and a spare is never
@@ -871,8 +881,8 @@ a pin that it drove keeps less than 15 ps of hold at FF in either mode, or sits 
 beside a path under 10 ps. A change is undone and a buffer goes back where a pin of the
 changed cell's nets, or a pin that the buffer drove, is over 320 ps of slew on the new
 extraction. Cells on leaf loop paths under 45 ps of setup at SS or 15 ps of hold
-at FF count as such paths too. The stage ends with the first round that finds nothing to undo, and
-fails after three rounds. It also fails where the final figures fall below 10 ps of hold at FF,
+at FF count as such paths too. The stage ends with the first round that finds nothing to undo and no pin to
+buffer, and fails after three rounds. It also fails where the final figures fall below 10 ps of hold at FF,
 10 ps of setup at SS, 45 ps of leaf loop setup at SS or 15 ps of leaf loop hold at FF. A figure that the routed layout already missed is
 held to its own value less 0.5 ps instead, because port budgets count from the mean clock
 arrival, which moves by tenths of a picosecond when wires beside the clock nets are routed
