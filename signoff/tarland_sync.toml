@@ -16,7 +16,7 @@ gds = "build/flow/results/asap7/tarland_sync/$variant/6_final.gds"
 [frozen]
 start = "build/release-1.3/build/flow/base/export/placed.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new layout of release 1.3's function, with spare cells, that the chip top takes in its place"
+reason = "a new layout in release 1.3's ports, pins and outline, with spare cells, that the chip top takes in its place"
 
 # TARGETS OF THIS RELEASE
 # Power on the locked workload at TT: release 1.3's 33.823 mW with room for the spare registers,
