@@ -427,7 +427,10 @@ global_route -start_incremental
 # PUT BACK
 # A buffer returns under its own name, place and output net, between the net that now feeds its
 # old loads and those loads. Buffers go back in the reverse order of their removal, which
-# rebuilds a chain.
+# rebuilds a chain. Nets merged in this round are timed as lumps of their extracted wires (HOLD
+# BUFFERS, below) and get them back.
+set lumped {}
+set merged {}
 proc put_in {name} {
     global block db removed touched
     lassign [dict get $removed $name] master x y orient loads output_name
@@ -563,8 +566,6 @@ proc estimate {name} {
 # came out on 1.5 fF of wire and met 20.3 fF on the next extraction, 54 ps short (run
 # slew-margin). The merged net is timed as one lump of both extracted wires, which the timer
 # puts before the parasitics of the net, until it is routed and extracted again.
-set lumped {}
-set merged {}
 proc wire_of {net} {
     global lumped
     if {[dict exists $lumped [$net getName]]} {
