@@ -509,7 +509,7 @@ checks: check-utilization check-slvt check-floorplan check-routed
 SPARE_DEF ?= $(RESULTS)/6_final.def
 SPARE_REFERENCE ?=
 SPARE_BAR ?= 20
-SPARE_RECORD ?= runs/spare-table-1.4.txt
+SPARE_RECORD ?= runs/spare-table-1.5.txt
 
 spare_check = python3 scripts/spare_table.py --def $(1) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	--table $(2) $(if $(SPARE_BAR),--bar $(SPARE_BAR)) $(if $(3),--reference $(3)) $(4)
