@@ -351,6 +351,13 @@ layout, run ``release-1.4b``, whose tree it shares), against 20.6 ps on the firs
 range of arrivals on placement parasitics, and routing spreads the smaller leaves further: the
 first layout, without them, went from 19.0 to 20.6 ps.
 
+On release 1.5's placement the SRAM gates' move took the tree from 11.5 to 24.7 ps at SS, the
+leaf sizes left it there, and after routing ``check-clocks`` reads 32.0 ps at SS and 17.6 ps at
+FF (run ``release-1.5``), over the 30 ps target. The earliest registers are four spare
+registers on one leaf and the latest those of two leaves of the rate matcher and the counters.
+The miss stands in ``signoff/pending``, and run record *Release 1.5* has the hook changes that
+were tried.
+
 SRAM lead
 ~~~~~~~~~
 
@@ -376,6 +383,11 @@ On the routed layout of release 1.4 (run ``release-1.4c``) every SRAM leads by 5
 at FF, none behind own buffers. On the first layout ``llr_ram0`` had led by only 19.8 ps behind
 three own buffers, because the spare clusters at its pin edge had lengthened its write path;
 the second spare plan has no cluster there.
+
+On release 1.5's layout (run ``release-1.5``) ``lag_ram0`` leads by 35.7 ps behind one own
+buffer, which it keeps because the enable into its gate missed setup at SS by 30.1 ps from the
+branch before repair, and ``subcarrier_ram`` by 47.8 ps. The other five lead by 54.8 to 63.2 ps.
+Both misses stand in ``signoff/pending``.
 
 Constraints
 -----------
@@ -642,8 +654,9 @@ ran it on the first global placement of release 1.4's first layout (the place st
      - 18.33 um
 
 On the routed DEF of the release the spare check found every spare in its cluster, free, tied
-and unloaded, and every logic cell within 18.17 um of a full cluster, with 66 free spares of
-every type (run ``release-1.4c``, ``runs/spare-table-1.4.txt``).
+and unloaded, and every logic cell within 18.82 um of a full cluster, with 66 free spares of
+every type (run ``release-1.5``, ``runs/spare-table-1.5.txt``; 18.17 um on release 1.4's layout,
+``runs/spare-table-1.4.txt``).
 
 Spare area and power
 ~~~~~~~~~~~~~~~~~~~~

@@ -1066,11 +1066,11 @@ cell and cluster.
      - ``spares_cts.txt``, ``spare_table_cts.txt``
    * - ``make spare-table``
      - as ``check-spares``, and only after it passes
-     - the committed table, ``SPARE_RECORD`` (``runs/spare-table-1.4.txt``)
+     - the committed table, ``SPARE_RECORD`` (``runs/spare-table-1.5.txt``)
 
 ``make signoff`` runs ``check-spares`` among the project checks, and ``make ci`` runs
 ``check-spares-cts`` after ``equiv-cts``, since CI builds no routed layout. The ECO variant is
-judged with ``SPARE_BAR=`` and ``SPARE_REFERENCE`` set to release 1.4's table, which reports the
+judged with ``SPARE_BAR=`` and ``SPARE_REFERENCE`` set to the release layout's table, which reports the
 distance and the free spares by type without holding the bar.
 
 Test layouts

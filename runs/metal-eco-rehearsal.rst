@@ -1,7 +1,7 @@
 Metal-only ECO rehearsal
 ========================
 
-The rehearsal makes a metal-only change on the routed layout of release 1.4 with its spares, as a
+The rehearsal makes a metal-only change on the routed layout of the release with its spares, as a
 late fix would be made once masks exist: a spare buffer takes half of the loads of a high-fanout
 net, and a spare NAND2 clones a gate and takes half of its loads. The change is
 ``eco/metal_rehearsal.tcl``, applied by ``make eco`` (integration notes, Metal-only ECO), and the
@@ -14,43 +14,41 @@ logic cell within 14.6 um of a full cluster), in the runs described after the re
 Release run
 -----------
 
-``make signoff`` of the release run (run ``release-1.4c``, run record *Release 1.4*, commit
-25f3413) built the ECO on the routed layout of release 1.4 after the release's own sign-off and
+``make signoff`` of the release run (run ``release-1.5``, run record *Release 1.5*, commit
+d5d9d7e) built the ECO on the routed layout of release 1.5 after the release's own sign-off and
 project checks. The change took the highest-fanout net with at least 100 ps of setup slack and
 the NAND2 with the most loads that has it::
 
-    ECO: net1862 has 64 loads and 10.8 ps of setup slack, too little
-    ECO: net3532 has 64 loads and 10.4 ps of setup slack, too little
-    ECO: net1821 has 63 loads and 38.1 ps of setup slack, too little
-    ECO: net5100 has 63 loads and 43.1 ps of setup slack, too little
-    ECO: split net2336, 62 loads, 31 move
-    ECO: buf4 takes spare_c006_buf4 (BUFx4_ASAP7_75t_R) at 17.5 um
-    ECO: _30080_ has 12 loads and -5.1 ps of setup slack, too little
-    ECO: _21239_ has 11 loads and -20.5 ps of setup slack, too little
-    ECO: clone _48652_ (NAND2xp67_ASAP7_75t_R), 8 loads, 4 move
-    ECO: nand2 takes spare_c039_nand2 (NAND2x1_ASAP7_75t_R) at 15.5 um
-    ECO: 8 touched nets: spare_c006_low net2336 spare_c006_buf4_y spare_c039_low _00269_ _13353_ spare_c039_nand2_y _13481_
+    ECO: net2420 has 66 loads and -10.8 ps of setup slack, too little
+    ECO: split net2410, 62 loads, 31 move
+    ECO: buf4 takes spare_c040_buf4 (BUFx4_ASAP7_75t_R) at 15.6 um
+    ECO: _16400_ has 16 loads and 6.4 ps of setup slack, too little
+    ECO: _29142_ has 12 loads and 18.5 ps of setup slack, too little
+    ECO: _10021_ has 8 loads and 54.3 ps of setup slack, too little
+    ECO: clone _48270_ (NAND2x1_ASAP7_75t_R), 8 loads, 4 move
+    ECO: nand2 takes spare_c031_nand2 (NAND2x1_ASAP7_75t_R) at 22.8 um
+    ECO: 8 touched nets: spare_c040_low net2410 spare_c040_buf4_y spare_c031_low _00269_ _13030_ spare_c031_nand2_y _13164_
 
 The router ended with no violation. Sign-off of the variant and the two checks of the stage
 gave::
 
     SIGNOFF PASS tarland_sync_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     1254 spare cells in 66 clusters, 64 clusters with every type free
-    46643 logic cells, distance to the nearest full cluster: median 11.3 um, largest 30.59 um at hold7471 (121.31, 86.54) to cluster c031
+    46390 logic cells, distance to the nearest full cluster: median 11.3 um, largest 33.13 um at _68256_ (148.80, 84.65) to cluster c023
     spare check PASS
-    nets: 49614 before, 49616 after, 8 changed, 8 touched
+    nets: 49430 before, 49432 after, 8 changed, 8 touched
     def_compare: PASS (8 nets changed, exactly the touched nets, no clock net)
 
 With two spares used, two clusters are no longer full, and the cells around them are up to
-30.59 um from the next full one, since the clusters stand 16 um apart. The spare check gives
-that distance on the ECO variant and holds no bar there; a later ECO near ``c006`` or ``c039``
+33.13 um from the next full one, since the clusters stand 16 um apart. The spare check gives
+that distance on the ECO variant and holds no bar there; a later ECO near ``c040`` or ``c031``
 takes its spares from a neighbouring cluster.
 
-.. list-table:: The ECO against release 1.4 (sign-off of each, run ``release-1.4c``)
+.. list-table:: The ECO against release 1.5 (sign-off of each, run ``release-1.5``)
    :header-rows: 1
 
    * - figure
-     - release 1.4
+     - release 1.5
      - ECO
    * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
      -
@@ -59,17 +57,17 @@ takes its spares from a neighbouring cluster.
      -
      - 8
    * - setup at SS in func, hold at FF
-     - +20.4 ps, +12.9 ps
-     - +20.4 ps, +12.9 ps
+     - +18.1 ps, +12.0 ps
+     - +18.1 ps, +12.0 ps
    * - clock skew, port skew
-     - 18.9 ps, 10.5 ps
-     - 18.9 ps, 10.5 ps
+     - 28.2 ps, 16.8 ps
+     - 28.2 ps, 16.8 ps
    * - power on the workload at TT
-     - 34.220 mW
-     - 34.220 mW
+     - 34.142 mW
+     - 34.142 mW
    * - cell area
-     - 7,411.9 um2
-     - 7,411.9 um2
+     - 7,389.4 um2
+     - 7,389.4 um2
    * - free spares of ``buf4`` and ``nand2``, of every other type
      - 66, 66
      - 65, 66
@@ -80,15 +78,9 @@ change, and no item of the ECO went to the pending list. ``signoff run signoff/t
 the same clone then gave ``SIGNOFF PASS tarland_sync_eco: 30 passed``, with its record check
 passing 18 of 18 items.
 
-The first layout's rehearsal (run ``release-1.4``, commit 6d7b47e) split ``net2243`` on
-``spare_c010_buf4`` and cloned the same ``_48652_`` on ``spare_c058_nand2``, with the same
-verdicts (run record *Release 1.4, first layout*). The second layout's (run ``release-1.4b``,
-commit ba97dbf) made the same change as the release on the same nets and spares, with the same
-verdicts; the flow up to routing is the same, and only the recovery stage differs.
-
 ``make eco-timing`` in the same clone extracted both layouts as sign-off extracts them:
 
-.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.4c``)
+.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.5``)
    :header-rows: 1
 
    * - net
@@ -96,51 +88,59 @@ verdicts; the flow up to routing is the same, and only the recovery stage differ
      - driver slew at SS (ps)
      - setup at SS (ps)
      - hold at FF (ps)
-   * - ``net2336`` (split net, from ``rebuffer2352``)
+   * - ``net2410`` (split net, from ``rebuffer2426``)
      - 62 / 32
-     - 230.1 / 147.7
-     - 118.5 / 87.6
-     - 211.1 / 195.7
-   * - ``spare_c006_buf4_y`` (its 31 farther loads)
+     - 195.7 / 125.0
+     - 233.5 / 172.8
+     - 154.2 / 147.0
+   * - ``spare_c040_buf4_y`` (its 31 farther loads)
      - / 31
-     - / 82.8
-     - / 87.6
-     - / 242.5
-   * - ``_13481_`` (output of the cloned ``_48652_``)
+     - / 93.5
+     - / 172.8
+     - / 191.5
+   * - ``_13164_`` (output of the cloned ``_48270_``)
      - 8 / 4
-     - 140.9 / 101.4
-     - 3331.4 / 3351.8
-     - 73.2 / 75.2
-   * - ``spare_c039_nand2_y`` (the clone's 4 loads)
+     - 120.9 / 120.1
+     - 3477.1 / 3470.0
+     - 75.6 / 96.0
+   * - ``spare_c031_nand2_y`` (the clone's 4 loads)
      - / 4
-     - / 80.2
-     - / 3366.0
-     - / 69.9
+     - / 109.7
+     - / 3462.6
+     - / 96.9
    * - ``_00269_`` (clone input A, from ``request_data[31]``)
      - 2 / 3
-     - 53.6 / 94.4
-     - 3670.7 / 3668.4
-     - 24.6 / 35.0
-   * - ``_13353_`` (clone input B, from ``_48524_``)
-     - 24 / 25
-     - 124.1 / 143.1
-     - 3331.4 / 3351.8
-     - 169.3 / 172.8
+     - 82.7 / 190.1
+     - 3659.2 / 3599.5
+     - 26.6 / 50.9
+   * - ``_13030_`` (clone input B, from ``_48136_``)
+     - 42 / 43
+     - 102.7 / 131.2
+     - 3155.2 / 3140.0
+     - 106.9 / 111.3
    * - whole layout, func mode
      -
      -
-     - 20.4 / 20.4
-     - 12.8 / 12.8
+     - 18.1 / 18.1
+     - 12.4 / 12.4
 
-The split fixed the slew of a 62-load net: its driver's slew fell from 230.1 to 147.7 ps, and
-the 31 loads that moved to the spare buffer see 82.8 ps. The recovery stage had taken its
-driver ``rebuffer2352`` from ``INVx5`` to ``INVx2``, so the net's slew was higher than on the second
-layout (125.8 ps) and the split gains more. The loads paid 30.9 ps of setup and keep 87.6 ps.
-The clone took the cloned gate's slew from 140.9 to 101.4 ps and gave its four moved loads
-80.2 ps, while its input wires raised the slew on ``_00269_`` from 53.6 to 94.4 ps and on
-``_13353_`` from 124.1 to 143.1 ps. The worst slacks of the layout did not move. The clock
-arrival at every one of the 8,892 clock pins of registers and SRAMs changed by 0.04 ps at most,
-and no clock net was touched.
+The split took the slew of a 62-load net from 195.7 to 125.0 ps, and the 31 loads that moved to
+the spare buffer see 93.5 ps. The loads paid 60.7 ps of setup and keep 172.8 ps. The clone left
+the cloned gate's slew where it was (120.9 to 120.1 ps) and gave its four moved loads 109.7 ps,
+while its input wires raised the slew on ``_00269_`` from 82.7 to 190.1 ps, since the spare
+stands 22.8 um away, and on ``_13030_`` from 102.7 to 131.2 ps. The worst slacks of the layout
+did not move. No clock net was touched, but the clock arrival moved by more than 0.1 ps at 228
+of the 8,892 clock pins of registers and SRAMs, by 1.33 ps at most, all of them registers of
+``decoder.stage_three_llrs``. Their clock wiring is unchanged (``check-eco-nets``), so we take
+the change to come from the extraction of a rerouted wire beside their clock net; this was not
+traced further.
+
+Release 1.4's rehearsal (run ``release-1.4c``, commit 25f3413) split ``net2336`` on
+``spare_c006_buf4``, whose driver slew fell from 230.1 to 147.7 ps, and cloned ``_48652_`` on
+``spare_c039_nand2``, with the same verdicts and every clock arrival within 0.04 ps. Its first
+layout's rehearsal (run ``release-1.4``, commit 6d7b47e) split ``net2243`` on
+``spare_c010_buf4`` and cloned the same ``_48652_`` on ``spare_c058_nand2``, with the same
+verdicts (run record *Release 1.4, first layout*).
 
 Development on release 1.3
 --------------------------
