@@ -125,7 +125,7 @@ Interface specification gives cycle by cycle under Reset of one domain.
        effect until the core is linked up again.
    * - ``cfg_rst_n`` alone
      - ``reg_ack`` and ``reg_rdata`` are held at 0 and no request is served. A request held over
-       the reset is served after it.
+       the reset is served once after it.
      - The core keeps running on the settings it has. When the cfg side is back it commits its
        reset values once.
 
