@@ -377,4 +377,6 @@ What was not done
 - The release run was made at commit d5d9d7e and the release bars were judged at 69b851a.
   Commit c7fe236 sets up the recovery stage's record of merged nets before its put-back, which
   only a round that puts a buffer back reaches; the release run's second round put none back.
-  Later commits change documents, run records and ``signoff/pending`` only.
+  The recovery stage and the final report run again at commit d2db3f4 on the release run's
+  routed database (``make final THREADS=8``) gave a routed DEF identical to the release's, byte
+  for byte. The other later commits change documents, run records and ``signoff/pending`` only.
