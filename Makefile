@@ -80,7 +80,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/mac
 	flow/grid_m8.tcl flow/pdn_m8.tcl \
 	flow/layers.tcl $(FUNC_SDC) tools/tools.mk
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/pins.tcl flow/pins.txt
-CTS_INPUTS = flow/config.mk flow/post_cts.tcl
+CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_common.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb

@@ -60,6 +60,7 @@ export IO_PLACER_V = M5
 # CLOCK TREE
 # Port budgets count from the built tree, so timing repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Bound on the tree builder's skew in ps, its reserve for routing included. Skew spent on setup
 # paths comes back as hold buffers between registers.

@@ -1,48 +1,18 @@
 # SRAM CLOCK PINS
-# Each SRAM is clocked through the clock gate of its wrapper, which the tree builder hangs on a
-# register leaf and follows with a buffer of its own. The SRAM then trails the registers that
-# write it by the gate and that buffer, and every SRAM input needs hold buffers. The gates are
-# therefore fed from branches of their own beside the root buffer, which give the SRAMs a lead of
-# about 48 ps at FF (derived in the physical design notes). No gate goes on the root net or any other net of the register tree,
-# whose registers its long wire would delay.
-# Only the gate's clock input moves. It is found by its Liberty clock role, because the gate's
-# first input is its enable, and the enable net stays as it is.
+# Each SRAM is clocked through the clock gate of its wrapper and a buffer after it. On a register
+# leaf the SRAM would trail the registers that write it by the gate and that buffer, and every
+# SRAM input would need hold buffers. The tree is therefore built without the gates (the hook
+# before the tree takes their clock inputs off), and here they are fed from branches of their
+# own beside the root buffer, which give the SRAMs a lead of about 48 ps at FF (derived in the
+# physical design notes). No gate goes on the root net or any other net of the register tree,
+# whose registers its long wire would delay. The gate's clock input is found by its Liberty clock
+# role, because the gate's first input is its enable, and the enable net stays as it is.
 set branch_masters {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set ::clock_tree_built 1
 read_sdc $::env(TARLAND_SDC)
 estimate_parasitics -placement
 
-proc lib_cell_of {inst} {
-    lindex [get_lib_cells */[[$inst getMaster] getName]] 0
-}
-
-proc clock_input {inst} {
-    set names {}
-    foreach lib_pin [get_lib_pins -of_objects [lib_cell_of $inst]] {
-        if {[get_property $lib_pin is_clock]} {
-            lappend names [get_property $lib_pin name]
-        }
-    }
-    set found {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $names} {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
-
-proc is_buffer {inst} {
-    expr {![[$inst getMaster] isBlock] && [get_property [lib_cell_of $inst] is_buffer]}
-}
-
-proc single_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return $iterm
-        }
-    }
-}
+source [file join [file dirname [info script]] clock_common.tcl]
 
 # The late arrival at SS and the early one at FF, in ps. The slow corner gives every late
 # arrival and the fast corner every early one, so the pin properties hold both.
@@ -190,7 +160,12 @@ foreach sram $srams {
         }
     }
 
-    set old_net [$gate_clock getNet]
+    # A gate that the tree was built without has no clock net until now.
+    if {[$gate_clock getNet] ne "NULL"} {
+        set old_net [[$gate_clock getNet] getName]
+    } else {
+        set old_net "[dict get $::sram_gate_feeds [$gate getName]] before the tree"
+    }
     set side [expr {[lindex [$gate getLocation] 0] < $root_x ? "west" : "east"}]
     set branch_net [branch_net $side $root [lindex $branch_masters 1]]
     $gate_clock disconnect
@@ -312,7 +287,7 @@ dict for {name entry} $moved {
     lassign [arrivals $clock_pin] slow fast
     lassign [mean_arrivals $launching] launch_slow launch_fast
     puts "$name: gate [$gate getName], [join $enable_pins {, }] on [$enable_net getName], the net of ce_in"
-    puts "$name: gate clock moved from [$old_net getName] to [$new_net getName] through $chain own buffers"
+    puts "$name: gate clock moved from $old_net to [$new_net getName] through $chain own buffers"
     puts [format "%s: SRAM clock %.1f ps at SS, %.1f at FF; %d launching registers %.1f and %.1f; lead %.1f and %.1f" \
         $name $slow $fast [llength $launching] $launch_slow $launch_fast \
         [expr {$launch_slow - $slow}] [expr {$launch_fast - $fast}]]
