@@ -38,12 +38,12 @@ Release 1.5 is a new layout of release 1.4's design with one change of function:
 that loads from the logic behind it also takes the logic reset into its input, so that after a
 reset pin low at one edge only no port offers a result, a format word or an acknowledge from
 before the reset (Resets, below). Its ports, pin places, pin order, outline and port budgets are
-those of release 1.3, and the chip top takes its views in place of release 1.4's. The mean clock
-arrival of ``core_clk`` at the registers is 1.6 ps earlier at SS, the port skew larger and the
-power 0.08 mW lower.
+those of release 1.3, and the chip top takes its views in place of release 1.4's. Its clock tree
+is built without the SRAM clock gates. The mean clock arrival of ``core_clk`` at the registers is
+14.4 ps later at SS, the port skew smaller and the power 0.01 mW lower.
 
 Figures name the run that produced them. Run names are those of the run table in ``runs/``.
-Run ``release-1.5`` is the release (run ``release-1.4c`` was release 1.4's). The per-port
+Run ``release-1.5b`` is the release (run ``release-1.4c`` was release 1.4's). The per-port
 shares of the Liberty models below come from run ``views-readback``, which wrote the views of the
 second review's layout (``second-review-2``). The read-back of the release's Liberty models met
 the same tolerances (run record *Release 1.5*, section Hand-off views), but their per-port shares
@@ -83,18 +83,18 @@ Each clock has its own tree inside the block. The port budgets below count from 
 of the clock at the block's registers, which the Liberty models carry as the clock pin's
 insertion delay. The chip top should balance its tree to that arrival.
 
-.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.5``)
+.. list-table:: Mean clock arrival at the registers, from the pin, as sign-off takes it for the port budgets (run ``release-1.5b``)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``core_clk``
-     - 295.4 ps
-     - 161.2 ps
+     - 311.4 ps
+     - 171.6 ps
    * - ``cfg_clk``
-     - 136.3 ps
-     - 74.1 ps
+     - 135.6 ps
+     - 73.8 ps
 
 Release 1.4's layout (run ``release-1.4c``) gave 297.0 and 162.7 ps for ``core_clk`` and 121.5
 and 63.8 ps for ``cfg_clk``.
@@ -138,8 +138,8 @@ Ports and budgets
 Every output comes straight from a flop and every input goes straight into a flop, except that
 ``sync_ready`` and ``format_ready`` drive the load enables of their output registers. No
 combinational path crosses the block. The output registers of the sync and format ports sit at
-their edges, and the clock reaches every port register within 16.8 ps of the mean arrival
-(sign-off's port skew, run ``release-1.5``).
+their edges, and the clock reaches every port register within 8.3 ps of the mean arrival
+(sign-off's port skew, run ``release-1.5b``).
 
 The budget is the delay that the chip may spend outside the block, counted from the mean clock
 arrival at the block's registers, with a minimum of 0. The last two columns are the block's own
@@ -343,8 +343,8 @@ least every 20 um along its length, which is how sign-off fed them.
 
 The IR-drop limit of 2% per rail is the block's own share. Its drop adds to that of the chip's
 grid, so the chip must budget its own drop to the block's straps separately. The block's grid
-measured 1.13% on ``VDD`` and 1.27% on ``VSS`` with 34.1 mW on the workload at TT (run
-``release-1.5``). Release 1.4 drew 34.2 mW and measured 0.95% and 0.88%.
+measured 0.79% on ``VDD`` and 1.18% on ``VSS`` with 34.2 mW on the workload at TT (run
+``release-1.5b``). Release 1.4 drew 34.2 mW and measured 0.95% and 0.88%.
 
 Each of the seven SRAMs is budgeted at 3 mW on top of what its views give. The views are
 typical-only abstracts that charge 1.345 pJ on every edge of the clock pin and little else, so
@@ -470,7 +470,7 @@ A used spare register is a non-scan register (Physical design chapter, Spare cel
 change that uses one must leave its clock pin on the tree. The ECO may not take a spare of a
 type that has no free instance within reach, and ``make eco`` then stops at the query.
 
-.. list-table:: Free spares by type on the release layout (spare table of run ``release-1.5``)
+.. list-table:: Free spares by type on the release layout (spare table of run ``release-1.5b``)
    :header-rows: 1
 
    * - type
@@ -533,6 +533,6 @@ type that has no free instance within reach, and ``make eco`` then stops at the 
 
 The place stage creates 66 clusters, one spare of each type in each (Physical design chapter,
 Spare cells). The counts are those of the spare table of the release run
-(``runs/spare-table-1.5.txt``), in which every logic cell lies within 18.82 um of a
+(``runs/spare-table-1.5.txt``), in which every logic cell lies within 18.60 um of a
 cluster with every type free. The ECO rehearsal of the release (run record
 ``metal-eco-rehearsal``) used one ``buf4`` and one ``nand2``.

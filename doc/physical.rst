@@ -280,11 +280,17 @@ register file.
   wider, and a leaf that clocks free-running registers saves the internal power of the larger
   cell at every edge.
 - Each SRAM is clocked through the clock gate of its wrapper (``access_gate.gate``), whose
-  enable is the net that also drives the SRAM's ``ce_in``. The tree builder hangs the gate on a
-  register leaf and adds a buffer of its own behind it, so the SRAM would trail its launching
-  registers by the gate and that buffer. ``flow/post_cts.tcl`` follows the SRAM's clock pin back
-  to the gate and moves the gate's clock input, found by its Liberty clock role, to an SRAM
-  clock branch described below. The enable stays where it is.
+  enable is the net that also drives the SRAM's ``ce_in``. Left on the tree, a gate would hang on
+  a register leaf with a buffer of the builder's behind it, and the SRAM would trail its
+  launching registers by the gate and that buffer. The tree is therefore built without the
+  gates: ``flow/pre_cts.tcl`` follows each SRAM's clock pin back to its gate, takes the gate's
+  clock input, found by its Liberty clock role, off the clock net, and puts a ``BUFx16f`` beside
+  the gate to drive the wire to the SRAM, as the builder did. After the tree,
+  ``flow/post_cts.tcl`` connects the gate's clock input to an SRAM clock branch described below.
+  The enable stays where it is. On release 1.5's placement, gates moved off their leaves only
+  after the tree took the register skew at SS from 11.5 to 24.7 ps, because the leaves that lost
+  a gate came early, and the routed layout read 32.0 ps (run ``release-1.5``). Built without
+  them, the tree keeps 11.4 ps, and the routed layout reads 23.5 ps (run ``release-1.5b``).
 - Where the enable path into a gate or the SRAM inputs would miss setup at SS from its branch by
   more than 10 ps before repair, ``BUFx2`` buffers of the gate's own go between the branch and
   the gate, one at a time and at most eight, until the miss is within 10 ps, which repair then
@@ -351,12 +357,12 @@ layout, run ``release-1.4b``, whose tree it shares), against 20.6 ps on the firs
 range of arrivals on placement parasitics, and routing spreads the smaller leaves further: the
 first layout, without them, went from 19.0 to 20.6 ps.
 
-On release 1.5's placement the SRAM gates' move took the tree from 11.5 to 24.7 ps at SS, the
-leaf sizes left it there, and after routing ``check-clocks`` reads 32.0 ps at SS and 17.6 ps at
-FF (run ``release-1.5``), over the 30 ps target. The earliest registers are four spare
-registers on one leaf and the latest those of two leaves of the rate matcher and the counters.
-The miss stands in ``signoff/pending``, and run record *Release 1.5* has the hook changes that
-were tried.
+On release 1.5's first layout the SRAM gates, moved off their leaves after the tree, took the
+tree from 11.5 to 24.7 ps at SS, the leaf sizes left it there, and after routing
+``check-clocks`` read 32.0 ps at SS (run ``release-1.5``), over the 30 ps target. With the tree
+built without the gates, the same placement gives 11.3 ps from the tree builder, 11.4 ps after
+the move and the leaf sizes, and 23.5 ps at SS and 17.6 ps at FF routed (run ``release-1.5b``).
+Run record *Release 1.5* has the hook changes that were tried before.
 
 SRAM lead
 ~~~~~~~~~
@@ -384,10 +390,11 @@ at FF, none behind own buffers. On the first layout ``llr_ram0`` had led by only
 three own buffers, because the spare clusters at its pin edge had lengthened its write path;
 the second spare plan has no cluster there.
 
-On release 1.5's layout (run ``release-1.5``) ``lag_ram0`` leads by 35.7 ps behind one own
-buffer, which it keeps because the enable into its gate missed setup at SS by 30.1 ps from the
-branch before repair, and ``subcarrier_ram`` by 47.8 ps. The other five lead by 54.8 to 63.2 ps.
-Both misses stand in ``signoff/pending``.
+On release 1.5's first layout (run ``release-1.5``) ``lag_ram0`` led by 35.7 ps behind one own
+buffer, and ``subcarrier_ram`` by 47.8 ps. On the release layout (run ``release-1.5b``), whose
+gates drive their SRAMs through a ``BUFx16f`` placed before the tree, ``lag_ram0``,
+``lag_ram1`` and ``subcarrier_ram`` each have one own buffer and every SRAM leads by 49.1 to
+75.4 ps at FF.
 
 Constraints
 -----------
@@ -654,8 +661,8 @@ ran it on the first global placement of release 1.4's first layout (the place st
      - 18.33 um
 
 On the routed DEF of the release the spare check found every spare in its cluster, free, tied
-and unloaded, and every logic cell within 18.82 um of a full cluster, with 66 free spares of
-every type (run ``release-1.5``, ``runs/spare-table-1.5.txt``; 18.17 um on release 1.4's layout,
+and unloaded, and every logic cell within 18.60 um of a full cluster, with 66 free spares of
+every type (run ``release-1.5b``, ``runs/spare-table-1.5.txt``; 18.17 um on release 1.4's layout,
 ``runs/spare-table-1.4.txt``).
 
 Spare area and power
@@ -744,10 +751,10 @@ Flow stages
    * - global placement, scan stitch, spare clusters, pins from the table, placement, repair
      - ``place``
      - ``flow/scan_stitch.tcl``, ``flow/spares.tcl``, ``flow/pins.tcl``
-   * - clock tree, SRAM clock gates moved to their branches, chains by leaf, constraints
-       again, repair
+   * - clock tree built without the SRAM clock gates, gates hung on their branches, chains by
+       leaf, constraints again, repair
      - ``cts``
-     - ``flow/post_cts.tcl``
+     - ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``, ``flow/clock_common.tcl``
    * - routing
      - ``route``
      -

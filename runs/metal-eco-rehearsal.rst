@@ -14,37 +14,34 @@ logic cell within 14.6 um of a full cluster), in the runs described after the re
 Release run
 -----------
 
-``make signoff`` of the release run (run ``release-1.5``, run record *Release 1.5*, commit
-d5d9d7e) built the ECO on the routed layout of release 1.5 after the release's own sign-off and
+``make signoff`` of the release run (run ``release-1.5b``, run record *Release 1.5*, commit
+88a8315) built the ECO on the routed layout of release 1.5 after the release's own sign-off and
 project checks. The change took the highest-fanout net with at least 100 ps of setup slack and
 the NAND2 with the most loads that has it::
 
-    ECO: net2420 has 66 loads and -10.8 ps of setup slack, too little
-    ECO: split net2410, 62 loads, 31 move
-    ECO: buf4 takes spare_c040_buf4 (BUFx4_ASAP7_75t_R) at 15.6 um
-    ECO: _16400_ has 16 loads and 6.4 ps of setup slack, too little
-    ECO: _29142_ has 12 loads and 18.5 ps of setup slack, too little
-    ECO: _10021_ has 8 loads and 54.3 ps of setup slack, too little
+    ECO: split net2411, 64 loads, 32 move
+    ECO: buf4 takes spare_c048_buf4 (BUFx4_ASAP7_75t_R) at 12.5 um
+    ECO: _35491_ has 13 loads and 54.9 ps of setup slack, too little
     ECO: clone _48270_ (NAND2x1_ASAP7_75t_R), 8 loads, 4 move
-    ECO: nand2 takes spare_c031_nand2 (NAND2x1_ASAP7_75t_R) at 22.8 um
-    ECO: 8 touched nets: spare_c040_low net2410 spare_c040_buf4_y spare_c031_low _00269_ _13030_ spare_c031_nand2_y _13164_
+    ECO: nand2 takes spare_c031_nand2 (NAND2x1_ASAP7_75t_R) at 23.1 um
+    ECO: 8 touched nets: spare_c048_low net2411 spare_c048_buf4_y spare_c031_low _00269_ _13030_ spare_c031_nand2_y _13164_
 
 The router ended with no violation. Sign-off of the variant and the two checks of the stage
 gave::
 
     SIGNOFF PASS tarland_sync_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     1254 spare cells in 66 clusters, 64 clusters with every type free
-    46390 logic cells, distance to the nearest full cluster: median 11.3 um, largest 33.13 um at _68256_ (148.80, 84.65) to cluster c023
+    46376 logic cells, distance to the nearest full cluster: median 11.3 um, largest 32.43 um at _76446_ (136.97, 73.58) to cluster c039
     spare check PASS
-    nets: 49430 before, 49432 after, 8 changed, 8 touched
+    nets: 49403 before, 49405 after, 8 changed, 8 touched
     def_compare: PASS (8 nets changed, exactly the touched nets, no clock net)
 
 With two spares used, two clusters are no longer full, and the cells around them are up to
-33.13 um from the next full one, since the clusters stand 16 um apart. The spare check gives
-that distance on the ECO variant and holds no bar there; a later ECO near ``c040`` or ``c031``
+32.43 um from the next full one, since the clusters stand 16 um apart. The spare check gives
+that distance on the ECO variant and holds no bar there; a later ECO near ``c048`` or ``c031``
 takes its spares from a neighbouring cluster.
 
-.. list-table:: The ECO against release 1.5 (sign-off of each, run ``release-1.5``)
+.. list-table:: The ECO against release 1.5 (sign-off of each, run ``release-1.5b``)
    :header-rows: 1
 
    * - figure
@@ -57,17 +54,17 @@ takes its spares from a neighbouring cluster.
      -
      - 8
    * - setup at SS in func, hold at FF
-     - +18.1 ps, +12.0 ps
-     - +18.1 ps, +12.0 ps
+     - +20.8 ps, +13.4 ps
+     - +20.8 ps, +13.4 ps
    * - clock skew, port skew
-     - 28.2 ps, 16.8 ps
-     - 28.2 ps, 16.8 ps
+     - 19.4 ps, 8.3 ps
+     - 19.3 ps, 8.3 ps
    * - power on the workload at TT
-     - 34.142 mW
-     - 34.142 mW
+     - 34.206 mW
+     - 34.206 mW
    * - cell area
-     - 7,389.4 um2
-     - 7,389.4 um2
+     - 7,394.1 um2
+     - 7,394.1 um2
    * - free spares of ``buf4`` and ``nand2``, of every other type
      - 66, 66
      - 65, 66
@@ -80,7 +77,7 @@ passing 18 of 18 items.
 
 ``make eco-timing`` in the same clone extracted both layouts as sign-off extracts them:
 
-.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.5``)
+.. list-table:: Touched nets before and after (``make eco-timing``, run ``release-1.5b``)
    :header-rows: 1
 
    * - net
@@ -88,59 +85,61 @@ passing 18 of 18 items.
      - driver slew at SS (ps)
      - setup at SS (ps)
      - hold at FF (ps)
-   * - ``net2410`` (split net, from ``rebuffer2426``)
-     - 62 / 32
-     - 195.7 / 125.0
-     - 233.5 / 172.8
-     - 154.2 / 147.0
-   * - ``spare_c040_buf4_y`` (its 31 farther loads)
-     - / 31
-     - / 93.5
-     - / 172.8
-     - / 191.5
+   * - ``net2411`` (split net, from ``rebuffer2427``)
+     - 64 / 33
+     - 243.5 / 141.5
+     - 193.8 / 157.6
+     - 138.7 / 120.4
+   * - ``spare_c048_buf4_y`` (its 32 farther loads)
+     - / 32
+     - / 83.1
+     - / 157.6
+     - / 161.3
    * - ``_13164_`` (output of the cloned ``_48270_``)
      - 8 / 4
-     - 120.9 / 120.1
-     - 3477.1 / 3470.0
-     - 75.6 / 96.0
+     - 128.7 / 109.9
+     - 3473.7 / 3483.9
+     - 78.4 / 91.5
    * - ``spare_c031_nand2_y`` (the clone's 4 loads)
      - / 4
-     - / 109.7
-     - / 3462.6
-     - / 96.9
+     - / 114.3
+     - / 3462.5
+     - / 97.5
    * - ``_00269_`` (clone input A, from ``request_data[31]``)
      - 2 / 3
-     - 82.7 / 190.1
-     - 3659.2 / 3599.5
-     - 26.6 / 50.9
+     - 90.0 / 186.3
+     - 3648.6 / 3603.5
+     - 29.2 / 50.5
    * - ``_13030_`` (clone input B, from ``_48136_``)
      - 42 / 43
-     - 102.7 / 131.2
-     - 3155.2 / 3140.0
-     - 106.9 / 111.3
+     - 103.6 / 128.8
+     - 3158.6 / 3145.6
+     - 107.0 / 110.5
    * - whole layout, func mode
      -
      -
-     - 18.1 / 18.1
-     - 12.4 / 12.4
+     - 20.8 / 20.8
+     - 13.4 / 13.4
 
-The split took the slew of a 62-load net from 195.7 to 125.0 ps, and the 31 loads that moved to
-the spare buffer see 93.5 ps. The loads paid 60.7 ps of setup and keep 172.8 ps. The clone left
-the cloned gate's slew where it was (120.9 to 120.1 ps) and gave its four moved loads 109.7 ps,
-while its input wires raised the slew on ``_00269_`` from 82.7 to 190.1 ps, since the spare
-stands 22.8 um away, and on ``_13030_`` from 102.7 to 131.2 ps. The worst slacks of the layout
-did not move. No clock net was touched, but the clock arrival moved by more than 0.1 ps at 228
-of the 8,892 clock pins of registers and SRAMs, by 1.33 ps at most, all of them registers of
-``decoder.stage_three_llrs``. Their clock wiring is unchanged (``check-eco-nets``), so we take
-the change to come from the extraction of a rerouted wire beside their clock net; this was not
-traced further.
+The split took the slew of a 64-load net from 243.5 to 141.5 ps, and the 32 loads that moved to
+the spare buffer see 83.1 ps. The loads paid 36.2 ps of setup and keep 157.6 ps. The clone took
+the cloned gate's slew from 128.7 to 109.9 ps and gave its four moved loads 114.3 ps, while its
+input wires raised the slew on ``_00269_`` from 90.0 to 186.3 ps, since the spare stands
+23.1 um away, and on ``_13030_`` from 103.6 to 128.8 ps. The worst slacks of the layout did not
+move. No clock net was touched, but the clock arrival moved by more than 0.1 ps at 826 of the
+8,892 clock pins of registers and SRAMs, by 0.44 ps at most, the largest at registers of
+``decoder.read_word``. Their clock wiring is unchanged (``check-eco-nets``), so we take the
+change to come from the extraction of rerouted wires beside their clock nets; this was not
+traced further. Sign-off's clock skew moved from 19.4 to 19.3 ps.
 
-Release 1.4's rehearsal (run ``release-1.4c``, commit 25f3413) split ``net2336`` on
-``spare_c006_buf4``, whose driver slew fell from 230.1 to 147.7 ps, and cloned ``_48652_`` on
-``spare_c039_nand2``, with the same verdicts and every clock arrival within 0.04 ps. Its first
-layout's rehearsal (run ``release-1.4``, commit 6d7b47e) split ``net2243`` on
-``spare_c010_buf4`` and cloned the same ``_48652_`` on ``spare_c058_nand2``, with the same
-verdicts (run record *Release 1.4, first layout*).
+The first layout of release 1.5 (run ``release-1.5``, commit d5d9d7e) split ``net2410`` on
+``spare_c040_buf4`` and cloned the same ``_48270_`` on ``spare_c031_nand2``, with the same
+verdicts, and moved clock arrivals by up to 1.33 ps. Release 1.4's rehearsal (run
+``release-1.4c``, commit 25f3413) split ``net2336`` on ``spare_c006_buf4``, whose driver slew
+fell from 230.1 to 147.7 ps, and cloned ``_48652_`` on ``spare_c039_nand2``, with the same
+verdicts and every clock arrival within 0.04 ps. Its first layout's rehearsal (run
+``release-1.4``, commit 6d7b47e) split ``net2243`` on ``spare_c010_buf4`` and cloned the same
+``_48652_`` on ``spare_c058_nand2`` (run record *Release 1.4, first layout*).
 
 Development on release 1.3
 --------------------------

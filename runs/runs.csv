@@ -93,7 +93,10 @@ gate,"release-1.4b's configuration with a clock buffer inserted before each cloc
 release-1.4c,"whole sign-off of the third layout from a clean checkout with --record at 25f3413, make signoff THREADS=8 in 104 minutes: SIGNOFF PASS (29 passed); cell area 7,411.9 against 7,413 um2, power 34.220 mW; every project check passed but check-sram-power (9.772 mW outside the SRAMs); then signoff run --release SIGNOFF PASS (30 passed, record 18 of 18); views-check passed; 468 hold buffers, 40 between registers; register skew 23.5 ps; leaf loop +47.0/+23.6 ps; 66 spare clusters, 18.17 um",16,"47,970 placed",223.776 x 139.860,52.07,+20.4,0,+12.9,,0,7412 + 7687,release-1.4.rst
 metal-eco-1.4c,"metal-only ECO rehearsal of release-1.4c on its routed layout: buf4 splits net2336 (slew 230.1 to 147.7 ps), nand2 clones _48652_, 8 nets rerouted, no cell added, removed, moved or resized, clock arrivals within 0.04 ps; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS; signoff run --release SIGNOFF PASS (30 passed)",16,"47,970 placed",223.776 x 139.860,52.07,+20.4,0,+12.9,,0,7412 + 7687,metal-eco-rehearsal.rst
 release-1.5a,"trial layout of the port-flop mend in one clone, make final THREADS=8 then signoff --only timing,power,placement,goals: at 69d65b7 recovery stopped on the leaf loop's cells, since a scan chain now ended on a partial-sum register and its fanout reached scan_out; at 3ab535e routing left 8.6 ps of hold at FF on the sample port's registers and recovery stopped at 8.0 ps; with pins under 12 ps buffered, recovery ended at 12.6 ps but took no drive step, because a repair buffer put back in the round read a scan input 4.2 ps under its extraction, below the floor; at b50f55a, with the floors taken again, 1,411 drive steps (22.1 um2), 9 hold buffers added, 2 rounds; cell area 7,389.4 um2, power 34.142 mW, every check run passed and the goals but the bench figures (not run)",16,,223.776 x 139.860,52.07,+18.1,0,+12.0,,,7389 + 7687,release-1.5.rst
-release-1.5,"whole sign-off of the port-flop mend's layout from a clean checkout with --record at d5d9d7e, make signoff THREADS=8 in 41 minutes: SIGNOFF PASS (29 passed); cell area 7,389.4 um2, power 34.142 mW; every project check passed but check-clocks (register skew 32.0 ps at SS, lag_ram0 and subcarrier_ram leads 35.7 and 47.8 ps at FF); check-sram-power passed at 9.671 mW; then signoff run --release at 69b851a SIGNOFF PASS (30 passed, record 18 of 18); views-check passed; 494 hold buffers, 7 between registers, 3 at SRAM inputs; leaf loop +49.7/+16.3 ps; 66 spare clusters, 18.82 um",16,"47,717 placed",223.776 x 139.860,52.02,+18.1,0,+12.0,,0,7389 + 7687,release-1.5.rst
-metal-eco-1.5,"metal-only ECO rehearsal of release-1.5 on its routed layout: buf4 splits net2410, nand2 clones _48270_, 8 nets rerouted, no cell added, removed, moved or resized; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS; signoff run --release SIGNOFF PASS (30 passed)",16,"47,717 placed",223.776 x 139.860,52.02,+18.1,0,+12.0,,0,7389 + 7687,metal-eco-rehearsal.rst
+release-1.5,"whole sign-off of the port-flop mend's first layout, not released, from a clean checkout with --record at d5d9d7e, make signoff THREADS=8 in 41 minutes: SIGNOFF PASS (29 passed); cell area 7,389.4 um2, power 34.142 mW; every project check passed but check-clocks (register skew 32.0 ps at SS, lag_ram0 and subcarrier_ram leads 35.7 and 47.8 ps at FF); check-sram-power passed at 9.671 mW; then signoff run --release at 69b851a SIGNOFF PASS (30 passed, record 18 of 18); views-check passed; 494 hold buffers, 7 between registers, 3 at SRAM inputs; leaf loop +49.7/+16.3 ps; 66 spare clusters, 18.82 um",16,"47,717 placed",223.776 x 139.860,52.02,+18.1,0,+12.0,,0,7389 + 7687,release-1.5.rst
+metal-eco-1.5,"metal-only ECO rehearsal of release-1.5 (first layout) on its routed layout: buf4 splits net2410, nand2 clones _48270_, 8 nets rerouted, no cell added, removed, moved or resized; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS; signoff run --release SIGNOFF PASS (30 passed)",16,"47,717 placed",223.776 x 139.860,52.02,+18.1,0,+12.0,,0,7389 + 7687,metal-eco-rehearsal.rst
 clock-1.5x1,"release-1.5's build from the tree on with the SRAM gates' own buffers taken out again for a setup miss of up to 35 ps, make final THREADS=8 and make check-clocks: lag_ram0 leads by 52.3 ps, subcarrier_ram by 46.5 ps, register skew 31.8 ps at SS, setup +20.6 ps (check-clocks' extraction); not kept",16,,223.776 x 139.860,52.02,+20.6,,,,,,release-1.5.rst
 clock-1.5x2,"clock-1.5x1 with leaf sizes that count the registers behind clock gates in each family: 20.0 ps of skew before routing, 31.3 ps routed at SS, lag_ram0 and subcarrier_ram lead by 50.6 and 45.6 ps, 451 hold buffers, setup +21.4 ps (check-clocks' extraction); not kept",16,,223.776 x 139.860,52.02,+21.4,,,,,,release-1.5.rst
+clock-1.5x3,"release-1.5's build from the tree on with the tree built without the SRAM clock gates (pre_cts.tcl, a BUFx16f from each gate to its SRAM), make final THREADS=8 and make check-clocks: 11.4 ps of skew before routing, 23.5 ps routed at SS, every SRAM 49.1 to 75.4 ps ahead at FF, 490 hold buffers, none at SRAM inputs, check-clocks PASS; then signoff --only timing,power,placement,goals: cell area 7,394.1 um2, power 34.206 mW; kept (88a8315)",16,,223.776 x 139.860,52.02,+20.8,0,+13.4,,,7394 + 7687,release-1.5.rst
+release-1.5b,"whole sign-off of release 1.5's second layout from a clean checkout with --record at 88a8315, make signoff THREADS=8 in 46 minutes: SIGNOFF PASS (29 passed), every project check passed; cell area 7,394.1 um2, power 34.206 mW (9.734 outside the SRAMs); then signoff run --release SIGNOFF PASS (30 passed, record 18 of 18); register skew 23.5 ps at SS, SRAM leads 49.1 to 75.4 ps; 490 hold buffers, 3 between registers, 0 at SRAM inputs; leaf loop +48.0/+23.0 ps; 66 spare clusters, 18.60 um",16,"47,703 placed",223.776 x 139.860,52.02,+20.8,0,+13.4,,0,7394 + 7687,release-1.5.rst
+metal-eco-1.5b,"metal-only ECO rehearsal of release-1.5b on its routed layout: buf4 splits net2411, nand2 clones _48270_, 8 nets rerouted, no cell added, removed, moved or resized; SIGNOFF PASS (29 passed), check-eco-nets and check-eco-spares PASS; signoff run --release SIGNOFF PASS (30 passed)",16,"47,703 placed",223.776 x 139.860,52.02,+20.8,0,+13.4,,0,7394 + 7687,metal-eco-rehearsal.rst
